@@ -1,0 +1,259 @@
+Design review
+=============
+
+The plan behind the specification was reviewed before design work, from the
+requirements and the plan alone, by working concrete cases through it. Rows R
+come from that review and rows S from a second one that worked further cases.
+Rows F were found while the specification was written. Every fix below is
+part of the specification, and each row names the testbench run or the run
+record that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - A write to page 0 of a cached line is followed one cycle later by a
+       read of page 0. The read reaches the banks between the write's read
+       and its write-back and returns the old PPA. A write of page 1 in its
+       place merges into the stale line and loses the first write's PPA.
+       Holding such requests instead cuts a sequential write stream to a
+       third.
+     - CC forwards the line and tag word of a write on the same set and way
+       from WB. Writes to a cached line are not holds.
+     - ``+test=cache``
+   * - R2
+     - high
+     - Reads of the four pages of an uncached line arrive in four cycles.
+       The first is known to miss only at CC, so all four send an AXI read.
+       The fills return in any order and the line lands in several ways.
+     - A miss at CC is compared with the primaries, including one allocated
+       the cycle before, and a match waits on it with no AXI read.
+     - ``+test=cache``
+   * - R3
+     - high
+     - A write hits a clean line in way 2 and is between CR and WB. A fill
+       to the same set sees the line clean, picks way 2 and overwrites the
+       merged line.
+     - Fills run through CR, CC and WB, and the victim is chosen among ways
+       with no write or fill in OUT or WB on that set.
+     - ``+test=cache``
+   * - R4
+     - high
+     - With 15 of 16 entries busy, three reads of uncached lines pass ZR in
+       three cycles. The second misses with no entry left, CC stops, no fill
+       can replay and the block hangs. Held requests can also take every
+       entry and starve the relocation engine.
+     - A request passes ZR only while the free entries exceed the requests
+       in ZD, CR and CC by more than one. One entry is kept for relocation.
+     - ``+test=miss_table``
+   * - R5
+     - high
+     - A zone converting to conventional has write pointer 12 and cursor 8.
+       An append passes ZR as the cursor reaches 12, and the engine writes
+       pages 12 to 15 unmapped before the append moves the pointer. The
+       other direction copies a PPA before an in-flight write lands.
+     - The engine claims each line, new requests to it are held, and it
+       waits until no older entry is on the line before it reads the pointer
+       or the PPAs.
+     - ``+test=reloc``
+   * - R6
+     - high
+     - After power-up the tag banks hold random valid and dirty bits. The
+       first miss to a set evicts a random dirty line over a real map line,
+       and the AXI valids are unknown in four-state simulation. The kit's
+       macro models OR each write into the old word, so zero clears nothing.
+     - After every core reset an init sweep zeroes the tag words and the
+       PLRU state while ``fe_req_ready`` is low. The project's macro models
+       write whole words.
+     - ``+test=reset``
+   * - R7
+     - high
+     - A conventional zone converted to sequential keeps its lines cached,
+       some dirty. Converted back, a read hits a stale line, and the dirty
+       line later overwrites the new map in DRAM.
+     - Converting to sequential invalidates each line after its copy
+       commands. Converting to conventional invalidates a cached copy before
+       the cursor passes the line.
+     - ``+test=reloc``
+   * - R8
+     - high
+     - A core reset just after the core acknowledges a read completes the
+       handshake with zero data. A register reset during a write leaves the
+       core acting on cleared address and data for a few cycles.
+     - Each reset is synchronized into both domains, both halves of the
+       crossing are reset while either reset is asserted, ``csr_ack`` is low
+       during a core reset and the holding registers have no reset.
+     - ``+test=reset``
+   * - R9
+     - medium
+     - An open zone's write pointer is kept in flip-flops only. A core reset
+       clears it, and the next append to that zone writes a page that is
+       already programmed.
+     - The block leaves reset disabled. FLUSH writes back dirty lines and
+       open-zone pointers before a planned reset, and firmware restores open
+       zones' descriptors before it sets ENABLE.
+     - ``+test=flush``
+   * - R10
+     - medium
+     - The 832 MHz ECO may change about 1,500 instances. At about seven
+       changes per failing path it fixes about 250 endpoints, fewer than a
+       layout repaired only to 1.25 ns leaves within 48 ps. An SLVT cap of
+       25% at 800 MHz would strand ten points that the ECO can never use.
+     - The 800 MHz flow repairs setup against 1.20 ns with sign-off at
+       1.25 ns, SLVT may reach 32% at 800 MHz, and static drop is held to
+       1.9% at 800 MHz.
+     - 800 MHz closure run record (slack histogram), and the instance
+       counts of the ECO rounds
+   * - S1
+     - high
+     - A dirty line V is evicted by a fill of another line in its set while
+       a read of V is already past ZR. The read misses at CC and sends an
+       AXI read while V's write is outstanding. DRAM may answer with the old
+       line, which is then cached as valid.
+     - A miss at CC is also compared with the eviction buffer, including a
+       line entering it that cycle. A match waits for the write response,
+       then replays.
+     - ``+test=cache``
+   * - S2
+     - high
+     - The engine claims line L and a read of L is held on the claim. The
+       engine waits for every entry on L, the held read included, and the
+       read waits for the engine. The conversion never ends and the miss
+       table fills.
+     - The drain waits only for entries older than the claim. Requests held
+       on the claim are excluded.
+     - ``+test=reloc``
+   * - S3
+     - high
+     - During a conversion to conventional the cursor passes the write
+       pointer. An append then gets a page that reads as unmapped below the
+       cursor, or takes the cache path and overwrites page 0's mapping.
+     - Writes, appends, trims, zone resets and finishes to the zone under
+       conversion complete with ZONE_BUSY, and the engine takes the pointer
+       through the zone path behind every earlier append.
+     - ``+test=reloc``
+   * - S4
+     - high
+     - A read follows a write to the same cached line by one cycle. It
+       reaches CC while the write is in OUT, between the bank read and WB,
+       and returns the old PPA. A test with a two-cycle gap passes.
+     - CC forwards from a write in OUT as well as from one in WB.
+     - ``+test=cache``
+   * - S5
+     - high
+     - A read held on the claim of a line being converted to sequential
+       replays into CR after the engine has copied and invalidated the line.
+       It misses, fetches the old map line and returns a superseded PPA
+       instead of the destination page.
+     - Held and waiting requests replay through ZR, read the descriptor and
+       cursor again, and go ahead of new requests.
+     - ``+test=reloc``
+   * - S6
+     - high
+     - The engine has claimed an uncached line and sixteen reads of it
+       arrive. Each is held and takes an entry, the kept one included. The
+       engine's lookup then misses with no entry, and the block hangs. A hold
+       can likewise take an entry reserved for a request in ZD, CR or CC.
+     - A held request takes an entry only under the same reservation rule
+       as a passing one. Otherwise it waits in IN.
+     - ``+test=miss_table``
+   * - F1
+     - high
+     - A read hit meets an empty egress. If the egress FIFO has its own
+       output register behind the OUT register, ``be_valid`` is loaded at
+       edge 7 and sampled at edge 8, over the latency limit.
+     - The OUT register is the ``be_*`` register while the FIFO is empty.
+     - ``+test=workload``
+   * - F2
+     - medium
+     - A read is accepted one cycle after a conventional write to the same
+       set. Its CR falls in the write's WB slot, it waits in ZD and is
+       sampled at edge 8. The pipeline has no spare cycle, so any wait
+       breaks the latency limit.
+     - None in the pipeline. The limit holds for a request that waits
+       nowhere, and the latency figures are measured in phases of one kind
+       of request. The interface wording needs the same condition.
+     - ``+test=workload``
+   * - F3
+     - high
+     - ``be_ready`` falls while results leave at one a cycle. The result at
+       the first refused edge and four already past ZR arrive before the
+       registered stall acts, one more than a four-entry FIFO holds. Run as
+       a credit loop, four entries and the port register give five slots on
+       a six-cycle loop, 833 pages per 1,000 cycles.
+     - Five FIFO entries, and ZR gives out no slot while the FIFO is not
+       empty.
+     - ``+test=workload`` (back-end stall phase)
+   * - F4
+     - medium
+     - A conversion to sequential runs under full-rate read hits. Its copy
+       commands either take the port ahead of a result or wait for a gap
+       that never comes, and the conversion stops.
+     - Each copy command takes a slot from ZR, one at a time, after replays
+       and ahead of new requests.
+     - ``+test=reloc``
+   * - F5
+     - high
+     - Four reads miss on one line (a primary and three waiters). After the
+       fill the primary replays and matches the waiters' entries, so it is
+       held again with a new, younger entry. The oldest waiter then matches
+       that entry, and so on. No request on the line ever completes.
+     - A replay is compared only with older entries, the eviction buffer and
+       the claim. A replay held again keeps its entry and age.
+     - ``+test=miss_table``
+   * - F6
+     - high
+     - At depth 16 a primary and fourteen waiters on one line leave one free
+       entry. After the fill the primary needs more than one free entry to
+       pass ZR, and nothing else frees one, so the block hangs.
+     - A replay's own entry counts as free in the reservation check.
+     - ``+test=miss_table``
+   * - F7
+     - high
+     - Firmware sets FLUSH right after a core reset, while the init sweep
+       runs. IDLE reads 1, so FLUSH starts, and a step on a set not yet swept
+       writes a random dirty line over a real map line. A START in the same
+       window looks lines up in random tags.
+     - IDLE is 0 until the sweep is done, and the engine takes its first
+       step after the sweep.
+     - ``+test=reset``
+   * - F8
+     - high
+     - The namespace table is clock-gated on its register write. A core
+       reset arrives with the gate off, the valid bits keep their value, and
+       a request to a namespace that should be invalid is translated.
+     - A gate whose group holds a reset flip-flop is enabled while its
+       domain's reset is asserted.
+     - ``+test=reset``
+   * - F9
+     - medium
+     - During a conversion to conventional a stale dirty copy of the claimed
+       line is evicted by another fill between the drain and the
+       invalidate. Its AXI write and the engine's map write have different
+       IDs, so the stale line can land last.
+     - After the invalidate the engine waits again for any eviction entry
+       on the line before its own write.
+     - ``+test=reloc``
+   * - F10
+     - medium
+     - An append fills the last page of zone Z and its descriptor is written
+       FULL. A write to Z that read the old descriptor waits in ZD behind
+       fills for more than four cycles, finds the retiring entry gone, and
+       reopens Z from the stale pointer.
+     - A zone-path request never waits in ZD, and a request that waits in
+       ZR reads its descriptor again every cycle.
+     - ``+test=zone``
+   * - F11
+     - low
+     - With ``MISS_DEPTH`` at 8, one entry is kept for relocation, so host
+       traffic reaches seven outstanding reads and misses the sign-off goal
+       of eight.
+     - ``MISS_DEPTH`` is chosen from 9 to 24.
+     - ``+test=workload``

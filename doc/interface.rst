@@ -1,0 +1,620 @@
+Euonymus-FTL interface
+======================
+
+Euonymus-FTL takes one 4 KiB page request per cycle from the NVMe front end,
+translates its namespace-relative logical page to a physical page address
+(PPA) and passes the translated request to the flash back end. Conventional
+zones are translated through a four-way page-map cache backed by the map DRAM.
+Sequential zones are translated from the zone base and write pointer. This
+note gives what is seen at the ports and registers. The block's internal
+structure is in the specification.
+
+Every port on ``fe_*``, ``be_*`` and ``axi_*`` is driven from a flip-flop or
+captured in one at the block edge. All of them belong to ``clk``. The
+register port belongs to ``reg_clk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 800 MHz, the map DRAM's DFI clock
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register clock, 200 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low; also the reset of the AXI interface
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register-domain reset, active low
+   * - ``fe_req_valid``
+     - in
+     - 1
+     - ``clk``
+     - request valid
+   * - ``fe_req_ready``
+     - out
+     - 1
+     - ``clk``
+     - request accepted when valid and ready are both high at a rising edge
+   * - ``fe_req_data``
+     - in
+     - 128
+     - ``clk``
+     - request, see `Request format`_
+   * - ``be_valid``
+     - out
+     - 1
+     - ``clk``
+     - translated request valid
+   * - ``be_ready``
+     - in
+     - 1
+     - ``clk``
+     - back end accepts
+   * - ``be_data``
+     - out
+     - 128
+     - ``clk``
+     - translated request, see `Translated request format`_
+   * - ``axi_ar*``
+     - out/in
+     -
+     - ``clk``
+     - ``axi_arvalid``, ``axi_arready`` (in), ``axi_arid[4:0]``,
+       ``axi_araddr[39:0]``, ``axi_arlen[7:0]``, ``axi_arsize[2:0]``,
+       ``axi_arburst[1:0]``
+   * - ``axi_r*``
+     - in/out
+     -
+     - ``clk``
+     - ``axi_rvalid``, ``axi_rready`` (out), ``axi_rid[4:0]``,
+       ``axi_rdata[255:0]``, ``axi_rresp[1:0]``, ``axi_rlast``
+   * - ``axi_aw*``
+     - out/in
+     -
+     - ``clk``
+     - ``axi_awvalid``, ``axi_awready`` (in), ``axi_awid[4:0]``,
+       ``axi_awaddr[39:0]``, ``axi_awlen[7:0]``, ``axi_awsize[2:0]``,
+       ``axi_awburst[1:0]``
+   * - ``axi_w*``
+     - out/in
+     -
+     - ``clk``
+     - ``axi_wvalid``, ``axi_wready`` (in), ``axi_wdata[255:0]``,
+       ``axi_wstrb[31:0]``, ``axi_wlast``
+   * - ``axi_b*``
+     - in/out
+     -
+     - ``clk``
+     - ``axi_bvalid``, ``axi_bready`` (out), ``axi_bid[4:0]``,
+       ``axi_bresp[1:0]``
+   * - ``csr_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - register request, held high until ``csr_ack`` rises
+   * - ``csr_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write, stable while ``csr_req`` is high
+   * - ``csr_addr``
+     - in
+     - 16
+     - ``reg_clk``
+     - byte address, stable while ``csr_req`` is high
+   * - ``csr_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - write data, stable while ``csr_req`` is high
+   * - ``csr_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - access done; stays high until ``csr_req`` falls
+   * - ``csr_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data, valid while ``csr_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - scan chain outputs
+
+Request format
+--------------
+
+``fe_req_data`` carries one page request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 2:0
+     - opcode
+     - 0 read, 1 write, 2 zone append, 3 trim, 4 zone reset, 5 zone finish;
+       6 and 7 are invalid
+   * - 3
+     - reserved
+     - ignored
+   * - 7:4
+     - nsid
+     - namespace, 0 to 15
+   * - 39:8
+     - lpage
+     - namespace-relative logical page
+   * - 55:40
+     - tag
+     - command tag, returned unchanged
+   * - 95:56
+     - handle
+     - pass-through handle, returned unchanged
+   * - 127:96
+     - reserved
+     - ignored
+
+The namespace table gives each namespace a first zone and a zone count. A
+zone holds 2^18 pages. ``lpage[31:18]`` is the zone within the namespace and
+``lpage[17:0]`` the page offset in it. The global page number (GPN) is
+``{first_zone + lpage[29:18], lpage[17:0]}``, 30 bits. A request to a
+namespace that is not valid, or with ``lpage[31:18]`` not below the zone
+count, completes with status RANGE.
+
+Translated request format
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 3:0
+     - kind
+     - the request's opcode (0 to 7), or 8 for a copy command from the
+       relocation engine
+   * - 7:4
+     - status
+     - see `Status codes`_
+   * - 23:8
+     - tag
+     - request tag; 0 for a copy command
+   * - 55:24
+     - ppa
+     - physical page address ``{superblock[13:0], page[17:0]}``
+   * - 87:56
+     - aux
+     - old PPA of a write or trim, assigned namespace-relative page of an
+       append, source PPA of a copy command, otherwise all ones
+   * - 127:88
+     - handle
+     - request handle; 0 for a copy command
+
+A PPA of all ones means unmapped. Where the status is not OK or UNMAPPED the
+ppa and aux fields are all ones.
+
+Status codes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - name
+     - when
+   * - 0
+     - OK
+     - translated
+   * - 1
+     - UNMAPPED
+     - read of a page that has no mapping; ppa is all ones
+   * - 2
+     - RANGE
+     - namespace not valid, or page outside the namespace
+   * - 3
+     - INVALID
+     - opcode 6 or 7; append, zone reset or zone finish on a conventional
+       zone; trim on a sequential zone; append whose page offset is not 0
+   * - 4
+     - ZONE_STATE
+     - write or append to a FULL, READ_ONLY or OFFLINE zone; read of an
+       OFFLINE zone; zone reset or finish of a READ_ONLY or OFFLINE zone
+   * - 5
+     - WRITE_POINTER
+     - write to a sequential zone at a page other than its write pointer
+   * - 6
+     - TOO_MANY_OPEN
+     - write or append would open a 33rd zone
+   * - 7
+     - ZONE_BUSY
+     - write, append, trim, zone reset or zone finish to the zone under
+       conversion
+   * - 8
+     - NO_SPACE
+     - conventional write with no free superblock left
+   * - 9
+     - DESC_PARITY
+     - the zone descriptor read for the request has a parity error
+   * - 10
+     - DRAM_ERROR
+     - the map line fill for the request returned an AXI error response
+
+Zone descriptor
+---------------
+
+Each of the 4,096 zones has a 39-bit descriptor. Even zones are held in one
+bank, odd zones in the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - type
+     - 0 conventional, 1 sequential
+   * - 3:1
+     - state
+     - 0 EMPTY, 1 OPEN, 2 CLOSED, 3 FULL, 4 READ_ONLY, 5 OFFLINE
+   * - 17:4
+     - base
+     - base superblock of a sequential zone
+   * - 36:18
+     - wp
+     - write pointer, 0 to 2^18
+   * - 37
+     - parity0
+     - makes the XOR of bits 18:0 and this bit 0
+   * - 38
+     - parity1
+     - makes the XOR of bits 36:19 and this bit 0
+
+The parity bits are computed by the block on every descriptor write. The
+state field of a conventional zone is ignored.
+
+Operations
+----------
+
+Conventional zones (type 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - result
+   * - read
+     - ppa from the page map; status UNMAPPED if it is all ones
+   * - write
+     - a new PPA from the allocator becomes the page's mapping; ppa is the new
+       PPA and aux the old one
+   * - trim
+     - the page's mapping becomes all ones; ppa is all ones and aux the old
+       PPA; status OK
+   * - append, zone reset, zone finish
+     - INVALID
+
+Sequential zones (type 1), page offset ``off`` and write pointer ``wp``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - result
+   * - read
+     - ``{base, off}`` if ``off < wp``, else UNMAPPED; ZONE_STATE if OFFLINE
+   * - write
+     - accepted only at ``off == wp`` (else WRITE_POINTER); ppa
+       ``{base, off}``; the pointer advances by one
+   * - append
+     - the page offset must be 0; written at ``wp`` as a write; aux is the
+       namespace-relative page that was written
+   * - trim
+     - INVALID
+   * - zone reset
+     - state EMPTY and ``wp`` 0; not allowed on READ_ONLY or OFFLINE
+   * - zone finish
+     - state FULL and ``wp`` 2^18; not allowed on READ_ONLY or OFFLINE
+
+A write or append to an EMPTY or CLOSED zone opens it (state OPEN). Up to 32
+zones can be open, and their write pointers are kept in the open-zone table
+in flip-flops, not in the descriptor bank. A write or append that would open
+a 33rd zone completes with TOO_MANY_OPEN. A zone leaves the open-zone table
+when it is reset or finished, or when its write pointer reaches 2^18, where
+its state becomes FULL. The descriptor bank receives the open zone's
+pointer on FLUSH and when the zone leaves the table. Writes and appends to
+a FULL, READ_ONLY or OFFLINE zone complete with ZONE_STATE. A zone reset or
+finish, or a successful write or append, to one zone completes in arrival
+order with every other request to that zone.
+
+Conventional write allocation takes pages of the current superblock in order,
+from page 0 to 2^18 - 1, then takes the next superblock from the free queue
+that firmware fills through FREE_SB. A conventional write that finds the
+current superblock used up and the queue empty completes with NO_SPACE and
+changes no mapping.
+
+Ordering
+--------
+
+Completions on ``be_*`` may leave out of order across map lines (four pages,
+``GPN[29:2]``). The outcome where requests meet is fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests meet on
+     - outcome
+   * - one page
+     - completions in arrival order, each seeing every earlier request's
+       effect (a read after a write returns the write's PPA)
+   * - one map line, different pages
+     - completions in arrival order; a write never loses another page's
+       mapping in that line
+   * - different map lines
+     - order is free
+   * - one sequential zone
+     - writes, appends, zone resets and finishes complete in arrival order;
+       a read after them sees their effect
+   * - the zone under conversion
+     - reads are translated by the cursor (below the cursor the new map type,
+       at or above it the old one) and complete in arrival order per line;
+       writes, appends, trims, zone resets and finishes complete with
+       ZONE_BUSY
+   * - a copy command and a request
+     - order is free between them
+   * - an error and other requests of its line
+     - a request that completes with a status other than OK or UNMAPPED
+       changes nothing, and its completion is not ordered against the other
+       requests of its line
+
+A read hit or a zone-mapped request with ``be_ready`` high completes in at most
+7 cycles, counted from the rising edge that accepts it to the rising edge at
+which ``be_valid`` is first seen high with its result. A read miss completes
+after its map line arrives from DRAM.
+
+Throughput with ``be_ready`` held high: one read hit or zone-mapped request
+per cycle, and one conventional write hit every two cycles. Up to
+``MISS_DEPTH - 1`` map-line reads can be outstanding on AXI, because one miss
+table entry is kept for the relocation engine.
+
+Map DRAM (AXI4 manager)
+-----------------------
+
+The full page map lies in the map DRAM at ``MAP_BASE + GPN[29:2] * 16``. A map
+line holds four PPAs, page 0 of the line in bits 31:0.
+
+- Reads: one 16-byte transfer, ``arlen`` 0, ``arsize`` 4 (16 bytes),
+  ``arburst`` INCR. ``arid`` is the miss-table entry. The line is taken from
+  ``axi_rdata[127:0]`` when ``araddr[4]`` is 0 and from ``[255:128]`` when it
+  is 1. Reads with different IDs may return in any order. ``axi_rready`` is
+  high whenever the fill register is free.
+- Writes: one 16-byte transfer for a dirty eviction, a FLUSH write-back or a
+  relocation line. ``awlen`` 0, ``awsize`` 4, ``awburst`` INCR, ``wlast`` 1,
+  the line on both halves of ``wdata`` and ``wstrb`` selecting the half of
+  ``awaddr[4]``. ``awid`` is 16 plus the writer (0 and 1 for the two
+  eviction-buffer entries, 2 for the relocation engine). The W beat is never
+  sent ahead of its AW.
+- A non-zero ``rresp`` completes every request waiting on that line with
+  DRAM_ERROR, caches nothing and sets ERROR.AXI. A non-zero ``bresp`` sets
+  ERROR.AXI.
+- A request to a line whose write-back is outstanding waits until the write
+  response has returned, then reads the line again (the AXI interface does
+  not order a read behind a write).
+
+Registers
+---------
+
+Register accesses use a four-phase handshake on ``reg_clk``. The host raises
+``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable. The
+block performs the access once in the core domain and raises ``csr_ack``,
+with ``csr_rdata`` valid for a read. The host then drops ``csr_req``, and the
+block drops ``csr_ack``. A new request may be raised once ``csr_ack`` is low.
+An access takes about 4 ``reg_clk`` cycles plus 6 ``clk`` cycles. Addresses
+not listed, unaligned ones included (all 16 bits are decoded), read 0 and
+ignore writes. Fields not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x4654_4C01
+   * - 0x0004
+     - CTRL
+     - RW
+     - bit 0 ENABLE: requests are accepted only while it is 1; bit 1 FLUSH:
+       write 1 to start a flush (reads 1 while it runs). A FLUSH written
+       together with ENABLE 1, or while a flush runs, is refused and sets
+       ERROR.CFG; the ENABLE bit of the same write still takes effect.
+   * - 0x0008
+     - STATUS
+     - RO
+     - bit 0 INIT_DONE (tag sweep finished); bit 1 IDLE (init sweep done,
+       and no request, fill, write-back, descriptor write or AXI transfer in
+       flight, and no conversion running); bit 2 FLUSH_BUSY; bit 3
+       RELOC_BUSY; bits 13:8 open zones; bits 20:16 free-queue entries
+   * - 0x000C
+     - ERROR
+     - W1C
+     - bit 0 CFG (a write that needed ENABLE low, a refused FLUSH or START);
+       bit 1 AXI (error response); bit 2 NO_SPACE (a write found no
+       superblock). An event in the same cycle as the clear of its bit
+       wins.
+   * - 0x0010
+     - MAP_BASE_LO
+     - RW
+     - bits 31:4 of the page-map base; bits 3:0 read 0
+   * - 0x0014
+     - MAP_BASE_HI
+     - RW
+     - bits 7:0: bits 39:32 of the page-map base
+   * - 0x0020
+     - FREE_SB
+     - WO
+     - bits 13:0: push one free superblock; ignored when the queue holds 16
+   * - 0x0024
+     - ALLOC_POS
+     - RO
+     - bits 17:0 next page, bits 31:18 current superblock (all ones until
+       the first superblock is taken)
+   * - 0x0030
+     - RELOC_ZONE
+     - RW
+     - bits 11:0 zone; bit 16 direction (0 sequential to conventional, 1
+       conventional to sequential)
+   * - 0x0034
+     - RELOC_DEST
+     - RW
+     - bits 13:0 destination superblock (to sequential only)
+   * - 0x0038
+     - RELOC_LINES
+     - RW
+     - bits 16:0 number of map lines to convert, 1 to 65,536; a START with
+       0 or more than 65,536 is refused and sets ERROR.CFG
+   * - 0x003C
+     - RELOC_CTRL
+     - RW
+     - bit 0 START: write 1 to start (reads 1 while busy); ignored while
+       busy or while ENABLE is 0
+   * - 0x0040
+     - RELOC_CURSOR
+     - RO
+     - bits 16:0 map lines converted so far
+   * - 0x0050
+     - HIT_COUNT
+     - RO
+     - cache-path lookups that hit, wraps at 2^32
+   * - 0x0054
+     - MISS_COUNT
+     - RO
+     - map-line reads sent, wraps at 2^32
+   * - 0x0100 + 4n
+     - NS_CFG[n]
+     - RW
+     - namespace n = 0 to 15: bits 11:0 first zone, bits 24:12 zone count
+       (0 to 4,096), bit 31 valid. Write needs ENABLE low.
+   * - 0x0200
+     - ZONE_INDEX
+     - RW
+     - bits 11:0 zone for ZONE_CMD
+   * - 0x0204
+     - ZONE_DESC_LO
+     - RW
+     - descriptor bits 31:0
+   * - 0x0208
+     - ZONE_DESC_HI
+     - RW
+     - bits 4:0: descriptor bits 36:32 (parity is computed)
+   * - 0x020C
+     - ZONE_CMD
+     - WO
+     - bit 0 read the descriptor of ZONE_INDEX into ZONE_DESC_LO and HI
+       (bits 6:5 of HI give the stored parity); bit 1 write it from them.
+       A write needs ENABLE low. With both bits set only the write is
+       done. The read takes the next slot of its bank ahead of requests, so
+       LO and HI hold the result by the next register access.
+
+A write that needs ENABLE low and finds it high has no effect and sets
+ERROR.CFG. A descriptor read returns the stored word, so an open zone's
+write pointer there is the one from before it was opened until FLUSH.
+
+A conversion is started as follows. Firmware writes
+RELOC_ZONE, RELOC_DEST and RELOC_LINES, then sets START. Converting a
+sequential zone to conventional writes, for each of the first RELOC_LINES
+lines, four PPAs ``{base, off}`` (all ones at or above the write pointer) to
+the page map and advances the cursor; the rest of the zone's page map must
+already read unmapped. At the end the descriptor reads conventional and the
+zone leaves the open-zone table. Converting a conventional zone to sequential
+sends one copy command for each page of the first RELOC_LINES lines, with
+``aux`` the old PPA (all ones where the page was unmapped, which the back end
+fills) and ``ppa`` ``{RELOC_DEST, off}``. At the end the descriptor reads
+sequential, base RELOC_DEST, ``wp`` ``4 * RELOC_LINES``, state FULL when that
+is 2^18 and CLOSED otherwise. Pages of the lines at or above RELOC_LINES
+must be trimmed before the start, so that the zone leaves no mapping behind
+in the page map or the cache.
+
+Reset
+-----
+
+``rst_n`` and ``reg_rst_n`` may change at any time. Each is sampled into its
+own domain and into the other one through a two-flop synchronizer, so a
+reset takes effect within three cycles of the clock concerned. The
+minimum assertion is 8 ``reg_clk`` cycles (40 ns, 32 ``clk`` cycles). Both
+clocks run during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - every core register, the miss table, the open-zone table, the
+       allocator and the namespace table are cleared, and dirty map lines are
+       lost. ENABLE is 0. The tag banks are swept to zero in 256 cycles
+       after release; STATUS.INIT_DONE then rises. Zone descriptors keep their
+       contents. ``fe_req_ready``, ``axi_rready`` and ``axi_bready`` are low
+       from the third ``clk`` edge after the assertion, and ``csr_ack`` from
+       the third ``reg_clk`` edge, until the block can accept again.
+       ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid`` and ``be_valid``
+       are low from the third ``clk`` edge. A register request raised during the reset is
+       performed once after it.
+   * - ``reg_rst_n`` alone
+     - the register crossing is cleared in both domains, and ``csr_ack``
+       is low. Traffic on ``fe_*``, ``be_*`` and ``axi_*`` goes on and
+       register contents are kept. A register access in progress is
+       performed at most once, with the address and data presented; its
+       acknowledge is lost. The host drops ``csr_req`` while ``reg_rst_n``
+       is low.
+   * - both
+     - as ``rst_n`` alone, and the crossing is cleared
+
+``fe_req_ready`` is low until INIT_DONE and ENABLE are both 1. Before a
+planned reset firmware clears ENABLE, waits for IDLE and sets FLUSH, which
+writes back every dirty map line and every open zone's write pointer. After
+any core reset firmware restores the namespace table, MAP_BASE, the free
+queue and the descriptors of zones that were open, and then sets ENABLE.
+
+Loads and drivers assumed
+-------------------------
+
+The constraints drive every input from a ``BUFx2_ASAP7_75t_L`` and load
+every output with 4 fF, which stands for the neighbouring block's flip-flop
+and a short route at chip level.

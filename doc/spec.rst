@@ -1,0 +1,1012 @@
+Euonymus-FTL specification
+==========================
+
+Euonymus-FTL is the only logical-to-physical translator of an NVMe SSD
+controller that serves conventional and zoned namespaces on one drive. It
+accepts one 4 KiB page request a cycle from the front end and reads the zone
+descriptor of every request. Pages of conventional zones are looked up in a
+four-way page-map cache whose misses and dirty lines go to the map DRAM over
+AXI4. Pages of sequential zones get their address from the zone base and write
+pointer, and the write pointer is checked or advanced. A relocation engine
+converts one zone at a time between the two map types while traffic goes on,
+and a hazard tracker holds every request that meets the engine or a pending
+map update.
+
+The block is implemented flat as one level, ``euonymus_ftl``, in ASAP7 at
+800 MHz. At about 50,000 cells and ten macros a flat layout routes quickly, so
+we gain nothing from a hardened partition.
+
+What is seen at the ports and registers is given in *Euonymus-FTL interface*,
+called the interface note below. This document gives the structure behind it
+and the sizes, margins and rules that the RTL, the layout and the testbench
+are built to. A number or rule that the interface note gives is not repeated
+here.
+
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func period
+     - shift period
+     - logic
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - everything except the register half of the crossing
+   * - ``reg_clk``
+     - 5.0 ns
+     - 10 ns
+     - register half of the crossing and its synchronizers
+
+``clk`` is the map DRAM's DFI clock, so fills cross no clock domain.
+``reg_clk`` is asynchronous to it. The two modes are ``func`` and ``shift``.
+In ``shift`` both clock ports are driven at the shift period and ``scan_en``
+is 1. Full scan uses 16 chains, stitched by location after global placement.
+A chain never mixes the two clocks and never ends on the first stage of a
+synchronizer.
+
+Every clock gate is an ``ftl_clock_gate`` (an integrated clock gate whose test
+enable is ``scan_en``). We gate register groups that share one write enable:
+miss-table entries, open-zone table entries, the namespace table, the
+relocation registers, the AXI data registers and the holding registers of the
+register crossing. Synthesis may infer more gates of the same cell.
+
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+ASAP7 scan flip-flops have no asynchronous reset, so every flip-flop in the
+block has a synchronous reset or none. Each raw reset is brought into each
+domain by its own ``ftl_reset_sync`` (two flip-flops, active-high output):
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance input
+     - clock
+     - resets
+   * - ``rst_n``
+     - ``clk``
+     - the core, and the core half of the crossing
+   * - ``rst_n``
+     - ``reg_clk``
+     - the register half of the crossing
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - the register half of the crossing
+   * - ``reg_rst_n``
+     - ``clk``
+     - the core half of the crossing
+
+The register half is therefore reset while either reset is asserted, and so
+is the core half. The crossing's holding registers (address, write data and
+read data) have no reset, because they are only read while the handshake says
+they are stable. Control flip-flops, valid bits and counters are reset.
+Datapath registers are not.
+
+A gated register group that holds a reset flip-flop must see the reset. The
+enable of its ``ftl_clock_gate`` is therefore forced high while its domain's
+reset is asserted. Without this a valid bit in the namespace table or a
+miss-table entry would keep its value through a core reset.
+
+Each reset alone and together
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset alone clears every core control register, the miss table, the
+eviction buffer, the fill register, the open-zone table, the allocator, the
+namespace table, the relocation engine and both halves of the crossing. The
+descriptor banks keep their contents and the tag banks are swept after the
+release (see `FLUSH, ENABLE, init sweep and IDLE`_). The DRAM controller
+is reset with the core, so no AXI transaction survives on either side.
+
+A register reset alone clears both halves of the crossing and nothing else.
+The core keeps its registers and its traffic. A register access that the core
+half had already performed keeps its effect and its acknowledge is lost. One
+that it had not yet seen is not performed.
+
+Both resets together act as a core reset. In every case the port-level
+effect is the one in the interface note (section Reset).
+
+The crossing carries one request level from ``reg_clk`` to ``clk`` and one
+acknowledge level back, each through an ``ftl_sync``. The register half keeps
+no memory of an acknowledged access once it is reset, so ``csr_ack`` falls
+during a core reset even while ``csr_req`` is still high. A ``csr_req`` that is
+high when the crossing leaves reset, after a reset of either kind, is taken as
+a new request and performed once. After a register reset alone the host must
+therefore have dropped ``csr_req``, or an access in progress is performed a
+second time.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+The synchronous resets need both clocks running, which the interface note
+guarantees. A two-flip-flop synchronizer may miss the edge nearest each end of
+the pulse, so it asserts its output within three cycles of its clock and a
+pulse of *n* cycles of that clock gives at least *n* − 2 asserted cycles.
+
+Every reset flip-flop in the core is cleared by one asserted ``clk`` cycle,
+and the pipelines hold no state that needs more (their valids are reset and
+the macros need no reset). The register half likewise needs one asserted
+``reg_clk`` cycle.
+
+The handshake sets the length. When the core half leaves reset it must see
+the request level already cleared by the register half, or a request from
+before the reset crosses a second time. The register half is cleared at the
+latest four ``reg_clk`` cycles (20 ns) after the assertion, three for its
+synchronizer and one for the reset edge. The core half leaves reset at the
+earliest one ``clk`` cycle after the release. A pulse must therefore last at
+least 20 ns minus 1.25 ns, which is four ``reg_clk`` cycles. The opposite
+order needs less, because the core half always leaves reset first and sees
+the register half still in reset.
+
+The minimum of eight ``reg_clk`` cycles in the interface note doubles this.
+It gives every ``reg_clk`` synchronizer at least six asserted cycles and every
+``clk`` synchronizer at least 30. When the clocks run at the shift period the
+same eight ``reg_clk`` cycles apply. In ``shift`` the scan flip-flops take
+their scan input, so a reset has no effect while ``scan_en`` is 1.
+
+
+Data formats
+------------
+
+The request, the translated request, the status codes, the zone descriptor
+and the map line in DRAM are given in the interface note. The block adds
+these internal formats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - bits
+     - content
+   * - GPN
+     - 30
+     - zone (29:18) and page offset (17:0), formed in IN
+   * - line key
+     - 28
+     - ``GPN[29:2]``, the hazard key of a page request on either path
+   * - set index
+     - 8
+     - ``GPN[9:2]``
+   * - page in line
+     - 2
+     - ``GPN[1:0]``
+   * - tag word
+     - 32
+     - tag ``GPN[29:10]`` (19:0), valid (20), dirty (21), zero above
+
+The PLRU state is three bits a set, held in flip-flops (768 in all).
+
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - ingress
+     - ``ftl_ingress``
+     - skid buffer on ``fe_*``, decode, namespace lookup, range check, GPN
+   * - zone descriptors
+     - ``ftl_zone_desc``
+     - two descriptor banks (even and odd zones), write queue, parity
+   * - dispatcher
+     - ``ftl_dispatch``
+     - path choice, statuses known at ZD, bank slot schedule
+   * - hazard tracker
+     - ``ftl_hazard``
+     - compare at ZR, holds, reservation, replay selection
+   * - page-map cache
+     - ``ftl_map_cache``
+     - tag and data banks, hit and miss, forwarding, PLRU, fills, eviction
+       buffer
+   * - miss table
+     - ``ftl_miss_table``
+     - ``MISS_DEPTH`` entries, AXI reads, waiting and held requests, age order
+   * - zone map
+     - ``ftl_zone_map``
+     - open-zone table and the write-pointer loop
+   * - allocator
+     - ``ftl_alloc``
+     - next PPA for conventional writes, free-superblock queue
+   * - relocation
+     - ``ftl_reloc``
+     - one zone's conversion behind a cursor
+   * - AXI manager
+     - ``ftl_axi``
+     - AR and R for fills, AW, W and B for evictions and relocation lines
+   * - egress
+     - ``ftl_egress``
+     - ``be_*`` register and its FIFO
+   * - registers
+     - ``ftl_csr``, ``ftl_csr_cdc``
+     - register file in the core domain, crossing from ``reg_clk``
+
+The wrappers are ``ftl_sram_256x128``, ``ftl_sram_256x32``,
+``ftl_sram_2048x39``, ``ftl_clock_gate``, ``ftl_sync`` and
+``ftl_reset_sync``.
+
+Stages
+~~~~~~
+
+Edges are counted from the edge that accepts a request into the skid buffer
+(edge 0). Each stage's register is loaded at the edge in the second column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edge
+     - cache path
+     - zone path
+   * - IN
+     - 1
+     - decode, namespace lookup, range check, GPN
+     - same
+   * - ZR
+     - 2
+     - descriptor bank read issued, hazard compare, reservation check, hold
+     - same
+   * - ZD
+     - 3
+     - descriptor registered, parity check, path choice, early statuses
+     - same
+   * - CR / ZW
+     - 4
+     - the four tag and four data banks are read at the set index
+     - open-zone lookup registered
+   * - CC / ZL
+     - 5
+     - tag compare, way and page select, forwarding, write merge, miss
+     - write-pointer loop, PPA formed
+   * - OUT
+     - 6
+     - ``be_*`` register loaded
+     - same
+   * - WB
+     - 7
+     - merged line and tag word written (writes, trims and bank operations)
+     - none
+
+The OUT register is the ``be_*`` output register itself whenever the egress
+FIFO is empty. It stands at the east edge, and the cycle from CC or ZL to it
+carries the result across the die. ``be_valid`` is then sampled high at edge
+7, which is exactly the latency limit. A register of any kind added between
+CC or ZL and the port breaks that limit.
+
+The limit therefore holds for a request that waits nowhere. Each cycle that a
+request spends in IN while ZR serves a replay or a copy slot or while no
+miss-table entry is free for it, at ZR for a descriptor write to its bank, or
+in ZD for a bank slot adds one cycle. A read
+accepted one cycle after a conventional write to the same set waits in ZD for
+the write's WB slot and is sampled at edge 8. The latency figures are
+therefore measured in phases of read hits alone and of zone-mapped requests
+alone.
+
+The path is chosen in ZD, once, and kept while the request waits there.
+Conventional pages, and pages of the zone under conversion on the
+conventional side of the cursor, take the cache path.
+Sequential pages take the zone path. A request whose status is known in ZD
+(RANGE, INVALID, DESC_PARITY, ZONE_BUSY and the zone-state errors that need
+no write pointer) takes the zone path as a bubble and carries its status to
+OUT. Bank operations (fills, invalidates, flush steps, relocation lookups)
+enter at CR ahead of a cache-path request in ZD, which then waits. A
+zone-path request never waits in ZD, and a request that is stopped at ZR
+reads its descriptor again in the cycle it passes, so every request reaches
+ZW within two cycles of its last descriptor read.
+
+Bank schedule
+~~~~~~~~~~~~~
+
+Each bank has one port. A write-type operation (write, trim, fill, invalidate,
+flush step) that enters CR at cycle *t* writes at *t* + 3, so nothing may
+enter CR at *t* + 3. The dispatcher holds a cache-path request in ZD when the
+next cycle's bank slot is such a write. Reads therefore run one a cycle and
+writes one every two cycles, with their reads and writes on alternate slots.
+
+A lookup in CC at cycle *c* takes, per way, the line and tag word of a
+write-type operation on the same set and way that is in OUT (it entered CR at
+*c* − 2) or in WB (it entered CR at *c* − 3). An operation that entered CR
+one cycle earlier is still in CC and will be in OUT at *c* + 1, so the
+operation one behind it sees it in OUT. One that entered four or more cycles
+earlier has written the banks. This covers every distance, so writes to a
+cached line are never holds.
+
+The wrappers follow the kit macros: read data appears after the edge that
+samples ``ce`` with ``we`` low, a write cycle leaves the old word on the
+output, and the output is unknown after a cycle with ``ce`` low. No stage
+uses read data unless the previous cycle was a read of that bank.
+
+
+Hazard tracker
+--------------
+
+Keys and holds
+~~~~~~~~~~~~~~
+
+A page request on either path is keyed by its line key. Zone reset and zone
+finish are keyed by their zone, which is compared with bits 27:16 of each line
+key. In ZR every request is compared with:
+
+- every valid miss-table entry (primaries, waiters, held and failed entries)
+- every eviction-buffer entry until its write response
+- the line that the relocation engine has claimed
+
+A match holds the request. It takes a miss-table entry marked held, waiting on
+the entry, eviction entry or claim that it matched, and leaves the pipeline.
+Requests in ZD to WB are not compared, because forwarding serves hits and the
+compare at CC serves misses (see `Miss table`_).
+
+A zone reset or finish drains. While one is between ZD and the write of its
+descriptor, ZR passes no request. Zone operations are rare, so we stall all
+traffic rather than only that zone's.
+
+Reservation
+~~~~~~~~~~~
+
+Let *F* be the free miss-table entries and *P* the requests that may still
+need one at CC (every request in ZD, and cache-path requests in CR and CC).
+A new request passes ZR, or is held there, only while *F* > *P* + 1.
+Otherwise it waits in the IN register.
+
+Derivation. We show that *F* − *P* ≥ 1 at every edge while the relocation
+engine is not using an entry:
+
+- a new request passes or is held only from *F* − *P* ≥ 2, and either way
+  *F* − *P* falls by exactly one
+- a miss at CC takes an entry and leaves *P*, so *F* − *P* is unchanged
+- a hit, a zone-path choice or a completion leaves *P* and raises *F* − *P*
+- a replay frees its own entry as it enters ZD, so *F* − *P* is unchanged
+
+Every request that reaches CC therefore finds an entry, and one entry is
+left for the relocation engine's lookup, which may take the last one. While it
+holds that entry *F* − *P* ≥ 0, so requests already past ZR still find
+entries. The check is one compare of two counters that are kept as registers.
+
+Replay
+~~~~~~
+
+Every held or waiting entry replays through ZR, so the descriptor and the
+cursor are read again and the path is chosen afresh. The miss table presents
+its oldest ready entry in a register. ZR serves replays first, then the
+relocation engine's copy slots (see `Egress`_), then the IN register. An
+entry is ready when its condition is met and no older valid entry has the
+same key. The conditions are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - ready when
+   * - primary
+     - its fill has been written at WB
+   * - waiter
+     - its primary's fill has been written at WB
+   * - held on an eviction entry
+     - that entry's write response has returned
+   * - held on the claim
+     - the claim is released
+   * - held on another entry
+     - that entry has been freed
+   * - failed
+     - at once (see `Miss table`_)
+
+A replay is compared only with entries older than its own and with the
+eviction buffer and the claim. A younger entry on the same line is waiting
+behind it and must not hold it. A replay that is held again keeps its entry
+and its age. A replay that passes frees its entry as it enters ZD, so its own
+entry counts as free in the reservation check.
+
+Ordering
+~~~~~~~~
+
+The outcome where requests meet is fixed in the interface note (section
+Ordering). The block meets it as follows:
+
+- From ZR to OUT the pipeline keeps its order, and the egress keeps it too.
+- A request that meets any entry on its line is held behind it, and entries
+  replay oldest first, so requests to one line leave in arrival order.
+- A hit passes a miss on another line, so order across lines is free.
+- Zone operations drain, and the write-pointer loop handles one zone's writes
+  and appends in order.
+
+
+Miss table
+----------
+
+The miss table has ``MISS_DEPTH`` entries. Each holds its kind (primary,
+waiter, held or failed), its key, what it waits on, its age row and the whole
+request as it left IN, so that it can replay through ZR. The request fields
+dominate, which is why ``MISS_DEPTH`` moves the cell count more than any other
+parameter.
+
+A miss at CC is compared with the primary entries, including one allocated at
+the edge before. A match makes the request a waiter with no AXI read. Else it
+is compared with the eviction buffer, including a line that enters it in the
+same cycle. A match holds the request on that eviction entry, and it replays
+after the write response, because AXI does not order a read behind a write
+with another ID. Else the request becomes a primary and its AXI read is sent
+with the entry index as its ID.
+
+An AXI error response on a fill caches nothing and marks the primary and its
+waiters failed. A failed entry takes a ZR slot like a replay, but is neither
+compared nor looked up, and leaves through OUT with DRAM_ERROR. It therefore
+completes with that status whatever the cursor has done since.
+
+``MISS_DEPTH`` is planned at 16 and may be set from 9 to 24 once synthesis
+gives the area. One entry is kept for relocation, so host traffic has
+``MISS_DEPTH`` − 1 reads outstanding at most, and the sign-off goal of eight
+outstanding reads needs at least 9.
+
+
+Fills, victims and eviction buffer
+----------------------------------
+
+The R beat of a fill is held in the fill register, and ``axi_rready`` is low
+while that register is full. The fill enters CR when the bank slot is free and
+an eviction-buffer entry is free, and it reserves that entry. In CR it reads
+the tag words and lines of the set. In CC it picks the victim:
+
+- an invalid way first
+- else the PLRU way among those with no write-type operation on that set in
+  OUT or WB (at most two ways are excluded)
+
+A dirty victim moves into the reserved eviction entry with its line and
+address. In WB the fill writes the new line and its tag word (valid, clean),
+and updates the PLRU state. The fill register sits at the centre of the data
+banks and drives the write data of all four, with only the victim's write
+enable high. The primary and its waiters become ready after WB.
+
+The eviction buffer has two entries. Each sends its AW, then its W beat, and
+waits for the write response, which frees it. FLUSH uses the same entries.
+
+
+Zone path
+---------
+
+Descriptors
+~~~~~~~~~~~
+
+``ftl_zone_desc`` holds even zones in ``u_zone0`` and odd zones in
+``u_zone1``. ZR reads the bank of the request's zone. Descriptor writes come
+from the zone map (open, full, reset, finish), the relocation engine's end,
+FLUSH and a ZONE_CMD write. They wait in a queue of four and take their bank
+ahead of ZR, which then stalls one cycle if it needs that bank. Parity is
+computed on every write and checked in ZD. A ZONE_CMD read uses a cycle in
+which ZR does not read that bank.
+
+Open-zone table
+~~~~~~~~~~~~~~~
+
+The open-zone table has 32 entries of zone, base, write pointer and state, in
+flip-flops. ZW looks the request's zone up and registers the entry index, its
+contents and a flag that says whether ZL is working on the same zone in that
+cycle. A write or append to a zone that has no entry allocates one in ZL and
+queues a descriptor write of state OPEN. The table's write pointer wins over
+the descriptor's.
+
+When a zone's write pointer reaches the end of the zone, its descriptor is
+written FULL and the entry stays valid, marked as retiring, for four cycles
+after that write. A request that read the old descriptor is in ZW or ZL by
+then and still finds the entry. Zone reset and finish drain (see
+`Keys and holds`_), write the descriptor and free the entry.
+
+Write-pointer loop
+~~~~~~~~~~~~~~~~~~
+
+Back-to-back appends to one zone run one a cycle, so ZL is a single-cycle
+loop. It takes the write pointer from the registered entry, or from its own
+result of the previous cycle when the same-zone flag is set, checks it,
+increments it and writes it back. It also forms the PPA ``{base, offset}``
+and the status. The same-zone compare is made one stage early in ZW, so the
+loop holds only a two-way multiplexer, the incrementer and compare, and the
+entry write. An allocation in ZL counts as an update, so the request behind it
+takes the new entry through the same bypass.
+
+
+Allocator
+---------
+
+``ftl_alloc`` holds the current superblock, the next page in it, and the
+free-superblock queue that FREE_SB fills. A conventional write that hits at CC
+takes ``{superblock, page}`` and the page advances. The next superblock is
+taken from the queue ahead of need, so a PPA is ready every cycle. A write
+that finds the superblock used up and the queue empty completes with NO_SPACE
+as the interface note describes. A write that misses takes no PPA until it
+hits on its replay, so PPAs are handed out in CC order.
+
+
+Relocation engine
+-----------------
+
+START takes a snapshot of zone, direction, destination and line count. From
+then on the dispatcher answers ZONE_BUSY to writes, appends, trims, zone
+resets and zone finishes on that zone, and translates its reads by the cursor.
+The cursor counts converted lines. A read whose line index (``GPN[17:2]``)
+is below the cursor uses the new map type and one at or above it the old
+type. A read of the claimed line is held at ZR. While the engine is busy the
+dispatcher takes the zone's sequential parameters from the snapshot (base and
+write pointer when converting to conventional, destination and the converted
+length when converting to sequential), not from the descriptor.
+
+A conversion to conventional first sends a zone query through the zone path.
+It enters behind any write or append that passed ZR before START, and the
+loop's bypass gives it their effect, so its base and write pointer are final.
+
+Claim and drain
+~~~~~~~~~~~~~~~
+
+Each line is converted in three steps:
+
+1. Claim. The line becomes a pending map update, and every new request to it
+   is held at ZR.
+2. Drain. The engine waits until no in-flight entry on the line is older than
+   the claim. This covers pipeline stages, primaries, waiters, eviction
+   entries and requests held on other keys. Requests held on the claim itself
+   are excluded, since they wait for the engine.
+3. Convert, advance the cursor and release the claim. The requests held on the
+   claim then replay through ZR and take the new path.
+
+Sequential to conventional
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each line the engine issues an invalidate through CR, CC and WB. If the
+tag hits, the tag word is written invalid and a dirty copy is dropped, because
+the map line is rewritten next. The engine then waits again for any eviction
+entry on the line. A fill of another line in the set may have evicted it
+between the drain and the invalidate, and AXI does not order that write with
+the engine's own. It then writes the four PPAs ``{base, offset}``, all ones at
+or above the write pointer, to the map DRAM and advances the cursor when the
+write response returns.
+
+Conventional to sequential
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each line the engine sends one relocation lookup through CR and CC. It
+follows the miss rules of a request and uses the kept miss-table entry on a
+miss. The four PPAs of the line go into the engine's copy buffer, and each
+copy command leaves through OUT in a slot that ZR gives it (see `Egress`_).
+The engine then invalidates the line, dropping dirty data, and advances the
+cursor once the four copy commands have reached OUT. A read that later takes
+the zone path to a destination page therefore leaves after that page's copy
+command.
+
+End
+~~~
+
+After the last line the engine queues the descriptor write given in the
+interface note, and a conversion to conventional also frees the zone's
+open-zone entry. The busy flag clears four cycles after the descriptor write.
+A request that read the old descriptor reaches ZD by then and still uses the
+snapshot.
+
+The engine starts its first step only after the init sweep. A core reset
+during a conversion leaves the descriptor of the old type and the DRAM map
+partly rewritten, and firmware starts the conversion again.
+
+
+FLUSH, ENABLE, init sweep and IDLE
+----------------------------------
+
+After a core reset the init sweep writes a zero tag word to every set of all
+four tag banks at once, one set a cycle, and clears the PLRU state.
+STATUS.INIT_DONE then rises. The sweep writes the banks directly and owns them
+while it runs. The project's own macro models write whole words, because the
+kit's models OR each write into the old word and would never clear a bit.
+
+``fe_req_ready`` stays low until INIT_DONE and ENABLE are both 1. Clearing
+ENABLE stops acceptance, and requests already inside complete.
+
+IDLE is 1 when the sweep is done and nothing is in flight: no request in IN
+to WB, an empty miss table and eviction buffer, an empty fill register, no
+AXI transfer outstanding, an empty egress, an empty descriptor write queue and
+no conversion running. IDLE is 0 while the sweep runs, so a FLUSH written then
+sets ERROR.CFG. A flush step on a set that is not yet swept would otherwise
+write a random dirty line over a real map line.
+
+FLUSH runs one bank operation for each set and way through CR, CC and WB. A
+valid dirty way moves to the eviction buffer and its tag word is written
+clean. Then each open-zone entry's write pointer and state are written to its
+descriptor. FLUSH_BUSY clears when every write response has returned and the
+descriptor write queue is empty.
+
+
+Egress
+------
+
+Every result leaves through OUT, so the egress has one source and needs no
+arbitration. A failed miss-table entry uses the ZR slot of its replay. A copy
+command uses a copy slot, an empty slot that ZR sends down the pipeline when
+the engine has a copy waiting and no replay is ready. At OUT the slot takes
+the next copy command from the engine's buffer. Copy commands thus never wait
+for a gap that a full-rate stream would not leave, and they never push a
+result out of its place.
+
+``be_ready`` drives the hold enable of the ``be_*`` register and the FIFO's
+read directly, through one multiplexer level, which keeps the port registered
+and still allows one transfer a cycle. When the register is refused, results
+go into a FIFO, and ZR gives out no slot while the FIFO is not empty. That
+flag is registered, so the FIFO must take the result that arrives at the first
+refused edge and the four whose slots had already left ZR. It therefore has
+five entries. A copy slot counts as one slot, which is why a lookup does not
+reserve its four slots at once (that would need eight entries). The FIFO
+keeps pipeline order, and the OUT register loads from OUT directly only while
+the FIFO is empty.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - wrapper
+     - macro
+     - words x bits
+     - size (um)
+     - power for static drop
+     - use
+   * - ``u_data0`` to ``u_data3``
+     - ``ftl_sram_256x128``
+     - ``fakeram_256x128``
+     - 256 x 128
+     - 16.72 x 84.0
+     - 2.5 mW each
+     - map lines, one bank per way
+   * - ``u_tag0`` to ``u_tag3``
+     - ``ftl_sram_256x32``
+     - ``fakeram7_256x32``
+     - 256 x 32
+     - 8.36 x 42.0
+     - 0.8 mW each
+     - tag words, one bank per way
+   * - ``u_zone0``, ``u_zone1``
+     - ``ftl_sram_2048x39``
+     - ``fakeram7_2048x39``
+     - 2048 x 39
+     - 20.33 x 166.6
+     - 3.0 mW each
+     - zone descriptors, even and odd zones
+
+The data and tag wrappers are instantiated in ``ftl_map_cache`` and the zone
+wrappers in ``ftl_zone_desc``. Each wrapper holds its macro as ``u_macro``.
+Every macro has its pins on its left edge on M4 and obstructs M1 to M4 only,
+so M5 to M7 route over it.
+
+The macros have typical Liberty only (218 ps clock to output, 50 ps setup and
+hold). We apply a 10% derate to timing through them at every corner, and
+every figure that rests on their timing or power is an estimate.
+
+
+Floorplan and clocking
+----------------------
+
+Outline
+~~~~~~~
+
+The outline is a 3:2 rectangle standing upright, its long side running north
+to south, at 56% utilization of the area that macros and halos leave free.
+The zone banks are 166.6 um tall and must stand upright unrotated, because
+rotating them would put their M4 pins on a horizontal edge. A landscape
+rectangle of the same area is about 144 um high and cannot hold them.
+
+The first estimate, from Liberty look-ups, is about 8,000 um² of standard
+cells. Halos are 2 um on a macro's pin edge, for pin access, and 1 um on its
+other edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um²)
+   * - data banks, 4 x 1,404.5
+     - 5,617.9
+   * - tag banks, 4 x 351.1
+     - 1,404.5
+   * - zone banks, 2 x 3,387.0
+     - 6,774.0
+   * - halos
+     - 2,793.6
+   * - free area, 8,000 / 0.56
+     - 14,285.7
+   * - core
+     - 30,875.6
+
+A core of 2:3 (width to height) with that area is about 144 x 215 um. The
+hold buffers at the macro inputs and the scan flip-flops are part of the cell
+area. The outline is fixed at RTL freeze from the measured cell area of that
+netlist, by the same sum, and never grows afterwards.
+
+Macros
+~~~~~~
+
+Macros are placed by the data flow. Orientations are R0 or MY only, so pins
+stay on a vertical edge.
+
+- The eight cache banks form one cluster around the hit logic, with their
+  pin edges facing it, so the tag compare and way select sit at the macro
+  pins. Data banks stand two high on each side of the hit logic, and the tag
+  banks stand in columns beside them, two by two. Two data banks with their
+  halos take about 172 um of the core's height, which leaves a band along
+  the north edge for the AXI manager.
+- Where a bank's pin edge faces the back of another bank, its pins escape into
+  the channel between them and cross that bank on M5 to M7.
+- The fill register sits at the centre of the data banks, because a fill
+  drives the write port of all four.
+- The zone banks stand near the west edge beside the dispatcher, with their
+  pin edges facing east.
+- About 824 macro inputs need hold buffers at the fast corner (two to five
+  each, since the macros ask 50 ps of hold). Each pin channel is sized for
+  them.
+- Edges without pins abut the core edge or another macro at the halo.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - count
+   * - north
+     - ``axi_*``
+     - 686
+   * - west
+     - ``fe_*``
+     - 130
+   * - east
+     - ``be_*``
+     - 130
+   * - south
+     - ``csr_*``, clocks, resets, ``scan_*``
+     - 120
+
+The north edge carries about one pin every 0.21 um, so the AXI manager, its
+data registers, the miss table and the eviction buffer sit along it. The
+front-end pins share the west edge with the zone banks and stand south of
+them, beside the ingress. The team's pin order is written out with the
+hand-off views.
+
+Clocks, power and layers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk`` tree balances the ten macro clock pins against the flip-flops,
+with the clock gates inside the tree. The ``reg_clk`` tree serves the register
+half of the crossing near the south edge. ``scan_en`` gets its own buffer
+tree.
+
+Signals route on M1 to M7. M8 and M9 carry only power. The grid has M1 and M2
+rails, straps on M5, M6 and M7, and an M8 and M9 mesh with the block's power
+pins on M9. The macros' M4 power pins are joined by M5 straps over each macro.
+The block is flat, so the whole static-drop limit of 2% per rail is its own.
+We hold static drop to 1.9% at 800 MHz, because the grid is frozen for the
+832 MHz revision and logic power rises 4% there (1.9% x 1.04 = 1.98%).
+
+
+Timing budgets
+--------------
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF. Timing uses
+5% OCV (0.95 early, 1.05 late), 30 ps setup and 10 ps hold uncertainty, and
+the macro derate above. Port budgets are referred to the mean clock arrival
+at the port registers, so the tree's insertion delay is not charged to them.
+They stay fixed in ps when the clock rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - external delay
+     - left inside at 800 MHz
+     - left inside at 832 MHz
+   * - ``fe_*``
+     - west
+     - 500 ps
+     - 720 ps
+     - 672 ps
+   * - ``be_*``
+     - east
+     - 560 ps
+     - 660 ps
+     - 612 ps
+   * - ``axi_*``
+     - north
+     - 650 ps
+     - 570 ps
+     - 522 ps
+   * - ``csr_*``
+     - south
+     - 2 ns of ``reg_clk``
+     - 2,970 ps
+     - 2,970 ps
+   * - ``scan_in``, ``scan_out`` (shift)
+     - south
+     - 4 ns of the shift clock
+     - 5,970 ps
+     - 5,970 ps
+
+The inside figure is the period less the external delay and the setup
+uncertainty. The minimum external delay is 0 ps. Each port path is one
+flip-flop and its wire. The longest is ``axi_wready`` into the hold enables of
+the 290 W register bits, which needs a buffer tree of three or four levels.
+``scan_en`` is held constant in each mode (1 in ``shift``, 0 in ``func``) and
+has no budget.
+
+The named one-cycle paths are these:
+
+- CC, from the tag and data bank outputs (218 ps, 240 ps derated) through the
+  compare, page select, way select and forwarding multiplexer to the CC
+  register. The page is selected in each way before the way select, because
+  the page bits are known from CR.
+- ZR, the compare of one key against ``MISS_DEPTH`` entries, the eviction
+  buffer and the claim. At ``MISS_DEPTH`` 24 the estimate leaves about 220 ps
+  of slack at 800 MHz.
+- ZL, the write-pointer loop.
+- WB, from the fill register to the write data of all four data banks.
+
+Exceptions
+~~~~~~~~~~
+
+Every exception has its reason in the constraints:
+
+- ``rst_n`` and ``reg_rst_n`` are asynchronous and end only on the first
+  stages of their synchronizers, so paths from them are false.
+- Paths from a holding register of the crossing into the other domain are
+  bounded at one period of the capturing clock, with data path delay only,
+  because the handshake holds the register stable for at least two of those
+  periods. The same bound applies to the request and acknowledge levels into
+  the first stages of their ``ftl_sync``.
+- In ``func`` the scan ports carry no data, so paths to ``scan_out`` and from
+  ``scan_in`` are false there.
+
+Repair target and Vt mix
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The later 832 MHz revision is a timing ECO on the routed 800 MHz database.
+It may change at most 3% of instances, about 1,500, and its period is
+1.202 ns, 48 ps shorter. At about seven changes per failing path an ECO fixes
+about 250 endpoints, far fewer than a layout repaired only to 1.25 ns leaves
+within 48 ps. The 800 MHz flow therefore repairs setup against 1.20 ns, while
+the sign-off constraints stay at 1.25 ns.
+
+LVT is the base flavour and SLVT is used where repair needs it. The SLVT cap
+is 35% of cells. The ECO's 1,500 changes can move at most 3% of cells to SLVT,
+so the 800 MHz layout stops at 32%, leaving those three points to the ECO. A
+lower cap at 800 MHz would strand points that the ECO can never use.
+
+
+Verification plan
+-----------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+A reference model is written from this specification and the interface note
+before the RTL. It keeps the namespace table, descriptors, open zones, the
+allocator, the page map and the relocation cursor at transaction level. For
+each accepted request it predicts the translated request, and for each AXI
+write the map line that DRAM must hold. It makes no cycle predictions, since
+order across lines is free.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The hazard and replay rules are model-checked in Murphi before
+``ftl_hazard`` and ``ftl_miss_table`` are written. ``make model`` runs the
+models outside CI. There are two:
+
+- A message model of requests, fills, evictions, write responses and the
+  relocation claim. A message that a state does not expect is an error, and
+  the DRAM answers reads and writes of different IDs in any order.
+- A pipeline model, cycle by cycle, with ZR, ZD, CR, CC, OUT and WB, the miss
+  table, the eviction buffer, the cursor and only the stalls and bypasses
+  stated here.
+
+Both run at the smallest size at which requests collide: one set of two ways,
+three lines that map to it, a miss table of three entries (one kept for
+relocation), one eviction entry, a two-line zone under conversion and three
+requests. They check ownership (a line is valid in at most one way and has one
+newest copy), data (every read returns the latest write's PPA), order
+(requests to one line complete in arrival order) and deadlock. The fixes of
+R1 to R5, S1, S2, S4 to S6, F5 and F6 in the review table each have a switch
+in the models, and turning one off must give a counterexample. Every
+counterexample becomes a testbench test. The models leave out the zone
+path's loop, the allocator, the register port and the back end's ready,
+which the testbench covers.
+
+Testbench
+~~~~~~~~~
+
+The self-checking top-level testbench is written from this specification and
+the interface note, not from the RTL. Its protocol models are:
+
+- a front end that drives random valid gaps and holds data stable while
+  refused
+- a back end with random ``be_ready`` that checks every result against the
+  reference model, in arrival order per line
+- a map DRAM that reorders reads across IDs, may answer a read before an
+  earlier write to the same address, delays write responses, can inject error
+  responses, and flags a W beat sent before its AW
+- a register host that runs the four-phase handshake and checks it
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+   * - ``+test=workload``
+     - phases of read hits, zone-mapped requests, same-zone appends,
+       conventional write hits and misses for the FIGURE lines, then mixed
+       traffic for the power activity, then random back-end stalls
+   * - ``+test=cache``
+     - write then read and write then write of one line at every distance,
+       four misses to one line, fills on the set of an in-flight write,
+       a miss on a line in the eviction buffer, random stress on a small
+       address space
+   * - ``+test=miss_table``
+     - full table with misses in the pipeline, a table full of waiters on one
+       line, replay order, error responses, relocation during a full table
+   * - ``+test=reloc``
+     - both directions under traffic, appends at the cursor line, lines
+       cached and dirty, requests held on the claim, a stale dirty line
+       evicted between the drain and the invalidate, a conversion under
+       full-rate read hits
+   * - ``+test=zone``
+     - every opcode and status, the open-zone limit, same-zone appends, a
+       write to a zone whose last page was just written while fills hold the
+       cache path, zone reset and finish under traffic
+   * - ``+test=reset``
+     - each reset alone in mid-traffic, at the minimum length, and together,
+       from a random start state, in each cycle of a register transfer, an
+       access in the first cycle after each reset, every namespace invalid
+       after a core reset, FLUSH and START during the init sweep
+   * - ``+test=flush``
+     - appends, FLUSH, reset, restore, append, and a reset without FLUSH that
+       keeps ``fe_req_ready`` low until ENABLE
+
+Assertions in the bench check that a line is valid in at most one way of its
+set and that no AXI read is sent for a line whose write is outstanding.
+
+FIGURE lines
+~~~~~~~~~~~~
+
+The workload run prints these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIGURE
+     - meaning
+     - bound
+   * - ``read_hit_pages_per_kcycle``
+     - read hits completed per 1,000 cycles, sustained
+     - at least 990
+   * - ``zone_pages_per_kcycle``
+     - zone-mapped reads and writes per 1,000 cycles
+     - at least 990
+   * - ``same_zone_append_pages_per_kcycle``
+     - back-to-back appends to one zone per 1,000 cycles
+     - at least 990
+   * - ``conv_write_pages_per_kcycle``
+     - conventional write hits per 1,000 cycles
+     - at least 495
+   * - ``misses_in_flight_max``
+     - most AXI reads outstanding from host traffic
+     - the outstanding limit of the interface note
+   * - ``hit_latency_cycles``
+     - longest latency in the read-hit phase
+     - the latency limit of the interface note
+   * - ``zone_latency_cycles``
+     - longest latency in the zone-mapped phase
+     - the latency limit of the interface note
+
+The throughput bounds allow for the ramp at each end of a 1,000-cycle window.
