@@ -1,0 +1,57 @@
+{
+  "top": "euonymus_ftl",
+  "files": [
+    "rtl/ftl_pkg.sv",
+    "rtl/ftl_sync.sv",
+    "rtl/ftl_reset_sync.sv",
+    "rtl/ftl_clock_gate.sv",
+    "rtl/ftl_sram_256x128.sv",
+    "rtl/ftl_sram_256x32.sv",
+    "rtl/ftl_sram_2048x39.sv",
+    "rtl/ftl_csr.sv",
+    "rtl/ftl_csr_cdc.sv",
+    "rtl/ftl_ingress.sv",
+    "rtl/ftl_zone_desc.sv",
+    "rtl/ftl_dispatch.sv",
+    "rtl/ftl_hazard.sv",
+    "rtl/ftl_miss_table.sv",
+    "rtl/ftl_map_cache.sv",
+    "rtl/ftl_zone_map.sv",
+    "rtl/ftl_alloc.sv",
+    "rtl/ftl_reloc.sv",
+    "rtl/ftl_axi.sv",
+    "rtl/ftl_egress.sv",
+    "rtl/euonymus_ftl.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "reg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "euonymus_ftl_tb",
+    "files": [
+      "tb/ftl_ref_model.sv",
+      "tb/ftl_axi_dram.sv",
+      "tb/ftl_be_sink.sv",
+      "tb/ftl_csr_master.sv",
+      "tb/ftl_fe_driver.sv",
+      "tb/euonymus_ftl_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/ftl_ref_model.sv",
+  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_2048x39"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
