@@ -1,0 +1,276 @@
+Euonymus-FTL floorplan
+======================
+
+The ten SRAMs stand in one band across the core, and the logic fills the
+channels between them and two thin strips north and south of the band. The
+two zone banks sit at the west edge with their pins facing east, towards the
+dispatcher. East of them the eight cache banks form one cluster around the hit
+logic, with every pin edge facing it. The height of the band is set by two
+data banks stacked, and its width by the ten banks side by side with their
+channels. The outline follows from the measured cell area at 56% utilization
+of the area that macros and halos leave free.
+
+.. image:: layout.png
+   :width: 50%
+
+Outline
+-------
+
+The core is sized on the synthesized netlist, with every flop counted as its
+scan twin (SDFHx1 is 1.25 times as wide as DFFHQNx1). We then need a free area
+of the cell area over 0.56, plus the macros with their halos. The layout
+script repeats this sum on each new netlist until RTL freeze, when the outline
+is written into the flow's settings and never grows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um²)
+   * - synthesized cells, scan flops included
+     - 5,484.9
+   * - free area, 5,484.9 / 0.56
+     - 9,794.5
+   * - zone banks with halos, 2 x 21.41 x 167.68
+     - 7,180.0
+   * - data banks with halos, 4 x 17.80 x 85.08
+     - 6,057.7
+   * - tag banks with halos, 4 x 9.44 x 43.08
+     - 1,626.8
+   * - core
+     - 24,659.0
+
+The band sets the least core width. It holds the macros (2 x 20.33 um of zone
+banks, 2 x 8.36 um of tag banks and 2 x 16.72 um of data banks), twelve halo
+edges of 0.54 um, three pin channels of 4.32 um, the 5.4 um channel east of
+the zone banks, the 16.2 um hit channel and 2.16 um at the east edge, 134.02
+um in all. At that width the core must be 184.0 um high, which rounds up to
+682 rows. The core is therefore 134.03 x 184.14 um (2,482 sites by 682 rows),
+and the die adds four rows (1.08 um) on each side, 136.19 x 186.30 um. These
+figures come from the trial netlist and move with the RTL until the freeze.
+
+The ratio of height to width is 1.37, not the 1.5 that *Euonymus-FTL
+specification* (Floorplan and clocking) gives. Its first estimate was
+8,000 um² of cells, while the RTL measures 5,500 um² with scan, so the
+macros and their halos take 60% of the core and the band sets the width.
+Holding the ratio at 1.5 would need a core 201 um high and drop the
+utilization to 45%. We keep the utilization, because the block is priced by
+its area, and the ratio rises towards 1.5 as the cell area grows (about
+1.47 at 6,500 um²).
+
+Macros
+------
+
+All macros are placed by script from the data flow, found by instance name,
+and fixed before the rows are cut. Every macro keeps a halo of 0.54 um (two
+rows) free of rows on each edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - pins face
+     - lower left (um)
+   * - ``u_zone0``
+     - MY
+     - east
+     - 1.62, 11.86
+   * - ``u_zone1``
+     - MY
+     - east
+     - 27.35, 11.86
+   * - ``u_tag0``, ``u_tag1``
+     - MY, R180
+     - east
+     - 54.16, 94.46 and 54.16, 51.38
+   * - ``u_data0``, ``u_data1``
+     - MY, R180
+     - east
+     - 67.92, 94.46 and 67.92, 9.38
+   * - ``u_data2``, ``u_data3``
+     - R0, MX
+     - west
+     - 101.92, 94.46 and 101.92, 9.38
+   * - ``u_tag2``, ``u_tag3``
+     - R0, MX
+     - west
+     - 124.04, 94.46 and 124.04, 51.38
+
+- The zone banks are neither rotated nor flipped top to bottom. A rotation
+  would put their M4 pins on a horizontal edge. Their read data leave at the
+  south half of the east edge, where the dispatcher sits, and their address
+  pins at the north end, near the ingress.
+- The lower bank of each cache column is flipped top to bottom (R180, MX), so
+  that the read data of all eight cache banks leave near the middle of the
+  band. The tag compare, way select and PPA select of the CC stage are drawn
+  there, within about 40 um of every read port, and so is the fill register,
+  whose data drive the write ports of all four data banks.
+- The tag columns stand beside the data columns, on the outer side, with
+  their pins facing the back of the data banks. Their read data (22 bits of
+  each way) cross the data bank on M5 to M7, which is shorter than taking the
+  128 bits of a data bank across a tag bank.
+- Each tag column is 84 um high, so 42 um of the column above and below it is
+  free for logic.
+- The band stands 0.45 of the remaining height below the north edge, which
+  leaves 6.2 um of rows north of it and 7.8 um south of it at this outline.
+  The zone banks are nearly as tall as the band and share its top edge.
+
+Channels
+--------
+
+Each pin edge faces a channel of rows. A data bank has 139 inputs and 128
+outputs on its 84 um edge, a tag bank 42 inputs and 32 outputs on 42 um, a
+zone bank 52 inputs and 39 outputs on 166.6 um.
+
+- The macros ask 50 ps of hold on every input at every corner, so we allow up
+  to five buffers an input. For a data bank that is 695 BUFx2 (0.073 um²
+  each), 51 um² or 82 um² at the placement density of 0.62, which takes
+  1.0 um of the channel along its pin edge. The rest of a 4.32 um pin channel
+  (80 sites across, 90 M5 tracks) holds the escapes to M5 and the
+  first cells of the logic behind the pins.
+- The hit channel is 16.2 um wide (about 340 M5 tracks). It takes the CC
+  stage, the WB registers and the fill register, behind 640 read data pins
+  and 556 data bank inputs.
+- The 5.4 um channel between the zone banks and the cache cluster takes the
+  escapes and hold buffers of the east zone bank and the logic of ZD.
+
+Pins
+----
+
+Pins stand on M4 on the west and east edges and on M5 on the north and south
+edges, at least two tracks apart and 4 um from each corner. Each interface is
+kept together and in bit order. The pin order is written with the placed
+design as ``pin_order.tcl``, a list of ``place_pin`` commands that the chip
+team can replay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - slots at two tracks
+   * - north
+     - ``axi_*``
+     - 686
+     - 1,335
+   * - west
+     - ``fe_*``
+     - 130
+     - 1,856
+   * - east
+     - ``be_*``
+     - 130
+     - 1,856
+   * - south
+     - ``csr_*``, ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``scan_*``
+     - 120
+     - 1,335
+
+The zone banks cover the west edge from 11.9 to 178.5 um, 1.6 um from it. The
+front-end pins therefore reach the ingress over the north end of the banks,
+on M5 and M6 above their M4 obstruction.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on the cell rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps, and over each macro across its M4 supply pins
+     - 0.12
+     - 2.16
+   * - M6
+     - straps
+     - 0.288
+     - 4.32
+   * - M7
+     - straps
+     - 0.544
+     - 10.8
+   * - M8
+     - mesh
+     - 1.6
+     - 21.6
+   * - M9
+     - mesh, the block's supply pins
+     - 1.6
+     - 21.6
+
+A pitch holds one VDD and one VSS strap. The M5 straps over the macros meet
+the M4 supply pins of every SRAM (one pair each 0.768 um) and the core's M6
+straps above them. Two via arrays need a wider cut pitch than the default,
+because the kit's spacing rules for V6 and V8 are larger than the default
+arrays give: 0.078 um between M6 and M7 and 0.114 um between M8 and M9.
+The rails nearest a macro get their vias from the core straps, which run up
+to the macro's edge, so no rail ends unconnected.
+
+The rails are one cut wide, so each rail is fed only where an M5 strap
+crosses it, through two or three cuts on each via level. The M5 pitch of
+2.16 um keeps every cell within 1.1 um of rail from its feed. With the other pitches as in the table, a trial with a
+clock tree and global routes estimated 42.5 mW at the slow corner and default
+activity, and a static drop of 1.05% on VDD and 0.87% on VSS, with every M9
+strap a source. The SRAM power in it comes from their typical-only views, so
+these figures are estimates. Before the tree, with ideal clocks, the same
+estimate reads two to three times the power and up to 10% of drop, because
+the cells' internal power is read at a clock slew of zero. We judge the grid
+only behind a tree.
+
+Scan chains
+-----------
+
+Every flop of the netlist becomes its scan twin after the floorplan, under the
+same name. After the first global placement the flops of each clock are cut
+into vertical strips by location, one strip a chain, west to east. A chain
+climbs the west half of its strip and comes down the east half, so both of its
+ends lie near the scan ports on the south edge. Chains 0 to 14 hold the
+``clk`` flops and chain 15 the ``reg_clk`` flops, so no chain mixes the
+clocks, and the constraints time each scan port on the clock of its chain. A
+chain that would end on a flop fed from the other clock or from a reset port
+(the first stage of a synchronizer) ends on the flop before it instead. Each
+scan port has its own buffer beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 13
+     - ``clk``
+     - 594
+   * - 14
+     - ``clk``
+     - 593
+   * - 15
+     - ``reg_clk``
+     - 89
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` holds the placed design and the flow's
+settings to the targets below. Each check was seen to fail on a damaged copy
+of the placed design.
+
+- The placed cells, taps aside, fill between 54% and 62% of the free area.
+- No row and no cell enters a macro's halo.
+- Zone banks are R0 or MY with their pins east, and every cache bank faces
+  the hit channel.
+- Every port lies on its interface's edge.
+- Signals and clocks stay on M1 to M7, and only the supplies use M8 and M9.
+- Each of the 16 chains runs from its ``scan_in`` to its ``scan_out``
+  through scan flops of one clock, every scan flop lies on a chain, and no
+  chain ends on a synchronizer's first stage.
+
+The trial placement filled 60.0% of the free area.

@@ -1,0 +1,28 @@
+set input 3_pdn.odb
+source flow/open.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# SCAN FLOPS
+# Each plain flop becomes the scan flop of the same size and flavour under the same name. ASAP7's
+# scan flop has only QN, as the plain flops that synthesis uses, so every net stays as it is.
+set enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> size flavour]} continue
+    set scan [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
+    set name [$inst getName]
+    set nets [dict create]
+    foreach pin {D CLK QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $scan $name]
+    dict for {pin net} $nets { [$inst findITerm $pin] connect $net }
+    [$inst findITerm SE] connect $enable
+    incr swapped
+}
+puts "scan swap: $swapped flops"
+
+# SUPPLIES
+global_connect
+
+write_db $results/4_scan_swap.odb
