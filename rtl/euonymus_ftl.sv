@@ -2,7 +2,7 @@
 module euonymus_ftl
   import ftl_pkg::*;
 #(
-  parameter int MISS_DEPTH = 16
+  parameter int MISS_DEPTH = 24
 ) (
   input  logic         clk,
   input  logic         reg_clk,

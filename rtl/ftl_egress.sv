@@ -78,11 +78,22 @@ module ftl_egress
     end
   end
 
+  // Head select over the five entries only, so that no index reads past the queue.
+  ftl_result_t head_result;
+
+  always_comb begin
+    head_result = queue[0];
+    for (int i = 1; i < QUEUE; i++) begin
+      if (head == 3'(i))
+        head_result = queue[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (to_queue)
       queue[tail] <= out_result;
     if (from_queue)
-      be_data <= queue[head];
+      be_data <= head_result;
     else if (to_port)
       be_data <= out_result;
   end
