@@ -4,7 +4,8 @@ Design review
 The plan behind the specification was reviewed before design work, from the
 requirements and the plan alone, by working concrete cases through it. Rows R
 come from that review and rows S from a second one that worked further cases.
-Rows F were found while the specification was written. Every fix below is
+Rows F were found while the specification was written, and rows M by the
+protocol models. Every fix below is
 part of the specification, and each row names the testbench run or the run
 record that covers it.
 
@@ -25,24 +26,27 @@ record that covers it.
        place merges into the stale line and loses the first write's PPA.
        Holding such requests instead cuts a sequential write stream to a
        third.
-     - CC forwards the line and tag word of a write on the same set and way
-       from WB. Writes to a cached line are not holds.
+     - WB follows CC directly, and CC takes the line and tag word of a write
+       on the same set and way from WB. Writes to a cached line are not
+       holds.
      - ``+test=cache``
    * - R2
      - high
      - Reads of the four pages of an uncached line arrive in four cycles.
        The first is known to miss only at CC, so all four send an AXI read.
        The fills return in any order and the line lands in several ways.
-     - A miss at CC is compared with the primaries, including one allocated
-       the cycle before, and a match waits on it with no AXI read.
+     - When the first read takes its entry at CC, the younger reads of the
+       line already past ZR are marked and join its chain with no AXI read.
+       Later ones are held at ZR on the entry.
      - ``+test=cache``
    * - R3
      - high
      - A write hits a clean line in way 2 and is between CR and WB. A fill
        to the same set sees the line clean, picks way 2 and overwrites the
        merged line.
-     - Fills run through CR, CC and WB, and the victim is chosen among ways
-       with no write or fill in OUT or WB on that set.
+     - Fills run through ZR, CR, CC and WB. A write to the set in WB is
+       forwarded to the fill's CC, so a victim that holds a merged line is
+       evicted with it.
      - ``+test=cache``
    * - R4
      - high
@@ -60,8 +64,7 @@ record that covers it.
        pages 12 to 15 unmapped before the append moves the pointer. The
        other direction copies a PPA before an in-flight write lands.
      - The engine claims each line, new requests to it are held, and it
-       waits until no older entry is on the line before it reads the pointer
-       or the PPAs.
+       converts the line only under the drain rule of the specification.
      - ``+test=reloc``
    * - R6
      - high
@@ -127,8 +130,9 @@ record that covers it.
        engine waits for every entry on L, the held read included, and the
        read waits for the engine. The conversion never ends and the miss
        table fills.
-     - The drain waits only for entries older than the claim. Requests held
-       on the claim are excluded.
+     - The drain waits only for entries made before the claim, which replay
+       past the claim and complete. Requests held on the claim are
+       excluded.
      - ``+test=reloc``
    * - S3
      - high
@@ -144,7 +148,8 @@ record that covers it.
      - A read follows a write to the same cached line by one cycle. It
        reaches CC while the write is in OUT, between the bank read and WB,
        and returns the old PPA. A test with a two-cycle gap passes.
-     - CC forwards from a write in OUT as well as from one in WB.
+     - WB is the cycle right after CC, so the write is in WB when the read
+       reaches CC and is forwarded. No stage lies between them.
      - ``+test=cache``
    * - S5
      - high
@@ -173,9 +178,9 @@ record that covers it.
      - ``+test=workload``
    * - F2
      - medium
-     - A read is accepted one cycle after a conventional write to the same
-       set. Its CR falls in the write's WB slot, it waits in ZD and is
-       sampled at edge 8. The pipeline has no spare cycle, so any wait
+     - A read is accepted two cycles after a conventional write. Its CR
+       would fall in the write's WB cycle, so it waits in ZD and is sampled
+       at edge 8. The pipeline has no spare cycle, so any wait
        breaks the latency limit.
      - None in the pipeline. The limit holds for a request that waits
        nowhere, and the latency figures are measured in phases of one kind
@@ -188,16 +193,16 @@ record that covers it.
        registered stall acts, one more than a four-entry FIFO holds. Run as
        a credit loop, four entries and the port register give five slots on
        a six-cycle loop, 833 pages per 1,000 cycles.
-     - Five FIFO entries, and ZR gives out no slot while the FIFO is not
-       empty.
+     - ZR issues against six credits, returned at the back-end handshake
+       or at a miss, which five FIFO entries and the port register hold.
      - ``+test=workload`` (back-end stall phase)
    * - F4
      - medium
      - A conversion to sequential runs under full-rate read hits. Its copy
        commands either take the port ahead of a result or wait for a gap
        that never comes, and the conversion stops.
-     - Each copy command takes a slot from ZR, one at a time, after replays
-       and ahead of new requests.
+     - Each copy command issues from the side register at ZR with its own
+       credit, after fills and replays and ahead of new requests.
      - ``+test=reloc``
    * - F5
      - high
@@ -205,15 +210,16 @@ record that covers it.
        fill the primary replays and matches the waiters' entries, so it is
        held again with a new, younger entry. The oldest waiter then matches
        that entry, and so on. No request on the line ever completes.
-     - A replay is compared only with older entries, the eviction buffer and
-       the claim. A replay held again keeps its entry and age.
+     - Replays are not compared at ZR. The requests of a line wait in a
+       chain, and a replay that misses again keeps its entry and place.
      - ``+test=miss_table``
    * - F6
      - high
      - At depth 16 a primary and fourteen waiters on one line leave one free
        entry. After the fill the primary needs more than one free entry to
        pass ZR, and nothing else frees one, so the block hangs.
-     - A replay's own entry counts as free in the reservation check.
+     - A replay keeps its own entry and needs no other, so it passes ZR
+       without the reservation check.
      - ``+test=miss_table``
    * - F7
      - high
@@ -247,8 +253,8 @@ record that covers it.
        FULL. A write to Z that read the old descriptor waits in ZD behind
        fills for more than four cycles, finds the retiring entry gone, and
        reopens Z from the stale pointer.
-     - A zone-path request never waits in ZD, and a request that waits in
-       ZR reads its descriptor again every cycle.
+     - A request that waits in ZD reads its descriptor again every cycle,
+       so it reaches ZL within three cycles of the read that it uses.
      - ``+test=zone``
    * - F11
      - low
@@ -257,3 +263,29 @@ record that covers it.
        of eight.
      - ``MISS_DEPTH`` is chosen from 9 to 24.
      - ``+test=workload``
+   * - M1
+     - high
+     - Read A of an uncached line passes ZR. Read C of the line is held at
+       ZR while A is still between ZD and CC. A then misses and takes an
+       entry younger than C's, so C replays first and leaves before A.
+     - A request that must be held waits in ZR while a request of its line
+       is in ZD, CR or CC.
+     - ``+test=miss_table``
+   * - M2
+     - high
+     - Write W misses on line L. Read R of L passed ZR before W's entry
+       existed and waits in ZD while L's fill is written. W's entry is freed
+       as it re-enters ZR, so R finds no older entry, hits and leaves first
+       with the old PPA.
+     - An entry is freed only when its request completes, and a replay that
+       misses again keeps it.
+     - ``+test=miss_table``
+   * - M3
+     - high
+     - Read A misses on line L. Read B of L is already past ZR and waits in
+       ZD until L's fill is written. A replays behind B, and B hits and
+       leaves first.
+     - When a request takes an entry at CC, the younger requests of its line
+       in ZR, ZD and CR are marked and enter the miss table behind it, even
+       on a hit.
+     - ``+test=miss_table``

@@ -217,8 +217,8 @@ Translated request format
      - physical page address ``{superblock[13:0], page[17:0]}``
    * - 87:56
      - aux
-     - old PPA of a write or trim, assigned namespace-relative page of an
-       append, source PPA of a copy command, otherwise all ones
+     - old PPA of a conventional write or trim, assigned namespace-relative
+       page of an append, source PPA of a copy command, otherwise all ones
    * - 127:88
      - handle
      - request handle; 0 for a copy command
@@ -521,7 +521,8 @@ ignore writes. Fields not listed read 0.
    * - 0x0050
      - HIT_COUNT
      - RO
-     - cache-path lookups that hit, wraps at 2^32
+     - host requests that hit at CC, a replayed request counted again;
+       wraps at 2^32
    * - 0x0054
      - MISS_COUNT
      - RO
@@ -560,12 +561,16 @@ A conversion is started as follows. Firmware writes
 RELOC_ZONE, RELOC_DEST and RELOC_LINES, then sets START. Converting a
 sequential zone to conventional writes, for each of the first RELOC_LINES
 lines, four PPAs ``{base, off}`` (all ones at or above the write pointer) to
-the page map and advances the cursor; the rest of the zone's page map must
-already read unmapped. At the end the descriptor reads conventional and the
+the page map and advances the cursor. RELOC_LINES must be at least the write pointer
+divided by four, rounded up, and the page map of the lines at or above it
+must already read unmapped. Both hold for a zone that reached sequential
+through a conversion (its remaining pages were trimmed before it) and for a
+zone configured sequential over an unmapped page map. At the end the descriptor reads conventional and the
 zone leaves the open-zone table. Converting a conventional zone to sequential
 sends one copy command for each page of the first RELOC_LINES lines, with
 ``aux`` the old PPA (all ones where the page was unmapped, which the back end
-fills) and ``ppa`` ``{RELOC_DEST, off}``. At the end the descriptor reads
+fills) and ``ppa`` ``{RELOC_DEST, off}``. Where the old line could not be read from
+DRAM, its four copy commands carry status DRAM_ERROR and aux all ones. At the end the descriptor reads
 sequential, base RELOC_DEST, ``wp`` ``4 * RELOC_LINES``, state FULL when that
 is 2^18 and CLOSED otherwise. Pages of the lines at or above RELOC_LINES
 must be trimmed before the start, so that the zone leaves no mapping behind

@@ -53,7 +53,8 @@ Every clock gate is an ``ftl_clock_gate`` (an integrated clock gate whose test
 enable is ``scan_en``). We gate register groups that share one write enable:
 miss-table entries, open-zone table entries, the namespace table, the
 relocation registers, the AXI data registers and the holding registers of the
-register crossing. Synthesis may infer more gates of the same cell.
+register crossing. That makes 72 gates at ``MISS_DEPTH`` 16, and neither clock
+has a gate at its root. Synthesis may infer more gates of the same cell.
 
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~
@@ -198,17 +199,17 @@ Units and pipeline
      - two descriptor banks (even and odd zones), write queue, parity
    * - dispatcher
      - ``ftl_dispatch``
-     - path choice, statuses known at ZD, bank slot schedule
+     - path choice, statuses known at ZD, bank slot hold, descriptor re-read
    * - hazard tracker
      - ``ftl_hazard``
-     - compare at ZR, holds, reservation, replay selection
+     - issue at ZR, compare, holds, reservation
    * - page-map cache
      - ``ftl_map_cache``
-     - tag and data banks, hit and miss, forwarding, PLRU, fills, eviction
-       buffer
+     - tag and data banks, hit and miss, forwarding, PLRU, fills, marks,
+       flush sequence, init sweep
    * - miss table
      - ``ftl_miss_table``
-     - ``MISS_DEPTH`` entries, AXI reads, waiting and held requests, age order
+     - ``MISS_DEPTH`` entries, line chains, replay choice, AXI read requests
    * - zone map
      - ``ftl_zone_map``
      - open-zone table and the write-pointer loop
@@ -220,10 +221,10 @@ Units and pipeline
      - one zone's conversion behind a cursor
    * - AXI manager
      - ``ftl_axi``
-     - AR and R for fills, AW, W and B for evictions and relocation lines
+     - AR and R, fill register, eviction buffer, AW, W and B
    * - egress
      - ``ftl_egress``
-     - ``be_*`` register and its FIFO
+     - CC register, ``be_*`` register, FIFO and credits
    * - registers
      - ``ftl_csr``, ``ftl_csr_cdc``
      - register file in the core domain, crossing from ``reg_clk``
@@ -251,7 +252,7 @@ Edges are counted from the edge that accepts a request into the skid buffer
      - same
    * - ZR
      - 2
-     - descriptor bank read issued, hazard compare, reservation check, hold
+     - issue, descriptor bank read, hazard compare, reservation, hold
      - same
    * - ZD
      - 3
@@ -270,53 +271,76 @@ Edges are counted from the edge that accepts a request into the skid buffer
      - ``be_*`` register loaded
      - same
    * - WB
-     - 7
+     - 6
      - merged line and tag word written (writes, trims and bank operations)
      - none
 
-The OUT register is the ``be_*`` output register itself whenever the egress
-FIFO is empty. It stands at the east edge, and the cycle from CC or ZL to it
+The results of CC and ZL are registered at edge 5 in the CC register of the
+egress, and a write-type operation also loads the WB register of the cache.
+WB writes the banks in the next cycle, while the result moves on to the
+``be_*`` register. The ``be_*`` register loads straight from the CC register
+whenever the egress FIFO is empty. It stands at the east edge, and that cycle
 carries the result across the die. ``be_valid`` is then sampled high at edge
 7, which is exactly the latency limit. A register of any kind added between
 CC or ZL and the port breaks that limit.
 
-The limit therefore holds for a request that waits nowhere. Each cycle that a
-request spends in IN while ZR serves a replay or a copy slot or while no
-miss-table entry is free for it, at ZR for a descriptor write to its bank, or
-in ZD for a bank slot adds one cycle. A read
-accepted one cycle after a conventional write to the same set waits in ZD for
-the write's WB slot and is sampled at edge 8. The latency figures are
-therefore measured in phases of read hits alone and of zone-mapped requests
+The limit therefore holds for a request that waits nowhere. A request is one
+cycle later for each cycle that it spends in the IN register while ZR issues
+from the side register, while no miss-table entry or egress credit is free
+for it, or while a zone operation drains, and for each cycle that it waits in
+ZD. Every operation waits in ZD, on either path, while the operation in CC
+may write the banks (see `Bank schedule`_). A request accepted two cycles
+after a conventional write is therefore sampled at edge 8. The latency
+figures are measured in phases of read hits alone and of zone-mapped requests
 alone.
 
-The path is chosen in ZD, once, and kept while the request waits there.
-Conventional pages, and pages of the zone under conversion on the
-conventional side of the cursor, take the cache path.
+The path is chosen in ZD. Conventional pages, and pages of the zone under
+conversion on the conventional side of the cursor, take the cache path.
 Sequential pages take the zone path. A request whose status is known in ZD
-(RANGE, INVALID, DESC_PARITY, ZONE_BUSY and the zone-state errors that need
-no write pointer) takes the zone path as a bubble and carries its status to
-OUT. Bank operations (fills, invalidates, flush steps, relocation lookups)
-enter at CR ahead of a cache-path request in ZD, which then waits. A
-zone-path request never waits in ZD, and a request that is stopped at ZR
-reads its descriptor again in the cycle it passes, so every request reaches
-ZW within two cycles of its last descriptor read.
+(RANGE, INVALID, DESC_PARITY, ZONE_BUSY) takes the zone path as a bubble and
+carries its status to OUT. A request that waits in ZD reads its descriptor
+again in every cycle that it waits, and the path is chosen from the word read
+in the cycle before it leaves. A read that a descriptor write or a ZONE_CMD
+read takes from it costs one more cycle. Every request therefore reaches ZL
+at most three cycles after the descriptor read that it uses.
+
+Issue at ZR
+~~~~~~~~~~~
+
+ZR is the only point at which work enters the pipeline. New requests come
+from the IN register. Everything else waits in one side register, which is
+loaded from these sources in this order of priority:
+
+1. the fill register, with a map line from DRAM
+2. a ready miss-table entry (see `Replay`_)
+3. the relocation engine (query, lookup, copy command, invalidate, end)
+4. the flush sequence
+
+The side register issues ahead of the IN register whenever it can. A new
+request that waits for a miss-table entry therefore never blocks a replay,
+and a replay needs no new entry. ZR issues nothing while a zone operation
+drains (see `Keys and holds`_). ZR reads the descriptor for the side register
+when it expects that operation to issue, and for the new request otherwise.
+A wrong guess costs ZD one re-read cycle.
 
 Bank schedule
 ~~~~~~~~~~~~~
 
-Each bank has one port. A write-type operation (write, trim, fill, invalidate,
-flush step) that enters CR at cycle *t* writes at *t* + 3, so nothing may
-enter CR at *t* + 3. The dispatcher holds a cache-path request in ZD when the
-next cycle's bank slot is such a write. Reads therefore run one a cycle and
-writes one every two cycles, with their reads and writes on alternate slots.
+Each bank has one port. An operation that writes the banks (write, trim,
+fill, invalidate, flush step) is in CC at cycle *c* and writes at *c* + 1
+from the WB register. The dispatcher holds every operation in ZD while the
+operation in CC may write, so nothing reads the banks in a WB cycle. Reads
+run one a cycle. Two conventional writes can follow each other into CR and
+then hold ZD for two cycles, so writes average one every two cycles.
 
-A lookup in CC at cycle *c* takes, per way, the line and tag word of a
-write-type operation on the same set and way that is in OUT (it entered CR at
-*c* − 2) or in WB (it entered CR at *c* − 3). An operation that entered CR
-one cycle earlier is still in CC and will be in OUT at *c* + 1, so the
-operation one behind it sees it in OUT. One that entered four or more cycles
-earlier has written the banks. This covers every distance, so writes to a
-cached line are never holds.
+A lookup in CC at cycle *c* takes, per way, the line and tag word from the WB
+register when the operation there writes the same set and way. That
+operation entered CR one cycle ahead of the lookup, and its write falls after
+the lookup's bank read. An operation two cycles ahead would write in the
+lookup's CR cycle, which the hold in ZD prevents, and one three or more
+cycles ahead has written the banks. This covers every distance, so writes to
+a cached line are never holds. The PLRU update is written one cycle after CC
+and bypassed to an operation of the same set that reaches CC in that cycle.
 
 The wrappers follow the kit macros: read data appears after the edge that
 samples ``ce`` with ``we`` low, a write cycle leaves the old word on the
@@ -330,78 +354,93 @@ Hazard tracker
 Keys and holds
 ~~~~~~~~~~~~~~
 
-A page request on either path is keyed by its line key. Zone reset and zone
-finish are keyed by their zone, which is compared with bits 27:16 of each line
-key. In ZR every request is compared with:
+A page request on either path is keyed by its line key. In ZR a new request
+is compared with:
 
-- every valid miss-table entry (primaries, waiters, held and failed entries)
-- every eviction-buffer entry until its write response
+- every valid miss-table entry (primaries, held and failed entries, a
+  relocation lookup)
 - the line that the relocation engine has claimed
 
-A match holds the request. It takes a miss-table entry marked held, waiting on
-the entry, eviction entry or claim that it matched, and leaves the pipeline.
-Requests in ZD to WB are not compared, because forwarding serves hits and the
-compare at CC serves misses (see `Miss table`_).
+A match holds the request. It takes a miss-table entry marked held, joins the
+chain of its line (see `Replay`_) and leaves the pipeline. A request that
+must be held waits in ZR instead while a request of its line is in ZD, CR or
+CC (see `Protocol decisions`_). The eviction buffer is not compared at ZR.
+A request whose line is being written back misses at CC and is held there
+(see `Miss table`_). Operations from the side register are not compared.
 
-A zone reset or finish drains. While one is between ZD and the write of its
-descriptor, ZR passes no request. Zone operations are rare, so we stall all
-traffic rather than only that zone's.
+Zone reset and zone finish are keyed by their zone, which is compared with
+bits 27:16 of the line key of every valid entry and of every request in ZD,
+CR and CC. A zone operation waits in ZR while any of them matches, so it
+completes after every request of its zone that came before it. A zone
+operation and the relocation engine's end then drain. From their issue at ZR
+until their descriptor write has left the write queue, ZR issues nothing.
+Zone operations are rare, so we stall all traffic rather than only that
+zone's.
 
 Reservation
 ~~~~~~~~~~~
 
-Let *F* be the free miss-table entries and *P* the requests that may still
-need one at CC (every request in ZD, and cache-path requests in CR and CC).
-A new request passes ZR, or is held there, only while *F* > *P* + 1.
-Otherwise it waits in the IN register.
+Let *F* be the free miss-table entries and *P* the operations that may still
+need one at CC. These are the requests without an entry in ZD, and the
+cache-path requests without an entry and relocation lookups in CR and CC. A
+new request passes ZR, or is held there, only while *F* > *P* + 1. Otherwise
+it waits in the IN register. A relocation lookup without an entry issues
+while *F* > *P*. A replay keeps its own entry and needs no other.
 
-Derivation. We show that *F* − *P* ≥ 1 at every edge while the relocation
-engine is not using an entry:
+Derivation. We show that *F* − *P* ≥ 1 at every edge while no relocation
+lookup holds an entry:
 
 - a new request passes or is held only from *F* − *P* ≥ 2, and either way
   *F* − *P* falls by exactly one
 - a miss at CC takes an entry and leaves *P*, so *F* − *P* is unchanged
-- a hit, a zone-path choice or a completion leaves *P* and raises *F* − *P*
-- a replay frees its own entry as it enters ZD, so *F* − *P* is unchanged
+- a hit, a zone-path choice, a status known in ZD and a completion that
+  frees an entry each leave *F* − *P* or raise it
+- a replay that misses again takes its own entry back and changes neither
 
 Every request that reaches CC therefore finds an entry, and one entry is
-left for the relocation engine's lookup, which may take the last one. While it
-holds that entry *F* − *P* ≥ 0, so requests already past ZR still find
-entries. The check is one compare of two counters that are kept as registers.
+left for the relocation engine's lookup, which may take the last one. While
+it holds that entry *F* − *P* ≥ 0, so requests already past ZR still find
+entries. The check compares the free count, kept in a register, with the sum
+of three stage flags.
 
 Replay
 ~~~~~~
 
-Every held or waiting entry replays through ZR, so the descriptor and the
-cursor are read again and the path is chosen afresh. The miss table presents
-its oldest ready entry in a register. ZR serves replays first, then the
-relocation engine's copy slots (see `Egress`_), then the IN register. An
-entry is ready when its condition is met and no older valid entry has the
-same key. The conditions are:
+The entries of one line form a chain in arrival order. Each entry records
+its predecessor on the line, and the last entry of the line carries a tail
+bit. A request held at ZR joins behind the tail. An entry made at CC joins
+behind the entry that marked it, or starts a chain. An entry is freed when
+its request completes, whether it hits at CC, leaves the zone path or leaves
+with an error status.
 
 .. list-table::
    :header-rows: 1
 
    * - entry
+     - made by
      - ready when
    * - primary
-     - its fill has been written at WB
-   * - waiter
-     - its primary's fill has been written at WB
+     - an unmarked miss at CC
+     - its fill has passed CC
    * - held on an eviction entry
+     - an unmarked miss at CC on a line in the eviction buffer
      - that entry's write response has returned
+   * - held behind another entry
+     - a hold at ZR, or a marked request at CC
+     - its predecessor has completed
    * - held on the claim
-     - the claim is released
-   * - held on another entry
-     - that entry has been freed
+     - a hold at ZR on the claimed line
+     - the claim is released and its predecessor has completed
    * - failed
-     - at once (see `Miss table`_)
+     - an error response on its fill, or on the fill of the primary that it
+       joined at CC
+     - at once
 
-A replay is compared only with entries older than its own and with the
-eviction buffer and the claim. A younger entry on the same line is waiting
-behind it and must not hold it. A replay that is held again keeps its entry
-and its age. A replay that passes frees its entry as it enters ZD, so its own
-entry counts as free in the reservation check.
+Only the first entry of a chain can be ready, so at most one entry per line
+is ready and the lowest ready index replays first. A replay passes ZR without
+a compare, reads the descriptor and the cursor again, and takes its path
+afresh. A replay that misses again at CC, or finds its line in the eviction
+buffer, takes its own entry back and keeps its place in the chain.
 
 Ordering
 ~~~~~~~~
@@ -410,8 +449,8 @@ The outcome where requests meet is fixed in the interface note (section
 Ordering). The block meets it as follows:
 
 - From ZR to OUT the pipeline keeps its order, and the egress keeps it too.
-- A request that meets any entry on its line is held behind it, and entries
-  replay oldest first, so requests to one line leave in arrival order.
+- Requests of one line leave in arrival order by the rules in
+  `Protocol decisions`_.
 - A hit passes a miss on another line, so order across lines is free.
 - Zone operations drain, and the write-pointer loop handles one zone's writes
   and appends in order.
@@ -420,51 +459,67 @@ Ordering). The block meets it as follows:
 Miss table
 ----------
 
-The miss table has ``MISS_DEPTH`` entries. Each holds its kind (primary,
-waiter, held or failed), its key, what it waits on, its age row and the whole
-request as it left IN, so that it can replay through ZR. The request fields
-dominate, which is why ``MISS_DEPTH`` moves the cell count more than any other
-parameter.
+The miss table has ``MISS_DEPTH`` entries. Each holds its state, its
+predecessor and tail bit, whether it waits on the claim or on an eviction
+entry, an error bit, and the whole request as it left IN, so that it can
+replay through ZR. The request fields dominate, which is why ``MISS_DEPTH``
+moves the cell count more than any other parameter. A hold at ZR takes the
+highest free entry and an entry made at CC the lowest, so both can be taken
+in one cycle.
 
-A miss at CC is compared with the primary entries, including one allocated at
-the edge before. A match makes the request a waiter with no AXI read. Else it
-is compared with the eviction buffer, including a line that enters it in the
-same cycle. A match holds the request on that eviction entry, and it replays
-after the write response, because AXI does not order a read behind a write
-with another ID. Else the request becomes a primary and its AXI read is sent
-with the entry index as its ID.
+A request that reaches CC marked, or that misses, takes an entry (a replay
+takes its own back) and returns its egress credit. A marked request joins the chain behind the entry that
+marked it, even on a hit. An unmarked miss is compared with the eviction
+buffer, which holds a victim from the edge after the fill's CC. A match holds
+the request on that eviction entry, and it replays after the write response,
+because AXI does not order a read behind a write with another ID. Else the
+request becomes a primary and its AXI read is sent with the entry index as
+its ID. The younger requests of the line that are already past ZR are marked
+at this point, so one line never has two primaries and CC needs no compare
+with the primaries.
 
-An AXI error response on a fill caches nothing and marks the primary and its
-waiters failed. A failed entry takes a ZR slot like a replay, but is neither
-compared nor looked up, and leaves through OUT with DRAM_ERROR. It therefore
-completes with that status whatever the cursor has done since.
+An AXI error response on a fill caches nothing and marks failed the primary
+and the requests that joined its chain at CC while its read was outstanding.
+A failed entry takes a ZR slot like a replay, is neither compared nor looked
+up, and leaves through OUT with DRAM_ERROR. It therefore completes with that
+status whatever the cursor has done since. A request held at ZR behind a
+failed entry replays normally once it is ready, and misses again.
 
 ``MISS_DEPTH`` is planned at 16 and may be set from 9 to 24 once synthesis
 gives the area. One entry is kept for relocation, so host traffic has
 ``MISS_DEPTH`` − 1 reads outstanding at most, and the sign-off goal of eight
-outstanding reads needs at least 9.
+outstanding reads needs at least 9. An entry stays busy from its miss to its
+completion, so in steady streaming about ``MISS_DEPTH`` − 3 reads are
+outstanding and the rest are filled and wait to replay. The limit is reached
+by a burst of misses from idle.
 
 
 Fills, victims and eviction buffer
 ----------------------------------
 
 The R beat of a fill is held in the fill register, and ``axi_rready`` is low
-while that register is full. The fill enters CR when the bank slot is free and
-an eviction-buffer entry is free, and it reserves that entry. In CR it reads
-the tag words and lines of the set. In CC it picks the victim:
+while that register is full. The fill issues from the side register with the
+highest priority, when an eviction entry is free beyond those that fills and
+flush steps already in ZD, CR and CC may take. In CR it reads the tag words
+and lines of the set. In CC it picks the victim:
 
 - an invalid way first
-- else the PLRU way among those with no write-type operation on that set in
-  OUT or WB (at most two ways are excluded)
+- else the PLRU way
 
-A dirty victim moves into the reserved eviction entry with its line and
-address. In WB the fill writes the new line and its tag word (valid, clean),
-and updates the PLRU state. The fill register sits at the centre of the data
-banks and drives the write data of all four, with only the victim's write
-enable high. The primary and its waiters become ready after WB.
+No way is excluded. A write to the set that is in WB when the fill reaches CC
+is forwarded (see `Bank schedule`_), so the fill sees its merged line and
+dirty bit and evicts them with the way. A dirty victim moves into an eviction
+entry with its line and address. In WB the fill writes the new line and its
+tag word (valid, clean) and the PLRU state is updated. The fill register sits
+at the centre of the data banks and drives the write data of all four, with
+only the victim's write enable high. The primary becomes ready after the
+fill's CC. The fill register is free again after that CC, so fills enter
+about one every six cycles.
 
-The eviction buffer has two entries. Each sends its AW, then its W beat, and
-waits for the write response, which frees it. FLUSH uses the same entries.
+The eviction buffer has two entries. Each sends its AW, raises its W beat
+once the AW has been taken, and waits for the write response, which frees
+it. The relocation engine's map writes use the same write channels.
+FLUSH uses the same entries.
 
 
 Zone path
@@ -474,27 +529,30 @@ Descriptors
 ~~~~~~~~~~~
 
 ``ftl_zone_desc`` holds even zones in ``u_zone0`` and odd zones in
-``u_zone1``. ZR reads the bank of the request's zone. Descriptor writes come
-from the zone map (open, full, reset, finish), the relocation engine's end,
-FLUSH and a ZONE_CMD write. They wait in a queue of four and take their bank
-ahead of ZR, which then stalls one cycle if it needs that bank. Parity is
-computed on every write and checked in ZD. A ZONE_CMD read uses a cycle in
-which ZR does not read that bank.
+``u_zone1``. ZR reads the bank of the request's zone, and ZD reads it again
+while a request waits there. Descriptor writes come from the zone map (open,
+full, reset, finish), the relocation engine's end, FLUSH and a ZONE_CMD
+write. They wait in a queue of two. The head of the queue takes its bank in
+a cycle in which no read wants that bank, and at once when the queue is full,
+so an opened or filled zone costs the requests behind it no cycle. The
+open-zone table covers the zone until its write is done. A ZONE_CMD read
+takes the next cycle of its bank ahead of the pipeline's reads. Parity is
+computed on every write and checked in ZD.
 
 Open-zone table
 ~~~~~~~~~~~~~~~
 
 The open-zone table has 32 entries of zone, base, write pointer and state, in
-flip-flops. ZW looks the request's zone up and registers the entry index, its
-contents and a flag that says whether ZL is working on the same zone in that
+flip-flops. ZW looks the request's zone up and registers the matching entry
+and a flag that says whether ZL holds an operation on the same zone in that
 cycle. A write or append to a zone that has no entry allocates one in ZL and
-queues a descriptor write of state OPEN. The table's write pointer wins over
-the descriptor's.
+queues a descriptor write of state OPEN with the write pointer from before
+the write. The table's write pointer wins over the descriptor's.
 
 When a zone's write pointer reaches the end of the zone, its descriptor is
-written FULL and the entry stays valid, marked as retiring, for four cycles
-after that write. A request that read the old descriptor is in ZW or ZL by
-then and still finds the entry. Zone reset and finish drain (see
+written FULL and the entry stays valid, marked retiring, until four cycles
+after that write. A request that read the old descriptor is in ZL by then
+(see `Stages`_) and still finds the entry. Zone reset and finish drain (see
 `Keys and holds`_), write the descriptor and free the entry.
 
 Write-pointer loop
@@ -507,7 +565,25 @@ increments it and writes it back. It also forms the PPA ``{base, offset}``
 and the status. The same-zone compare is made one stage early in ZW, so the
 loop holds only a two-way multiplexer, the incrementer and compare, and the
 entry write. An allocation in ZL counts as an update, so the request behind it
-takes the new entry through the same bypass.
+takes the new entry through the same bypass. A sequential write returns
+``aux`` all ones, because it replaces no mapping.
+
+Statuses are decided in this order, and the first that applies is returned:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - statuses
+   * - IN
+     - RANGE, then INVALID for opcodes 6 and 7
+   * - ZD
+     - DESC_PARITY, ZONE_BUSY, then INVALID for an opcode that the zone
+       type does not take or an append whose offset is not 0
+   * - ZL
+     - ZONE_STATE, WRITE_POINTER, TOO_MANY_OPEN
+   * - CC
+     - NO_SPACE
 
 
 Allocator
@@ -515,11 +591,13 @@ Allocator
 
 ``ftl_alloc`` holds the current superblock, the next page in it, and the
 free-superblock queue that FREE_SB fills. A conventional write that hits at CC
-takes ``{superblock, page}`` and the page advances. The next superblock is
-taken from the queue ahead of need, so a PPA is ready every cycle. A write
-that finds the superblock used up and the queue empty completes with NO_SPACE
-as the interface note describes. A write that misses takes no PPA until it
-hits on its replay, so PPAs are handed out in CC order.
+takes ``{superblock, page}`` and the page advances. A used-up superblock is
+replaced from the head of the queue by the write that needs it, which takes
+page 0 of the new one, so a PPA is ready every cycle. A write that finds the
+superblock used up and the queue empty completes with NO_SPACE as the
+interface note describes. A write that misses takes no PPA until it hits on
+its replay, so PPAs are handed out in CC order. ALLOC_POS reads all ones in
+its superblock field until the first superblock is taken.
 
 
 Relocation engine
@@ -530,14 +608,18 @@ then on the dispatcher answers ZONE_BUSY to writes, appends, trims, zone
 resets and zone finishes on that zone, and translates its reads by the cursor.
 The cursor counts converted lines. A read whose line index (``GPN[17:2]``)
 is below the cursor uses the new map type and one at or above it the old
-type. A read of the claimed line is held at ZR. While the engine is busy the
-dispatcher takes the zone's sequential parameters from the snapshot (base and
-write pointer when converting to conventional, destination and the converted
-length when converting to sequential), not from the descriptor.
+type. A read of the claimed line is held at ZR. Converting to sequential, a
+read below the cursor sees the zone as it will be when finished (base
+RELOC_DEST, write pointer 4 × RELOC_LINES, state CLOSED). Converting to
+conventional, a read at or above the cursor uses the descriptor and the
+open-zone table, whose write pointer cannot move while every write to the
+zone completes ZONE_BUSY.
 
 A conversion to conventional first sends a zone query through the zone path.
 It enters behind any write or append that passed ZR before START, and the
 loop's bypass gives it their effect, so its base and write pointer are final.
+
+Every operation of the engine issues from the side register at ZR.
 
 Claim and drain
 ~~~~~~~~~~~~~~~
@@ -545,11 +627,8 @@ Claim and drain
 Each line is converted in three steps:
 
 1. Claim. The line becomes a pending map update, and every new request to it
-   is held at ZR.
-2. Drain. The engine waits until no in-flight entry on the line is older than
-   the claim. This covers pipeline stages, primaries, waiters, eviction
-   entries and requests held on other keys. Requests held on the claim itself
-   are excluded, since they wait for the engine.
+   is held at ZR on the claim.
+2. Drain, by the drain rule in `Protocol decisions`_.
 3. Convert, advance the cursor and release the claim. The requests held on the
    claim then replay through ZR and take the new path.
 
@@ -568,27 +647,79 @@ write response returns.
 Conventional to sequential
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For each line the engine sends one relocation lookup through CR and CC. It
+For each line the engine issues one relocation lookup through CR and CC. It
 follows the miss rules of a request and uses the kept miss-table entry on a
-miss. The four PPAs of the line go into the engine's copy buffer, and each
-copy command leaves through OUT in a slot that ZR gives it (see `Egress`_).
-The engine then invalidates the line, dropping dirty data, and advances the
-cursor once the four copy commands have reached OUT. A read that later takes
-the zone path to a destination page therefore leaves after that page's copy
-command.
+miss. The engine keeps the four PPAs of the line and issues four copy
+commands at ZR, one at a time, each with its own egress credit (see
+`Egress`_). It then issues the invalidate, which drops dirty data, and
+advances the cursor when the invalidate has passed CC. The copy commands are
+ahead of the invalidate in the pipeline, so a read that later takes the zone
+path to a destination page leaves after that page's copy command.
 
 End
 ~~~
 
-After the last line the engine queues the descriptor write given in the
-interface note, and a conversion to conventional also frees the zone's
-open-zone entry. The busy flag clears four cycles after the descriptor write.
-A request that read the old descriptor reaches ZD by then and still uses the
-snapshot.
+After the last line the engine issues the end operation. It queues the
+descriptor write given in the interface note, and a conversion to
+conventional also frees the zone's open-zone entry. The end drains like a
+zone operation (see `Keys and holds`_), and the busy flag clears when its
+write has left the queue, so every request issued after that reads the new
+descriptor.
 
 The engine starts its first step only after the init sweep. A core reset
 during a conversion leaves the descriptor of the old type and the DRAM map
 partly rewritten, and firmware starts the conversion again.
+
+
+Protocol decisions
+------------------
+
+The protocol models (see `Protocol models`_) needed three decisions. Each is
+stated here once, and the RTL is built to it.
+
+Drain rule
+~~~~~~~~~~
+
+After claiming a line, the relocation engine converts it only when none of
+these remains:
+
+- a request or relocation lookup of the line in ZD, CR, CC or ZL
+- a miss-table entry of the line that is not held on the claim
+- an eviction entry of the line
+
+Requests held on the claim wait for the engine and are left out, because
+waiting for them deadlocks. Replays are not compared with the claim, so every
+entry made before the claim replays, completes under the old map type and
+leaves the drain. If a replay were held on the claim instead, an entry behind
+it would wait for it and the drain for that entry, which deadlocks too. The
+models check a variant in which replays meet the claim at ZR and the drain
+waits only for the pipeline and for fills of the line.
+
+Error completions
+~~~~~~~~~~~~~~~~~
+
+A request that completes with a status other than OK or UNMAPPED changes no
+mapping, write pointer or zone state, and its completion is not ordered
+against the other requests of its line. RANGE and an invalid opcode are
+decided in IN and never held, and a status decided in ZD leaves as a bubble,
+possibly ahead of an older request of its line that waits in the miss table.
+
+Same-line order through the miss table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Requests to one line leave in arrival order. Three rules keep that order
+while requests pass through the miss table:
+
+- M1. A request that must be held at ZR waits there while a request of its
+  line is in ZD, CR or CC, so that the older request takes its entry first.
+- M2. An entry is freed only when its request completes. A replay that
+  misses again, or finds its line in the eviction buffer, takes its own entry
+  back and keeps its place in the chain.
+- M3. When a request takes an entry at CC, every younger request of its line
+  in ZR, ZD or CR is marked with that entry. A marked request enters the miss
+  table at CC behind it, even on a hit. A mark orders a request only behind an
+  entry that is still valid, so a request whose marking entry has completed
+  is treated as unmarked.
 
 
 FLUSH, ENABLE, init sweep and IDLE
@@ -610,10 +741,11 @@ no conversion running. IDLE is 0 while the sweep runs, so a FLUSH written then
 sets ERROR.CFG. A flush step on a set that is not yet swept would otherwise
 write a random dirty line over a real map line.
 
-FLUSH runs one bank operation for each set and way through CR, CC and WB. A
-valid dirty way moves to the eviction buffer and its tag word is written
+FLUSH runs one bank operation for each set and way through ZR, CR, CC and WB.
+A valid dirty way moves to the eviction buffer and its tag word is written
 clean. Then each open-zone entry's write pointer and state are written to its
-descriptor. FLUSH_BUSY clears when every write response has returned and the
+descriptor, a retiring entry as FULL and the others as OPEN with the current
+pointer. FLUSH_BUSY clears when every write response has returned and the
 descriptor write queue is empty.
 
 
@@ -621,23 +753,23 @@ Egress
 ------
 
 Every result leaves through OUT, so the egress has one source and needs no
-arbitration. A failed miss-table entry uses the ZR slot of its replay. A copy
-command uses a copy slot, an empty slot that ZR sends down the pipeline when
-the engine has a copy waiting and no replay is ready. At OUT the slot takes
-the next copy command from the engine's buffer. Copy commands thus never wait
-for a gap that a full-rate stream would not leave, and they never push a
+arbitration. A failed miss-table entry uses the ZR slot of its replay, and a
+copy command is a relocation operation issued at ZR. Copy commands thus never
+wait for a gap that a full-rate stream would not leave, and they never push a
 result out of its place.
 
-``be_ready`` drives the hold enable of the ``be_*`` register and the FIFO's
-read directly, through one multiplexer level, which keeps the port registered
-and still allows one transfer a cycle. When the register is refused, results
-go into a FIFO, and ZR gives out no slot while the FIFO is not empty. That
-flag is registered, so the FIFO must take the result that arrives at the first
-refused edge and the four whose slots had already left ZR. It therefore has
-five entries. A copy slot counts as one slot, which is why a lookup does not
-reserve its four slots at once (that would need eight entries). The FIFO
-keeps pipeline order, and the OUT register loads from OUT directly only while
-the FIFO is empty.
+ZR issues against six credits. Every operation that will produce a result (a
+new request, a replay or a copy command) takes one as it issues. A credit
+returns when the back end takes a result, and when a request goes into the
+miss table at CC. The five FIFO entries and the ``be_*`` register hold every
+result that has a credit, so nothing overflows and ``be_ready`` drives no path
+back into the pipeline. A credit taken by the issue at edge *t* is free
+again for the issue at edge *t* + 6, so six credits sustain one result a cycle
+while ``be_ready`` is high.
+
+When the ``be_*`` register is refused, results go into the FIFO, which keeps
+pipeline order. The ``be_*`` register loads from the CC register directly
+only while the FIFO is empty.
 
 
 Memories
@@ -844,12 +976,13 @@ has no budget.
 The named one-cycle paths are these:
 
 - CC, from the tag and data bank outputs (218 ps, 240 ps derated) through the
-  compare, page select, way select and forwarding multiplexer to the CC
-  register. The page is selected in each way before the way select, because
-  the page bits are known from CR.
-- ZR, the compare of one key against ``MISS_DEPTH`` entries, the eviction
-  buffer and the claim. At ``MISS_DEPTH`` 24 the estimate leaves about 220 ps
-  of slack at 800 MHz.
+  compare, page select, way select and WB forwarding multiplexer to the CC
+  and WB registers. The page is selected in each way before the way select,
+  because the page bits are known from CR. The eviction-buffer compare of a
+  miss runs beside it.
+- ZR, the compare of one key against ``MISS_DEPTH`` entries and the claim,
+  and the choice of the line's tail entry. At ``MISS_DEPTH`` 24 the estimate
+  leaves about 220 ps of slack at 800 MHz.
 - ZL, the write-pointer loop.
 - WB, from the fill register to the write data of all four data banks.
 
@@ -917,11 +1050,13 @@ relocation), one eviction entry, a two-line zone under conversion and three
 requests. They check ownership (a line is valid in at most one way and has one
 newest copy), data (every read returns the latest write's PPA), order
 (requests to one line complete in arrival order) and deadlock. The fixes of
-R1 to R5, S1, S2, S4 to S6, F5 and F6 in the review table each have a switch
-in the models, and turning one off must give a counterexample. Every
-counterexample becomes a testbench test. The models leave out the zone
-path's loop, the allocator, the register port and the back end's ready,
-which the testbench covers.
+R1 to R5, S1 to S6 and M1 to M3 in the review table each have a switch in the
+models, and turning one off must give a counterexample. Every counterexample
+becomes a testbench test. The models leave out the zone path's loop, the
+allocator, the register port and the back end's ready, which the testbench
+covers. The pipeline model follows the pipeline as first planned, with WB two
+cycles after CC, forwarding from OUT and WB and victims that exclude ways
+being written, and not the single WB cycle of `Bank schedule`_.
 
 Testbench
 ~~~~~~~~~
@@ -949,21 +1084,28 @@ the interface note, not from the RTL. Its protocol models are:
        traffic for the power activity, then random back-end stalls
    * - ``+test=cache``
      - write then read and write then write of one line at every distance,
-       four misses to one line, fills on the set of an in-flight write,
+       a read two cycles behind a write to another set, four misses to one
+       line, fills on the set of an in-flight write,
        a miss on a line in the eviction buffer, random stress on a small
        address space
    * - ``+test=miss_table``
-     - full table with misses in the pipeline, a table full of waiters on one
-       line, replay order, error responses, relocation during a full table
+     - full table with misses in the pipeline, a table full of requests on one
+       line, replay order, error responses and requests that arrive after
+       one, relocation during a full table, the same-line order cases M1 to
+       M3 with the gap between the requests swept, a request marked while it
+       waits in ZR for an entry until its marking entry has completed
    * - ``+test=reloc``
      - both directions under traffic, appends at the cursor line, lines
-       cached and dirty, requests held on the claim, a stale dirty line
+       cached and dirty, requests held on the claim, START with
+       RELOC_LINES 0 and above 65,536, a stale dirty line
        evicted between the drain and the invalidate, a conversion under
        full-rate read hits
    * - ``+test=zone``
      - every opcode and status, the open-zone limit, same-zone appends, a
        write to a zone whose last page was just written while fills hold the
-       cache path, zone reset and finish under traffic
+       cache path, zone reset and finish under traffic, a zone reset sent
+       while reads of that zone still wait in the miss table after a
+       conversion
    * - ``+test=reset``
      - each reset alone in mid-traffic, at the minimum length, and together,
        from a random start state, in each cycle of a register transfer, an
@@ -1000,7 +1142,8 @@ The workload run prints these figures.
      - conventional write hits per 1,000 cycles
      - at least 495
    * - ``misses_in_flight_max``
-     - most AXI reads outstanding from host traffic
+     - most AXI reads outstanding from host traffic, in a burst of misses
+       from idle
      - the outstanding limit of the interface note
    * - ``hit_latency_cycles``
      - longest latency in the read-hit phase
