@@ -392,7 +392,9 @@ Completions on ``be_*`` may leave out of order across map lines (four pages,
      - reads are translated by the cursor (below the cursor the new map type,
        at or above it the old one) and complete in arrival order per line;
        writes, appends, trims, zone resets and finishes complete with
-       ZONE_BUSY
+       ZONE_BUSY; so does a write accepted before the start that still waits
+       for its map line when the line is claimed, or it completes against
+       the zone's new state once the conversion has ended
    * - a copy command and a request
      - order is free between them
    * - an error and other requests of its line

@@ -54,7 +54,7 @@ or none, an R beat for one outstanding AR or none, a B for the eviction
 buffer or none, the victim way of a fill in CC, and the start of the
 conversion.
 
-The model has only the stalls and bypasses that the plan states:
+The model has only the stalls and bypasses that the specification states:
 
 - CC takes line and tag from a write, fill or invalidate in OUT or WB,
 - nothing enters CR in the cycle before a WB, so ZD waits,
@@ -122,9 +122,10 @@ Both models pass with every fix in. The figures are from ``make model`` with
 
 Most of the pipeline model's time goes into the deadlock check, which is a
 pass over all states after the search. We also ran the message model once by
-hand with four requests (14,039,430 states, 98 s), with two ways and three
+hand with four requests (14,039,430 states, 93 s), with two ways and three
 lines (1,807,320 states, 12 s), and with two eviction entries and three lines
-(1,763,928 states, 11 s). All passed. ``make model-cases`` takes about ten
+(1,763,928 states, 11 s). We ran the pipeline model with four requests
+without the deadlock check (7,103,922 states, 133 s). All passed. ``make model-cases`` takes about ten
 minutes, because its runs use one thread so that each prints the same
 shortest trace.
 
@@ -132,7 +133,7 @@ What the models leave out
 -------------------------
 
 - A line stands for one page, so the merge of one page into a line is not
-  checked. Writes and trims are one kind of write.
+  checked. Trims are not modelled apart from writes.
 - PLRU is not modelled. The victim is any allowed way.
 - The pipeline model converts one line in one direction (conventional to
   sequential). The other direction, and appends, are in the message model
@@ -190,7 +191,7 @@ Counterexamples
 ---------------
 
 Each fix has a switch at the top of the model (``FIX_R1`` and so on, and
-``DRAIN_RULE``). R1 to R5 are the design review's findings, C1 to C6 the
+``DRAIN_RULE``). R1 to R5 are the design review's findings, S1 to S6 the
 cases of its second pass, and M1 to M3 were found by the models. Cycle
 offsets count from the acceptance of the first request. Every test below
 also checks at the ports that same-line completions keep arrival order, that
@@ -211,7 +212,7 @@ no B, and that the traffic and the conversion finish.
      - CC takes line and tag from WB.
      - Write page p, then read page p 2 cycles later. Also write p, write
        p+1, read both. Expect W's PPA and no lost mapping.
-   * - C4
+   * - S4
      - As R1 with R one cycle behind W, so that W is in OUT at R's CC
        (pipeline).
      - CC also takes line and tag from OUT.
@@ -250,7 +251,7 @@ no B, and that the traffic and the conversion finish.
      - Read page 0 of the zone's uncached first line with its R beat held,
        START, read page 0 again, release R. Expect A before B, both at the
        destination, and ``RELOC_CURSOR`` 0 until A has left the pipeline.
-   * - C1
+   * - S1
      - W makes V dirty. A fill of another line evicts V while a read of V
        that passed ZR earlier reaches CC. The read misses and sends an AR
        for V, which DRAM answers before it takes V's write-back. The old V
@@ -260,14 +261,14 @@ no B, and that the traffic and the conversion finish.
      - Dirty V in a full set, a fill evicting V with a read of V 1 to 3
        cycles behind. The DRAM model answers the AR ahead of the earlier
        write. Expect no AR for V before V's B and the dirty PPA in the read.
-   * - C2
+   * - S2
      - START while a write of L0 waits for its fill. The fill lands, the
        write replays, is held on the claim, and the engine waits for it
        (both models).
      - Drain rule above.
      - A request to the zone's uncached first line, START while its R beat
        is held, then release it. Expect both to finish.
-   * - C2, suggested fix
+   * - S2, suggested fix
      - A write misses on L0 and a read joins it as a waiter. START. The
        write replays and is held on the claim. The read waits behind the
        write but is not held on the claim, so a drain that excludes only
@@ -275,7 +276,7 @@ no B, and that the traffic and the conversion finish.
      - Drain rule above.
      - Write then read of the uncached first line, START while the R beat is
        held, then release it. Expect completion.
-   * - C3
+   * - S3
      - Sequential zone with write pointer 0. The conversion writes page 0 as
        unmapped and moves the cursor. An append then takes the zone path and
        completes OK at ``{base, 0}``, which the page map never sees
@@ -285,7 +286,7 @@ no B, and that the traffic and the conversion finish.
      - Appends and writes at the pointer during a conversion to
        conventional, after ``RELOC_CURSOR`` has passed the pointer. Expect
        ZONE_BUSY, then every page read back as acknowledged.
-   * - C5
+   * - S5
      - A read held during the claim replays into CR with the cache path
        chosen before the conversion. It misses and refetches the line from
        DRAM after the engine dropped the dirty copy (both models).
@@ -293,7 +294,7 @@ no B, and that the traffic and the conversion finish.
      - Dirty first line (page 0 written, not flushed), START, two reads of
        page 0 during the claim. Expect the destination PPA for both, in
        order, and no AR of the line after the conversion.
-   * - C6
+   * - S6
      - A read is held at ZR while a read of another uncached line is in CR.
        The hold takes the last entry that was not kept for relocation, and
        the read in CR misses with no entry (pipeline).

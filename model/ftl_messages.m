@@ -1,0 +1,859 @@
+-- SIZE
+const
+  REQUESTS: 3;
+  LINES: 2;                     -- one set, line 0 in the zone under conversion
+  WAYS: 1;
+  EVICT_ENTRIES: 1;
+
+  -- FIXES
+  FIX_R2: true;                 -- miss at CC joins an outstanding fill of its line
+  FIX_R5: true;                 -- engine claims and drains a line before reading it
+  FIX_S1: true;                 -- miss at CC waits for a write-back of its line
+  DRAIN_RULE: 2;                -- 0 every entry, 1 all but those held on the claim, 2 pipeline and fills
+  FIX_S3: true;                 -- writes and appends to the converting zone are ZONE_BUSY
+  FIX_S5: true;                 -- held and waiting requests replay through ZR
+  FIX_M1: true;                 -- hold at ZR waits for same-line requests in ZD to CC
+  FIX_M2: true;                 -- a replayed request keeps its entry and age until CC
+  FIX_M3: true;                 -- hit at CC waits behind an older entry on its line
+
+type
+  RequestId: 0..REQUESTS-1;
+  MissId: 0..REQUESTS;          -- entry REQUESTS is kept for the relocation lookup
+  Line: 0..LINES-1;
+  Way: 0..WAYS-1;
+  EvictId: 0..EVICT_ENTRIES-1;
+  PipeSlot: 0..REQUESTS-1;
+  Count: 0..REQUESTS;
+
+  -- data behind a mapping: 0 initial, r+1 written by request r, REQUESTS+1 unmapped
+  Data: 0..REQUESTS+1;
+
+  Opcode: enum {READ, WRITE, APPEND};
+  Progress: enum {NOT_ARRIVED, ARRIVED, IN_PIPE, PRIMARY, WAITER, HELD, DONE};
+  Path: enum {CACHE_PATH, ZONE_PATH, REJECTED};
+  ZoneType: enum {CONVENTIONAL, SEQUENTIAL};
+  ZoneMap: enum {BASE_MAP, DEST_MAP};
+  FillState: enum {FILL_IDLE, FILL_AR, FILL_R};
+  EvictState: enum {EVICT_IDLE, EVICT_AW, EVICT_B};
+  RelocPhase: enum {RELOC_OFF, RELOC_CLAIMING, RELOC_DRAIN, RELOC_CONVERT, RELOC_LOOKUP_FILL,
+                    RELOC_MAP_B, RELOC_ADVANCING, RELOC_END, RELOC_DONE};
+
+  Request: record
+    progress: Progress;
+    op: Opcode;
+    line: Line;
+    path: Path;
+    zone_map: ZoneMap;          -- sequential map chosen at ZD
+    has_entry: boolean;         -- owns a miss-table entry
+    fill_done: boolean;         -- primary whose line was written
+    on_claim: boolean;          -- held while the claim of its line was active
+    success: boolean;           -- write or append that changed a mapping
+    result: Data;               -- read result
+  end;
+
+  CacheWay: record
+    valid: boolean;
+    line: Line;
+    dirty: boolean;
+    data: Data;
+  end;
+
+  Fill: record
+    state: FillState;
+    line: Line;
+    data: Data;
+  end;
+
+  EvictEntry: record
+    state: EvictState;
+    line: Line;
+    data: Data;
+  end;
+
+var
+  request: array [RequestId] of Request;
+  arrivals: Count;
+  age_older: array [RequestId] of array [RequestId] of boolean;
+
+  -- ZD to CC, where a request may wait any number of steps, as in ZD behind fills
+  pipe: array [PipeSlot] of RequestId;
+  pipe_count: Count;
+
+  cache: array [Way] of CacheWay;
+  fill: array [MissId] of Fill;
+  evict: array [EvictId] of EvictEntry;
+  dram: array [Line] of Data;
+
+  initial_type: ZoneType;
+  zone_type: ZoneType;
+  zone_map: ZoneMap;
+  write_pointer: 0..1;
+  base_data: Data;              -- data at {base, 0}
+  dest_data: Data;              -- data at {destination, 0}
+
+  reloc_phase: RelocPhase;
+  reloc_map_data: Data;
+  reloc_aw: boolean;
+  reloc_b: boolean;
+  claim_message: boolean;
+  advance_message: boolean;
+  claimed: boolean;
+  cursor: 0..1;
+
+-- FUNCTIONS
+
+function unmapped(): Data;
+begin
+  return REQUESTS + 1;
+end;
+
+function initial_data(line: Line): Data;
+begin
+  if line = 0 & initial_type = SEQUENTIAL then
+    return unmapped();
+  endif;
+  return 0;
+end;
+
+function waiting(r: RequestId): boolean;
+begin
+  return request[r].progress = PRIMARY | request[r].progress = WAITER | request[r].progress = HELD;
+end;
+
+function cached_way_count(line: Line): 0..WAYS;
+var count: 0..WAYS;
+begin
+  count := 0;
+  for w: Way do
+    if cache[w].valid & cache[w].line = line then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
+end;
+
+function is_cached(line: Line): boolean;
+begin
+  return exists w: Way do cache[w].valid & cache[w].line = line endexists;
+end;
+
+function cached_data(line: Line): Data;
+begin
+  for w: Way do
+    if cache[w].valid & cache[w].line = line then
+      return cache[w].data;
+    endif;
+  endfor;
+  error "cached_data of a line that is not cached";
+  return 0;
+end;
+
+function fill_outstanding(line: Line): boolean;
+begin
+  return exists m: MissId do fill[m].state != FILL_IDLE & fill[m].line = line endexists;
+end;
+
+function eviction_pending(line: Line): boolean;
+begin
+  return exists e: EvictId do evict[e].state != EVICT_IDLE & evict[e].line = line endexists;
+end;
+
+function relocating(): boolean;
+begin
+  return reloc_phase != RELOC_OFF & reloc_phase != RELOC_DONE;
+end;
+
+function line_claimed(line: Line): boolean;
+begin
+  return line = 0 & claimed;
+end;
+
+-- pending map updates
+function pending_update(line: Line): boolean;
+begin
+  return fill_outstanding(line) | eviction_pending(line) | line_claimed(line);
+end;
+
+function entry_on_line(line: Line): boolean;
+begin
+  return exists r: RequestId do request[r].has_entry & request[r].line = line endexists;
+end;
+
+function cache_request_in_pipe(line: Line): boolean;
+begin
+  return exists r: RequestId do
+    request[r].progress = IN_PIPE & request[r].path = CACHE_PATH & request[r].line = line
+  endexists;
+end;
+
+-- older entry still waiting
+function older_waiting(r: RequestId): boolean;
+begin
+  return exists o: RequestId do
+    o != r & waiting(o) & request[o].line = request[r].line
+    & (age_older[o][r] | !request[r].has_entry)
+  endexists;
+end;
+
+-- A request without an entry is younger than every entry.
+function older_entry(r: RequestId): boolean;
+begin
+  return exists o: RequestId do
+    o != r & request[o].has_entry & request[o].line = request[r].line
+    & (age_older[o][r] | !request[r].has_entry)
+  endexists;
+end;
+
+-- replay condition
+function ready(r: RequestId): boolean;
+var line: Line;
+begin
+  if !waiting(r) then
+    return false;
+  endif;
+  line := request[r].line;
+  if older_waiting(r) then
+    return false;
+  endif;
+  switch request[r].progress
+  case PRIMARY:
+    return request[r].fill_done;
+  case WAITER:
+    return !fill_outstanding(line);
+  else
+    return !fill_outstanding(line) & !eviction_pending(line) & !(request[r].on_claim & line_claimed(line));
+  endswitch;
+end;
+
+-- last successful write before limit
+function latest_before(line: Line; limit: Count): Data;
+var latest: Data;
+begin
+  latest := initial_data(line);
+  for o: RequestId do
+    if o < limit & request[o].progress = DONE & request[o].line = line
+       & request[o].op != READ & request[o].success then
+      latest := o + 1;
+    endif;
+  endfor;
+  return latest;
+end;
+
+-- current mapping of a line
+function mapped_data(line: Line): Data;
+begin
+  if line = 0 & zone_type = SEQUENTIAL then
+    if zone_map = DEST_MAP then
+      return dest_data;
+    endif;
+    if write_pointer > 0 then
+      return base_data;
+    endif;
+    return unmapped();
+  endif;
+  if is_cached(line) then
+    return cached_data(line);
+  endif;
+  for e: EvictId do
+    if evict[e].state = EVICT_AW & evict[e].line = line then
+      return evict[e].data;
+    endif;
+  endfor;
+  return dram[line];
+end;
+
+function quiescent(): boolean;
+begin
+  return arrivals = REQUESTS
+       & (forall r: RequestId do request[r].progress = DONE endforall)
+       & (forall m: MissId do fill[m].state = FILL_IDLE endforall)
+       & (forall e: EvictId do evict[e].state = EVICT_IDLE endforall)
+       & !reloc_aw & !reloc_b & !claim_message & !advance_message
+       & (reloc_phase = RELOC_OFF | reloc_phase = RELOC_DONE);
+end;
+
+procedure free_entry(r: RequestId);
+begin
+  for o: RequestId do
+    age_older[r][o] := false;
+    age_older[o][r] := false;
+  endfor;
+  request[r].has_entry := false;
+end;
+
+-- age follows allocation
+procedure take_entry(r: RequestId);
+begin
+  if !request[r].has_entry then
+    for o: RequestId do
+      if o != r & request[o].has_entry then
+        age_older[o][r] := true;
+      endif;
+    endfor;
+    request[r].has_entry := true;
+  endif;
+end;
+
+procedure push_pipe(r: RequestId);
+begin
+  pipe[pipe_count] := r;
+  pipe_count := pipe_count + 1;
+  request[r].progress := IN_PIPE;
+end;
+
+procedure pop_pipe();
+begin
+  for s: PipeSlot do
+    if s + 1 < pipe_count then
+      pipe[s] := pipe[s + 1];
+    endif;
+  endfor;
+  pipe_count := pipe_count - 1;
+  undefine pipe[pipe_count];
+end;
+
+-- Error completions change no mapping and are not ordered with the rest.
+procedure finish(r: RequestId);
+begin
+  if request[r].path != REJECTED then
+    for o: RequestId do
+      if o > r & request[o].progress = DONE & request[o].line = request[r].line
+         & request[o].path != REJECTED then
+        error "same-line completion out of arrival order";
+      endif;
+    endfor;
+  endif;
+  free_entry(r);
+  request[r].progress := DONE;
+  undefine request[r].zone_map;
+  undefine request[r].fill_done;
+  undefine request[r].on_claim;
+  if request[r].op = READ then
+    if request[r].result != latest_before(request[r].line, r) then
+      error "read returned a superseded mapping";
+    endif;
+  endif;
+end;
+
+procedure wait_in_table(r: RequestId; progress: Progress);
+begin
+  take_entry(r);
+  request[r].progress := progress;
+  request[r].fill_done := false;
+  request[r].on_claim := progress = HELD & line_claimed(request[r].line);
+  if FIX_S5 then
+    undefine request[r].path;
+    undefine request[r].zone_map;
+  endif;
+end;
+
+-- ZD: path by zone type and, on the converting zone, by the cursor
+function choose_path(r: RequestId): Path;
+var here: ZoneType;
+begin
+  here := CONVENTIONAL;
+  if request[r].line = 0 then
+    here := zone_type;
+    if relocating() & cursor > 0 & request[r].op != APPEND then
+      if initial_type = CONVENTIONAL then
+        here := SEQUENTIAL;
+      else
+        here := CONVENTIONAL;
+      endif;
+    endif;
+    if relocating() & request[r].op != READ & FIX_S3 then
+      return REJECTED;
+    endif;
+  endif;
+  if here = SEQUENTIAL then
+    return ZONE_PATH;
+  endif;
+  if request[r].op = APPEND then
+    return REJECTED;
+  endif;
+  return CACHE_PATH;
+end;
+
+function choose_map(r: RequestId): ZoneMap;
+begin
+  if request[r].line = 0 & relocating() & cursor > 0 & initial_type = CONVENTIONAL then
+    return DEST_MAP;
+  endif;
+  return zone_map;
+end;
+
+procedure dispatch(r: RequestId);
+begin
+  push_pipe(r);
+  request[r].path := choose_path(r);
+  if request[r].path = ZONE_PATH then
+    request[r].zone_map := choose_map(r);
+  endif;
+end;
+
+-- CC miss
+procedure miss(r: RequestId);
+var line: Line;
+begin
+  line := request[r].line;
+  if FIX_R2 & fill_outstanding(line) then
+    wait_in_table(r, WAITER);
+  elsif FIX_S1 & eviction_pending(line) then
+    wait_in_table(r, HELD);
+  else
+    if fill[r].state != FILL_IDLE then
+      error "AR from an entry whose fill is outstanding";
+    endif;
+    wait_in_table(r, PRIMARY);
+    fill[r].state := FILL_AR;
+    fill[r].line := line;
+  endif;
+end;
+
+-- START
+
+ruleset t: ZoneType do
+  startstate "power up"
+  begin
+    for r: RequestId do
+      request[r].progress := NOT_ARRIVED;
+      request[r].has_entry := false;
+      undefine request[r].op;
+      undefine request[r].line;
+      undefine request[r].path;
+      undefine request[r].zone_map;
+      undefine request[r].fill_done;
+      undefine request[r].on_claim;
+      undefine request[r].success;
+      undefine request[r].result;
+      for o: RequestId do
+        age_older[r][o] := false;
+      endfor;
+    endfor;
+    arrivals := 0;
+    for m: MissId do
+      fill[m].state := FILL_IDLE;
+      undefine fill[m].line;
+      undefine fill[m].data;
+    endfor;
+    for s: PipeSlot do
+      undefine pipe[s];
+    endfor;
+    pipe_count := 0;
+    for w: Way do
+      cache[w].valid := false;
+      undefine cache[w].line;
+      undefine cache[w].dirty;
+      undefine cache[w].data;
+    endfor;
+    for e: EvictId do
+      evict[e].state := EVICT_IDLE;
+      undefine evict[e].line;
+      undefine evict[e].data;
+    endfor;
+
+    initial_type := t;
+    zone_type := t;
+    zone_map := BASE_MAP;
+    write_pointer := 0;
+    undefine base_data;
+    undefine dest_data;
+    for l: Line do
+      dram[l] := initial_data(l);
+    endfor;
+
+    reloc_phase := RELOC_OFF;
+    undefine reloc_map_data;
+    reloc_aw := false;
+    reloc_b := false;
+    claim_message := false;
+    advance_message := false;
+    claimed := false;
+    cursor := 0;
+  end;
+endruleset;
+
+-- HOST REQUESTS
+
+ruleset op: Opcode; line: Line do
+  rule "request arrives"
+    arrivals < REQUESTS & (op != APPEND | line = 0)
+  ==>
+  begin
+    request[arrivals].progress := ARRIVED;
+    request[arrivals].op := op;
+    request[arrivals].line := line;
+    if op != READ then
+      request[arrivals].success := false;
+    endif;
+    arrivals := arrivals + 1;
+  end;
+endruleset;
+
+-- ZR: new requests in arrival order behind any ready replay
+ruleset r: RequestId do
+  rule "ZR new request"
+    request[r].progress = ARRIVED
+    & !(exists o: RequestId do o < r & request[o].progress = ARRIVED endexists)
+    & !(exists o: RequestId do ready(o) endexists)
+    & !(FIX_M1 & (entry_on_line(request[r].line) | pending_update(request[r].line))
+        & cache_request_in_pipe(request[r].line))
+  ==>
+  begin
+    if entry_on_line(request[r].line) | pending_update(request[r].line) then
+      wait_in_table(r, HELD);
+      if !FIX_S5 then
+        -- without a replay through ZR the path is the one that the descriptor gave now
+        request[r].path := choose_path(r);
+        if request[r].path = ZONE_PATH then
+          request[r].zone_map := choose_map(r);
+        endif;
+      endif;
+    else
+      dispatch(r);
+    endif;
+  end;
+endruleset;
+
+-- ZR: a ready entry replays, compared with pending updates only
+ruleset r: RequestId do
+  rule "replay"
+    ready(r)
+  ==>
+  begin
+    if !FIX_M2 then
+      free_entry(r);
+    endif;
+    undefine request[r].fill_done;
+    undefine request[r].on_claim;
+    if !FIX_S5 then
+      push_pipe(r);
+    elsif pending_update(request[r].line) then
+      wait_in_table(r, HELD);
+    else
+      dispatch(r);
+    endif;
+  end;
+endruleset;
+
+-- CC and ZL: the oldest request in the pipeline
+rule "pipeline head"
+  pipe_count > 0
+==>
+var r: RequestId;
+    line: Line;
+begin
+  r := pipe[0];
+  line := request[r].line;
+  pop_pipe();
+  switch request[r].path
+  case REJECTED:
+    finish(r);
+  case CACHE_PATH:
+    if !is_cached(line) then
+      miss(r);
+    elsif FIX_M3 & older_entry(r) then
+      wait_in_table(r, HELD);
+    else
+      for w: Way do
+        if cache[w].valid & cache[w].line = line then
+          if request[r].op = READ then
+            request[r].result := cache[w].data;
+          else
+            cache[w].data := r + 1;
+            cache[w].dirty := true;
+            request[r].success := true;
+          endif;
+        endif;
+      endfor;
+      finish(r);
+    endif;
+  case ZONE_PATH:
+    if request[r].op = READ then
+      if request[r].zone_map = DEST_MAP then
+        request[r].result := dest_data;
+      elsif write_pointer > 0 then
+        request[r].result := base_data;
+      else
+        request[r].result := unmapped();
+      endif;
+    elsif request[r].zone_map = BASE_MAP & write_pointer = 0 then
+      base_data := r + 1;
+      write_pointer := 1;
+      request[r].success := true;
+    endif;
+    finish(r);
+  endswitch;
+end;
+
+-- MAP DRAM
+
+ruleset m: MissId do
+  rule "DRAM serves AR"
+    fill[m].state = FILL_AR
+  ==>
+  begin
+    fill[m].state := FILL_R;
+    fill[m].data := dram[fill[m].line];
+  end;
+endruleset;
+
+ruleset e: EvictId do
+  rule "DRAM takes eviction W"
+    evict[e].state = EVICT_AW
+  ==>
+  begin
+    dram[evict[e].line] := evict[e].data;
+    evict[e].state := EVICT_B;
+  end;
+endruleset;
+
+rule "DRAM takes relocation W"
+  reloc_aw
+==>
+begin
+  dram[0] := reloc_map_data;
+  undefine reloc_map_data;
+  reloc_aw := false;
+  reloc_b := true;
+end;
+
+-- FILLS AND WRITE RESPONSES
+
+-- invalid way first, else any way
+ruleset m: MissId; w: Way do
+  rule "R fills line"
+    fill[m].state = FILL_R
+    & (!cache[w].valid
+       | (!(exists v: Way do !cache[v].valid endexists)
+          & (!cache[w].dirty | exists e: EvictId do evict[e].state = EVICT_IDLE endexists)))
+  ==>
+  var line: Line;
+  begin
+    line := fill[m].line;
+    if m = REQUESTS then
+      if reloc_phase != RELOC_LOOKUP_FILL then
+        error "fill for an idle relocation lookup";
+      endif;
+    elsif request[m].progress != PRIMARY then
+      error "fill for an entry that is not a primary miss";
+    elsif request[m].fill_done then
+      error "second fill for one primary miss";
+    endif;
+    if is_cached(line) then
+      error "fill of a line that is already cached";
+    endif;
+
+    if cache[w].valid & cache[w].dirty then
+      for e: EvictId do
+        if evict[e].state = EVICT_IDLE & !eviction_pending(cache[w].line) then
+          evict[e].state := EVICT_AW;
+          evict[e].line := cache[w].line;
+          evict[e].data := cache[w].data;
+        endif;
+      endfor;
+    endif;
+    cache[w].valid := true;
+    cache[w].line := line;
+    cache[w].dirty := false;
+    cache[w].data := fill[m].data;
+
+    fill[m].state := FILL_IDLE;
+    undefine fill[m].line;
+    undefine fill[m].data;
+    if m = REQUESTS then
+      reloc_phase := RELOC_CONVERT;
+    else
+      request[m].fill_done := true;
+    endif;
+  end;
+endruleset;
+
+ruleset e: EvictId do
+  rule "B frees eviction entry"
+    evict[e].state = EVICT_B
+  ==>
+  begin
+    evict[e].state := EVICT_IDLE;
+    undefine evict[e].line;
+    undefine evict[e].data;
+  end;
+endruleset;
+
+-- RELOCATION ENGINE
+
+rule "engine starts"
+  reloc_phase = RELOC_OFF
+==>
+begin
+  if FIX_R5 then
+    claim_message := true;
+    reloc_phase := RELOC_CLAIMING;
+  else
+    reloc_phase := RELOC_CONVERT;
+  endif;
+end;
+
+rule "tracker takes claim"
+  claim_message
+==>
+begin
+  claim_message := false;
+  if claimed | cursor != 0 then
+    error "claim of a line that is claimed or converted";
+  endif;
+  if reloc_phase != RELOC_CLAIMING then
+    error "claim taken while the engine is not claiming";
+  endif;
+  claimed := true;
+  reloc_phase := RELOC_DRAIN;
+end;
+
+-- Entries in the miss table are left out of rule 2 because they replay through ZR and meet the claim there.
+function drain_waits(r: RequestId): boolean;
+begin
+  if request[r].progress = NOT_ARRIVED | request[r].progress = ARRIVED | request[r].progress = DONE then
+    return false;
+  endif;
+  if request[r].line != 0 then
+    return false;
+  endif;
+  switch DRAIN_RULE
+  case 0:
+    return true;
+  case 1:
+    return !(request[r].progress = HELD & request[r].on_claim);
+  else
+    return request[r].progress = IN_PIPE | (request[r].progress = PRIMARY & !request[r].fill_done);
+  endswitch;
+end;
+
+rule "engine drains line"
+  reloc_phase = RELOC_DRAIN
+  & !(exists r: RequestId do drain_waits(r) endexists)
+==>
+begin
+  reloc_phase := RELOC_CONVERT;
+end;
+
+rule "engine converts to conventional"
+  reloc_phase = RELOC_CONVERT & initial_type = SEQUENTIAL
+==>
+begin
+  for w: Way do
+    if cache[w].valid & cache[w].line = 0 then
+      cache[w].valid := false;
+      undefine cache[w].line;
+      undefine cache[w].dirty;
+      undefine cache[w].data;
+    endif;
+  endfor;
+  if write_pointer > 0 then
+    reloc_map_data := base_data;
+  else
+    reloc_map_data := unmapped();
+  endif;
+  reloc_aw := true;
+  reloc_phase := RELOC_MAP_B;
+end;
+
+rule "engine takes B"
+  reloc_b
+==>
+begin
+  reloc_b := false;
+  if reloc_phase != RELOC_MAP_B then
+    error "relocation write response while no map write is outstanding";
+  endif;
+  advance_message := true;
+  reloc_phase := RELOC_ADVANCING;
+end;
+
+-- A lookup miss behaves as a miss at CC on the kept entry.
+rule "engine looks up line"
+  reloc_phase = RELOC_CONVERT & initial_type = CONVENTIONAL
+  & !(!is_cached(0) & FIX_S1 & eviction_pending(0))
+  & !(!is_cached(0) & FIX_R2 & fill_outstanding(0))
+==>
+begin
+  if is_cached(0) then
+    dest_data := cached_data(0);
+    for w: Way do
+      if cache[w].valid & cache[w].line = 0 then
+        cache[w].valid := false;
+        undefine cache[w].line;
+        undefine cache[w].dirty;
+        undefine cache[w].data;
+      endif;
+    endfor;
+    advance_message := true;
+    reloc_phase := RELOC_ADVANCING;
+  else
+    fill[REQUESTS].state := FILL_AR;
+    fill[REQUESTS].line := 0;
+    reloc_phase := RELOC_LOOKUP_FILL;
+  endif;
+end;
+
+rule "tracker advances cursor"
+  advance_message
+==>
+begin
+  advance_message := false;
+  if FIX_R5 & !claimed then
+    error "cursor advance without a claim";
+  endif;
+  if reloc_phase != RELOC_ADVANCING then
+    error "cursor advance while the engine is not advancing";
+  endif;
+  claimed := false;
+  cursor := 1;
+  reloc_phase := RELOC_END;
+end;
+
+rule "engine ends conversion"
+  reloc_phase = RELOC_END
+==>
+begin
+  if initial_type = SEQUENTIAL then
+    zone_type := CONVENTIONAL;
+  else
+    zone_type := SEQUENTIAL;
+    zone_map := DEST_MAP;
+    write_pointer := 1;
+  endif;
+  reloc_phase := RELOC_DONE;
+end;
+
+-- END OF TRAFFIC
+
+rule "quiescent"
+  quiescent()
+==>
+begin
+end;
+
+-- PROPERTIES
+
+invariant "a line is valid in at most one way"
+  forall l: Line do cached_way_count(l) <= 1 endforall;
+
+invariant "one fill per line"
+  forall m: MissId do forall n: MissId do
+    (m != n & fill[m].state != FILL_IDLE & fill[n].state != FILL_IDLE) -> fill[m].line != fill[n].line
+  endforall endforall;
+
+invariant "a clean cached line equals DRAM"
+  forall w: Way do
+    (cache[w].valid & !cache[w].dirty)
+      -> (dram[cache[w].line] = cache[w].data & !eviction_pending(cache[w].line))
+  endforall;
+
+invariant "the cache and DRAM hold the last completed write"
+  forall l: Line do
+    (l != 0 | (initial_type = CONVENTIONAL & reloc_phase = RELOC_OFF))
+      -> mapped_data(l) = latest_before(l, REQUESTS)
+  endforall;
+
+invariant "after the traffic every line maps the last write"
+  quiescent() -> forall l: Line do mapped_data(l) = latest_before(l, REQUESTS) endforall;
