@@ -25,17 +25,34 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "euonymus_ftl_tb",
     "files": [
       "tb/ftl_ref_model.sv",
+      "tb/ftl_bench_pkg.sv",
       "tb/ftl_axi_dram.sv",
       "tb/ftl_be_sink.sv",
       "tb/ftl_csr_master.sv",
@@ -45,13 +62,38 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=cache +seed=2",
+      "+test=miss_table +seed=3",
+      "+test=reloc +seed=4",
+      "+test=zone +seed=5",
+      "+test=reset +resets=core +seed=6",
+      "+test=reset +resets=reg +seed=7",
+      "+test=reset +resets=both +seed=8",
+      "+test=flush +seed=9"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/ftl_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_2048x39"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram7_2048x39"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

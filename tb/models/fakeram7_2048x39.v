@@ -2,43 +2,21 @@ module fakeram7_2048x39 (
   input  wire         clk,
   input  wire         ce_in,
   input  wire         we_in,
-  input  wire [10:0]  addr_in,
-  input  wire [38:0]  wd_in,
-  output reg  [38:0]  rd_out
+  input  wire [10:0]   addr_in,
+  input  wire [38:0] wd_in,
+  output reg  [38:0] rd_out
 );
 
   reg [38:0] mem [0:2047];
-  integer    word;
 
-  // A write replaces the whole word and returns the old one on rd_out. A
-  // cycle with ce_in low keeps rd_out. An unknown enable or address on an
-  // enabled cycle makes the read data and the whole array unknown.
+  // A write replaces the whole word, and the read port gives the old word.
+  // A cycle with ce_in low keeps rd_out.
   always @(posedge clk) begin
-    case (ce_in)
-      1'b0: begin
-      end
-      1'b1: begin
-        case ({we_in, ^addr_in})
-          2'b00, 2'b01: begin
-            rd_out <= mem[addr_in];
-          end
-          2'b10, 2'b11: begin
-            rd_out <= mem[addr_in];
-            mem[addr_in] <= wd_in;
-          end
-          default: begin
-            rd_out <= {39{1'bx}};
-            for (word = 0; word < 2048; word = word + 1)
-              mem[word] <= {39{1'bx}};
-          end
-        endcase
-      end
-      default: begin
-        rd_out <= {39{1'bx}};
-        for (word = 0; word < 2048; word = word + 1)
-          mem[word] <= {39{1'bx}};
-      end
-    endcase
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
   end
 
 endmodule

@@ -1,0 +1,2047 @@
+// Test sequences of the testbench and the state they share with the interface models.
+package ftl_bench;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ftl_ref_model::*;
+
+  // REGISTER MAP
+  localparam bit [15:0] REG_ID           = 16'h0000;
+  localparam bit [15:0] REG_CTRL         = 16'h0004;
+  localparam bit [15:0] REG_STATUS       = 16'h0008;
+  localparam bit [15:0] REG_ERROR        = 16'h000C;
+  localparam bit [15:0] REG_MAP_BASE_LO  = 16'h0010;
+  localparam bit [15:0] REG_MAP_BASE_HI  = 16'h0014;
+  localparam bit [15:0] REG_FREE_SB      = 16'h0020;
+  localparam bit [15:0] REG_ALLOC_POS    = 16'h0024;
+  localparam bit [15:0] REG_RELOC_ZONE   = 16'h0030;
+  localparam bit [15:0] REG_RELOC_DEST   = 16'h0034;
+  localparam bit [15:0] REG_RELOC_LINES  = 16'h0038;
+  localparam bit [15:0] REG_RELOC_CTRL   = 16'h003C;
+  localparam bit [15:0] REG_RELOC_CURSOR = 16'h0040;
+  localparam bit [15:0] REG_HIT_COUNT    = 16'h0050;
+  localparam bit [15:0] REG_MISS_COUNT   = 16'h0054;
+  localparam bit [15:0] REG_NS_CFG       = 16'h0100;
+  localparam bit [15:0] REG_ZONE_INDEX   = 16'h0200;
+  localparam bit [15:0] REG_ZONE_DESC_LO = 16'h0204;
+  localparam bit [15:0] REG_ZONE_DESC_HI = 16'h0208;
+  localparam bit [15:0] REG_ZONE_CMD     = 16'h020C;
+
+  localparam bit [31:0] ID_VALUE = 32'h4654_4C01;
+
+  // NAMESPACES AND ZONES OF THE BENCH
+  localparam bit [3:0] NS_CONV   = 4'd0;      // zones 0 and 1, with a preloaded page map
+  localparam bit [3:0] NS_SEQ    = 4'd1;      // zones 24 and up
+  localparam bit [3:0] NS_RELOC  = 4'd2;      // conventional zones 8 to 11
+  localparam bit [3:0] NS_MIXED  = 4'd3;      // zone 12 sequential, zone 13 conventional
+  localparam bit [3:0] NS_ABSENT = 4'd4;      // never valid
+  localparam bit [3:0] NS_SPARE  = 4'd5;      // conventional zones 14 to 21
+
+  localparam int ZONE_SEQ_FIRST = 24;
+
+  // CLOCKS AND RESETS
+  real             clk_period = 1.25;
+  real             reg_period = 4.99;
+  longint unsigned clk_edges;
+  longint unsigned reg_edges;
+  bit              tb_rst_n;
+  bit              tb_reg_rst_n;
+
+  // FRONT END
+  bit [127:0]      fe_queue_data  [$];
+  bit [7:0]        fe_queue_phase [$];
+  int unsigned     fe_queue_gap   [$];
+  bit              fe_presenting;
+  bit              fe_present_request;
+  bit              fe_enable_low;            // ENABLE is known to be 0
+  int unsigned     fe_accepted;
+  int unsigned     fe_ready_cycles;
+
+  // BACK END
+  int unsigned     be_ready_percent;
+  int unsigned     be_completions;
+
+  // MAP DRAM SETTINGS AND COUNTS
+  int unsigned     dram_ar_ready_percent;
+  int unsigned     dram_aw_ready_percent;
+  int unsigned     dram_w_ready_percent;
+  int unsigned     dram_read_latency_min;
+  int unsigned     dram_read_latency_max;
+  int unsigned     dram_write_latency_min;
+  int unsigned     dram_write_latency_max;
+  bit              dram_hold_reads;          // no read data returned
+  bit              dram_hold_zone_reads;     // no read data for lines of dram_held_zone
+  bit [11:0]       dram_held_zone;
+  bit              dram_hold_eviction_writes;
+  bit              dram_hold_reloc_writes;
+  bit              dram_bresp_error_next;
+  bit              dram_reloc_running;       // the relocation engine may hold the last miss-table entry
+  int unsigned     dram_reads_in_flight;
+  int unsigned     dram_reads_in_flight_max;
+  int unsigned     dram_reads_sent;
+  int unsigned     dram_writes_open;
+  int unsigned     dram_eviction_writes;
+  int unsigned     dram_reloc_writes;
+  int unsigned     dram_line_reads [bit [27:0]];
+
+  // REGISTER HOST
+  bit              csr_queue_write   [$];
+  bit [15:0]       csr_queue_address [$];
+  bit [31:0]       csr_queue_wdata   [$];
+  bit              csr_queue_at_once [$];
+  bit [31:0]       csr_result_rdata  [int unsigned];
+  bit              csr_result_acked  [int unsigned];
+  int unsigned     csr_issued;
+  int unsigned     csr_finished;
+  bit              csr_raised;
+  bit [15:0]       csr_raised_address;
+  realtime         csr_last_ack_time;
+
+  // BENCH STATE
+  bit [31:0]       desc_hi_written;
+  bit              desc_hi_known;
+  int unsigned     seq_zone_count;
+  int unsigned     reads_at_reset;
+  int unsigned     section_errors;
+  string           section_name;
+  bit [13:0]       next_superblock;
+  bit [18:0]       planned_wp [4096];
+  bit              traffic_on;
+  bit              traffic_writes;
+  int unsigned     traffic_gap_max;
+  int unsigned     core_resets;
+  bit [4095:0]     zones_lost;
+  bit [39:0]       map_base_value;           // MAP_BASE that firmware sets
+
+  function automatic void init_bench();
+    clk_edges = 0;
+    reg_edges = 0;
+    tb_rst_n = 0;
+    tb_reg_rst_n = 0;
+    fe_queue_data.delete();
+    fe_queue_phase.delete();
+    fe_queue_gap.delete();
+    fe_presenting = 0;
+    fe_present_request = 0;
+    fe_enable_low = 1;
+    fe_accepted = 0;
+    fe_ready_cycles = 0;
+    be_ready_percent = 100;
+    be_completions = 0;
+    dram_ar_ready_percent = 70;
+    dram_aw_ready_percent = 70;
+    dram_w_ready_percent = 70;
+    dram_read_latency_min = 3;
+    dram_read_latency_max = 30;
+    dram_write_latency_min = 3;
+    dram_write_latency_max = 30;
+    dram_hold_reads = 0;
+    dram_hold_zone_reads = 0;
+    dram_held_zone = 0;
+    dram_hold_eviction_writes = 0;
+    dram_hold_reloc_writes = 0;
+    dram_bresp_error_next = 0;
+    dram_reloc_running = 0;
+    dram_reads_in_flight = 0;
+    dram_reads_in_flight_max = 0;
+    dram_reads_sent = 0;
+    dram_writes_open = 0;
+    dram_eviction_writes = 0;
+    dram_reloc_writes = 0;
+    dram_line_reads.delete();
+    csr_queue_write.delete();
+    csr_queue_address.delete();
+    csr_queue_wdata.delete();
+    csr_queue_at_once.delete();
+    csr_issued = 0;
+    csr_finished = 0;
+    csr_raised = 0;
+    csr_raised_address = 0;
+    csr_last_ack_time = 0;
+    desc_hi_written = 0;
+    desc_hi_known = 0;
+    seq_zone_count = 8;
+    reads_at_reset = 0;
+    section_errors = 0;
+    section_name = "";
+    next_superblock = 14'h0100;
+    traffic_on = 0;
+    traffic_writes = 1;
+    traffic_gap_max = 2;
+    core_resets = 0;
+    zones_lost = 0;
+    map_base_value = 40'h12_3450_0000;
+    for (int zone = 0; zone < 4096; zone++)
+      planned_wp[zone] = 0;
+  endfunction
+
+  class bench;
+
+    // WAITING ON THE CLOCKS
+    static task automatic clock_edge();
+      longint unsigned target;
+      target = clk_edges + 1;
+      wait (clk_edges >= target);
+    endtask
+
+    static task automatic reg_clock_edge();
+      longint unsigned target;
+      target = reg_edges + 1;
+      wait (reg_edges >= target);
+    endtask
+
+    // FRONT-END QUEUE
+    static function automatic void fe_push(input bit [127:0] data, input bit [7:0] phase = PH_NONE,
+                                           input int unsigned gap = 0);
+      fe_queue_data.push_back(data);
+      fe_queue_phase.push_back(phase);
+      fe_queue_gap.push_back(gap);
+    endfunction
+
+    static function automatic int unsigned fe_pending();
+      return fe_queue_data.size() + (fe_presenting ? 1 : 0);
+    endfunction
+
+    static function automatic void fe_clear();
+      fe_queue_data.delete();
+      fe_queue_phase.delete();
+      fe_queue_gap.delete();
+    endfunction
+
+    // Raise the queue's head now rather than at the next edge
+    static function automatic void fe_present_now();
+      fe_present_request = 1;
+    endfunction
+
+    // REGISTER HOST
+    // With at_once set the request is raised at the call, not at the next falling edge.
+    static task automatic csr_access(input bit write, input bit [15:0] address, input bit [31:0] wdata,
+                                     output bit [31:0] rdata, output bit acked, input bit at_once = 0);
+      int unsigned ticket;
+      csr_issued++;
+      ticket = csr_issued;
+      csr_queue_write.push_back(write);
+      csr_queue_address.push_back(address);
+      csr_queue_wdata.push_back(wdata);
+      csr_queue_at_once.push_back(at_once);
+      wait (csr_finished >= ticket);
+      rdata = csr_result_rdata[ticket];
+      acked = csr_result_acked[ticket];
+      csr_result_rdata.delete(ticket);
+      csr_result_acked.delete(ticket);
+    endtask
+
+
+    // REGISTER ACCESS
+    static task automatic reg_write(input bit [15:0] address, input bit [31:0] value);
+      bit [31:0] unused;
+      bit        acked;
+      csr_access(1, address, value, unused, acked);
+      if (!acked)
+        fail($sformatf("register write to %h not acknowledged", address));
+    endtask
+
+    static task automatic reg_read(input bit [15:0] address, output bit [31:0] value);
+      bit acked;
+      csr_access(0, address, 0, value, acked);
+      if (!acked)
+        fail($sformatf("register read of %h not acknowledged", address));
+    endtask
+
+    static task automatic reg_expect(input bit [15:0] address, input bit [31:0] expected, input bit [31:0] mask,
+                                     input string what);
+      bit [31:0] value;
+      reg_read(address, value);
+      check((value & mask) == (expected & mask),
+            $sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value, expected, mask));
+    endtask
+
+    static task automatic set_enable(input bit enable);
+      if (enable)
+        fe_enable_low = 0;
+      reg_write(REG_CTRL, {31'b0, enable});
+      if (!enable)
+        fe_enable_low = 1;
+    endtask
+
+    static task automatic write_namespace(input int nsid, input bit valid, input bit [11:0] first, input bit [12:0] count);
+      reg_write(REG_NS_CFG + 16'(4 * nsid), {valid, 6'b0, count, first});
+      set_namespace(nsid, valid, first, count);
+    endtask
+
+    static task automatic write_zone(input int zone, input bit type_bit, input bit [2:0] state, input bit [13:0] base,
+                                     input bit [18:0] wp);
+      bit [38:0] desc;
+      desc = make_desc(type_bit, state, base, wp);
+      reg_write(REG_ZONE_INDEX, zone);
+      reg_write(REG_ZONE_DESC_LO, desc[31:0]);
+      if (!desc_hi_known || desc_hi_written != {27'b0, desc[36:32]}) begin
+        reg_write(REG_ZONE_DESC_HI, {27'b0, desc[36:32]});
+        desc_hi_written = {27'b0, desc[36:32]};
+        desc_hi_known = 1;
+      end
+      reg_write(REG_ZONE_CMD, 32'h2);
+      set_zone(zone, type_bit, state, base, wp);
+      planned_wp[zone] = wp;
+    endtask
+
+    static task automatic read_zone(input int zone, output bit [38:0] desc);
+      bit [31:0] low;
+      bit [31:0] high;
+      reg_write(REG_ZONE_INDEX, zone);
+      reg_write(REG_ZONE_CMD, 32'h1);
+      reg_read(REG_ZONE_DESC_LO, low);
+      reg_read(REG_ZONE_DESC_HI, high);
+      desc = {high[6:0], low};
+      desc_hi_known = 0;
+      check(desc[38:37] == parity_of(desc[36:0]),
+            $sformatf("zone %0d descriptor %h carries parity %b, expected %b", zone, desc, desc[38:37],
+                      parity_of(desc[36:0])));
+    endtask
+
+    static task automatic push_superblock(input bit [13:0] superblock);
+      reg_write(REG_FREE_SB, {18'b0, superblock});
+      push_free(superblock);
+    endtask
+
+    static function automatic bit [13:0] fresh_superblock();
+      next_superblock++;
+      return next_superblock;
+    endfunction
+
+    // SECTIONS OF A RUN
+    static task automatic section(input string name);
+      section_name = name;
+      section_errors = errors;
+      $display("TEST  [cycle %0d] %s", cycle, name);
+    endtask
+
+    static task automatic section_end();
+      $display("CHECK %s: %s", section_name, errors == section_errors ? "pass" : "FAIL");
+    endtask
+
+    // REQUESTS
+    static function automatic bit [31:0] lpage_of(input bit [13:0] zone_in_ns, input bit [17:0] offset);
+      return {zone_in_ns, offset};
+    endfunction
+
+    static task automatic send(input bit [2:0] opcode, input bit [3:0] nsid, input bit [13:0] zone_in_ns,
+                               input bit [17:0] offset, input bit [7:0] phase = PH_NONE, input int unsigned gap = 0);
+      fe_push(make_request(opcode, nsid, lpage_of(zone_in_ns, offset)), phase, gap);
+    endtask
+
+    static task automatic send_raw(input bit [2:0] opcode, input bit [3:0] nsid, input bit [31:0] lpage);
+      fe_push(make_request(opcode, nsid, lpage), PH_NONE, 0);
+    endtask
+
+    // Conventional page of namespace 0 from a line number (set = line[7:0])
+    static task automatic send_conv(input bit [2:0] opcode, input int unsigned line, input int unsigned page,
+                                    input bit [7:0] phase = PH_NONE, input int unsigned gap = 0);
+      bit [31:0] lpage;
+      lpage = 32'(line * 4 + page);
+      send(opcode, NS_CONV, 14'(lpage[31:18]), lpage[17:0], phase, gap);
+    endtask
+
+    // Write at the planned pointer of a sequential zone of namespace 1
+    static task automatic send_seq_write(input int unsigned zone_in_ns, input bit [7:0] phase = PH_NONE,
+                                         input int unsigned gap = 0);
+      int zone;
+      zone = ZONE_SEQ_FIRST + zone_in_ns;
+      send(OP_WRITE, NS_SEQ, 14'(zone_in_ns), planned_wp[zone][17:0], phase, gap);
+      planned_wp[zone]++;
+    endtask
+
+    static task automatic send_append(input int unsigned zone_in_ns, input bit [7:0] phase = PH_NONE,
+                                      input int unsigned gap = 0);
+      int zone;
+      zone = ZONE_SEQ_FIRST + zone_in_ns;
+      send(OP_APPEND, NS_SEQ, 14'(zone_in_ns), 18'd0, phase, gap);
+      planned_wp[zone]++;
+    endtask
+
+    // WAITING
+    static task automatic wait_cycles(input int unsigned count);
+      repeat (count)
+        clock_edge();
+    endtask
+
+    static task automatic wait_done(input int unsigned limit = 30000);
+      int unsigned waited;
+      waited = 0;
+      while ((fe_pending() != 0 || outstanding != 0) && waited < limit) begin
+        clock_edge();
+        waited++;
+      end
+      if (waited >= limit) begin
+        fail($sformatf("%0d requests still outstanding and %0d queued after %0d cycles", outstanding,
+                       fe_pending(), limit));
+        show_waiting();
+      end
+    endtask
+
+    static task automatic wait_idle();
+      bit [31:0] status;
+      int unsigned tries;
+      wait_done();
+      tries = 0;
+      do begin
+        reg_read(REG_STATUS, status);
+        tries++;
+      end while (!status[1] && tries < 60);
+      check(status[1], $sformatf("STATUS.IDLE stays 0 with no request outstanding (status %h)", status));
+      check(dram_reads_in_flight == 0 && dram_writes_open == 0,
+            "STATUS.IDLE is 1 while an AXI transfer is outstanding");
+    endtask
+
+    static task automatic wait_init_done();
+      bit [31:0] status;
+      int unsigned tries;
+      tries = 0;
+      do begin
+        reg_read(REG_STATUS, status);
+        tries++;
+      end while (!status[0] && tries < 100);
+      check(status[0], "STATUS.INIT_DONE did not rise after reset");
+    endtask
+
+    // Counters and allocator position at rest
+    static task automatic check_counters();
+      bit [31:0] value;
+      longint    next_position;
+      reg_read(REG_MISS_COUNT, value);
+      check(value == dram_reads_sent - reads_at_reset,
+            $sformatf("MISS_COUNT %0d, but %0d map-line reads were sent", value, dram_reads_sent - reads_at_reset));
+      if (alloc_count != 0) begin
+        check(alloc_count == alloc_top + 1,
+              $sformatf("allocator handed out %0d PPAs that are not the first %0d of its order", alloc_count,
+                        alloc_count));
+        next_position = alloc_top + 1;
+        reg_read(REG_ALLOC_POS, value);
+        if (next_position % ZONE_PAGES != 0)
+          check(value == {free_pushed[next_position / ZONE_PAGES], 18'(next_position % ZONE_PAGES)},
+                $sformatf("ALLOC_POS %h after %0d allocations", value, alloc_count));
+      end
+    endtask
+
+    // Compare the map DRAM with the model for the lines that the bench used
+    static task automatic check_dram_lines(input bit [29:0] first_gpn, input int unsigned lines, input string what);
+      compare_dram(first_gpn[29:2], lines, what);
+    endtask
+
+    // RESETS
+    // A pulse of minimum length lasts 8 reg_clk cycles or 32 clk cycles, whichever is longer.
+    static function automatic real reset_minimum();
+      real by_reg;
+      real by_core;
+      by_reg = 8.0 * reg_period;
+      by_core = 32.0 * clk_period;
+      return (by_reg > by_core ? by_reg : by_core) + 0.01;
+    endfunction
+
+    static task automatic assert_core_reset();
+      tb_rst_n = 0;
+      core_resets++;
+      zones_lost = zones_to_restore();
+      core_reset();
+      fe_clear();
+      fe_enable_low = 1;
+      desc_hi_known = 0;
+    endtask
+
+    // Assert the resets at a random point of the current cycle and hold them for length_ns
+    static task automatic pulse_reset(input bit core, input bit regs, input real length_ns);
+      real core_extra;
+      real reg_extra;
+      #(real'(urange(10, 4980)) / 1000.0);
+      if (core)
+        assert_core_reset();
+      if (regs)
+        tb_reg_rst_n = 0;
+      core_extra = real'(urange(0, 3000)) / 1000.0;
+      reg_extra = real'(urange(0, 3000)) / 1000.0;
+      if (!(core && regs)) begin
+        core_extra = 0;
+        reg_extra = 0;
+      end
+      #(length_ns);
+      if (core && regs && core_extra > reg_extra) begin
+        #(reg_extra);
+        tb_reg_rst_n = 1;
+        #(core_extra - reg_extra);
+        tb_rst_n = 1;
+      end else if (core && regs) begin
+        #(core_extra);
+        tb_rst_n = 1;
+        #(reg_extra - core_extra);
+        tb_reg_rst_n = 1;
+      end else begin
+        if (core)
+          tb_rst_n = 1;
+        if (regs)
+          tb_reg_rst_n = 1;
+      end
+      if (core)
+        reads_at_reset = dram_reads_sent;
+    endtask
+
+    // BRING-UP AFTER A CORE RESET
+    static task automatic configure(input bit push_free_superblocks, input bit enable);
+      wait_init_done();
+      reg_write(REG_MAP_BASE_LO, map_base_value[31:0]);
+      reg_write(REG_MAP_BASE_HI, {24'b0, map_base_value[39:32]});
+      map_base = map_base_value;
+      write_namespace(NS_CONV, 1, 12'd0, 13'd2);
+      write_namespace(NS_SEQ, 1, 12'(ZONE_SEQ_FIRST), 13'(seq_zone_count));
+      write_namespace(NS_RELOC, 1, 12'd8, 13'd4);
+      write_namespace(NS_MIXED, 1, 12'd12, 13'd2);
+      write_namespace(NS_SPARE, 1, 12'd14, 13'd8);
+      if (push_free_superblocks) begin
+        push_superblock(fresh_superblock());
+        push_superblock(fresh_superblock());
+      end
+      if (enable)
+        set_enable(1);
+    endtask
+
+    // Zones whose descriptor a core reset leaves stale, the open ones and those with a change in flight
+    static function automatic bit [4095:0] zones_to_restore();
+      bit [4095:0] result;
+      result = 0;
+      for (int zone = 0; zone < 4096; zone++)
+        result[zone] = zone_open[zone];
+      foreach (requests[id])
+        if (!requests[id].done && requests[id].moves_wp)
+          result[requests[id].zone] = 1;
+      return result;
+    endfunction
+
+    // Firmware restores them from the completions it has seen
+    static task automatic restore_zones();
+      for (int zone = 0; zone < 4096; zone++)
+        if (zones_lost[zone])
+          write_zone(zone, 1'b1, restore_state(zone), zone_base[zone], zone_wp_done[zone]);
+      zones_lost = 0;
+    endtask
+
+    static task automatic power_up(input int unsigned sequential_zones, input bit push_free_superblocks);
+      real hold;
+      seq_zone_count = sequential_zones;
+      tb_rst_n = 0;
+      tb_reg_rst_n = 0;
+      hold = reset_minimum() + real'(urange(0, 20000)) / 1000.0;
+      #(hold);
+      if (chance(50)) begin
+        #(real'(urange(0, 7000)) / 1000.0);
+        tb_rst_n = 1;
+        #(real'(urange(0, 7000)) / 1000.0);
+        tb_reg_rst_n = 1;
+      end else begin
+        #(real'(urange(0, 7000)) / 1000.0);
+        tb_reg_rst_n = 1;
+        #(real'(urange(0, 7000)) / 1000.0);
+        tb_rst_n = 1;
+      end
+      reads_at_reset = dram_reads_sent;
+
+      // The first accesses follow the release at once
+      send_conv(OP_READ, 3, 1);
+      fe_present_now();
+      begin
+        bit [31:0] id_value;
+        bit        acked;
+        csr_access(0, REG_ID, 0, id_value, acked, 1);
+        check(acked && id_value == ID_VALUE, $sformatf("ID reads %h after power-up", id_value));
+      end
+
+      configure(push_free_superblocks, 0);
+      for (int zone = 0; zone < 2; zone++)
+        write_zone(zone, 1'b0, ZS_EMPTY, 14'd0, 19'd0);
+      for (int zone = 8; zone < 12; zone++)
+        write_zone(zone, 1'b0, ZS_EMPTY, 14'd0, 19'd0);
+      write_zone(12, 1'b1, ZS_EMPTY, 14'h0800 + 14'd12, 19'd0);
+      for (int zone = 13; zone < 22; zone++)
+        write_zone(zone, 1'b0, ZS_EMPTY, 14'd0, 19'd0);
+      for (int zone = ZONE_SEQ_FIRST; zone < ZONE_SEQ_FIRST + int'(sequential_zones); zone++)
+        write_zone(zone, 1'b1, ZS_EMPTY, 14'h0800 + 14'(zone), 19'd0);
+      set_enable(1);
+    endtask
+
+    // Read every page of a range of conventional lines of namespace 0 and wait
+    static task automatic warm_lines(input int unsigned first_line, input int unsigned count, input int unsigned stride = 1);
+      for (int unsigned index = 0; index < count; index++)
+        send_conv(OP_READ, first_line + index * stride, 0);
+      wait_done();
+    endtask
+
+    // FIGURES
+    static function automatic int unsigned rate_of(input int phase);
+      if (phase_done[phase] < 2 || phase_last[phase] == phase_first[phase])
+        return 0;
+      return int'(1000 * longint'(phase_done[phase] - 1) / longint'(phase_last[phase] - phase_first[phase]));
+    endfunction
+
+    // RELOCATION AS FIRMWARE RUNS IT
+    static task automatic start_reloc(input int zone, input bit to_seq, input bit [13:0] dest, input int unsigned lines);
+      reg_write(REG_RELOC_ZONE, {15'b0, to_seq, 4'b0, 12'(zone)});
+      reg_write(REG_RELOC_DEST, {18'b0, dest});
+      reg_write(REG_RELOC_LINES, lines);
+      reloc_begin(12'(zone), to_seq, dest, lines);
+      dram_reloc_running = 1;
+      reg_write(REG_RELOC_CTRL, 32'h1);
+    endtask
+
+    static task automatic finish_reloc();
+      bit [31:0]   status;
+      int unsigned tries;
+      int unsigned waited;
+      tries = 0;
+      do begin
+        reg_read(REG_STATUS, status);
+        tries++;
+      end while (status[3] && tries < 600);
+      check(!status[3], $sformatf("conversion of zone %0d did not end", reloc_zone));
+      reg_expect(REG_RELOC_CTRL, 0, 32'h1, "RELOC_CTRL.START after the end");
+      reg_expect(REG_RELOC_CURSOR, reloc_lines, 32'h1_FFFF, "RELOC_CURSOR after the end");
+      waited = 0;
+      while (copy_expected.size() != 0 && waited < 3000) begin
+        clock_edge();
+        waited++;
+      end
+      reloc_end();
+      dram_reloc_running = 0;
+    endtask
+
+    static task automatic check_zone_desc(input int zone, input bit [38:0] expected, input bit [38:0] mask,
+                                          input string what);
+      bit [38:0] desc;
+      read_zone(zone, desc);
+      check((desc & mask) == (expected & mask),
+            $sformatf("%s: zone %0d descriptor %h, expected %h under mask %h", what, zone, desc, expected, mask));
+    endtask
+
+    static task automatic run_flush();
+      bit [31:0]   value;
+      int unsigned tries;
+      reg_write(REG_CTRL, 32'h2);
+      tries = 0;
+      do begin
+        reg_read(REG_CTRL, value);
+        tries++;
+      end while (value[1] && tries < 400);
+      check(!value[1], "FLUSH did not finish");
+      reg_expect(REG_STATUS, 0, 32'h4, "STATUS.FLUSH_BUSY after FLUSH");
+      flush_done();
+    endtask
+
+    // Random request over a small set of lines and zones
+    static task automatic random_request(input int unsigned line_count, input int unsigned set_count,
+                                         input bit allow_writes, input int unsigned gap_max);
+      int unsigned choice;
+      int unsigned line;
+      int unsigned zone_in_ns;
+      int unsigned gap;
+      gap = urange(0, gap_max);
+      choice = urange(0, 99);
+      line = (urange(0, set_count - 1) + 32) + 256 * urange(0, line_count / set_count - 1);
+      zone_in_ns = urange(0, 3);
+      if (choice < 40)
+        send_conv(OP_READ, line, urange(0, 3), PH_NONE, gap);
+      else if (choice < 62 && allow_writes)
+        send_conv(OP_WRITE, line, urange(0, 3), PH_NONE, gap);
+      else if (choice < 66 && allow_writes)
+        send_conv(OP_TRIM, line, urange(0, 3), PH_NONE, gap);
+      else if (choice < 80)
+        send_append(zone_in_ns, PH_NONE, gap);
+      else if (choice < 94)
+        send(OP_READ, NS_SEQ, 14'(zone_in_ns), 18'(urange(0, planned_wp[ZONE_SEQ_FIRST + zone_in_ns] + 3)), PH_NONE, gap);
+      else if (choice < 97)
+        send(OP_WRITE, NS_SEQ, 14'(zone_in_ns), 18'(planned_wp[ZONE_SEQ_FIRST + zone_in_ns] + urange(0, 1)), PH_NONE, gap);
+      else if (choice < 98)
+        send(OP_ZRESET, NS_SEQ, 14'(urange(2, 5)), 18'd0, PH_NONE, gap);
+      else if (choice < 99)
+        send(OP_FINISH, NS_SEQ, 14'(urange(2, 5)), 18'd0, PH_NONE, gap);
+      else
+        send(3'(urange(6, 7)), NS_CONV, 14'd0, 18'(line * 4), PH_NONE, gap);
+    endtask
+
+    static task automatic background_traffic();
+      while (traffic_on) begin
+        if (tb_rst_n && fe_pending() < 6)
+          random_request(48, 16, traffic_writes, traffic_gap_max);
+        clock_edge();
+      end
+    endtask
+
+    // WORKLOAD TEST
+    // Phases of one kind of request give the figures, then mixed traffic gives the power activity.
+    static task automatic test_workload();
+      bit [31:0]   hits_before;
+      bit [31:0]   hits_after;
+      int unsigned zone_in_ns;
+      int unsigned rate_hit;
+      int unsigned rate_zone;
+      int unsigned rate_append;
+      int unsigned rate_write;
+      int unsigned latency_hit;
+      int unsigned latency_zone;
+
+      power_up(10, 1);
+      be_ready_percent = 100;
+
+      section("warm 64 map lines");
+      warm_lines(0, 64);
+      section_end();
+
+      section("F1 and F2: read hits at full rate");
+      reg_read(REG_HIT_COUNT, hits_before);
+      for (int index = 0; index < 2400; index++)
+        send_conv(OP_READ, urange(0, 63), urange(0, 3), PH_HIT);
+      wait_done();
+      reg_read(REG_HIT_COUNT, hits_after);
+      check(hits_after - hits_before == 2400,
+            $sformatf("HIT_COUNT rose by %0d over 2400 read hits", hits_after - hits_before));
+      section_end();
+
+      section("zone-mapped writes and reads at full rate");
+      for (int index = 0; index < 2000; index++) begin
+        zone_in_ns = index % 8;
+        if (index % 2 == 0 || planned_wp[ZONE_SEQ_FIRST + zone_in_ns] == 0)
+          send_seq_write(zone_in_ns, PH_ZONE);
+        else
+          send(OP_READ, NS_SEQ, 14'(zone_in_ns), 18'(urange(0, planned_wp[ZONE_SEQ_FIRST + zone_in_ns] - 1)), PH_ZONE);
+      end
+      wait_done();
+      section_end();
+
+      section("appends to one zone at full rate");
+      for (int index = 0; index < 2000; index++)
+        send_append(8, PH_APPEND);
+      wait_done();
+      section_end();
+
+      section("conventional write hits, sequential stream (R1)");
+      for (int index = 0; index < 1200; index++)
+        send_conv(OP_WRITE, (index / 4) % 64, index % 4, PH_CONV_WRITE);
+      wait_done();
+      section_end();
+
+      section("F11: misses in flight");
+      dram_read_latency_min = 60;
+      dram_read_latency_max = 100;
+      dram_ar_ready_percent = 100;
+      for (int index = 0; index < 400; index++)
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * (index * 3 % 1024) + urange(0, 3)), PH_MISS);
+      wait_done();
+      section_end();
+
+      section("F3: back-end stalls under full-rate read hits");
+      be_ready_percent = 50;
+      for (int index = 0; index < 1500; index++)
+        send_conv(OP_READ, urange(0, 63), urange(0, 3));
+      wait_done();
+      be_ready_percent = 100;
+      section_end();
+
+      section("sustained mixed traffic");
+      dram_read_latency_min = 3;
+      dram_read_latency_max = 40;
+      dram_ar_ready_percent = 80;
+      be_ready_percent = 95;
+      for (int index = 0; index < 6000; index++) begin
+        case (urange(0, 9))
+          0, 1, 2: send_conv(OP_READ, urange(0, 127), urange(0, 3));
+          3:       send_conv(OP_WRITE, urange(0, 95), urange(0, 3));
+          4:       send(OP_READ, NS_CONV, 14'd1, 18'(urange(0, 4095)));
+          5:       send_append(urange(0, 7));
+          6:       send(OP_READ, NS_SEQ, 14'(urange(0, 8)), 18'(urange(0, 300)));
+          7:       send_conv(urange(0, 7) == 0 ? OP_TRIM : OP_READ, urange(0, 63), urange(0, 3));
+          default: send(OP_READ, NS_SEQ, 14'd8, 18'(urange(0, 1999)));
+        endcase
+      end
+      wait_done();
+      be_ready_percent = 100;
+      wait_idle();
+      check_counters();
+      section_end();
+
+      section("FLUSH writes back every dirty line");
+      set_enable(0);
+      wait_idle();
+      run_flush();
+      check_dram_lines({12'd0, 18'd0}, 128, "after FLUSH");
+      check_dram_lines({12'd1, 18'd0}, 1024, "after FLUSH");
+      section_end();
+
+      rate_hit = rate_of(PH_HIT);
+      rate_zone = rate_of(PH_ZONE);
+      rate_append = rate_of(PH_APPEND);
+      rate_write = rate_of(PH_CONV_WRITE);
+      latency_hit = phase_latency_max[PH_HIT];
+      latency_zone = phase_latency_max[PH_ZONE] > phase_latency_max[PH_APPEND] ?
+                     phase_latency_max[PH_ZONE] : phase_latency_max[PH_APPEND];
+      $display("FIGURE read_hit_pages_per_kcycle %0d", rate_hit);
+      $display("FIGURE zone_pages_per_kcycle %0d", rate_zone);
+      $display("FIGURE same_zone_append_pages_per_kcycle %0d", rate_append);
+      $display("FIGURE conv_write_pages_per_kcycle %0d", rate_write);
+      $display("FIGURE misses_in_flight_max %0d", dram_reads_in_flight_max);
+      $display("FIGURE hit_latency_cycles %0d", latency_hit);
+      $display("FIGURE zone_latency_cycles %0d", latency_zone);
+      check(rate_hit >= 990, "read hits below 990 per 1,000 cycles");
+      check(rate_zone >= 990, "zone-mapped pages below 990 per 1,000 cycles");
+      check(rate_append >= 990, "appends to one zone below 990 per 1,000 cycles");
+      check(rate_write >= 495, "conventional write hits below 495 per 1,000 cycles");
+      check(dram_reads_in_flight_max >= 8, "fewer than 8 map-line reads were ever outstanding");
+      check(latency_hit <= 7, "a read hit took more than 7 cycles");
+      check(latency_zone <= 7, "a zone-mapped request took more than 7 cycles");
+    endtask
+
+    // CACHE TEST
+    static task automatic test_cache();
+      int unsigned count_before;
+      int unsigned line;
+      int unsigned set;
+      bit [31:0]   hits_before;
+      bit [31:0]   hits_after;
+
+      power_up(8, 1);
+      be_ready_percent = 100;
+      warm_lines(0, 40);
+
+      section("R1 and S4: write then read or write of one line, back to back");
+      for (int gap = 0; gap < 4; gap++) begin
+        for (int pattern = 0; pattern < 8; pattern++) begin
+          line = gap * 8 + pattern;
+          case (pattern)
+            0: begin
+              send_conv(OP_WRITE, line, 0);
+              send_conv(OP_READ, line, 0, PH_NONE, gap);
+            end
+            1: begin
+              send_conv(OP_WRITE, line, 0);
+              send_conv(OP_WRITE, line, 1, PH_NONE, gap);
+              send_conv(OP_READ, line, 0);
+              send_conv(OP_READ, line, 1);
+            end
+            2: begin
+              send_conv(OP_WRITE, line, 0);
+              send_conv(OP_READ, line, 1, PH_NONE, gap);
+            end
+            3: begin
+              send_conv(OP_WRITE, line, 2);
+              send_conv(OP_WRITE, line, 2, PH_NONE, gap);
+              send_conv(OP_READ, line, 2);
+            end
+            4: begin
+              send_conv(OP_READ, line, 0);
+              send_conv(OP_WRITE, line, 0, PH_NONE, gap);
+              send_conv(OP_READ, line, 0, PH_NONE, gap);
+            end
+            5: begin
+              for (int page = 0; page < 4; page++)
+                send_conv(OP_WRITE, line, page, PH_NONE, gap);
+              for (int page = 0; page < 4; page++)
+                send_conv(OP_READ, line, page);
+            end
+            6: begin
+              send_conv(OP_TRIM, line, 3);
+              send_conv(OP_READ, line, 3, PH_NONE, gap);
+              send_conv(OP_WRITE, line, 3);
+              send_conv(OP_READ, line, 3, PH_NONE, gap);
+            end
+            default: begin
+              send_conv(OP_WRITE, line, 1);
+              send_conv(OP_READ, line, 1);
+              send_conv(OP_READ, line, 1);
+              send_conv(OP_WRITE, line, 1, PH_NONE, gap);
+              send_conv(OP_READ, line, 1);
+            end
+          endcase
+        end
+        wait_done();
+      end
+      for (int index = 0; index < 32; index++)
+        for (int page = 0; page < 4; page++)
+          send_conv(OP_READ, index, page);
+      wait_done();
+      for (int gap = 0; gap < 4; gap++) begin
+        send_conv(OP_WRITE, 32 + gap, 0);
+        send_conv(OP_READ, 36 + gap, 0, PH_NONE, gap);
+        send_conv(OP_READ, 32 + gap, 0, PH_NONE, gap);
+      end
+      wait_done();
+      section_end();
+
+      section("R2: four misses to one line send one map-line read");
+      for (int index = 0; index < 8; index++) begin
+        count_before = dram_reads_sent;
+        for (int page = 0; page < 4; page++)
+          send_conv(OP_READ, 100 + index, page);
+        wait_done();
+        check(dram_reads_sent - count_before == 1,
+              $sformatf("%0d map-line reads for four misses to one line", dram_reads_sent - count_before));
+      end
+      count_before = dram_reads_sent;
+      for (int page = 0; page < 4; page++)
+        for (int index = 0; index < 8; index++)
+          send_conv(OP_READ, 110 + index, page);
+      wait_done();
+      check(dram_reads_sent - count_before == 8,
+            $sformatf("%0d map-line reads for 32 misses to 8 lines", dram_reads_sent - count_before));
+      for (int index = 0; index < 8; index++) begin
+        send_conv(OP_WRITE, 110 + index, index % 4);
+        for (int page = 0; page < 4; page++)
+          send_conv(OP_READ, 110 + index, page);
+      end
+      wait_done();
+      section_end();
+
+      section("R3: fill landing on the set of a write in flight");
+      dram_read_latency_min = 0;
+      dram_read_latency_max = 0;
+      dram_ar_ready_percent = 100;
+      for (int offset = -6; offset < 10; offset++) begin
+        set = 128 + offset + 6;
+        for (int way = 0; way < 4; way++)
+          send_conv(OP_READ, set + 256 * way, 0);
+        wait_done();
+        dram_hold_reads = 1;
+        count_before = dram_reads_sent;
+        send_conv(OP_READ, set + 1024, 1);
+        while (dram_reads_sent == count_before)
+          clock_edge();
+        if (offset < 0) begin
+          for (int way = 0; way < 4; way++)
+            send_conv(OP_WRITE, set + 256 * way, way);
+          wait_cycles(-offset);
+          dram_hold_reads = 0;
+        end else begin
+          dram_hold_reads = 0;
+          wait_cycles(offset);
+          for (int way = 0; way < 4; way++)
+            send_conv(OP_WRITE, set + 256 * way, way);
+        end
+        wait_done();
+        for (int way = 0; way < 5; way++)
+          for (int page = 0; page < 4; page++)
+            send_conv(OP_READ, set + 256 * way, page);
+        wait_done();
+      end
+      section_end();
+
+      section("S1: read of a line whose eviction write is outstanding");
+      for (int offset = -4; offset < 8; offset++) begin
+        set = 160 + offset + 4;
+        for (int way = 0; way < 4; way++)
+          send_conv(OP_WRITE, set + 256 * way, 0);
+        wait_done();
+        dram_hold_eviction_writes = 1;
+        dram_hold_reads = 1;
+        count_before = dram_reads_sent;
+        send_conv(OP_READ, set + 1024, 0);
+        while (dram_reads_sent == count_before)
+          clock_edge();
+        if (offset < 0) begin
+          for (int way = 0; way < 4; way++)
+            send_conv(OP_READ, set + 256 * way, 0);
+          wait_cycles(-offset);
+          dram_hold_reads = 0;
+        end else begin
+          dram_hold_reads = 0;
+          wait_cycles(offset);
+          for (int way = 0; way < 4; way++)
+            send_conv(OP_READ, set + 256 * way, 0);
+        end
+        wait_cycles(120);
+        dram_hold_eviction_writes = 0;
+        wait_done();
+        for (int way = 0; way < 5; way++)
+          for (int page = 0; page < 4; page++)
+            send_conv(OP_READ, set + 256 * way, page);
+        wait_done();
+      end
+      dram_read_latency_min = 3;
+      dram_read_latency_max = 30;
+      dram_ar_ready_percent = 70;
+      section_end();
+
+      section("HIT_COUNT and MISS_COUNT");
+      wait_idle();
+      check_counters();
+      reg_read(REG_HIT_COUNT, hits_before);
+      for (int index = 0; index < 100; index++)
+        send_conv(OP_READ, index % 32, urange(0, 3));
+      wait_done();
+      reg_read(REG_HIT_COUNT, hits_after);
+      check(hits_after - hits_before == 100,
+            $sformatf("HIT_COUNT rose by %0d over 100 read hits", hits_after - hits_before));
+      section_end();
+
+      section("R3, model trace: FLUSH after the fills on the sets of writes in flight");
+      set_enable(0);
+      wait_idle();
+      run_flush();
+      check_dram_lines({12'd0, 18'd0}, 1280, "after FLUSH");
+      set_enable(1);
+      section_end();
+
+      section("random traffic on four sets of eight lines, random stalls everywhere");
+      be_ready_percent = 70;
+      dram_ar_ready_percent = 60;
+      dram_aw_ready_percent = 50;
+      dram_w_ready_percent = 50;
+      dram_read_latency_min = 1;
+      dram_read_latency_max = 60;
+      dram_write_latency_min = 1;
+      dram_write_latency_max = 60;
+      for (int index = 0; index < 3000; index++)
+        random_request(32, 4, 1, 2);
+      wait_done();
+      be_ready_percent = 100;
+      set_enable(0);
+      wait_idle();
+      run_flush();
+      check_dram_lines({12'd0, 18'd0}, 2048, "after FLUSH");
+      check_counters();
+      set_enable(1);
+      section_end();
+    endtask
+
+    // ZONE TEST
+    static task automatic test_zones();
+      bit [31:0]   value;
+      bit [31:0]   saved;
+      int unsigned count_before;
+      int unsigned needed;
+
+      power_up(36, 0);
+      be_ready_percent = 90;
+
+      section("register file");
+      reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+      reg_expect(REG_CTRL, 32'h1, 32'h3, "CTRL with ENABLE set");
+      reg_expect(REG_STATUS, 32'h3, 32'h3, "STATUS.INIT_DONE and IDLE at rest");
+      reg_expect(REG_ERROR, 32'h0, 32'h7, "ERROR after power-up");
+      reg_expect(16'h0018, 32'h0, 32'hFFFF_FFFF, "unlisted address");
+      reg_write(16'h0018, 32'hFFFF_FFFF);
+      reg_expect(16'h0018, 32'h0, 32'hFFFF_FFFF, "unlisted address after a write");
+      reg_expect(16'h0300, 32'h0, 32'hFFFF_FFFF, "unlisted address");
+      reg_expect(REG_MAP_BASE_HI, {24'b0, map_base_value[39:32]}, 32'hFFFF_FFFF, "MAP_BASE_HI");
+      reg_write(REG_MAP_BASE_LO, map_base_value[31:0] | 32'hF);
+      reg_expect(REG_MAP_BASE_LO, map_base_value[31:0], 32'hFFFF_FFFF, "MAP_BASE_LO bits 3:0");
+      reg_expect(REG_ALLOC_POS, 32'hFFFC_0000, 32'hFFFC_0000, "ALLOC_POS before any superblock");
+      reg_expect(REG_NS_CFG + 4 * NS_SEQ, {1'b1, 6'b0, 13'd36, 12'(ZONE_SEQ_FIRST)}, 32'hFFFF_FFFF, "NS_CFG");
+      reg_expect(REG_NS_CFG + 4 * NS_ABSENT, 32'h0, 32'hFFFF_FFFF, "NS_CFG of an unused namespace");
+      reg_write(REG_RELOC_ZONE, 32'hFFFF_FFFF);
+      reg_expect(REG_RELOC_ZONE, 32'h0001_0FFF, 32'hFFFF_FFFF, "RELOC_ZONE");
+      reg_write(REG_RELOC_DEST, 32'hFFFF_FFFF);
+      reg_expect(REG_RELOC_DEST, 32'h0000_3FFF, 32'hFFFF_FFFF, "RELOC_DEST");
+      reg_write(REG_RELOC_LINES, 32'hFFFF_FFFF);
+      reg_expect(REG_RELOC_LINES, 32'h0001_FFFF, 32'hFFFF_FFFF, "RELOC_LINES");
+      reg_write(REG_ZONE_INDEX, 32'hFFFF_FFFF);
+      reg_expect(REG_ZONE_INDEX, 32'h0000_0FFF, 32'hFFFF_FFFF, "ZONE_INDEX");
+
+      set_enable(0);
+      reg_write(REG_RELOC_ZONE, 32'h0001_0000 | 32'd13);
+      reg_write(REG_RELOC_LINES, 32'd1);
+      reg_write(REG_RELOC_CTRL, 32'h1);
+      reg_expect(REG_RELOC_CTRL, 32'h0, 32'h1, "RELOC_CTRL.START written with ENABLE 0");
+      reg_expect(REG_STATUS, 32'h0, 32'h8, "STATUS.RELOC_BUSY after START with ENABLE 0");
+      set_enable(1);
+
+      reg_read(REG_NS_CFG + 4 * NS_CONV, saved);
+      reg_write(REG_NS_CFG + 4 * NS_CONV, 32'h0);
+      reg_expect(REG_NS_CFG + 4 * NS_CONV, saved, 32'hFFFF_FFFF, "NS_CFG written with ENABLE 1");
+      reg_expect(REG_ERROR, 32'h1, 32'h1, "ERROR.CFG after a write that needs ENABLE low");
+      reg_write(REG_ERROR, 32'h1);
+      reg_expect(REG_ERROR, 32'h0, 32'h7, "ERROR after writing 1 to CFG");
+      reg_write(REG_ZONE_INDEX, 32'd13);
+      reg_write(REG_ZONE_DESC_LO, 32'h5);
+      reg_write(REG_ZONE_CMD, 32'h2);
+      desc_hi_known = 0;
+      reg_expect(REG_ERROR, 32'h1, 32'h1, "ERROR.CFG after a descriptor write with ENABLE 1");
+      reg_write(REG_ERROR, 32'h1);
+      check_zone_desc(13, stored_desc[13], 39'h7F_FFFF_FFFF, "descriptor write with ENABLE 1 ignored");
+      section_end();
+
+      section("status NO_SPACE");
+      count_before = status_seen[ST_NO_SPACE];
+      send_conv(OP_WRITE, 5, 1);
+      send_conv(OP_READ, 5, 1);
+      wait_done();
+      check(status_seen[ST_NO_SPACE] == count_before + 1, "a write with no superblock did not complete with NO_SPACE");
+      reg_expect(REG_ERROR, 32'h4, 32'h4, "ERROR.NO_SPACE");
+      reg_write(REG_ERROR, 32'h4);
+      reg_expect(REG_ERROR, 32'h0, 32'h4, "ERROR.NO_SPACE after writing 1");
+      section_end();
+
+      section("free queue holds 16 superblocks");
+      for (int index = 0; index < 16; index++)
+        push_superblock(fresh_superblock());
+      reg_write(REG_FREE_SB, 32'h3FFE);
+      reg_write(REG_FREE_SB, 32'h3FFD);
+      reg_read(REG_STATUS, value);
+      check(value[20:16] == 16, $sformatf("STATUS shows %0d free-queue entries after 18 pushes", value[20:16]));
+      send_conv(OP_WRITE, 5, 1);
+      send_conv(OP_READ, 5, 1);
+      wait_done();
+      check_counters();
+      section_end();
+
+      section("status RANGE");
+      count_before = status_seen[ST_RANGE];
+      for (int opcode = 0; opcode < 6; opcode++)
+        send_raw(3'(opcode), NS_ABSENT, rand32());
+      send_raw(OP_READ, NS_CONV, {14'd2, 18'd5});
+      send_raw(OP_WRITE, NS_SEQ, {14'd36, 18'd0});
+      send_raw(OP_READ, NS_SEQ, {14'h2000, 18'd0});
+      send_raw(OP_APPEND, 4'd15, 32'h0);
+      wait_done();
+      check(status_seen[ST_RANGE] == count_before + 10, "requests outside every namespace did not all give RANGE");
+      section_end();
+
+      section("status INVALID");
+      count_before = status_seen[ST_INVALID];
+      send_raw(3'd6, NS_CONV, 32'd20);
+      send_raw(3'd7, NS_CONV, 32'd21);
+      send_raw(3'd6, NS_SEQ, 32'd0);
+      send_raw(3'd7, NS_SEQ, {14'd3, 18'd9});
+      send(OP_APPEND, NS_CONV, 14'd0, 18'd0);
+      send(OP_ZRESET, NS_CONV, 14'd0, 18'd0);
+      send(OP_FINISH, NS_CONV, 14'd1, 18'd40);
+      send(OP_TRIM, NS_SEQ, 14'd0, 18'd0);
+      send(OP_APPEND, NS_SEQ, 14'd0, 18'd5);
+      wait_done();
+      check(status_seen[ST_INVALID] == count_before + 9, "invalid requests did not all give INVALID");
+      section_end();
+
+      section("status ZONE_STATE");
+      set_enable(0);
+      write_zone(ZONE_SEQ_FIRST + 1, 1'b1, ZS_FULL, 14'h0800 + 14'd17, 19'(ZONE_PAGES));
+      write_zone(ZONE_SEQ_FIRST + 2, 1'b1, ZS_READ_ONLY, 14'h0800 + 14'd18, 19'd10);
+      write_zone(ZONE_SEQ_FIRST + 3, 1'b1, ZS_OFFLINE, 14'h0800 + 14'd19, 19'd0);
+      set_enable(1);
+      count_before = status_seen[ST_ZONE_STATE];
+      send(OP_WRITE, NS_SEQ, 14'd1, 18'd0);
+      send(OP_APPEND, NS_SEQ, 14'd1, 18'd0);
+      send(OP_WRITE, NS_SEQ, 14'd2, 18'd10);
+      send(OP_APPEND, NS_SEQ, 14'd2, 18'd0);
+      send(OP_WRITE, NS_SEQ, 14'd3, 18'd0);
+      send(OP_APPEND, NS_SEQ, 14'd3, 18'd0);
+      send(OP_READ, NS_SEQ, 14'd3, 18'd0);
+      send(OP_ZRESET, NS_SEQ, 14'd2, 18'd0);
+      send(OP_FINISH, NS_SEQ, 14'd2, 18'd0);
+      send(OP_ZRESET, NS_SEQ, 14'd3, 18'd0);
+      send(OP_FINISH, NS_SEQ, 14'd3, 18'd0);
+      send(OP_READ, NS_SEQ, 14'd2, 18'd5);
+      send(OP_READ, NS_SEQ, 14'd2, 18'd12);
+      send(OP_READ, NS_SEQ, 14'd1, 18'd1000);
+      send(OP_ZRESET, NS_SEQ, 14'd1, 18'd0);
+      send(OP_WRITE, NS_SEQ, 14'd1, 18'd0);
+      send(OP_READ, NS_SEQ, 14'd1, 18'd0);
+      send(OP_READ, NS_SEQ, 14'd1, 18'd1000);
+      send(OP_FINISH, NS_SEQ, 14'd0, 18'd0);
+      send(OP_APPEND, NS_SEQ, 14'd0, 18'd0);
+      send(OP_READ, NS_SEQ, 14'd0, 18'd77);
+      wait_done();
+      check(status_seen[ST_ZONE_STATE] == count_before + 12, "requests to FULL, READ_ONLY or OFFLINE zones did not all give ZONE_STATE");
+      section_end();
+
+      section("status WRITE_POINTER");
+      count_before = status_seen[ST_WRITE_POINTER];
+      send(OP_WRITE, NS_SEQ, 14'd4, 18'd0);
+      send(OP_WRITE, NS_SEQ, 14'd4, 18'd1);
+      send(OP_WRITE, NS_SEQ, 14'd4, 18'd2);
+      send(OP_WRITE, NS_SEQ, 14'd4, 18'd5);
+      send(OP_WRITE, NS_SEQ, 14'd4, 18'd1);
+      send(OP_WRITE, NS_SEQ, 14'd4, 18'd3);
+      send(OP_WRITE, NS_SEQ, 14'd4, 18'd3);
+      send(OP_READ, NS_SEQ, 14'd4, 18'd3);
+      send(OP_READ, NS_SEQ, 14'd4, 18'd4);
+      wait_done();
+      check(status_seen[ST_WRITE_POINTER] == count_before + 3, "writes away from the pointer did not all give WRITE_POINTER");
+      section_end();
+
+      section("status TOO_MANY_OPEN");
+      count_before = status_seen[ST_TOO_MANY_OPEN];
+      needed = OPEN_MAX - open_count;
+      for (int index = 0; index < int'(needed); index++)
+        send_append(5 + index);
+      send_append(5 + needed);
+      send_seq_write(5);
+      wait_done();
+      check(status_seen[ST_TOO_MANY_OPEN] == count_before + 1, "the append that opens a 33rd zone did not give TOO_MANY_OPEN");
+      reg_read(REG_STATUS, value);
+      check(value[13:8] == 32, $sformatf("STATUS shows %0d open zones, expected 32", value[13:8]));
+      send(OP_FINISH, NS_SEQ, 14'd5, 18'd0);
+      wait_done();
+      reg_read(REG_STATUS, value);
+      check(value[13:8] == 31, $sformatf("STATUS shows %0d open zones, expected 31", value[13:8]));
+      send_append(5 + needed);
+      wait_done();
+      section_end();
+
+      section("zone reset and finish in arrival order with appends and reads");
+      for (int index = 0; index < 5; index++)
+        send_append(6);
+      send(OP_ZRESET, NS_SEQ, 14'd6, 18'd0);
+      for (int index = 0; index < 3; index++)
+        send_append(6);
+      for (int page = 0; page < 6; page++)
+        send(OP_READ, NS_SEQ, 14'd6, 18'(page));
+      send(OP_FINISH, NS_SEQ, 14'd6, 18'd0);
+      send(OP_READ, NS_SEQ, 14'd6, 18'd100);
+      send_append(6);
+      send(OP_ZRESET, NS_SEQ, 14'd6, 18'd0);
+      send_append(6);
+      send(OP_READ, NS_SEQ, 14'd6, 18'd0);
+      send(OP_FINISH, NS_SEQ, 14'd6, 18'd0);
+      wait_done();
+      section_end();
+
+      section("F10: a zone whose last page was just written, while fills hold the cache path");
+      set_enable(0);
+      write_zone(ZONE_SEQ_FIRST + 6, 1'b1, ZS_CLOSED, 14'h0800 + 14'(ZONE_SEQ_FIRST + 6), 19'(ZONE_PAGES - 2));
+      set_enable(1);
+      send(OP_FINISH, NS_SEQ, 14'd35, 18'd0);
+      for (int index = 0; index < 16; index++)
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * (900 + index)));
+      send_append(6);
+      send(OP_WRITE, NS_SEQ, 14'd6, 18'(ZONE_PAGES - 1));
+      send_append(6);
+      send(OP_WRITE, NS_SEQ, 14'd6, 18'(ZONE_PAGES - 1));
+      send(OP_READ, NS_SEQ, 14'd6, 18'(ZONE_PAGES - 1));
+      for (int index = 0; index < 16; index++)
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * (920 + index)));
+      wait_done();
+      check_zone_desc(ZONE_SEQ_FIRST + 6, make_desc(1'b1, ZS_FULL, 14'h0800 + 14'(ZONE_SEQ_FIRST + 6), 19'(ZONE_PAGES)),
+                      39'h7F_FFFF_FFFF, "zone filled by its last writes");
+      section_end();
+
+      section("status ZONE_BUSY during a conversion to conventional");
+      count_before = status_seen[ST_ZONE_BUSY];
+      for (int index = 0; index < 200; index++)
+        send(OP_APPEND, NS_MIXED, 14'd0, 18'd0);
+      wait_done();
+      dram_write_latency_min = 15;
+      dram_write_latency_max = 30;
+      dram_hold_reloc_writes = 1;
+      start_reloc(12, 0, 14'd0, 64);
+      wait_cycles(40);
+      send(OP_APPEND, NS_MIXED, 14'd0, 18'd0);
+      send(OP_WRITE, NS_MIXED, 14'd0, 18'd200);
+      send(OP_WRITE, NS_MIXED, 14'd0, 18'd100);
+      send(OP_ZRESET, NS_MIXED, 14'd0, 18'd0);
+      send(OP_FINISH, NS_MIXED, 14'd0, 18'd0);
+      send(OP_READ, NS_MIXED, 14'd0, 18'd150);
+      send(OP_READ, NS_MIXED, 14'd0, 18'd200);
+      wait_cycles(150);
+      dram_hold_reloc_writes = 0;
+      wait_done();
+      check(status_seen[ST_ZONE_BUSY] == count_before + 5, "changes to the zone under conversion did not all give ZONE_BUSY");
+      finish_reloc();
+      dram_write_latency_min = 3;
+      dram_write_latency_max = 30;
+      section_end();
+
+      section("status ZONE_BUSY during a conversion to sequential");
+      count_before = status_seen[ST_ZONE_BUSY];
+      dram_held_zone = 8;
+      dram_hold_zone_reads = 1;
+      start_reloc(8, 1, 14'h1000, 32);
+      wait_cycles(40);
+      send(OP_WRITE, NS_RELOC, 14'd0, 18'd40);
+      send(OP_TRIM, NS_RELOC, 14'd0, 18'd41);
+      send(OP_WRITE, NS_RELOC, 14'd0, 18'd1);
+      send(OP_READ, NS_RELOC, 14'd0, 18'd50);
+      wait_cycles(100);
+      dram_hold_zone_reads = 0;
+      wait_done();
+      check(status_seen[ST_ZONE_BUSY] == count_before + 3, "writes to the zone under conversion did not all give ZONE_BUSY");
+      finish_reloc();
+      section_end();
+
+      section("zone reset while reads of the zone wait in the miss table after a conversion");
+      for (int page = 0; page < 8; page++)
+        send(OP_READ, NS_RELOC, 14'd1, 18'(page));
+      wait_done();
+      dram_held_zone = 9;
+      dram_hold_zone_reads = 1;
+      start_reloc(9, 1, 14'h1100, 2);
+      for (int page = 20; page < 28; page++)
+        send(OP_READ, NS_RELOC, 14'd1, 18'(page));
+      finish_reloc();
+      send(OP_ZRESET, NS_RELOC, 14'd1, 18'd0);
+      send(OP_READ, NS_RELOC, 14'd1, 18'd3);
+      send(OP_READ, NS_RELOC, 14'd1, 18'd21);
+      wait_cycles(60);
+      dram_hold_zone_reads = 0;
+      wait_done();
+      section_end();
+
+      section("status DRAM_ERROR");
+      count_before = status_seen[ST_DRAM_ERROR];
+      arm_error({12'd1, 16'd700});
+      for (int page = 0; page < 4; page++)
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * 700 + page));
+      wait_done();
+      check(status_seen[ST_DRAM_ERROR] > count_before, "a fill with an error response gave no DRAM_ERROR");
+      reg_expect(REG_ERROR, 32'h2, 32'h2, "ERROR.AXI after a read error response");
+      reg_write(REG_ERROR, 32'h2);
+      reg_expect(REG_ERROR, 32'h0, 32'h2, "ERROR.AXI after writing 1");
+      for (int page = 0; page < 4; page++)
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * 700 + page));
+      count_before = status_seen[ST_DRAM_ERROR];
+      arm_error({12'd1, 16'd701});
+      send(OP_WRITE, NS_CONV, 14'd1, 18'(4 * 701 + 2));
+      send(OP_READ, NS_CONV, 14'd1, 18'(4 * 701 + 2));
+      wait_done();
+      check(status_seen[ST_DRAM_ERROR] > count_before, "a write miss with an error response gave no DRAM_ERROR");
+      reg_write(REG_ERROR, 32'h2);
+      section_end();
+
+      section("AXI write error response");
+      send_conv(OP_WRITE, 3, 0);
+      wait_done();
+      set_enable(0);
+      wait_idle();
+      dram_bresp_error_next = 1;
+      run_flush();
+      reg_expect(REG_ERROR, 32'h2, 32'h2, "ERROR.AXI after a write error response");
+      reg_write(REG_ERROR, 32'h2);
+      section_end();
+
+      section("descriptor read-back and parity");
+      check_zone_desc(ZONE_SEQ_FIRST + 2, stored_desc[ZONE_SEQ_FIRST + 2], 39'h7F_FFFF_FFFF, "READ_ONLY zone");
+      check_zone_desc(ZONE_SEQ_FIRST + 3, stored_desc[ZONE_SEQ_FIRST + 3], 39'h7F_FFFF_FFFF, "OFFLINE zone");
+      check_zone_desc(ZONE_SEQ_FIRST + 5, stored_desc[ZONE_SEQ_FIRST + 5], 39'h7F_FFFF_FFFF, "finished zone");
+      check_zone_desc(8, make_desc(1'b1, ZS_CLOSED, 14'h1000, 19'd128), 39'h7F_FFFF_FFFF, "zone converted to sequential");
+      check_zone_desc(12, 39'h0, 39'h1, "zone converted to conventional");
+      for (int zone = ZONE_SEQ_FIRST + 4; zone < ZONE_SEQ_FIRST + 12; zone++)
+        check_zone_desc(zone, stored_desc[zone], 39'h7F_FFFF_FFFF, "zone after FLUSH");
+      note($sformatf("status %0d (DESC_PARITY) is not reachable from the ports, because every descriptor write computes its parity",
+                     ST_DESC_PARITY));
+      set_enable(1);
+      section_end();
+
+      wait_idle();
+      check_counters();
+    endtask
+
+    // RELOCATION TEST
+    static task automatic zone_traffic(input bit [3:0] nsid, input bit [13:0] zone_in_ns, input int unsigned pages);
+      while (traffic_on) begin
+        if (fe_pending() < 6) begin
+          case (urange(0, 9))
+            0, 1, 2, 3, 4: send(OP_READ, nsid, zone_in_ns, 18'(urange(0, pages - 1)));
+            5, 6:          send_conv(OP_READ, urange(0, 31), urange(0, 3));
+            7:             send_conv(OP_WRITE, urange(0, 15), urange(0, 3));
+            default:       send_append(urange(0, 3));
+          endcase
+        end
+        clock_edge();
+      end
+    endtask
+
+    static task automatic test_reloc();
+      int unsigned count_before;
+      bit [31:0]   value;
+
+      power_up(8, 1);
+      be_ready_percent = 90;
+      warm_lines(0, 16);
+
+      section("R5: conversion to sequential under traffic, reads on the cursor line");
+      for (int page = 0; page < 64; page++)
+        if (urange(0, 3) != 0)
+          send(OP_WRITE, NS_RELOC, 14'd0, 18'(page));
+        else if (chance(50))
+          send(OP_TRIM, NS_RELOC, 14'd0, 18'(page));
+      wait_done();
+      for (int way = 0; way < 4; way++)
+        for (int line = 8; line < 16; line++)
+          send(OP_READ, NS_CONV, 14'd1, 18'(4 * (line + 256 * way)));
+      wait_done();
+      start_reloc(8, 1, 14'h1000, 16);
+      traffic_on = 1;
+      fork
+        zone_traffic(NS_RELOC, 14'd0, 72);
+      join_none
+      finish_reloc();
+      traffic_on = 0;
+      wait_done();
+      check(copies_seen == 64, $sformatf("%0d copy commands for 16 lines", copies_seen));
+      for (int page = 0; page < 72; page++)
+        send(OP_READ, NS_RELOC, 14'd0, 18'(page));
+      wait_done();
+      check_zone_desc(8, make_desc(1'b1, ZS_CLOSED, 14'h1000, 19'd64), 39'h7F_FFFF_FFFF, "zone converted to sequential");
+      section_end();
+
+      section("R5 and S3: conversion to conventional under traffic, appends and writes refused");
+      for (int index = 0; index < 62; index++)
+        send(OP_APPEND, NS_MIXED, 14'd0, 18'd0);
+      wait_done();
+      dram_write_latency_min = 15;
+      dram_write_latency_max = 30;
+      dram_hold_reloc_writes = 1;
+      count_before = status_seen[ST_ZONE_BUSY];
+      start_reloc(12, 0, 14'd0, 16);
+      traffic_on = 1;
+      fork
+        zone_traffic(NS_MIXED, 14'd0, 70);
+      join_none
+      wait_cycles(30);
+      for (int index = 0; index < 3; index++) begin
+        send(OP_APPEND, NS_MIXED, 14'd0, 18'd0);
+        send(OP_WRITE, NS_MIXED, 14'd0, 18'd62);
+        send(OP_WRITE, NS_MIXED, 14'd0, 18'd63);
+      end
+      send(OP_ZRESET, NS_MIXED, 14'd0, 18'd0);
+      send(OP_FINISH, NS_MIXED, 14'd0, 18'd0);
+      wait_cycles(120);
+      dram_hold_reloc_writes = 0;
+      finish_reloc();
+      traffic_on = 0;
+      wait_done();
+      check(status_seen[ST_ZONE_BUSY] == count_before + 11, "changes to the zone under conversion did not all give ZONE_BUSY");
+      dram_write_latency_min = 3;
+      dram_write_latency_max = 30;
+      wait_idle();
+      check_dram_lines({12'd12, 18'd0}, 16, "lines written by the conversion");
+      for (int page = 0; page < 70; page++)
+        send(OP_READ, NS_MIXED, 14'd0, 18'(page));
+      send(OP_WRITE, NS_MIXED, 14'd0, 18'd62);
+      send(OP_WRITE, NS_MIXED, 14'd0, 18'd5);
+      send(OP_APPEND, NS_MIXED, 14'd0, 18'd0);
+      send(OP_READ, NS_MIXED, 14'd0, 18'd5);
+      wait_done();
+      check_zone_desc(12, 39'h0, 39'h1, "zone converted to conventional");
+      section_end();
+
+      section("R7: both ways with the lines cached and dirty, then every page read");
+      for (int page = 0; page < 32; page++)
+        send(OP_WRITE, NS_RELOC, 14'd1, 18'(page));
+      wait_done();
+      start_reloc(9, 1, 14'h1100, 8);
+      finish_reloc();
+      wait_done();
+      start_reloc(9, 0, 14'd0, 8);
+      finish_reloc();
+      wait_idle();
+      check_dram_lines({12'd9, 18'd0}, 8, "after converting both ways");
+      for (int page = 0; page < 32; page++)
+        send(OP_READ, NS_RELOC, 14'd1, 18'(page));
+      wait_done();
+      for (int way = 0; way < 5; way++)
+        for (int line = 0; line < 8; line++)
+          send(OP_READ, NS_CONV, 14'd1, 18'(4 * (line + 256 * way)));
+      wait_idle();
+      check_dram_lines({12'd9, 18'd0}, 8, "after evicting the sets");
+      for (int page = 0; page < 32; page++)
+        send(OP_READ, NS_RELOC, 14'd1, 18'(page));
+      wait_done();
+      section_end();
+
+      section("S5: reads on the claimed line of a dirty cached line");
+      for (int round = 0; round < 6; round++) begin
+        send(OP_WRITE, NS_RELOC, 14'd2, 18'd0);
+        send(OP_WRITE, NS_RELOC, 14'd2, 18'd1);
+        wait_done();
+        fork
+          start_reloc(10, 1, 14'h1200 + 14'(round), 1);
+          begin
+            wait (csr_raised && csr_raised_address == REG_RELOC_CTRL);
+            wait_cycles(4 * round);
+            for (int index = 0; index < 3; index++) begin
+              send(OP_READ, NS_RELOC, 14'd2, 18'd0);
+              send(OP_READ, NS_RELOC, 14'd2, 18'd1);
+            end
+          end
+        join
+        finish_reloc();
+        wait_done();
+        count_before = dram_line_reads.exists({12'd10, 16'd0}) ? dram_line_reads[{12'd10, 16'd0}] : 0;
+        send(OP_READ, NS_RELOC, 14'd2, 18'd0);
+        send(OP_READ, NS_RELOC, 14'd2, 18'd1);
+        wait_done();
+        check(dram_line_reads[{12'd10, 16'd0}] == count_before, "a read of a converted line went to the map DRAM");
+        start_reloc(10, 0, 14'd0, 1);
+        finish_reloc();
+        wait_done();
+      end
+      section_end();
+
+      section("S2, R5 and M2, model traces: reads of a first line whose fill is held across START");
+      dram_held_zone = 13;
+      dram_hold_zone_reads = 1;
+      count_before = dram_reads_sent;
+      send(OP_READ, NS_MIXED, 14'd1, 18'd0);
+      while (dram_reads_sent == count_before)
+        clock_edge();
+      start_reloc(13, 1, 14'h1300, 2);
+      for (int page = 0; page < 8; page++)
+        send(OP_READ, NS_MIXED, 14'd1, 18'(page));
+      wait_cycles(300);
+      reg_expect(REG_RELOC_CURSOR, 32'h0, 32'h1_FFFF, "RELOC_CURSOR while a read of the first line waits for its fill");
+      dram_hold_zone_reads = 0;
+      finish_reloc();
+      wait_done();
+      section_end();
+
+      section("S6: reads of a claimed line that is not cached");
+      start_reloc(11, 1, 14'h1400, 4);
+      for (int index = 0; index < 24; index++)
+        send(OP_READ, NS_RELOC, 14'd3, 18'(urange(0, 3)));
+      for (int index = 0; index < 16; index++)
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * (800 + index)));
+      finish_reloc();
+      wait_done();
+      for (int page = 0; page < 16; page++)
+        send(OP_READ, NS_RELOC, 14'd3, 18'(page));
+      wait_done();
+      section_end();
+
+      section("START with RELOC_LINES 0 or above 65,536 is refused");
+      for (int attempt = 0; attempt < 2; attempt++) begin
+        reg_write(REG_RELOC_ZONE, 32'h0001_0000 | 32'd9);
+        reg_write(REG_RELOC_LINES, attempt == 0 ? 32'd0 : 32'h1_0001);
+        reg_write(REG_RELOC_CTRL, 32'h1);
+        reg_expect(REG_RELOC_CTRL, 32'h0, 32'h1, "RELOC_CTRL.START after a refused START");
+        reg_expect(REG_ERROR, 32'h1, 32'h1, "ERROR.CFG after a refused START");
+        reg_write(REG_ERROR, 32'h1);
+      end
+      section_end();
+
+      section("S3, model trace: appends and writes after the cursor passed the pointer");
+      for (int index = 0; index < 6; index++)
+        send_append(4);
+      wait_done();
+      dram_write_latency_min = 20;
+      dram_write_latency_max = 40;
+      count_before = status_seen[ST_ZONE_BUSY];
+      start_reloc(ZONE_SEQ_FIRST + 4, 0, 14'd0, 16);
+      do
+        reg_read(REG_RELOC_CURSOR, value);
+      while (value < 2 && reloc_active);
+      for (int index = 0; index < 3; index++) begin
+        send_append(4);
+        send(OP_WRITE, NS_SEQ, 14'd4, 18'd6);
+        send(OP_WRITE, NS_SEQ, 14'd4, 18'd7);
+      end
+      wait_done();
+      check(status_seen[ST_ZONE_BUSY] == count_before + 9, "changes behind the cursor did not all give ZONE_BUSY");
+      finish_reloc();
+      dram_write_latency_min = 3;
+      dram_write_latency_max = 30;
+      for (int page = 0; page < 10; page++)
+        send(OP_READ, NS_SEQ, 14'd4, 18'(page));
+      send(OP_WRITE, NS_SEQ, 14'd4, 18'd6);
+      send(OP_READ, NS_SEQ, 14'd4, 18'd6);
+      wait_done();
+      section_end();
+
+      section("S2 and M2, model traces: write then read of an uncached first line, START while its fill is held");
+      dram_held_zone = 14;
+      dram_hold_zone_reads = 1;
+      count_before = dram_reads_sent;
+      send(OP_WRITE, NS_SPARE, 14'd0, 18'd1);
+      send(OP_READ, NS_SPARE, 14'd0, 18'd1);
+      while (dram_reads_sent == count_before)
+        clock_edge();
+      start_reloc(14, 1, 14'h1800, 2);
+      send(OP_READ, NS_SPARE, 14'd0, 18'd1);
+      wait_cycles(100);
+      dram_hold_zone_reads = 0;
+      finish_reloc();
+      wait_done();
+      section_end();
+
+      section("F9: a stale dirty line evicted between the drain and the invalidate");
+      for (int page = 0; page < 16; page++)
+        send(OP_WRITE, NS_SPARE, 14'd1, 18'(page));
+      for (int page = 8; page < 16; page++)
+        send(OP_TRIM, NS_SPARE, 14'd1, 18'(page));
+      wait_done();
+      start_reloc(15, 1, 14'h1900, 2);
+      finish_reloc();
+      wait_done();
+      for (int index = 0; index < 8; index++)
+        send(OP_APPEND, NS_SPARE, 14'd1, 18'd0);
+      wait_done();
+      start_reloc(15, 0, 14'd0, 4);
+      traffic_on = 1;
+      fork
+        while (traffic_on) begin
+          if (fe_pending() < 4)
+            send(OP_READ, NS_CONV, 14'd1, 18'(4 * (2 + urange(0, 1) + 256 * urange(0, 15)) + urange(0, 3)));
+          clock_edge();
+        end
+      join_none
+      finish_reloc();
+      traffic_on = 0;
+      wait_idle();
+      check_dram_lines({12'd15, 18'd0}, 4, "lines written by the conversion");
+      for (int page = 0; page < 16; page++)
+        send(OP_READ, NS_SPARE, 14'd1, 18'(page));
+      wait_done();
+      section_end();
+
+      section("a conversion to sequential whose old line cannot be read from DRAM");
+      for (int page = 0; page < 8; page++)
+        send(OP_WRITE, NS_SPARE, 14'd3, 18'(page));
+      wait_done();
+      set_enable(0);
+      wait_idle();
+      run_flush();
+      set_enable(1);
+      for (int way = 0; way < 5; way++)
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * 256 * way));
+      wait_done();
+      arm_error({12'd17, 16'd0});
+      count_before = copies_failed;
+      start_reloc(17, 1, 14'h1B00, 2);
+      finish_reloc();
+      wait_done();
+      check(copies_failed == count_before + 4,
+            $sformatf("%0d copy commands with DRAM_ERROR for a line whose fill failed", copies_failed - count_before));
+      reg_expect(REG_ERROR, 32'h2, 32'h2, "ERROR.AXI after the failed fill of a conversion");
+      reg_write(REG_ERROR, 32'h2);
+      section_end();
+
+      section("F4: a conversion under full-rate read hits");
+      be_ready_percent = 100;
+      warm_lines(0, 32);
+      for (int page = 0; page < 32; page++)
+        send(OP_WRITE, NS_SPARE, 14'd2, 18'(page));
+      wait_done();
+      start_reloc(16, 1, 14'h1A00, 8);
+      for (int index = 0; index < 3000; index++)
+        send_conv(OP_READ, urange(0, 31), urange(0, 3));
+      finish_reloc();
+      wait_done();
+      check(copies_seen == 32, $sformatf("%0d copy commands for 8 lines", copies_seen));
+      for (int page = 0; page < 36; page++)
+        send(OP_READ, NS_SPARE, 14'd2, 18'(page));
+      wait_idle();
+      check_counters();
+      section_end();
+
+    endtask
+
+    // MISS TABLE TEST
+    static task automatic test_miss_table();
+      int unsigned count_before;
+      int unsigned ready_before;
+
+      power_up(8, 1);
+      be_ready_percent = 100;
+      warm_lines(0, 32);
+
+      section("R4: miss table full with misses in the pipeline");
+      dram_hold_reads = 1;
+      for (int index = 0; index < 40; index++) begin
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * (500 + index)));
+        send_conv(OP_READ, index % 32, index % 4);
+      end
+      wait_cycles(400);
+      $display("NOTE  [cycle %0d] %0d map-line reads outstanding with the miss table full", cycle,
+               dram_reads_in_flight);
+      check(dram_reads_in_flight == miss_depth - 1,
+            $sformatf("%0d map-line reads outstanding with the table full, expected MISS_DEPTH - 1",
+                      dram_reads_in_flight));
+      ready_before = fe_ready_cycles;
+      wait_cycles(50);
+      check(fe_ready_cycles == ready_before, "fe_req_ready rose while the miss table was full");
+      dram_hold_reads = 0;
+      wait_done();
+      section_end();
+
+      section("R4, model trace: read and write of one uncached line behind held fills, then a conversion");
+      dram_hold_reads = 1;
+      for (int index = 0; index < miss_depth - 2; index++)
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * (600 + index)));
+      while (dram_reads_in_flight < miss_depth - 2)
+        clock_edge();
+      send(OP_READ, NS_CONV, 14'd1, 18'(4 * 700));
+      send(OP_WRITE, NS_CONV, 14'd1, 18'(4 * 700 + 1));
+      start_reloc(11, 1, 14'h1600, 1);
+      send(OP_READ, NS_RELOC, 14'd3, 18'd0);
+      wait_cycles(200);
+      dram_hold_reads = 0;
+      finish_reloc();
+      wait_done();
+      section_end();
+
+      section("S6, model trace: misses behind a full table, one on a line that has an entry");
+      dram_hold_reads = 1;
+      for (int index = 0; index < miss_depth - 1; index++)
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * (1000 + index)));
+      for (int index = 0; index < 4; index++)
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * (1100 + index)));
+      send(OP_READ, NS_CONV, 14'd1, 18'(4 * 1000 + 2));
+      wait_cycles(300);
+      dram_hold_reads = 0;
+      wait_done();
+      section_end();
+
+      section("F5 and F6: a table full of requests to one line, replay order");
+      dram_hold_reads = 1;
+      for (int index = 0; index < 40; index++)
+        send(index % 3 == 0 ? OP_WRITE : OP_READ, NS_CONV, 14'd1, 18'(4 * 1200 + index % 4));
+      wait_cycles(200);
+      dram_hold_reads = 0;
+      wait_done();
+      section_end();
+
+      section("M1: read, write and read of one uncached line, gaps swept");
+      for (int write_gap = 0; write_gap < 3; write_gap++)
+        for (int read_gap = 0; read_gap < 3; read_gap++) begin
+          send(OP_READ, NS_CONV, 14'd1, 18'(4 * (1300 + 3 * write_gap + read_gap)));
+          send(OP_WRITE, NS_CONV, 14'd1, 18'(4 * (1300 + 3 * write_gap + read_gap) + 1), PH_NONE, write_gap);
+          send(OP_READ, NS_CONV, 14'd1, 18'(4 * (1300 + 3 * write_gap + read_gap) + 1), PH_NONE, read_gap);
+          wait_done();
+        end
+      section_end();
+
+      section("M3: requests marked in ZR until their marking entry completes");
+      dram_hold_reads = 1;
+      send(OP_READ, NS_CONV, 14'd1, 18'(4 * 1400));
+      for (int index = 0; index < 3; index++)
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * 1400 + index + 1));
+      for (int index = 0; index < 10; index++)
+        send_conv(OP_READ, index, 0);
+      wait_cycles(50);
+      dram_hold_reads = 0;
+      wait_done();
+      section_end();
+
+      section("M3, model trace: two reads of one uncached line while other fills return");
+      for (int trial = 0; trial < 8; trial++) begin
+        dram_hold_reads = 1;
+        for (int index = 0; index < 6; index++)
+          send(OP_READ, NS_CONV, 14'd1, 18'(4 * (1500 + 8 * trial + index)));
+        wait_cycles(30);
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * (1600 + trial)));
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * (1600 + trial) + 1), PH_NONE, trial % 2);
+        wait_cycles(trial);
+        dram_read_latency_min = 0;
+        dram_read_latency_max = 0;
+        dram_hold_reads = 0;
+        wait_done();
+      end
+      dram_read_latency_min = 3;
+      dram_read_latency_max = 30;
+      section_end();
+
+      section("error responses, and requests that arrive after one");
+      count_before = status_seen[ST_DRAM_ERROR];
+      arm_error({12'd1, 16'd1700});
+      for (int page = 0; page < 4; page++)
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * 1700 + page));
+      send(OP_WRITE, NS_CONV, 14'd1, 18'(4 * 1700 + 1));
+      send(OP_READ, NS_CONV, 14'd1, 18'(4 * 1700 + 1), PH_NONE, 30);
+      send(OP_READ, NS_CONV, 14'd1, 18'(4 * 1700 + 2), PH_NONE, 30);
+      wait_done();
+      check(status_seen[ST_DRAM_ERROR] > count_before, "a fill with an error response gave no DRAM_ERROR");
+      reg_expect(REG_ERROR, 32'h2, 32'h2, "ERROR.AXI after a read error response");
+      reg_write(REG_ERROR, 32'h2);
+      reg_expect(REG_ERROR, 32'h0, 32'h2, "ERROR.AXI after writing 1");
+      section_end();
+
+      section("R4: conversion while the miss table is full");
+      dram_hold_reads = 1;
+      for (int index = 0; index < 30; index++)
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * (1800 + index)));
+      wait_cycles(200);
+      start_reloc(9, 1, 14'h1500, 4);
+      wait_cycles(200);
+      dram_hold_reads = 0;
+      finish_reloc();
+      wait_done();
+      for (int page = 0; page < 20; page++)
+        send(OP_READ, NS_RELOC, 14'd1, 18'(page));
+      wait_idle();
+      check_counters();
+      section_end();
+    endtask
+
+    // FLUSH TEST
+    static task automatic test_flush();
+      int unsigned count_before;
+      int unsigned ready_before;
+
+      power_up(8, 1);
+      be_ready_percent = 90;
+      warm_lines(0, 32);
+
+      section("R9: appends, FLUSH, reset, restore, append");
+      for (int index = 0; index < 40; index++) begin
+        send_append(0);
+        send_append(1);
+        send_conv(OP_WRITE, index % 32, index % 4);
+      end
+      wait_done();
+      set_enable(0);
+      wait_idle();
+      count_before = dram_eviction_writes;
+      run_flush();
+      check(dram_eviction_writes - count_before == 32,
+            $sformatf("FLUSH wrote %0d lines, 32 were dirty", dram_eviction_writes - count_before));
+      check_dram_lines({12'd0, 18'd0}, 32, "after FLUSH");
+      check_zone_desc(ZONE_SEQ_FIRST, make_desc(1'b1, ZS_OPEN, 14'h0800 + 14'(ZONE_SEQ_FIRST), 19'd40),
+                      39'h1F_FFFF_FFF1, "open zone after FLUSH");
+      check_zone_desc(ZONE_SEQ_FIRST + 1, make_desc(1'b1, ZS_OPEN, 14'h0800 + 14'(ZONE_SEQ_FIRST + 1), 19'd40),
+                      39'h1F_FFFF_FFF1, "open zone after FLUSH");
+      count_before = dram_eviction_writes;
+      run_flush();
+      check(dram_eviction_writes == count_before, "a second FLUSH wrote lines that were already clean");
+      pulse_reset(1, 0, reset_minimum());
+      configure(1, 0);
+      restore_zones();
+      set_enable(1);
+      send_append(0);
+      send_append(1);
+      for (int line = 0; line < 32; line++)
+        send_conv(OP_READ, line, line % 4);
+      wait_done();
+      section_end();
+
+      section("R9: reset without FLUSH keeps fe_req_ready low until ENABLE");
+      for (int index = 0; index < 10; index++) begin
+        send_append(0);
+        send_conv(OP_WRITE, index % 8, index % 4);
+      end
+      wait_done();
+      pulse_reset(1, 0, reset_minimum());
+      send_conv(OP_READ, 3, 2);
+      fe_present_now();
+      ready_before = fe_ready_cycles;
+      configure(1, 0);
+      wait_cycles(300);
+      check(fe_ready_cycles == ready_before, "fe_req_ready rose before ENABLE was set");
+      restore_zones();
+      set_enable(1);
+      send_append(0);
+      for (int line = 0; line < 8; line++)
+        send_conv(OP_READ, line, line % 4);
+      wait_done();
+      section_end();
+
+      section("FLUSH while not idle sets ERROR.CFG");
+      dram_hold_reads = 1;
+      count_before = dram_reads_sent;
+      send(OP_READ, NS_CONV, 14'd1, 18'd400);
+      while (dram_reads_sent == count_before)
+        clock_edge();
+      set_enable(0);
+      reg_write(REG_CTRL, 32'h2);
+      reg_expect(REG_ERROR, 32'h1, 32'h1, "ERROR.CFG after FLUSH while not idle");
+      reg_expect(REG_STATUS, 32'h0, 32'h4, "STATUS.FLUSH_BUSY after a refused FLUSH");
+      reg_write(REG_ERROR, 32'h1);
+      dram_hold_reads = 0;
+      wait_idle();
+      set_enable(1);
+      section_end();
+
+      section("FLUSH with the sets full of dirty lines");
+      for (int index = 0; index < 300; index++)
+        send_conv(OP_WRITE, urange(0, 4095), urange(0, 3));
+      wait_done();
+      set_enable(0);
+      wait_idle();
+      run_flush();
+      check_dram_lines({12'd0, 18'd0}, 4096, "after FLUSH");
+      set_enable(1);
+      wait_idle();
+      check_counters();
+      section_end();
+    endtask
+
+    // FLUSH while the tag banks are swept, with every namespace invalid
+    static task automatic flush_during_init_sweep();
+      bit [31:0] status;
+      reg_write(REG_CTRL, 32'h2);
+      reg_read(REG_STATUS, status);
+      if (status[0])
+        fail("the init sweep ended before the check of FLUSH during it");
+      reg_expect(REG_ERROR, 32'h1, 32'h1, "ERROR.CFG after FLUSH during the init sweep");
+      reg_write(REG_ERROR, 32'h1);
+      for (int nsid = 0; nsid < 16; nsid++)
+        reg_expect(REG_NS_CFG + 16'(4 * nsid), 32'h0, 32'hFFFF_FFFF, "NS_CFG after a core reset");
+    endtask
+
+    // START while the tag banks are swept, with requests to namespaces not yet restored
+    static task automatic start_during_init_sweep();
+      bit [31:0] status;
+      reg_write(REG_RELOC_ZONE, 32'h0001_0000 | 32'd11);
+      reg_write(REG_RELOC_LINES, 32'd1);
+      reg_write(REG_MAP_BASE_LO, map_base_value[31:0]);
+      map_base = map_base_value;
+      reloc_begin(12'd11, 1'b1, 14'd0, 1);
+      dram_reloc_running = 1;
+      fe_enable_low = 0;
+      reg_write(REG_CTRL, 32'h1);
+      reg_write(REG_RELOC_CTRL, 32'h1);
+      reg_read(REG_STATUS, status);
+      if (status[0])
+        fail("the init sweep ended before the check of START during it");
+      finish_reloc();
+      set_enable(0);
+    endtask
+
+    // RESET TEST
+    static task automatic test_resets(input bit core, input bit regs);
+      string       kind;
+      int unsigned iterations;
+      bit [31:0]   value;
+      bit [31:0]   old_dest;
+      bit [31:0]   new_value;
+      bit [15:0]   address;
+      bit          acked;
+      bit          after_acked;
+      bit [31:0]   after_value;
+      realtime     release_time;
+      realtime     ack_time;
+      int unsigned total_before;
+      int unsigned total_after;
+
+      kind = core && regs ? "both resets" : core ? "rst_n alone" : "reg_rst_n alone";
+      map_base_value = 40'h00_5670_0000;
+      iterations = 11;
+      power_up(8, 1);
+      be_ready_percent = 85;
+      warm_lines(32, 16);
+      traffic_writes = !regs || core;
+      traffic_on = 1;
+      fork
+        background_traffic();
+      join_none
+
+      for (int step = 0; step < int'(iterations); step++) begin
+        section($sformatf("R6 and R8: %s in reg_clk cycle %0d of a register transfer, in mid-traffic%s", kind, step,
+                          core && !regs && step == 1 ? ", F7 and F8: FLUSH during the init sweep" :
+                          core && !regs && step == 3 ? ", F7 and F8: START during the init sweep" : ""));
+        wait_cycles(urange(40, 160));
+
+        // The transfer under test
+        if (step % 2 == 0) begin
+          address = REG_FREE_SB;
+          new_value = {18'b0, 14'h3000 + 14'(step)};
+          reg_read(REG_STATUS, value);
+          total_before = value[20:16];
+          reg_read(REG_ALLOC_POS, value);
+          total_before += value[31:18] != 14'h3FFF;
+        end else if (core && !regs) begin
+          address = REG_ID;
+          new_value = 0;
+        end else begin
+          address = REG_RELOC_DEST;
+          reg_read(REG_RELOC_DEST, old_dest);
+          new_value = {18'b0, 14'(rand32())};
+        end
+        ack_time = 0;
+        acked = 0;
+        fork
+          begin
+            csr_access(address != REG_ID, address, new_value, value, acked);
+            ack_time = csr_last_ack_time;
+          end
+          begin
+            wait (csr_raised);
+            repeat (step)
+              reg_clock_edge();
+            pulse_reset(core, regs, reset_minimum());
+            release_time = $realtime;
+            // A request on both ports in the first cycle after the reset ends
+            send_conv(OP_READ, 40, 1);
+            fe_present_now();
+          end
+        join
+        if (regs) begin
+          csr_access(0, REG_ID, 0, after_value, after_acked, 1);
+          check(after_acked && after_value == ID_VALUE,
+                $sformatf("ID reads %h in the first access after the reset", after_value));
+        end
+        if (!regs && address == REG_ID)
+          check(acked && value == ID_VALUE, $sformatf("ID read across the core reset returned %h", value));
+        if (core && !regs && step == 1)
+          flush_during_init_sweep();
+        if (core && !regs && step == 3)
+          start_during_init_sweep();
+
+        // Outcome of the transfer
+        if (address == REG_FREE_SB) begin
+          if (core)
+            wait_init_done();
+          reg_read(REG_STATUS, value);
+          total_after = value[20:16];
+          reg_read(REG_ALLOC_POS, value);
+          total_after += value[31:18] != 14'h3FFF;
+          if (core && regs)
+            check(total_after == 0, $sformatf("FREE_SB write across both resets left %0d superblocks", total_after));
+          else if (core)
+            check(total_after == ((acked && ack_time > release_time) ? 1 : 0),
+                  $sformatf("FREE_SB write across the core reset left %0d superblocks (acknowledged %0d)",
+                            total_after, acked));
+          else
+            check(acked ? total_after == total_before + 1 : total_after <= total_before + 1,
+                  $sformatf("FREE_SB write across the register reset: %0d superblocks before, %0d after",
+                            total_before, total_after));
+          if (total_after > total_before || (core && total_after == 1))
+            push_free(new_value[13:0]);
+        end else if (address == REG_RELOC_DEST) begin
+          reg_read(REG_RELOC_DEST, value);
+          if (core)
+            check(value == 0 || value == new_value, $sformatf("RELOC_DEST %h after the resets", value));
+          else if (acked)
+            check(value == new_value, $sformatf("RELOC_DEST %h after an acknowledged write of %h", value, new_value));
+          else
+            check(value == old_dest || value == new_value,
+                  $sformatf("RELOC_DEST %h after a write of %h lost its acknowledge, was %h", value, new_value, old_dest));
+        end
+
+        if (core) begin
+          configure(1, 0);
+          restore_zones();
+          set_enable(1);
+        end else begin
+          reg_expect(REG_MAP_BASE_LO, map_base_value[31:0], 32'hFFFF_FFFF, "MAP_BASE_LO kept over the register reset");
+          reg_expect(REG_CTRL, 32'h1, 32'h1, "ENABLE kept over the register reset");
+        end
+        wait_cycles(100);
+        section_end();
+      end
+
+      traffic_on = 0;
+      wait_done();
+      wait_idle();
+      check_counters();
+    endtask
+
+    // RUN ONE TEST
+    static task automatic run(input string test_name, input string reset_kind);
+      case (test_name)
+        "workload":   test_workload();
+        "cache":      test_cache();
+        "miss_table": test_miss_table();
+        "reloc":      test_reloc();
+        "zone":       test_zones();
+        "flush":      test_flush();
+        "reset":      test_resets(reset_kind != "reg", reset_kind != "core");
+        default:      fail($sformatf("unknown test %s", test_name));
+      endcase
+      if (outstanding != 0)
+        fail($sformatf("%0d requests never completed", outstanding));
+      $display("SUMMARY %0d checks, %0d errors, %0d requests, %0d completions, %0d map-line reads",
+               checks, errors, fe_accepted, be_completions, dram_reads_sent);
+      $display("FIGURE cycles %0d", cycle);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    endtask
+
+  endclass
+
+endpackage
