@@ -1,10 +1,14 @@
 include = "signoff/euonymus_ftl.limits.toml"
 design = "design.json"
 
+# The placed layout stands in for the routed one until routing exists (-D layout=placed).
+[vars]
+layout = "final"
+
 [files]
 synth = "build/euonymus_ftl/1_synth.v"
-def = "build/euonymus_ftl/final.def"
-gds = "build/euonymus_ftl/final.gds"
+def = "build/euonymus_ftl/$layout.def"
+gds = "build/euonymus_ftl/$layout.gds"
 
 # MODES
 [[mode]]
@@ -28,9 +32,139 @@ model = ["tb/models/fakeram7_256x32.v"]
 name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.v"]
 
+# PORT BUDGETS IN SHIFT MODE
+# The interface budgets stay fixed in ps in every mode, so the shift clock keeps the functional ones.
+[[timing.port]]
+name = "fe_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "be_*"
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# SCAN PORTS
+# The tester drives and samples the chains with 4 ns of the 10 ns shift period on each side.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# The chains carry no data in functional mode. The constraints still give their ports a short
+# budget, so that no path is left unconstrained.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+# DRIVERS AND LOADS
+# Every input is driven by the neighbouring block's BUFx2 and every output sees its flip-flop and a
+# short route, as the interface note states.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous and each enters both domains through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_cdc.request", "u_csr_cdc.acknowledge"]
+reason = "request and acknowledge levels of the four-phase register crossing, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_cdc.write_hold", "u_csr_cdc.addr_hold", "u_csr_cdc.wdata_hold", "u_csr_cdc.rdata_hold"]
+reason = "holding registers, loaded before the request or acknowledge level rises and read only after its synchronized copy has"
+
+# CONSTANT OUTPUTS AND UNREAD INPUTS
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wlast"]
+reason = "every map-line transfer is one 16-byte INCR beat, so length, size, burst and last are fixed"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "fe_req_data[3]", "fe_req_data[96]", "fe_req_data[97]", "fe_req_data[98]", "fe_req_data[99]",
+    "fe_req_data[100]", "fe_req_data[101]", "fe_req_data[102]", "fe_req_data[103]",
+    "fe_req_data[104]", "fe_req_data[105]", "fe_req_data[106]", "fe_req_data[107]",
+    "fe_req_data[108]", "fe_req_data[109]", "fe_req_data[110]", "fe_req_data[111]",
+    "fe_req_data[112]", "fe_req_data[113]", "fe_req_data[114]", "fe_req_data[115]",
+    "fe_req_data[116]", "fe_req_data[117]", "fe_req_data[118]", "fe_req_data[119]",
+    "fe_req_data[120]", "fe_req_data[121]", "fe_req_data[122]", "fe_req_data[123]",
+    "fe_req_data[124]", "fe_req_data[125]", "fe_req_data[126]", "fe_req_data[127]"
+]
+reason = "bit 3 and bits 127:96 of the request are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "every map-line read is a single beat, so the last flag carries nothing"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
+
+# POWER AND DROP
+# The plan keeps static drop at or below 1.9% at 800 MHz, because the 832 MHz revision adds 4% of
+# logic power on the same grid and must still meet 2%.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.9
+
+# Bumps sit above the block at 50 um per rail, the two rails' rows staggered, and each 16 um bump pad
+# lands on one M9 strap of its net. Each bump feeds its strap at three points along the pad.
+[power]
+workload = "test=workload,seed=1"
+mode = "func"
+sources.VDD = [
+    ["M9", 17.28, 12.0], ["M9", 17.28, 20.0], ["M9", 17.28, 28.0],
+    ["M9", 17.28, 62.0], ["M9", 17.28, 70.0], ["M9", 17.28, 78.0],
+    ["M9", 17.28, 112.0], ["M9", 17.28, 120.0], ["M9", 17.28, 128.0],
+    ["M9", 17.28, 162.0], ["M9", 17.28, 170.0], ["M9", 17.28, 178.0],
+    ["M9", 60.48, 12.0], ["M9", 60.48, 20.0], ["M9", 60.48, 28.0],
+    ["M9", 60.48, 62.0], ["M9", 60.48, 70.0], ["M9", 60.48, 78.0],
+    ["M9", 60.48, 112.0], ["M9", 60.48, 120.0], ["M9", 60.48, 128.0],
+    ["M9", 60.48, 162.0], ["M9", 60.48, 170.0], ["M9", 60.48, 178.0],
+    ["M9", 103.68, 12.0], ["M9", 103.68, 20.0], ["M9", 103.68, 28.0],
+    ["M9", 103.68, 62.0], ["M9", 103.68, 70.0], ["M9", 103.68, 78.0],
+    ["M9", 103.68, 112.0], ["M9", 103.68, 120.0], ["M9", 103.68, 128.0],
+    ["M9", 103.68, 162.0], ["M9", 103.68, 170.0], ["M9", 103.68, 178.0],
+]
+sources.VSS = [
+    ["M9", 28.08, 37.0], ["M9", 28.08, 45.0], ["M9", 28.08, 53.0],
+    ["M9", 28.08, 87.0], ["M9", 28.08, 95.0], ["M9", 28.08, 103.0],
+    ["M9", 28.08, 137.0], ["M9", 28.08, 145.0], ["M9", 28.08, 153.0],
+    ["M9", 71.28, 37.0], ["M9", 71.28, 45.0], ["M9", 71.28, 53.0],
+    ["M9", 71.28, 87.0], ["M9", 71.28, 95.0], ["M9", 71.28, 103.0],
+    ["M9", 71.28, 137.0], ["M9", 71.28, 145.0], ["M9", 71.28, 153.0],
+    ["M9", 114.48, 37.0], ["M9", 114.48, 45.0], ["M9", 114.48, 53.0],
+    ["M9", 114.48, 87.0], ["M9", 114.48, 95.0], ["M9", 114.48, 103.0],
+    ["M9", 114.48, 137.0], ["M9", 114.48, 145.0], ["M9", 114.48, 153.0],
+]

@@ -1,0 +1,38 @@
+# Euonymus-FTL build. Every result is rebuilt from committed files into build/.
+
+TOP        := euonymus_ftl
+BUILD      := build
+SIGNOFF    := signoff/$(TOP).toml
+THREADS    ?= 4
+
+export TOP BUILD THREADS
+
+.PHONY: all ci function early checks signoff model clean
+
+all: place
+
+include tools/tools.mk
+include tools/checks.mk
+include flow/flow.mk
+include scripts/checks.mk
+include model/model.mk
+
+# FUNCTION CHECKS ON THE SOURCES
+function:
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+
+# CONSTRAINTS AND TAPS ON THE PLACED LAYOUT
+early: $(BUILD)/$(TOP)/placed.def
+	signoff run $(SIGNOFF) --early $(BUILD)/$(TOP)/placed.def --out $(BUILD)/signoff/early -j $(THREADS)
+
+# OWN CHECKS: FLOORPLAN AND SCAN TARGETS, SCAN SHIFT, RESET, VT SHARE
+checks: $(BUILD)/$(TOP)/placed.def
+	$(MAKE) check-floorplan check-scan check-reset check-vt
+
+ci: function place eqcheck early checks
+
+signoff:
+	signoff run $(SIGNOFF) -j 8
+
+clean:
+	rm -rf $(BUILD)/$(TOP) $(BUILD)/signoff $(BUILD)/model
