@@ -229,6 +229,10 @@ module euonymus_ftl
   logic              desc_write_valid;
   logic [11:0]       desc_write_zone;
   logic [36:0]       desc_write_data;
+  logic              desc_write_retire;
+  logic [4:0]        desc_write_entry;
+  logic              retire_written;
+  logic [4:0]        retire_entry;
   logic              desc_busy;
   logic              desc_idle;
 
@@ -251,6 +255,7 @@ module euonymus_ftl
   ftl_result_t       cache_result;
   logic              cache_idle;
   logic              lookup_valid;
+  logic              lookup_error;
   logic [127:0]      lookup_line;
   logic              inval_done;
   logic              flush_lines_done;
@@ -492,23 +497,27 @@ module euonymus_ftl
   );
 
   ftl_zone_desc u_zone_desc (
-    .clk         (clk),
-    .rst         (rst),
-    .read_valid  (desc_read_valid),
-    .read_zone   (desc_read_zone),
-    .read_grant  (desc_read_grant),
-    .rdata       (desc_rdata),
-    .write_valid (desc_write_valid),
-    .write_zone  (desc_write_zone),
-    .write_desc  (desc_write_data),
-    .cmd_read    (zone_cmd_read),
-    .cmd_write   (zone_cmd_write),
-    .cmd_zone    (zone_index),
-    .cmd_desc    (zone_desc_wdata),
-    .cmd_rvalid  (zone_desc_rvalid),
-    .cmd_rdata   (zone_desc_rdata),
-    .busy        (desc_busy),
-    .idle        (desc_idle)
+    .clk            (clk),
+    .rst            (rst),
+    .read_valid     (desc_read_valid),
+    .read_zone      (desc_read_zone),
+    .read_grant     (desc_read_grant),
+    .rdata          (desc_rdata),
+    .write_valid    (desc_write_valid),
+    .write_zone     (desc_write_zone),
+    .write_desc     (desc_write_data),
+    .write_retire   (desc_write_retire),
+    .write_entry    (desc_write_entry),
+    .retire_written (retire_written),
+    .retire_entry   (retire_entry),
+    .cmd_read       (zone_cmd_read),
+    .cmd_write      (zone_cmd_write),
+    .cmd_zone       (zone_index),
+    .cmd_desc       (zone_desc_wdata),
+    .cmd_rvalid     (zone_desc_rvalid),
+    .cmd_rdata      (zone_desc_rdata),
+    .busy           (desc_busy),
+    .idle           (desc_idle)
   );
 
   // CACHE PATH
@@ -548,6 +557,7 @@ module euonymus_ftl
     .result           (cache_result),
     .credit_return    (credit_return),
     .lookup_valid     (lookup_valid),
+    .lookup_error     (lookup_error),
     .lookup_line      (lookup_line),
     .inval_done       (inval_done),
     .flush_start      (flush_start),
@@ -583,32 +593,36 @@ module euonymus_ftl
 
   // ZONE PATH
   ftl_zone_map u_zone_map (
-    .clk              (clk),
-    .rst              (rst),
-    .scan_en          (scan_en),
-    .s3_valid         (s3_valid),
-    .s3_op            (s3_op),
-    .s3_path          (s3_path),
-    .s3_desc          (s3_desc),
-    .result_valid     (zone_result_valid),
-    .result           (zone_result),
-    .done_valid       (zone_done_valid),
-    .done_entry       (zone_done_entry),
-    .desc_write_valid (desc_write_valid),
-    .desc_write_zone  (desc_write_zone),
-    .desc_write_data  (desc_write_data),
-    .desc_busy        (desc_busy),
-    .zone_op_done     (zone_op_done),
-    .query_valid      (query_valid),
-    .query_base       (query_base),
-    .query_wp         (query_wp),
-    .end_desc         (end_desc),
-    .flush_start      (flush_lines_done),
-    .flush_done       (flush_zones_done),
-    .flight_valid     (zone_flight_valid),
-    .flight_key       (zone_flight_key),
-    .open_zones       (open_zones),
-    .idle             (zone_idle)
+    .clk               (clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .s3_valid          (s3_valid),
+    .s3_op             (s3_op),
+    .s3_path           (s3_path),
+    .s3_desc           (s3_desc),
+    .result_valid      (zone_result_valid),
+    .result            (zone_result),
+    .done_valid        (zone_done_valid),
+    .done_entry        (zone_done_entry),
+    .desc_write_valid  (desc_write_valid),
+    .desc_write_zone   (desc_write_zone),
+    .desc_write_data   (desc_write_data),
+    .desc_write_retire (desc_write_retire),
+    .desc_write_entry  (desc_write_entry),
+    .retire_written    (retire_written),
+    .retire_entry      (retire_entry),
+    .desc_busy         (desc_busy),
+    .zone_op_done      (zone_op_done),
+    .query_valid       (query_valid),
+    .query_base        (query_base),
+    .query_wp          (query_wp),
+    .end_desc          (end_desc),
+    .flush_start       (flush_lines_done),
+    .flush_done        (flush_zones_done),
+    .flight_valid      (zone_flight_valid),
+    .flight_key        (zone_flight_key),
+    .open_zones        (open_zones),
+    .idle              (zone_idle)
   );
 
   // RELOCATION
@@ -616,6 +630,7 @@ module euonymus_ftl
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),
+    .init_done     (init_done),
     .start         (reloc_start),
     .start_zone    (reloc_zone_cfg),
     .start_to_seq  (reloc_dir),
@@ -642,6 +657,7 @@ module euonymus_ftl
     .query_base    (query_base),
     .query_wp      (query_wp),
     .lookup_valid  (lookup_valid),
+    .lookup_error  (lookup_error),
     .lookup_line   (lookup_line),
     .inval_done    (inval_done),
     .zone_op_done  (zone_op_done),
@@ -738,7 +754,7 @@ module euonymus_ftl
     if (rst)
       idle <= 1'b0;
     else
-      idle <= ingress_empty & hazard_idle & dispatch_idle & cache_idle & zone_idle & miss_table_empty
+      idle <= init_done & ingress_empty & hazard_idle & dispatch_idle & cache_idle & zone_idle & miss_table_empty
             & axi_idle & egress_idle & reloc_idle & desc_idle;
   end
 

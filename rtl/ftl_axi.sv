@@ -185,7 +185,12 @@ module ftl_axi
   end
 
   // WRITE CHANNELS
+  // The W beat is raised only once its AW has been taken, so a subordinate
+  // can never take the data ahead of the address.
   logic         writer_busy;
+  logic         pick_ev0;
+  logic         pick_ev1;
+  logic         pick_reloc;
   logic         start_ev0;
   logic         start_ev1;
   logic         start_reloc;
@@ -195,18 +200,23 @@ module ftl_axi
   logic [39:0]  write_addr;
   logic         write_clk;
 
+  // The writer is picked from the buffer state alone, so the address adder
+  // does not wait for the channel to be free.
+  assign pick_ev0    = ev_valid[0] & ~ev_sent[0];
+  assign pick_ev1    = ~pick_ev0 & ev_valid[1] & ~ev_sent[1];
+  assign pick_reloc  = ~pick_ev0 & ~pick_ev1 & reloc_write_valid & ~reloc_sent;
   assign writer_busy = axi_awvalid | axi_wvalid;
-  assign start_ev0   = ~writer_busy & ev_valid[0] & ~ev_sent[0];
-  assign start_ev1   = ~writer_busy & ~start_ev0 & ev_valid[1] & ~ev_sent[1];
-  assign start_reloc = ~writer_busy & ~start_ev0 & ~start_ev1 & reloc_write_valid & ~reloc_sent;
+  assign start_ev0   = ~writer_busy & pick_ev0;
+  assign start_ev1   = ~writer_busy & pick_ev1;
+  assign start_reloc = ~writer_busy & pick_reloc;
 
   always_comb begin
     write_key  = reloc_write_key;
     write_line = reloc_write_line;
-    if (start_ev0) begin
+    if (pick_ev0) begin
       write_key  = ev_key[0];
       write_line = ev_line[0];
-    end else if (start_ev1) begin
+    end else if (pick_ev1) begin
       write_key  = ev_key[1];
       write_line = ev_line[1];
     end
@@ -220,11 +230,12 @@ module ftl_axi
       axi_wvalid  <= 1'b0;
     end else if (start_ev0 || start_ev1 || start_reloc) begin
       axi_awvalid <= 1'b1;
-      axi_wvalid  <= 1'b1;
     end else begin
       if (axi_awready)
         axi_awvalid <= 1'b0;
-      if (axi_wready)
+      if (axi_awvalid && axi_awready)
+        axi_wvalid <= 1'b1;
+      else if (axi_wready)
         axi_wvalid <= 1'b0;
     end
   end
@@ -237,7 +248,7 @@ module ftl_axi
   );
 
   always_ff @(posedge write_clk) begin
-    axi_awid   <= {3'b100, start_reloc, start_ev1};
+    axi_awid   <= {3'b100, pick_reloc, pick_ev1};
     axi_awaddr <= write_addr;
     axi_wdata  <= {write_line, write_line};
     axi_wstrb  <= write_addr[4] ? 32'hFFFF_0000 : 32'h0000_FFFF;

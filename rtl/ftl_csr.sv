@@ -89,6 +89,7 @@ module ftl_csr (
   logic        free_sb_accept;
   logic [15:0] write_ns;
   logic        flush_allowed;
+  logic        lines_ok;
   logic        cfg_event;
   logic        error_cfg;
   logic        error_axi;
@@ -121,17 +122,21 @@ module ftl_csr (
   assign free_sb_accept     = write_free_sb & (free_count < FREE_QUEUE_DEPTH);
 
   always_comb begin
-    write_ns = '0;
-    write_ns[acc_addr[5:2]] = write_ns_page & ~enable;
+    for (int n = 0; n < 16; n++)
+      write_ns[n] = write_ns_page & ~enable & (acc_addr[5:2] == 4'(n));
   end
 
   // FLUSH also needs ENABLE to stay low, because requests accepted during a
   // flush could dirty lines that it has already written back.
   assign flush_allowed = ~enable & ~acc_wdata[0] & idle & ~flush_busy;
 
+  // A conversion covers 1 to 65,536 map lines
+  assign lines_ok = (reloc_lines != 17'd0) & (~reloc_lines[16] | (reloc_lines[15:0] == 16'd0));
+
   assign cfg_event = (write_ns_page & enable)
                    | (write_zone_cmd & acc_wdata[1] & enable)
-                   | (write_ctrl & acc_wdata[1] & ~flush_allowed);
+                   | (write_ctrl & acc_wdata[1] & ~flush_allowed)
+                   | (write_reloc_ctrl & acc_wdata[0] & ~lines_ok);
 
   // CONTROL REGISTERS
 
@@ -153,7 +158,7 @@ module ftl_csr (
     end else begin
       flush_start    <= write_ctrl & acc_wdata[1] & flush_allowed;
       free_sb_push   <= free_sb_accept;
-      reloc_start    <= write_reloc_ctrl & acc_wdata[0] & enable & ~reloc_busy;
+      reloc_start    <= write_reloc_ctrl & acc_wdata[0] & enable & ~reloc_busy & lines_ok;
       zone_cmd_write <= write_zone_cmd & acc_wdata[1] & ~enable;
       zone_cmd_read  <= write_zone_cmd & acc_wdata[0] & ~acc_wdata[1];
 

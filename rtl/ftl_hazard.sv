@@ -115,50 +115,65 @@ module ftl_hazard
   // HAZARD COMPARE OF A NEW REQUEST
   logic [27:0]      key;
   logic             plain;
+  logic             zone_op;
+  logic [DEPTH-1:0] zone_match;
   logic [DEPTH-1:0] match;
   logic [DEPTH-1:0] tail_match;
   logic [4:0]       tail_index;
   logic             claim_hit;
   logic             flight_hit;
+  logic             flight_zone;
+  logic             zone_wait;
   logic             mark_now;
 
-  assign key   = fresh.gpn[29:2];
-  assign plain = fresh.status == ST_OK;
+  assign key     = fresh.gpn[29:2];
+  assign plain   = fresh.status == ST_OK;
+  assign zone_op = is_zone_op(fresh.kind, fresh.opcode, fresh.status);
 
+  // A line has at most one tail entry, so its index is an OR of one-hot terms.
   always_comb begin
-    for (int i = 0; i < DEPTH; i++)
-      match[i] = entry_valid[i] & (entry_key[i] == key);
+    for (int i = 0; i < DEPTH; i++) begin
+      zone_match[i] = entry_valid[i] & (entry_key[i][27:16] == key[27:16]);
+      match[i]      = zone_match[i] & (entry_key[i][15:0] == key[15:0]);
+    end
     tail_match = match & entry_tail;
     tail_index = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (tail_match[i])
-        tail_index = 5'(i);
-    end
+    for (int i = 0; i < DEPTH; i++)
+      tail_index = tail_index | ({5{tail_match[i]}} & 5'(i));
   end
 
   assign claim_hit = claim_active & (claim_key == key);
   assign mark_now  = mark_valid & (mark_key == key);
 
   always_comb begin
-    flight_hit = 1'b0;
+    flight_hit  = 1'b0;
+    flight_zone = 1'b0;
     for (int i = 0; i < 3; i++) begin
       if (flight_valid[i] && flight_key[i] == key)
         flight_hit = 1'b1;
+      if (flight_valid[i] && flight_key[i][27:16] == key[27:16])
+        flight_zone = 1'b1;
     end
   end
 
+  // A zone reset or finish waits here until no request of its zone is in the
+  // miss table or may still enter it at CC, so it completes after all of them.
+  assign zone_wait = zone_op & ((|zone_match) | flight_zone);
+
   // A request joins the tail of its line's chain. It waits while an older
   // request of the line is still between ZD and CC, because that one may
-  // take an entry at CC and must stay ahead in the chain.
+  // take an entry at CC and must stay ahead in the chain. A mark that arrives
+  // while it waits is not kept, because the match covers the marking entry
+  // for as long as that entry lives.
   logic would_hold;
   logic fresh_hold;
   logic fresh_go;
 
-  assign would_hold = plain & ((|match) | claim_hit | fresh.mark);
+  assign would_hold = plain & ~zone_op & ((|match) | claim_hit);
   assign fresh_hold = fresh_valid & ~side_go & would_hold & ~zone_busy & ~flight_hit & entry_ok;
 
   always_comb begin
-    fresh_go = fresh_valid & ~side_go & ~would_hold & zd_accept & ~zone_busy & credit_ok;
+    fresh_go = fresh_valid & ~side_go & ~would_hold & ~zone_wait & zd_accept & ~zone_busy & credit_ok;
     if (plain && !entry_ok)
       fresh_go = 1'b0;
   end
@@ -166,8 +181,8 @@ module ftl_hazard
   always_comb begin
     hold_op            = fresh;
     hold_op.mark       = 1'b0;
-    hold_pred_valid    = (|tail_match) | fresh.mark;
-    hold_pred          = (|tail_match) ? tail_index : fresh.mark_entry;
+    hold_pred_valid    = |tail_match;
+    hold_pred          = tail_index;
   end
 
   assign hold_valid    = fresh_hold;
@@ -178,11 +193,9 @@ module ftl_hazard
     if (side_go) begin
       zr_op = side;
     end else begin
-      zr_op = fresh;
-      if (mark_now && plain) begin
-        zr_op.mark       = 1'b1;
-        zr_op.mark_entry = mark_entry;
-      end
+      zr_op            = fresh;
+      zr_op.mark       = mark_now & plain;
+      zr_op.mark_entry = mark_entry;
     end
   end
 
@@ -248,12 +261,8 @@ module ftl_hazard
       else
         side <= flush_op;
     end
-    if (fresh_free) begin
+    if (fresh_free)
       fresh <= in_op;
-    end else if (mark_now && plain) begin
-      fresh.mark       <= 1'b1;
-      fresh.mark_entry <= mark_entry;
-    end
   end
 
   assign idle = ~side_valid & ~fresh_valid;

@@ -82,8 +82,14 @@ module ftl_ingress
   assign opcode     = head[2:0];
   assign nsid       = head[6:3];
   assign lpage      = head[38:7];
-  assign first_zone = ns_first_zone[nsid*12 +: 12];
-  assign zone_count = ns_zone_count[nsid*13 +: 13];
+  always_comb begin
+    first_zone = '0;
+    zone_count = '0;
+    for (int n = 0; n < 16; n++) begin
+      first_zone = first_zone | ({12{nsid == 4'(n)}} & ns_first_zone[n*12 +: 12]);
+      zone_count = zone_count | ({13{nsid == 4'(n)}} & ns_zone_count[n*13 +: 13]);
+    end
+  end
   assign in_range   = ns_valid[nsid] & (lpage[31:18] < {1'b0, zone_count});
   assign bad_opcode = opcode[2] & opcode[1];
 

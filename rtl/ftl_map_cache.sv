@@ -51,6 +51,7 @@ module ftl_map_cache
 
   // RELOCATION
   output logic          lookup_valid,
+  output logic          lookup_error,
   output logic [127:0]  lookup_line,
   output logic          inval_done,
 
@@ -221,8 +222,15 @@ module ftl_map_cache
     end
   end
 
-  assign hit     = |hit_way;
-  assign old_ppa = hit_line[page*32 +: 32];
+  assign hit = |hit_way;
+
+  // Pages are picked with constant part-selects only, because one tool of the
+  // flow read the variable part-select of the write merge wrongly.
+  always_comb begin
+    old_ppa = '0;
+    for (int p = 0; p < 4; p++)
+      old_ppa = old_ppa | ({32{page == 2'(p)}} & hit_line[p*32 +: 32]);
+  end
 
   // PLRU
   // The update is written one cycle after CC, away from the hit logic, and
@@ -284,8 +292,8 @@ module ftl_map_cache
     new_ppa = PPA_NONE;
     if (cc_op.opcode == OP_WRITE)
       new_ppa = alloc_ppa;
-    new_line = hit_line;
-    new_line[page*32 +: 32] = new_ppa;
+    for (int p = 0; p < 4; p++)
+      new_line[p*32 +: 32] = (page == 2'(p)) ? new_ppa : hit_line[p*32 +: 32];
   end
 
   always_comb begin
@@ -309,6 +317,7 @@ module ftl_map_cache
     result           = plain_result(cc_op.opcode, cc_op.tag, cc_op.handle, ST_OK);
     credit_return    = 1'b0;
     lookup_valid     = 1'b0;
+    lookup_error     = 1'b0;
     lookup_line      = hit_line;
     inval_done       = 1'b0;
     hit_event        = 1'b0;
@@ -367,7 +376,7 @@ module ftl_map_cache
         OPK_LOOKUP: begin
           if (cc_op.status != ST_OK) begin
             lookup_valid = 1'b1;
-            lookup_line  = {4{PPA_NONE}};
+            lookup_error = 1'b1;
             done_valid   = cc_op.has_entry;
           end else if (hit) begin
             lookup_valid = 1'b1;

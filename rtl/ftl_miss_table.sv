@@ -79,6 +79,7 @@ module ftl_miss_table
   logic [DEPTH-1:0] on_claim;
   logic [1:0]       ev_wait   [DEPTH];
   logic [DEPTH-1:0] error;
+  logic [DEPTH-1:0] joined;    // joined its chain at CC, so shares the line read ahead of it
   ftl_op_t          payload   [DEPTH];
 
   // FREE ENTRY SELECTION
@@ -111,23 +112,65 @@ module ftl_miss_table
   assign cc_index  = low_free;
   assign cc_target = cc_op.has_entry ? cc_op.entry : low_free;
 
+  // COMPLETIONS
+  // A completion from CC or ZL is applied a cycle later, away from the hit
+  // logic. Meanwhile the finishing entry is no tail, so a request of its line
+  // that reaches ZR then is held with no predecessor and replays at once.
+  logic             finished;
+  logic [4:0]       finished_entry;
+  logic [DEPTH-1:0] finishing;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      finished <= 1'b0;
+    else
+      finished <= done_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    finished_entry <= done_entry;
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      finishing[i] = finished & (finished_entry == 5'(i));
+  end
+
   // REPLAY SELECTION
+  // The choice is registered, so the payload multiplexer starts from flops.
+  // An entry stays ready until it is taken, so a held choice never goes stale.
   logic [DEPTH-1:0] ready;
+  logic [DEPTH-1:0] ready_left;
+  logic             candidate_valid;
   logic [4:0]       replay_index;
+  logic [4:0]       next_index;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       ready[i] = (state[i] == S_READY)
                | ((state[i] == S_HELD) & ~pred_valid[i] & (ev_wait[i] == 2'b00) & ~on_claim[i]);
+      ready_left[i] = ready[i] & ~(candidate_valid & (replay_index == 5'(i)));
     end
   end
 
   always_comb begin
-    replay_index = '0;
+    next_index = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (ready[i])
-        replay_index = 5'(i);
+      if (ready_left[i])
+        next_index = 5'(i);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      candidate_valid <= 1'b0;
+    else if (!candidate_valid || replay_take)
+      candidate_valid <= |ready_left;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!candidate_valid || replay_take)
+      replay_index <= next_index;
   end
 
   always_comb begin
@@ -141,7 +184,7 @@ module ftl_miss_table
       replay_op.status = ST_DRAM_ERROR;
   end
 
-  assign replay_valid = |ready;
+  assign replay_valid = candidate_valid;
 
   // LINE READ PICK
   logic [DEPTH-1:0] fetch_vector;
@@ -176,10 +219,6 @@ module ftl_miss_table
   end
 
   // ENTRY STATE
-  logic hold_pred_live;
-
-  assign hold_pred_live = hold_pred_valid & ~(done_valid & (done_entry == hold_pred));
-
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 0; i < DEPTH; i++) begin
@@ -190,14 +229,15 @@ module ftl_miss_table
         on_claim[i]   <= 1'b0;
         ev_wait[i]    <= '0;
         error[i]      <= 1'b0;
+        joined[i]     <= 1'b0;
       end
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
 
         // releases of what an entry waits on
-        if (done_valid && pred_valid[i] && pred[i] == done_entry) begin
+        if (finished && pred_valid[i] && pred[i] == finished_entry) begin
           pred_valid[i] <= 1'b0;
-          if (error[done_entry[IW-1:0]])
+          if (joined[i] && error[finished_entry[IW-1:0]])
             error[i] <= 1'b1;
         end
         ev_wait[i] <= ev_wait[i] & ~ev_release;
@@ -217,7 +257,7 @@ module ftl_miss_table
           state[i] <= S_FLIGHT;
 
         // completion
-        if (done_valid && done_entry == 5'(i)) begin
+        if (finishing[i]) begin
           state[i] <= S_FREE;
           tail[i]  <= 1'b0;
           error[i] <= 1'b0;
@@ -226,12 +266,13 @@ module ftl_miss_table
         // hold at ZR takes the highest free entry
         if (hold_valid && high_free == 5'(i)) begin
           state[i]      <= S_HELD;
-          pred_valid[i] <= hold_pred_live;
+          pred_valid[i] <= hold_pred_valid;
           pred[i]       <= hold_pred;
           tail[i]       <= 1'b1;
           on_claim[i]   <= hold_on_claim;
           ev_wait[i]    <= '0;
-          error[i]      <= hold_pred_live & error[hold_pred[IW-1:0]];
+          error[i]      <= 1'b0;
+          joined[i]     <= 1'b0;
         end
         if (hold_valid && hold_pred_valid && hold_pred == 5'(i))
           tail[i] <= 1'b0;
@@ -246,6 +287,7 @@ module ftl_miss_table
             tail[i]       <= cc_tail;
             on_claim[i]   <= 1'b0;
             error[i]      <= 1'b0;
+            joined[i]     <= cc_pred_valid;
           end
         end
         if (cc_new && cc_pred_valid && cc_tail && cc_pred == 5'(i))
@@ -281,7 +323,7 @@ module ftl_miss_table
 
     assign entry_valid[i] = state[i] != S_FREE;
     assign entry_key[i]   = payload[i].gpn[29:2];
-    assign entry_tail[i]  = tail[i];
+    assign entry_tail[i]  = tail[i] & ~finishing[i];
   end
 
   // FREE COUNT
@@ -293,7 +335,7 @@ module ftl_miss_table
       free_next = free_next - 5'd1;
     if (cc_new)
       free_next = free_next - 5'd1;
-    if (done_valid)
+    if (finished)
       free_next = free_next + 5'd1;
   end
 

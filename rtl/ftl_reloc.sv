@@ -7,6 +7,7 @@ module ftl_reloc
   input  logic             scan_en,
 
   // START FROM THE REGISTERS
+  input  logic             init_done,
   input  logic             start,
   input  logic [11:0]      start_zone,
   input  logic             start_to_seq,
@@ -39,6 +40,7 @@ module ftl_reloc
   input  logic [13:0]      query_base,
   input  logic [18:0]      query_wp,
   input  logic             lookup_valid,
+  input  logic             lookup_error,
   input  logic [127:0]     lookup_line,
   input  logic             inval_done,
   input  logic             zone_op_done,
@@ -55,6 +57,7 @@ module ftl_reloc
 
   typedef enum logic [3:0] {
     S_IDLE,
+    S_INIT_WAIT,
     S_QUERY,
     S_QUERY_WAIT,
     S_CLAIM,
@@ -64,6 +67,7 @@ module ftl_reloc
     S_COPY,
     S_INVAL,
     S_INVAL_WAIT,
+    S_EVICT_WAIT,
     S_WRITE,
     S_ADVANCE,
     S_END,
@@ -75,20 +79,23 @@ module ftl_reloc
   logic [18:0] seq_wp;
   logic [1:0]  copy_page;
   logic [127:0] old_line;
+  logic         line_failed;  // the old line could not be read from DRAM
 
   assign claim_key = {zone, cursor[15:0]};
 
   // DRAIN OF THE CLAIMED LINE
   logic line_busy;
+  logic line_evicting;
 
   always_comb begin
-    line_busy = claim_pending;
-    for (int s = 0; s < 4; s++) begin
-      if (stage_valid[s] && stage_key[s] == claim_key)
-        line_busy = 1'b1;
-    end
+    line_evicting = 1'b0;
     for (int e = 0; e < 2; e++) begin
       if (ev_valid[e] && ev_key[e] == claim_key)
+        line_evicting = 1'b1;
+    end
+    line_busy = claim_pending | line_evicting;
+    for (int s = 0; s < 4; s++) begin
+      if (stage_valid[s] && stage_key[s] == claim_key)
         line_busy = 1'b1;
     end
   end
@@ -113,13 +120,12 @@ module ftl_reloc
           if (start) begin
             active <= 1'b1;
             cursor <= '0;
-            if (start_lines == 17'd0)
-              state <= S_END;
-            else if (start_to_seq)
-              state <= S_CLAIM;
-            else
-              state <= S_QUERY;
+            state  <= S_INIT_WAIT;
           end
+        end
+        S_INIT_WAIT: begin
+          if (init_done)
+            state <= to_seq ? S_CLAIM : S_QUERY;
         end
         S_QUERY: begin
           if (op_take)
@@ -160,7 +166,13 @@ module ftl_reloc
         end
         S_INVAL_WAIT: begin
           if (inval_done)
-            state <= to_seq ? S_ADVANCE : S_WRITE;
+            state <= to_seq ? S_ADVANCE : S_EVICT_WAIT;
+        end
+        // A fill of another line in the set may have evicted a stale dirty
+        // copy after the drain, and AXI does not order that write with ours.
+        S_EVICT_WAIT: begin
+          if (!line_evicting)
+            state <= S_WRITE;
         end
         S_WRITE: begin
           if (write_done)
@@ -216,11 +228,19 @@ module ftl_reloc
   );
 
   always_ff @(posedge line_clk) begin
-    old_line <= lookup_line;
+    old_line    <= lookup_line;
+    line_failed <= lookup_error;
   end
 
   // OPERATIONS
   logic [17:0] line_page;
+  logic [31:0] old_page;
+
+  always_comb begin
+    old_page = '0;
+    for (int p = 0; p < 4; p++)
+      old_page = old_page | ({32{copy_page == 2'(p)}} & old_line[p*32 +: 32]);
+  end
 
   assign line_page = {cursor[15:0], 2'b00};
 
@@ -242,7 +262,11 @@ module ftl_reloc
         op.kind       = OPK_COPY;
         op.gpn[1:0]   = copy_page;
         op.lpage_high = dest;
-        op.value      = old_line[copy_page*32 +: 32];
+        op.value      = old_page;
+        if (line_failed) begin
+          op.status = ST_DRAM_ERROR;
+          op.value  = PPA_NONE;
+        end
       end
       S_INVAL: begin
         op_valid = 1'b1;

@@ -15,6 +15,10 @@ module ftl_zone_desc
   input  logic        write_valid,
   input  logic [11:0] write_zone,
   input  logic [36:0] write_desc,
+  input  logic        write_retire,    // the word retires an open-zone entry
+  input  logic [4:0]  write_entry,
+  output logic        retire_written,
+  output logic [4:0]  retire_entry,
 
   // REGISTER COMMANDS
   input  logic        cmd_read,
@@ -27,6 +31,29 @@ module ftl_zone_desc
   output logic        idle
 );
 
+  // WRITE STAGE
+  // The zone map's word comes out of the write-pointer loop, so it is
+  // registered here before its parity is formed and it enters the queue.
+  logic        stage_valid;
+  logic [11:0] stage_zone;
+  logic [36:0] stage_desc;
+  logic        stage_retire;
+  logic [4:0]  stage_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      stage_valid <= 1'b0;
+    else
+      stage_valid <= write_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    stage_zone   <= write_zone;
+    stage_desc   <= write_desc;
+    stage_retire <= write_retire;
+    stage_entry  <= write_entry;
+  end
+
   // WRITE QUEUE
   // Writes wait for a cycle in which the pipeline does not read their bank,
   // so an opened or filled zone costs the requests behind it no cycle. The
@@ -35,6 +62,8 @@ module ftl_zone_desc
   logic [1:0]       queue_valid;
   logic [1:0][11:0] queue_zone;
   logic [1:0][38:0] queue_word;
+  logic [1:0]       queue_retire;
+  logic [1:0][4:0]  queue_entry;
   logic             cmd_write_pending;
   logic             cmd_read_pending;
   logic             head_bank;
@@ -42,12 +71,14 @@ module ftl_zone_desc
   logic             push;
   logic [11:0]      push_zone;
   logic [38:0]      push_word;
+  logic             push_retire;
 
-  assign head_bank = queue_zone[0][0];
-  assign head_go   = queue_valid[0] & (queue_valid[1] | ~read_valid | (read_zone[0] != head_bank));
-  assign push      = write_valid | (cmd_write_pending & (~queue_valid[1] | head_go));
-  assign push_zone = write_valid ? write_zone : cmd_zone;
-  assign push_word = desc_with_parity(write_valid ? write_desc : cmd_desc);
+  assign head_bank   = queue_zone[0][0];
+  assign head_go     = queue_valid[0] & (queue_valid[1] | ~read_valid | (read_zone[0] != head_bank));
+  assign push        = stage_valid | (cmd_write_pending & (~queue_valid[1] | head_go));
+  assign push_zone   = stage_valid ? stage_zone : cmd_zone;
+  assign push_word   = desc_with_parity(stage_valid ? stage_desc : cmd_desc);
+  assign push_retire = stage_valid & stage_retire;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -63,7 +94,7 @@ module ftl_zone_desc
       end
       if (cmd_write)
         cmd_write_pending <= 1'b1;
-      else if (!write_valid && push)
+      else if (!stage_valid && push)
         cmd_write_pending <= 1'b0;
     end
   end
@@ -71,26 +102,38 @@ module ftl_zone_desc
   always_ff @(posedge clk) begin
     if (head_go) begin
       if (queue_valid[1]) begin
-        queue_zone[0] <= queue_zone[1];
-        queue_word[0] <= queue_word[1];
+        queue_zone[0]   <= queue_zone[1];
+        queue_word[0]   <= queue_word[1];
+        queue_retire[0] <= queue_retire[1];
+        queue_entry[0]  <= queue_entry[1];
       end else begin
-        queue_zone[0] <= push_zone;
-        queue_word[0] <= push_word;
+        queue_zone[0]   <= push_zone;
+        queue_word[0]   <= push_word;
+        queue_retire[0] <= push_retire;
+        queue_entry[0]  <= stage_entry;
       end
-      queue_zone[1] <= push_zone;
-      queue_word[1] <= push_word;
+      queue_zone[1]   <= push_zone;
+      queue_word[1]   <= push_word;
+      queue_retire[1] <= push_retire;
+      queue_entry[1]  <= stage_entry;
     end else if (push) begin
       if (queue_valid[0]) begin
-        queue_zone[1] <= push_zone;
-        queue_word[1] <= push_word;
+        queue_zone[1]   <= push_zone;
+        queue_word[1]   <= push_word;
+        queue_retire[1] <= push_retire;
+        queue_entry[1]  <= stage_entry;
       end else begin
-        queue_zone[0] <= push_zone;
-        queue_word[0] <= push_word;
+        queue_zone[0]   <= push_zone;
+        queue_word[0]   <= push_word;
+        queue_retire[0] <= push_retire;
+        queue_entry[0]  <= stage_entry;
       end
     end
   end
 
-  assign busy = queue_valid[0];
+  assign busy           = stage_valid | queue_valid[0];
+  assign retire_written = head_go & queue_retire[0];
+  assign retire_entry   = queue_entry[0];
 
   // BANK ARBITRATION
   logic [1:0]       write_now;
@@ -159,6 +202,6 @@ module ftl_zone_desc
 
   assign rdata     = bank_rdata[read_bank];
   assign cmd_rdata = bank_rdata[cmd_bank];
-  assign idle      = ~queue_valid[0] & ~cmd_write_pending & ~cmd_read_pending;
+  assign idle      = ~stage_valid & ~queue_valid[0] & ~cmd_write_pending & ~cmd_read_pending;
 
 endmodule

@@ -22,6 +22,10 @@ module ftl_zone_map
   output logic        desc_write_valid,
   output logic [11:0] desc_write_zone,
   output logic [36:0] desc_write_data,
+  output logic        desc_write_retire,
+  output logic [4:0]  desc_write_entry,
+  input  logic        retire_written,
+  input  logic [4:0]  retire_entry,
   input  logic        desc_busy,
   output logic        zone_op_done,
 
@@ -46,15 +50,22 @@ module ftl_zone_map
   // OPEN-ZONE TABLE
   logic [ZONES-1:0] valid;
   logic [ZONES-1:0] retiring;
+  logic [ZONES-1:0] retire_armed;  // its FULL word is in the bank
   logic [2:0]       retire_count [ZONES];
   logic [11:0]      zone         [ZONES];
   logic [13:0]      base         [ZONES];
   logic [18:0]      wp           [ZONES];
 
   // ZW LOOKUP
+  // The entry is read here and registered, so the loop in ZL starts from
+  // flops. An op on the zone that is in ZL in the same cycle may change the
+  // entry at the edge, so ZL then takes that op's results instead (zl_same).
   logic [ZONES-1:0] lookup;
   logic             zw_valid;
   logic [11:0]      zw_zone;
+  logic [18:0]      lookup_wp;
+  logic [13:0]      lookup_base;
+  logic             lookup_retiring;
 
   logic             zl_valid;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -65,15 +76,25 @@ module ftl_zone_map
   ftl_desc_t        zl_desc;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [ZONES-1:0] zl_lookup;
+  logic             zl_open;
+  logic [18:0]      zl_wp;
+  logic [13:0]      zl_base;
+  logic             zl_retiring;
   logic             zl_same;  // same zone as the op now in ZL
-  logic [ZONES-1:0] last_entry;
 
   assign zw_valid = s3_valid & (s3_path != PATH_CACHE);
   assign zw_zone  = s3_op.gpn[29:18];
 
   always_comb begin
-    for (int i = 0; i < ZONES; i++)
-      lookup[i] = valid[i] & (zone[i] == zw_zone);
+    lookup_wp       = '0;
+    lookup_base     = '0;
+    lookup_retiring = 1'b0;
+    for (int i = 0; i < ZONES; i++) begin
+      lookup[i]       = valid[i] & (zone[i] == zw_zone);
+      lookup_wp       = lookup_wp | ({19{lookup[i]}} & wp[i]);
+      lookup_base     = lookup_base | ({14{lookup[i]}} & base[i]);
+      lookup_retiring = lookup_retiring | (lookup[i] & retiring[i]);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -85,17 +106,26 @@ module ftl_zone_map
 
   always_ff @(posedge clk) begin
     if (zw_valid) begin
-      zl_op     <= s3_op;
-      zl_path   <= s3_path;
-      zl_desc   <= s3_desc;
-      zl_lookup <= lookup;
-      zl_same   <= zl_valid & (zl_path == PATH_ZONE) & (zl_op.gpn[29:18] == zw_zone);
+      zl_op       <= s3_op;
+      zl_path     <= s3_path;
+      zl_desc     <= s3_desc;
+      zl_lookup   <= lookup;
+      zl_open     <= |lookup;
+      zl_wp       <= lookup_wp;
+      zl_base     <= lookup_base;
+      zl_retiring <= lookup_retiring;
+      zl_same     <= zl_valid & (zl_path == PATH_ZONE) & (zl_op.gpn[29:18] == zw_zone);
     end
   end
 
   // WRITE-POINTER LOOP
-  // The entry touched by the op before this one is taken from last_entry,
-  // because a lookup made a cycle earlier cannot see an entry opened since.
+  // The state left by the previous op, for the bypass
+  logic [ZONES-1:0] last_entry;
+  logic             last_open;
+  logic [18:0]      last_wp;
+  logic [13:0]      last_base;
+  logic             last_retiring;
+
   logic [ZONES-1:0] select;
   logic             open;
   logic [18:0]      entry_wp;
@@ -104,21 +134,11 @@ module ftl_zone_map
   logic [ZONES-1:0] free_one;
   logic             has_free;
 
-  assign select = (zl_same ? last_entry : zl_lookup) & valid;
-  assign open   = |select;
-
-  always_comb begin
-    entry_wp       = '0;
-    entry_base     = '0;
-    entry_retiring = 1'b0;
-    for (int i = 0; i < ZONES; i++) begin
-      if (select[i]) begin
-        entry_wp       = entry_wp | wp[i];
-        entry_base     = entry_base | base[i];
-        entry_retiring = entry_retiring | retiring[i];
-      end
-    end
-  end
+  assign select         = zl_same ? last_entry : zl_lookup;
+  assign open           = zl_same ? last_open : zl_open;
+  assign entry_wp       = zl_same ? last_wp : zl_wp;
+  assign entry_base     = zl_same ? last_base : zl_base;
+  assign entry_retiring = zl_same ? last_retiring : zl_retiring;
 
   assign free_one = ~valid & (valid + 32'd1);
   assign has_free = ~&valid;
@@ -149,6 +169,24 @@ module ftl_zone_map
   logic [ZONES-1:0] target;
   logic             zone_op;
 
+  // The descriptor word depends on the opcode and the pointer alone. Only
+  // whether it is written waits for the checks, which keeps the loop short.
+  always_comb begin
+    new_desc.seq   = 1'b1;
+    new_desc.state = ZS_OPEN;
+    new_desc.base  = zone_base;
+    new_desc.wp    = pointer;
+    if (zl_op.kind == OPK_END) begin
+      new_desc = ftl_desc_t'(end_desc);
+    end else if (zl_op.opcode == OP_RESET) begin
+      new_desc.state = ZS_EMPTY;
+      new_desc.wp    = '0;
+    end else if ((zl_op.opcode == OP_FINISH) || next_pointer[18]) begin
+      new_desc.state = ZS_FULL;
+      new_desc.wp    = ZONE_SIZE;
+    end
+  end
+
   always_comb begin
     result           = plain_result(zl_op.opcode, zl_op.tag, zl_op.handle, ST_OK);
     result_valid     = 1'b0;
@@ -156,10 +194,6 @@ module ftl_zone_map
     release_entry    = 1'b0;
     write_desc       = 1'b0;
     query_valid      = 1'b0;
-    new_desc.seq     = 1'b1;
-    new_desc.state   = ZS_OPEN;
-    new_desc.base    = zone_base;
-    new_desc.wp      = pointer;
     target           = open ? select : free_one;
 
     if (zl_valid) begin
@@ -168,7 +202,7 @@ module ftl_zone_map
         result       = plain_result(zl_op.opcode, zl_op.tag, zl_op.handle, zl_op.status);
         if (zl_op.kind == OPK_COPY) begin
           result.kind   = KIND_COPY;
-          result.status = ST_OK;
+          result.status = zl_op.status;
           result.tag    = '0;
           result.ppa    = {zl_op.lpage_high, zl_op.gpn[17:0]};
           result.aux    = zl_op.value;
@@ -182,7 +216,6 @@ module ftl_zone_map
           OPK_END: begin
             release_entry = open;
             write_desc    = 1'b1;
-            new_desc      = ftl_desc_t'(end_desc);
           end
           default: begin
             result_valid = 1'b1;
@@ -209,10 +242,6 @@ module ftl_zone_map
                   if (is_append)
                     result.aux = {zl_op.lpage_high, write_page};
                   write_desc = ~open | next_pointer[18];
-                  if (next_pointer[18]) begin
-                    new_desc.state = ZS_FULL;
-                    new_desc.wp    = ZONE_SIZE;
-                  end
                 end
               end
               OP_RESET, OP_FINISH: begin
@@ -221,13 +250,6 @@ module ftl_zone_map
                 end else begin
                   release_entry = open;
                   write_desc    = 1'b1;
-                  if (zl_op.opcode == OP_RESET) begin
-                    new_desc.state = ZS_EMPTY;
-                    new_desc.wp    = '0;
-                  end else begin
-                    new_desc.state = ZS_FULL;
-                    new_desc.wp    = ZONE_SIZE;
-                  end
                 end
               end
               default: begin
@@ -268,13 +290,26 @@ module ftl_zone_map
   always_ff @(posedge clk) begin
     if (rst) begin
       last_entry <= '0;
+      last_open  <= 1'b0;
     end else if (zl_valid && zl_path == PATH_ZONE) begin
-      if (release_entry)
+      if (release_entry) begin
         last_entry <= '0;
-      else if (advance)
+        last_open  <= 1'b0;
+      end else if (advance) begin
         last_entry <= target;
-      else
+        last_open  <= 1'b1;
+      end else begin
         last_entry <= select;
+        last_open  <= open;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (zl_valid && zl_path == PATH_ZONE) begin
+      last_wp       <= advance ? next_pointer : entry_wp;
+      last_base     <= zone_base;
+      last_retiring <= advance ? next_pointer[18] : entry_retiring;
     end
   end
 
@@ -286,18 +321,23 @@ module ftl_zone_map
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid    <= '0;
-      retiring <= '0;
+      valid        <= '0;
+      retiring     <= '0;
+      retire_armed <= '0;
       for (int i = 0; i < ZONES; i++)
         retire_count[i] <= '0;
     end else begin
       for (int i = 0; i < ZONES; i++) begin
-        // A full zone stays in the table until its descriptor is written
-        if (retiring[i] && !desc_busy) begin
+        // A full zone stays in the table until four cycles after its
+        // descriptor is written
+        if (retire_written && retire_entry == 5'(i) && retiring[i])
+          retire_armed[i] <= 1'b1;
+        if (retire_armed[i]) begin
           retire_count[i] <= retire_count[i] - 3'd1;
           if (retire_count[i] == 3'd0) begin
-            valid[i]    <= 1'b0;
-            retiring[i] <= 1'b0;
+            valid[i]        <= 1'b0;
+            retiring[i]     <= 1'b0;
+            retire_armed[i] <= 1'b0;
           end
         end
         if (advance && target[i]) begin
@@ -308,8 +348,9 @@ module ftl_zone_map
           end
         end
         if (release_entry && select[i]) begin
-          valid[i]    <= 1'b0;
-          retiring[i] <= 1'b0;
+          valid[i]        <= 1'b0;
+          retiring[i]     <= 1'b0;
+          retire_armed[i] <= 1'b0;
         end
       end
     end
@@ -348,7 +389,9 @@ module ftl_zone_map
   logic [5:0] flush_index;
   logic       flush_write;
 
-  assign flush_write = flush_running & ~flush_index[5] & valid[flush_index[4:0]] & ~write_desc;
+  // The pipeline is empty during FLUSH, so a pointer write never meets a
+  // descriptor write from ZL.
+  assign flush_write = flush_running & ~flush_index[5] & valid[flush_index[4:0]] & ~zl_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -358,7 +401,7 @@ module ftl_zone_map
       if (flush_start) begin
         flush_running <= 1'b1;
         flush_index   <= '0;
-      end else if (flush_running && !flush_index[5] && !write_desc) begin
+      end else if (flush_running && !flush_index[5] && !zl_valid) begin
         flush_index <= flush_index + 6'd1;
       end
       if (flush_running && flush_index[5])
@@ -369,11 +412,24 @@ module ftl_zone_map
   assign flush_done = flush_running & flush_index[5];
 
   // DESCRIPTOR WRITE PORT
+  logic [4:0] target_index;
+
+  always_comb begin
+    target_index = '0;
+    for (int i = 0; i < ZONES; i++)
+      target_index = target_index | ({5{target[i]}} & 5'(i));
+  end
+
+  // A write that fills its zone is the only kind of write or append that
+  // writes a descriptor while its entry stays.
+  assign desc_write_retire = (zl_op.kind == OPK_REQUEST) & ((zl_op.opcode == OP_WRITE) || is_append) & next_pointer[18];
+  assign desc_write_entry  = target_index;
+
   always_comb begin
     desc_write_valid = (zl_valid & write_desc) | flush_write;
     desc_write_zone  = zl_op.gpn[29:18];
     desc_write_data  = new_desc;
-    if (!write_desc || !zl_valid) begin
+    if (!zl_valid) begin
       desc_write_zone      = zone[flush_index[4:0]];
       desc_write_data      = '0;
       desc_write_data[0]   = 1'b1;
