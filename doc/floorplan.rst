@@ -16,47 +16,50 @@ of the area that macros and halos leave free.
 Outline
 -------
 
-The core is sized on the synthesized netlist, with every flop counted as its
-scan twin (SDFHx1 is 1.25 times as wide as DFFHQNx1). We then need a free area
-of the cell area over 0.56, plus the macros with their halos. The layout
-script repeats this sum on each new netlist until RTL freeze, when the outline
-is written into the flow's settings and never grows.
+The core is sized on the netlist after the scan swap, in which every flop is
+already its scan twin (SDFHx1 is 1.25 times as wide as DFFHQNx1). The
+floorplan script takes each flop's scan twin from the library, so its cell
+area equals the one measured on the swapped netlist. We then need a free area
+of that cell area over 0.56, plus the macros with their halos, in a core whose
+height is 1.5 times its width.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (um²)
-   * - synthesized cells, scan flops included
-     - 5,484.9
-   * - free area, 5,484.9 / 0.56
-     - 9,794.5
+   * - cells after the scan swap (32,928 cells, taps aside)
+     - 6,299.6
+   * - free area, 6,299.6 / 0.56
+     - 11,249.3
    * - zone banks with halos, 2 x 21.41 x 167.68
-     - 7,180.0
+     - 7,180.1
    * - data banks with halos, 4 x 17.80 x 85.08
      - 6,057.7
    * - tag banks with halos, 4 x 9.44 x 43.08
-     - 1,626.8
+     - 1,626.7
    * - core
-     - 24,659.0
+     - 26,113.8
 
-The band sets the least core width. It holds the macros (2 x 20.33 um of zone
-banks, 2 x 8.36 um of tag banks and 2 x 16.72 um of data banks), twelve halo
-edges of 0.54 um, three pin channels of 4.32 um, the 5.4 um channel east of
-the zone banks, the 16.2 um hit channel and 2.16 um at the east edge, 134.02
-um in all. At that width the core must be 184.0 um high, which rounds up to
-682 rows. The core is therefore 134.03 x 184.14 um (2,482 sites by 682 rows),
-and the die adds four rows (1.08 um) on each side, 136.19 x 186.30 um. These
-figures come from the trial netlist and move with the RTL until the freeze.
+A core of 26,113.8 um² at a ratio of 1.5 is 131.94 um wide and 197.92 um
+high. Rounded up to whole sites and rows it is 131.98 x 198.18 um (2,444 sites
+by 734 rows), a ratio of 1.502, and the die adds four rows (1.08 um) on each
+side, 134.14 x 200.34 um. The free area is then 11,290.5 um², which the cells
+fill to 55.8%.
 
-The ratio of height to width is 1.37, not the 1.5 that *Euonymus-FTL
-specification* (Floorplan and clocking) gives. Its first estimate was
-8,000 um² of cells, while the RTL measures 5,500 um² with scan, so the
-macros and their halos take 60% of the core and the band sets the width.
-Holding the ratio at 1.5 would need a core 201 um high and drop the
-utilization to 45%. We keep the utilization, because the block is priced by
-its area, and the ratio rises towards 1.5 as the cell area grows (about
-1.47 at 6,500 um²).
+The macro band across the core sets the least width. It holds the macros
+(2 x 20.33 um of zone banks, 2 x 8.36 um of tag banks and 2 x 16.72 um of data
+banks), twelve halo edges of 0.54 um, three pin channels of 4.32 um, the
+5.4 um channel east of the zone banks and the 16.2 um hit channel, 131.86 um
+in all. The east tag column keeps only its halo to the core edge, because the
+back end's pins reach the egress over it on M5 and above. The band therefore
+fits the width that the ratio gives, with 0.12 um to spare. Should the cell area fall below
+about 6,240 um² before the freeze, the band sets the width and the ratio
+drops, to 1.45 at 5,795 um².
+
+These figures come from the current netlist at ``MISS_DEPTH`` 24 and move
+with the RTL until the freeze, when the outline is written into the flow's
+settings and never grows.
 
 Macros
 ------
@@ -71,31 +74,31 @@ rows) free of rows on each edge.
    * - instance
      - orientation
      - pins face
-     - lower left (um)
+     - lower left in the die (um)
    * - ``u_zone0``
      - MY
      - east
-     - 1.62, 11.86
+     - 1.62, 19.58
    * - ``u_zone1``
      - MY
      - east
-     - 27.35, 11.86
+     - 27.35, 19.58
    * - ``u_tag0``, ``u_tag1``
      - MY, R180
      - east
-     - 54.16, 94.46 and 54.16, 51.38
+     - 54.16, 102.19 and 54.16, 59.11
    * - ``u_data0``, ``u_data1``
      - MY, R180
      - east
-     - 67.92, 94.46 and 67.92, 9.38
+     - 67.92, 102.19 and 67.92, 17.11
    * - ``u_data2``, ``u_data3``
      - R0, MX
      - west
-     - 101.92, 94.46 and 101.92, 9.38
+     - 101.92, 102.19 and 101.92, 17.11
    * - ``u_tag2``, ``u_tag3``
      - R0, MX
      - west
-     - 124.04, 94.46 and 124.04, 51.38
+     - 124.04, 102.19 and 124.04, 59.11
 
 - The zone banks are neither rotated nor flipped top to bottom. A rotation
   would put their M4 pins on a horizontal edge. Their read data leave at the
@@ -113,7 +116,7 @@ rows) free of rows on each edge.
 - Each tag column is 84 um high, so 42 um of the column above and below it is
   free for logic.
 - The band stands 0.45 of the remaining height below the north edge, which
-  leaves 6.2 um of rows north of it and 7.8 um south of it at this outline.
+  leaves 13.1 um north of it and 16.0 um south of it at this outline.
   The zone banks are nearly as tall as the band and share its top edge.
 
 Channels
@@ -140,9 +143,12 @@ Pins
 
 Pins stand on M4 on the west and east edges and on M5 on the north and south
 edges, at least two tracks apart and 4 um from each corner. Each interface is
-kept together and in bit order. The pin order is written with the placed
-design as ``pin_order.tcl``, a list of ``place_pin`` commands that the chip
-team can replay.
+kept together and in bit order. The pin placement writes
+``pin_order.tcl`` beside the placed design, a list of ``place_pin`` commands
+that the chip team can replay. The hand-off list ``doc/pin_order.txt`` is
+generated from the routed DEF by ``make pin-order``. It gives every port with
+its edge, layer and centre in the die, west and east edges from south to
+north and north and south edges from west to east.
 
 .. list-table::
    :header-rows: 1
@@ -154,23 +160,24 @@ team can replay.
    * - north
      - ``axi_*``
      - 686
-     - 1,335
+     - 1,314
    * - west
      - ``fe_*``
      - 130
-     - 1,856
+     - 2,003
    * - east
      - ``be_*``
      - 130
-     - 1,856
+     - 2,003
    * - south
      - ``csr_*``, ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``scan_*``
      - 120
-     - 1,335
+     - 1,314
 
-The zone banks cover the west edge from 11.9 to 178.5 um, 1.6 um from it. The
+The zone banks cover the west edge from 19.6 to 186.2 um, 1.6 um from it. The
 front-end pins therefore reach the ingress over the north end of the banks,
-on M5 and M6 above their M4 obstruction.
+on M5 and M6 above their M4 obstruction. The back-end pins cross the east tag
+column in the same way.
 
 Power grid
 ----------
@@ -238,7 +245,9 @@ ends lie near the scan ports on the south edge. Chains 0 to 14 hold the
 clocks, and the constraints time each scan port on the clock of its chain. A
 chain that would end on a flop fed from the other clock or from a reset port
 (the first stage of a synchronizer) ends on the flop before it instead. Each
-scan port has its own buffer beside it.
+scan port has its own buffer beside it. The cells and nets that stitching
+adds have names without brackets, because a parasitics file reads a bracket
+as a bus bit and would leave such a net without its wire.
 
 .. list-table::
    :header-rows: 1
@@ -248,13 +257,79 @@ scan port has its own buffer beside it.
      - flops each
    * - 0 to 13
      - ``clk``
-     - 594
+     - 683
    * - 14
      - ``clk``
-     - 593
+     - 670
    * - 15
      - ``reg_clk``
      - 89
+
+Clock tree
+----------
+
+Both clocks get a tree of BUFx12f cells, built with a skew limit of 30 ps.
+That is under half of the 62.5 ps (5% of the period) by which sign-off lets a
+port register's clock stray from the mean arrival. The tree is
+estimated with the resistance of M5, on which its trunks run, and routed on
+M4 to M7. The clock gates stay in the tree as its leaves' drivers and are
+balanced against the free branches. The scan enable is buffered as a signal
+and timed as none, because both modes hold it constant.
+
+The SRAMs take no part in building the tree. Left in it, they would get a
+tree of their own that clocks them well ahead of the registers, and every
+SRAM input would then need hold buffers. Their clock pins are taken off the
+clock before the tree is built. Afterwards each SRAM gets a BUFx12f of its
+own, placed beside the leaf buffer nearest to its clock pin and fed from the
+same net, so it sees the clock through as many stages as the registers
+around it. Its wire to the pin is 2 to 22 um long. The latest SRAM clock
+arrives 312 ps after the port, against 268 to 296 ps at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - latency at SS (ps)
+     - skew of the tree (ps)
+   * - ``clk``
+     - 10,232
+     - 268 to 296
+     - 28
+   * - ``reg_clk``
+     - 89
+     - 204 to 218
+     - 14
+
+After the tree the constraints are read again, so that the port budgets count
+from the mean arrival at the registers. Setup is then repaired to 50 ps of
+slack, which is the same as a period of 1.20 ns because the port budgets stay
+fixed in ps. The constraints keep 1.25 ns, and the 50 ps are left for the
+832 MHz revision. Hold is repaired at SS and FF together to 5 ps beyond the
+10 ps of hold uncertainty after the tree, and to 10 ps on the global routes,
+because detailed routing has taken up to 5 ps of hold slack from them. The hold repair may use the kit's delay cells
+(HB1 to HB4), which the platform bars together with its weakest drives.
+Most hold cells sit between neighbouring scan flops under different clock
+gates, and at the SRAM inputs, which ask 50 ps of hold.
+
+Routing
+-------
+
+Signals and clocks route on M2 to M7, and M1 carries only the cells' own pins
+and the wire that reaches them. M8 and M9 carry only the supply mesh. Global
+routing keeps a quarter of every layer's tracks in reserve. After it, setup
+and hold are repaired again on the routed wire estimates and the routes are
+updated. Detailed routing then runs to no violation, and the kit has no
+antenna rules, so the antenna check finds nothing. The rows are filled
+afterwards with plain filler cells of the flavour of their neighbours, which
+add nothing but rails. The kit's decaps are not used, because their M1 shapes
+could meet the routed pin wires. Sign-off's routing check reads the filled
+layout again with the router's rules.
+
+The flow writes ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
+and, through KLayout with the platform's layer map and the kit's cell
+layouts, ``final.gds``. The SRAMs have no layout in the kit and stay empty
+cells in the GDS.
 
 Checks
 ------
@@ -273,4 +348,4 @@ of the placed design.
   through scan flops of one clock, every scan flop lies on a chain, and no
   chain ends on a synchronizer's first stage.
 
-The trial placement filled 60.0% of the free area.
+The placement of the current netlist fills 59.7% of the free area.

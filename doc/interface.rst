@@ -224,7 +224,8 @@ Translated request format
      - request handle; 0 for a copy command
 
 A PPA of all ones means unmapped. Where the status is not OK or UNMAPPED the
-ppa and aux fields are all ones.
+ppa and aux fields are all ones, except in a copy command, whose ppa still
+names the destination page.
 
 Status codes
 ------------

@@ -719,7 +719,10 @@ while requests pass through the miss table:
   in ZR, ZD or CR is marked with that entry. A marked request enters the miss
   table at CC behind it, even on a hit. A mark orders a request only behind an
   entry that is still valid, so a request whose marking entry has completed
-  is treated as unmarked.
+  is treated as unmarked. In this pipeline a marked request always misses
+  at CC, because the fill of its line issues at ZR behind it, so the rule
+  for a marked hit guards a case that cannot arise here. A mutant that
+  removes it is therefore equivalent.
 
 
 FLUSH, ENABLE, init sweep and IDLE
