@@ -194,7 +194,8 @@ module ftl_axi_dram (
   endfunction
 
   function automatic bit read_held(input int id);
-    return dram_hold_reads || (dram_hold_zone_reads && read_line[id][27:16] == dram_held_zone);
+    return dram_hold_reads || (dram_hold_zone_reads && read_line[id][27:16] == dram_held_zone) ||
+           dram_held_lines.exists(read_line[id]);
   endfunction
 
   function automatic bit write_held(input int id);
@@ -288,16 +289,18 @@ module ftl_axi_dram (
           rvalid_next = 1;
           rid_next = 5'(pick);
           rlast_next = 1;
-          if (read_upper[pick])
-            rdata_next = {data, rand32(), rand32(), rand32(), rand32()};
-          else
-            rdata_next = {rand32(), rand32(), rand32(), rand32(), data};
+          // An error response carries no line, so a block that caches it returns wrong PPAs
           if (error_armed.exists(read_line[pick])) begin
+            data = {rand32(), rand32(), rand32(), rand32()};
             rresp_next = 2'd2;
             error_armed.delete(read_line[pick]);
           end else begin
             rresp_next = 2'd0;
           end
+          if (read_upper[pick])
+            rdata_next = {data, rand32(), rand32(), rand32(), rand32()};
+          else
+            rdata_next = {rand32(), rand32(), rand32(), rand32(), data};
           // Only one response per ID, so the entry is retired at its handshake
           read_due[pick] = 64'hFFFF_FFFF_FFFF_FFFF;
         end

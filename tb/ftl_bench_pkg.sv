@@ -37,6 +37,7 @@ package ftl_bench;
   localparam bit [3:0] NS_MIXED  = 4'd3;      // zone 12 sequential, zone 13 conventional
   localparam bit [3:0] NS_ABSENT = 4'd4;      // never valid
   localparam bit [3:0] NS_SPARE  = 4'd5;      // conventional zones 14 to 21
+  localparam bit [3:0] NS_ALL    = 4'd6;      // every zone, lpage[29:18] is the zone number
 
   localparam int ZONE_SEQ_FIRST = 24;
 
@@ -73,6 +74,7 @@ package ftl_bench;
   bit              dram_hold_reads;          // no read data returned
   bit              dram_hold_zone_reads;     // no read data for lines of dram_held_zone
   bit [11:0]       dram_held_zone;
+  bit              dram_held_lines [bit [27:0]];   // no read data for these lines
   bit              dram_hold_eviction_writes;
   bit              dram_hold_reloc_writes;
   bit              dram_bresp_error_next;
@@ -139,6 +141,7 @@ package ftl_bench;
     dram_hold_reads = 0;
     dram_hold_zone_reads = 0;
     dram_held_zone = 0;
+    dram_held_lines.delete();
     dram_hold_eviction_writes = 0;
     dram_hold_reloc_writes = 0;
     dram_bresp_error_next = 0;
@@ -331,6 +334,12 @@ package ftl_bench;
       fe_push(make_request(opcode, nsid, lpage_of(zone_in_ns, offset)), phase, gap);
     endtask
 
+    // Page of namespace 6 by global page number
+    static task automatic send_gpn(input bit [2:0] opcode, input bit [29:0] gpn, input bit [7:0] phase = PH_NONE,
+                                   input int unsigned gap = 0);
+      send(opcode, NS_ALL, {2'b0, gpn[29:18]}, gpn[17:0], phase, gap);
+    endtask
+
     static task automatic send_raw(input bit [2:0] opcode, input bit [3:0] nsid, input bit [31:0] lpage);
       fe_push(make_request(opcode, nsid, lpage), PH_NONE, 0);
     endtask
@@ -378,6 +387,35 @@ package ftl_bench;
                        fe_pending(), limit));
         show_waiting();
       end
+    endtask
+
+    static task automatic wait_reads_in_flight(input int unsigned count, input string what);
+      int unsigned waited;
+      waited = 0;
+      while (dram_reads_in_flight < count && waited < 400) begin
+        clock_edge();
+        waited++;
+      end
+      check(dram_reads_in_flight >= count,
+            $sformatf("%s: %0d map-line reads outstanding, expected %0d", what, dram_reads_in_flight, count));
+    endtask
+
+    static task automatic wait_cursor(input int unsigned expected, input string what);
+      bit [31:0]   value;
+      int unsigned tries;
+      tries = 0;
+      do begin
+        reg_read(REG_RELOC_CURSOR, value);
+        tries++;
+      end while (value[16:0] < expected && tries < 40);
+      check(value[16:0] == expected, $sformatf("%s: RELOC_CURSOR reads %0d, expected %0d", what, value[16:0], expected));
+    endtask
+
+    static task automatic check_open_zones(input string what);
+      bit [31:0] value;
+      reg_read(REG_STATUS, value);
+      check(value[13:8] == open_count,
+            $sformatf("%s: STATUS shows %0d open zones, expected %0d", what, value[13:8], open_count));
     endtask
 
     static task automatic wait_idle();
@@ -496,6 +534,7 @@ package ftl_bench;
       write_namespace(NS_RELOC, 1, 12'd8, 13'd4);
       write_namespace(NS_MIXED, 1, 12'd12, 13'd2);
       write_namespace(NS_SPARE, 1, 12'd14, 13'd8);
+      write_namespace(NS_ALL, 1, 12'd0, 13'd4096);
       if (push_free_superblocks) begin
         push_superblock(fresh_superblock());
         push_superblock(fresh_superblock());
@@ -1042,6 +1081,16 @@ package ftl_bench;
       reg_expect(REG_ZONE_INDEX, 32'h0000_0FFF, 32'hFFFF_FFFF, "ZONE_INDEX");
 
       set_enable(0);
+      namespace_registers();
+      write_zone(60, 1'b1, ZS_CLOSED, 14'h0123, 19'd8);
+      reg_write(REG_ZONE_INDEX, 32'd60);
+      reg_write(REG_ZONE_DESC_LO, make_desc(1'b1, ZS_EMPTY, 14'h0321, 19'd0) & 39'hFFFF_FFFF);
+      reg_write(REG_ZONE_CMD, 32'h3);
+      reg_expect(REG_ZONE_DESC_LO, make_desc(1'b1, ZS_EMPTY, 14'h0321, 19'd0) & 39'hFFFF_FFFF, 32'hFFFF_FFFF,
+                 "ZONE_DESC_LO after a ZONE_CMD with both bits");
+      set_zone(60, 1'b1, ZS_EMPTY, 14'h0321, 19'd0);
+      planned_wp[60] = 0;
+      check_zone_desc(60, stored_desc[60], 39'h7F_FFFF_FFFF, "descriptor after a ZONE_CMD with both bits");
       reg_write(REG_RELOC_ZONE, 32'h0001_0000 | 32'd13);
       reg_write(REG_RELOC_LINES, 32'd1);
       reg_write(REG_RELOC_CTRL, 32'h1);
@@ -1062,6 +1111,10 @@ package ftl_bench;
       reg_expect(REG_ERROR, 32'h1, 32'h1, "ERROR.CFG after a descriptor write with ENABLE 1");
       reg_write(REG_ERROR, 32'h1);
       check_zone_desc(13, stored_desc[13], 39'h7F_FFFF_FFFF, "descriptor write with ENABLE 1 ignored");
+      section_end();
+
+      section("open-zone table holding each zone and its complement");
+      open_zone_sets();
       section_end();
 
       section("status NO_SPACE");
@@ -1216,6 +1269,8 @@ package ftl_bench;
       wait_done();
       check_zone_desc(ZONE_SEQ_FIRST + 6, make_desc(1'b1, ZS_FULL, 14'h0800 + 14'(ZONE_SEQ_FIRST + 6), 19'(ZONE_PAGES)),
                       39'h7F_FFFF_FFFF, "zone filled by its last writes");
+      wait_cycles(20);
+      check_open_zones("after a zone filled up");
       section_end();
 
       section("status ZONE_BUSY during a conversion to conventional");
@@ -1608,6 +1663,15 @@ package ftl_bench;
       reg_write(REG_ERROR, 32'h2);
       section_end();
 
+      section("reads on each side of the cursor of a conversion to conventional, seen on AR");
+      cursor_sides();
+      section_end();
+
+      section("reads of a cold line passing ZR in each cycle around its claim");
+      claim_timing_sweep(12'h0C3, 40);
+      claim_timing_sweep(12'hF3C, 40);
+      section_end();
+
       section("F4: a conversion under full-rate read hits");
       be_ready_percent = 100;
       warm_lines(0, 32);
@@ -1746,6 +1810,31 @@ package ftl_bench;
       reg_expect(REG_ERROR, 32'h2, 32'h2, "ERROR.AXI after a read error response");
       reg_write(REG_ERROR, 32'h2);
       reg_expect(REG_ERROR, 32'h0, 32'h2, "ERROR.AXI after writing 1");
+      section_end();
+
+      section("drain of a claimed line with its read in each miss-table entry and lines one key bit away in the rest");
+      claim_rounds();
+      section_end();
+
+      section("error responses in the upper miss-table entries while the lower ones wait for held fills");
+      count_before = status_seen[ST_DRAM_ERROR];
+      for (int pair = 0; pair < 8; pair++) begin
+        dram_held_lines[{12'd1, 16'(2000 + pair)}] = 1;
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * (2000 + pair)));
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * (2000 + pair) + 1));
+      end
+      wait_reads_in_flight(8, "primaries of the held lines");
+      wait_cycles(40);
+      for (int index = 16; index < miss_depth - 1; index++) begin
+        arm_error({12'd1, 16'(2100 + index)});
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * (2100 + index)));
+      end
+      wait_cycles(300);
+      check(status_seen[ST_DRAM_ERROR] == count_before + miss_depth - 17,
+            $sformatf("%0d DRAM_ERROR completions for %0d fills with an error response",
+                      status_seen[ST_DRAM_ERROR] - count_before, miss_depth - 17));
+      dram_held_lines.delete();
+      wait_done();
       section_end();
 
       section("R4: conversion while the miss table is full");
@@ -2016,6 +2105,246 @@ package ftl_bench;
       wait_done();
       wait_idle();
       check_counters();
+    endtask
+
+    // DRAIN OF A CLAIMED LINE WITH THE MISS TABLE FULL
+    // A read of line 0 waits for its fill in one entry and reads of lines one key bit away in all the others.
+    // Their fills return errors, so those lines are never cached and stay cold for the next round.
+    static task automatic claim_rounds();
+      bit [11:0]   zones [2];
+      bit [27:0]   claim;
+      bit [27:0]   filler;
+      bit [27:0]   fillers [$];
+      int unsigned round;
+      int unsigned errors_before;
+
+      zones[0] = 12'h0A5;
+      zones[1] = 12'hF5A;
+      set_enable(0);
+      for (int side = 0; side < 2; side++) begin
+        write_zone(zones[side], 1'b0, ZS_EMPTY, 14'd0, 19'd0);
+        for (int bit_index = 0; bit_index < 12; bit_index++)
+          write_zone(zones[side] ^ (12'd1 << bit_index), 1'b0, ZS_EMPTY, 14'd0, 19'd0);
+      end
+      set_enable(1);
+
+      round = 0;
+      for (int index = 0; index < miss_depth - 1; index++) begin
+        for (int side = 0; side < 2; side++) begin
+          claim = {zones[side], 16'd0};
+          fillers.delete();
+          for (int slot = 0; slot < miss_depth - 1; slot++) begin
+            if (slot != index) begin
+              filler = claim ^ (28'd1 << ((slot + round) % 28));
+              fillers.push_back(filler);
+              dram_held_lines[filler] = 1;
+              arm_error(filler);
+            end
+          end
+          dram_held_lines[claim] = 1;
+
+          // Entries are taken lowest first, so the read of the claimed line lands in entry index
+          for (int slot = 0; slot < index; slot++)
+            send_gpn(OP_READ, {fillers[slot], 2'(urange(0, 3))});
+          wait_reads_in_flight(index, "reads ahead of the claimed line");
+          send_gpn(OP_READ, {claim, 2'(urange(0, 3))});
+          wait_reads_in_flight(index + 1, "read of the line to be claimed");
+          for (int slot = index; slot < fillers.size(); slot++)
+            send_gpn(OP_READ, {fillers[slot], 2'(urange(0, 3))});
+          wait_reads_in_flight(miss_depth - 1, "reads behind the claimed line");
+
+          errors_before = status_seen[ST_DRAM_ERROR];
+          start_reloc(zones[side], 1, 14'h2000 + 14'(round), 1);
+          wait_cycles(60);
+          reg_expect(REG_RELOC_CURSOR, 0, 32'h1_FFFF,
+                     $sformatf("line converted while a read of it waits in miss-table entry %0d", index));
+          dram_held_lines.delete(claim);
+          wait_cursor(1, $sformatf("drain with reads one key bit away in the other entries (entry %0d)", index));
+          dram_held_lines.delete();
+          finish_reloc();
+          wait_done();
+          check(status_seen[ST_DRAM_ERROR] == errors_before + fillers.size(),
+                $sformatf("%0d DRAM_ERROR completions for %0d fills with an error response",
+                          status_seen[ST_DRAM_ERROR] - errors_before, fillers.size()));
+
+          set_enable(0);
+          write_zone(zones[side], 1'b0, ZS_EMPTY, 14'd0, 19'd0);
+          set_enable(1);
+          round++;
+        end
+      end
+    endtask
+
+    // Reads of line 0 sent in every cycle around START, so that one passes ZR just before the claim
+    static task automatic claim_timing_sweep(input bit [11:0] zone, input int unsigned delays);
+      set_enable(0);
+      write_zone(zone, 1'b0, ZS_EMPTY, 14'd0, 19'd0);
+      set_enable(1);
+      for (int delay = 0; delay < int'(delays); delay++) begin
+        fork
+          start_reloc(zone, 1, 14'h2400 + 14'(delay), 1);
+          begin
+            wait (csr_raised && csr_raised_address == REG_RELOC_CTRL);
+            wait_cycles(delay);
+            send_gpn(OP_READ, {zone, 16'd0, 2'(delay)});
+            send_gpn(OP_READ, {zone, 16'd0, 2'(delay + 1)});
+            fe_present_now();
+          end
+        join
+        finish_reloc();
+        wait_done();
+        set_enable(0);
+        write_zone(zone, 1'b0, ZS_EMPTY, 14'd0, 19'd0);
+        set_enable(1);
+      end
+    endtask
+
+    // Map type on each side of the cursor of a conversion to conventional, seen on AR
+    static task automatic cursor_sides();
+      int          zone;
+      int unsigned lines;
+      int unsigned reads_before [int unsigned];
+      bit [31:0]   value;
+      bit [31:0]   again;
+      int unsigned cursor;
+      int unsigned seen;
+
+      zone = ZONE_SEQ_FIRST + 5;
+      lines = 16;
+      for (int index = 0; index < 60; index++)
+        send_append(5);
+      wait_done();
+      dram_write_latency_min = 40;
+      dram_write_latency_max = 60;
+      start_reloc(zone, 0, 14'd0, lines);
+      do
+        reg_read(REG_RELOC_CURSOR, value);
+      while (value[16:0] < 3 && reloc_active);
+      dram_hold_reloc_writes = 1;
+      do begin
+        wait_cycles(80);
+        reg_read(REG_RELOC_CURSOR, value);
+        wait_cycles(80);
+        reg_read(REG_RELOC_CURSOR, again);
+      end while (value != again);
+      cursor = value[16:0];
+      check(cursor >= 3 && cursor < lines - 1, $sformatf("cursor stopped at %0d, outside the lines under test", cursor));
+      for (int unsigned line = 0; line < lines; line++)
+        reads_before[line] = dram_line_reads.exists({12'(zone), 16'(line)}) ? dram_line_reads[{12'(zone), 16'(line)}] : 0;
+      for (int unsigned line = 0; line < lines; line++)
+        if (line != cursor)
+          send(OP_READ, NS_SEQ, 14'd5, 18'(4 * line + urange(0, 3)));
+      wait_done();
+      for (int unsigned line = 0; line < lines; line++) begin
+        seen = dram_line_reads.exists({12'(zone), 16'(line)}) ? dram_line_reads[{12'(zone), 16'(line)}] : 0;
+        if (line < cursor)
+          check(seen == reads_before[line] + 1,
+                $sformatf("read of line %0d below cursor %0d sent %0d map-line reads, expected one", line, cursor,
+                          seen - reads_before[line]));
+        else if (line > cursor)
+          check(seen == reads_before[line],
+                $sformatf("read of line %0d above cursor %0d sent %0d map-line reads, expected none", line, cursor,
+                          seen - reads_before[line]));
+      end
+      dram_hold_reloc_writes = 0;
+      finish_reloc();
+      wait_done();
+      dram_write_latency_min = 3;
+      dram_write_latency_max = 30;
+    endtask
+
+    // OPEN-ZONE TABLE
+    // Two sets of 32 zones, each the bitwise complement of the other, are opened in the same order and
+    // appended to, so every table entry holds a zone with each bit at 0 and at 1.
+    static function automatic bit [11:0] table_zone(input int unsigned set, input int unsigned index);
+      bit [11:0] zone;
+      zone = 12'(index * 1361) ^ 12'h3C5;
+      return set == 0 ? zone : ~zone;
+    endfunction
+
+    static task automatic open_zone_sets();
+      bit [11:0] zone;
+
+      set_enable(0);
+      for (int set = 0; set < 2; set++)
+        for (int index = 0; index < OPEN_MAX; index++) begin
+          zone = table_zone(set, index);
+          write_zone(zone, 1'b1, ZS_EMPTY, 14'h2000 + 14'(zone), 19'd0);
+        end
+      for (int index = 0; index < OPEN_MAX; index++)
+        write_zone(12'h100 + 12'(index), 1'b1, ZS_CLOSED, 14'h2100 + 14'(index), 19'(ZONE_PAGES - 2));
+      set_enable(1);
+
+      for (int set = 0; set < 2; set++) begin
+        for (int index = 0; index < OPEN_MAX; index++)
+          send(OP_APPEND, NS_ALL, {2'b0, table_zone(set, index)}, 18'd0);
+        wait_done();
+        check_open_zones("table filled");
+        for (int round = 0; round < 2; round++)
+          for (int index = 0; index < OPEN_MAX; index++) begin
+            zone = table_zone(set, index);
+            send(OP_APPEND, NS_ALL, {2'b0, zone}, 18'd0);
+            send(OP_WRITE, NS_ALL, {2'b0, zone}, 18'(planned_wp[zone] + 1));
+            send(OP_READ, NS_ALL, {2'b0, zone}, 18'(urange(0, 2)));
+            planned_wp[zone] += 2;
+          end
+        wait_done();
+
+        // A release followed at once by appends to the released zone and to the zone of the first entry
+        for (int index = OPEN_MAX - 1; index > 0; index--) begin
+          zone = table_zone(set, index);
+          send(index % 2 == 0 ? OP_FINISH : OP_ZRESET, NS_ALL, {2'b0, zone}, 18'd0);
+          send(OP_APPEND, NS_ALL, {2'b0, zone}, 18'd0);
+          send(OP_APPEND, NS_ALL, {2'b0, table_zone(set, 0)}, 18'd0);
+          send(OP_READ, NS_ALL, {2'b0, zone}, 18'd0);
+          if (index % 2 != 0)
+            send(OP_FINISH, NS_ALL, {2'b0, zone}, 18'd0);
+        end
+        wait_done();
+        check_open_zones("after the releases");
+        send(OP_FINISH, NS_ALL, {2'b0, table_zone(set, 0)}, 18'd0);
+        wait_done();
+        check_open_zones("table emptied");
+      end
+
+      // Every entry holds a zone that fills up and retires, then a reset zone opened in its place
+      for (int index = 0; index < OPEN_MAX; index++)
+        send(OP_APPEND, NS_ALL, 14'h100 + 14'(index), 18'd0);
+      wait_done();
+      for (int index = 0; index < OPEN_MAX; index++)
+        send(OP_APPEND, NS_ALL, 14'h100 + 14'(index), 18'd0);
+      wait_done();
+      wait_cycles(20);
+      check_open_zones("every entry retired");
+      for (int index = 0; index < OPEN_MAX; index++)
+        send(OP_ZRESET, NS_ALL, {2'b0, table_zone(0, index)}, 18'd0);
+      for (int round = 0; round < 3; round++)
+        for (int index = 0; index < OPEN_MAX; index++)
+          send(OP_APPEND, NS_ALL, {2'b0, table_zone(0, index)}, 18'd0, PH_NONE, round == 1 && index == 0 ? 10 : 0);
+      wait_done();
+      check_open_zones("every entry taken again");
+      for (int index = 0; index < OPEN_MAX; index++)
+        send(OP_FINISH, NS_ALL, {2'b0, table_zone(0, index)}, 18'd0);
+      wait_done();
+      check_open_zones("table emptied again");
+    endtask
+
+    // Every namespace register written with its own value, read back, then restored
+    static task automatic namespace_registers();
+      bit [31:0] value;
+      for (int nsid = 0; nsid < 16; nsid++)
+        reg_write(REG_NS_CFG + 16'(4 * nsid), {1'b1, 6'b0, 13'(nsid + 1), 12'(16 * nsid + 1)});
+      reg_write(REG_RELOC_DEST, 32'hFFFF_FFFF);
+      for (int nsid = 0; nsid < 16; nsid++)
+        reg_expect(REG_NS_CFG + 16'(4 * nsid), {1'b1, 6'b0, 13'(nsid + 1), 12'(16 * nsid + 1)}, 32'hFFFF_FFFF,
+                   $sformatf("NS_CFG[%0d] after writes to every namespace", nsid));
+      for (int nsid = 0; nsid < 16; nsid++) begin
+        value = ns_valid[nsid] ? {1'b1, 6'b0, ns_count[nsid], ns_first[nsid]} : 32'h0;
+        reg_write(REG_NS_CFG + 16'(4 * nsid), value);
+      end
+      for (int nsid = 0; nsid < 16; nsid++)
+        reg_expect(REG_NS_CFG + 16'(4 * nsid), ns_valid[nsid] ? {1'b1, 6'b0, ns_count[nsid], ns_first[nsid]} : 32'h0,
+                   32'hFFFF_FFFF, $sformatf("NS_CFG[%0d] restored", nsid));
     endtask
 
     // RUN ONE TEST
