@@ -9,8 +9,8 @@ RTL_FILES := rtl/ftl_pkg.sv $(filter-out rtl/ftl_pkg.sv,$(sort $(wildcard rtl/*.
 # Every stage key holds the tool versions, so that a new tool reruns the flow.
 TOOL_VERSIONS := $(shell $(SYNTHESIS) --version 2>&1 | tail -1; $(LAYOUT) -version 2>&1 | tail -1)
 
-# A layout stage: $(call layout,LOG,SCRIPT) with MODE and other words in the environment before it.
-layout = RESULTS=$(abspath $(RESULTS)) $(LAYOUT) -exit -no_splash -threads $(THREADS) \
+# A layout stage: $(call layout,LOG,SCRIPT[,THREADS]) with MODE and other words in the environment before it.
+layout = RESULTS=$(abspath $(RESULTS)) $(LAYOUT) -exit -no_splash -threads $(or $(3),$(THREADS)) \
 	-log $(RESULTS)/logs/$(1).log $(2) > /dev/null || { tail -20 $(RESULTS)/logs/$(1).log; exit 1; }
 
 space := $(subst ,, )
