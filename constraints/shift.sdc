@@ -10,11 +10,11 @@ set_case_analysis 1 [get_ports scan_en]
 source constraints/common.sdc
 
 # SCAN PORTS
-# The tester gets a quarter of the shift period on each side of the chains.
+# The tester gets 4 ns of the 10 ns shift period on each side of the chains.
 for {set chain 0} {$chain < 16} {incr chain} {
     set clock [expr {$chain == 15 ? $register : $core}]
-    set_input_delay {*}$clock -max 2500 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$clock -max 4000 [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$clock -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$clock -max 2500 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$clock -max 4000 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$clock -min 0 [get_ports "scan_out\[$chain\]"]
 }

@@ -270,11 +270,11 @@ Clock tree
 
 Both clocks get a tree of BUFx12f cells, built with a skew limit of 30 ps.
 That is under half of the 62.5 ps (5% of the period) by which sign-off lets a
-port register's clock stray from the mean arrival. The tree is
-estimated with the resistance of M5, on which its trunks run, and routed on
-M4 to M7. The clock gates stay in the tree as its leaves' drivers and are
-balanced against the free branches. The scan enable is buffered as a signal
-and timed as none, because both modes hold it constant.
+port register's clock stray from the mean arrival. The tree is estimated with
+the resistance of M5, on which its trunks run, and routed on M4 to M7. The
+clock gates stay in the tree as its leaves' drivers and are balanced against
+the free branches. The scan enable is buffered for its load and not timed,
+because both sign-off modes hold it constant.
 
 The SRAMs take no part in building the tree. Left in it, they would get a
 tree of their own that clocks them well ahead of the registers, and every
@@ -304,13 +304,15 @@ arrives 312 ps after the port, against 268 to 296 ps at the registers.
 After the tree the constraints are read again, so that the port budgets count
 from the mean arrival at the registers. Setup is then repaired to 50 ps of
 slack, which is the same as a period of 1.20 ns because the port budgets stay
-fixed in ps. The constraints keep 1.25 ns, and the 50 ps are left for the
-832 MHz revision. Hold is repaired at SS and FF together to 5 ps beyond the
-10 ps of hold uncertainty after the tree, and to 10 ps on the global routes,
-because detailed routing has taken up to 5 ps of hold slack from them. The hold repair may use the kit's delay cells
-(HB1 to HB4), which the platform bars together with its weakest drives.
-Most hold cells sit between neighbouring scan flops under different clock
-gates, and at the SRAM inputs, which ask 50 ps of hold.
+fixed in ps. The constraints keep 1.25 ns, and the 50 ps are left for the 832
+MHz revision. Hold is repaired at SS and FF together, to 5 ps beyond the 10 ps
+of hold uncertainty after the tree and to 10 ps on the global routes, because
+detailed routing has taken up to 5 ps of hold slack from them. The hold repair
+may use the kit's delay cells (HB1 to HB4), which the platform bars together
+with its weakest drives. It adds about 9,700 cells, a fifth of the routed
+design. The endpoints that need them are mostly scan inputs of flops whose
+neighbour on the chain hangs under another clock gate, and the SRAM inputs,
+which ask 50 ps of hold.
 
 Routing
 -------

@@ -4,34 +4,35 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # CELL AREA
-# The core is sized on the synthesized cells with every flop already taken as its scan twin.
+# The core is sized on the synthesized cells with every flop already taken as the scan twin that
+# replaces it after the floorplan, so the area is that of the scan netlist.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(L|SL)$} [$master getName] -> size flavour]} {
+        set master [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
+    }
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set height [ord::dbu_to_microns [$master getHeight]]
     if {[$master isBlock]} {
-        set halo [expr {2 * $macro_halo}]
-        set macro_area [expr {$macro_area + ([ord::dbu_to_microns [$master getWidth]] + $halo) *
-                                            ([ord::dbu_to_microns [$master getHeight]] + $halo)}]
+        set macro_area [expr {$macro_area + ($width + 2 * $macro_halo) * ($height + 2 * $macro_halo)}]
         lappend macros $inst
-    } elseif {[string match DFFHQN* [$master getName]]} {
-        set cell_area [expr {$cell_area + $area * $scan_flop_growth}]
     } else {
-        set cell_area [expr {$cell_area + $area}]
+        set cell_area [expr {$cell_area + $width * $height}]
     }
 }
 
 # OUTLINE
 # The macro band across the core sets the least width: two zone banks, two tag and two data columns,
-# their halos, three pin channels, the zone channel, the hit channel and a margin at the east edge.
-# The height then gives the free area that the utilization asks for.
+# their halos, three pin channels, the zone channel and the hit channel. The east tag column keeps
+# only its halo to the core edge. The height then gives the free area that the utilization asks for.
 set widths [dict create]
 foreach inst $macros { dict set widths [[$inst getMaster] getName] [ord::dbu_to_microns [[$inst getMaster] getWidth]] }
 set band_width [expr {2 * ([dict get $widths fakeram7_2048x39] + [dict get $widths fakeram7_256x32] +
                            [dict get $widths fakeram_256x128]) + 12 * $macro_halo + 3 * $pin_channel +
-                      $zone_channel + $hit_channel + $east_margin}]
+                      $zone_channel + $hit_channel}]
 set band_height [expr {2 * [ord::dbu_to_microns [[$db findMaster fakeram_256x128] getHeight]] + 2 * $macro_halo}]
 if {[llength $outline]} {
     lassign $outline core_width core_height

@@ -1,4 +1,5 @@
-.PHONY: place floorplan macros pins pdn scan_swap global_place scan_stitch detail_place place-checks check-floorplan picture
+.PHONY: place floorplan macros pins pdn scan_swap global_place scan_stitch detail_place place-checks check-floorplan picture \
+	cts global_route detail_route route final gds pin-order
 
 # STAGE KEYS
 # A stage runs again only when the content of its inputs, its scripts or the stage before it changes.
@@ -14,7 +15,7 @@ define stage
 	fi
 endef
 
-LAYOUT_SETTINGS := flow/open.tcl flow/settings.tcl flow/flow.sdc constraints/func.sdc constraints/common.sdc
+LAYOUT_SETTINGS := flow/open.tcl flow/settings.tcl tools/layout.tcl flow/flow.sdc constraints/func.sdc constraints/common.sdc
 
 # LAYOUT STAGES
 floorplan: synth
@@ -44,10 +45,58 @@ place: place-checks
 
 $(RESULTS)/placed.def: place ;
 
+# CLOCK TREE AND ROUTING
+# These stages always run on the same number of threads, because their results repeat exactly only
+# at a fixed count.
+ROUTE_THREADS := 8
+ROUTE_SETTINGS := flow/report.tcl $(LAYOUT_SETTINGS)
+
+cts: place
+	$(call stage,8_cts.odb,7_detail_place.odb,flow/cts.tcl $(ROUTE_SETTINGS),$(call layout,cts,flow/cts.tcl,$(ROUTE_THREADS)))
+	@cat $(RESULTS)/reports/cts_figures.txt
+global_route: cts
+	$(call stage,9_global_route.odb,8_cts.odb,flow/global_route.tcl $(ROUTE_SETTINGS),\
+	  $(call layout,global_route,flow/global_route.tcl,$(ROUTE_THREADS)))
+	@cat $(RESULTS)/reports/global_route_figures.txt
+detail_route: global_route
+	$(call stage,10_detail_route.odb,9_global_route.odb,flow/detail_route.tcl $(ROUTE_SETTINGS),\
+	  $(call layout,detail_route,flow/detail_route.tcl,$(ROUTE_THREADS)))
+	@cat $(RESULTS)/reports/detail_route_figures.txt
+
+route: detail_route
+
+# FILL, CHECKS AND THE FINAL VIEWS
+final: route
+	$(call stage,11_final.odb,10_detail_route.odb,flow/final.tcl $(ROUTE_SETTINGS),$(call layout,final,flow/final.tcl,$(ROUTE_THREADS)))
+	@cat $(RESULTS)/reports/final_figures.txt
+
+$(RESULTS)/final.def: final ;
+
+# GDS
+# KLayout merges the kit's cell layouts into the routed DEF, with the platform's layer map.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_2048x39,$(PLATFORM)/lef/$(macro).lef)
+CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+gds: final
+	$(call stage,final.gds,11_final.odb,flow/gds.py,\
+	  klayout -zz -r flow/gds.py -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd "lefs=$(GDS_LEFS)" \
+	    -rd def_file=$(RESULTS)/final.def -rd "cell_gds=$(CELL_GDS)" -rd macro_prefix=fakeram \
+	    -rd gds_file=$(RESULTS)/final.gds > $(RESULTS)/logs/gds.log 2>&1 || { tail -20 $(RESULTS)/logs/gds.log; exit 1; })
+
+signoff: gds
+
+# PIN ORDER
+# The hand-off list of the ports, edge by edge, is written from the routed design into doc/.
+pin-order: $(RESULTS)/final.def
+	DEF=$(RESULTS)/final.def ORDER=doc/pin_order.txt openroad -exit -no_splash flow/pin_order.tcl
+
 # OWN FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(RESULTS)/placed.def
 	DEF=$(RESULTS)/placed.def openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # LAYOUT PICTURE
-picture: $(RESULTS)/placed.def
-	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/placed.def PNG=doc/layout.png openroad -exit -no_splash flow/picture.tcl
+picture: $(RESULTS)/final.def
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/final.def PNG=doc/layout.png openroad -exit -no_splash flow/picture.tcl

@@ -1,8 +1,8 @@
 source constraints/func.sdc
 
 # SCAN ENABLE
-# The layout leaves scan_en free and times it as data, so that both the capture and the shift
-# paths of the scan flops get hold repair. The sign-off modes hold it by case analysis.
+# The layout leaves scan_en free, so that both the capture paths and the shift paths of the scan
+# flops are timed and get hold repair. The sign-off modes hold scan_en constant, so its own paths
+# are not timed here and it is only buffered for its load.
 unset_case_analysis [get_ports scan_en]
-set_input_delay -clock clk -max 500 [get_ports scan_en]
-set_input_delay -clock clk -min 0 [get_ports scan_en]
+set_false_path -from [get_ports scan_en]

@@ -4,10 +4,11 @@ foreach lef $cell_lefs { read_lef $lef }
 foreach macro $macro_cells { read_lef $platform/lef/$macro.lef }
 read_def $::env(DEF)
 
-# Cells and macros only, without wires and the supply grid.
+# The local wiring on M2 to M4 shows where the logic lies. Fillers, the upper layers and the supply
+# grid would cover it at this size.
 set hidden {}
-foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9
+foreach control {"Instances/Physical/Fill cell" Layers/M1 Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9
                  Nets/Power Nets/Ground} {
     lappend hidden -display_option [list $control false]
 }
-save_image -width 600 {*}$hidden $::env(PNG)
+save_image -width 400 {*}$hidden $::env(PNG)

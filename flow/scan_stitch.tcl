@@ -101,6 +101,7 @@ if {[llength $chains] != 2 * $chain_count} { error "made [expr {[llength $chains
 
 # STITCH
 # Each scan port gets a buffer of its own beside it, so that no port drives or loads a chain directly.
+# New cells and nets take no brackets in their names, which parasitics files would read as bus bits.
 proc port_buffer {port name} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
@@ -134,9 +135,9 @@ set index 0
 foreach {clock order} $chains {
     set port [$block findBTerm "scan_in\[$index\]"]
     if {[$port getNet] eq "NULL"} { $port connect [odb::dbNet_create $block "scan_in\[$index\]"] }
-    set buffer [port_buffer $port "scan_in_buffer\[$index\]"]
+    set buffer [port_buffer $port "scan_in_buffer_$index"]
     [$buffer findITerm A] connect [$port getNet]
-    set previous [odb::dbNet_create $block "scan_in_buffered\[$index\]"]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
     [$buffer findITerm Y] connect $previous
     foreach inst $order {
         [$inst findITerm SI] connect $previous
@@ -147,7 +148,7 @@ foreach {clock order} $chains {
     set tied [$port getNet]
     $port disconnect
     if {$tied ne "NULL"} { drop_unloaded $tied }
-    set buffer [port_buffer $port "scan_out_buffer\[$index\]"]
+    set buffer [port_buffer $port "scan_out_buffer_$index"]
     [$buffer findITerm A] connect $previous
     set net [odb::dbNet_create $block "scan_out\[$index\]"]
     [$buffer findITerm Y] connect $net

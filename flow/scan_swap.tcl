@@ -22,6 +22,20 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $swapped flops"
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the gates that it infers low. Every gate must open while the
+# chains shift, so each SE pin not already on scan_en moves to it.
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    if {[$pin getNet] eq $enable} continue
+    $pin disconnect
+    $pin connect $enable
+    incr opened
+}
+puts "scan swap: $opened clock gates opened by scan_en"
+
 # SUPPLIES
 global_connect
 

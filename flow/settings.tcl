@@ -11,6 +11,8 @@ foreach flavour {LVT SLVT} {
     }
 }
 foreach macro $macro_cells { lappend slow_libs $platform/lib/NLDM/$macro.lib }
+# The SRAM views are typical only, so both corners read the same file for them.
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
 set site asap7sc7p5t
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* DHL* DLL* DFFASRHQNx1_* ICG*}
 
@@ -18,7 +20,6 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* DHL* DLL* DFFASR
 set utilization 0.56                     ;# of the core area that macros and halos leave free
 set aspect 1.5                           ;# core height over width
 set core_margin 1.08                     ;# four rows between core and die edge
-set scan_flop_growth 1.25                ;# SDFHx1 over DFFHQNx1, by LEF width
 set outline {}                           ;# {core_width core_height} once the outline is frozen
 set least_strips 10.8                    ;# north and south of the macro band together
 
@@ -27,7 +28,6 @@ set macro_halo 0.54                      ;# rows kept off every macro edge
 set pin_channel 4.32                     ;# in front of each pin edge, for escapes and hold buffers
 set hit_channel 16.2                     ;# between the two data columns, for the hit logic
 set zone_channel 5.4                     ;# between the zone banks and the cache cluster
-set east_margin 2.16                     ;# between the east tag column and the core edge
 set north_share 0.45                     ;# of the height left beside the band, for the AXI manager and miss table
 
 # PINS
@@ -42,3 +42,22 @@ set clock_layers M4-M7
 # PLACEMENT
 set tap_distance 25                      ;# the kit allows 30 um on each side of a tap
 set place_density 0.62
+
+# CLOCK TREE
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_wire_layer M5                  ;# the tree is estimated on the layer that its trunks take
+set clock_skew 30                        ;# ps, under half the 62.5 ps that sign-off allows at port registers
+
+# REPAIR
+# Setup is repaired against 1.20 ns while the constraints keep 1.25 ns, which leaves the 832 MHz
+# revision its 50 ps. The port budgets are fixed in ps, so a margin is the same as the shorter period.
+set setup_margin 50
+set hold_margin 5                        ;# ps over the 10 ps of hold uncertainty
+set routing_hold_margin 10               ;# detailed routing took up to 5 ps from the global routes' hold
+# Hold repair may use the kit's delay cells, which the platform bars along with its weakest drives.
+# One of them replaces two or three buffers on a short path between neighbouring scan flops.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ROUTING
+set routing_adjustment 0.25              ;# share of each layer's tracks kept from global routing
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,35 @@
+run,netlist_cells,stage,timed_by,wns_ns,tns_ns,hold_ns,overflow,router_drc,cell_area_um2,core_um,record
+trial_depth16,28893,placement,layout,+0.132,0,,,,,134.03 x 184.14,
+depth24_band,32884,placement,layout,+0.057,0,,,,,134.03 x 194.13,outline.rst
+depth24_outline,32884,placement,layout,+0.122,0,,,,6665,131.87 x 197.37,outline.rst
+tree_scan_enable_data,32884,clock tree,layout,+0.003,0,+0.0071,,,,131.87 x 197.37,hold_repair.rst
+tree_hold_margin_15,32884,clock tree,layout,+0.046,0,+0.0071,,,,131.87 x 197.37,hold_repair.rst
+tree_hold_margin_5,32884,clock tree,layout,+0.052,0,+0.0053,,,,131.87 x 197.37,hold_repair.rst
+route_first,32884,clock tree,layout,+0.070,0,+0.0052,,,7612.6,131.87 x 197.37,first_route.rst
+route_first,32884,global route,layout,+0.098,0,+0.0052,0 (93 edges in reserve),,7792.1,131.87 x 197.37,first_route.rst
+route_first,32884,final,layout,+0.121,0,+0.0028,0,0,7792.1,131.87 x 197.37,first_route.rst
+route_first,32884,final,sign-off,+0.126,0,-0.0148,0,0,7792.1,131.87 x 197.37,first_route.rst
+route_scan_names,33762,clock tree,layout,+0.104,0,+0.0051,,,7772.6,131.98 x 198.18,first_route.rst
+route_scan_names,33762,global route,layout,+0.145,0,+0.0054,0 (126 edges in reserve),,7931.7,131.98 x 198.18,first_route.rst
+route_scan_names,33762,final,layout,+0.171,0,+0.0048,0,0,7931.7,131.98 x 198.18,first_route.rst
+route_scan_names,33762,final,sign-off,+0.171,0,+0.0038,0,0,7931.7,131.98 x 198.18,first_route.rst
+route_delay_cells,32888,clock tree,layout,+0.094,0,+0.0052,,,7504.9,131.92 x 197.91,hold_repair.rst
+route_delay_cells,32888,global route,layout,+0.125,0,+0.0066,0 (398 edges in reserve),,7702.8,131.92 x 197.91,hold_repair.rst
+route_delay_cells,32888,final,layout,+0.161,0,+0.0049,0,0,7702.8,131.92 x 197.91,hold_repair.rst
+route_delay_cells,32888,final,sign-off,+0.163,0,+0.0037,0,0,7702.8,131.92 x 197.91,hold_repair.rst
+route_sram_clock_pin_a,32888,clock tree,layout,+0.151,0,+0.0054,,,7486.7,131.92 x 197.91,sram_clock.rst
+route_sram_clock_pin_a,32888,global route,layout,+0.100,0,+0.0063,0 (468 edges in reserve),,7661.3,131.92 x 197.91,sram_clock.rst
+route_sram_clock_pin_a,32888,final,layout,+0.154,0,+0.0047,0,0,7661.3,131.92 x 197.91,sram_clock.rst
+route_sram_clock_pin_a,32888,final,sign-off,+0.162,0,+0.0034,0,,7661.3,131.92 x 197.91,sram_clock.rst
+route_sram_clock_pin_b,32888,final,layout,+0.179,0,-0.0012,0,0,7591.2,131.92 x 197.91,sram_clock.rst
+route_sram_clock_at_leaf,32888,clock tree,layout,+0.134,0,+0.0051,,,7463.9,131.92 x 197.91,sram_clock.rst
+route_sram_clock_at_leaf,32888,global route,layout,+0.135,0,+0.0071,0 (345 edges in reserve),,7597.8,131.92 x 197.91,sram_clock.rst
+route_sram_clock_at_leaf,32888,final,layout,+0.159,0,+0.0049,0,0,7597.8,131.92 x 197.91,sram_clock.rst
+route_sram_clock_at_leaf,32888,final,sign-off,+0.170,0,+0.0033,0,0,7597.8,131.92 x 197.91,sram_clock.rst
+route_routing_hold_5,32938,global route,layout,+0.164,0,+0.0069,0 (373 edges in reserve),,7570.3,131.98 x 198.18,hold_repair.rst
+route_routing_hold_5,32938,final,layout,+0.186,0,+0.0021,0,0,7570.3,131.98 x 198.18,hold_repair.rst
+route_routing_hold_10,32938,placement,layout,+0.196,0,,,,6734.9,131.98 x 198.18,routed_layout.rst
+route_routing_hold_10,32938,clock tree,layout,+0.118,0,+0.0052,,,7417.1,131.98 x 198.18,hold_repair.rst
+route_routing_hold_10,32938,global route,layout,+0.164,0,+0.0082,0 (389 edges in reserve),,7680.4,131.98 x 198.18,hold_repair.rst
+route_routing_hold_10,32938,final,layout,+0.176,0,+0.0042,0,0,7680.4,131.98 x 198.18,hold_repair.rst
+route_routing_hold_10,32938,final,sign-off,+0.185,0,+0.0035,0,0,7680.4,131.98 x 198.18,routed_layout.rst
