@@ -63,7 +63,6 @@ module ftl_miss_table
   output logic                   empty
 );
 
-  localparam int IW = $clog2(DEPTH);
 
   localparam logic [2:0] S_FREE   = 3'd0;
   localparam logic [2:0] S_HELD   = 3'd1;
@@ -173,14 +172,34 @@ module ftl_miss_table
       replay_index <= next_index;
   end
 
+  // Entry selects run over the DEPTH entries only, so that no index reads
+  // past the table when DEPTH is not a power of two.
+  ftl_op_t          replay_payload;
+  logic             replay_error;
+  logic             finished_error;
+
   always_comb begin
-    replay_op            = payload[replay_index[IW-1:0]];
+    replay_payload = payload[0];
+    replay_error   = error[0];
+    finished_error = error[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (replay_index == 5'(i)) begin
+        replay_payload = payload[i];
+        replay_error   = error[i];
+      end
+      if (finished_entry == 5'(i))
+        finished_error = error[i];
+    end
+  end
+
+  always_comb begin
+    replay_op            = replay_payload;
     replay_op.has_entry  = 1'b1;
     replay_op.entry      = replay_index;
     replay_op.mark       = 1'b0;
     replay_op.mark_entry = '0;
     replay_op.value      = '0;
-    if (error[replay_index[IW-1:0]])
+    if (replay_error)
       replay_op.status = ST_DRAM_ERROR;
   end
 
@@ -211,10 +230,20 @@ module ftl_miss_table
       ar_valid <= 1'b0;
   end
 
+  logic [27:0] fetch_key;
+
+  always_comb begin
+    fetch_key = payload[0].gpn[29:2];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (fetch_index == 5'(i))
+        fetch_key = payload[i].gpn[29:2];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pick_load) begin
       ar_entry <= fetch_index;
-      ar_key   <= payload[fetch_index[IW-1:0]].gpn[29:2];
+      ar_key   <= fetch_key;
     end
   end
 
@@ -237,7 +266,7 @@ module ftl_miss_table
         // releases of what an entry waits on
         if (finished && pred_valid[i] && pred[i] == finished_entry) begin
           pred_valid[i] <= 1'b0;
-          if (joined[i] && error[finished_entry[IW-1:0]])
+          if (joined[i] && finished_error)
             error[i] <= 1'b1;
         end
         ev_wait[i] <= ev_wait[i] & ~ev_release;
