@@ -16,7 +16,7 @@ layout = RESULTS=$(abspath $(RESULTS)) $(LAYOUT) -exit -no_splash -threads $(or 
 space := $(subst ,, )
 comma := ,
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 
 # SYNTHESIS
 synth:
@@ -34,7 +34,7 @@ PROOF_LIBS := $(foreach flavour,LVT SLVT,$(LIBERTY)/asap7sc7p5t_SEQ_$(flavour)_S
 	$(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_2048x39,$(LIBERTY)/$(macro).lib)
 PROOF := $(RESULTS)/eqcheck
 
-eqcheck: place
+equivalence: place
 	$(call stage,eqcheck/report.json,7_detail_place.odb,tools/eqcheck.yaml tools/eqcheck_netlist.tcl $(RTL_FILES),\
 	  rm -rf $(PROOF) && mkdir -p $(PROOF)/in && \
 	  $(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(PROOF_LIBS)) --remove-port scan_out \
