@@ -19,7 +19,7 @@ include model/model.mk
 
 # FUNCTION CHECKS ON THE SOURCES
 function:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 
 # CONSTRAINTS AND TAPS ON THE PLACED LAYOUT
 early: $(BUILD)/$(TOP)/placed.def
@@ -29,7 +29,7 @@ early: $(BUILD)/$(TOP)/placed.def
 checks: $(BUILD)/$(TOP)/placed.def
 	$(MAKE) check-floorplan check-scan check-reset check-vt
 
-ci: function place eqcheck early checks
+ci: function place equivalence early checks
 
 signoff:
 	signoff run $(SIGNOFF) -j 8
