@@ -144,18 +144,18 @@ max = 1.9
 workload = "test=workload,seed=1"
 mode = "func"
 sources.VDD = [
-    ["M9", 17.28, 12.0], ["M9", 17.28, 20.0], ["M9", 17.28, 28.0],
-    ["M9", 17.28, 62.0], ["M9", 17.28, 70.0], ["M9", 17.28, 78.0],
-    ["M9", 17.28, 112.0], ["M9", 17.28, 120.0], ["M9", 17.28, 128.0],
-    ["M9", 17.28, 162.0], ["M9", 17.28, 170.0], ["M9", 17.28, 178.0],
-    ["M9", 60.48, 12.0], ["M9", 60.48, 20.0], ["M9", 60.48, 28.0],
-    ["M9", 60.48, 62.0], ["M9", 60.48, 70.0], ["M9", 60.48, 78.0],
-    ["M9", 60.48, 112.0], ["M9", 60.48, 120.0], ["M9", 60.48, 128.0],
-    ["M9", 60.48, 162.0], ["M9", 60.48, 170.0], ["M9", 60.48, 178.0],
-    ["M9", 103.68, 12.0], ["M9", 103.68, 20.0], ["M9", 103.68, 28.0],
-    ["M9", 103.68, 62.0], ["M9", 103.68, 70.0], ["M9", 103.68, 78.0],
-    ["M9", 103.68, 112.0], ["M9", 103.68, 120.0], ["M9", 103.68, 128.0],
-    ["M9", 103.68, 162.0], ["M9", 103.68, 170.0], ["M9", 103.68, 178.0],
+    ["M9", 22.68, 12.0], ["M9", 22.68, 20.0], ["M9", 22.68, 28.0],
+    ["M9", 22.68, 62.0], ["M9", 22.68, 70.0], ["M9", 22.68, 78.0],
+    ["M9", 22.68, 112.0], ["M9", 22.68, 120.0], ["M9", 22.68, 128.0],
+    ["M9", 22.68, 162.0], ["M9", 22.68, 170.0], ["M9", 22.68, 178.0],
+    ["M9", 65.88, 12.0], ["M9", 65.88, 20.0], ["M9", 65.88, 28.0],
+    ["M9", 65.88, 62.0], ["M9", 65.88, 70.0], ["M9", 65.88, 78.0],
+    ["M9", 65.88, 112.0], ["M9", 65.88, 120.0], ["M9", 65.88, 128.0],
+    ["M9", 65.88, 162.0], ["M9", 65.88, 170.0], ["M9", 65.88, 178.0],
+    ["M9", 109.08, 12.0], ["M9", 109.08, 20.0], ["M9", 109.08, 28.0],
+    ["M9", 109.08, 62.0], ["M9", 109.08, 70.0], ["M9", 109.08, 78.0],
+    ["M9", 109.08, 112.0], ["M9", 109.08, 120.0], ["M9", 109.08, 128.0],
+    ["M9", 109.08, 162.0], ["M9", 109.08, 170.0], ["M9", 109.08, 178.0],
 ]
 sources.VSS = [
     ["M9", 28.08, 37.0], ["M9", 28.08, 45.0], ["M9", 28.08, 53.0],
