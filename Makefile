@@ -31,8 +31,12 @@ checks: $(BUILD)/$(TOP)/placed.def
 
 ci: function place equivalence early checks
 
+# FULL SIGN-OFF AND OWN CHECKS ON THE ROUTED LAYOUT
 signoff:
-	signoff run $(SIGNOFF) -j 8
+	status=0; \
+	signoff run $(SIGNOFF) -j 8 || status=1; \
+	$(MAKE) check-floorplan check-scan check-reset check-vt CHECK_LAYOUT=final || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/$(TOP) $(BUILD)/signoff $(BUILD)/model

@@ -33,3 +33,5 @@ route_routing_hold_10,32938,clock tree,layout,+0.118,0,+0.0052,,,7417.1,131.98 x
 route_routing_hold_10,32938,global route,layout,+0.164,0,+0.0082,0 (389 edges in reserve),,7680.4,131.98 x 198.18,hold_repair.rst
 route_routing_hold_10,32938,final,layout,+0.176,0,+0.0042,0,0,7680.4,131.98 x 198.18,hold_repair.rst
 route_routing_hold_10,32938,final,sign-off,+0.185,0,+0.0035,0,0,7680.4,131.98 x 198.18,routed_layout.rst
+signoff_first,33063,final,sign-off,+0.169,0,+0.0016,0,0,7724.1,131.98 x 198.18,full_signoff.rst
+signoff_mesh_10u8,33063,final,sign-off,+0.169,0,+0.0017,0,0,7724.1,131.98 x 198.18,full_signoff.rst
