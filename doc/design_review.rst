@@ -112,8 +112,9 @@ record that covers it.
      - The 800 MHz flow repairs setup against 1.20 ns with sign-off at
        1.25 ns, SLVT may reach 32% at 800 MHz, and static drop is held to
        1.9% at 800 MHz.
-     - 800 MHz closure run record (slack histogram), and the instance
-       counts of the ECO rounds
+     - run records of the 800 MHz closure (``runs/routed_layout.rst``,
+       ``runs/full_signoff.rst``: setup +0.169 ns against 1.25 ns, SLVT
+       1.0%, drop 1.18%); the ECO rounds' instance counts are not built yet
    * - S1
      - high
      - A dirty line V is evicted by a fill of another line in its set while
