@@ -442,6 +442,12 @@ a compare, reads the descriptor and the cursor again, and takes its path
 afresh. A replay that misses again at CC, or finds its line in the eviction
 buffer, takes its own entry back and keeps its place in the chain.
 
+The replay choice is registered, so an entry replays one cycle after it
+becomes ready. A request of a line whose last entry completed in the cycle
+before is held with no predecessor and replays at once. A descriptor write
+spends one cycle in a register ahead of the write queue, and every wait on
+a descriptor write counts that cycle.
+
 Ordering
 ~~~~~~~~
 
