@@ -13,8 +13,10 @@ and a hazard tracker holds every request that meets the engine or a pending
 map update.
 
 The block is implemented flat as one level, ``euonymus_ftl``, in ASAP7 at
-800 MHz. At about 50,000 cells and ten macros a flat layout routes quickly, so
-we gain nothing from a hardened partition.
+800 MHz. Its planned size is about 33,000 cells with the miss table at 24
+entries (synthesis gives 33,073), with a ceiling of 66,000. At that size and
+with ten macros a flat layout routes quickly, so we gain nothing from a
+hardened partition.
 
 What is seen at the ports and registers is given in *Euonymus-FTL interface*,
 called the interface note below. This document gives the structure behind it

@@ -1,8 +1,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; the ceiling is twice that
-cells = 100000
+# planned size is about 33,000 cells with the miss table at 24 entries; the ceiling is twice that
+cells = 66000
 
 [limits]
 ir_drop_pct = 2
@@ -89,3 +89,8 @@ max = 7
 [[goal]]
 figure = "bench_zone_latency_cycles"
 max = 7
+
+# OUTLINE, fixed at RTL freeze: die 134.136 x 200.340 um
+[[goal]]
+figure = "die_area_um2"
+max = 26873
