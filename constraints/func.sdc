@@ -1,5 +1,9 @@
 # CLOCKS
-create_clock -name clk -period 1250 [get_ports clk]
+# The 832 MHz revision sets core_period before it reads this file.
+if {![info exists core_period]} {
+    set core_period 1250
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 
 # MODE
