@@ -23,8 +23,10 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf [lindex $clock_buffers 0] -buf_list $clock_buffers {*}$clock_tree_options
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets a leaf buffer of its own beside the leaf buffer nearest to its clock pin, fed from the
-# same net, so it sees the clock through as many stages as the registers around it. An SRAM pin on a
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the branch of the register
+# tree that serves the registers around it, but sram_clock_lead stages nearer the root. The SRAM then
+# takes its clock ahead of those registers, which is the hold that its inputs ask for, and its read
+# data, which starts the longest paths into the cache compare, leave earlier too. An SRAM pin on a
 # shared leaf would slow the clock edges of that leaf's registers past the slew limit.
 proc leaves {net} {
     set found {}
@@ -65,6 +67,11 @@ foreach {inst root} $macro_clocks {
     }
     if {$nearest eq ""} { error "no leaf of the tree on [$root getName] for [$inst getName]" }
     set feed [[[driver $nearest] findITerm A] getNet]
+    for {set stage 0} {$stage < $sram_clock_lead} {incr stage} {
+        set upper [driver $feed]
+        if {$upper eq "" || ![regexp {^BUF} [[$upper getMaster] getName]]} break
+        set feed [[$upper findITerm A] getNet]
+    }
 
     set buffer [odb::dbInst_create $block [$db findMaster [lindex $clock_buffers 0]] "sram_clock_buffer_$index"]
     set net [odb::dbNet_create $block "sram_clock_$index"]
@@ -72,10 +79,10 @@ foreach {inst root} $macro_clocks {
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    $buffer setLocation {*}[[driver $nearest] getLocation]
+    $buffer setLocation [expr {max($x - [[$buffer getMaster] getWidth], [[$block getCoreArea] xMin])}] $y
     $buffer setPlacementStatus PLACED
-    puts [format "%s clocked from %s, beside the leaf buffer %s, %.1f um from its pin" [$inst getName] [$feed getName] \
-              [[driver $nearest] getName] [ord::dbu_to_microns $best]]
+    puts [format "%s clocked from %s, %d stages above the leaf buffer %s" [$inst getName] [$feed getName] \
+              $stage [[driver $nearest] getName]]
     incr index
 }
 global_connect

@@ -59,36 +59,120 @@ set chain_count 16
 set core_chains 15
 set register_chains 1
 
-# ORDER BY LOCATION
-# Each clock's flops are cut into vertical strips, one per chain, west to east, and each strip into
-# bins of 5.4 um height. A chain climbs through the west half of every bin and comes down through the
-# east half, snaking across each bin, so both of its ends lie near the south edge and no hop is long.
+# ORDER BY CLOCK BRANCH
+# A scan input fed from a flop under another clock gate sees the skew between the two branches, and
+# hold repair then pads it. So each chain takes the flops of one branch (the net on their clock pins)
+# in a row, and moves to another branch only between groups. A branch larger than a tree leaf is cut
+# into pieces by location, because the tree gives its far ends separate leaves anyway.
+#
+# The pieces are cut into vertical strips, one per chain, west to east, by their centers, and a strip
+# is closed at its share of the flops, so the chains stay equal. A chain climbs through the pieces in
+# the west half of its strip and comes down through the east half, so both of its ends lie near the
+# south edge, where the scan ports are.
+set piece_limit 24
 set bin_height [ord::microns_to_dbu 5.4]
+
+# Cut a list of {inst x y} into pieces of at most piece_limit, halving across the longer side.
+proc pieces {members limit} {
+    if {[llength $members] <= $limit} { return [list $members] }
+    set xs [lmap item $members { lindex $item 1 }]
+    set ys [lmap item $members { lindex $item 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $members]
+    set half [expr {[llength $sorted] / 2}]
+    concat [pieces [lrange $sorted 0 [expr {$half - 1}]] $limit] [pieces [lrange $sorted $half end] $limit]
+}
+
+proc mean {members index} {
+    set sum 0
+    foreach item $members { incr sum [lindex $item $index] }
+    expr {$sum / [llength $members]}
+}
+
+# A piece in the order of travel: rows of bin_height, snaking east and west, upward or downward.
+proc travel {members upward} {
+    set rows [dict create]
+    foreach item $members {
+        dict lappend rows [expr {[lindex $item 2] / $::bin_height}] $item
+    }
+    set order {}
+    set flip 0
+    foreach row [lsort -integer [dict keys $rows]] {
+        set line [lsort -integer -index 1 [dict get $rows $row]]
+        if {$flip} { set line [lreverse $line] }
+        lappend order {*}$line
+        set flip [expr {!$flip}]
+    }
+    expr {$upward ? $order : [lreverse $order]}
+}
+
 set chains {}
+set branch_hops 0
 foreach {clock count} [list clk $core_chains reg_clk $register_chains] {
-    set members [lsort -integer -index 1 [lmap inst [dict get $flops $clock] { list $inst {*}[center $inst] }]]
-    set size [expr {int(ceil([llength $members] / double($count)))}]
-    for {set first 0} {$first < [llength $members]} {incr first $size} {
-        set bins [dict create]
-        foreach item [lrange $members $first [expr {$first + $size - 1}]] {
-            dict lappend bins [expr {[lindex $item 2] / $bin_height}] $item
+    set branches [dict create]
+    foreach inst [dict get $flops $clock] {
+        dict lappend branches [[[$inst findITerm CLK] getNet] getName] [list $inst {*}[center $inst]]
+    }
+    set all {}
+    dict for {branch members} $branches {
+        foreach piece [pieces $members $piece_limit] {
+            lappend all [list [mean $piece 1] [mean $piece 2] $branch $piece]
         }
+    }
+    set all [lsort -integer -index 0 $all]
+    set total [llength [dict get $flops $clock]]
+    set size [expr {$total / $count}]
+
+    # pieces into strips, a piece split where a strip is full
+    set strips {}
+    set strip {}
+    set filled 0
+    set closed 0
+    foreach piece $all {
+        lassign $piece x y branch members
+        set members [lsort -integer -index 1 $members]
+        while {$filled + [llength $members] > $size} {
+            set take [expr {$size - $filled}]
+            set head [lrange $members 0 [expr {$take - 1}]]
+            if {$take > 0} { lappend strip [list [mean $head 1] [mean $head 2] $branch $head] }
+            lappend strips $strip
+            set strip {}
+            set filled 0
+            set members [lrange $members $take end]
+            set size [expr {($closed + 2) * $total / $count - ($closed + 1) * $total / $count}]
+            incr closed
+        }
+        if {[llength $members]} {
+            lappend strip [list [mean $members 1] [mean $members 2] $branch $members]
+            incr filled [llength $members]
+        }
+    }
+    if {[llength $strip]} { lappend strips $strip }
+
+    foreach strip $strips {
+        set middle [lindex [lsort -integer [lmap piece $strip { lindex $piece 0 }]] [expr {[llength $strip] / 2}]]
         set up {}
         set down {}
-        foreach bin [lsort -integer [dict keys $bins]] {
-            set row [lsort -integer -index 1 [dict get $bins $bin]]
-            set half [expr {([llength $row] + 1) / 2}]
-            set west [lrange $row 0 [expr {$half - 1}]]
-            set east [lrange $row $half end]
-            if {$bin % 2} {
-                set west [lreverse $west]
+        foreach piece [lsort -integer -index 1 $strip] {
+            if {[lindex $piece 0] < $middle || ([lindex $piece 0] == $middle && [llength $up] <= [llength $down])} {
+                lappend up $piece
             } else {
-                set east [lreverse $east]
+                set down [concat [list $piece] $down]
             }
-            lappend up {*}$west
-            set down [concat $east $down]
         }
-        set order [lmap item [concat $up $down] { lindex $item 0 }]
+        set order {}
+        set previous ""
+        foreach piece $up {
+            lappend order {*}[lmap item [travel [lindex $piece 3] 1] { lindex $item 0 }]
+            if {$previous ne "" && $previous ne [lindex $piece 2]} { incr branch_hops }
+            set previous [lindex $piece 2]
+        }
+        foreach piece $down {
+            lappend order {*}[lmap item [travel [lindex $piece 3] 0] { lindex $item 0 }]
+            if {$previous ne "" && $previous ne [lindex $piece 2]} { incr branch_hops }
+            set previous [lindex $piece 2]
+        }
         # A chain that ended on a crossing receiver would carry its unsettled value to scan_out.
         set last [expr {[llength $order] - 1}]
         for {set index $last} {$index >= 0 && [receives_crossing [lindex $order $index] $clock]} {incr index -1} {}
@@ -97,6 +181,7 @@ foreach {clock count} [list clk $core_chains reg_clk $register_chains] {
         lappend chains $clock $order
     }
 }
+puts "scan chains: $branch_hops hops between clock branches"
 if {[llength $chains] != 2 * $chain_count} { error "made [expr {[llength $chains] / 2}] chains, not $chain_count" }
 
 # STITCH

@@ -47,13 +47,14 @@ set place_density 0.62
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5                  ;# the tree is estimated on the layer that its trunks take
 set clock_skew 30                        ;# ps, under half the 62.5 ps that sign-off allows at port registers
+set sram_clock_lead 3                    ;# tree stages that the SRAM clocks take ahead of their registers' leaves
 
 # REPAIR
 # Setup is repaired against 1.20 ns while the constraints keep 1.25 ns, which leaves the 832 MHz
 # revision its 50 ps. The port budgets are fixed in ps, so a margin is the same as the shorter period.
 set setup_margin 50
 set hold_margin 5                        ;# ps over the 10 ps of hold uncertainty
-set routing_hold_margin 10               ;# detailed routing took up to 5 ps from the global routes' hold
+set routing_hold_margin 10               ;# detailed routing took up to 6 ps from the global routes' hold
 # Hold repair may use the kit's delay cells, which the platform bars along with its weakest drives.
 # One of them replaces two or three buffers on a short path between neighbouring scan flops.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
