@@ -1,0 +1,48 @@
+.PHONY: long-runs long-runs-fault
+
+# LONG RUNS
+# The superblock rollover (2^19 conventional writes) and the conversion of a whole zone both ways take one
+# and four million cycles, too many for the bench that CI, gate simulation and mutants repeat. They run
+# here in the simulator on one thread, with the assertions of tb/ftl_bound_checks.sv bound into the design.
+# A run passes only when the simulator exits 0 within LONG_TIMEOUT seconds and the last line is BENCH PASS.
+SIMULATOR    ?= poppy
+LONG_RUNS    := rollover full_zone
+LONG_TIMEOUT ?= 1200
+LONG_LOGS    := $(BUILD)/long_runs
+LONG_BENCH   := tb/ftl_ref_model.sv tb/ftl_bench_pkg.sv tb/ftl_axi_dram.sv tb/ftl_be_sink.sv tb/ftl_csr_master.sv \
+	tb/ftl_fe_driver.sv tb/euonymus_ftl_tb.sv tb/ftl_bound_checks.sv
+
+LONG_ARGS_rollover  := +test=rollover +seed=21 +watchdog_ns=5000000
+LONG_ARGS_full_zone := +test=full_zone +seed=22 +watchdog_ns=20000000
+
+# $(call long_run,RUN,RTL,LOG) runs one long run on the given RTL and prints its verdict and wall time.
+long_run = start=$$(date +%s); \
+	if timeout $(LONG_TIMEOUT) $(SIMULATOR) sim --threads 1 --top euonymus_ftl_tb $(2) tb/models/*.v $(LONG_BENCH) \
+	     $(LONG_ARGS_$(1)) > $(3) 2>&1 && tail -n 1 $(3) | grep -qx "BENCH PASS"; then \
+	  echo "long run $(1): BENCH PASS in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  grep -h "^ERROR" $(3) | head -8; tail -n 1 $(3); \
+	  echo "long run $(1) failed after $$(( $$(date +%s) - start )) s (time-out $(LONG_TIMEOUT) s), see $(3)"; false; \
+	fi
+
+long-runs: $(addprefix long-run-,$(LONG_RUNS))
+
+long-run-%:
+	@mkdir -p $(LONG_LOGS)
+	@$(call long_run,$*,$(RTL_FILES),$(LONG_LOGS)/$*.log)
+
+# Each long run on a copy of the RTL with the bug of its case file, which only that run reaches.
+long-runs-fault: $(addprefix long-fault-,$(LONG_RUNS))
+
+long-fault-rollover:  LONG_CASE := alloc_rollover_early
+long-fault-full_zone: LONG_CASE := reloc_full_zone_closed
+
+long-fault-%:
+	@rm -rf $(LONG_LOGS)/$*_fault
+	@mkdir -p $(LONG_LOGS)/$*_fault
+	@cp -r rtl $(LONG_LOGS)/$*_fault/
+	@patch -s -p1 -d $(LONG_LOGS)/$*_fault < tests/cases/$(LONG_CASE).patch
+	@if { $(call long_run,$*,$(addprefix $(LONG_LOGS)/$*_fault/,$(RTL_FILES)),$(LONG_LOGS)/$*_fault.log); } > /dev/null; then \
+	  echo "long run $* passed tests/cases/$(LONG_CASE).patch"; exit 1; fi
+	@grep -q "BENCH FAIL" $(LONG_LOGS)/$*_fault.log
+	@echo "long run $* fails on tests/cases/$(LONG_CASE).patch"
