@@ -13,6 +13,7 @@ all: place
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/long_runs.mk
 include flow/flow.mk
 include scripts/checks.mk
 include model/model.mk
@@ -36,6 +37,7 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF) -j 8 || status=1; \
 	$(MAKE) check-floorplan check-scan check-reset check-vt CHECK_LAYOUT=final || status=1; \
+	$(MAKE) long-runs || status=1; \
 	exit $$status
 
 clean:

@@ -437,6 +437,26 @@ line holds four PPAs, page 0 of the line in bits 31:0.
   response has returned, then reads the line again (the AXI interface does
   not order a read behind a write).
 
+Responses with an ID that was never issued
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block issues ARIDs 0 to ``MISS_DEPTH - 1`` and AWIDs 16 to 18. A
+response with another ID is a fault of the DRAM controller, and the block
+takes it as follows.
+
+- An R beat with an ID of ``MISS_DEPTH`` or more completes no request and
+  frees no miss-table entry. With a non-zero ``rresp`` it sets ERROR.AXI and
+  nothing is cached.
+- With ``rresp`` OKAY the beat is taken as the fill of the map line at
+  ``MAP_BASE`` (GPN 0 to 3), from the half of ``axi_rdata`` that bit 4 of
+  ``MAP_BASE`` selects. The line is cached clean as a fill of it would be,
+  and reads of GPN 0 to 3 return its PPAs until it leaves the cache. If that
+  line is already cached or its fill is outstanding, the cache can hold it
+  twice, and the translation of GPN 0 to 3 is undefined until the next core
+  reset. No error is flagged.
+- A B beat with an ID other than 16 to 18 completes no write. A non-zero
+  ``bresp`` sets ERROR.AXI.
+
 Registers
 ---------
 

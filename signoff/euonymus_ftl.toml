@@ -131,6 +131,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
 
+# BOUND ASSERTIONS
+# The design's own bench may not reach inside the design, so the assertions of tb/ftl_bound_checks.sv run
+# in a second bench: a line is valid in at most one way, and the same-zone bypass of ZL never follows a
+# release, because ZR stops while a zone reset, finish or conversion end drains.
+[[extra_bench]]
+top = "euonymus_ftl_tb"
+files = [
+    "tb/ftl_ref_model.sv", "tb/ftl_bench_pkg.sv", "tb/ftl_axi_dram.sv", "tb/ftl_be_sink.sv",
+    "tb/ftl_csr_master.sv", "tb/ftl_fe_driver.sv", "tb/euonymus_ftl_tb.sv", "tb/ftl_bound_checks.sv"
+]
+plusargs = ["+test=cache +seed=2", "+test=zone +seed=5", "+test=reset +resets=core +seed=6"]
+
 # POWER AND DROP
 # The plan keeps static drop at or below 1.9% at 800 MHz, because the 832 MHz revision adds 4% of
 # logic power on the same grid and must still meet 2%.

@@ -63,6 +63,10 @@ module ftl_axi_dram (
   logic         rlast_next;
   logic [4:0]   bid_next;
   logic [1:0]   bresp_next;
+  bit           r_stray_next;
+  bit           b_stray_next;
+  bit           r_stray;                   // the beat on R has an ID that was never issued
+  bit           b_stray;
 
   always @(negedge clk) begin
     arready_q = arready_next;
@@ -76,6 +80,8 @@ module ftl_axi_dram (
     axi_rlast = rlast_next;
     axi_bid = bid_next;
     axi_bresp = bresp_next;
+    r_stray = r_stray_next;
+    b_stray = b_stray_next;
   end
 
   assign axi_arready = arready_q && rst_n;
@@ -139,6 +145,10 @@ module ftl_axi_dram (
     bvalid_next = 0;
     bid_next = 0;
     bresp_next = 0;
+    r_stray_next = 0;
+    b_stray_next = 0;
+    r_stray = 0;
+    b_stray = 0;
   end
 
   function automatic void clear_state();
@@ -274,11 +284,28 @@ module ftl_axi_dram (
 
       // READ DATA
       if (axi_rvalid && axi_rready) begin
-        read_busy[axi_rid] = 0;
-        dram_reads_in_flight--;
+        if (r_stray) begin
+          dram_strays_sent++;
+        end else begin
+          read_busy[axi_rid] = 0;
+          dram_reads_in_flight--;
+        end
         rvalid_next = 0;
       end
-      if (!axi_rvalid || axi_rready) begin
+      // A beat with an ID that was never issued goes ahead of the reads in flight. Its line stands on the
+      // half of the beat that the line at MAP_BASE would take.
+      if ((!axi_rvalid || axi_rready) && dram_stray_r_id.size() != 0) begin
+        data = dram_stray_r_line.pop_front();
+        rvalid_next = 1;
+        rid_next = dram_stray_r_id.pop_front();
+        rresp_next = dram_stray_r_resp.pop_front();
+        rlast_next = 1;
+        r_stray_next = 1;
+        if (map_base[4])
+          rdata_next = {data, rand32(), rand32(), rand32(), rand32()};
+        else
+          rdata_next = {rand32(), rand32(), rand32(), rand32(), data};
+      end else if (!axi_rvalid || axi_rready) begin
         choices.delete();
         for (int id = 0; id < 32; id++)
           if (read_busy[id] && read_due[id] <= cycle && !read_held(id) && !(axi_rvalid && axi_rid == 5'(id)))
@@ -289,6 +316,7 @@ module ftl_axi_dram (
           rvalid_next = 1;
           rid_next = 5'(pick);
           rlast_next = 1;
+          r_stray_next = 0;
           // An error response carries no line, so a block that caches it returns wrong PPAs
           if (error_armed.exists(read_line[pick])) begin
             data = {rand32(), rand32(), rand32(), rand32()};
@@ -366,14 +394,23 @@ module ftl_axi_dram (
       // WRITE RESPONSE
       // The line reaches memory with its response.
       if (axi_bvalid && axi_bready) begin
-        dram_write(write_line[axi_bid], write_data[axi_bid]);
-        write_busy[axi_bid] = 0;
-        dram_writes_open--;
-        write_data_in[axi_bid] = 0;
-        writes_done++;
+        if (b_stray) begin
+          dram_strays_sent++;
+        end else begin
+          dram_write(write_line[axi_bid], write_data[axi_bid]);
+          write_busy[axi_bid] = 0;
+          dram_writes_open--;
+          write_data_in[axi_bid] = 0;
+          writes_done++;
+        end
         bvalid_next = 0;
       end
-      if (!axi_bvalid || axi_bready) begin
+      if ((!axi_bvalid || axi_bready) && dram_stray_b_id.size() != 0) begin
+        bvalid_next = 1;
+        bid_next = dram_stray_b_id.pop_front();
+        bresp_next = dram_stray_b_resp.pop_front();
+        b_stray_next = 1;
+      end else if (!axi_bvalid || axi_bready) begin
         choices.delete();
         for (int id = 16; id < 19; id++)
           if (write_busy[id] && write_data_in[id] && write_due[id] <= cycle && !write_held(id) &&
@@ -383,6 +420,7 @@ module ftl_axi_dram (
           pick = choices[urange(0, choices.size() - 1)];
           bvalid_next = 1;
           bid_next = 5'(pick);
+          b_stray_next = 0;
           bresp_next = dram_bresp_error_next ? 2'd2 : 2'd0;
           dram_bresp_error_next = 0;
           write_due[pick] = 64'hFFFF_FFFF_FFFF_FFFF;

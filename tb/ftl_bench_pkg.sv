@@ -86,6 +86,12 @@ package ftl_bench;
   int unsigned     dram_eviction_writes;
   int unsigned     dram_reloc_writes;
   int unsigned     dram_line_reads [bit [27:0]];
+  bit [4:0]        dram_stray_r_id   [$];    // beats with IDs that the block never issued
+  bit [1:0]        dram_stray_r_resp [$];
+  bit [127:0]      dram_stray_r_line [$];
+  bit [4:0]        dram_stray_b_id   [$];
+  bit [1:0]        dram_stray_b_resp [$];
+  int unsigned     dram_strays_sent;
 
   // REGISTER HOST
   bit              csr_queue_write   [$];
@@ -153,6 +159,12 @@ package ftl_bench;
     dram_eviction_writes = 0;
     dram_reloc_writes = 0;
     dram_line_reads.delete();
+    dram_stray_r_id.delete();
+    dram_stray_r_resp.delete();
+    dram_stray_r_line.delete();
+    dram_stray_b_id.delete();
+    dram_stray_b_resp.delete();
+    dram_strays_sent = 0;
     csr_queue_write.delete();
     csr_queue_address.delete();
     csr_queue_wdata.delete();
@@ -1374,8 +1386,6 @@ package ftl_bench;
       check_zone_desc(12, 39'h0, 39'h1, "zone converted to conventional");
       for (int zone = ZONE_SEQ_FIRST + 4; zone < ZONE_SEQ_FIRST + 12; zone++)
         check_zone_desc(zone, stored_desc[zone], 39'h7F_FFFF_FFFF, "zone after FLUSH");
-      note($sformatf("status %0d (DESC_PARITY) is not reachable from the ports, because every descriptor write computes its parity",
-                     ST_DESC_PARITY));
       set_enable(1);
       section_end();
 
@@ -1944,6 +1954,12 @@ package ftl_bench;
       wait_idle();
       check_counters();
       section_end();
+
+      section("ZONE_CMD write while FLUSH writes the open-zone pointers");
+      zone_cmd_during_flush();
+      wait_idle();
+      check_counters();
+      section_end();
     endtask
 
     // FLUSH while the tag banks are swept, with every namespace invalid
@@ -2105,6 +2121,419 @@ package ftl_bench;
       wait_done();
       wait_idle();
       check_counters();
+    endtask
+
+    // FAULTS OF THE NEIGHBOURS TEST
+    // A DRAM controller that answers with IDs the block never issued, and a soft error in a descriptor
+    // bank. The plusargs that make the faults are read here too, so the models and the checks agree.
+    static task automatic test_faults();
+      power_up(8, 1);
+      be_ready_percent = 100;
+
+      section("R and B beats with IDs that were never issued");
+      stray_ids();
+      section_end();
+
+      section("DESC_PARITY from an upset word in each descriptor bank");
+      desc_parity();
+      section_end();
+
+      wait_idle();
+      check_counters();
+    endtask
+
+    static function automatic void queue_stray_read(input bit [4:0] id, input bit [1:0] resp, input bit [127:0] line);
+      dram_stray_r_id.push_back(id);
+      dram_stray_r_resp.push_back(resp);
+      dram_stray_r_line.push_back(line);
+    endfunction
+
+    static function automatic void queue_stray_write_response(input bit [4:0] id, input bit [1:0] resp);
+      dram_stray_b_id.push_back(id);
+      dram_stray_b_resp.push_back(resp);
+    endfunction
+
+    static task automatic wait_strays(input int unsigned count, input string what);
+      int unsigned waited;
+      waited = 0;
+      while (dram_strays_sent < count && waited < 400) begin
+        clock_edge();
+        waited++;
+      end
+      check(dram_strays_sent >= count, $sformatf("%s: %0d of %0d beats taken", what, dram_strays_sent, count));
+    endtask
+
+    static task automatic stray_ids();
+      int          first_id;
+      int unsigned completions_before;
+      int unsigned reads_before;
+      int unsigned strays_before;
+      bit [127:0]  line_data;
+
+      if (!$value$plusargs("stray_rid=%d", first_id) || first_id < miss_depth || first_id > 31) begin
+        fail($sformatf("this run needs +stray_rid=N with N from %0d to 31, an ID that the block never issues",
+                       miss_depth));
+        return;
+      end
+
+      // Error responses while every host entry of the miss table waits for its fill
+      dram_hold_reads = 1;
+      for (int index = 0; index < miss_depth - 1; index++)
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * (300 + index) + urange(0, 3)));
+      wait_reads_in_flight(miss_depth - 1, "reads that fill the miss table");
+      wait_cycles(20);
+      completions_before = be_completions;
+      strays_before = dram_strays_sent;
+      for (int id = first_id; id < 32; id++)
+        queue_stray_read(5'(id), 2'd2, {rand32(), rand32(), rand32(), rand32()});
+      wait_strays(strays_before + 32 - first_id, "R beats with error responses and IDs never issued");
+      wait_cycles(40);
+      check(be_completions == completions_before,
+            $sformatf("%0d requests completed on R beats whose ID was never issued", be_completions - completions_before));
+      reg_expect(REG_ERROR, 32'h2, 32'h2, "ERROR.AXI after error responses with IDs never issued");
+      reg_write(REG_ERROR, 32'h2);
+      dram_hold_reads = 0;
+      wait_done();
+
+      // An OKAY beat leaves its line in the cache as the map line at MAP_BASE
+      reads_before = dram_reads_sent;
+      for (int page = 0; page < 4; page++)
+        line_data[32*page +: 32] = {2'b01, 12'(rand32()), 18'(rand32())};
+      strays_before = dram_strays_sent;
+      queue_stray_read(5'(first_id), 2'd0, line_data);
+      wait_strays(strays_before + 1, "R beat with an OKAY response and an ID never issued");
+      wait_cycles(20);
+      for (int page = 0; page < 4; page++) begin
+        page_map[{28'd0, 2'(page)}] = value_ev(line_data[32*page +: 32]);
+        send_conv(OP_READ, 0, page);
+      end
+      wait_done();
+      check(dram_reads_sent == reads_before,
+            $sformatf("reads of GPN 0 to 3 after an OKAY beat with ID %0d sent %0d map-line reads, expected none",
+                      first_id, dram_reads_sent - reads_before));
+      reg_expect(REG_ERROR, 32'h0, 32'h2, "ERROR.AXI after an OKAY beat with an ID never issued");
+
+      // It leaves the cache as any clean line does, and the DRAM copy comes back
+      for (int way = 1; way < 5; way++)
+        send_conv(OP_READ, 256 * way, 0);
+      wait_done();
+      for (int page = 0; page < 4; page++)
+        page_map.delete({28'd0, 2'(page)});
+      send_conv(OP_READ, 0, 1);
+      wait_done();
+      check(dram_reads_sent == reads_before + 5,
+            $sformatf("%0d map-line reads for four lines of set 0 and line 0 again, expected 5",
+                      dram_reads_sent - reads_before));
+
+      // B beats with IDs that no writer has, while an eviction write waits for its response
+      for (int way = 0; way < 4; way++)
+        send_conv(OP_WRITE, 200 + 256 * way, 0);
+      wait_done();
+      dram_hold_eviction_writes = 1;
+      send_conv(OP_READ, 200 + 1024, 0);
+      wait_done();
+      while (dram_writes_open == 0)
+        clock_edge();
+      strays_before = dram_strays_sent;
+      for (int id = 0; id < 32; id++)
+        if (id < 16 || id > 18)
+          queue_stray_write_response(5'(id), id % 2 == 0 ? 2'd0 : 2'd2);
+      wait_strays(strays_before + 29, "B beats with IDs never issued");
+      wait_cycles(20);
+      check(dram_writes_open == 1, "the eviction write was answered while its response was held");
+
+      // The evicted line is read again and must wait for its own write response
+      for (int way = 0; way < 4; way++)
+        send_conv(OP_READ, 200 + 256 * way, 1);
+      wait_cycles(80);
+      reg_expect(REG_ERROR, 32'h2, 32'h2, "ERROR.AXI after error write responses with IDs never issued");
+      reg_write(REG_ERROR, 32'h2);
+      dram_hold_eviction_writes = 0;
+      wait_done();
+      reg_expect(REG_ERROR, 32'h0, 32'h2, "ERROR.AXI after the held write response");
+    endtask
+
+    // Word N of each bank is hit on its second write: the OPEN word that the first append writes for the
+    // odd zone, and a second register write for the even one.
+    static task automatic desc_parity();
+      int          word;
+      int          bit_index;
+      int          nth;
+      int          zones [2];
+      bit [38:0]   intended [2];
+      bit [38:0]   desc;
+      bit [31:0]   low;
+      bit [31:0]   high;
+      bit [31:0]   position;
+      int unsigned count_before;
+
+      if (!$value$plusargs("desc_upset_word=%d", word) || !$value$plusargs("desc_upset_bit=%d", bit_index) ||
+          !$value$plusargs("desc_upset_write=%d", nth) || word < 16 || word > 2047 || bit_index < 0 ||
+          bit_index > 38 || nth != 2) begin
+        fail("this run needs +desc_upset_word=N (16 to 2047), +desc_upset_bit=B (0 to 38) and +desc_upset_write=2");
+        return;
+      end
+      zones[0] = 2 * word;
+      zones[1] = 2 * word + 1;
+
+      set_enable(0);
+      write_zone(zones[0], 1'b0, ZS_EMPTY, 14'd0, 19'd0);
+      write_zone(zones[1], 1'b1, ZS_EMPTY, 14'h2B00, 19'd0);
+      set_enable(1);
+      send(OP_APPEND, NS_ALL, 14'(zones[1]), 18'd0);
+      wait_done();
+      wait_cycles(20);
+      set_enable(0);
+      write_zone(zones[0], 1'b0, ZS_EMPTY, 14'd0, 19'd0);
+      set_enable(1);
+      for (int side = 0; side < 2; side++) begin
+        desc_upset[zones[side]] = 1;
+        intended[side] = stored_desc[zones[side]];
+      end
+
+      // The stored word and its parity are read back as they are
+      for (int side = 0; side < 2; side++) begin
+        reg_write(REG_ZONE_INDEX, zones[side]);
+        reg_write(REG_ZONE_CMD, 32'h1);
+        reg_read(REG_ZONE_DESC_LO, low);
+        reg_read(REG_ZONE_DESC_HI, high);
+        desc = {high[6:0], low};
+        check(desc == (intended[side] ^ (39'd1 << bit_index)),
+              $sformatf("zone %0d reads back %h, expected the written %h with bit %0d upset", zones[side], desc,
+                        intended[side], bit_index));
+      end
+      desc_hi_known = 0;
+
+      // Every request that reads the word completes DESC_PARITY and changes nothing
+      count_before = status_seen[ST_DESC_PARITY];
+      reg_read(REG_ALLOC_POS, position);
+      send(OP_READ, NS_ALL, 14'(zones[0]), 18'd4);
+      send(OP_WRITE, NS_ALL, 14'(zones[0]), 18'd5);
+      send(OP_TRIM, NS_ALL, 14'(zones[0]), 18'd6);
+      send(OP_APPEND, NS_ALL, 14'(zones[0]), 18'd0);
+      send(OP_ZRESET, NS_ALL, 14'(zones[0]), 18'd0);
+      send(OP_APPEND, NS_ALL, 14'(zones[1]), 18'd0);
+      send(OP_WRITE, NS_ALL, 14'(zones[1]), 18'd1);
+      send(OP_READ, NS_ALL, 14'(zones[1]), 18'd0);
+      send(OP_ZRESET, NS_ALL, 14'(zones[1]), 18'd0);
+      send(OP_FINISH, NS_ALL, 14'(zones[1]), 18'd0);
+      send_raw(3'd6, NS_ALL, {2'b0, 12'(zones[0]), 18'd7});
+      send_raw(OP_READ, NS_ALL, {14'h1000, 18'd0});
+      wait_done();
+      check(status_seen[ST_DESC_PARITY] == count_before + 10,
+            $sformatf("%0d of 10 requests to the upset zones completed DESC_PARITY",
+                      status_seen[ST_DESC_PARITY] - count_before));
+      reg_expect(REG_ERROR, 32'h0, 32'h7, "ERROR after DESC_PARITY completions");
+      reg_expect(REG_ALLOC_POS, position, 32'hFFFF_FFFF, "ALLOC_POS after a write that completed DESC_PARITY");
+      check_open_zones("open zone whose descriptor is upset");
+
+      // FLUSH writes the open zone's word again and a register write mends the other
+      set_enable(0);
+      wait_idle();
+      run_flush();
+      desc_upset[zones[1]] = 0;
+      write_zone(zones[0], 1'b0, ZS_EMPTY, 14'd0, 19'd0);
+      set_enable(1);
+      send(OP_READ, NS_ALL, 14'(zones[0]), 18'd4);
+      send(OP_WRITE, NS_ALL, 14'(zones[0]), 18'd5);
+      send(OP_APPEND, NS_ALL, 14'(zones[1]), 18'd0);
+      send(OP_READ, NS_ALL, 14'(zones[1]), 18'd0);
+      send(OP_READ, NS_ALL, 14'(zones[1]), 18'd1);
+      wait_done();
+      check_zone_desc(zones[0], stored_desc[zones[0]], 39'h7F_FFFF_FFFF, "descriptor written again");
+      check_zone_desc(zones[1], stored_desc[zones[1]], 39'h7F_FFFF_FFFF, "descriptor written again by FLUSH");
+    endtask
+
+    // A ZONE_CMD write raised right after the last write-back of the line sweep meets FLUSH writing one
+    // open-zone pointer in every cycle, and must wait for a free slot of the queue.
+    static task automatic zone_cmd_during_flush();
+      bit [11:0]   zone;
+      bit [38:0]   desc;
+      bit [31:0]   value;
+      bit [31:0]   unused;
+      bit          acked;
+      int unsigned writes_before;
+      int unsigned needed;
+      int unsigned waited;
+
+      set_enable(0);
+      needed = OPEN_MAX - open_count;
+      for (int index = 0; index < int'(needed); index++)
+        write_zone(12'h400 + 12'(index), 1'b1, ZS_EMPTY, 14'h2C00 + 14'(index), 19'd0);
+      set_enable(1);
+      for (int index = 0; index < int'(needed); index++)
+        send(OP_APPEND, NS_ALL, 14'h400 + 14'(index), 18'd0);
+      wait_done();
+      check_open_zones("table filled before FLUSH");
+
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        zone = 12'h500 + 12'(attempt);
+        desc = make_desc(1'b1, ZS_CLOSED, 14'h2D00 + 14'(attempt), 19'(100 + attempt));
+
+        // One dirty line, in the last set that the sweep visits
+        send_conv(OP_WRITE, 255, attempt);
+        wait_done();
+        set_enable(0);
+        wait_idle();
+        reg_write(REG_ZONE_INDEX, zone);
+        reg_write(REG_ZONE_DESC_LO, desc[31:0]);
+        reg_write(REG_ZONE_DESC_HI, {27'b0, desc[36:32]});
+        desc_hi_known = 0;
+
+        writes_before = dram_eviction_writes;
+        reg_write(REG_CTRL, 32'h2);
+        waited = 0;
+        while (dram_eviction_writes == writes_before && waited < 5000) begin
+          clock_edge();
+          waited++;
+        end
+        check(dram_eviction_writes == writes_before + 1, "FLUSH wrote back no line of the last set");
+        wait_cycles(6 * attempt);
+        csr_access(1, REG_ZONE_CMD, 32'h2, unused, acked, 1);
+        check(acked, "ZONE_CMD write during FLUSH not acknowledged");
+        set_zone(zone, 1'b1, ZS_CLOSED, 14'h2D00 + 14'(attempt), 19'(100 + attempt));
+
+        waited = 0;
+        do begin
+          reg_read(REG_CTRL, value);
+          waited++;
+        end while (value[1] && waited < 400);
+        check(!value[1], "FLUSH did not finish");
+        flush_done();
+        check_zone_desc(zone, stored_desc[zone], 39'h7F_FFFF_FFFF,
+                        $sformatf("ZONE_CMD write raised %0d cycles after the last write-back of FLUSH", 6 * attempt));
+        set_enable(1);
+      end
+      check_open_zones("after the FLUSH rounds");
+    endtask
+
+    // LONG RUNS, outside the bench of CI
+    // Conventional writes over 64 cached lines, fed as fast as the front end takes them
+    static task automatic stream_writes(input int unsigned count);
+      int unsigned sent;
+      sent = 0;
+      while (sent < count) begin
+        while (fe_pending() < 16 && sent < count) begin
+          send_conv(OP_WRITE, (sent / 4) % 64, sent % 4);
+          sent++;
+        end
+        clock_edge();
+      end
+      wait_done();
+    endtask
+
+    static task automatic test_rollover();
+      bit [13:0]   superblocks [3];
+      bit [31:0]   value;
+      int unsigned count_before;
+
+      power_up(8, 0);
+      be_ready_percent = 100;
+      warm_lines(0, 64);
+      for (int index = 0; index < 2; index++) begin
+        superblocks[index] = fresh_superblock();
+        push_superblock(superblocks[index]);
+      end
+
+      section("superblock rollover after 2^18 pages, next superblock queued");
+      stream_writes(ZONE_PAGES - 2);
+      reg_expect(REG_ALLOC_POS, {superblocks[0], 18'h3FFFE}, 32'hFFFF_FFFF, "ALLOC_POS two pages before the end");
+      reg_expect(REG_STATUS, 32'h1_0000, 32'h1F_0000, "STATUS free-queue entries before the rollover");
+      stream_writes(3);
+      reg_expect(REG_ALLOC_POS, {superblocks[1], 18'd1}, 32'hFFFF_FFFF, "ALLOC_POS after the rollover");
+      reg_expect(REG_STATUS, 32'h0, 32'h1F_0000, "STATUS free-queue entries after the rollover");
+      check_counters();
+      section_end();
+
+      section("superblock used up with the queue empty, then one pushed");
+      stream_writes(ZONE_PAGES - 1);
+      check_counters();
+      count_before = status_seen[ST_NO_SPACE];
+      send_conv(OP_WRITE, 7, 2);
+      send_conv(OP_READ, 7, 2);
+      wait_done();
+      check(status_seen[ST_NO_SPACE] == count_before + 1,
+            "the write after the last page of the last superblock did not complete NO_SPACE");
+      reg_expect(REG_ERROR, 32'h4, 32'h4, "ERROR.NO_SPACE at the end of the last superblock");
+      reg_write(REG_ERROR, 32'h4);
+      superblocks[2] = fresh_superblock();
+      push_superblock(superblocks[2]);
+      space_short = 0;
+      stream_writes(2);
+      reg_expect(REG_ALLOC_POS, {superblocks[2], 18'd2}, 32'hFFFF_FFFF, "ALLOC_POS in the superblock pushed last");
+      wait_idle();
+      check_counters();
+      section_end();
+    endtask
+
+    // Reads of the zone under conversion, one every few dozen cycles, until the engine stops
+    static task automatic wait_long_conversion(input int zone, input int unsigned lines);
+      bit [31:0]   status;
+      bit [31:0]   cursor;
+      int unsigned polls;
+      polls = 0;
+      do begin
+        repeat (20) begin
+          if (fe_pending() < 2)
+            send(OP_READ, NS_ALL, 14'(zone), 18'(urange(0, 4 * lines - 1)));
+          wait_cycles(urange(20, 60));
+        end
+        reg_read(REG_STATUS, status);
+        polls++;
+        if (polls % 500 == 0) begin
+          reg_read(REG_RELOC_CURSOR, cursor);
+          note($sformatf("conversion of zone %0d at line %0d of %0d", zone, cursor[16:0], lines));
+        end
+      end while (status[3] && polls < 20000);
+      check(!status[3], $sformatf("conversion of zone %0d did not end", zone));
+      wait_done();
+    endtask
+
+    static task automatic test_full_zone();
+      int          zone;
+      int unsigned lines;
+      bit [13:0]   dest;
+      int unsigned count_before;
+
+      zone = 2;
+      lines = ZONE_PAGES / 4;
+      dest = 14'h3000;
+      power_up(8, 1);
+      be_ready_percent = 100;
+      dram_read_latency_max = 12;
+      dram_write_latency_max = 12;
+      set_enable(0);
+      write_zone(zone, 1'b0, ZS_EMPTY, 14'd0, 19'd0);
+      set_enable(1);
+
+      section("conversion of a whole conventional zone to sequential, 65,536 lines");
+      start_reloc(zone, 1, dest, lines);
+      wait_long_conversion(zone, lines);
+      finish_reloc();
+      check(copies_seen == 4 * lines, $sformatf("%0d copy commands for %0d lines", copies_seen, lines));
+      check_zone_desc(zone, make_desc(1'b1, ZS_FULL, dest, 19'(ZONE_PAGES)), 39'h7F_FFFF_FFFF,
+                      "zone converted whole to sequential");
+      count_before = status_seen[ST_ZONE_STATE];
+      send(OP_APPEND, NS_ALL, 14'(zone), 18'd0);
+      send(OP_WRITE, NS_ALL, 14'(zone), 18'(ZONE_PAGES - 1));
+      for (int index = 0; index < 2000; index++)
+        send(OP_READ, NS_ALL, 14'(zone), 18'(index < 4 ? ZONE_PAGES - 1 - index : urange(0, ZONE_PAGES - 1)));
+      wait_done();
+      check(status_seen[ST_ZONE_STATE] == count_before + 2, "writes to the converted zone did not give ZONE_STATE");
+      section_end();
+
+      section("conversion of the whole sequential zone back to conventional");
+      start_reloc(zone, 0, 14'd0, lines);
+      wait_long_conversion(zone, lines);
+      finish_reloc();
+      wait_idle();
+      check_zone_desc(zone, 39'h0, 39'h1, "zone converted whole to conventional");
+      check_dram_lines({12'(zone), 18'd0}, lines, "lines written by the conversion");
+      for (int index = 0; index < 2000; index++)
+        send(OP_READ, NS_ALL, 14'(zone), 18'(index < 4 ? ZONE_PAGES - 1 - index : urange(0, ZONE_PAGES - 1)));
+      wait_idle();
+      check_counters();
+      section_end();
     endtask
 
     // DRAIN OF A CLAIMED LINE WITH THE MISS TABLE FULL
@@ -2357,6 +2786,9 @@ package ftl_bench;
         "zone":       test_zones();
         "flush":      test_flush();
         "reset":      test_resets(reset_kind != "reg", reset_kind != "core");
+        "faults":     test_faults();
+        "rollover":   test_rollover();
+        "full_zone":  test_full_zone();
         default:      fail($sformatf("unknown test %s", test_name));
       endcase
       if (outstanding != 0)

@@ -107,6 +107,7 @@ package ftl_ref_model;
   bit        zone_open    [4096];
   bit [18:0] zone_wp_done [4096];
   bit [38:0] stored_desc  [4096];
+  bit        desc_upset   [4096];  // the stored word has a parity error
   int        open_count;
 
   // MAP DRAM
@@ -356,6 +357,7 @@ package ftl_ref_model;
       zone_wp_done[zone] = wp;
       zone_open[zone] = 0;
       stored_desc[zone] = make_desc(type_bit, state, base, wp);
+      desc_upset[zone] = 0;
     endfunction
 
     static function automatic void push_free(input bit [13:0] superblock);
@@ -439,6 +441,12 @@ package ftl_ref_model;
 
       if (opcode >= 3'd6) begin
         request.err_mask = status_bit(ST_INVALID);
+        requests[id] = request;
+        return id;
+      end
+
+      if (desc_upset[zone]) begin
+        request.err_mask = status_bit(ST_DESC_PARITY);
         requests[id] = request;
         return id;
       end
@@ -948,6 +956,7 @@ package ftl_ref_model;
         zone_open[zone] = 0;
         zone_wp_done[zone] = 0;
         stored_desc[zone] = 0;
+        desc_upset[zone] = 0;
       end
       for (int nsid = 0; nsid < 16; nsid++) begin
         ns_valid[nsid] = 0;
