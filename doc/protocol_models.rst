@@ -2,18 +2,79 @@ Protocol models
 ===============
 
 The hazard tracker, the miss table and the relocation engine decide together
-when a request may read or change a map line. Their rules were model-checked
-in Murphi before ``ftl_hazard`` and ``ftl_miss_table`` were written. There
-are two models, both at the smallest size at which requests collide. The
-message model (``model/ftl_messages.m``) lets requests, fills, write-backs,
-claims and cursor advances interleave freely. The pipeline model
-(``model/ftl_pipeline.m``) steps the cache path one clock at a time with all
-of its tables.
+when a request may read or change a map line. Their rules are model-checked
+in Murphi. There are two models, both at the smallest size at which requests
+collide. The message model (``model/ftl_messages.m``) lets requests, fills,
+write-backs, claims and cursor advances interleave freely. The pipeline model
+(``model/ftl_pipeline.m``) steps the pipeline as built one clock at a time,
+with all of its tables, and checks the drain rule of the specification.
 
-``make model`` builds both with Rumur and runs them. It fails when either
-model finds an error. ``make model-cases`` switches each fix off in turn and
-fails unless the model then finds a counterexample. Neither target runs in
+``make model`` builds both with Rumur, compiles them with ``-O2 -mcx16`` and
+runs them. It fails when either model finds an error. ``make model-cases``
+switches each fix off in turn and fails unless the model then finds a
+counterexample. It also runs the switches that the pipeline as built does
+not need, and fails if one of them finds an error. Neither target runs in
 CI.
+
+Pipeline model
+--------------
+
+One rule firing is one clock cycle. The model holds these registers and
+tables, each updated at the clock edge as the RTL updates it:
+
+- ZR: the register of the new request and the side register, which takes a
+  fill, then a replay, then an operation of the relocation engine
+- ZD with its descriptor-read flag, the shared CR and ZW register, CC, ZL and
+  WB, which writes the banks in the cycle after CC
+- the two ways of one set, with tag, valid, dirty and data
+- the miss table: per entry its state, predecessor, tail bit, claim and
+  eviction waits and its request, the registered replay choice, and the
+  completion that frees an entry one cycle late
+- the line-read pick register, the AR register, the fill register and one
+  eviction entry with its AW, W and B steps
+- the relocation engine's states, the claim and its release, the cursor,
+  the copy command, and the end operation with the stall of ZR until its
+  descriptor write is done
+- the map DRAM, which takes a write when its B returns
+
+Each cycle the environment chooses a host request or none, an R beat for
+one AR already taken or none, a B for the eviction entry or none, the victim
+of a fill in CC when no way is invalid, and the start of the conversion.
+
+The model has the stalls and bypasses of the pipeline as built, and no
+others:
+
+- CC takes the tag word and line of a way from WB when WB writes that way.
+- ZD holds every operation while the operation in CC may write the banks,
+  so no bank read falls in a WB cycle. The model flags a read that does.
+- An operation waits one cycle in ZD when ZR read the descriptor for the
+  other ZR register.
+- The side register issues ahead of the new request. A fill issues only
+  while an eviction entry is free beyond the fills in ZD, CR and CC.
+- A new request passes ZR, or is held there, only while the free entries
+  exceed the requests that may still need one in ZD, CR and CC by more than
+  one. The relocation lookup issues while the free entries exceed those
+  requests, and a replay is not checked.
+- A request held at ZR joins behind the tail of its line, and waits in ZR
+  while a request of its line is in ZD, CR or CC.
+- An entry made at CC marks the younger requests of its line in ZR, ZD and
+  CR, and a marked request joins behind it at CC, even on a hit.
+- An unmarked miss at CC waits for a write-back of its line. Else it sends
+  the line read.
+- The fill takes the lowest invalid way, else the PLRU way, seen through
+  the WB forwarding.
+- A ready entry replays one cycle later, lowest index first, and is not
+  compared at ZR. An entry is freed when its request completes.
+- The engine claims line 0, drains it by the drain rule, looks it up through
+  CR and CC, sends one copy command, invalidates the line, moves the cursor,
+  releases the claim and ends the conversion.
+
+The size is three host requests, three lines in one set, two ways,
+``MISS_DEPTH`` 3, one fill register and one eviction entry. Line 0 starts
+uncached and is the only line of a conventional zone, which the engine
+converts to sequential. The other two lines belong to conventional zones.
+Two start states are checked, one with lines 1 and 2 cached clean and one
+with only line 2 cached.
 
 Message model
 -------------
@@ -24,54 +85,27 @@ receiver that checks its own state, and a message that the state does not
 expect is an error. The messages are:
 
 - requests from the host (read, write, append), each passing ZR and then the
-  pipeline to CC or the zone path,
-- AR and R for fills, with the fill written when R arrives,
-- AW, W and B for dirty evictions and for the relocation map write,
+  pipeline to CC or the zone path
+- AR and R for fills, with the fill written when R arrives
+- AW, W and B for dirty evictions and for the relocation map write
 - the claim of a line and the cursor advance, sent by the engine to the
-  hazard tracker.
+  hazard tracker
 
 The pipeline between ZR and CC is a queue in which a request may wait any
-number of steps, as a request does in ZD while fills take the bank slots.
-The DRAM answers reads and takes writes in any order, as AXI allows for
-different IDs.
+number of steps. The DRAM answers reads and takes writes in any order, as
+AXI allows for different IDs.
 
 The size is three host requests, two lines in one set, one way and one
-eviction-buffer entry. Each request owns at most one miss-table entry and
-one more is kept for the relocation lookup. Line 0 is the first line of the
-zone under conversion. A start state is chosen for each direction, so the
-zone is either conventional and converted to sequential, or sequential (write
-pointer 0) and converted to conventional. A line stands for its first page.
+eviction entry. Each request owns at most one miss-table entry and one more
+is kept for the relocation lookup. Line 0 is the first line of the zone under
+conversion. A start state is chosen for each direction, so the zone is either
+conventional and converted to sequential, or sequential (write pointer 0)
+and converted to conventional. A line stands for its first page.
 
-Pipeline model
---------------
-
-One rule firing is one clock cycle. The model holds the stage registers ZR,
-ZD, CR, CC, OUT and WB, the two ways of one set with their tags, dirty bits
-and data, the miss table with primaries, waiters and held entries and its
-age matrix, the fill register, the eviction buffer, the relocation claim and
-cursor, and the map DRAM. Each cycle the environment chooses a host request
-or none, an R beat for one outstanding AR or none, a B for the eviction
-buffer or none, the victim way of a fill in CC, and the start of the
-conversion.
-
-The model has only the stalls and bypasses that the specification states:
-
-- CC takes line and tag from a write, fill or invalidate in OUT or WB,
-- nothing enters CR in the cycle before a WB, so ZD waits,
-- fills, then the relocation lookup, take CR ahead of ZD,
-- ZR passes a request only while free entries outnumber the requests in ZD,
-  CR and CC plus the entry kept for the relocation lookup,
-- a miss at CC is compared with the miss table and the eviction buffer,
-- held and waiting requests replay through ZR, ahead of new requests,
-- the engine claims line 0, waits for the drain, looks it up through CR and
-  CC, copies it, invalidates it in WB and moves the cursor.
-
-The size is three host requests, three lines in one set, two ways,
-``MISS_DEPTH`` 3 with one entry kept for relocation, one fill register and
-one eviction-buffer entry. Two start states are checked, one with lines 1
-and 2 cached and one with only line 2 cached. Line 0 starts uncached and is
-the first line of a conventional zone, which the engine converts to
-sequential.
+The message model compares replays with the claim at ZR and drains only the
+pipeline and the fills of the line, which is the variant that the
+specification names beside its drain rule. It has no marks. A miss at CC
+joins an outstanding fill of its line instead.
 
 Properties
 ----------
@@ -82,14 +116,14 @@ Properties
    * - property
      - meaning
    * - ownership
-     - A line is valid in at most one way, and at most one fill of a line is
-       outstanding.
+     - A line is valid in at most one way, and at most one line read of a
+       line is outstanding.
    * - data
      - A read returns the mapping of the last earlier successful write of its
-       page. A clean cached line equals DRAM and has no newer copy in the
-       eviction buffer. After the traffic every line maps its last write, in
-       the cache, the eviction buffer or DRAM, or at the destination after
-       the conversion.
+       page. A clean cached line equals DRAM and has no write-back
+       outstanding. After the traffic every line maps its last write, in the
+       cache, the eviction entry or DRAM, or at the destination after the
+       conversion.
    * - order
      - Requests of one line complete in arrival order, error completions
        excepted.
@@ -97,235 +131,351 @@ Properties
      - In the message model every state short of the end has a move. In the
        pipeline model the traffic and the conversion can finish from every
        state.
+   * - miss table
+     - Pipeline model only. A line has at most one tail entry and at most
+       one ready entry, every predecessor is a valid entry of the same line,
+       a mark names its line's tail, a miss at CC finds a free entry, and a
+       hold and a miss never take the same entry. While the relocation
+       lookup neither waits nor holds an entry, one entry is free beyond the
+       requests in ZD, CR and CC, which is the derivation of the
+       reservation in the specification.
 
 Results
 -------
 
-Both models pass with every fix in. The figures are from ``make model`` with
-4 threads.
+Both models pass with every fix in. The figures below are from one
+``make model`` run with four threads.
 
 .. list-table::
    :header-rows: 1
 
    * - model
+     - state size
      - states
      - rules fired
      - run time
    * - message
+     - 179 bits
      - 434,075
      - 1,060,180
      - 2 s
    * - pipeline
-     - 588,415
-     - 1,088,465
-     - 56 s
+     - 354 bits
+     - 1,180,459
+     - 2,083,418
+     - 187 s
 
-Most of the pipeline model's time goes into the deadlock check, which is a
-pass over all states after the search. We also ran the message model once by
-hand with four requests (14,039,430 states, 93 s), with two ways and three
-lines (1,807,320 states, 12 s), and with two eviction entries and three lines
-(1,763,928 states, 11 s). We ran the pipeline model with four requests
-without the deadlock check (7,103,922 states, 133 s). All passed. ``make model-cases`` takes about ten
-minutes, because its runs use one thread so that each prints the same
-shortest trace.
+The whole target took 3 min 24 s, compilation included. The pipeline
+model's search takes about 22 s. The rest is the check that the traffic can
+always finish, which Rumur runs on one thread after the search.
 
-What the models leave out
--------------------------
+``make model-cases`` took 23 min 24 s. It runs every counterexample on one
+thread, so that each run prints the same shortest trace, and each switch of
+its pass list on four. All ten switches of the message model give their
+counterexamples as before. The pipeline model gives these:
 
-- A line stands for one page, so the merge of one page into a line is not
-  checked. Trims are not modelled apart from writes.
-- PLRU is not modelled. The victim is any allowed way.
-- The pipeline model converts one line in one direction (conventional to
-  sequential). The other direction, and appends, are in the message model
-  only.
-- Zone resets, zone finishes, the open-zone table, FLUSH, the init sweep and
-  resets are left out.
-- AXI error responses are left out. DRAM takes a write in the cycle in which
-  it returns B.
-- Egress back-pressure is left out. The zone path shares the CR and CC
-  registers with the cache path instead of having its own ZW and ZL, which
-  only adds stalls.
-- The relocation lookup and the invalidate are one bank operation, and the
-  conversion ends in the cycle in which the cursor moves.
-- With two ways a fill in CC can find both ways excluded, and it then waits a
-  cycle. With four ways at most two are excluded, so this cannot happen in
-  the design.
+.. list-table::
+   :header-rows: 1
 
-Decisions
----------
+   * - switch off
+     - first property that fails
+     - run time
+   * - ``FIX_R1``
+     - a read returned a superseded mapping
+     - 1 s
+   * - ``FIX_R2``
+     - one line read per line
+     - 1 s
+   * - ``FIX_R3``
+     - after the traffic every line maps the last write
+     - 19 s
+   * - ``FIX_R4``
+     - a miss at CC found no free entry
+     - 5 s
+   * - ``FIX_R5``
+     - one line read per line
+     - 2 s
+   * - ``FIX_S1``
+     - a clean cached line equals DRAM
+     - 27 s
+   * - ``DRAIN_RULE`` 0
+     - the traffic can always finish
+     - 290 s
+   * - ``DRAIN_RULE`` 3
+     - the traffic can always finish
+     - 319 s
+   * - ``FIX_S4``
+     - a read returned a superseded mapping
+     - 2 s
+   * - ``FIX_S5``
+     - a read returned a superseded mapping
+     - 89 s
+   * - ``FIX_S6``
+     - a hold and a miss take one entry
+     - 3 s
+   * - ``FIX_M1``
+     - a line has at most one tail entry
+     - 1 s
+   * - ``FIX_M2``
+     - one line read per line
+     - 22 s
+   * - ``FIX_M3``
+     - none (1,180,459 states)
+     - 204 s
+   * - ``DRAIN_RULE`` 2
+     - none (1,298,699 states)
+     - 219 s
 
-The models needed these rules, which the specification must state.
+Fixes in the pipeline as built
+------------------------------
 
-- Error completions (INVALID, ZONE_BUSY, RANGE and the others) change no
-  mapping and are not ordered with other requests of their line. An error
-  behind a miss on the same line completes first.
-- A write to the zone under conversion that was accepted before START and
-  still waits in the miss table when its line is claimed replays after the
-  claim. It completes with ZONE_BUSY, or with the zone's new state once the
-  conversion has ended. No acknowledged write is lost.
-- The engine drains a claimed line until no request of that line is between
-  ZD and WB, replays included, and no fill of the line is outstanding.
-  Entries waiting in the miss table are not waited for, because they replay
-  through ZR and are held on the claim there.
-- The relocation lookup is a miss at CC like any other. It waits for an
-  outstanding fill of its line and for the write response of a write-back of
-  its line, and it uses the kept entry. That entry counts as reserved only
-  while the lookup does not hold it.
-- A replay is compared at ZR only with pending map updates (an outstanding
-  fill, a write-back, the claim), never with the younger entries of its
-  line. A replay that keeps its entry needs no reservation.
-- The fill victim is an invalid way first, else the PLRU choice among ways
-  that no write, fill or invalidate in OUT or WB targets. The victim's tag
-  and line are then read from the bank, which is current for every way that
-  is not excluded.
-- Entries of one line must be allocated in arrival order, because replay
-  order follows allocation. A request that must be held at ZR therefore waits
-  there while a cache-path request of its line is in ZD, CR or CC (M1). A
-  replayed request keeps its entry and age until it leaves CC, and a second
-  miss or hold reuses that entry (M2). A request that hits at CC while an
-  older entry of its line is valid goes back to the miss table as a held
-  entry instead of completing (M3). A request without an entry counts as
-  younger than every entry, which M1 makes true.
+Each fix has a switch at the top of the model (``FIX_R1`` and so on, and
+``DRAIN_RULE``). R1 to R5 are the design review's findings, S1 to S6 the
+cases of its second pass, and M1 to M3 were found by the models. Some fixes
+reached the pipeline as built by another mechanism than the one first
+planned, and the switch then turns off the mechanism as built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - switch
+     - in the pipeline as built
+     - what the switch turns off
+   * - ``FIX_R1``
+     - as planned
+     - forwarding of tag word and line from WB to CC
+   * - ``FIX_R2``
+     - by marks
+     - the marks, so a second miss on a line sends a second line read
+   * - ``FIX_R3``
+     - by forwarding
+     - the fill's view of a way written in WB, so the victim comes from the
+       bank
+   * - ``FIX_R4``
+     - as planned
+     - the reservation check of new requests and of the relocation lookup
+   * - ``FIX_R5``
+     - as planned
+     - the claim and the drain
+   * - ``FIX_S1``
+     - as planned
+     - the compare of a miss with the eviction entry
+   * - ``DRAIN_RULE``
+     - rule 1
+     - 0 waits also for requests held on the claim, 3 holds replays on the
+       claim and keeps rule 1. Rule 2 is the variant and passes.
+   * - ``FIX_S4``
+     - by the ZD hold
+     - the hold in ZD while CC may write. The plan's stage between CC and
+       WB does not exist, so the read that would meet the write in that
+       stage now meets it in the bank.
+   * - ``FIX_S5``
+     - as planned
+     - the new path choice of a replay, which then keeps the path of its
+       first pass or of its hold
+   * - ``FIX_S6``
+     - as planned
+     - the reservation check of a hold
+   * - ``FIX_M1``
+     - as planned
+     - the wait in ZR of a hold behind a request of its line in ZD to CC
+   * - ``FIX_M2``
+     - as planned
+     - the entry of a replay, which is then freed as the replay enters the
+       side register
+   * - ``FIX_M3``
+     - not needed
+     - the entry of a marked request that hits. The switch passes, because
+       the fill of a marked request's line issues at ZR behind it, so a
+       marked request always misses.
 
 Counterexamples
 ---------------
 
-Each fix has a switch at the top of the model (``FIX_R1`` and so on, and
-``DRAIN_RULE``). R1 to R5 are the design review's findings, S1 to S6 the
-cases of its second pass, and M1 to M3 were found by the models. Cycle
-offsets count from the acceptance of the first request. Every test below
+Offsets of requests count from the acceptance of the first request at
+``fe_req_ready``, so the gap between two requests is the gap between their
+acceptances. A request reaches ZR two cycles after it is accepted. START
+counts from the cycle in which the core takes it, and an R beat from the
+acceptance of the request named. The model's set of two ways stands for the
+design's four. Where a test needs the set full, the other ways hold clean
+lines of the set and the PLRU state points at the way named. Every test
 also checks at the ports that same-line completions keep arrival order, that
 every read returns the mapping of the last earlier write of its page, that
-no line has two AXI reads outstanding or an AXI read while its write-back has
-no B, and that the traffic and the conversion finish.
+no line has two AXI reads outstanding or an AXI read while its write-back
+has no B, and that the traffic and the conversion finish.
 
 .. list-table::
    :header-rows: 1
 
    * - case
-     - counterexample without the fix
-     - fix
+     - counterexample without the fix (pipeline model)
      - test at the ports
    * - R1
-     - Write W of a cached line, read R of it 2 cycles later. R's CC meets W
-       in WB, reads the bank and returns the old mapping (pipeline).
-     - CC takes line and tag from WB.
-     - Write page p, then read page p 2 cycles later. Also write p, write
-       p+1, read both. Expect W's PPA and no lost mapping.
+     - Write W of cached line L at +0, read R of L at +1. R's bank read comes
+       before W's bank write, and R returns the old mapping.
+     - Write page p of a cached line, read page p one cycle later. Also
+       write p and p+1 one cycle apart, then read both. Expect W's PPA and
+       no lost mapping.
    * - S4
-     - As R1 with R one cycle behind W, so that W is in OUT at R's CC
-       (pipeline).
-     - CC also takes line and tag from OUT.
-     - As R1 with the read 1 cycle after the write. Expect W's PPA.
+     - Write W of cached line L at +0, read R of L at +2. Without the hold R
+       reads the bank in W's WB cycle and returns the old mapping.
+     - As R1 with two cycles between write and read. Expect W's PPA, and
+       ``be_valid`` for the read sampled at edge 8 of its own acceptance.
    * - R2
-     - Two reads of an uncached line 2 cycles apart both miss at CC and send
-       two ARs (both models).
-     - A miss at CC joins an outstanding fill of its line.
-     - Two, and four, requests to one uncached line in consecutive cycles.
+     - Reads A and B of uncached line L at +0 and +1. Both miss at CC and
+       both send a line read.
+     - Two, and four, reads of one uncached line in consecutive cycles.
        Expect one AR and MISS_COUNT up by one.
    * - R3
-     - Write W hits V in way 0. A fill has CC while W is in OUT, picks way 0,
-       reads V clean from the bank and sends no write-back. W writes way 0,
-       the fill overwrites it, and W's PPA is lost (pipeline).
-     - The victim excludes ways targeted from OUT or WB.
-     - Full set with V the PLRU victim. Write V while the R beat of a miss to
-       another line of the set is returned 0 to 8 cycles later. Then read V
-       and FLUSH. Expect W's PPA in both.
+     - Lines V and X cached clean, V the victim. Read A of uncached line L
+       of the set at +0, write W of V at +8, A's R beat taken 2 cycles
+       after W. The fill reaches CC the cycle after W, reads V
+       clean from the bank, sends no write-back and overwrites W's line.
+     - Full set with V the PLRU victim. Read of an uncached line of the set,
+       then a write of V with the R beat taken 0 to 8 cycles after the
+       write. Then read V and FLUSH. Expect W's PPA in both.
    * - R4
-     - With no reservation, a read and then a write of an uncached line pass
-       ZR while another request is held on the claim and the relocation
-       lookup takes the last entry. The write misses at CC with no entry,
-       CC and CR stop and no fill can enter CR (pipeline).
-     - ZR reservation and one entry kept for relocation.
-     - Hold back ``MISS_DEPTH`` - 2 R beats, then a read and a write of one
-       uncached line, a conversion start and a read of the line it claims.
-       Release the R beats. Expect completion and ``fe_req_ready`` low in
-       between.
+     - START, then read A of uncached line X, read C of the claimed line
+       and read B of X in consecutive cycles. B passes ZR with no
+       reservation, A and B take the last entries at CC and the relocation
+       lookup misses with no entry left.
+     - Hold back R beats so that ``MISS_DEPTH`` − 3 entries wait. START,
+       then those three reads in consecutive cycles. Expect
+       ``fe_req_ready`` low until the lookup has its entry, and completion.
    * - R5
-     - With no claim and no drain, a read A of line L0 misses, the engine
-       copies and invalidates L0 and moves the cursor, and a later read B
-       takes the zone path and completes before A (pipeline). In the message
-       model the engine copies a write's PPA while a read of the line is in
-       flight, and the read returns DRAM's older PPA.
-     - Claim, then drain, then read.
-     - Read page 0 of the zone's uncached first line with its R beat held,
-       START, read page 0 again, release R. Expect A before B, both at the
-       destination, and ``RELOC_CURSOR`` 0 until A has left the pipeline.
+     - START at +1, and read A of the zone's uncached first line at +0.
+       Without claim and drain the lookup misses as well and sends a second
+       line read of the line.
+     - START with a read of the uncached first line swept from two cycles
+       before to four after it. Expect one AR for the line, the read with
+       the old PPA, and RELOC_CURSOR 0 until the read has completed.
    * - S1
-     - W makes V dirty. A fill of another line evicts V while a read of V
-       that passed ZR earlier reaches CC. The read misses and sends an AR
-       for V, which DRAM answers before it takes V's write-back. The old V
-       is cached clean (both models).
-     - A miss at CC that matches the eviction buffer, including an entry
-       written in that cycle, waits for the B.
-     - Dirty V in a full set, a fill evicting V with a read of V 1 to 3
-       cycles behind. The DRAM model answers the AR ahead of the earlier
-       write. Expect no AR for V before V's B and the dirty PPA in the read.
-   * - S2
-     - START while a write of L0 waits for its fill. The fill lands, the
-       write replays, is held on the claim, and the engine waits for it
-       (both models).
-     - Drain rule above.
-     - A request to the zone's uncached first line, START while its R beat
-       is held, then release it. Expect both to finish.
-   * - S2, suggested fix
-     - A write misses on L0 and a read joins it as a waiter. START. The
-       write replays and is held on the claim. The read waits behind the
-       write but is not held on the claim, so a drain that excludes only
-       requests held on the claim still deadlocks (both models).
-     - Drain rule above.
-     - Write then read of the uncached first line, START while the R beat is
-       held, then release it. Expect completion.
-   * - S3
-     - Sequential zone with write pointer 0. The conversion writes page 0 as
-       unmapped and moves the cursor. An append then takes the zone path and
-       completes OK at ``{base, 0}``, which the page map never sees
-       (message).
-     - Writes and appends to the zone under conversion complete with
-       ZONE_BUSY.
-     - Appends and writes at the pointer during a conversion to
-       conventional, after ``RELOC_CURSOR`` has passed the pointer. Expect
-       ZONE_BUSY, then every page read back as acknowledged.
+     - Lines V and X cached clean. Read A of uncached line L at +0, write
+       W of V at +6, A's R beat taken 4 cycles after W, read B of V at
+       +10. The fill evicts V dirty, B misses in the next cycle and sends
+       an AR that DRAM answers before it takes the write-back. The old V
+       is cached clean.
+     - Dirty V in a full set, and a fill evicting V with a read of V one to
+       three cycles behind the fill at CC. The DRAM model answers the AR
+       ahead of the earlier write. Expect no AR for V before V's B and W's
+       PPA in the read.
    * - S5
-     - A read held during the claim replays into CR with the cache path
-       chosen before the conversion. It misses and refetches the line from
-       DRAM after the engine dropped the dirty copy (both models).
-     - Held and waiting requests replay through ZR.
-     - Dirty first line (page 0 written, not flushed), START, two reads of
-       page 0 during the claim. Expect the destination PPA for both, in
-       order, and no AR of the line after the conversion.
+     - Write W of the zone's uncached first line at +0, with its fill
+       returned. START as W's replay hits. Read R of page 0 is held on the
+       claim in its last cycle. Keeping its cache path, R
+       misses after the conversion and fetches the map line whose dirty copy
+       the engine dropped.
+     - Write page 0 of the uncached first line, START as it completes, a
+       read of page 0 swept over the conversion. Expect the destination PPA
+       and no AR of the line after the conversion.
    * - S6
-     - A read is held at ZR while a read of another uncached line is in CR.
-       The hold takes the last entry that was not kept for relocation, and
-       the read in CR misses with no entry (pipeline).
-     - A hold takes an entry only under the ZR reservation, else ZR stalls.
-     - ``MISS_DEPTH`` - 1 entries in use with misses in ZD to CC and a
-       request to a line with an entry behind them. Also START and then
-       ``MISS_DEPTH`` reads of the claimed uncached line. Expect completion.
+     - START. Read A of the claimed line is held on the claim, read B of
+       uncached line X misses, and read C of X reaches ZR as the
+       relocation lookup misses at CC. C is held and takes the entry that
+       the lookup takes in the same cycle.
+     - ``MISS_DEPTH`` − 3 entries waiting on withheld R beats, START, a read
+       of the claimed line, a read of an uncached line X and a second read
+       of X timed to reach ZR as the lookup misses. Expect completion.
    * - M1
-     - Reads A and B of an uncached line pass ZR. A misses. Read C of the
-       line is held at ZR while B is still before CC, then B joins as a
-       waiter with a younger entry than C. C replays and completes before B
-       (both models).
-     - A hold at ZR waits while a cache-path request of its line is in ZD,
-       CR or CC.
+     - Read A of the zone's uncached first line at +0, START and read C
+       of the line at +3. C is held on the claim in the cycle in which A
+       misses at CC, so the line has two tail entries. At this size order
+       still holds, because a hold takes the highest free entry, a miss the
+       lowest, and replays go lowest first. With more entries C can replay
+       before A.
      - Read A of an uncached line at +0, write B of page p at +2, read C of
-       page p at +4. Sweep B over +1 to +3 and C over 1 to 3 cycles after B.
-       Expect A, B, C in order and C returns B's PPA.
+       page p at +4. Sweep B over +1 to +3 and C over 1 to 3 cycles after
+       B. Expect A, B, C in order and C with B's PPA.
    * - M2
-     - A read misses, and a read of the same line is held on the claim. The
-       first read's fill lands, it replays, is held on the claim again with
-       a new and younger entry, and completes second (pipeline).
-     - A replayed request keeps its entry and age until it leaves CC.
-     - Read A of the zone's uncached first line with its R beat held, START,
-       read B of the line, release R. Expect A before B.
-   * - M3
-     - Read A of an uncached line misses. Read B of the line, already past
-       ZR, waits 4 cycles in ZD while fills and the relocation lookup take
-       the bank slots. The line's fill enters CR ahead of B, B hits by
-       the OUT bypass and completes before A (both models).
-     - A hit at CC behind an older entry of its line goes back to the miss
-       table.
-     - Read A and read B of one uncached line 1 cycle apart, with R beats of
-       other outstanding misses returned right after A's miss and A's beat
-       at the shortest latency. Expect A before B.
+     - Read A of the zone's uncached first line at +0, read B of another
+       uncached line at +6, A's R beat returned. START so that the claim
+       comes as A's replay enters the side register. A's entry is already
+       freed, the drain sees nothing, and the lookup and A both send a line
+       read.
+     - A read of the uncached first line, with START swept over the cycles
+       around its fill. Expect one AR for the line and the read before
+       RELOC_CURSOR moves.
+   * - drain rule 0
+     - Write W0 of the first line misses, fills and replays. START while W0
+       is in CR, and write W1 of the line is held on the claim. The drain
+       waits for W1, which waits for the claim.
+     - Write of the uncached first line, START as it completes, a second
+       write of the line during the claim. Expect both to complete, the
+       second with ZONE_BUSY, and the conversion to end.
+   * - drain rule 3
+     - Read A of the uncached first line at +0, read C of the line at +3,
+       START at +4. C is marked behind A. A's replay is held on the claim,
+       C waits for A, and the drain waits for C.
+     - Two reads of the uncached first line three cycles apart and START
+       one cycle after the second, R beat held back. Expect both reads
+       before the cursor moves.
+
+What the models leave out
+-------------------------
+
+- A line stands for one page, so the merge of a page into a line is not
+  checked. A conversion sends one copy command per line, not four. Trims are
+  not modelled apart from writes.
+- PLRU is not modelled. The victim is any valid way when none is invalid.
+- One set only. The set compare of the WB forwarding always matches.
+- One eviction entry, where the design has two, and no relocation map write
+  on the same channels.
+- The pipeline model converts one line in one direction (conventional to
+  sequential). The other direction, its zone query and its wait for a
+  write-back after the invalidate are in the message model only, as are
+  appends.
+- Zone resets, zone finishes, the open-zone table, the write-pointer loop,
+  FLUSH, the init sweep and resets are left out.
+- AXI error responses and failed entries are left out. ``axi_arready``,
+  ``axi_awready`` and ``axi_wready`` are high, so their delays count as
+  part of the R and B delays.
+- The egress and its credits are left out. Six credits exceed the four
+  results that the model can have in flight, so the credit check never
+  stops ZR.
+- The skid buffer and IN are folded into the host, which offers a request
+  to the ZR register each cycle.
+- Every descriptor read is granted, and the end's descriptor write takes
+  its shortest time. Only the end writes a descriptor while ZR issues
+  nothing.
+
+Decisions
+---------
+
+Writing the pipeline model against the RTL needed these decisions:
+
+- A request completes at CC or ZL, where its result enters the egress in
+  pipeline order. Order is checked there.
+- A request that completes with an error (ZONE_BUSY for a write of the zone
+  under conversion, WRITE_POINTER after it) changes no mapping and is not
+  ordered with its line.
+- Without ``FIX_M2`` the entry is freed as the replay enters the side
+  register, and its successors are released at once, as a completion would
+  release them.
+- Without ``FIX_S4`` an operation that reads the banks in a WB cycle sees
+  every way as it was before that write, which is what the kit's macro
+  gives on a one-set bank.
+- The reservation invariant allows for the relocation lookup. While the
+  lookup waits for its result or holds an entry, the free entries may equal
+  the requests that need one.
+- DRAM takes an eviction's write when its B returns, so a read answered
+  before then sees the old line.
+
+Where the RTL goes beyond the model
+-----------------------------------
+
+These are the places, found while each rule was compared with the RTL,
+where the RTL does something that the pipeline model cannot show:
+
+- The WB forwarding compares the set of the operation entering CC with the
+  operation leaving it, even when CC is empty. WB is then empty too, so
+  nothing is forwarded, but a one-set model cannot show it.
+- The drain looks at ZD, at CR on the cache path, at CC and at ZL, and not
+  at ZW. A request of the claimed line in ZW is on the zone path, which
+  during a conversion to sequential is a completion with an error status
+  and during a conversion to conventional reads the map that the engine
+  writes. It reaches ZL one cycle later, long before the engine's write.
+- The claim's release clears the claim wait of every entry, and the next
+  line's claim follows two cycles later. The model converts one line.
+- The entry choice (holds the highest free entry, misses the lowest) and
+  the lowest-index replay keep order in cases that a larger table can
+  break, as M1 shows. The model has three entries.

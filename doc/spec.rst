@@ -700,8 +700,9 @@ waiting for them deadlocks. Replays are not compared with the claim, so every
 entry made before the claim replays, completes under the old map type and
 leaves the drain. If a replay were held on the claim instead, an entry behind
 it would wait for it and the drain for that entry, which deadlocks too. The
-models check a variant in which replays meet the claim at ZR and the drain
-waits only for the pipeline and for fills of the line.
+pipeline model checks this rule. Both models also check a variant in which
+replays meet the claim at ZR and the drain waits only for the pipeline and
+for fills of the line.
 
 Error completions
 ~~~~~~~~~~~~~~~~~
@@ -1051,23 +1052,30 @@ models outside CI. There are two:
 - A message model of requests, fills, evictions, write responses and the
   relocation claim. A message that a state does not expect is an error, and
   the DRAM answers reads and writes of different IDs in any order.
-- A pipeline model, cycle by cycle, with ZR, ZD, CR, CC, OUT and WB, the miss
-  table, the eviction buffer, the cursor and only the stalls and bypasses
-  stated here.
+- A pipeline model, cycle by cycle, with ZR and its side register, ZD, CR
+  and ZW, CC and ZL, and WB, the miss table with its chains and marks, the
+  fill register, the eviction buffer, the claim and the cursor, and only the
+  stalls and bypasses stated here.
 
-Both run at the smallest size at which requests collide: one set of two ways,
-three lines that map to it, a miss table of three entries (one kept for
-relocation), one eviction entry, a two-line zone under conversion and three
-requests. They check ownership (a line is valid in at most one way and has one
-newest copy), data (every read returns the latest write's PPA), order
-(requests to one line complete in arrival order) and deadlock. The fixes of
-R1 to R5, S1 to S6 and M1 to M3 in the review table each have a switch in the
-models, and turning one off must give a counterexample. Every counterexample
-becomes a testbench test. The models leave out the zone path's loop, the
-allocator, the register port and the back end's ready, which the testbench
-covers. The pipeline model follows the pipeline as first planned, with WB two
-cycles after CC, forwarding from OUT and WB and victims that exclude ways
-being written, and not the single WB cycle of `Bank schedule`_.
+Both run at the smallest size at which requests collide" and ends
+"...and not the single WB cycle of `Bank schedule`_." with:
+
+Both run at the smallest size at which requests collide: three requests, a
+miss table of three entries (one kept for relocation) and one eviction entry.
+The pipeline model has one set of two ways with three lines and converts a
+one-line zone to sequential. The message model has one way with two lines
+and converts a one-line zone in each direction. They check ownership (a line
+is valid in at most one way and has one newest copy), data (every read
+returns the latest write's PPA), order (requests to one line complete in
+arrival order) and deadlock. The fixes of R1 to R5, S1 to S6 and M1 to M3 in
+the review table each have a switch in the models, and turning one off must
+give a counterexample. The pipeline model passes without the rule for a
+marked hit (M3), which `Protocol decisions`_ shows is never needed. Every
+counterexample becomes a testbench test. The models leave out the zone
+path's loop, the allocator, the register port and the back end's ready,
+which the testbench covers. The pipeline model follows the pipeline as built,
+with WB the cycle after CC, forwarding from WB, the hold in ZD while CC may
+write, the marks and the drain rule.
 
 Testbench
 ~~~~~~~~~
@@ -1123,11 +1131,27 @@ the interface note, not from the RTL. Its protocol models are:
        access in the first cycle after each reset, every namespace invalid
        after a core reset, FLUSH and START during the init sweep
    * - ``+test=flush``
-     - appends, FLUSH, reset, restore, append, and a reset without FLUSH that
-       keeps ``fe_req_ready`` low until ENABLE
+     - appends, FLUSH, reset, restore, append, a reset without FLUSH that
+       keeps ``fe_req_ready`` low until ENABLE, and a ZONE_CMD write that
+       meets FLUSH writing the open-zone pointers
+   * - ``+test=faults``
+     - R beats with IDs never issued, with error responses while every host
+       entry waits and one OKAY beat that fills the line at MAP_BASE, B
+       beats with IDs never issued while an eviction write waits, and an
+       upset word in each descriptor bank (DESC_PARITY, read-back, mending
+       by FLUSH and by a register write)
 
-Assertions in the bench check that a line is valid in at most one way of its
-set and that no AXI read is sent for a line whose write is outstanding.
+The map DRAM model checks that no AXI read is sent for a line whose write is
+outstanding. Assertions bound into the design (``tb/ftl_bound_checks.sv``)
+check that a line is valid in at most one way of its set and that ZL never
+takes its same-zone bypass right after a zone release. They run in a second
+bench of sign-off and in the long runs, because sign-off's own bench may not
+reach inside the design.
+
+Two long runs stand outside CI under ``make long-runs``: ``+test=rollover``
+(2^19 conventional writes, across one superblock end with the next one queued
+and one with the queue empty) and ``+test=full_zone`` (a conventional zone of
+65,536 lines converted to sequential, which leaves it FULL, and back).
 
 FIGURE lines
 ~~~~~~~~~~~~

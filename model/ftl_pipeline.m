@@ -7,48 +7,53 @@ const
 
   -- FIXES
   FIX_R1: true;                 -- CC takes line and tag from the write in WB
-  FIX_R2: true;                 -- miss at CC joins an outstanding fill of its line
-  FIX_R3: true;                 -- fill victim excludes ways written from OUT or WB
+  FIX_R2: true;                 -- an entry made at CC marks younger requests of its line
+  FIX_R3: true;                 -- the fill picks its victim through the WB forwarding
   FIX_R4: true;                 -- reservation at ZR, one entry kept for relocation
   FIX_R5: true;                 -- engine claims and drains a line before reading it
   FIX_S1: true;                 -- miss at CC waits for a write-back of its line
-  DRAIN_RULE: 2;                -- 0 every entry, 1 all but those held on the claim, 2 pipeline and fills
-  FIX_S4: true;                 -- CC takes line and tag from the write in OUT
-  FIX_S5: true;                 -- held and waiting requests replay through ZR
+  DRAIN_RULE: 1;                -- which entries the drain of a claimed line waits for, see below
+  FIX_S4: true;                 -- ZD holds while CC may write, so no bank read meets a WB
+  FIX_S5: true;                 -- held and waiting requests replay through ZR and choose the path again
   FIX_S6: true;                 -- a hold at ZR obeys the reservation
   FIX_M1: true;                 -- hold at ZR waits for same-line requests in ZD to CC
-  FIX_M2: true;                 -- a replayed request keeps its entry and age until CC
-  FIX_M3: true;                 -- hit at CC waits behind an older entry on its line
+  FIX_M2: true;                 -- a replay keeps its entry until it completes
+  FIX_M3: true;                 -- a marked request enters the miss table even on a hit
+
+  -- Drain rule 0 waits for every entry of the line and rule 1 for every entry
+  -- not held on the claim. Rules 2 and 3 hold replays on the claim at ZR, as
+  -- the plan did. Rule 2 then waits only for line reads, and rule 3 as rule 1.
+  -- Every rule also waits for the stages and the eviction entry.
 
 type
   RequestId: 0..REQUESTS-1;
-  MissId: 0..REQUESTS;          -- fill slot REQUESTS belongs to the relocation lookup
+  Agent: 0..REQUESTS;           -- REQUESTS stands for the relocation lookup
+  EntryId: 0..MISS_DEPTH-1;
+  EntryCount: 0..MISS_DEPTH;
+  StageCount: 0..3;
   Line: 0..LINES-1;
   Way: 0..WAYS-1;
   Count: 0..REQUESTS;
-  EntryCount: 0..MISS_DEPTH+REQUESTS+1;
 
   -- data behind a mapping: 0 initial, r+1 written by request r
   Data: 0..REQUESTS;
 
   Opcode: enum {READ, WRITE};
-  Progress: enum {NOT_ARRIVED, AT_IN, IN_PIPE, WAITING, DONE};
-  Path: enum {CACHE_PATH, ZONE_PATH, REJECTED};
-  EntryKind: enum {PRIMARY, WAITER, HELD};
-  FillState: enum {FILL_NONE, FILL_AR, FILL_REGISTER, FILL_BANK, FILL_WRITTEN};
-  EvictState: enum {EVICT_FREE, EVICT_RESERVED, EVICT_WRITING};
-  OpKind: enum {NO_OP, HOST_OP, FILL_OP, LOOKUP_OP};
-  RelocPhase: enum {RELOC_OFF, RELOC_DRAIN, RELOC_LOOKUP, RELOC_IN_BANK, RELOC_WAIT_FILL, RELOC_DONE};
+  Progress: enum {NOT_ARRIVED, ACTIVE, DONE};
+  Path: enum {CACHE_PATH, ZONE_PATH, DONE_PATH};
+  OpKind: enum {NO_OP, HOST_OP, FILL_OP, LOOKUP_OP, COPY_OP, INVAL_OP, END_OP};
+  EntryState: enum {ENTRY_FREE, ENTRY_HELD, ENTRY_FETCH, ENTRY_READ, ENTRY_READY, ENTRY_FLIGHT};
+  EvictState: enum {EVICT_FREE, EVICT_LOADED, EVICT_AW, EVICT_W, EVICT_B, EVICT_RELEASE};
+  EnginePhase: enum {ENGINE_IDLE, ENGINE_INIT, ENGINE_CLAIM, ENGINE_DRAIN, ENGINE_LOOKUP, ENGINE_LOOKUP_WAIT,
+                     ENGINE_COPY, ENGINE_INVAL, ENGINE_INVAL_WAIT, ENGINE_ADVANCE, ENGINE_END,
+                     ENGINE_END_WAIT, ENGINE_DONE};
   HostInput: 0..2*LINES;        -- 0 none, else opcode and line
 
   Request: record
     progress: Progress;
     op: Opcode;
     line: Line;
-    path: Path;
-    has_entry: boolean;
-    kind: EntryKind;
-    on_claim: boolean;          -- held while the claim of its line was active
+    path: Path;                 -- kept between passes only without FIX_S5, final once done
     success: boolean;
     result: Data;
   end;
@@ -63,255 +68,445 @@ type
   Op: record
     kind: OpKind;
     request: RequestId;         -- host request
-    fill: MissId;               -- fill slot
-    line: Line;                 -- line of a fill or lookup
-    writes: boolean;            -- writes the bank in WB
-    way: Way;
-    new_valid: boolean;
-    new_line: Line;
-    new_dirty: boolean;
-    new_data: Data;
+    line: Line;                 -- line of a fill
+    has_entry: boolean;         -- replay that owns a miss-table entry
+    entry: EntryId;             -- that entry, or the entry that a fill serves
+    mark: boolean;              -- an older request of the line took an entry at CC
+    mark_entry: EntryId;
+    path: Path;                 -- chosen in ZD
+    desc_ok: boolean;           -- ZD: the descriptor read in ZR was this op's
+    stale: boolean;             -- CC: the bank was read in a WB cycle
+    stale_way: Way;
+    stale_copy: CacheWay;
   end;
 
-  ZdSlot: record
+  Entry: record
+    state: EntryState;
+    agent: Agent;
+    pred_valid: boolean;
+    pred: EntryId;
+    tail: boolean;
+    on_claim: boolean;
+    evict_wait: boolean;
+  end;
+
+  WriteBack: record
     valid: boolean;
-    request: RequestId;
+    way: Way;
+    word: CacheWay;             -- data only when data_write
+    data_write: boolean;
   end;
 
 var
   request: array [RequestId] of Request;
   arrivals: Count;
-  age_older: array [RequestId] of array [RequestId] of boolean;
 
-  in_slot: ZdSlot;              -- IN register, compared in ZR
-  zd: ZdSlot;
-  cr: Op;
+  -- ZR: the new request and the side register
+  fresh_valid: boolean;
+  fresh_request: RequestId;
+  side: Op;
+
+  zd: Op;
+  s3: Op;                       -- CR on the cache path, ZW on the zone path
   cc: Op;
-  out: Op;
-  wb: Op;
+  zl: Op;
+  wb: WriteBack;
 
-  bank: array [Way] of CacheWay;
-  dram: array [Line] of Data;
+  entry: array [EntryId] of Entry;
+  finished_valid: boolean;      -- completion applied one cycle late
+  finished_entry: EntryId;
+  candidate_valid: boolean;     -- registered replay choice
+  candidate: EntryId;
 
-  fill_state: array [MissId] of FillState;
-  fill_line: array [MissId] of Line;
-  fill_data: array [MissId] of Data;
-  fill_register_valid: boolean;
-  fill_register_slot: MissId;
+  pick_valid: boolean;          -- line read picked
+  pick_entry: EntryId;
+  ar_valid: boolean;            -- AR on the bus
+  ar_entry: EntryId;
+  fill_full: boolean;
+  fill_issued: boolean;
+  fill_entry: EntryId;
+  fill_data: Data;
 
   evict_state: EvictState;
   evict_line: Line;
   evict_data: Data;
 
-  reloc_phase: RelocPhase;
-  claimed: boolean;
-  converted: boolean;           -- cursor passed line 0, which is now sequential
-  dest_data: Data;              -- data at {destination, 0}
-  reloc_entry: boolean;         -- the kept entry is in use
+  bank: array [Way] of CacheWay;
+  dram: array [Line] of Data;
 
-  idle_toggle: boolean;
+  engine: EnginePhase;
+  active: boolean;              -- the zone of line 0 is under conversion
+  claim_active: boolean;
+  claim_release: boolean;
+  cursor: 0..1;
+  copy_data: Data;              -- line 0 as the lookup read it
+  dest_data: Data;              -- data at {destination, 0}
+  sequential: boolean;          -- the descriptor of line 0's zone reads sequential
+  zone_busy: boolean;
+  zone_wait: StageCount;        -- cycles left until the end's descriptor write is done
 
 -- FUNCTIONS
 
-function op_writes(o: Op): boolean;
+function agent_line(a: Agent): Line;
 begin
-  return o.kind != NO_OP & o.writes;
-end;
-
--- way contents at CC, OUT before WB before bank
-function use_out(w: Way): boolean;
-begin
-  return FIX_S4 & op_writes(out) & out.way = w;
-end;
-
-function use_wb(w: Way): boolean;
-begin
-  return FIX_R1 & op_writes(wb) & wb.way = w & !use_out(w);
-end;
-
-function seen_valid(w: Way): boolean;
-begin
-  if use_out(w) then return out.new_valid; endif;
-  if use_wb(w) then return wb.new_valid; endif;
-  return bank[w].valid;
-end;
-
-function seen_line(w: Way): Line;
-begin
-  if use_out(w) then return out.new_line; endif;
-  if use_wb(w) then return wb.new_line; endif;
-  return bank[w].line;
-end;
-
-function seen_data(w: Way): Data;
-begin
-  if use_out(w) then return out.new_data; endif;
-  if use_wb(w) then return wb.new_data; endif;
-  return bank[w].data;
-end;
-
-function seen_hit(w: Way; line: Line): boolean;
-begin
-  return seen_valid(w) & seen_line(w) = line;
-end;
-
-function fill_outstanding(line: Line): boolean;
-begin
-  return exists m: MissId do
-    (fill_state[m] = FILL_AR | fill_state[m] = FILL_REGISTER | fill_state[m] = FILL_BANK)
-    & fill_line[m] = line
-  endexists;
-end;
-
-function eviction_pending(line: Line): boolean;
-begin
-  return evict_state = EVICT_WRITING & evict_line = line;
-end;
-
-function line_claimed(line: Line): boolean;
-begin
-  return claimed & line = 0;
-end;
-
-function pending_update(line: Line): boolean;
-begin
-  return fill_outstanding(line) | eviction_pending(line) | line_claimed(line);
-end;
-
-function entry_on_line(line: Line): boolean;
-begin
-  return exists r: RequestId do request[r].has_entry & request[r].line = line endexists;
-end;
-
-function waiting(r: RequestId): boolean;
-begin
-  return request[r].progress = WAITING;
-end;
-
-function older_waiting(r: RequestId): boolean;
-begin
-  return exists o: RequestId do
-    o != r & waiting(o) & request[o].line = request[r].line & age_older[o][r]
-  endexists;
-end;
-
--- A request without an entry is younger than every entry.
-function older_entry(r: RequestId): boolean;
-begin
-  return exists o: RequestId do
-    o != r & request[o].has_entry & request[o].line = request[r].line
-    & (age_older[o][r] | !request[r].has_entry)
-  endexists;
-end;
-
-function ready(r: RequestId): boolean;
-var line: Line;
-begin
-  if !waiting(r) then
-    return false;
+  if a = REQUESTS then
+    return 0;
   endif;
-  if older_waiting(r) then
-    return false;
-  endif;
-  line := request[r].line;
-  switch request[r].kind
-  case PRIMARY:
-    return fill_state[r] = FILL_WRITTEN;
-  case WAITER:
-    return !fill_outstanding(line);
+  return request[a].line;
+end;
+
+function entry_valid(e: EntryId): boolean;
+begin
+  return entry[e].state != ENTRY_FREE;
+end;
+
+function entry_line(e: EntryId): Line;
+begin
+  return agent_line(entry[e].agent);
+end;
+
+function op_line(o: Op): Line;
+begin
+  switch o.kind
+  case HOST_OP:
+    return request[o.request].line;
+  case FILL_OP:
+    return o.line;
   else
-    return !fill_outstanding(line) & !eviction_pending(line) & !(request[r].on_claim & line_claimed(line));
+    return 0;
   endswitch;
 end;
 
-function oldest_ready(r: RequestId): boolean;
+function keyed(o: Op): boolean;
 begin
-  return ready(r) & !(exists o: RequestId do o != r & ready(o) & age_older[o][r] endexists);
+  return o.kind = HOST_OP | o.kind = LOOKUP_OP;
 end;
 
-function entries_used(): EntryCount;
+function takes_entry(o: Op): boolean;
+begin
+  return keyed(o) & !o.has_entry;
+end;
+
+function on_cache_path(o: Op): boolean;
+begin
+  return o.kind != NO_OP & o.path = CACHE_PATH;
+end;
+
+function may_write(o: Op): boolean;
+begin
+  switch o.kind
+  case HOST_OP:
+    return request[o.request].op = WRITE;
+  case FILL_OP, INVAL_OP:
+    return true;
+  else
+    return false;
+  endswitch;
+end;
+
+function free_count(): EntryCount;
 var count: EntryCount;
 begin
   count := 0;
-  for r: RequestId do
-    if request[r].has_entry then
+  for e: EntryId do
+    if !entry_valid(e) then
       count := count + 1;
     endif;
   endfor;
-  if reloc_entry then
+  return count;
+end;
+
+function lowest_free(): EntryId;
+begin
+  for e: EntryId do
+    if !entry_valid(e) then
+      return e;
+    endif;
+  endfor;
+  error "no free entry";
+  return 0;
+end;
+
+function highest_free(): EntryId;
+var found: EntryId;
+begin
+  for e: EntryId do
+    if !entry_valid(e) then
+      found := e;
+    endif;
+  endfor;
+  return found;
+end;
+
+-- ops in ZD, CR and CC that may still take an entry at CC
+function need_count(): StageCount;
+var count: StageCount;
+begin
+  count := 0;
+  if takes_entry(zd) then
+    count := count + 1;
+  endif;
+  if on_cache_path(s3) & takes_entry(s3) then
+    count := count + 1;
+  endif;
+  if takes_entry(cc) then
     count := count + 1;
   endif;
   return count;
 end;
 
-function free_entries(): EntryCount;
-begin
-  if entries_used() >= MISS_DEPTH then
-    return 0;
-  endif;
-  return MISS_DEPTH - entries_used();
-end;
-
--- The entry kept for the relocation lookup is free unless the lookup holds it.
-function kept_entries(): EntryCount;
-begin
-  if FIX_R4 & !reloc_entry then
-    return 1;
-  endif;
-  return 0;
-end;
-
-function needs_entry_at_cc(r: RequestId): boolean;
-begin
-  return !request[r].has_entry & request[r].path = CACHE_PATH;
-end;
-
--- requests in ZD to CC that may need an entry, as registered for next cycle
-function reserved_entries(z: ZdSlot; c1: Op; c2: Op): EntryCount;
-var count: EntryCount;
+function evict_count(): StageCount;
+var count: StageCount;
 begin
   count := 0;
-  if z.valid then
-    if needs_entry_at_cc(z.request) then
-      count := count + 1;
-    endif;
+  if zd.kind = FILL_OP then
+    count := count + 1;
   endif;
-  if c1.kind = HOST_OP then
-    if needs_entry_at_cc(c1.request) then
-      count := count + 1;
-    endif;
+  if s3.kind = FILL_OP then
+    count := count + 1;
   endif;
-  if c2.kind = HOST_OP then
-    if needs_entry_at_cc(c2.request) then
-      count := count + 1;
-    endif;
+  if cc.kind = FILL_OP then
+    count := count + 1;
   endif;
   return count;
 end;
 
-function cache_request_on(line: Line; r: RequestId): boolean;
+function flight_hit(line: Line): boolean;
 begin
-  return request[r].line = line & request[r].path = CACHE_PATH;
-end;
-
-function cache_request_before_cc(line: Line; z: ZdSlot; c1: Op; c2: Op): boolean;
-begin
-  if z.valid then
-    if cache_request_on(line, z.request) then
+  if keyed(zd) then
+    if op_line(zd) = line then
       return true;
     endif;
   endif;
-  if c1.kind = HOST_OP then
-    if cache_request_on(line, c1.request) then
+  if on_cache_path(s3) & keyed(s3) then
+    if op_line(s3) = line then
       return true;
     endif;
   endif;
-  if c2.kind = HOST_OP then
-    if cache_request_on(line, c2.request) then
+  if keyed(cc) then
+    if op_line(cc) = line then
       return true;
     endif;
   endif;
   return false;
+end;
+
+function finishing(e: EntryId): boolean;
+begin
+  if finished_valid then
+    return finished_entry = e;
+  endif;
+  return false;
+end;
+
+function is_tail(e: EntryId; line: Line): boolean;
+begin
+  return entry_valid(e) & entry_line(e) = line & entry[e].tail & !finishing(e);
+end;
+
+function has_tail(line: Line): boolean;
+begin
+  return exists e: EntryId do is_tail(e, line) endexists;
+end;
+
+function tail_of(line: Line): EntryId;
+begin
+  for e: EntryId do
+    if is_tail(e, line) then
+      return e;
+    endif;
+  endfor;
+  error "line has no tail entry";
+  return 0;
+end;
+
+function entry_on_line(line: Line): boolean;
+begin
+  return exists e: EntryId do entry_valid(e) & entry_line(e) = line endexists;
+end;
+
+function ready(e: EntryId): boolean;
+begin
+  switch entry[e].state
+  case ENTRY_READY:
+    return true;
+  case ENTRY_HELD:
+    return !entry[e].pred_valid & !entry[e].evict_wait & !entry[e].on_claim;
+  else
+    return false;
+  endswitch;
+end;
+
+function line_claimed(line: Line): boolean;
+begin
+  return claim_active & line = 0;
+end;
+
+function evict_hit(line: Line): boolean;
+begin
+  return FIX_S1 & evict_state != EVICT_FREE & evict_state != EVICT_RELEASE & evict_line = line;
+end;
+
+function fill_in_transit(e: EntryId): boolean;
+begin
+  if fill_full then
+    if fill_entry = e then
+      return true;
+    endif;
+  endif;
+  return (side.kind = FILL_OP & side.entry = e)
+  | (zd.kind = FILL_OP & zd.entry = e)
+  | (s3.kind = FILL_OP & s3.entry = e)
+  | (cc.kind = FILL_OP & cc.entry = e);
+end;
+
+-- an R beat for an entry whose AR has been taken and not yet answered
+function r_allowed(e: EntryId): boolean;
+begin
+  if fill_full | entry[e].state != ENTRY_READ then
+    return false;
+  endif;
+  if pick_valid then
+    if pick_entry = e then
+      return false;
+    endif;
+  endif;
+  if ar_valid then
+    if ar_entry = e then
+      return false;
+    endif;
+  endif;
+  return !fill_in_transit(e);
+end;
+
+-- way contents at CC: the bank, or what the bank gave in a WB cycle, or the WB register
+function forward(w: Way; through_wb: boolean): boolean;
+begin
+  return through_wb & wb.valid & wb.way = w;
+end;
+
+function read_way(w: Way): CacheWay;
+begin
+  if cc.stale then
+    if cc.stale_way = w then
+      return cc.stale_copy;
+    endif;
+  endif;
+  return bank[w];
+end;
+
+function seen_valid(w: Way; through_wb: boolean): boolean;
+var read: CacheWay;
+begin
+  if forward(w, through_wb) then
+    return wb.word.valid;
+  endif;
+  read := read_way(w);
+  return read.valid;
+end;
+
+function seen_line(w: Way; through_wb: boolean): Line;
+var read: CacheWay;
+begin
+  if forward(w, through_wb) then
+    return wb.word.line;
+  endif;
+  read := read_way(w);
+  return read.line;
+end;
+
+function seen_dirty(w: Way; through_wb: boolean): boolean;
+var read: CacheWay;
+begin
+  if forward(w, through_wb) then
+    return wb.word.dirty;
+  endif;
+  read := read_way(w);
+  return read.dirty;
+end;
+
+function seen_data(w: Way; through_wb: boolean): Data;
+var read: CacheWay;
+begin
+  if forward(w, through_wb) & wb.data_write then
+    return wb.word.data;
+  endif;
+  read := read_way(w);
+  return read.data;
+end;
+
+function seen_hit(w: Way; line: Line): boolean;
+begin
+  if seen_valid(w, FIX_R1) then
+    return seen_line(w, FIX_R1) = line;
+  endif;
+  return false;
+end;
+
+-- The victim is the lowest invalid way, else the PLRU way, which the
+-- environment chooses.
+function invalid_way_seen(): boolean;
+begin
+  return exists w: Way do !seen_valid(w, FIX_R3) endexists;
+end;
+
+function fill_victim(choice: Way): Way;
+begin
+  for w: Way do
+    if !seen_valid(w, FIX_R3) then
+      return w;
+    endif;
+  endfor;
+  return choice;
+end;
+
+function victim_input_ok(choice: Way): boolean;
+begin
+  if cc.kind = FILL_OP then
+    if !invalid_way_seen() then
+      return true;
+    endif;
+  endif;
+  return choice = 0;
+end;
+
+-- ZD path of a host request
+function choose_path(r: RequestId): Path;
+begin
+  if request[r].line = 0 then
+    if sequential then
+      if request[r].op = WRITE then
+        return DONE_PATH;       -- WRITE_POINTER
+      endif;
+      return ZONE_PATH;
+    endif;
+    if active then
+      if request[r].op = WRITE then
+        return DONE_PATH;       -- ZONE_BUSY
+      endif;
+      if cursor > 0 then
+        return ZONE_PATH;
+      endif;
+    endif;
+  endif;
+  return CACHE_PATH;
+end;
+
+function zd_path(o: Op): Path;
+begin
+  switch o.kind
+  case HOST_OP:
+    if !isundefined(request[o.request].path) then
+      return request[o.request].path;
+    endif;
+    return choose_path(o.request);
+  case COPY_OP:
+    return DONE_PATH;
+  case END_OP:
+    return ZONE_PATH;
+  else
+    return CACHE_PATH;
+  endswitch;
 end;
 
 function latest_before(line: Line; limit: Count): Data;
@@ -319,9 +514,10 @@ var latest: Data;
 begin
   latest := 0;
   for o: RequestId do
-    if o < limit & request[o].progress = DONE & request[o].line = line
-       & request[o].op = WRITE & request[o].success then
-      latest := o + 1;
+    if o < limit & request[o].progress = DONE & request[o].line = line & request[o].op = WRITE then
+      if request[o].success then
+        latest := o + 1;
+      endif;
     endif;
   endfor;
   return latest;
@@ -329,274 +525,149 @@ end;
 
 function mapped_data(line: Line): Data;
 begin
-  if line = 0 & converted then
+  if line = 0 & cursor > 0 then
     return dest_data;
   endif;
   for w: Way do
-    if bank[w].valid & bank[w].line = line then
-      return bank[w].data;
+    if bank[w].valid then
+      if bank[w].line = line then
+        return bank[w].data;
+      endif;
     endif;
   endfor;
-  if eviction_pending(line) then
+  if evict_state != EVICT_FREE & evict_line = line then
     return evict_data;
   endif;
   return dram[line];
+end;
+
+-- DRAIN OF THE CLAIMED LINE
+function stage_on_claim(): boolean;
+begin
+  if keyed(zd) then
+    if op_line(zd) = 0 then
+      return true;
+    endif;
+  endif;
+  if on_cache_path(s3) & keyed(s3) then
+    if op_line(s3) = 0 then
+      return true;
+    endif;
+  endif;
+  if keyed(cc) then
+    if op_line(cc) = 0 then
+      return true;
+    endif;
+  endif;
+  if zl.kind = HOST_OP then
+    if op_line(zl) = 0 then
+      return true;
+    endif;
+  endif;
+  return false;
+end;
+
+function entry_drains(e: EntryId): boolean;
+begin
+  if !entry_valid(e) then
+    return false;
+  endif;
+  if entry_line(e) != 0 then
+    return false;
+  endif;
+  switch DRAIN_RULE
+  case 0:
+    return true;
+  case 2:
+    return entry[e].state = ENTRY_FETCH | (entry[e].state = ENTRY_READ);
+  else
+    return !entry[e].on_claim;
+  endswitch;
+end;
+
+function line_busy(): boolean;
+begin
+  return stage_on_claim()
+       | (evict_state != EVICT_FREE & evict_line = 0)
+       | (exists e: EntryId do entry_drains(e) endexists);
 end;
 
 function quiescent(): boolean;
 begin
   return arrivals = REQUESTS
        & (forall r: RequestId do request[r].progress = DONE endforall)
-       & !in_slot.valid & !zd.valid
-       & cr.kind = NO_OP & cc.kind = NO_OP & out.kind = NO_OP & wb.kind = NO_OP
-       & !fill_register_valid
-       & (forall m: MissId do fill_state[m] = FILL_NONE endforall)
+       & !fresh_valid
+       & side.kind = NO_OP & zd.kind = NO_OP & s3.kind = NO_OP & cc.kind = NO_OP & zl.kind = NO_OP
+       & !wb.valid
+       & (forall e: EntryId do !entry_valid(e) endforall)
+       & !finished_valid & !candidate_valid
+       & !pick_valid & !ar_valid & !fill_full
        & evict_state = EVICT_FREE
-       & (reloc_phase = RELOC_OFF | reloc_phase = RELOC_DONE);
-end;
-
-function drain_waits(r: RequestId): boolean;
-begin
-  if request[r].progress = NOT_ARRIVED | request[r].progress = AT_IN | request[r].progress = DONE then
-    return false;
-  endif;
-  if request[r].line != 0 then
-    return false;
-  endif;
-  switch DRAIN_RULE
-  case 0:
-    return true;
-  case 1:
-    return !(waiting(r) & request[r].kind = HELD & request[r].on_claim);
-  else
-    return request[r].progress = IN_PIPE | fill_state[r] = FILL_AR | fill_state[r] = FILL_REGISTER
-           | fill_state[r] = FILL_BANK;
-  endswitch;
-end;
-
-function drained(): boolean;
-begin
-  if wb.kind = HOST_OP then
-    if request[wb.request].line = 0 then
-      return false;
-    endif;
-  endif;
-  return !(exists r: RequestId do drain_waits(r) endexists);
-end;
-
--- ZD path of a request
-function choose_path(r: RequestId): Path;
-begin
-  if request[r].line = 0 & (claimed | converted | reloc_phase != RELOC_OFF) then
-    if request[r].op = WRITE then
-      return REJECTED;
-    endif;
-    if converted then
-      return ZONE_PATH;
-    endif;
-  endif;
-  return CACHE_PATH;
+       & (engine = ENGINE_IDLE | engine = ENGINE_DONE)
+       & !claim_release & !zone_busy & zone_wait = 0;
 end;
 
 procedure clear_op(var o: Op);
 begin
   o.kind := NO_OP;
   undefine o.request;
-  undefine o.fill;
   undefine o.line;
-  undefine o.writes;
-  undefine o.way;
-  undefine o.new_valid;
-  undefine o.new_line;
-  undefine o.new_dirty;
-  undefine o.new_data;
+  undefine o.has_entry;
+  undefine o.entry;
+  undefine o.mark;
+  undefine o.mark_entry;
+  undefine o.path;
+  undefine o.desc_ok;
+  undefine o.stale;
+  undefine o.stale_way;
+  undefine o.stale_copy;
 end;
 
-procedure clear_slot(var s: ZdSlot);
+procedure clear_entry(var e: Entry);
 begin
-  s.valid := false;
-  undefine s.request;
+  e.state := ENTRY_FREE;
+  undefine e.agent;
+  undefine e.pred_valid;
+  undefine e.pred;
+  undefine e.tail;
+  undefine e.on_claim;
+  undefine e.evict_wait;
 end;
 
-procedure free_entry(r: RequestId);
+procedure clear_writeback(var w: WriteBack);
 begin
-  for o: RequestId do
-    age_older[r][o] := false;
-    age_older[o][r] := false;
-  endfor;
-  request[r].has_entry := false;
-  undefine request[r].kind;
-  undefine request[r].on_claim;
+  w.valid := false;
+  undefine w.way;
+  undefine w.word;
+  undefine w.data_write;
 end;
 
-procedure wait_in_table(r: RequestId; kind: EntryKind);
+procedure clear_way(var w: CacheWay);
 begin
-  if !request[r].has_entry then
-    for o: RequestId do
-      if o != r & request[o].has_entry then
-        age_older[o][r] := true;
-      endif;
-    endfor;
-    request[r].has_entry := true;
-  endif;
-  request[r].progress := WAITING;
-  request[r].kind := kind;
-  request[r].on_claim := kind = HELD & line_claimed(request[r].line);
+  w.valid := false;
+  undefine w.line;
+  undefine w.dirty;
+  undefine w.data;
 end;
 
 -- Error completions change no mapping and are not ordered with the rest.
-procedure complete(r: RequestId);
+procedure complete(r: RequestId; taken: Path);
 begin
-  if request[r].path != REJECTED then
+  if taken != DONE_PATH then
     for o: RequestId do
       if o > r & request[o].progress = DONE & request[o].line = request[r].line
-         & request[o].path != REJECTED then
+         & request[o].path != DONE_PATH then
         error "same-line completion out of arrival order";
       endif;
     endfor;
   endif;
   request[r].progress := DONE;
+  request[r].path := taken;
   if request[r].op = READ then
     if request[r].result != latest_before(request[r].line, r) then
       error "read returned a superseded mapping";
     endif;
   endif;
-end;
-
-procedure write_bank(o: Op);
-begin
-  if o.new_valid then
-    bank[o.way].valid := true;
-    bank[o.way].line := o.new_line;
-    bank[o.way].dirty := o.new_dirty;
-    bank[o.way].data := o.new_data;
-  else
-    bank[o.way].valid := false;
-    undefine bank[o.way].line;
-    undefine bank[o.way].dirty;
-    undefine bank[o.way].data;
-  endif;
-end;
-
--- CC for a host request
-procedure host_cc(var o: Op; var stall: boolean);
-var r: RequestId;
-    line: Line;
-    hit: boolean;
-    way: Way;
-begin
-  r := o.request;
-  line := request[r].line;
-  stall := false;
-
-  if request[r].path = ZONE_PATH then
-    request[r].result := dest_data;
-    o.writes := false;
-    if request[r].has_entry then
-      free_entry(r);
-    endif;
-    return;
-  endif;
-  if request[r].path = REJECTED then
-    o.writes := false;
-    if request[r].has_entry then
-      free_entry(r);
-    endif;
-    return;
-  endif;
-
-  hit := false;
-  for w: Way do
-    if seen_hit(w, line) then
-      if hit then
-        error "line hits in two ways";
-      endif;
-      hit := true;
-      way := w;
-    endif;
-  endfor;
-
-  if hit & !(FIX_M3 & older_entry(r)) then
-    if request[r].has_entry then
-      free_entry(r);
-    endif;
-    if request[r].op = READ then
-      request[r].result := seen_data(way);
-      o.writes := false;
-    else
-      o.writes := true;
-      o.way := way;
-      o.new_valid := true;
-      o.new_line := line;
-      o.new_dirty := true;
-      o.new_data := r + 1;
-    endif;
-    return;
-  endif;
-
-  -- into the miss table
-  if !request[r].has_entry & free_entries() <= kept_entries() then
-    if FIX_R4 then
-      error "miss at CC found no free entry";
-    endif;
-    stall := true;
-    return;
-  endif;
-  clear_op(o);
-  if hit then
-    wait_in_table(r, HELD);
-  elsif FIX_R2 & fill_outstanding(line) then
-    wait_in_table(r, WAITER);
-  elsif FIX_S1 & eviction_pending(line) then
-    wait_in_table(r, HELD);
-  else
-    if fill_state[r] != FILL_NONE then
-      error "AR from an entry whose fill is outstanding";
-    endif;
-    wait_in_table(r, PRIMARY);
-    fill_state[r] := FILL_AR;
-    fill_line[r] := line;
-  endif;
-  if FIX_S5 then
-    undefine request[r].path;
-  endif;
-end;
-
--- CC for a fill: the victim is read from the bank, which is current for every
--- way that no write in OUT or WB targets. An invalid way is taken first.
-function victim_allowed(w: Way): boolean;
-begin
-  if FIX_R3 & ((op_writes(out) & out.way = w) | (op_writes(wb) & wb.way = w)) then
-    return false;
-  endif;
-  return true;
-end;
-
-function victim_ok(w: Way): boolean;
-begin
-  if !victim_allowed(w) then
-    return false;
-  endif;
-  if !bank[w].valid then
-    return true;
-  endif;
-  return !(exists v: Way do victim_allowed(v) & !bank[v].valid endexists);
-end;
-
-function some_victim(): boolean;
-begin
-  return exists w: Way do victim_ok(w) endexists;
-end;
-
--- victim input matters only for a fill in CC
-function victim_input_ok(victim: Way): boolean;
-begin
-  if cc.kind = FILL_OP then
-    if some_victim() then
-      return victim_ok(victim);
-    endif;
-  endif;
-  return victim = 0;
 end;
 
 -- START
@@ -607,26 +678,43 @@ startstate "after the init sweep"
 begin
   for r: RequestId do
     request[r].progress := NOT_ARRIVED;
-    request[r].has_entry := false;
     undefine request[r].op;
     undefine request[r].line;
     undefine request[r].path;
-    undefine request[r].kind;
-    undefine request[r].on_claim;
     undefine request[r].success;
     undefine request[r].result;
-    for o: RequestId do
-      age_older[r][o] := false;
-    endfor;
   endfor;
   arrivals := 0;
 
-  clear_slot(in_slot);
-  clear_slot(zd);
-  clear_op(cr);
+  fresh_valid := false;
+  undefine fresh_request;
+  clear_op(side);
+  clear_op(zd);
+  clear_op(s3);
   clear_op(cc);
-  clear_op(out);
-  clear_op(wb);
+  clear_op(zl);
+  clear_writeback(wb);
+
+  for e: EntryId do
+    clear_entry(entry[e]);
+  endfor;
+  finished_valid := false;
+  undefine finished_entry;
+  candidate_valid := false;
+  undefine candidate;
+
+  pick_valid := false;
+  undefine pick_entry;
+  ar_valid := false;
+  undefine ar_entry;
+  fill_full := false;
+  fill_issued := false;
+  undefine fill_entry;
+  undefine fill_data;
+
+  evict_state := EVICT_FREE;
+  undefine evict_line;
+  undefine evict_data;
 
   for w: Way do
     if w + cached >= WAYS then
@@ -635,135 +723,176 @@ begin
       bank[w].dirty := false;
       bank[w].data := 0;
     else
-      bank[w].valid := false;
-      undefine bank[w].line;
-      undefine bank[w].dirty;
-      undefine bank[w].data;
+      clear_way(bank[w]);
     endif;
   endfor;
   for l: Line do
     dram[l] := 0;
   endfor;
 
-  for m: MissId do
-    fill_state[m] := FILL_NONE;
-    undefine fill_line[m];
-    undefine fill_data[m];
-  endfor;
-  fill_register_valid := false;
-  undefine fill_register_slot;
-
-  evict_state := EVICT_FREE;
-  undefine evict_line;
-  undefine evict_data;
-
-  reloc_phase := RELOC_OFF;
-  claimed := false;
-  converted := false;
+  engine := ENGINE_IDLE;
+  active := false;
+  claim_active := false;
+  claim_release := false;
+  cursor := 0;
+  undefine copy_data;
   undefine dest_data;
-  reloc_entry := false;
-  idle_toggle := false;
+  sequential := false;
+  zone_busy := false;
+  zone_wait := 0;
 end;
 endruleset;
 
 -- CLOCK
 -- inputs: host request, R beat, B, fill victim, conversion start
 
-ruleset host: HostInput; r_beat: 0..REQUESTS+1; b_beat: boolean; victim: Way; start: boolean do
+ruleset host: HostInput; r_beat: 0..MISS_DEPTH; b_beat: boolean; victim: Way; start: boolean do
   rule "clock"
-    (host = 0 | (arrivals < REQUESTS & !in_slot.valid))
-    & (r_beat = 0 | (fill_state[r_beat - 1] = FILL_AR & !fill_register_valid))
-    & (!b_beat | evict_state = EVICT_WRITING)
+    (host = 0 | arrivals < REQUESTS)
+    & (r_beat = 0 | r_allowed(r_beat - 1))
+    & (!b_beat | evict_state = EVICT_B)
     & victim_input_ok(victim)
-    & (!start | reloc_phase = RELOC_OFF)
+    & (!start | engine = ENGINE_IDLE)
     & !quiescent()
   ==>
-  var next_cr: Op;
+  var next_side: Op;
+      next_zd: Op;
+      next_s3: Op;
       next_cc: Op;
-      next_out: Op;
-      next_wb: Op;
-      next_zd: ZdSlot;
-      cc_stall: boolean;
-      cr_free: boolean;
-      cr_open: boolean;
-      replay: boolean;
-      candidate: RequestId;
+      next_zl: Op;
+      next_wb: WriteBack;
+      next_entry: array [EntryId] of Entry;
+      next_candidate_valid: boolean;
+      next_candidate: EntryId;
+
+      r: RequestId;
       line: Line;
-      must_hold: boolean;
       hit: boolean;
       way: Way;
-      zr_done: boolean;
+      chosen: Way;
+      drain_done: boolean;
+      zone_op_done: boolean;
+      end_at_zl: boolean;
+
+      make_entry: boolean;
+      make_new: boolean;
+      make_agent: Agent;
+      make_fetch: boolean;
+      make_pred_valid: boolean;
+      make_pred: EntryId;
+      make_tail: boolean;
+      make_evict_wait: boolean;
+      make_target: EntryId;
+      mark_valid: boolean;
+      mark_line: Line;
+      done_valid: boolean;
+      done_entry: EntryId;
+      fill_done_valid: boolean;
+      fill_done_entry: EntryId;
+      fill_consumed: boolean;
+      ev_push: boolean;
+      push_line: Line;
+      push_data: Data;
+      lookup_valid: boolean;
+      inval_done: boolean;
+
+      zd_block: boolean;
+      zd_stay: boolean;
+      zd_leave: boolean;
+      zd_accept: boolean;
+      free: EntryCount;
+      need: StageCount;
+      entry_ok: boolean;
+      lookup_ok: boolean;
+      evict_ok: boolean;
+      side_go: boolean;
+      side_hold: boolean;
+      fresh_go: boolean;
+      fresh_hold: boolean;
+      fresh_line: Line;
+      claim_hit: boolean;
+      hold_target: EntryId;
+      hold_pred_valid: boolean;
+      hold_pred: EntryId;
+      side_likely: boolean;
+      read_valid: boolean;
+      read_hit: boolean;
+
+      side_free: boolean;
+      fill_waiting: boolean;
+      fill_take: boolean;
+      replay_take: boolean;
+      engine_take: boolean;
+      pick_load: boolean;
+      fetch_index: EntryId;
   begin
-    clear_op(next_cr);
-    clear_op(next_cc);
-    clear_op(next_out);
-    clear_op(next_wb);
-    clear_slot(next_zd);
-    cc_stall := false;
-
-    -- WB
-    next_wb := out;
-    if wb.kind = FILL_OP then
-      if wb.fill = REQUESTS then
-        fill_state[REQUESTS] := FILL_NONE;
-        undefine fill_line[REQUESTS];
-        undefine fill_data[REQUESTS];
-        reloc_entry := false;
-        reloc_phase := RELOC_LOOKUP;
-      else
-        fill_state[wb.fill] := FILL_WRITTEN;
-        undefine fill_data[wb.fill];
-      endif;
-    endif;
-    if wb.kind = LOOKUP_OP then
-      if wb.writes then
-        -- line copied and invalidated: the cursor moves past it
-        claimed := false;
-        converted := true;
-        reloc_phase := RELOC_DONE;
-      endif;
-    endif;
-
-    -- OUT
-    if out.kind = HOST_OP then
-      if request[out.request].op = WRITE & request[out.request].path = CACHE_PATH then
-        request[out.request].success := true;
-      endif;
-      complete(out.request);
-    endif;
+    -- state that later steps must see from before this edge
+    drain_done := !line_busy();
+    zone_op_done := zone_wait = 1;
+    next_entry := entry;
 
     -- CC
-    next_out := cc;
+    clear_writeback(next_wb);
+    make_entry := false;
+    mark_valid := false;
+    done_valid := false;
+    fill_done_valid := false;
+    fill_consumed := false;
+    ev_push := false;
+    lookup_valid := false;
+    inval_done := false;
+
     switch cc.kind
     case HOST_OP:
-      host_cc(next_out, cc_stall);
-    case FILL_OP:
-      line := cc.line;
+      r := cc.request;
+      line := request[r].line;
+      hit := false;
       for w: Way do
         if seen_hit(w, line) then
-          error "fill of a line that is already cached";
+          if hit then
+            error "line hits in two ways";
+          endif;
+          hit := true;
+          way := w;
         endif;
       endfor;
-      if !some_victim() then
-        cc_stall := true;
+
+      if !hit | (FIX_M3 & cc.mark) then
+        make_entry := true;
+        make_new := !cc.has_entry;
+        make_agent := r;
+        make_fetch := !cc.mark & !evict_hit(line);
+        make_pred_valid := cc.mark;
+        if cc.mark then
+          make_pred := cc.mark_entry;
+          if !is_tail(cc.mark_entry, line) then
+            error "marked request joins behind an entry that is not its line's tail";
+          endif;
+        endif;
+        make_tail := true;
+        make_evict_wait := !cc.mark & evict_hit(line);
+        mark_valid := make_new & FIX_R2;
+        mark_line := line;
       else
-        next_out.writes := true;
-        next_out.way := victim;
-        next_out.new_valid := true;
-        next_out.new_line := line;
-        next_out.new_dirty := false;
-        next_out.new_data := fill_data[cc.fill];
-        if evict_state != EVICT_RESERVED then
-          error "fill in CC without an eviction entry";
+        if cc.has_entry then
+          done_valid := true;
+          done_entry := cc.entry;
         endif;
-        if bank[victim].valid & bank[victim].dirty then
-          evict_state := EVICT_WRITING;
-          evict_line := bank[victim].line;
-          evict_data := bank[victim].data;
+        if request[r].op = READ then
+          request[r].result := seen_data(way, FIX_R1);
         else
-          evict_state := EVICT_FREE;
+          next_wb.valid := true;
+          next_wb.way := way;
+          next_wb.word.valid := true;
+          next_wb.word.line := line;
+          next_wb.word.dirty := true;
+          next_wb.word.data := r + 1;
+          next_wb.data_write := true;
+          request[r].success := true;
         endif;
+        complete(r, CACHE_PATH);
       endif;
+
     case LOOKUP_OP:
       hit := false;
       for w: Way do
@@ -773,153 +902,547 @@ ruleset host: HostInput; r_beat: 0..REQUESTS+1; b_beat: boolean; victim: Way; st
         endif;
       endfor;
       if hit then
-        dest_data := seen_data(way);
-        next_out.writes := true;
-        next_out.way := way;
-        next_out.new_valid := false;
-      else
-        next_out.writes := false;
-        if (FIX_R2 & fill_outstanding(0)) | (FIX_S1 & eviction_pending(0)) | free_entries() = 0 then
-          reloc_phase := RELOC_LOOKUP;
-        else
-          reloc_entry := true;
-          fill_state[REQUESTS] := FILL_AR;
-          fill_line[REQUESTS] := 0;
-          reloc_phase := RELOC_WAIT_FILL;
+        lookup_valid := true;
+        copy_data := seen_data(way, FIX_R1);
+        if cc.has_entry then
+          done_valid := true;
+          done_entry := cc.entry;
         endif;
+      else
+        make_entry := true;
+        make_new := !cc.has_entry;
+        make_agent := REQUESTS;
+        make_fetch := !evict_hit(0);
+        make_pred_valid := false;
+        make_tail := false;
+        make_evict_wait := evict_hit(0);
+      endif;
+
+    case INVAL_OP:
+      inval_done := true;
+      for w: Way do
+        if seen_hit(w, 0) then
+          next_wb.valid := true;
+          next_wb.way := w;
+          next_wb.word.valid := false;
+          next_wb.data_write := false;
+        endif;
+      endfor;
+
+    case FILL_OP:
+      line := cc.line;
+      for w: Way do
+        if seen_hit(w, line) then
+          error "fill of a line that is already cached";
+        endif;
+      endfor;
+      if entry[cc.entry].state != ENTRY_READ then
+        error "fill for an entry that has no line read outstanding";
+      endif;
+      chosen := fill_victim(victim);
+      if seen_valid(chosen, FIX_R3) then
+        if seen_dirty(chosen, FIX_R3) then
+          if evict_state != EVICT_FREE then
+            error "dirty victim found no free eviction entry";
+          endif;
+          ev_push := true;
+          push_line := seen_line(chosen, FIX_R3);
+          push_data := seen_data(chosen, FIX_R3);
+        endif;
+      endif;
+      next_wb.valid := true;
+      next_wb.way := chosen;
+      next_wb.word.valid := true;
+      next_wb.word.line := line;
+      next_wb.word.dirty := false;
+      next_wb.word.data := fill_data;
+      next_wb.data_write := true;
+      fill_done_valid := true;
+      fill_done_entry := cc.entry;
+      fill_consumed := true;
+    endswitch;
+
+    if make_entry then
+      if make_new then
+        if free_count() = 0 then
+          error "miss at CC found no free entry";
+        endif;
+        make_target := lowest_free();
+      else
+        make_target := cc.entry;
+      endif;
+    endif;
+
+    -- ZL
+    end_at_zl := false;
+    switch zl.kind
+    case HOST_OP:
+      r := zl.request;
+      if zl.has_entry then
+        if done_valid then
+          error "two completions in one cycle";
+        endif;
+        done_valid := true;
+        done_entry := zl.entry;
+      endif;
+      if zl.path = ZONE_PATH then
+        if request[r].op != READ then
+          error "write on the zone path";
+        endif;
+        if isundefined(dest_data) then
+          error "destination read before its copy command";
+        endif;
+        request[r].result := dest_data;
+      endif;
+      complete(r, zl.path);
+    case COPY_OP:
+      dest_data := copy_data;
+    case END_OP:
+      end_at_zl := true;
+    endswitch;
+
+    -- ZD
+    zd_block := FIX_S4 & may_write(cc);
+    zd_stay := zd.kind != NO_OP & (zd_block | (zd.kind = HOST_OP & !zd.desc_ok));
+    zd_leave := zd.kind != NO_OP & !zd_stay;
+    zd_accept := !zd_stay;
+
+    -- CR and ZW
+    clear_op(next_cc);
+    clear_op(next_zl);
+    if s3.kind != NO_OP then
+      if s3.path = CACHE_PATH then
+        next_cc := s3;
+        next_cc.stale := false;
+        if wb.valid then
+          if FIX_S4 then
+            error "a bank read falls in a WB cycle";
+          endif;
+          next_cc.stale := true;
+          next_cc.stale_way := wb.way;
+          next_cc.stale_copy := bank[wb.way];
+        endif;
+        if mark_valid & s3.kind = HOST_OP then
+          if !s3.has_entry & op_line(s3) = mark_line then
+            next_cc.mark := true;
+            next_cc.mark_entry := make_target;
+          endif;
+        endif;
+      else
+        next_zl := s3;
+      endif;
+    endif;
+
+    clear_op(next_s3);
+    if zd_leave then
+      next_s3 := zd;
+      undefine next_s3.desc_ok;
+      next_s3.path := zd_path(zd);
+      if zd.kind = HOST_OP then
+        if !FIX_S5 & isundefined(request[zd.request].path) then
+          request[zd.request].path := next_s3.path;
+        endif;
+        if mark_valid & !zd.has_entry & op_line(zd) = mark_line then
+          next_s3.mark := true;
+          next_s3.mark_entry := make_target;
+        endif;
+      endif;
+    endif;
+
+    -- ZR
+    free := free_count();
+    need := need_count();
+    entry_ok := free > need + 1;
+    lookup_ok := free > need;
+    evict_ok := evict_state = EVICT_FREE & evict_count() = 0;
+
+    side_go := false;
+    side_hold := false;
+    if side.kind != NO_OP & zd_accept & !zone_busy then
+      side_go := true;
+      if side.kind = FILL_OP & !evict_ok then
+        side_go := false;
+      endif;
+      if side.kind = LOOKUP_OP then
+        if !side.has_entry & FIX_R4 & !lookup_ok then
+          side_go := false;
+        endif;
+      endif;
+    endif;
+    if DRAIN_RULE >= 2 & side.kind = HOST_OP & !zone_busy then
+      if side.has_entry & line_claimed(op_line(side)) then
+        side_go := false;
+        side_hold := true;
+      endif;
+    endif;
+
+    fresh_go := false;
+    fresh_hold := false;
+    if fresh_valid then
+      fresh_line := request[fresh_request].line;
+      claim_hit := line_claimed(fresh_line);
+      if entry_on_line(fresh_line) | claim_hit then
+        if !side_go & !zone_busy & !(FIX_M1 & flight_hit(fresh_line))
+           & ((FIX_S6 & entry_ok) | (!FIX_S6 & free > 0)) then
+          fresh_hold := true;
+          hold_target := highest_free();
+          hold_pred_valid := has_tail(fresh_line);
+          if hold_pred_valid then
+            hold_pred := tail_of(fresh_line);
+          endif;
+        endif;
+      elsif !side_go & zd_accept & !zone_busy & (entry_ok | !FIX_R4) then
+        fresh_go := true;
+      endif;
+    endif;
+
+    -- The descriptor is read for the side op when it is expected to issue,
+    -- else for the new request. A wrong guess costs ZD a second read.
+    side_likely := side.kind != NO_OP & zd_accept & !zone_busy;
+    if side_likely then
+      read_valid := side.kind = HOST_OP;
+      read_hit := side_go;
+    else
+      read_valid := !zone_busy & fresh_valid;
+      read_hit := fresh_go;
+    endif;
+
+    if zd_stay then
+      next_zd := zd;
+      if zd.kind = HOST_OP then
+        next_zd.desc_ok := true;
+        if mark_valid & !zd.has_entry & op_line(zd) = mark_line then
+          next_zd.mark := true;
+          next_zd.mark_entry := make_target;
+        endif;
+      endif;
+    else
+      clear_op(next_zd);
+      if side_go then
+        next_zd := side;
+      elsif fresh_go then
+        next_zd.kind := HOST_OP;
+        next_zd.request := fresh_request;
+        next_zd.has_entry := false;
+        next_zd.mark := false;
+        if mark_valid & fresh_line = mark_line then
+          next_zd.mark := true;
+          next_zd.mark_entry := make_target;
+        endif;
+      endif;
+      if next_zd.kind = HOST_OP then
+        next_zd.desc_ok := read_hit & read_valid;
+      endif;
+    endif;
+
+    -- SOURCES OF THE SIDE REGISTER
+    side_free := side.kind = NO_OP | side_go | side_hold;
+    fill_waiting := fill_full & !fill_issued;
+    fill_take := side_free & fill_waiting;
+    replay_take := side_free & !fill_waiting & candidate_valid;
+    engine_take := side_free & !fill_waiting & !candidate_valid
+                   & (engine = ENGINE_LOOKUP | engine = ENGINE_COPY | engine = ENGINE_INVAL | engine = ENGINE_END);
+
+    if side_free then
+      clear_op(next_side);
+    else
+      next_side := side;
+    endif;
+    if fill_take then
+      next_side.kind := FILL_OP;
+      next_side.entry := fill_entry;
+      next_side.line := entry_line(fill_entry);
+    elsif replay_take then
+      if entry[candidate].agent = REQUESTS then
+        next_side.kind := LOOKUP_OP;
+      else
+        next_side.kind := HOST_OP;
+        next_side.request := entry[candidate].agent;
+        next_side.mark := false;
+      endif;
+      next_side.has_entry := FIX_M2;
+      if FIX_M2 then
+        next_side.entry := candidate;
+      endif;
+    elsif engine_take then
+      switch engine
+      case ENGINE_LOOKUP:
+        next_side.kind := LOOKUP_OP;
+        next_side.has_entry := false;
+      case ENGINE_COPY:
+        next_side.kind := COPY_OP;
+      case ENGINE_INVAL:
+        next_side.kind := INVAL_OP;
+      else
+        next_side.kind := END_OP;
+      endswitch;
+    endif;
+
+    -- REPLAY CHOICE
+    next_candidate_valid := candidate_valid;
+    if candidate_valid then
+      next_candidate := candidate;
+    endif;
+    if !candidate_valid | replay_take then
+      next_candidate_valid := false;
+      undefine next_candidate;
+      for e: EntryId do
+        if ready(e) & !next_candidate_valid & !(candidate_valid & candidate = e) then
+          next_candidate_valid := true;
+          next_candidate := e;
+        endif;
+      endfor;
+    endif;
+
+    -- MISS TABLE
+    pick_load := false;
+    for e: EntryId do
+      if entry[e].state = ENTRY_FETCH & !pick_load then
+        pick_load := true;
+        fetch_index := e;
+      endif;
+    endfor;
+
+    for e: EntryId do
+      if entry_valid(e) then
+        if finished_valid & entry[e].pred_valid then
+          if entry[e].pred = finished_entry then
+            next_entry[e].pred_valid := false;
+            undefine next_entry[e].pred;
+          endif;
+        endif;
+        if evict_state = EVICT_RELEASE then
+          next_entry[e].evict_wait := false;
+        endif;
+        if claim_release then
+          next_entry[e].on_claim := false;
+        endif;
+        if pick_load & fetch_index = e then
+          next_entry[e].state := ENTRY_READ;
+        endif;
+        if fill_done_valid & fill_done_entry = e then
+          next_entry[e].state := ENTRY_READY;
+        endif;
+        if replay_take & candidate = e then
+          next_entry[e].state := ENTRY_FLIGHT;
+        endif;
+        if side_hold & side.entry = e then
+          next_entry[e].state := ENTRY_HELD;
+          next_entry[e].on_claim := true;
+        endif;
+        if finishing(e) then
+          clear_entry(next_entry[e]);
+        endif;
+      endif;
+    endfor;
+
+    -- Without FIX_M2 the entry is given up as its request replays, and a
+    -- request held in the same cycle does not chain behind it.
+    if replay_take & !FIX_M2 then
+      if fresh_hold & hold_pred_valid then
+        if hold_pred = candidate then
+          hold_pred_valid := false;
+        endif;
+      endif;
+      clear_entry(next_entry[candidate]);
+      for e: EntryId do
+        if next_entry[e].state != ENTRY_FREE & next_entry[e].pred_valid then
+          if next_entry[e].pred = candidate then
+            next_entry[e].pred_valid := false;
+            undefine next_entry[e].pred;
+          endif;
+        endif;
+      endfor;
+    endif;
+
+    if fresh_hold then
+      next_entry[hold_target].state := ENTRY_HELD;
+      next_entry[hold_target].agent := fresh_request;
+      next_entry[hold_target].pred_valid := hold_pred_valid;
+      undefine next_entry[hold_target].pred;
+      if hold_pred_valid then
+        next_entry[hold_target].pred := hold_pred;
+        next_entry[hold_pred].tail := false;
+      endif;
+      next_entry[hold_target].tail := true;
+      next_entry[hold_target].on_claim := claim_hit;
+      next_entry[hold_target].evict_wait := false;
+      if !FIX_S5 & isundefined(request[fresh_request].path) then
+        request[fresh_request].path := choose_path(fresh_request);
+      endif;
+    endif;
+
+    if make_entry then
+      if fresh_hold & make_new & make_target = hold_target then
+        error "a hold and a miss take one entry";
+      endif;
+      if make_fetch then
+        next_entry[make_target].state := ENTRY_FETCH;
+      else
+        next_entry[make_target].state := ENTRY_HELD;
+      endif;
+      next_entry[make_target].evict_wait := make_evict_wait;
+      if make_new then
+        next_entry[make_target].agent := make_agent;
+        next_entry[make_target].pred_valid := make_pred_valid;
+        undefine next_entry[make_target].pred;
+        if make_pred_valid then
+          next_entry[make_target].pred := make_pred;
+          if make_tail then
+            next_entry[make_pred].tail := false;
+          endif;
+        endif;
+        next_entry[make_target].tail := make_tail;
+        next_entry[make_target].on_claim := false;
+      endif;
+    endif;
+
+    finished_valid := done_valid;
+    undefine finished_entry;
+    if done_valid then
+      finished_entry := done_entry;
+    endif;
+    entry := next_entry;
+    candidate_valid := next_candidate_valid;
+    undefine candidate;
+    if next_candidate_valid then
+      candidate := next_candidate;
+    endif;
+
+    -- AR AND R
+    ar_valid := pick_valid;
+    undefine ar_entry;
+    if pick_valid then
+      ar_entry := pick_entry;
+    endif;
+    pick_valid := pick_load;
+    undefine pick_entry;
+    if pick_load then
+      pick_entry := fetch_index;
+    endif;
+
+    if r_beat != 0 then
+      fill_full := true;
+      fill_issued := false;
+      fill_entry := r_beat - 1;
+      fill_data := dram[entry_line(r_beat - 1)];
+    elsif fill_consumed then
+      fill_full := false;
+      fill_issued := false;
+      undefine fill_entry;
+      undefine fill_data;
+    elsif fill_take then
+      fill_issued := true;
+    endif;
+
+    -- EVICTION ENTRY: AW, then W, then B from the environment
+    switch evict_state
+    case EVICT_LOADED:
+      evict_state := EVICT_AW;
+    case EVICT_AW:
+      evict_state := EVICT_W;
+    case EVICT_W:
+      evict_state := EVICT_B;
+    case EVICT_B:
+      if b_beat then
+        dram[evict_line] := evict_data;
+        evict_state := EVICT_RELEASE;
+      endif;
+    case EVICT_RELEASE:
+      evict_state := EVICT_FREE;
+      undefine evict_line;
+      undefine evict_data;
+    endswitch;
+    if ev_push then
+      evict_state := EVICT_LOADED;
+      evict_line := push_line;
+      evict_data := push_data;
+    endif;
+
+    -- RELOCATION ENGINE
+    if lookup_valid & engine != ENGINE_LOOKUP_WAIT then
+      error "lookup result while the engine does not wait for one";
+    endif;
+    if inval_done & engine != ENGINE_INVAL_WAIT then
+      error "invalidate done while the engine does not wait for one";
+    endif;
+    claim_release := false;
+    switch engine
+    case ENGINE_IDLE:
+      if start then
+        active := true;
+        engine := ENGINE_INIT;
+      endif;
+    case ENGINE_INIT:
+      if FIX_R5 then
+        engine := ENGINE_CLAIM;
+      else
+        engine := ENGINE_LOOKUP;
+      endif;
+    case ENGINE_CLAIM:
+      claim_active := true;
+      engine := ENGINE_DRAIN;
+    case ENGINE_DRAIN:
+      if drain_done then
+        engine := ENGINE_LOOKUP;
+      endif;
+    case ENGINE_LOOKUP:
+      if engine_take then
+        engine := ENGINE_LOOKUP_WAIT;
+      endif;
+    case ENGINE_LOOKUP_WAIT:
+      if lookup_valid then
+        engine := ENGINE_COPY;
+      endif;
+    case ENGINE_COPY:
+      if engine_take then
+        engine := ENGINE_INVAL;
+      endif;
+    case ENGINE_INVAL:
+      if engine_take then
+        engine := ENGINE_INVAL_WAIT;
+      endif;
+    case ENGINE_INVAL_WAIT:
+      if inval_done then
+        engine := ENGINE_ADVANCE;
+      endif;
+    case ENGINE_ADVANCE:
+      cursor := 1;
+      claim_active := false;
+      claim_release := true;
+      engine := ENGINE_END;
+    case ENGINE_END:
+      if engine_take then
+        engine := ENGINE_END_WAIT;
+      endif;
+    case ENGINE_END_WAIT:
+      if zone_op_done then
+        active := false;
+        engine := ENGINE_DONE;
       endif;
     endswitch;
-    if cc_stall then
-      clear_op(next_out);
-      next_cc := cc;
-    endif;
 
-    -- CR
-    if !cc_stall then
-      next_cc := cr;
+    -- ZONE OPERATION DRAIN
+    if zone_wait = 2 then
+      sequential := true;
     endif;
-    cr_free := !cc_stall;
-    -- a write in OUT now writes in WB next cycle, so nothing enters CR
-    cr_open := cr_free & !op_writes(out);
-    if cc_stall & cr.kind != NO_OP then
-      next_cr := cr;
+    if zone_wait > 0 then
+      zone_wait := zone_wait - 1;
     endif;
-
-    -- entry to CR: fill, replay at CR, lookup, then ZD
-    if cr_open & fill_register_valid & evict_state = EVICT_FREE then
-      next_cr.kind := FILL_OP;
-      next_cr.fill := fill_register_slot;
-      next_cr.line := fill_line[fill_register_slot];
-      fill_state[fill_register_slot] := FILL_BANK;
-      evict_state := EVICT_RESERVED;
-      fill_register_valid := false;
-      undefine fill_register_slot;
-      cr_open := false;
+    if end_at_zl then
+      zone_wait := 3;
     endif;
-    if cr_open & !FIX_S5 & exists r: RequestId do oldest_ready(r) endexists then
-      for r: RequestId do
-        if oldest_ready(r) & cr_open then
-          if request[r].kind = PRIMARY then
-            fill_state[r] := FILL_NONE;
-          endif;
-          if !FIX_M2 then
-            free_entry(r);
-          endif;
-          request[r].progress := IN_PIPE;
-          next_cr.kind := HOST_OP;
-          next_cr.request := r;
-          cr_open := false;
-        endif;
-      endfor;
-    endif;
-    if cr_open & reloc_phase = RELOC_LOOKUP then
-      next_cr.kind := LOOKUP_OP;
-      next_cr.line := 0;
-      reloc_phase := RELOC_IN_BANK;
-      cr_open := false;
-    endif;
-    if zd.valid then
-      if (cr_open | (request[zd.request].path != CACHE_PATH & cr_free & next_cr.kind = NO_OP)) then
-        next_cr.kind := HOST_OP;
-        next_cr.request := zd.request;
-      else
-        next_zd := zd;
-      endif;
-    endif;
-
-    -- ZR: the oldest ready replay, else the request in IN
-    replay := false;
-    zr_done := false;
-    if FIX_S5 & exists r: RequestId do oldest_ready(r) endexists then
-      for r: RequestId do
-        if oldest_ready(r) then
-          candidate := r;
-        endif;
-      endfor;
-      replay := true;
-    elsif in_slot.valid then
-      candidate := in_slot.request;
-    endif;
-
-    if replay | in_slot.valid then
-      line := request[candidate].line;
-      if replay then
-        must_hold := pending_update(line);
-      else
-        must_hold := entry_on_line(line) | pending_update(line);
-      endif;
-
-      if must_hold then
-        if FIX_M1 & cache_request_before_cc(line, next_zd, next_cr, next_cc) then
-          -- stall
-        elsif replay then
-          if request[candidate].kind = PRIMARY then
-            fill_state[candidate] := FILL_NONE;
-          endif;
-          if !FIX_M2 then
-            free_entry(candidate);
-          endif;
-          wait_in_table(candidate, HELD);
-          zr_done := true;
-        elsif (FIX_S6 & free_entries() > reserved_entries(next_zd, next_cr, next_cc) + kept_entries())
-              | (!FIX_S6 & free_entries() > 0) then
-          wait_in_table(candidate, HELD);
-          if !FIX_S5 then
-            -- without a replay through ZR the path is the one that the descriptor gives now
-            request[candidate].path := choose_path(candidate);
-          endif;
-          zr_done := true;
-        endif;
-      elsif !next_zd.valid then
-        -- a replay keeps its entry, or gives it up as it passes
-        if (replay & FIX_M2)
-           | !FIX_R4
-           | (replay & free_entries() + 1 > reserved_entries(next_zd, next_cr, next_cc) + kept_entries())
-           | free_entries() > reserved_entries(next_zd, next_cr, next_cc) + kept_entries() then
-          if replay then
-            if request[candidate].kind = PRIMARY then
-              fill_state[candidate] := FILL_NONE;
-            endif;
-            if !FIX_M2 then
-              free_entry(candidate);
-            endif;
-          endif;
-          request[candidate].progress := IN_PIPE;
-          request[candidate].path := choose_path(candidate);
-          next_zd.valid := true;
-          next_zd.request := candidate;
-          zr_done := true;
-        endif;
-      endif;
-
-      if zr_done & !replay then
-        clear_slot(in_slot);
-      endif;
+    if side_go & side.kind = END_OP then
+      zone_busy := true;
+    elsif zone_op_done then
+      zone_busy := false;
     endif;
 
     -- IN
-    if host != 0 then
-      request[arrivals].progress := AT_IN;
+    -- A request that finds the ZR register busy stays with the host, as it
+    -- would in the skid buffer.
+    if host != 0 & (!fresh_valid | fresh_go | fresh_hold) then
+      request[arrivals].progress := ACTIVE;
       if host <= LINES then
         request[arrivals].op := READ;
         request[arrivals].line := host - 1;
@@ -928,55 +1451,30 @@ ruleset host: HostInput; r_beat: 0..REQUESTS+1; b_beat: boolean; victim: Way; st
         request[arrivals].line := host - 1 - LINES;
         request[arrivals].success := false;
       endif;
-      in_slot.valid := true;
-      in_slot.request := arrivals;
+      fresh_valid := true;
+      fresh_request := arrivals;
       arrivals := arrivals + 1;
+    elsif fresh_go | fresh_hold then
+      fresh_valid := false;
+      undefine fresh_request;
     endif;
 
-    -- AXI R and B
-    if r_beat != 0 then
-      fill_state[r_beat - 1] := FILL_REGISTER;
-      fill_data[r_beat - 1] := dram[fill_line[r_beat - 1]];
-      fill_register_valid := true;
-      fill_register_slot := r_beat - 1;
-    endif;
-    if b_beat then
-      dram[evict_line] := evict_data;
-      evict_state := EVICT_FREE;
-      undefine evict_line;
-      undefine evict_data;
-    endif;
-
-    -- relocation engine
-    if start then
-      if FIX_R5 then
-        claimed := true;
-        reloc_phase := RELOC_DRAIN;
+    -- bank write and stage registers
+    if wb.valid then
+      if wb.data_write then
+        bank[wb.way] := wb.word;
       else
-        reloc_phase := RELOC_LOOKUP;
+        clear_way(bank[wb.way]);
       endif;
-    elsif reloc_phase = RELOC_DRAIN & drained() then
-      reloc_phase := RELOC_LOOKUP;
     endif;
-
-    -- bank write and register update
-    if op_writes(wb) then
-      write_bank(wb);
-    endif;
-    cr := next_cr;
-    cc := next_cc;
-    out := next_out;
-    wb := next_wb;
+    side := next_side;
     zd := next_zd;
+    s3 := next_s3;
+    cc := next_cc;
+    zl := next_zl;
+    wb := next_wb;
   end;
 endruleset;
-
-rule "idle after the traffic"
-  quiescent()
-==>
-begin
-  idle_toggle := !idle_toggle;
-end;
 
 -- PROPERTIES
 
@@ -985,18 +1483,44 @@ invariant "a line is valid in at most one way"
     (w != v & bank[w].valid & bank[v].valid) -> bank[w].line != bank[v].line
   endforall endforall;
 
-invariant "one fill per line"
-  forall m: MissId do forall n: MissId do
-    (m != n & fill_state[m] != FILL_NONE & fill_state[m] != FILL_WRITTEN
-     & fill_state[n] != FILL_NONE & fill_state[n] != FILL_WRITTEN)
-      -> fill_line[m] != fill_line[n]
+invariant "one line read per line"
+  forall e: EntryId do forall f: EntryId do
+    (e != f & (entry[e].state = ENTRY_FETCH | entry[e].state = ENTRY_READ)
+     & (entry[f].state = ENTRY_FETCH | entry[f].state = ENTRY_READ))
+      -> entry_line(e) != entry_line(f)
   endforall endforall;
 
 invariant "a clean cached line equals DRAM"
   forall w: Way do
     (bank[w].valid & !bank[w].dirty)
-      -> (dram[bank[w].line] = bank[w].data & !eviction_pending(bank[w].line))
+      -> (dram[bank[w].line] = bank[w].data
+          & !(evict_state != EVICT_FREE & evict_line = bank[w].line))
   endforall;
+
+invariant "a line has at most one tail entry"
+  forall e: EntryId do forall f: EntryId do
+    (e != f & entry_valid(e) & entry_valid(f) & entry[e].tail & entry[f].tail)
+      -> entry_line(e) != entry_line(f)
+  endforall endforall;
+
+invariant "a predecessor is a valid entry of the same line"
+  forall e: EntryId do
+    (entry_valid(e) & entry[e].pred_valid)
+      -> (entry_valid(entry[e].pred) & entry_line(entry[e].pred) = entry_line(e))
+  endforall;
+
+invariant "at most one entry of a line is ready"
+  forall e: EntryId do forall f: EntryId do
+    (e != f & ready(e) & ready(f)) -> entry_line(e) != entry_line(f)
+  endforall endforall;
+
+-- The derivation of the reservation: one entry stays free beyond the
+-- requests past ZR, except while the relocation lookup holds or needs it.
+invariant "the reservation keeps an entry"
+  (FIX_R4 & FIX_S6)
+    -> (free_count() >= need_count() + 1
+        | engine = ENGINE_LOOKUP_WAIT
+        | (exists e: EntryId do entry_valid(e) & entry[e].agent = REQUESTS endexists));
 
 invariant "after the traffic every line maps the last write"
   quiescent() -> forall l: Line do mapped_data(l) = latest_before(l, REQUESTS) endforall;
