@@ -10,9 +10,13 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # DRIVERS AND LOADS
-# The clock ports get no driving cell, so that the block's timing views leave the chip's clock
-# driver to the chip's own tree.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# The timing views are written with clock_port_driver set to 0, which leaves the clock ports without a
+# driving cell, so that the views' clock arcs leave the chip's clock driver to the chip.
+if {[info exists clock_port_driver] && !$clock_port_driver} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # PORT BUDGETS

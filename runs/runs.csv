@@ -35,3 +35,10 @@ route_routing_hold_10,32938,final,layout,+0.176,0,+0.0042,0,0,7680.4,131.98 x 19
 route_routing_hold_10,32938,final,sign-off,+0.185,0,+0.0035,0,0,7680.4,131.98 x 198.18,routed_layout.rst
 signoff_first,33063,final,sign-off,+0.169,0,+0.0016,0,0,7724.1,131.98 x 198.18,full_signoff.rst
 signoff_mesh_10u8,33063,final,sign-off,+0.169,0,+0.0017,0,0,7724.1,131.98 x 198.18,full_signoff.rst
+branches_lead4,33073,global route,layout,+0.105,0,+0.0100,0 (392 edges in reserve),,7220.4,131.98 x 198.18,clock_branches.rst
+branches_lead2,33073,global route,layout,+0.127,0,+0.0100,0 (367 edges in reserve),,7247.5,131.98 x 198.18,clock_branches.rst
+branches_lead3,33073,global route,layout,+0.123,0,+0.0100,0 (344 edges in reserve),,7218.5,131.98 x 198.18,clock_branches.rst
+branches_lead3_margin15,33073,final,layout,+0.159,0,+0.0094,0,0,7441.0,131.98 x 198.18,clock_branches.rst
+branches_lead3,33073,final,sign-off,+0.166,0,+0.0045,0,0,7218.5,131.98 x 198.18,clock_branches.rst
+branches_port_margin,33073,final,sign-off,+0.166,0,+0.0075,0,0,7224.6,131.98 x 198.18,clock_branches.rst
+branches_clock_driver,33073,final,sign-off,+0.120,0,+0.0084,0,0,7336.1,131.98 x 198.18,clock_branches.rst
