@@ -17,6 +17,9 @@ include tools/long_runs.mk
 include flow/flow.mk
 include scripts/checks.mk
 include model/model.mk
+include eco/eco.mk
+include tools/eco_equivalence.mk
+include flow/views.mk
 
 # FUNCTION CHECKS ON THE SOURCES
 function:
@@ -32,13 +35,23 @@ checks: $(BUILD)/$(TOP)/placed.def
 
 ci: function place equivalence early checks
 
-# FULL SIGN-OFF AND OWN CHECKS ON THE ROUTED LAYOUT
-signoff:
+# FULL SIGN-OFF AND OWN CHECKS OF BOTH REVISIONS
+# Both revisions are built to GDS first, and the two sign-off runs then share the machine. A release
+# run passes SIGNOFF_FLAGS="--release" and records the figures with --record.
+SIGNOFF_FLAGS ?=
+
+signoff: gds eco
+	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run $(SIGNOFF) -j 8 || status=1; \
+	signoff run $(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/run_800.log 2>&1 & first=$$!; \
+	signoff run signoff/$(TOP)_832.toml -j 8 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/run_832.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	cat $(BUILD)/signoff/run_800.log $(BUILD)/signoff/run_832.log; \
 	$(MAKE) check-floorplan check-scan check-reset check-vt CHECK_LAYOUT=final || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	$(MAKE) long-runs || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/$(TOP) $(BUILD)/signoff $(BUILD)/model
+	rm -rf $(BUILD)/$(TOP) $(BUILD)/$(TOP)_832 $(BUILD)/views $(BUILD)/signoff $(BUILD)/model

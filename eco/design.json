@@ -1,0 +1,100 @@
+{
+  "top": "euonymus_ftl",
+  "files": [
+    "rtl/ftl_pkg.sv",
+    "rtl/ftl_sync.sv",
+    "rtl/ftl_reset_sync.sv",
+    "rtl/ftl_clock_gate.sv",
+    "rtl/ftl_sram_256x128.sv",
+    "rtl/ftl_sram_256x32.sv",
+    "rtl/ftl_sram_2048x39.sv",
+    "rtl/ftl_csr.sv",
+    "rtl/ftl_csr_cdc.sv",
+    "rtl/ftl_ingress.sv",
+    "rtl/ftl_zone_desc.sv",
+    "rtl/ftl_dispatch.sv",
+    "rtl/ftl_hazard.sv",
+    "rtl/ftl_miss_table.sv",
+    "rtl/ftl_map_cache.sv",
+    "rtl/ftl_zone_map.sv",
+    "rtl/ftl_alloc.sv",
+    "rtl/ftl_reloc.sv",
+    "rtl/ftl_axi.sv",
+    "rtl/ftl_egress.sv",
+    "rtl/euonymus_ftl.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.2019,
+      "target_ns": 1.2019
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "euonymus_ftl_tb",
+    "files": [
+      "tb/ftl_ref_model.sv",
+      "tb/ftl_bench_pkg.sv",
+      "tb/ftl_axi_dram.sv",
+      "tb/ftl_be_sink.sv",
+      "tb/ftl_csr_master.sv",
+      "tb/ftl_fe_driver.sv",
+      "tb/euonymus_ftl_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=cache +seed=2",
+      "+test=miss_table +seed=3",
+      "+test=reloc +seed=4",
+      "+test=zone +seed=5",
+      "+test=reset +resets=core +seed=6",
+      "+test=reset +resets=reg +seed=7",
+      "+test=reset +resets=both +seed=8",
+      "+test=flush +seed=9",
+      "+test=faults +seed=10 +stray_rid=24 +desc_upset_word=1500 +desc_upset_bit=23 +desc_upset_write=2"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/ftl_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram7_2048x39"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func_832.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

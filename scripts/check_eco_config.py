@@ -1,0 +1,40 @@
+import json
+import sys
+import tomllib
+
+base_toml, eco_toml, base_json, eco_json = sys.argv[1:5]
+
+
+# SIGN-OFF CONFIGURATIONS
+# The 832 MHz configuration differs from the 800 MHz one only in its design description, results
+# folders, frozen start, functional constraints and the drop goal that the plan sets for 800 MHz.
+def configuration(path):
+    with open(path, "rb") as file:
+        config = tomllib.load(file)
+    for key in ("design", "vars", "files", "frozen"):
+        config.pop(key, None)
+    config["mode"] = [mode | {"sdc": None} if mode["name"] == "func" else mode for mode in config.get("mode", [])]
+    config["goal"] = [goal for goal in config.get("goal", []) if goal.get("figure") != "ir_drop_pct"]
+    return config
+
+
+# DESIGN DESCRIPTIONS
+# The core clock and the functional constraints are the revision's own.
+def design(path):
+    with open(path) as file:
+        description = json.load(file)
+    description["clocks"][0] |= {"period_ns": None, "target_ns": None}
+    description["flow"]["sdc"] = None
+    return description
+
+
+failed = False
+for (base, eco), read in (((base_toml, eco_toml), configuration), ((base_json, eco_json), design)):
+    one, other = read(base), read(eco)
+    keys = sorted(key for key in one.keys() | other.keys() if one.get(key) != other.get(key))
+    if keys:
+        print(f"FAIL {eco} differs from {base} in: {', '.join(keys)}")
+        failed = True
+if failed:
+    sys.exit(1)
+print("PASS the 832 MHz configuration follows the 800 MHz one")
