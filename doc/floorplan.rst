@@ -237,11 +237,18 @@ Scan chains
 -----------
 
 Every flop of the netlist becomes its scan twin after the floorplan, under the
-same name. After the first global placement the flops of each clock are cut
-into vertical strips by location, one strip a chain, west to east. A chain
-climbs the west half of its strip and comes down the east half, so both of its
-ends lie near the scan ports on the south edge. Chains 0 to 14 hold the
-``clk`` flops and chain 15 the ``reg_clk`` flops, so no chain mixes the
+same name. After the first global placement the flops of each clock are
+grouped by their clock branch, the net on their clock pins, which is a clock
+gate's output or the root. A scan input fed from a flop of another branch
+sees the skew between the two branches and needs hold padding, so a chain
+takes one branch's flops in a row. A branch of more than 24 flops, about one
+leaf of the tree, is cut into pieces by location. The pieces are cut into
+vertical strips by their centres, one strip a chain, west to east, and a
+strip closes at its share of the flops. A chain climbs through the pieces in
+the west half of its strip and comes down through the east half, so both of
+its ends lie near the scan ports on the south edge. Of the 10,305 links
+between scan flops, 1,082 cross a branch. Chains 0 to 14 hold the ``clk``
+flops and chain 15 the ``reg_clk`` flops, so no chain mixes the
 clocks, and the constraints time each scan port on the clock of its chain. A
 chain that would end on a flop fed from the other clock or from a reset port
 (the first stage of a synchronizer) ends on the flop before it instead. Each
@@ -255,12 +262,9 @@ as a bus bit and would leave such a net without its wire.
    * - chains
      - clock
      - flops each
-   * - 0 to 13
+   * - 0 to 14
      - ``clk``
-     - 683
-   * - 14
-     - ``clk``
-     - 670
+     - 682 or 683
    * - 15
      - ``reg_clk``
      - 89
@@ -277,29 +281,35 @@ the free branches. The scan enable is buffered for its load and not timed,
 because both sign-off modes hold it constant.
 
 The SRAMs take no part in building the tree. Left in it, they would get a
-tree of their own that clocks them well ahead of the registers, and every
-SRAM input would then need hold buffers. Their clock pins are taken off the
-clock before the tree is built. Afterwards each SRAM gets a BUFx12f of its
-own, placed beside the leaf buffer nearest to its clock pin and fed from the
-same net, so it sees the clock through as many stages as the registers
-around it. Its wire to the pin is 2 to 22 um long. The latest SRAM clock
-arrives 312 ps after the port, against 268 to 296 ps at the registers.
+tree of their own that clocks them well ahead of the registers. Their clock
+pins are taken off the clock before the tree is built. Afterwards each SRAM
+gets a BUFx12f of its own beside its clock pin, fed from the branch that
+serves the registers around it but three stages nearer the root than their
+leaf. The SRAM then takes its clock about 80 ps before those registers, which
+covers the 50 ps of hold that its inputs ask, and its read data leave
+earlier. The paths into the descriptor banks' address give up the same time,
+and are the tightest SRAM paths with about +180 ps at SS. The trade is
+recorded with the leads of two and four stages in ``runs/clock_branches.rst``.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - sinks
-     - latency at SS (ps)
-     - skew of the tree (ps)
-   * - ``clk``
+     - latency at SS, late derate (ps)
+     - spread (ps)
+   * - ``clk``, registers
      - 10,232
-     - 268 to 296
-     - 28
+     - 296 to 337
+     - 41
+   * - ``clk``, SRAMs
+     - 10
+     - 218 to 234
+     -
    * - ``reg_clk``
      - 89
-     - 204 to 218
-     - 14
+     - 109 to 126
+     - 17
 
 After the tree the constraints are read again, so that the port budgets count
 from the mean arrival at the registers. Setup is then repaired to 50 ps of
@@ -309,10 +319,11 @@ MHz revision. Hold is repaired at SS and FF together, to 5 ps beyond the 10 ps
 of hold uncertainty after the tree and to 10 ps on the global routes, because
 detailed routing has taken up to 5 ps of hold slack from them. The hold repair
 may use the kit's delay cells (HB1 to HB4), which the platform bars together
-with its weakest drives. It adds about 9,700 cells, a fifth of the routed
-design. The endpoints that need them are mostly scan inputs of flops whose
-neighbour on the chain hangs under another clock gate, and the SRAM inputs,
-which ask 50 ps of hold.
+with its weakest drives. It adds about 2,350 cells, mostly at the scan inputs
+where a chain moves between branches and at the input ports. The layout
+loads both corners at once, and its port budgets can then count from another
+reference register than sign-off's, which loads one corner, so the input
+ports are repaired 6 ps beyond their budget for hold.
 
 Routing
 -------

@@ -47,7 +47,8 @@ Clocks, modes and resets
 ``clk`` is the map DRAM's DFI clock, so fills cross no clock domain.
 ``reg_clk`` is asynchronous to it. The two modes are ``func`` and ``shift``.
 In ``shift`` both clock ports are driven at the shift period and ``scan_en``
-is 1. Full scan uses 16 chains, stitched by location after global placement.
+is 1. Full scan uses 16 chains, stitched by clock branch and location after
+global placement.
 A chain never mixes the two clocks and never ends on the first stage of a
 synchronizer.
 
@@ -886,9 +887,10 @@ stay on a vertical edge.
   drives the write port of all four.
 - The zone banks stand near the west edge beside the dispatcher, with their
   pin edges facing east.
-- About 824 macro inputs need hold buffers at the fast corner (two to five
-  each, since the macros ask 50 ps of hold). Each pin channel is sized for
-  them.
+- The macros ask 50 ps of hold at each of their 824 inputs. Their clocks
+  are taken from the tree ahead of the registers around them, so the inputs
+  meet it without hold buffers. Each pin channel was sized for two to five
+  buffers a pin, and now keeps that room for escapes.
 - Edges without pins abut the core edge or another macro at the halo.
 
 Pins

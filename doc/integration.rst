@@ -1,0 +1,396 @@
+Euonymus-FTL integration notes
+==============================
+
+Euonymus-FTL is handed to the chip as one hardened block, ``euonymus_ftl``,
+in ASAP7. It comes in two revisions with one footprint. The 800 MHz revision
+is the layout of the flow, and the 832 MHz revision is that layout after the
+timing ECO rounds. The ECO resizes cells, swaps their threshold voltage and
+adds buffers, and leaves the ports, pins, outline, power grid and clock tree
+as they are. A chip floorplan and hookup made for one revision therefore
+serve the other, and only the timing views and the cells inside differ.
+
+What is seen at the ports and registers is given in *Euonymus-FTL
+interface*. This note gives what the chip team needs to place, clock, reset,
+supply and test the block. Figures that a later layout or ECO run changes
+stand in `Measured figures`_ at the end, each with the run that gives it.
+
+Block and revisions
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``clk`` period
+     - functional constraints
+     - routed database
+     - views
+   * - 800 MHz, current stepping
+     - 1.25 ns
+     - ``constraints/func.sdc``
+     - ``build/euonymus_ftl/11_final.odb``
+     - ``build/views/800/``
+   * - 832 MHz, next stepping
+     - 1.2019 ns (1201.9 ps in the constraints)
+     - ``constraints/func.sdc`` with ``core_period`` set to 1201.9 before it
+       is read
+     - ``build/euonymus_ftl_832/final.odb``
+     - ``build/views/832/``
+
+- The die is 134.136 x 200.340 um. The views are drawn for placement in R0,
+  with the front end to the west, the back end to the east, the map DRAM to
+  the north and the register port, clocks, resets and scan to the south.
+- The block holds ten SRAM macros. The kit has no layout for them, so they
+  are empty cells in the block's GDS, and the chip's DRC and LVS see them as
+  the block's own sign-off does, as abstracts.
+- Signals use M1 to M7 and the supply mesh M8 and M9, which is the top
+  metal. The abstract blocks every layer over the whole die, so no chip
+  wire crosses the block.
+- The cell in the LEF and both Liberty files is ``euonymus_ftl``, with the
+  ports of the interface note. The library names carry the revision and
+  corner (``euonymus_ftl_800_ss``, ``euonymus_ftl_832_ff``), so that a
+  chip flow tells the revisions apart.
+- A chip simulation of the RTL or of the netlist must take the SRAM models
+  in ``tb/models/``. The kit's models OR each write into the old word and
+  never clear a bit.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - functional period
+     - shift period
+     - source at the chip
+   * - ``clk``
+     - 1.25 ns or 1.2019 ns
+     - 10 ns
+     - the map DRAM's DFI clock, which also clocks the DRAM controller's
+       AXI port, so that fills cross no clock domain
+   * - ``reg_clk``
+     - 5 ns
+     - 10 ns
+     - the register bus clock, asynchronous to ``clk``
+
+- The sign-off constraints drive the clock ports from a BUFx2 like every
+  other input. The timing models are written with no driving cell on the
+  clock ports (``clock_port_driver`` 0), so they leave the clock driver to
+  the chip's own tree. The models give each clock pin's load.
+- The port budgets count from the mean clock arrival at the block's
+  registers, not from the clock port. The chip's tree must treat each clock
+  port as a sink with the insertion delay of the models' clock tree paths,
+  so that the block's registers line up with their neighbours'.
+- Both clocks must run while either reset is asserted.
+- In shift mode the tester drives both clock ports at 100 MHz.
+
+Resets
+------
+
+``rst_n`` resets the core and the AXI interface, and ``reg_rst_n`` the
+register domain. Both are asynchronous and active low, and each is brought
+into both clock domains by two-flop synchronizers inside the block, so the
+chip may assert and release them at any time.
+
+- Each assertion must last at least 8 ``reg_clk`` cycles with both clocks
+  running, which is 40 ns in functional mode (32 ``clk`` cycles at
+  800 MHz) and 80 ns at the shift period.
+- Either reset may be asserted alone. ``rst_n`` also resets the DRAM
+  controller's AXI side, so the chip drives both from one reset. The front
+  end and the back end hold their valids low while ``rst_n`` is asserted.
+- The constraints bound the wire from each reset port to the first stages
+  of its synchronizers to 1.25 ns and time no hold on it. The chip has no
+  timing to meet on these ports beyond a clean edge.
+- While ``scan_en`` is 1 a reset has no effect.
+- After a core reset ``fe_req_ready`` stays low until the tag banks are
+  swept (256 ``clk`` cycles) and firmware sets ENABLE, as the interface
+  note describes.
+
+Port budgets
+------------
+
+The constraints of both revisions hold the block to these budgets. They stay
+fixed in ps in every mode, and the minimum external delay is 0 ps. Every port
+on ``fe_*``, ``be_*`` and ``axi_*`` is driven from or captured in a
+flip-flop at the block edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - external delay
+     - left inside at 800 MHz
+     - left inside at 832 MHz
+   * - ``fe_*``
+     - west
+     - 500 ps of ``clk``
+     - 720 ps
+     - 672 ps
+   * - ``be_*``
+     - east
+     - 560 ps of ``clk``
+     - 660 ps
+     - 612 ps
+   * - ``axi_*``
+     - north
+     - 650 ps of ``clk``
+     - 570 ps
+     - 522 ps
+   * - ``csr_*``
+     - south
+     - 2 ns of ``reg_clk``
+     - 2,970 ps
+     - 2,970 ps
+   * - ``scan_in``, ``scan_out``, functional mode
+     - south
+     - 300 ps of the chain's clock
+     - the chains carry no data
+     - the chains carry no data
+   * - ``scan_in``, ``scan_out``, shift mode
+     - south
+     - 4 ns of the 10 ns shift clock
+     - 5,970 ps
+     - 5,970 ps
+
+The budgets assume the following at the chip:
+
+- Every input is driven by a ``BUFx2_ASAP7_75t_L``, and every output sees
+  4 fF, which stands for the neighbour's flip-flop and a short route. The
+  timing models leave the clock ports' driver out, as above.
+- The external delay holds the neighbour's clock-to-output, its logic and
+  the chip route. A stronger driver or a lighter load only helps, and a
+  long route must fit in the external delay.
+- ``scan_en`` is held constant in each mode and has no budget.
+
+The timing models describe the real port arcs, so the chip checks its paths
+with them and not with the budgets.
+
+Pins
+----
+
+Every signal pin stands on the die edge, at least 4 um from a corner. Within
+an interface the pins are 0.096 um (two tracks) apart. Each interface is kept together
+and in bit order. The pins of the east and west edges are on M4 and those
+of the north and south edges on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports, in order along the edge
+     - span (um)
+   * - north, west to east
+     - M5
+     - ``axi_aw*``, ``axi_ar*``, ``axi_b*``, ``axi_r*``, ``axi_w*``
+     - x 64.33 to 130.09
+   * - west, south to north
+     - M4
+     - ``fe_req_valid``, ``fe_req_ready``, ``fe_req_data[0]`` to ``[127]``
+     - y 158.32 to 170.70
+   * - east, south to north
+     - M4
+     - ``be_valid``, ``be_ready``, ``be_data[0]`` to ``[127]``
+     - y 148.52 to 160.91
+   * - south, west to east
+     - M5
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - x 63.28 to 66.35
+   * - south
+     - M5
+     - ``csr_req``, ``csr_ack``, ``csr_write``, ``csr_addr``,
+       ``csr_wdata``, ``csr_rdata``
+     - x 92.94 to 100.81
+   * - south
+     - M5
+     - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
+     - x 122.51 to 122.80
+
+``doc/pin_order.txt`` gives every port with its edge, layer and centre in
+the die. It is generated from the routed DEF (``make pin-order``) and is the
+same for both revisions. ``make views`` traces the order again from each
+revision's DEF and fails when either differs from it.
+
+Supply
+------
+
+The block's supply pins are its M9 straps, 1.6 um wide, which run north to
+south from y = 1.07 to 199.27 um. There is one VDD and one VSS strap every
+10.8 um, VDD centred at x = 11.88 + 10.8k um and VSS at x = 6.48 + 10.8k um
+(k = 0 to 11). M9 is the top metal, so the supply reaches the block through
+bumps whose pads land on these straps.
+
+The static drop was analysed with the bumps below. Each rail's bumps stand
+50 um apart along the straps, and the VSS rows lie halfway between the VDD
+rows. Each bump has a 16 um pad on one strap of its net and feeds it at
+three points, 8 um apart along the strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - strap centres x (um)
+     - bump centres y (um)
+     - bumps
+   * - VDD
+     - 22.68, 65.88, 109.08
+     - 20, 70, 120, 170
+     - 12
+   * - VSS
+     - 28.08, 71.28, 114.48
+     - 45, 95, 145
+     - 9
+
+- The drop figure comes from the sign-off tool's static analysis at TT
+  (0.7 V), with every bump point above held at the supply and the power of
+  the testbench's sustained workload. The SRAMs' share of that power comes
+  from their typical views and is an estimate.
+- The limit is 2% per rail. The 800 MHz revision is held to 1.9%, because
+  the 832 MHz revision adds about 4% of logic power on the same grid.
+- The block's drop adds to the chip's own, from the supply to the bumps. The
+  chip must keep its share small enough that the sum stays within its
+  limit.
+- A chip bump map must place at least these bumps, on these straps. Fewer
+  bumps, or pads that miss the straps, make the figure invalid, and a
+  denser map lowers it.
+
+Scan
+----
+
+The block has full scan in 16 chains, stitched after global placement. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+- Chains 0 to 14 hold the ``clk`` flip-flops and chain 15 the ``reg_clk``
+  flip-flops. No chain mixes the clocks, and none ends on a synchronizer's
+  first stage.
+- Each chain's length, and whether it gives out the complement of what was
+  shifted in, is traced from each revision's DEF and listed in the views'
+  ``README.txt``. The scan flip-flops have only an inverted output, so a
+  chain inverts when it holds an odd number of inversions.
+- To shift, the chip holds ``scan_en`` at 1 and drives both clock ports at
+  100 MHz, with 4 ns of the period on each side for the tester. ``scan_en``
+  is also the test enable of every clock gate, so every gated register
+  shifts.
+- ``scan_en`` is not timed, because each mode holds it constant. It must be
+  settled before the first shift edge and held until the last.
+- In functional mode ``scan_en`` is 0 and the scan ports carry no data. A
+  chip without scan ties ``scan_en`` and ``scan_in`` low.
+
+Views
+-----
+
+``make views`` writes the views of both revisions into ``build/views/800/``
+and ``build/views/832/`` from their routed databases. None of them is
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - corner and mode
+     - use
+   * - ``euonymus_ftl.gds``
+     -
+     - layout, with the SRAMs as empty cells
+   * - ``euonymus_ftl.lef``
+     -
+     - abstract for the chip floorplan and router
+   * - ``euonymus_ftl.v``
+     -
+     - netlist without taps and fillers, for flat timing and simulation
+   * - ``euonymus_ftl_ss.lib``
+     - SS 0.63 V 100 C, functional
+     - setup at the chip
+   * - ``euonymus_ftl_ff.lib``
+     - FF, functional
+     - hold at the chip
+   * - ``euonymus_ftl_ss.spef``
+     - SS
+     - flat setup timing
+   * - ``euonymus_ftl_tt.spef``
+     - TT
+     - power and static drop
+   * - ``euonymus_ftl_ff.spef``
+     - FF
+     - flat hold timing
+   * - ``euonymus_ftl_func.sdc``, ``euonymus_ftl_shift.sdc``
+     - each mode
+     - the block's constraints as sign-off applies them
+   * - ``pin_order.txt``
+     -
+     - the pin order, equal to ``doc/pin_order.txt``
+   * - ``README.txt``
+     -
+     - the figures that rest on estimates, and the scan chains
+
+- Each timing model is written in a session with only its corner loaded,
+  from the functional constraints at the revision's period. With several
+  corners loaded the fast model would take the slow clock-to-output and hide
+  hold misses at the chip.
+- The models hold the port arcs, the clock tree paths and the block's
+  minimum period. Paths inside the block are signed off with the block and
+  are not in them.
+- Shift mode has no timing model. It is timed flat from the netlist, the
+  SPEF and the shift SDC.
+- For flat timing at the chip, the netlist is linked under the block's
+  instance and each corner's SPEF is read with that instance as its path.
+- The kit has one set of extraction rules, so the three SPEF files differ
+  only in rounding.
+- The SDC files name one register of the block, whose clock arrival is
+  nearest the mean at SS, as the reference of the port budgets.
+
+Estimates
+---------
+
+The SRAMs have a typical timing view only, which every corner reads with a
+10% derate. These figures rest on it and are estimates:
+
+- Every slack inside the block on a path into or out of an SRAM.
+- In a timing model, the minimum period of ``clk`` where an SRAM path sets
+  it, and a clock tree path whose earliest or latest sink is an SRAM clock
+  pin. Each run decides which applies, and ``README.txt`` lists them for
+  each revision and corner. No port arc passes through an SRAM, which each
+  run checks, so the port arcs rest on the standard cells alone.
+- In the SPEF, the nets on SRAM pins. The SRAMs are abstracts with no metal
+  inside, so these nets end on the pin shapes, and wires over an SRAM see
+  nothing of it below M5.
+- The static drop, through the SRAMs' power.
+
+Measured figures
+----------------
+
+The sign-off figures come from ``make signoff`` on a clean checkout of
+commit ``fe1e3e2`` (``runs/release.rst``), the model figures from ``make
+views`` on the same layouts. The model figures are at zero input slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 800 MHz
+     - 832 MHz
+   * - setup slack at SS, functional mode
+     - +0.120 ns
+     - +0.072 ns
+   * - hold slack at FF and at SS
+     - +8.4 ps and +19.1 ps
+     - +8.4 ps and +19.1 ps
+   * - static drop, worse rail, and the power it was analysed with
+     - 1.18% at 49.5 mW
+     - 1.21% at 50.7 mW
+   * - ``clk`` clock tree path in the models, SS
+     - 186.2 ps (an SRAM clock pin, estimate) to 308.6 ps
+     - the same
+   * - ``clk`` clock tree path in the models, FF
+     - 119.1 ps (an SRAM clock pin, estimate) to 193.6 ps
+     - the same
+   * - ``reg_clk`` clock tree path in the models, SS and FF
+     - 73.5 to 93.7 ps, and 46.6 to 55.8 ps
+     - the same
+   * - flip-flops in chains 0 to 14, and in chain 15
+     - 682 (683 in chains 7 and 14), and 89
+     - the same
+
+The 832 MHz round changed no instance, so both revisions share one layout
+and every figure but the period, the setup slack, the power and the drop.
