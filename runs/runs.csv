@@ -42,3 +42,7 @@ branches_lead3_margin15,33073,final,layout,+0.159,0,+0.0094,0,0,7441.0,131.98 x 
 branches_lead3,33073,final,sign-off,+0.166,0,+0.0045,0,0,7218.5,131.98 x 198.18,clock_branches.rst
 branches_port_margin,33073,final,sign-off,+0.166,0,+0.0075,0,0,7224.6,131.98 x 198.18,clock_branches.rst
 branches_clock_driver,33073,final,sign-off,+0.120,0,+0.0084,0,0,7336.1,131.98 x 198.18,clock_branches.rst
+eco832_unchanged,33063,final,sign-off,+0.072,0,+0.0084,0,0,7336.1,131.98 x 198.18,eco_832.rst
+eco832_round1,33063,final,layout,+0.052,0,+0.0089,0,0,7336.1,131.98 x 198.18,eco_832.rst
+release_800,33063,final,sign-off,+0.120,0,+0.0084,0,0,7336.1,131.98 x 198.18,release.rst
+release_832,33063,final,sign-off,+0.072,0,+0.0084,0,0,7336.1,131.98 x 198.18,release.rst
