@@ -147,8 +147,14 @@ columns required, arrival and slack in ps). Setup at SS, each group's worst:
 
 ::
 
-    register to register
-    u_axi.axi_awaddr[39]$_DFF_P_/D                        1445.3 1272.7  172.6
+    register to register, core clock
+    u_axi.axi_araddr[39]$_DFFE_PP_/D                      1466.6 1337.5  129.1
+    u_egress.credits[2]$_SDFF_PP1_/D                      1469.9 1338.9  131.0
+    u_axi.axi_araddr[38]$_DFFE_PP_/D                      1468.0 1336.1  131.9
+    u_axi.axi_awaddr[29]$_DFF_P_/D                        1471.7 1339.2  132.5
+    u_axi.axi_araddr[37]$_DFFE_PP_/D                      1473.1 1335.3  137.8
+    register to register, register clock
+    u_csr_cdc.csr_ack$_DFFE_PP_/D                         5053.7  347.0 4706.7
     out of an SRAM
     u_miss_table.free_count[3]$_SDFFE_PP1P_/D             1473.5 1211.4  262.1
     u_miss_table.free_count[4]$_SDFFE_PP1P_/D             1473.1 1209.8  263.2
@@ -189,7 +195,6 @@ scan input of ``u_map_cache.plru[176][0]``.
 Unchecked
 ---------
 
-The register-to-register group above lists only the core clock's worst
-path. The path excerpts come from the layout's own extraction, which has no
+The path excerpts come from the layout's own extraction, which has no
 via resistance; sign-off extracts its own. The leads were compared at
 global route only, not after routing.
