@@ -43,11 +43,12 @@ foreach net [$block getNets] {
 }
 
 # REPAIR AT 832 MHZ
-# Setup keeps 10 ps in hand for the difference to sign-off's timer, and hold 5 ps at either corner,
-# as the 800 MHz closure asks of its own database. Hold repair otherwise also pads the ends that
-# already meet that margin, which took 1,779 buffers on the 800 MHz database.
+# Both revisions keep 0.10 ns of setup at SS for the top's wires and clock. This timer reads about
+# 20 ps less than sign-off's on the routed layout, so setup is repaired to 100 ps. Hold keeps 5 ps at
+# either corner and is repaired only where it misses, because padding every thin end took 1,779
+# buffers on the 800 MHz database.
 global_route -start_incremental
-repair_timing -setup -setup_margin 10 -sequence {size vt_swap buffer} -skip_pin_swap -skip_gate_cloning \
+repair_timing -setup -setup_margin 100 -sequence {size vt_swap buffer} -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -skip_last_gasp
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -hold_missed_only -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \

@@ -90,6 +90,17 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
+# TIMING MARGINS
+# Each revision keeps 0.10 ns of setup at SS and 5 ps of hold beyond the uncertainty, because the top's
+# wires and clock take from the block's slack at integration.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
