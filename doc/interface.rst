@@ -457,6 +457,54 @@ takes it as follows.
 - A B beat with an ID other than 16 to 18 completes no write. A non-zero
   ``bresp`` sets ERROR.AXI.
 
+Second responses to an issued ID
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block does not record which of its IDs are outstanding. A second R or B
+beat for an ID whose response has already been taken is also a fault of the
+DRAM controller, and it is taken as the response for whatever the block has
+on that ID at the time.
+
+- An R beat with ID *n* below ``MISS_DEPTH`` is the fill of miss-table entry
+  *n*, whatever the entry holds. With ``rresp`` OKAY the beat is cached clean
+  as the map line of the request in the entry (the request that it last held
+  when it is free), from the half of ``axi_rdata`` that this line's address
+  selects, and no error is flagged. A non-zero ``rresp`` caches nothing and
+  sets ERROR.AXI.
+- The request in entry *n* then replays at once, ahead of an older request
+  of its line and of the answer to its own read, and is translated from the
+  beat or completes with DRAM_ERROR. When the entry has been issued again
+  for another line, requests of that line therefore get the PPAs of the old
+  line, and the beat that answers the new read is a second beat when it
+  arrives.
+- When entry *n* is free, the request that it last held is performed a
+  second time and completes again on ``be_*`` with its tag and handle. A
+  write takes another PPA.
+- If the line is already cached, or is filled again later, the cache can
+  hold it in two ways, and its translations are undefined until the next
+  core reset.
+- Each such beat to a free entry leaves the miss table counting one more
+  free entry than it has, until the next core reset. STATUS.IDLE then stays
+  0, so FLUSH is refused and sets ERROR.CFG. Under a nearly full table a
+  miss can then overwrite a busy entry, whose request never completes. After
+  ``32 - MISS_DEPTH`` such beats (8 with 24 entries) the count wraps to 0,
+  and requests stop completing until the next core reset.
+- A B beat with ID 16 or 17 ends the write of eviction-buffer entry 0 or 1,
+  and ID 18 the relocation engine's map write. A non-zero ``bresp`` sets
+  ERROR.AXI. When that writer has no write outstanding, the beat changes
+  nothing else.
+- When the writer holds a newer write whose AW has not been raised yet,
+  that write is never sent and the map DRAM keeps the older line. After a
+  lost eviction, reads of that line miss and return the PPAs from before the
+  writes that made it dirty. A lost relocation write still advances the
+  cursor, and the converted line reads its old map. Either holds until those
+  pages are written again, across core resets too.
+- When the newer write has been sent, it still completes, but it counts as
+  done at once. A request to its line can then read the older line from DRAM
+  before the write lands, and the line is translated from that copy until
+  the copy leaves the cache. The write's own response is then a second beat
+  in turn. This case is taken from the RTL and is not simulated.
+
 Registers
 ---------
 

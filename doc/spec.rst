@@ -1141,7 +1141,11 @@ the interface note, not from the RTL. Its protocol models are:
        entry waits and one OKAY beat that fills the line at MAP_BASE, B
        beats with IDs never issued while an eviction write waits, and an
        upset word in each descriptor bank (DESC_PARITY, read-back, mending
-       by FLUSH and by a register write)
+       by FLUSH and by a register write), second R beats to a freed
+       miss-table entry and to one issued again for another line, second B
+       beats to each writer ID with nothing outstanding and while a newer
+       write waits for the write channels, and a core reset that clears the
+       miss-table count
 
 The map DRAM model checks that no AXI read is sent for a line whose write is
 outstanding. Assertions bound into the design (``tb/ftl_bound_checks.sv``)

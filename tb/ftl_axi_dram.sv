@@ -65,7 +65,7 @@ module ftl_axi_dram (
   logic [1:0]   bresp_next;
   bit           r_stray_next;
   bit           b_stray_next;
-  bit           r_stray;                   // the beat on R has an ID that was never issued
+  bit           r_stray;                   // the beat on R answers no read in flight
   bit           b_stray;
 
   always @(negedge clk) begin
@@ -269,6 +269,7 @@ module ftl_axi_dram (
               $sformatf("read of line %h sent while its write is outstanding (S1)", line));
         read_busy[axi_arid] = 1;
         read_line[axi_arid] = line;
+        dram_last_ar_line[axi_arid] = line;
         read_upper[axi_arid] = axi_araddr[4];
         read_due[axi_arid] = cycle + urange(dram_read_latency_min, dram_read_latency_max);
         dram_reads_in_flight++;
@@ -305,6 +306,15 @@ module ftl_axi_dram (
           rdata_next = {data, rand32(), rand32(), rand32(), rand32()};
         else
           rdata_next = {rand32(), rand32(), rand32(), rand32(), data};
+      end else if ((!axi_rvalid || axi_rready) && dram_repeat_r_id.size() != 0) begin
+        // A second answer to a read already answered repeats its beat exactly
+        pick = dram_repeat_r_id.pop_front();
+        rvalid_next = 1;
+        rid_next = 5'(pick);
+        rdata_next = dram_last_r_data[pick];
+        rresp_next = dram_last_r_resp[pick];
+        rlast_next = 1;
+        r_stray_next = 1;
       end else if (!axi_rvalid || axi_rready) begin
         choices.delete();
         for (int id = 0; id < 32; id++)
@@ -329,6 +339,8 @@ module ftl_axi_dram (
             rdata_next = {data, rand32(), rand32(), rand32(), rand32()};
           else
             rdata_next = {rand32(), rand32(), rand32(), rand32(), data};
+          dram_last_r_data[pick] = rdata_next;
+          dram_last_r_resp[pick] = rresp_next;
           // Only one response per ID, so the entry is retired at its handshake
           read_due[pick] = 64'hFFFF_FFFF_FFFF_FFFF;
         end
@@ -358,6 +370,7 @@ module ftl_axi_dram (
         write_line[axi_awid] = line;
         write_upper[axi_awid] = axi_awaddr[4];
         write_order.push_back(axi_awid);
+        dram_writes_of_id[axi_awid]++;
         aw_count++;
         if (axi_awid == 18)
           dram_reloc_writes++;

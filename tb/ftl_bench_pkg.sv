@@ -86,12 +86,17 @@ package ftl_bench;
   int unsigned     dram_eviction_writes;
   int unsigned     dram_reloc_writes;
   int unsigned     dram_line_reads [bit [27:0]];
-  bit [4:0]        dram_stray_r_id   [$];    // beats with IDs that the block never issued
+  bit [4:0]        dram_stray_r_id   [$];    // beats that answer no transfer in flight
   bit [1:0]        dram_stray_r_resp [$];
   bit [127:0]      dram_stray_r_line [$];
   bit [4:0]        dram_stray_b_id   [$];
   bit [1:0]        dram_stray_b_resp [$];
+  bit [4:0]        dram_repeat_r_id  [$];    // the last R beat of this ID once more
   int unsigned     dram_strays_sent;
+  bit [27:0]       dram_last_ar_line [32];
+  int unsigned     dram_writes_of_id [32];
+  bit [255:0]      dram_last_r_data  [32];
+  bit [1:0]        dram_last_r_resp  [32];
 
   // REGISTER HOST
   bit              csr_queue_write   [$];
@@ -164,7 +169,14 @@ package ftl_bench;
     dram_stray_r_line.delete();
     dram_stray_b_id.delete();
     dram_stray_b_resp.delete();
+    dram_repeat_r_id.delete();
     dram_strays_sent = 0;
+    for (int id = 0; id < 32; id++) begin
+      dram_last_ar_line[id] = 0;
+      dram_writes_of_id[id] = 0;
+      dram_last_r_data[id] = 0;
+      dram_last_r_resp[id] = 0;
+    end
     csr_queue_write.delete();
     csr_queue_address.delete();
     csr_queue_wdata.delete();
@@ -2138,6 +2150,14 @@ package ftl_bench;
       desc_parity();
       section_end();
 
+      section("Second B beats to writer IDs whose write was answered");
+      second_write_responses();
+      section_end();
+
+      section("Second R beats to a miss-table entry whose fill was taken");
+      second_read_responses();
+      section_end();
+
       wait_idle();
       check_counters();
     endtask
@@ -2251,6 +2271,319 @@ package ftl_bench;
       dram_hold_eviction_writes = 0;
       wait_done();
       reg_expect(REG_ERROR, 32'h0, 32'h2, "ERROR.AXI after the held write response");
+    endtask
+
+    static function automatic bit request_done(input int unsigned id);
+      if (!requests.exists(id))
+        return 0;
+      return requests[id].done;
+    endfunction
+
+    static task automatic wait_request(input int unsigned id, input string what);
+      int unsigned waited;
+      waited = 0;
+      while (!request_done(id) && waited < 2000) begin
+        clock_edge();
+        waited++;
+      end
+      check(request_done(id), $sformatf("%s: request %0d did not complete", what, id));
+    endtask
+
+    static task automatic wait_outstanding(input int unsigned count, input string what);
+      int unsigned waited;
+      waited = 0;
+      while (outstanding > count && waited < 2000) begin
+        clock_edge();
+        waited++;
+      end
+      check(outstanding == count, $sformatf("%s: %0d requests outstanding, expected %0d", what, outstanding, count));
+    endtask
+
+    static task automatic wait_writes(input string what);
+      int unsigned waited;
+      waited = 0;
+      while (dram_writes_open != 0 && waited < 2000) begin
+        clock_edge();
+        waited++;
+      end
+      check(dram_writes_open == 0, $sformatf("%s: %0d map writes still without a response", what, dram_writes_open));
+    endtask
+
+    // Page 0 written in each of the four lines of a set that nothing has used yet, so every way is dirty
+    static task automatic dirty_set(input int unsigned set, output bit [3:0][127:0] old_lines);
+      for (int way = 0; way < 4; way++) begin
+        old_lines[way] = dram_read(28'(set + 256 * way));
+        send_conv(OP_WRITE, set + 256 * way, 0);
+      end
+      wait_done();
+    endtask
+
+    // A read of a fifth line of the set, whose fill evicts one of the dirty lines
+    static task automatic evict_from(input int unsigned set);
+      send_conv(OP_READ, set + 1024, 0);
+      wait_done();
+    endtask
+
+    // A sequential zone of namespace 1 written up to page 3 and converted to conventional, one line
+    static task automatic start_line_conversion(input int unsigned zone_in_ns);
+      for (int page = 0; page < 3; page++)
+        send_append(zone_in_ns);
+      wait_done();
+      start_reloc(ZONE_SEQ_FIRST + zone_in_ns, 1'b0, 14'd0, 1);
+    endtask
+
+    static task automatic second_write_response(input bit [4:0] id, input bit [1:0] resp);
+      int unsigned strays_before;
+      strays_before = dram_strays_sent;
+      queue_stray_write_response(id, resp);
+      wait_strays(strays_before + 1, $sformatf("second B beat with ID %0d", id));
+      wait_cycles(20);
+    endtask
+
+    // After FLUSH exactly one line of the set is still in DRAM as it was before its write, and reads of
+    // it return those older PPAs.
+    static task automatic check_lost_line(input int unsigned set, input bit [3:0][127:0] old_lines, input string what);
+      int         lost [$];
+      bit [27:0]  line;
+      bit [127:0] data;
+      for (int way = 0; way < 4; way++) begin
+        line = 28'(set + 256 * way);
+        data = dram_read(line);
+        for (int page = 0; page < 4; page++) begin
+          if (data[32*page +: 32] != map_now({line, 2'(page)})) begin
+            lost.push_back(way);
+            break;
+          end
+        end
+      end
+      if (lost.size() != 1) begin
+        fail($sformatf("%s: %0d lines of set %0d differ from the model in DRAM after FLUSH, expected one", what,
+                       lost.size(), set));
+        return;
+      end
+      line = 28'(set + 256 * lost[0]);
+      check(dram_read(line) == old_lines[lost[0]],
+            $sformatf("%s: DRAM holds %h for line %h, neither its old %h nor the model's", what, dram_read(line), line,
+                      old_lines[lost[0]]));
+      for (int page = 0; page < 4; page++) begin
+        page_map.delete({line, 2'(page)});
+        send_conv(OP_READ, set + 256 * lost[0], page);
+      end
+      wait_done();
+    endtask
+
+    // Each writer first has a write answered, then gets its B beat again with nothing outstanding, and
+    // once more while it holds a newer write that waits for the write channels.
+    static task automatic second_write_responses();
+      int              first_id;
+      int unsigned     completions_before;
+      int unsigned     writes_before;
+      int unsigned     ahead_before;
+      bit [3:0][127:0] old_lines;
+
+      if (!$value$plusargs("dup_bid=%d", first_id) || first_id < 16 || first_id > 18) begin
+        fail("this run needs +dup_bid=N with N from 16 to 18, the first writer ID to answer twice");
+        return;
+      end
+
+      for (int id = first_id; id < 19; id++) begin
+        // The first write of the writer
+        if (id == 16) begin
+          dirty_set(140, old_lines);
+          evict_from(140);
+        end else if (id == 17) begin
+          dirty_set(142, old_lines);
+          dirty_set(143, old_lines);
+          dram_hold_eviction_writes = 1;
+          evict_from(142);
+          evict_from(143);
+          while (dram_writes_open < 2)
+            clock_edge();
+          dram_hold_eviction_writes = 0;
+        end else begin
+          start_line_conversion(6);
+          finish_reloc();
+        end
+        wait_writes($sformatf("first write of writer %0d", id));
+        check(dram_writes_of_id[id] != 0, $sformatf("no write was sent with ID %0d", id));
+
+        // With nothing outstanding on the ID, only ERROR.AXI shows the beat
+        completions_before = be_completions;
+        writes_before = dram_eviction_writes + dram_reloc_writes;
+        second_write_response(5'(id), 2'd2);
+        check(be_completions == completions_before && dram_eviction_writes + dram_reloc_writes == writes_before &&
+              dram_writes_open == 0,
+              $sformatf("a second B beat with ID %0d and nothing outstanding moved a request or a write", id));
+        reg_expect(REG_ERROR, 32'h2, 32'h2, $sformatf("ERROR.AXI after a second error B beat with ID %0d", id));
+        reg_write(REG_ERROR, 32'h2);
+        wait_idle();
+
+        // The writer's next write is held behind another one on the write channels and is lost
+        if (id == 16) begin
+          dirty_set(141, old_lines);
+          dram_aw_ready_percent = 0;
+          start_line_conversion(5);
+          wait_cycles(300);
+          writes_before = dram_writes_of_id[16];
+          ahead_before = dram_writes_of_id[18];
+          evict_from(141);
+          second_write_response(5'(id), 2'd0);
+          dram_aw_ready_percent = 70;
+          finish_reloc();
+          wait_cycles(100);
+          wait_writes("conversion after a lost eviction");
+          check(dram_writes_of_id[16] == writes_before && dram_writes_of_id[18] == ahead_before + 1,
+                $sformatf("%0d writes with ID 16 and %0d with ID 18 where a second B beat with ID 16 leaves 0 and 1",
+                          dram_writes_of_id[16] - writes_before, dram_writes_of_id[18] - ahead_before));
+        end else if (id == 17) begin
+          dirty_set(144, old_lines);
+          dirty_set(145, old_lines);
+          dram_aw_ready_percent = 0;
+          writes_before = dram_writes_of_id[17];
+          ahead_before = dram_writes_of_id[16];
+          evict_from(144);
+          evict_from(145);
+          second_write_response(5'(id), 2'd0);
+          dram_aw_ready_percent = 70;
+          wait_cycles(100);
+          wait_writes("eviction ahead of a lost one");
+          check(dram_writes_of_id[17] == writes_before && dram_writes_of_id[16] == ahead_before + 1,
+                $sformatf("%0d writes with ID 17 and %0d with ID 16 where a second B beat with ID 17 leaves 0 and 1",
+                          dram_writes_of_id[17] - writes_before, dram_writes_of_id[16] - ahead_before));
+        end else begin
+          dirty_set(146, old_lines);
+          for (int page = 0; page < 3; page++)
+            send_append(7);
+          wait_done();
+          dram_aw_ready_percent = 0;
+          ahead_before = dram_writes_of_id[16];
+          evict_from(146);
+          writes_before = dram_writes_of_id[18];
+          start_reloc(ZONE_SEQ_FIRST + 7, 1'b0, 14'd0, 1);
+          wait_cycles(300);
+          reg_expect(REG_RELOC_CURSOR, 0, 32'h1_FFFF, "RELOC_CURSOR while the map write waits");
+          second_write_response(5'(id), 2'd0);
+          finish_reloc();
+          dram_aw_ready_percent = 70;
+          wait_cycles(100);
+          wait_writes("eviction ahead of a lost relocation write");
+          check(dram_writes_of_id[18] == writes_before && dram_writes_of_id[16] == ahead_before + 1,
+                $sformatf("%0d writes with ID 18 and %0d with ID 16 where a second B beat with ID 18 leaves 0 and 1",
+                          dram_writes_of_id[18] - writes_before, dram_writes_of_id[16] - ahead_before));
+
+          // The converted line keeps its unmapped page map in DRAM
+          for (int page = 0; page < 4; page++) begin
+            page_map.delete({12'(ZONE_SEQ_FIRST + 7), 18'(page)});
+            send(OP_READ, NS_SEQ, 14'd7, 18'(page));
+          end
+          wait_done();
+        end
+        reg_expect(REG_ERROR, 32'h0, 32'h2, $sformatf("ERROR.AXI after a second OKAY B beat with ID %0d", id));
+        if (id != 18) begin
+          set_enable(0);
+          wait_idle();
+          run_flush();
+          set_enable(1);
+          check_lost_line(id == 16 ? 141 : 145, old_lines, $sformatf("eviction lost to a second B beat with ID %0d", id));
+        end
+      end
+    endtask
+
+    // The entries below N wait on held reads, so that each new miss takes entry N. A second beat to entry
+    // N then completes a request again, or completes one of another line from the old beat.
+    static task automatic second_read_responses();
+      int          entry;
+      bit [27:0]   held [$];
+      bit [27:0]   line;
+      int unsigned request_l;
+      int unsigned request_m;
+      int unsigned request_k;
+      int unsigned page_m;
+      int unsigned reads_before;
+      int unsigned strays_before;
+
+      if (!$value$plusargs("dup_rid=%d", entry) || entry < 0 || entry > miss_depth - 2) begin
+        fail($sformatf("this run needs +dup_rid=N with N from 0 to %0d, a miss-table entry that host misses take",
+                       miss_depth - 2));
+        return;
+      end
+
+      for (int index = 0; index < entry; index++) begin
+        line = 28'(ZONE_PAGES / 4 + 150 + index);
+        held.push_back(line);
+        dram_held_lines[line] = 1;
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * (150 + index)));
+      end
+      wait_reads_in_flight(entry, "reads held in the entries below the one under test");
+
+      // Line 180 takes entry N, and its fill is taken
+      request_l = next_id;
+      send_conv(OP_READ, 180, urange(0, 3));
+      wait_request(request_l, "read of line 180");
+      check(dram_last_ar_line[entry] == 28'd180,
+            $sformatf("the read of line 180 took an ID other than %0d", entry));
+
+      // Line 182 takes entry N next, and the beat for line 180 answers its read first. Both lines are even,
+      // so the block takes the same half of the beat.
+      reads_before = dram_reads_sent;
+      page_m = urange(0, 3);
+      dram_held_lines[28'd182] = 1;
+      page_map[{28'd182, 2'(page_m)}] = value_ev(dram_page({28'd180, 2'(page_m)}));
+      request_m = next_id;
+      send_conv(OP_READ, 182, page_m);
+      wait_reads_in_flight(entry + 1, "read of line 182");
+      check(dram_last_ar_line[entry] == 28'd182, $sformatf("the read of line 182 took an ID other than %0d", entry));
+      strays_before = dram_strays_sent;
+      dram_repeat_r_id.push_back(5'(entry));
+      wait_strays(strays_before + 1, "second R beat of line 180");
+      wait_request(request_m, "read of line 182 answered by the beat of line 180");
+
+      // Its own beat comes later to a free entry, and the read completes once more
+      expect_again(request_m, status_bit(ST_OK) | status_bit(ST_UNMAPPED));
+      dram_held_lines.delete(28'd182);
+      wait_outstanding(entry, "second completion of the read of line 182");
+      check(dram_reads_sent == reads_before + 1,
+            $sformatf("%0d map-line reads for line 182, expected its one", dram_reads_sent - reads_before));
+      reg_expect(REG_ERROR, 32'h0, 32'h2, "ERROR.AXI after second OKAY R beats");
+
+      // An error response answered twice fails its request twice
+      arm_error(28'd184);
+      request_k = next_id;
+      send_conv(OP_READ, 184, urange(0, 3));
+      wait_request(request_k, "read of line 184 with an error response");
+      check(dram_last_ar_line[entry] == 28'd184, $sformatf("the read of line 184 took an ID other than %0d", entry));
+      reg_expect(REG_ERROR, 32'h2, 32'h2, "ERROR.AXI after an error response");
+      reg_write(REG_ERROR, 32'h2);
+      expect_again(request_k, status_bit(ST_DRAM_ERROR));
+      strays_before = dram_strays_sent;
+      dram_repeat_r_id.push_back(5'(entry));
+      wait_strays(strays_before + 1, "second R beat of line 184");
+      wait_outstanding(entry, "second completion of the read of line 184");
+      reg_expect(REG_ERROR, 32'h2, 32'h2, "ERROR.AXI after a second error response");
+      reg_write(REG_ERROR, 32'h2);
+
+      foreach (held[index])
+        dram_held_lines.delete(held[index]);
+      wait_done();
+
+      // The miss table now counts two free entries too many, so IDLE stays low and FLUSH is refused
+      set_enable(0);
+      wait_cycles(200);
+      check(dram_reads_in_flight == 0 && dram_writes_open == 0, "AXI transfers outstanding at rest");
+      reg_expect(REG_STATUS, 32'h0, 32'h2, "STATUS.IDLE after second R beats to a free entry");
+      reg_write(REG_CTRL, 32'h2);
+      reg_expect(REG_CTRL, 32'h0, 32'h2, "CTRL.FLUSH written while IDLE is low");
+      reg_expect(REG_ERROR, 32'h1, 32'h1, "ERROR.CFG after a FLUSH refused");
+      reg_write(REG_ERROR, 32'h1);
+
+      // A core reset clears the count and the line held twice
+      pulse_reset(1, 0, reset_minimum());
+      configure(1, 0);
+      restore_zones();
+      set_enable(1);
+      wait_idle();
+      send_conv(OP_READ, 182, page_m);
+      wait_done();
     endtask
 
     // Word N of each bank is hit on its second write: the OPEN word that the first append writes for the

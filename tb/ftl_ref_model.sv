@@ -126,6 +126,7 @@ package ftl_ref_model;
   int unsigned outstanding;
   int unsigned last_on_line [bit [27:0]];
   int unsigned last_on_zone [int unsigned];
+  bit [15:0]   again_statuses [int unsigned];   // done requests that a second DRAM response completes again
 
   // ALLOCATOR
   bit [13:0]   free_pushed [$];
@@ -675,6 +676,10 @@ package ftl_ref_model;
       end
 
       id = id_of_handle(be_data[127:88]);
+      if (requests.exists(id) && requests[id].done && again_statuses.exists(id)) begin
+        complete_again(be_data, id);
+        return;
+      end
       if (!requests.exists(id) || requests[id].done) begin
         fail($sformatf("completion for no outstanding request: kind %0d status %0d tag %h handle %h",
                        kind, status, be_data[23:8], be_data[127:88]));
@@ -790,6 +795,43 @@ package ftl_ref_model;
       end
     endfunction
 
+    // A request performed a second time, because the DRAM answered its map-line read twice. Its
+    // translation may come from a line that the cache holds twice, so its PPA is not checked.
+    static function automatic void expect_again(input int unsigned id, input bit [15:0] statuses);
+      if (!requests.exists(id) || !requests[id].done) begin
+        fail($sformatf("request %0d is expected to complete again before its first completion", id));
+        return;
+      end
+      again_statuses[id] = statuses;
+      outstanding++;
+    endfunction
+
+    static function automatic void complete_again(input bit [127:0] be_data, input int unsigned id);
+      bit [3:0]  status;
+      bit [31:0] ppa;
+      bit [31:0] aux;
+      status = be_data[7:4];
+      ppa = be_data[55:24];
+      aux = be_data[87:56];
+      checks++;
+      status_seen[status]++;
+      if (be_data[3:0] != {1'b0, requests[id].data[2:0]} || be_data[23:8] != requests[id].data[55:40] ||
+          be_data[127:88] != requests[id].data[95:56])
+        fail($sformatf("request %0d (%s): second completion with kind %0d tag %h handle %h changed", id,
+                       describe(requests[id].data), be_data[3:0], be_data[23:8], be_data[127:88]));
+      if (!again_statuses[id][status])
+        fail($sformatf("request %0d (%s): second completion with status %0d, expected one of %h", id,
+                       describe(requests[id].data), status, again_statuses[id]));
+      else if ((status == ST_OK || status == ST_UNMAPPED) && (status == ST_UNMAPPED) != (ppa == UNMAPPED))
+        fail($sformatf("request %0d (%s): second completion with status %0d and ppa %h", id,
+                       describe(requests[id].data), status, ppa));
+      else if (status != ST_OK && status != ST_UNMAPPED && (ppa != UNMAPPED || aux != UNMAPPED))
+        fail($sformatf("request %0d (%s): second completion with status %0d, ppa %h and aux %h", id,
+                       describe(requests[id].data), status, ppa, aux));
+      again_statuses.delete(id);
+      outstanding--;
+    endfunction
+
     // Copy commands of a conversion to sequential
     static function automatic void complete_copy(input bit [127:0] be_data);
       bit [31:0] ppa;
@@ -894,6 +936,7 @@ package ftl_ref_model;
     // Dirty lines, open-zone pointers and the allocator are lost.
     static function automatic void core_reset();
       requests.delete();
+      again_statuses.delete();
       outstanding = 0;
       last_on_line.delete();
       last_on_zone.delete();
@@ -1190,6 +1233,10 @@ package ftl_ref_model;
 
   function automatic void complete_copy(input bit [127:0] be_data);
     ref_model::complete_copy(be_data);
+  endfunction
+
+  function automatic void expect_again(input int unsigned id, input bit [15:0] statuses);
+    ref_model::expect_again(id, statuses);
   endfunction
 
   function automatic void reloc_begin(input bit [11:0] zone, input bit to_seq, input bit [13:0] dest,
