@@ -28,7 +28,7 @@ euonymus_ftl_832,bench_read_hit_pages_per_kcycle,1000
 euonymus_ftl_832,bench_same_zone_append_pages_per_kcycle,1000
 euonymus_ftl_832,bench_zone_latency_cycles,7
 euonymus_ftl_832,bench_zone_pages_per_kcycle,1000
-euonymus_ftl_832,cell_area_um2,7336.12
+euonymus_ftl_832,cell_area_um2,7335.84
 euonymus_ftl_832,core_area_um2,26155
 euonymus_ftl_832,die_area_um2,26872.8
 euonymus_ftl_832,excepted_endpoints,2616
@@ -36,8 +36,8 @@ euonymus_ftl_832,exceptions,8
 euonymus_ftl_832,hold_slack_ns,0.008447
 euonymus_ftl_832,max_delays_ns,1.25
 euonymus_ftl_832,period_ns,1.2019
-euonymus_ftl_832,power_mw,50.7035
-euonymus_ftl_832,setup_slack_ns,0.071547
+euonymus_ftl_832,power_mw,50.705
+euonymus_ftl_832,setup_slack_ns,0.113369
 euonymus_ftl_832,synth_cells,33063
 euonymus_ftl_832,timed_endpoints,45638
-euonymus_ftl_832,wire_length_um,519263
+euonymus_ftl_832,wire_length_um,519270
