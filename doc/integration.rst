@@ -361,7 +361,7 @@ Measured figures
 ----------------
 
 The sign-off figures come from ``make signoff`` on a clean checkout of
-commit ``fe1e3e2`` (``runs/release.rst``), the model figures from ``make
+commit ``a4dba4d`` (``runs/release.rst``), the model figures from ``make
 views`` on the same layouts. The model figures are at zero input slew.
 
 .. list-table::
@@ -372,7 +372,7 @@ views`` on the same layouts. The model figures are at zero input slew.
      - 832 MHz
    * - setup slack at SS, functional mode
      - +0.120 ns
-     - +0.072 ns
+     - +0.113 ns
    * - hold slack at FF and at SS
      - +8.4 ps and +19.1 ps
      - +8.4 ps and +19.1 ps
@@ -392,5 +392,6 @@ views`` on the same layouts. The model figures are at zero input slew.
      - 682 (683 in chains 7 and 14), and 89
      - the same
 
-The 832 MHz round changed no instance, so both revisions share one layout
-and every figure but the period, the setup slack, the power and the drop.
+The 832 MHz round resized 11 cells and swapped the threshold of 23 off the
+clock tree. Both revisions therefore share the clock tree, the hold slack
+and the chains, and their model clock paths differ by less than 0.1 ps.

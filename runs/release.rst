@@ -1,39 +1,37 @@
 Release 1.0
 ===========
 
-The release was built in a clean checkout of commit ``fe1e3e2`` with an empty
+The release was built in a clean checkout of commit ``a4dba4d`` with an empty
 build folder. ``make signoff SIGNOFF_FLAGS=--record`` synthesized the RTL,
 ran the layout to GDS, applied the 832 MHz round to a copy, and ran the two
 sign-off configurations side by side on 8 threads each, then the own checks
-of both layouts and the long testbench runs. It took 19 min 48 s, of which
+of both layouts and the long testbench runs. It took 21 min 17 s, of which
 the build from RTL to both GDS files took about 2 min. The recorded figures
-were committed as ``runs/signoff.csv`` in ``1d01a87``, and ``signoff run
---release`` then ran on each configuration in the same build.
+were committed as ``runs/signoff.csv`` in ``39b0d57``, and ``signoff run
+--release`` then ran on each configuration in the same build, side by side,
+in about 17 minutes.
 
 ::
 
     SIGNOFF PASS euonymus_ftl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF OPEN euonymus_ftl_832 (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
-
-The 832 MHz run is open on its frozen check alone. Round 1 changes no
-instance, so the revision's DEF equals the 800 MHz one and the check stops
-("frozen.start is the final layout itself", ``runs/eco_832.rst``).
+    SIGNOFF PASS euonymus_ftl_832: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Release runs
 ------------
 
 ::
 
+    PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS euonymus_ftl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    ERROR frozen       0 of 1 items passed, 9 s
-            error run: frozen.start is the final layout itself [open: tool: ...]
-    SIGNOFF FAIL euonymus_ftl_832 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+    PASS  frozen       6 of 6 items passed, 180 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS euonymus_ftl_832: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Both release runs passed the record check against ``runs/signoff.csv`` (23
-of 23 figures). At a release an open row fails, so the 832 MHz revision's
-frozen row, which the plain run reports as open, fails its release run. The
-release is therefore not complete: the 800 MHz revision passes the release
-bars and the 832 MHz revision does not.
+Both revisions pass the release bars, so release 1.0 is complete. The
+earlier release build on ``fe1e3e2`` had left the 832 MHz revision open on
+its frozen check, because round 1 then changed no instance
+(``runs/eco_832.rst``).
 
 Own checks
 ----------
@@ -45,12 +43,12 @@ Own checks
     SCAN SHIFT PASS: 747 edges through 16 chains
     RESET X PASS: control outputs known from the third edge of reset to 457 core cycles
     SLVT 505 of 41484 cells (1.2%), LVT 40979, RVT 0; limit 32%
-    changed       0 of 41484 instances (0.00%), limit 3%
+    changed      34 of 41484 instances (0.08%), limit 3%
     PASS the 832 MHz configuration follows the 800 MHz one
     SCAN SHIFT PASS: 747 edges through 16 chains          (832 MHz layout)
-    SLVT 505 of 41484 cells (1.2%), LVT 40979, RVT 0; limit 35%
-    long run rollover: BENCH PASS in 3 s
-    long run full_zone: BENCH PASS in 8 s
+    SLVT 531 of 41484 cells (1.3%), LVT 40953, RVT 0; limit 35%
+    long run rollover: BENCH PASS in 2 s
+    long run full_zone: BENCH PASS in 5 s
 
 Figures
 -------
@@ -63,7 +61,7 @@ Figures
      - 832 MHz
    * - setup slack, SS (ns)
      - +0.120
-     - +0.072
+     - +0.113
    * - hold slack, FF and SS (ps)
      - +8.4, +19.1
      - +8.4, +19.1
@@ -72,16 +70,16 @@ Figures
      - 1.21
    * - power (mW)
      - 49.54
-     - 50.70
+     - 50.71
    * - port register skew (ps)
      - 12.7
      - 12.7
    * - SLVT share (%)
      - 1.2
-     - 1.2
+     - 1.3
    * - placed cells, cell area (um²)
      - 41,484, 7,336.1
-     - 41,484, 7,336.1
+     - 41,484, 7,335.8
    * - routed wire (mm)
      - 519.3
      - 519.3
@@ -92,8 +90,10 @@ Figures
      - 30 of 30, 19 of 20
      - 30 of 30, 19 of 20
 
-The build repeated the layout of the working build exactly: every figure
-equals that of the sign-off run recorded in ``runs/clock_branches.rst``.
+The build repeated the layouts of the working build exactly. The 800 MHz
+figures equal those of the sign-off run recorded in
+``runs/clock_branches.rst``, and the 832 MHz DEF equals the working build's
+byte for byte.
 ``make views`` then ran in the release checkout on the same build and wrote
-the views of both revisions in 3 min 45 s. The pin order traced from each
+the views of both revisions in 4 min 10 s. The pin order traced from each
 revision's DEF equals ``doc/pin_order.txt``.
