@@ -7,13 +7,18 @@ in Murphi. There are two models, both at the smallest size at which requests
 collide. The message model (``model/ftl_messages.m``) lets requests, fills,
 write-backs, claims and cursor advances interleave freely. The pipeline model
 (``model/ftl_pipeline.m``) steps the pipeline as built one clock at a time,
-with all of its tables, and checks the drain rule of the specification.
+with all of its tables, and checks the drain rule of the specification. It
+converts one line in either direction, chosen by the constant
+``TO_SEQUENTIAL``.
 
-``make model`` builds both with Rumur, compiles them with ``-O2 -mcx16`` and
-runs them. It fails when either model finds an error. ``make model-cases``
-switches each fix off in turn and fails unless the model then finds a
-counterexample. It also runs the switches that the pipeline as built does
-not need, and fails if one of them finds an error. Neither target runs in
+``make model`` builds the message model and the pipeline model for each
+direction with Rumur, compiles them with ``-O2 -mcx16`` and runs them. The
+message model runs first, then both pipeline models side by side, the one to
+sequential on ``THREADS`` − 1 threads and the one to conventional on one. It
+fails when any model finds an error. ``make model-cases`` switches each fix
+off in turn and fails unless the model then finds a counterexample. It also
+runs the switches that the pipeline as built does not need, in both
+directions, and fails if one of them finds an error. Neither target runs in
 CI.
 
 Pipeline model
@@ -33,13 +38,16 @@ tables, each updated at the clock edge as the RTL updates it:
 - the line-read pick register, the AR register, the fill register and one
   eviction entry with its AW, W and B steps
 - the relocation engine's states, the claim and its release, the cursor,
-  the copy command, and the end operation with the stall of ZR until its
-  descriptor write is done
+  the zone query, the copy command, the map write with its AW, W and B
+  steps, and the end operation with the stall of ZR until its descriptor
+  write is done
+- the zone's type and its write pointer, which ZL reads and advances
 - the map DRAM, which takes a write when its B returns
 
 Each cycle the environment chooses a host request or none, an R beat for
-one AR already taken or none, a B for the eviction entry or none, the victim
-of a fill in CC when no way is invalid, and the start of the conversion.
+one AR already taken or none, a B for the eviction entry or for the map
+write or none, the victim of a fill in CC when no way is invalid, and the
+start of the conversion.
 
 The model has the stalls and bypasses of the pipeline as built, and no
 others:
@@ -65,16 +73,43 @@ others:
   the WB forwarding.
 - A ready entry replays one cycle later, lowest index first, and is not
   compared at ZR. An entry is freed when its request completes.
-- The engine claims line 0, drains it by the drain rule, looks it up through
-  CR and CC, sends one copy command, invalidates the line, moves the cursor,
-  releases the claim and ends the conversion.
+- ZD sends a request of the zone under conversion down the path of the
+  cursor, and a write or append of that zone to ZL as a ZONE_BUSY bubble.
+  That is the only form in which the RTL lets a write or append into the
+  pipeline during a conversion, so the appends that change the zone are
+  those that leave ZD before START.
+- The drain looks at ZD, at CR on the cache path, at CC and at ZL, and not
+  at ZW. A request of the claimed line in ZW is on the zone path, where a
+  read takes the zone's own map and a write is an error completion.
+- To sequential, the engine claims line 0, drains it by the drain rule,
+  looks it up through CR and CC, sends one copy command, invalidates the
+  line, moves the cursor, releases the claim and ends the conversion.
+- To conventional, the engine first sends the zone query through ZD, ZW and
+  ZL, where it finds the write pointer behind every write and append that
+  passed ZR before it. The engine then claims and drains line 0, invalidates
+  it, waits until no eviction entry holds the line, writes the map line and
+  moves the cursor when that write's B has returned. It releases the claim
+  and ends the conversion.
+- The map write takes the write channels only while the eviction entry has
+  no AW waiting and neither writer has its AW or W on the channels. The B
+  channel returns at most one response a cycle, for either writer and in
+  either order.
 
 The size is three host requests, three lines in one set, two ways,
-``MISS_DEPTH`` 3, one fill register and one eviction entry. Line 0 starts
-uncached and is the only line of a conventional zone, which the engine
-converts to sequential. The other two lines belong to conventional zones.
-Two start states are checked, one with lines 1 and 2 cached clean and one
-with only line 2 cached.
+``MISS_DEPTH`` 3, one fill register and one eviction entry. Line 0 is the
+only line of the zone under conversion, and the other two lines belong to
+conventional zones.
+
+- To sequential, line 0 starts uncached in a conventional zone. Two start
+  states are checked, one with lines 1 and 2 cached clean and one with only
+  line 2 cached.
+- To conventional, line 0 starts in an empty sequential zone, and one start
+  state is checked. Line 1 is cached clean and line 0 holds a dirty copy of
+  an old mapping, so the set is full. Requests go to lines 0 and 2 only.
+  With requests to line 1 as well this model reached 860,513 states and
+  took 230 s beside the other's 238 s, on two threads each at a load
+  average near 18, and the whole target took 4 min 22 s. That left too
+  little of the five-minute limit on a shared machine.
 
 Message model
 -------------
@@ -119,11 +154,11 @@ Properties
      - A line is valid in at most one way, and at most one line read of a
        line is outstanding.
    * - data
-     - A read returns the mapping of the last earlier successful write of its
-       page. A clean cached line equals DRAM and has no write-back
-       outstanding. After the traffic every line maps its last write, in the
-       cache, the eviction entry or DRAM, or at the destination after the
-       conversion.
+     - A read returns the mapping of the last earlier successful write or
+       append of its page. A clean cached line equals DRAM and has no
+       write-back outstanding. After the traffic every line maps its last
+       write, in the cache, the eviction entry or DRAM, or in the zone's
+       sequential map where the zone ends sequential.
    * - order
      - Requests of one line complete in arrival order, error completions
        excepted.
@@ -143,33 +178,46 @@ Properties
 Results
 -------
 
-Both models pass with every fix in. The figures below are from one
-``make model`` run with four threads.
+Every model passes with every fix in. The figures below are from one
+``make model`` run at four threads on this machine, while other jobs kept
+its load average between 1 and 2.
 
 .. list-table::
    :header-rows: 1
 
    * - model
+     - threads
      - state size
      - states
      - rules fired
      - run time
    * - message
+     - 4
      - 179 bits
      - 434,075
      - 1,060,180
      - 2 s
-   * - pipeline
-     - 354 bits
+   * - pipeline, to sequential
+     - 3
+     - 371 bits
      - 1,180,459
      - 2,083,418
-     - 187 s
+     - 185 s
+   * - pipeline, to conventional
+     - 1
+     - 371 bits
+     - 287,684
+     - 514,088
+     - 94 s
 
-The whole target took 3 min 24 s, compilation included. The pipeline
-model's search takes about 22 s. The rest is the check that the traffic can
-always finish, which Rumur runs on one thread after the search.
+The whole target took 3 min 25 s, of which 18 s went to generating and
+compiling the models. The two pipeline models run side by side, so the one
+to sequential sets the time. Most of each pipeline model's run is the check
+that the traffic can always finish, which Rumur runs on one thread after the
+search. The model to sequential has the same states as before the other
+direction was added.
 
-``make model-cases`` took 23 min 24 s. It runs every counterexample on one
+``make model-cases`` took 23 min 54 s. It runs every counterexample on one
 thread, so that each run prints the same shortest trace, and each switch of
 its pass list on four. All ten switches of the message model give their
 counterexamples as before. The pipeline model gives these:
@@ -178,62 +226,110 @@ counterexamples as before. The pipeline model gives these:
    :header-rows: 1
 
    * - switch off
+     - direction
      - first property that fails
      - run time
    * - ``FIX_R1``
+     - to sequential
      - a read returned a superseded mapping
      - 1 s
    * - ``FIX_R2``
+     - to sequential
      - one line read per line
      - 1 s
    * - ``FIX_R3``
+     - to sequential
      - after the traffic every line maps the last write
-     - 19 s
+     - 18 s
    * - ``FIX_R4``
+     - to sequential
      - a miss at CC found no free entry
-     - 5 s
+     - 4 s
    * - ``FIX_R5``
+     - to sequential
      - one line read per line
-     - 2 s
+     - 1 s
    * - ``FIX_S1``
+     - to sequential
      - a clean cached line equals DRAM
      - 27 s
    * - ``DRAIN_RULE`` 0
+     - to sequential
      - the traffic can always finish
-     - 290 s
+     - 270 s
    * - ``DRAIN_RULE`` 3
+     - to sequential
      - the traffic can always finish
-     - 319 s
+     - 289 s
    * - ``FIX_S4``
+     - to sequential
      - a read returned a superseded mapping
      - 2 s
    * - ``FIX_S5``
+     - to sequential
      - a read returned a superseded mapping
-     - 89 s
+     - 76 s
    * - ``FIX_S6``
+     - to sequential
      - a hold and a miss take one entry
      - 3 s
    * - ``FIX_M1``
+     - to sequential
      - a line has at most one tail entry
-     - 1 s
+     - 0 s
    * - ``FIX_M2``
+     - to sequential
      - one line read per line
-     - 22 s
+     - 21 s
+   * - ``FIX_S3``
+     - to conventional
+     - after the traffic every line maps the last write
+     - 19 s
+   * - ``FIX_R7``
+     - to conventional
+     - a read returned a superseded mapping
+     - 16 s
+   * - ``FIX_F9``
+     - to conventional
+     - after the traffic every line maps the last write
+     - 21 s
    * - ``FIX_M3``
+     - to sequential
      - none (1,180,459 states)
-     - 204 s
+     - 170 s
+   * - ``FIX_M3``
+     - to conventional
+     - none (287,684 states)
+     - 59 s
    * - ``DRAIN_RULE`` 2
+     - to sequential
      - none (1,298,699 states)
-     - 219 s
+     - 186 s
+   * - ``DRAIN_RULE`` 2
+     - to conventional
+     - none (287,684 states)
+     - 59 s
+
+Each switch runs in the direction where it fails. We also ran every older
+switch once in the direction to conventional, outside ``make model-cases``.
+``FIX_R1``, ``FIX_R2``, ``FIX_R3``, ``FIX_S1``, ``FIX_S4`` and ``DRAIN_RULE``
+0 fail there as well. The others find nothing there. ``FIX_R4`` and
+``FIX_S6`` need the relocation lookup, which only the conversion to
+sequential has. The rest need an entry of line 0 from before the claim, or a
+read whose mapping changes with the cursor. Converting to conventional, no
+request of line 0 takes the cache path until the cursor has moved, every
+write to the zone completes with ZONE_BUSY, and both sides of the cursor
+give a read the same mapping.
 
 Fixes in the pipeline as built
 ------------------------------
 
 Each fix has a switch at the top of the model (``FIX_R1`` and so on, and
-``DRAIN_RULE``). R1 to R5 are the design review's findings, S1 to S6 the
-cases of its second pass, and M1 to M3 were found by the models. Some fixes
-reached the pipeline as built by another mechanism than the one first
-planned, and the switch then turns off the mechanism as built.
+``DRAIN_RULE``). The R switches are findings of the design review, the S
+switches cases of its second pass, F9 a case found while the specification
+was written, and the M switches were found by the models. Some fixes reached
+the pipeline as built by another mechanism than the one first planned, and
+the switch then turns off the mechanism as built.
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +353,10 @@ planned, and the switch then turns off the mechanism as built.
    * - ``FIX_R5``
      - as planned
      - the claim and the drain
+   * - ``FIX_R7``
+     - as planned
+     - the invalidate's tag write, so a cached copy of the line outlives its
+       conversion
    * - ``FIX_S1``
      - as planned
      - the compare of a miss with the eviction entry
@@ -264,6 +364,11 @@ planned, and the switch then turns off the mechanism as built.
      - rule 1
      - 0 waits also for requests held on the claim, 3 holds replays on the
        claim and keeps rule 1. Rule 2 is the variant and passes.
+   * - ``FIX_S3``
+     - as planned
+     - the ZONE_BUSY of writes and appends to the zone under conversion, so
+       an append that passes ZR after the zone query still moves the write
+       pointer
    * - ``FIX_S4``
      - by the ZD hold
      - the hold in ZD while CC may write. The plan's stage between CC and
@@ -276,6 +381,10 @@ planned, and the switch then turns off the mechanism as built.
    * - ``FIX_S6``
      - as planned
      - the reservation check of a hold
+   * - ``FIX_F9``
+     - as planned
+     - the engine's wait for an eviction entry of its line between the
+       invalidate and the map write
    * - ``FIX_M1``
      - as planned
      - the wait in ZR of a hold behind a request of its line in ZD to CC
@@ -295,14 +404,23 @@ Counterexamples
 Offsets of requests count from the acceptance of the first request at
 ``fe_req_ready``, so the gap between two requests is the gap between their
 acceptances. A request reaches ZR two cycles after it is accepted. START
-counts from the cycle in which the core takes it, and an R beat from the
-acceptance of the request named. The model's set of two ways stands for the
-design's four. Where a test needs the set full, the other ways hold clean
-lines of the set and the PLRU state points at the way named. Every test
-also checks at the ports that same-line completions keep arrival order, that
-every read returns the mapping of the last earlier write of its page, that
-no line has two AXI reads outstanding or an AXI read while its write-back
-has no B, and that the traffic and the conversion finish.
+counts from the cycle in which the core takes it, and offsets count from
+START where it comes first. An R beat counts from the acceptance of the
+request named. The model's set of two ways stands for the design's four.
+Where a test needs the set full, the other ways hold clean lines of the set
+and the PLRU state points at the way named.
+
+Rows S3, R7 and F9 convert to conventional an empty sequential zone whose
+first line has a dirty cached copy of an old mapping. A test makes that copy
+by writing page 0 while the zone is conventional and then, with ENABLE low,
+writing an EMPTY sequential descriptor by ZONE_CMD. A conversion to
+sequential also leaves such copies, all ones, on the trimmed lines beyond
+RELOC_LINES, which appends then cover.
+
+Every test also checks at the ports that same-line completions keep arrival
+order, that every read returns the mapping of the last earlier write of its
+page, that no line has two AXI reads outstanding or an AXI read while its
+write-back has no B, and that the traffic and the conversion finish.
 
 .. list-table::
    :header-rows: 1
@@ -395,6 +513,33 @@ has no B, and that the traffic and the conversion finish.
      - A read of the uncached first line, with START swept over the cycles
        around its fill. Expect one AR for the line and the read before
        RELOC_CURSOR moves.
+   * - S3
+     - START at +0 and append W of line 0 at +3, so that W passes ZR after
+       the zone query. W moves the write pointer after the query has read
+       it, and the engine writes line 0 unmapped under W's mapping.
+     - Sweep an append to the zone from four cycles before START to ten
+       after it. Expect it either to complete OK, with page 0 reading its
+       PPA after the conversion, or with ZONE_BUSY, with page 0 reading
+       UNMAPPED.
+   * - R7
+     - START at +0 with no traffic. The invalidate leaves the dirty copy of
+       line 0 in the cache, and read R of line 0 at +18, after the cursor has
+       moved, hits it and returns the old mapping.
+     - Convert the zone with no other traffic, then read page 0 and FLUSH.
+       Expect UNMAPPED, one AR for the line and no AW of it after the
+       conversion's own.
+   * - F9
+     - Read A of uncached line X at +0, START at +5 and A's R beat at +10.
+       The fill issues as the engine claims line 0 and reaches CC after the
+       drain, where it evicts the dirty copy. The invalidate misses, the map
+       write goes out while the eviction waits for its B, DRAM returns the
+       map write's B first, and line 0 ends with the old mapping.
+     - Full set with the dirty first line as the PLRU victim, START, and a
+       read of an uncached line of the set with its R beat swept over the
+       cycles around the claim. The DRAM model returns BID 18 ahead of an
+       outstanding BID 16 or 17. Expect no AW with AWID 18 while a write of
+       the same line has no B, and page 0 reading UNMAPPED after the
+       conversion.
    * - drain rule 0
      - Write W0 of the first line misses, fills and replays. START while W0
        is in CR, and write W1 of the line is held on the claim. The drain
@@ -418,14 +563,15 @@ What the models leave out
   not modelled apart from writes.
 - PLRU is not modelled. The victim is any valid way when none is invalid.
 - One set only. The set compare of the WB forwarding always matches.
-- One eviction entry, where the design has two, and no relocation map write
-  on the same channels.
-- The pipeline model converts one line in one direction (conventional to
-  sequential). The other direction, its zone query and its wait for a
-  write-back after the invalidate are in the message model only, as are
-  appends.
-- Zone resets, zone finishes, the open-zone table, the write-pointer loop,
-  FLUSH, the init sweep and resets are left out.
+- One eviction entry, where the design has two. The map write of the
+  conversion to conventional shares the write channels with it.
+- The pipeline model converts one line in each direction. Converting to
+  conventional it has one start state and no requests to line 1. Its zone has
+  one page, so only the first write or append succeeds and the write pointer
+  never crosses a line.
+- Zone resets, zone finishes, the open-zone table, FLUSH, the init sweep
+  and resets are left out. The write-pointer loop is one pointer that ZL
+  reads and advances.
 - AXI error responses and failed entries are left out. ``axi_arready``,
   ``axi_awready`` and ``axi_wready`` are high, so their delays count as
   part of the R and B delays.
@@ -435,7 +581,8 @@ What the models leave out
 - The skid buffer and IN are folded into the host, which offers a request
   to the ZR register each cycle.
 - Every descriptor read is granted, and the end's descriptor write takes
-  its shortest time. Only the end writes a descriptor while ZR issues
+  its shortest time. The descriptor write that opens the zone at its first
+  append is left out, and only the end writes a descriptor while ZR issues
   nothing.
 
 Decisions
@@ -446,8 +593,9 @@ Writing the pipeline model against the RTL needed these decisions:
 - A request completes at CC or ZL, where its result enters the egress in
   pipeline order. Order is checked there.
 - A request that completes with an error (ZONE_BUSY for a write of the zone
-  under conversion, WRITE_POINTER after it) changes no mapping and is not
-  ordered with its line.
+  under conversion, WRITE_POINTER or ZONE_STATE for a write of a sequential
+  zone whose page is written) changes no mapping and is not ordered with its
+  line.
 - Without ``FIX_M2`` the entry is freed as the replay enters the side
   register, and its successors are released at once, as a completion would
   release them.
@@ -458,7 +606,28 @@ Writing the pipeline model against the RTL needed these decisions:
   lookup waits for its result or holds an entry, the free entries may equal
   the requests that need one.
 - DRAM takes an eviction's write when its B returns, so a read answered
-  before then sees the old line.
+  before then sees the old line. It takes the map write of the conversion to
+  conventional in the same way.
+- The direction of the conversion is a constant, and make builds one model
+  for each. Built as one model with a start state for each direction, both
+  took 283 s together, because the liveness check runs on one thread, visits
+  every input of the clock rule in every state, and the map write's B made
+  the inputs half as many again in both directions.
+- A write of line 0 on the zone path stands for a sequential write or an
+  append, which the write-pointer loop treats alike while both write page 0.
+  The zone has one page, so a later one fails with ZONE_STATE, an error
+  completion. Once the zone is conventional the same write is a
+  conventional write of page 0.
+- Converting to conventional, line 0 starts with a dirty cached copy of an
+  old mapping. Firmware leaves one when it writes a sequential descriptor
+  over a conventional zone whose line is cached dirty, and the interface
+  note lets the lines below RELOC_LINES hold any mapping before the start.
+  A conversion to sequential leaves one of all ones on each trimmed line
+  beyond its RELOC_LINES. The copy gives the invalidate something to drop
+  and a fill something stale to evict.
+- The zone query takes the write pointer in ZL, after every write and
+  append ahead of it has moved it, which is what the loop's bypass gives
+  the query in the RTL.
 
 Where the RTL goes beyond the model
 -----------------------------------
@@ -469,11 +638,16 @@ where the RTL does something that the pipeline model cannot show:
 - The WB forwarding compares the set of the operation entering CC with the
   operation leaving it, even when CC is empty. WB is then empty too, so
   nothing is forwarded, but a one-set model cannot show it.
-- The drain looks at ZD, at CR on the cache path, at CC and at ZL, and not
-  at ZW. A request of the claimed line in ZW is on the zone path, which
-  during a conversion to sequential is a completion with an error status
-  and during a conversion to conventional reads the map that the engine
-  writes. It reaches ZL one cycle later, long before the engine's write.
+- The zone query takes base and write pointer from the open-zone entry that
+  ZW registered, from ZL's own result of the cycle before when ZL holds an
+  operation of the same zone, or from the descriptor when the zone has no
+  entry. The model keeps one pointer. That matches because ZL is the only
+  stage that moves it, and the same-zone flag covers the one cycle between
+  the lookup and that move.
+- The eviction wait and the drain compare both eviction entries, and the
+  map write waits behind both for the write channels. The map write covers
+  four pages, all ones at or above the write pointer, and the end frees the
+  zone's open-zone entry. The model has one entry, one page and no table.
 - The claim's release clears the claim wait of every entry, and the next
   line's claim follows two cycles later. The model converts one line.
 - The entry choice (holds the highest free entry, misses the lowest) and

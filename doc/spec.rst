@@ -1059,25 +1059,24 @@ models outside CI. There are two:
   fill register, the eviction buffer, the claim and the cursor, and only the
   stalls and bypasses stated here.
 
-Both run at the smallest size at which requests collide" and ends
-"...and not the single WB cycle of `Bank schedule`_." with:
-
 Both run at the smallest size at which requests collide: three requests, a
 miss table of three entries (one kept for relocation) and one eviction entry.
 The pipeline model has one set of two ways with three lines and converts a
-one-line zone to sequential. The message model has one way with two lines
+one-line zone in the direction that its constant ``TO_SEQUENTIAL`` gives, and
+``make model`` runs it in both. The message model has one way with two lines
 and converts a one-line zone in each direction. They check ownership (a line
 is valid in at most one way and has one newest copy), data (every read
 returns the latest write's PPA), order (requests to one line complete in
-arrival order) and deadlock. The fixes of R1 to R5, S1 to S6 and M1 to M3 in
-the review table each have a switch in the models, and turning one off must
-give a counterexample. The pipeline model passes without the rule for a
-marked hit (M3), which `Protocol decisions`_ shows is never needed. Every
-counterexample becomes a testbench test. The models leave out the zone
-path's loop, the allocator, the register port and the back end's ready,
+arrival order) and deadlock. The fixes of R1 to R5, R7, S1 to S6, F9 and M1
+to M3 in the review table each have a switch in the models, and turning one
+off must give a counterexample. The pipeline model passes without the rule
+for a marked hit (M3), which `Protocol decisions`_ shows is never needed.
+Every counterexample becomes a testbench test. The models leave out the
+open-zone table, the allocator, the register port and the back end's ready,
 which the testbench covers. The pipeline model follows the pipeline as built,
 with WB the cycle after CC, forwarding from WB, the hold in ZD while CC may
-write, the marks and the drain rule.
+write, the marks, the drain rule, the zone query and the wait for an eviction
+before the map write.
 
 Testbench
 ~~~~~~~~~
@@ -1112,9 +1111,11 @@ the interface note, not from the RTL. Its protocol models are:
    * - ``+test=miss_table``
      - full table with misses in the pipeline, a table full of requests on one
        line, replay order, error responses and requests that arrive after
-       one, relocation during a full table, the same-line order cases M1 to
-       M3 with the gap between the requests swept, a request marked while it
-       waits in ZR for an entry until its marking entry has completed
+       one, error responses on lines whose second read joined the first at
+       CC in entries up to 15, relocation during a full table, the same-line
+       order cases M1 to M3 with the gap between the requests swept, a
+       request marked while it waits in ZR for an entry until its marking
+       entry has completed
    * - ``+test=reloc``
      - both directions under traffic, appends at the cursor line, lines
        cached and dirty, requests held on the claim, START with
@@ -1144,8 +1145,10 @@ the interface note, not from the RTL. Its protocol models are:
        by FLUSH and by a register write), second R beats to a freed
        miss-table entry and to one issued again for another line, second B
        beats to each writer ID with nothing outstanding and while a newer
-       write waits for the write channels, and a core reset that clears the
-       miss-table count
+       write waits for the write channels, an error response on a line whose
+       second read joined the first at CC in the last entry, which only the
+       count left too high by those beats lets in, and a core reset that
+       clears the miss-table count
 
 The map DRAM model checks that no AXI read is sent for a line whose write is
 outstanding. Assertions bound into the design (``tb/ftl_bound_checks.sv``)

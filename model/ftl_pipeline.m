@@ -4,6 +4,7 @@ const
   LINES: 3;                     -- one set, line 0 in the zone under conversion
   WAYS: 2;
   MISS_DEPTH: 3;
+  TO_SEQUENTIAL: true;          -- direction of the conversion, make builds both
 
   -- FIXES
   FIX_R1: true;                 -- CC takes line and tag from the write in WB
@@ -11,11 +12,14 @@ const
   FIX_R3: true;                 -- the fill picks its victim through the WB forwarding
   FIX_R4: true;                 -- reservation at ZR, one entry kept for relocation
   FIX_R5: true;                 -- engine claims and drains a line before reading it
+  FIX_R7: true;                 -- engine invalidates the cached line before the cursor passes it
   FIX_S1: true;                 -- miss at CC waits for a write-back of its line
   DRAIN_RULE: 1;                -- which entries the drain of a claimed line waits for, see below
+  FIX_S3: true;                 -- writes and appends to the zone under conversion are ZONE_BUSY
   FIX_S4: true;                 -- ZD holds while CC may write, so no bank read meets a WB
   FIX_S5: true;                 -- held and waiting requests replay through ZR and choose the path again
   FIX_S6: true;                 -- a hold at ZR obeys the reservation
+  FIX_F9: true;                 -- engine waits for an eviction of its line before the map write
   FIX_M1: true;                 -- hold at ZR waits for same-line requests in ZD to CC
   FIX_M2: true;                 -- a replay keeps its entry until it completes
   FIX_M3: true;                 -- a marked request enters the miss table even on a hit
@@ -35,19 +39,22 @@ type
   Way: 0..WAYS-1;
   Count: 0..REQUESTS;
 
-  -- data behind a mapping: 0 initial, r+1 written by request r
-  Data: 0..REQUESTS;
+  -- data behind a mapping: 0 initial, r+1 written by request r, REQUESTS+1 unmapped
+  Data: 0..REQUESTS+1;
 
   Opcode: enum {READ, WRITE};
   Progress: enum {NOT_ARRIVED, ACTIVE, DONE};
   Path: enum {CACHE_PATH, ZONE_PATH, DONE_PATH};
-  OpKind: enum {NO_OP, HOST_OP, FILL_OP, LOOKUP_OP, COPY_OP, INVAL_OP, END_OP};
+  OpKind: enum {NO_OP, HOST_OP, FILL_OP, QUERY_OP, LOOKUP_OP, COPY_OP, INVAL_OP, END_OP};
   EntryState: enum {ENTRY_FREE, ENTRY_HELD, ENTRY_FETCH, ENTRY_READ, ENTRY_READY, ENTRY_FLIGHT};
   EvictState: enum {EVICT_FREE, EVICT_LOADED, EVICT_AW, EVICT_W, EVICT_B, EVICT_RELEASE};
-  EnginePhase: enum {ENGINE_IDLE, ENGINE_INIT, ENGINE_CLAIM, ENGINE_DRAIN, ENGINE_LOOKUP, ENGINE_LOOKUP_WAIT,
-                     ENGINE_COPY, ENGINE_INVAL, ENGINE_INVAL_WAIT, ENGINE_ADVANCE, ENGINE_END,
-                     ENGINE_END_WAIT, ENGINE_DONE};
+  MapWrite: enum {MAP_IDLE, MAP_AW, MAP_W, MAP_B, MAP_DONE};
+  EnginePhase: enum {ENGINE_IDLE, ENGINE_INIT, ENGINE_QUERY, ENGINE_QUERY_WAIT, ENGINE_CLAIM, ENGINE_DRAIN,
+                     ENGINE_LOOKUP, ENGINE_LOOKUP_WAIT, ENGINE_COPY, ENGINE_INVAL, ENGINE_INVAL_WAIT,
+                     ENGINE_EVICT_WAIT, ENGINE_WRITE, ENGINE_ADVANCE, ENGINE_END, ENGINE_END_WAIT,
+                     ENGINE_DONE};
   HostInput: 0..2*LINES;        -- 0 none, else opcode and line
+  WriteInput: 0..(TO_SEQUENTIAL ? 1 : 2);  -- B: none, eviction entry, map write
 
   Request: record
     progress: Progress;
@@ -141,6 +148,10 @@ var
   cursor: 0..1;
   copy_data: Data;              -- line 0 as the lookup read it
   dest_data: Data;              -- data at {destination, 0}
+  zone_wp: 0..1;                -- write pointer of line 0's zone while it is sequential
+  base_data: Data;              -- data at {base, 0}
+  map_data: Data;               -- line 0 as the zone query gave it, for the map write
+  map_write: MapWrite;
   sequential: boolean;          -- the descriptor of line 0's zone reads sequential
   zone_busy: boolean;
   zone_wait: StageCount;        -- cycles left until the end's descriptor write is done
@@ -470,23 +481,21 @@ begin
   return choice = 0;
 end;
 
--- ZD path of a host request
+-- ZD path of a host request. A write of line 0 on the zone path stands for
+-- a write or an append, which the loop treats alike on a one-page zone.
 function choose_path(r: RequestId): Path;
+var seq_type: boolean;
 begin
   if request[r].line = 0 then
-    if sequential then
-      if request[r].op = WRITE then
-        return DONE_PATH;       -- WRITE_POINTER
-      endif;
-      return ZONE_PATH;
-    endif;
+    seq_type := sequential;
     if active then
-      if request[r].op = WRITE then
+      if FIX_S3 & request[r].op = WRITE then
         return DONE_PATH;       -- ZONE_BUSY
       endif;
-      if cursor > 0 then
-        return ZONE_PATH;
-      endif;
+      seq_type := TO_SEQUENTIAL = (cursor > 0);
+    endif;
+    if seq_type then
+      return ZONE_PATH;
     endif;
   endif;
   return CACHE_PATH;
@@ -502,17 +511,47 @@ begin
     return choose_path(o.request);
   case COPY_OP:
     return DONE_PATH;
-  case END_OP:
+  case QUERY_OP, END_OP:
     return ZONE_PATH;
   else
     return CACHE_PATH;
   endswitch;
 end;
 
+function needs_descriptor(o: Op): boolean;
+begin
+  return o.kind = HOST_OP | o.kind = QUERY_OP;
+end;
+
+function unmapped(): Data;
+begin
+  return REQUESTS + 1;
+end;
+
+-- line 0 as the zone path translates it
+function zone_data(): Data;
+begin
+  if TO_SEQUENTIAL then
+    return dest_data;
+  endif;
+  if zone_wp > 0 then
+    return base_data;
+  endif;
+  return unmapped();
+end;
+
+function initial_data(line: Line): Data;
+begin
+  if line = 0 & !TO_SEQUENTIAL then
+    return unmapped();
+  endif;
+  return 0;
+end;
+
 function latest_before(line: Line; limit: Count): Data;
 var latest: Data;
 begin
-  latest := 0;
+  latest := initial_data(line);
   for o: RequestId do
     if o < limit & request[o].progress = DONE & request[o].line = line & request[o].op = WRITE then
       if request[o].success then
@@ -525,8 +564,8 @@ end;
 
 function mapped_data(line: Line): Data;
 begin
-  if line = 0 & cursor > 0 then
-    return dest_data;
+  if line = 0 & TO_SEQUENTIAL = (cursor > 0) then
+    return zone_data();
   endif;
   for w: Way do
     if bank[w].valid then
@@ -602,7 +641,7 @@ begin
        & (forall e: EntryId do !entry_valid(e) endforall)
        & !finished_valid & !candidate_valid
        & !pick_valid & !ar_valid & !fill_full
-       & evict_state = EVICT_FREE
+       & evict_state = EVICT_FREE & map_write = MAP_IDLE
        & (engine = ENGINE_IDLE | engine = ENGINE_DONE)
        & !claim_release & !zone_busy & zone_wait = 0;
 end;
@@ -672,8 +711,10 @@ end;
 
 -- START
 
--- line 2, and with cached = 2 line 1, start clean in the cache
-ruleset cached: 1..2 do
+-- To sequential, line 2, and with cached = 2 line 1, start clean in the
+-- cache. To conventional, the zone starts empty, line 1 clean and line 0 with
+-- a stale dirty copy from before the zone became sequential.
+ruleset cached: 1..(TO_SEQUENTIAL ? 2 : 1) do
 startstate "after the init sweep"
 begin
   for r: RequestId do
@@ -717,7 +758,7 @@ begin
   undefine evict_data;
 
   for w: Way do
-    if w + cached >= WAYS then
+    if w + cached >= WAYS | !TO_SEQUENTIAL then
       bank[w].valid := true;
       bank[w].line := w + 1;
       bank[w].dirty := false;
@@ -726,6 +767,10 @@ begin
       clear_way(bank[w]);
     endif;
   endfor;
+  if !TO_SEQUENTIAL then
+    bank[WAYS - 1].line := 0;
+    bank[WAYS - 1].dirty := true;
+  endif;
   for l: Line do
     dram[l] := 0;
   endfor;
@@ -737,7 +782,15 @@ begin
   cursor := 0;
   undefine copy_data;
   undefine dest_data;
-  sequential := false;
+  undefine map_data;
+  map_write := MAP_IDLE;
+  sequential := !TO_SEQUENTIAL;
+  undefine base_data;
+  if TO_SEQUENTIAL then
+    zone_wp := 1;
+  else
+    zone_wp := 0;
+  endif;
   zone_busy := false;
   zone_wait := 0;
 end;
@@ -746,11 +799,23 @@ endruleset;
 -- CLOCK
 -- inputs: host request, R beat, B, fill victim, conversion start
 
-ruleset host: HostInput; r_beat: 0..MISS_DEPTH; b_beat: boolean; victim: Way; start: boolean do
+function host_line(h: HostInput): Line;
+begin
+  if h <= LINES then
+    return h - 1;
+  endif;
+  return h - 1 - LINES;
+end;
+
+-- Converting to conventional, line 1 only keeps the set full and takes no
+-- requests, which keeps that search within its time.
+
+ruleset host: HostInput; r_beat: 0..MISS_DEPTH; b_beat: WriteInput; victim: Way; start: boolean do
   rule "clock"
-    (host = 0 | arrivals < REQUESTS)
+    (host = 0 | (arrivals < REQUESTS & (TO_SEQUENTIAL | host_line(host) != 1)))
     & (r_beat = 0 | r_allowed(r_beat - 1))
-    & (!b_beat | evict_state = EVICT_B)
+    & (b_beat != 1 | evict_state = EVICT_B)
+    & (b_beat != 2 | map_write = MAP_B)
     & victim_input_ok(victim)
     & (!start | engine = ENGINE_IDLE)
     & !quiescent()
@@ -795,6 +860,11 @@ ruleset host: HostInput; r_beat: 0..MISS_DEPTH; b_beat: boolean; victim: Way; st
       push_data: Data;
       lookup_valid: boolean;
       inval_done: boolean;
+      query_valid: boolean;
+      line_evicting: boolean;
+      writer_busy: boolean;
+      evict_waiting: boolean;
+      map_done: boolean;
 
       zd_block: boolean;
       zd_stay: boolean;
@@ -828,6 +898,10 @@ ruleset host: HostInput; r_beat: 0..MISS_DEPTH; b_beat: boolean; victim: Way; st
   begin
     -- state that later steps must see from before this edge
     drain_done := !line_busy();
+    line_evicting := evict_state != EVICT_FREE & evict_line = 0;
+    writer_busy := evict_state = EVICT_AW | evict_state = EVICT_W | map_write = MAP_AW | map_write = MAP_W;
+    evict_waiting := evict_state = EVICT_LOADED;
+    map_done := map_write = MAP_DONE;
     zone_op_done := zone_wait = 1;
     next_entry := entry;
 
@@ -841,6 +915,7 @@ ruleset host: HostInput; r_beat: 0..MISS_DEPTH; b_beat: boolean; victim: Way; st
     ev_push := false;
     lookup_valid := false;
     inval_done := false;
+    query_valid := false;
 
     switch cc.kind
     case HOST_OP:
@@ -921,7 +996,7 @@ ruleset host: HostInput; r_beat: 0..MISS_DEPTH; b_beat: boolean; victim: Way; st
     case INVAL_OP:
       inval_done := true;
       for w: Way do
-        if seen_hit(w, 0) then
+        if FIX_R7 & seen_hit(w, 0) then
           next_wb.valid := true;
           next_wb.way := w;
           next_wb.word.valid := false;
@@ -985,16 +1060,25 @@ ruleset host: HostInput; r_beat: 0..MISS_DEPTH; b_beat: boolean; victim: Way; st
         done_valid := true;
         done_entry := zl.entry;
       endif;
-      if zl.path = ZONE_PATH then
-        if request[r].op != READ then
-          error "write on the zone path";
-        endif;
-        if isundefined(dest_data) then
+      if zl.path != ZONE_PATH then
+        complete(r, zl.path);
+      elsif request[r].op = READ then
+        if TO_SEQUENTIAL & isundefined(dest_data) then
           error "destination read before its copy command";
         endif;
-        request[r].result := dest_data;
+        request[r].result := zone_data();
+        complete(r, ZONE_PATH);
+      elsif zone_wp = 0 then
+        base_data := r + 1;
+        zone_wp := 1;
+        request[r].success := true;
+        complete(r, ZONE_PATH);
+      else
+        complete(r, DONE_PATH);  -- ZONE_STATE or WRITE_POINTER
       endif;
-      complete(r, zl.path);
+    case QUERY_OP:
+      query_valid := true;
+      map_data := zone_data();
     case COPY_OP:
       dest_data := copy_data;
     case END_OP:
@@ -1003,7 +1087,7 @@ ruleset host: HostInput; r_beat: 0..MISS_DEPTH; b_beat: boolean; victim: Way; st
 
     -- ZD
     zd_block := FIX_S4 & may_write(cc);
-    zd_stay := zd.kind != NO_OP & (zd_block | (zd.kind = HOST_OP & !zd.desc_ok));
+    zd_stay := zd.kind != NO_OP & (zd_block | (needs_descriptor(zd) & !zd.desc_ok));
     zd_leave := zd.kind != NO_OP & !zd_stay;
     zd_accept := !zd_stay;
 
@@ -1100,7 +1184,7 @@ ruleset host: HostInput; r_beat: 0..MISS_DEPTH; b_beat: boolean; victim: Way; st
     -- else for the new request. A wrong guess costs ZD a second read.
     side_likely := side.kind != NO_OP & zd_accept & !zone_busy;
     if side_likely then
-      read_valid := side.kind = HOST_OP;
+      read_valid := needs_descriptor(side);
       read_hit := side_go;
     else
       read_valid := !zone_busy & fresh_valid;
@@ -1109,8 +1193,10 @@ ruleset host: HostInput; r_beat: 0..MISS_DEPTH; b_beat: boolean; victim: Way; st
 
     if zd_stay then
       next_zd := zd;
-      if zd.kind = HOST_OP then
+      if needs_descriptor(zd) then
         next_zd.desc_ok := true;
+      endif;
+      if zd.kind = HOST_OP then
         if mark_valid & !zd.has_entry & op_line(zd) = mark_line then
           next_zd.mark := true;
           next_zd.mark_entry := make_target;
@@ -1130,7 +1216,7 @@ ruleset host: HostInput; r_beat: 0..MISS_DEPTH; b_beat: boolean; victim: Way; st
           next_zd.mark_entry := make_target;
         endif;
       endif;
-      if next_zd.kind = HOST_OP then
+      if needs_descriptor(next_zd) then
         next_zd.desc_ok := read_hit & read_valid;
       endif;
     endif;
@@ -1141,7 +1227,8 @@ ruleset host: HostInput; r_beat: 0..MISS_DEPTH; b_beat: boolean; victim: Way; st
     fill_take := side_free & fill_waiting;
     replay_take := side_free & !fill_waiting & candidate_valid;
     engine_take := side_free & !fill_waiting & !candidate_valid
-                   & (engine = ENGINE_LOOKUP | engine = ENGINE_COPY | engine = ENGINE_INVAL | engine = ENGINE_END);
+                   & (engine = ENGINE_QUERY | engine = ENGINE_LOOKUP | engine = ENGINE_COPY
+                      | engine = ENGINE_INVAL | engine = ENGINE_END);
 
     if side_free then
       clear_op(next_side);
@@ -1166,6 +1253,8 @@ ruleset host: HostInput; r_beat: 0..MISS_DEPTH; b_beat: boolean; victim: Way; st
       endif;
     elsif engine_take then
       switch engine
+      case ENGINE_QUERY:
+        next_side.kind := QUERY_OP;
       case ENGINE_LOOKUP:
         next_side.kind := LOOKUP_OP;
         next_side.has_entry := false;
@@ -1338,13 +1427,15 @@ ruleset host: HostInput; r_beat: 0..MISS_DEPTH; b_beat: boolean; victim: Way; st
     -- EVICTION ENTRY: AW, then W, then B from the environment
     switch evict_state
     case EVICT_LOADED:
-      evict_state := EVICT_AW;
+      if !writer_busy then
+        evict_state := EVICT_AW;
+      endif;
     case EVICT_AW:
       evict_state := EVICT_W;
     case EVICT_W:
       evict_state := EVICT_B;
     case EVICT_B:
-      if b_beat then
+      if b_beat = 1 then
         dram[evict_line] := evict_data;
         evict_state := EVICT_RELEASE;
       endif;
@@ -1359,7 +1450,30 @@ ruleset host: HostInput; r_beat: 0..MISS_DEPTH; b_beat: boolean; victim: Way; st
       evict_data := push_data;
     endif;
 
+    -- MAP WRITE: the eviction entry goes first on the shared channels
+    switch map_write
+    case MAP_IDLE:
+      if engine = ENGINE_WRITE & !evict_waiting & !writer_busy then
+        map_write := MAP_AW;
+      endif;
+    case MAP_AW:
+      map_write := MAP_W;
+    case MAP_W:
+      map_write := MAP_B;
+    case MAP_B:
+      if b_beat = 2 then
+        dram[0] := map_data;
+        undefine map_data;
+        map_write := MAP_DONE;
+      endif;
+    case MAP_DONE:
+      map_write := MAP_IDLE;
+    endswitch;
+
     -- RELOCATION ENGINE
+    if query_valid & engine != ENGINE_QUERY_WAIT then
+      error "query result while the engine does not wait for one";
+    endif;
     if lookup_valid & engine != ENGINE_LOOKUP_WAIT then
       error "lookup result while the engine does not wait for one";
     endif;
@@ -1374,17 +1488,35 @@ ruleset host: HostInput; r_beat: 0..MISS_DEPTH; b_beat: boolean; victim: Way; st
         engine := ENGINE_INIT;
       endif;
     case ENGINE_INIT:
-      if FIX_R5 then
+      if !TO_SEQUENTIAL then
+        engine := ENGINE_QUERY;
+      elsif FIX_R5 then
         engine := ENGINE_CLAIM;
       else
         engine := ENGINE_LOOKUP;
+      endif;
+    case ENGINE_QUERY:
+      if engine_take then
+        engine := ENGINE_QUERY_WAIT;
+      endif;
+    case ENGINE_QUERY_WAIT:
+      if query_valid then
+        if FIX_R5 then
+          engine := ENGINE_CLAIM;
+        else
+          engine := ENGINE_INVAL;
+        endif;
       endif;
     case ENGINE_CLAIM:
       claim_active := true;
       engine := ENGINE_DRAIN;
     case ENGINE_DRAIN:
       if drain_done then
-        engine := ENGINE_LOOKUP;
+        if TO_SEQUENTIAL then
+          engine := ENGINE_LOOKUP;
+        else
+          engine := ENGINE_INVAL;
+        endif;
       endif;
     case ENGINE_LOOKUP:
       if engine_take then
@@ -1404,6 +1536,20 @@ ruleset host: HostInput; r_beat: 0..MISS_DEPTH; b_beat: boolean; victim: Way; st
       endif;
     case ENGINE_INVAL_WAIT:
       if inval_done then
+        if TO_SEQUENTIAL then
+          engine := ENGINE_ADVANCE;
+        elsif FIX_F9 then
+          engine := ENGINE_EVICT_WAIT;
+        else
+          engine := ENGINE_WRITE;
+        endif;
+      endif;
+    case ENGINE_EVICT_WAIT:
+      if !line_evicting then
+        engine := ENGINE_WRITE;
+      endif;
+    case ENGINE_WRITE:
+      if map_done then
         engine := ENGINE_ADVANCE;
       endif;
     case ENGINE_ADVANCE:
@@ -1424,7 +1570,11 @@ ruleset host: HostInput; r_beat: 0..MISS_DEPTH; b_beat: boolean; victim: Way; st
 
     -- ZONE OPERATION DRAIN
     if zone_wait = 2 then
-      sequential := true;
+      sequential := TO_SEQUENTIAL;
+      if !TO_SEQUENTIAL then
+        undefine zone_wp;
+        undefine base_data;
+      endif;
     endif;
     if zone_wait > 0 then
       zone_wait := zone_wait - 1;
@@ -1443,12 +1593,11 @@ ruleset host: HostInput; r_beat: 0..MISS_DEPTH; b_beat: boolean; victim: Way; st
     -- would in the skid buffer.
     if host != 0 & (!fresh_valid | fresh_go | fresh_hold) then
       request[arrivals].progress := ACTIVE;
+      request[arrivals].line := host_line(host);
       if host <= LINES then
         request[arrivals].op := READ;
-        request[arrivals].line := host - 1;
       else
         request[arrivals].op := WRITE;
-        request[arrivals].line := host - 1 - LINES;
         request[arrivals].success := false;
       endif;
       fresh_valid := true;
