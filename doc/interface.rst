@@ -430,9 +430,11 @@ line holds four PPAs, page 0 of the line in bits 31:0.
   ``awaddr[4]``. ``awid`` is 16 plus the writer (0 and 1 for the two
   eviction-buffer entries, 2 for the relocation engine). The W beat is never
   sent ahead of its AW.
-- A non-zero ``rresp`` completes every request waiting on that line with
-  DRAM_ERROR, caches nothing and sets ERROR.AXI. A non-zero ``bresp`` sets
-  ERROR.AXI.
+- A non-zero ``rresp`` caches nothing and sets ERROR.AXI. The request whose
+  miss sent the read completes with DRAM_ERROR, as does every request of the
+  line that joined it in the miss table. A request of the line that was held
+  at the pipeline's entry reads the line again after the response and can
+  complete OK. A non-zero ``bresp`` sets ERROR.AXI.
 - A request to a line whose write-back is outstanding waits until the write
   response has returned, then reads the line again (the AXI interface does
   not order a read behind a write).

@@ -1152,10 +1152,13 @@ the interface note, not from the RTL. Its protocol models are:
 
 The map DRAM model checks that no AXI read is sent for a line whose write is
 outstanding. Assertions bound into the design (``tb/ftl_bound_checks.sv``)
-check that a line is valid in at most one way of its set and that ZL never
-takes its same-zone bypass right after a zone release. They run in a second
-bench of sign-off and in the long runs, because sign-off's own bench may not
-reach inside the design.
+check that a line is valid in at most one way of its set, that ZL never
+takes its same-zone bypass right after a zone release, that no FREE_SB push
+reaches a full free queue, that a retiring open-zone entry shows a count of 0
+only once its FULL word is written, and that no level held by the core half
+of the register crossing through its reset could reach ``csr_ack``. They run
+in a second bench of sign-off and in the long runs, because sign-off's own
+bench may not reach inside the design.
 
 Two long runs stand outside CI under ``make long-runs``: ``+test=rollover``
 (2^19 conventional writes, across one superblock end with the next one queued

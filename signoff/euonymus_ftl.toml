@@ -144,15 +144,16 @@ reason = "scan flops are swapped in and stitched after placement; the RTL ties s
 
 # BOUND ASSERTIONS
 # The design's own bench may not reach inside the design, so the assertions of tb/ftl_bound_checks.sv run
-# in a second bench: a line is valid in at most one way, and the same-zone bypass of ZL never follows a
-# release, because ZR stops while a zone reset, finish or conversion end drains.
+# in a second bench: a line is valid in at most one way, the same-zone bypass of ZL never follows a
+# release, no FREE_SB push meets a full queue, a retiring open-zone entry counts down only once armed,
+# and no level that the core half of the register crossing holds through its reset reaches csr_ack.
 [[extra_bench]]
 top = "euonymus_ftl_tb"
 files = [
     "tb/ftl_ref_model.sv", "tb/ftl_bench_pkg.sv", "tb/ftl_axi_dram.sv", "tb/ftl_be_sink.sv",
     "tb/ftl_csr_master.sv", "tb/ftl_fe_driver.sv", "tb/euonymus_ftl_tb.sv", "tb/ftl_bound_checks.sv"
 ]
-plusargs = ["+test=cache +seed=2", "+test=zone +seed=5", "+test=reset +resets=core +seed=6"]
+plusargs = ["+test=cache +seed=2", "+test=zone +seed=5", "+test=reset +resets=core +seed=6", "+test=reset +resets=reg +seed=7"]
 
 # POWER AND DROP
 # The plan keeps static drop at or below 1.9% at 800 MHz, because the 832 MHz revision adds 4% of

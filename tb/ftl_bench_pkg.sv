@@ -1714,10 +1714,39 @@ package ftl_bench;
 
     endtask
 
+    // Pairs of reads of one uncached line each, accepted in consecutive cycles from first_id on. The second
+    // read of a pair is marked by the first one's miss and joins it at CC, so pair p holds entries 2p and
+    // 2p + 1. Where the line read of an odd pair returns an error, both reads complete DRAM_ERROR and the
+    // line is read once.
+    static task automatic joined_reads_failed(input int unsigned first_id, input int unsigned pairs,
+                                              input int unsigned first_line);
+      bit [27:0]   line;
+      int unsigned primary;
+      int unsigned joined;
+      for (int pair = 0; pair < int'(pairs); pair++) begin
+        line = {12'd1, 16'(first_line + pair)};
+        primary = first_id + 2 * pair;
+        joined = primary + 1;
+        check(request_done(primary) && request_done(joined) &&
+              requests[joined].accept_cycle == requests[primary].accept_cycle + 1,
+              $sformatf("the reads of line %h were not accepted in consecutive cycles", line));
+        check(dram_last_ar_line[2 * pair] == line,
+              $sformatf("the read of line %h took an ID other than %0d", line, 2 * pair));
+        if (pair % 2 == 1) begin
+          check(requests[primary].status == ST_DRAM_ERROR && requests[joined].status == ST_DRAM_ERROR,
+                $sformatf("reads of line %h in entries %0d and %0d completed %0d and %0d on an error response", line,
+                          2 * pair, 2 * pair + 1, requests[primary].status, requests[joined].status));
+          check(dram_line_reads[line] == 1,
+                $sformatf("line %h read %0d times, its reads joined one line read", line, dram_line_reads[line]));
+        end
+      end
+    endtask
+
     // MISS TABLE TEST
     static task automatic test_miss_table();
       int unsigned count_before;
       int unsigned ready_before;
+      int unsigned first_pair;
 
       power_up(8, 1);
       be_ready_percent = 100;
@@ -1838,10 +1867,13 @@ package ftl_bench;
       claim_rounds();
       section_end();
 
-      section("error responses in the upper miss-table entries while the lower ones wait for held fills");
+      section("error responses in the upper miss-table entries while the lower ones wait, then on lines joined at CC");
       count_before = status_seen[ST_DRAM_ERROR];
+      first_pair = next_id;
       for (int pair = 0; pair < 8; pair++) begin
         dram_held_lines[{12'd1, 16'(2000 + pair)}] = 1;
+        if (pair % 2 == 1)
+          arm_error({12'd1, 16'(2000 + pair)});
         send(OP_READ, NS_CONV, 14'd1, 18'(4 * (2000 + pair)));
         send(OP_READ, NS_CONV, 14'd1, 18'(4 * (2000 + pair) + 1));
       end
@@ -1857,6 +1889,7 @@ package ftl_bench;
                       status_seen[ST_DRAM_ERROR] - count_before, miss_depth - 17));
       dram_held_lines.delete();
       wait_done();
+      joined_reads_failed(first_pair, 8, 2000);
       section_end();
 
       section("R4: conversion while the miss table is full");
@@ -2575,6 +2608,7 @@ package ftl_bench;
       reg_expect(REG_CTRL, 32'h0, 32'h2, "CTRL.FLUSH written while IDLE is low");
       reg_expect(REG_ERROR, 32'h1, 32'h1, "ERROR.CFG after a FLUSH refused");
       reg_write(REG_ERROR, 32'h1);
+      last_entry_joined();
 
       // A core reset clears the count and the line held twice
       pulse_reset(1, 0, reset_minimum());
@@ -2583,6 +2617,46 @@ package ftl_bench;
       set_enable(1);
       wait_idle();
       send_conv(OP_READ, 182, page_m);
+      wait_done();
+    endtask
+
+    // With two free entries counted too many, reads held in all entries but the last two let a pair of reads
+    // of one line in, and the second one joins the first at CC in the last entry. An error response on their
+    // line read fails both. No other request is sent until the held reads return, because the table then
+    // has no free entry left while it counts two.
+    static task automatic last_entry_joined();
+      bit [27:0]   line;
+      int unsigned primary;
+      int unsigned joined;
+      set_enable(1);
+      for (int index = 0; index < miss_depth - 2; index++) begin
+        line = 28'(ZONE_PAGES / 4 + 400 + index);
+        dram_held_lines[line] = 1;
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * (400 + index)));
+      end
+      wait_reads_in_flight(miss_depth - 2, "reads held in all entries but the last two");
+      line = 28'(ZONE_PAGES / 4 + 450);
+      dram_held_lines[line] = 1;
+      arm_error(line);
+      primary = next_id;
+      send(OP_READ, NS_CONV, 14'd1, 18'(4 * 450 + 1));
+      joined = next_id;
+      send(OP_READ, NS_CONV, 14'd1, 18'(4 * 450 + 2));
+      wait_reads_in_flight(miss_depth - 1, "read of the line in the next to last entry");
+      wait_cycles(20);
+      check(dram_last_ar_line[miss_depth - 2] == line,
+            $sformatf("the read of line %h took an ID other than %0d", line, miss_depth - 2));
+      dram_held_lines.delete(line);
+      wait_request(primary, "read whose line read returns an error");
+      wait_request(joined, "read in the last entry behind it");
+      check(requests[joined].accept_cycle == requests[primary].accept_cycle + 1,
+            "the reads of the last two entries were not accepted in consecutive cycles");
+      check(requests[primary].status == ST_DRAM_ERROR && requests[joined].status == ST_DRAM_ERROR,
+            $sformatf("reads of line %h in the last two entries completed %0d and %0d on an error response", line,
+                      requests[primary].status, requests[joined].status));
+      check(dram_line_reads[line] == 1,
+            $sformatf("line %h read %0d times, its reads joined one line read", line, dram_line_reads[line]));
+      dram_held_lines.delete();
       wait_done();
     endtask
 

@@ -79,6 +79,7 @@ package ftl_ref_model;
     bit         done;
     bit         must_fail;         // a later request of its line completed as if it had failed
     bit         succeeded;
+    bit [3:0]   status;            // of its first completion
     bit [31:0]  final_map;
   } req_t;
 
@@ -764,6 +765,7 @@ package ftl_ref_model;
       request = requests[id];
       request.done = 1;
       request.succeeded = matched && status == ST_OK;
+      request.status = status;
       if (request.must_fail && request.maps_page && request.succeeded)
         fail($sformatf("request %0d (%s) succeeded after a later request of its line completed without its effect",
                        id, describe(request.data)));
