@@ -354,12 +354,30 @@ A write or append to an EMPTY or CLOSED zone opens it (state OPEN). Up to 32
 zones can be open, and their write pointers are kept in the open-zone table
 in flip-flops, not in the descriptor bank. A write or append that would open
 a 33rd zone completes with TOO_MANY_OPEN. A zone leaves the open-zone table
-when it is reset or finished, or when its write pointer reaches 2^18, where
-its state becomes FULL. The descriptor bank receives the open zone's
-pointer on FLUSH and when the zone leaves the table. Writes and appends to
-a FULL, READ_ONLY or OFFLINE zone complete with ZONE_STATE. A zone reset or
-finish, or a successful write or append, to one zone completes in arrival
-order with every other request to that zone.
+when it is reset, finished or converted, or when its write pointer reaches
+2^18, where its state becomes FULL. The descriptor bank receives the open
+zone's pointer on FLUSH and when the zone leaves the table. Writes and
+appends to a FULL, READ_ONLY or OFFLINE zone complete with ZONE_STATE. A
+zone reset or finish, or a successful write or append, to one zone completes
+in arrival order with every other request to that zone.
+
+A zone reset or finish frees the entry at once, so a write or append
+accepted in the next cycle can take it. A zone that fills keeps its entry
+for a while. Counted in core cycles from the rising edge that accepts the
+write or append that fills it:
+
+- its FULL descriptor is written in cycle 7, and the entry stays in the
+  table up to cycle 12
+- a write or append that opens another zone looks at the table 5 cycles
+  after its own acceptance, so one accepted in cycles 1 to 7 still finds
+  the filled zone's entry taken (TOO_MANY_OPEN when the other 31 are open
+  too), and one accepted in cycle 8 or later finds it free
+
+These figures hold while the requests are not stalled at the pipeline's
+entry. A request that reads a descriptor of the same bank (zone number of
+the same parity) in cycle 7, that is one accepted in cycle 5, delays the
+FULL write and the release by one cycle, and each further such read in
+the following cycles by one more.
 
 Conventional write allocation takes pages of the current superblock in order,
 from page 0 to 2^18 - 1, then takes the next superblock from the free queue
@@ -391,11 +409,16 @@ Completions on ``be_*`` may leave out of order across map lines (four pages,
        a read after them sees their effect
    * - the zone under conversion
      - reads are translated by the cursor (below the cursor the new map type,
-       at or above it the old one) and complete in arrival order per line;
-       writes, appends, trims, zone resets and finishes complete with
-       ZONE_BUSY; so does a write accepted before the start that still waits
-       for its map line when the line is claimed, or it completes against
-       the zone's new state once the conversion has ended
+       at or above it the old one; a read of the claimed line waits and
+       takes the new one) and complete in arrival order per line. Writes,
+       appends, trims, zone resets and finishes complete with ZONE_BUSY,
+       and so does a write accepted before the start that still waits for
+       its map line when the line is claimed. A write, append or trim of
+       the last line that is held on the line's claim, and a zone reset or
+       finish that waits behind it, completes against the zone's state
+       after the conversion (see `Conversion of a zone`_), as does every
+       request accepted two or more cycles after the last map-write
+       response of a conversion to conventional
    * - a copy command and a request
      - order is free between them
    * - an error and other requests of its line
@@ -630,6 +653,9 @@ A write that needs ENABLE low and finds it high has no effect and sets
 ERROR.CFG. A descriptor read returns the stored word, so an open zone's
 write pointer there is the one from before it was opened until FLUSH.
 
+Conversion of a zone
+~~~~~~~~~~~~~~~~~~~~
+
 A conversion is started as follows. Firmware writes
 RELOC_ZONE, RELOC_DEST and RELOC_LINES, then sets START. Converting a
 sequential zone to conventional writes, for each of the first RELOC_LINES
@@ -648,6 +674,73 @@ sequential, base RELOC_DEST, ``wp`` ``4 * RELOC_LINES``, state FULL when that
 is 2^18 and CLOSED otherwise. Pages of the lines at or above RELOC_LINES
 must be trimmed before the start, so that the zone leaves no mapping behind
 in the page map or the cache.
+
+While the conversion runs, writes, appends, trims, zone resets and zone
+finishes of the zone complete with ZONE_BUSY and change nothing. The engine
+claims each line before it converts it, and a request that reaches a
+claimed line waits until the line is converted. On every line but the last
+the waiting request still finds the conversion running. On the last line it
+replays after the conversion has ended and completes against the zone's new
+state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - request held on the last line
+     - to conventional
+     - to sequential
+   * - write
+     - conventional write: a new PPA from the allocator, ``aux`` the
+       converted PPA, or NO_SPACE
+     - WRITE_POINTER, because the page lies below ``wp`` (``4 *
+       RELOC_LINES``), or ZONE_STATE when the zone is FULL
+   * - append
+     - INVALID
+     - appended at ``wp``, which opens the zone (or TOO_MANY_OPEN)
+   * - trim
+     - the page is unmapped, ``aux`` the converted PPA
+     - INVALID
+   * - read
+     - translated by the new map type, as on every line
+     - translated by the new map type, as on every line
+
+An append addresses page 0, so it meets the last line only in a one-line
+conversion. A zone reset or finish of the zone waits at the pipeline's
+entry while a request of the zone is held, and then also completes against
+the new state (INVALID after a conversion to conventional). The column for
+a conversion to sequential is taken from the RTL and is not simulated.
+
+For a conversion to conventional the ports show when this happens, against
+the B beat of the last line's map write (``bid`` 18). With the pipeline
+otherwise idle, and counted in core cycles from the rising edge that takes
+that B beat to the rising edge that accepts a write, append or trim of the
+zone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - accepted
+     - outcome
+   * - at or before the B beat, on the last line while it is claimed
+     - held, then completes against the new state
+   * - in cycle 1
+     - ZONE_BUSY
+   * - in cycle 2 or later, on any line
+     - completes against the new state, because the block accepts it but
+       holds it at the pipeline's entry until the conversion has ended
+
+The last line is claimed once the lines before it are converted and no
+request is in flight on it. In a one-line conversion on an idle pipeline,
+counted from the core clock edge that takes START, a change to the line
+accepted 3 or more cycles before that edge is translated as before the
+start (an append takes its page, which the conversion then maps), one
+accepted from 2 cycles before to 5 cycles after it completes ZONE_BUSY, and
+one accepted 6 or more cycles after it is held. The register crossing hides
+that edge from the ports, so between the START write and the B beat each of
+these outcomes can be seen, in this order. A request held on the claim can
+also complete ZONE_BUSY when a line fill or another waiting request enters
+the pipeline in the cycle in which the claim is released (3 cycles after the
+B beat).
 
 Reset
 -----

@@ -561,7 +561,9 @@ the write. The table's write pointer wins over the descriptor's.
 When a zone's write pointer reaches the end of the zone, its descriptor is
 written FULL and the entry stays valid, marked retiring, until four cycles
 after that write. A request that read the old descriptor is in ZL by then
-(see `Stages`_) and still finds the entry. Zone reset and finish drain (see
+(see `Stages`_) and still finds the entry. A write or append that opens
+another zone in those cycles also still counts it, which the interface note
+gives in cycles from acceptance. Zone reset and finish drain (see
 `Keys and holds`_), write the descriptor and free the entry.
 
 Write-pointer loop
@@ -674,6 +676,15 @@ conventional also frees the zone's open-zone entry. The end drains like a
 zone operation (see `Keys and holds`_), and the busy flag clears when its
 write has left the queue, so every request issued after that reads the new
 descriptor.
+
+The end operation enters the side register in the cycle in which the last
+claim is released, and the requests held on that claim are ready to replay
+one cycle later. They therefore replay after the end, with the busy flag
+clear, and a write, append or trim among them completes against the zone's
+new state. Requests held on the claim of an earlier line replay while the
+conversion runs and complete ZONE_BUSY. When a fill or another replay takes
+the side register in the release cycle, the held requests go ahead of the
+end, because replays have priority, and complete ZONE_BUSY as well.
 
 The engine starts its first step only after the init sweep. A core reset
 during a conversion leaves the descriptor of the old type and the DRAM map
@@ -1120,14 +1131,19 @@ the interface note, not from the RTL. Its protocol models are:
      - both directions under traffic, appends at the cursor line, lines
        cached and dirty, requests held on the claim, START with
        RELOC_LINES 0 and above 65,536, a stale dirty line
-       evicted between the drain and the invalidate, a conversion under
-       full-rate read hits
+       evicted between the drain and the invalidate, a first line left
+       dirty by a descriptor write and converted with no other traffic,
+       with an append swept over START and with a fill of its set swept
+       over the claim, a write and an append to the last line swept over
+       its map-write response, a conversion under full-rate read hits
    * - ``+test=zone``
      - every opcode and status, the open-zone limit, same-zone appends, a
        write to a zone whose last page was just written while fills hold the
        cache path, zone reset and finish under traffic, a zone reset sent
        while reads of that zone still wait in the miss table after a
-       conversion
+       conversion, write responses SLVERR and EXOKAY, an append that opens a
+       zone swept over the release of a zone that fills, and one right
+       behind a zone reset and a zone finish
    * - ``+test=reset``
      - each reset alone in mid-traffic, at the minimum length, and together,
        from a random start state, in each cycle of a register transfer, an
@@ -1155,8 +1171,11 @@ outstanding. Assertions bound into the design (``tb/ftl_bound_checks.sv``)
 check that a line is valid in at most one way of its set, that ZL never
 takes its same-zone bypass right after a zone release, that no FREE_SB push
 reaches a full free queue, that a retiring open-zone entry shows a count of 0
-only once its FULL word is written, and that no level held by the core half
-of the register crossing through its reset could reach ``csr_ack``. They run
+only once its FULL word is written and stays in the table until four cycles
+after that write, that WB never writes the banks while the init sweep runs or
+in a cycle in which CR reads them, that CC uses the bank outputs only after a
+read of every bank, and that no level held by the core half of the register
+crossing through its reset could reach ``csr_ack``. They run
 in a second bench of sign-off and in the long runs, because sign-off's own
 bench may not reach inside the design.
 

@@ -145,8 +145,10 @@ reason = "scan flops are swapped in and stitched after placement; the RTL ties s
 # BOUND ASSERTIONS
 # The design's own bench may not reach inside the design, so the assertions of tb/ftl_bound_checks.sv run
 # in a second bench: a line is valid in at most one way, the same-zone bypass of ZL never follows a
-# release, no FREE_SB push meets a full queue, a retiring open-zone entry counts down only once armed,
-# and no level that the core half of the register crossing holds through its reset reaches csr_ack.
+# release, no FREE_SB push meets a full queue, a retiring open-zone entry counts down only once armed and
+# stays in the table four cycles after its FULL write, WB never writes the banks during the init sweep or
+# in a CR cycle, CC uses the banks only after reading them, and no level that the core half of the
+# register crossing holds through its reset reaches csr_ack.
 [[extra_bench]]
 top = "euonymus_ftl_tb"
 files = [

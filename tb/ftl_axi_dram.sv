@@ -371,6 +371,7 @@ module ftl_axi_dram (
         write_upper[axi_awid] = axi_awaddr[4];
         write_order.push_back(axi_awid);
         dram_writes_of_id[axi_awid]++;
+        dram_line_writes[line]++;
         aw_count++;
         if (axi_awid == 18)
           dram_reloc_writes++;
@@ -411,6 +412,8 @@ module ftl_axi_dram (
           dram_strays_sent++;
         end else begin
           dram_write(write_line[axi_bid], write_data[axi_bid]);
+          if (axi_bid == 18)
+            reloc_write_answered();
           write_busy[axi_bid] = 0;
           dram_writes_open--;
           write_data_in[axi_bid] = 0;
@@ -434,8 +437,8 @@ module ftl_axi_dram (
           bvalid_next = 1;
           bid_next = 5'(pick);
           b_stray_next = 0;
-          bresp_next = dram_bresp_error_next ? 2'd2 : 2'd0;
-          dram_bresp_error_next = 0;
+          bresp_next = dram_bresp_next;
+          dram_bresp_next = 2'd0;
           write_due[pick] = 64'hFFFF_FFFF_FFFF_FFFF;
         end
       end

@@ -77,7 +77,7 @@ package ftl_bench;
   bit              dram_held_lines [bit [27:0]];   // no read data for these lines
   bit              dram_hold_eviction_writes;
   bit              dram_hold_reloc_writes;
-  bit              dram_bresp_error_next;
+  bit [1:0]        dram_bresp_next;          // response of the next B beat
   bit              dram_reloc_running;       // the relocation engine may hold the last miss-table entry
   int unsigned     dram_reads_in_flight;
   int unsigned     dram_reads_in_flight_max;
@@ -86,6 +86,7 @@ package ftl_bench;
   int unsigned     dram_eviction_writes;
   int unsigned     dram_reloc_writes;
   int unsigned     dram_line_reads [bit [27:0]];
+  int unsigned     dram_line_writes [bit [27:0]];
   bit [4:0]        dram_stray_r_id   [$];    // beats that answer no transfer in flight
   bit [1:0]        dram_stray_r_resp [$];
   bit [127:0]      dram_stray_r_line [$];
@@ -155,7 +156,7 @@ package ftl_bench;
     dram_held_lines.delete();
     dram_hold_eviction_writes = 0;
     dram_hold_reloc_writes = 0;
-    dram_bresp_error_next = 0;
+    dram_bresp_next = 2'd0;
     dram_reloc_running = 0;
     dram_reads_in_flight = 0;
     dram_reads_in_flight_max = 0;
@@ -164,6 +165,7 @@ package ftl_bench;
     dram_eviction_writes = 0;
     dram_reloc_writes = 0;
     dram_line_reads.delete();
+    dram_line_writes.delete();
     dram_stray_r_id.delete();
     dram_stray_r_resp.delete();
     dram_stray_r_line.delete();
@@ -651,7 +653,9 @@ package ftl_bench;
       reg_write(REG_RELOC_LINES, lines);
       reloc_begin(12'(zone), to_seq, dest, lines);
       dram_reloc_running = 1;
+      reloc_starting = 1;
       reg_write(REG_RELOC_CTRL, 32'h1);
+      reloc_starting = 0;
     endtask
 
     static task automatic finish_reloc();
@@ -1258,6 +1262,12 @@ package ftl_bench;
       wait_done();
       section_end();
 
+      section("open-zone entry of a zone that fills, against appends that open another zone");
+      send(OP_FINISH, NS_SEQ, 14'(5 + needed), 18'd0);
+      wait_done();
+      retire_window(RETIRE_CYCLES + 2);
+      section_end();
+
       section("zone reset and finish in arrival order with appends and reads");
       for (int index = 0; index < 5; index++)
         send_append(6);
@@ -1379,15 +1389,19 @@ package ftl_bench;
       reg_write(REG_ERROR, 32'h2);
       section_end();
 
-      section("AXI write error response");
-      send_conv(OP_WRITE, 3, 0);
-      wait_done();
-      set_enable(0);
-      wait_idle();
-      dram_bresp_error_next = 1;
-      run_flush();
-      reg_expect(REG_ERROR, 32'h2, 32'h2, "ERROR.AXI after a write error response");
-      reg_write(REG_ERROR, 32'h2);
+      section("AXI write responses SLVERR and EXOKAY");
+      for (int response = 2; response > 0; response--) begin
+        set_enable(1);
+        send_conv(OP_WRITE, 3, 0);
+        wait_done();
+        set_enable(0);
+        wait_idle();
+        reg_expect(REG_ERROR, 32'h0, 32'h2, "ERROR.AXI before the write response");
+        dram_bresp_next = 2'(response);
+        run_flush();
+        reg_expect(REG_ERROR, 32'h2, 32'h2, $sformatf("ERROR.AXI after a write response %0d", response));
+        reg_write(REG_ERROR, 32'h2);
+      end
       section_end();
 
       section("descriptor read-back and parity");
@@ -1589,7 +1603,7 @@ package ftl_bench;
       end
       section_end();
 
-      section("S3, model trace: appends and writes after the cursor passed the pointer");
+      section("S3: appends and writes after the cursor passed the pointer");
       for (int index = 0; index < 6; index++)
         send_append(4);
       wait_done();
@@ -1662,6 +1676,29 @@ package ftl_bench;
         send(OP_READ, NS_SPARE, 14'd1, 18'(page));
       wait_done();
       section_end();
+
+      set_enable(0);
+      for (int zone = 12'h310; zone < 12'h314; zone++)
+        write_zone(zone, 1'b0, ZS_EMPTY, 14'd0, 19'd0);
+      set_enable(1);
+      be_ready_percent = 100;
+
+      section("R7, model trace: a stale dirty first line converted to conventional with no other traffic");
+      stale_line_dropped(12'h310);
+      section_end();
+
+      section("S3, model trace: an append to a stale first line's zone swept over START");
+      append_over_start(12'h311, 18);
+      section_end();
+
+      section("S3: a write and an append to the last line around its map-write response");
+      last_line_over_response(12'h314, 6);
+      section_end();
+
+      section("F9, model trace: a fill whose R beat is swept over the claim evicts a stale dirty first line");
+      victim_over_claim(12'h312, 12'h313, 3, 16);
+      section_end();
+      be_ready_percent = 90;
 
       section("a conversion to sequential whose old line cannot be read from DRAM");
       for (int page = 0; page < 8; page++)
@@ -3035,6 +3072,259 @@ package ftl_bench;
       end
     endtask
 
+    // STALE FIRST LINE
+    // Page 0 is written while the zone is conventional, and the zone is then declared an empty sequential
+    // zone with ENABLE low. Its first line stays cached and dirty with a mapping that the zone no longer has.
+    static task automatic stale_first_line(input bit [11:0] zone, input bit [13:0] base);
+      send_gpn(OP_WRITE, {zone, 18'd0});
+      wait_done();
+      set_enable(0);
+      write_zone(zone, 1'b1, ZS_EMPTY, base, 19'd0);
+      set_enable(1);
+    endtask
+
+    static function automatic int unsigned line_reads(input bit [27:0] line);
+      return dram_line_reads.exists(line) ? dram_line_reads[line] : 0;
+    endfunction
+
+    static function automatic int unsigned line_writes(input bit [27:0] line);
+      return dram_line_writes.exists(line) ? dram_line_writes[line] : 0;
+    endfunction
+
+    // The invalidate drops the stale copy, so the read after the conversion misses and FLUSH finds
+    // nothing of the line to write back.
+    static task automatic stale_line_dropped(input bit [11:0] zone);
+      bit [27:0]   line;
+      int unsigned read;
+      int unsigned reads_before;
+      line = {zone, 16'd0};
+      stale_first_line(zone, 14'h2B00);
+      start_reloc(zone, 0, 14'd0, 1);
+      finish_reloc();
+      reads_before = line_reads(line);
+      read = next_id;
+      send_gpn(OP_READ, {zone, 18'd0});
+      wait_done();
+      set_enable(0);
+      wait_idle();
+      run_flush();
+      set_enable(1);
+      check(requests[read].status == ST_UNMAPPED,
+            $sformatf("page 0 of the converted empty zone read with status %0d", requests[read].status));
+      check(line_reads(line) == reads_before + 1,
+            $sformatf("%0d map-line reads of the converted first line, expected one", line_reads(line) - reads_before));
+      check(line_writes(line) == 1,
+            $sformatf("%0d map-line writes of the converted first line, expected only the conversion's own",
+                      line_writes(line)));
+      check_dram_lines({zone, 18'd0}, 1, "converted first line after FLUSH");
+    endtask
+
+    // An append accepted in each cycle from six before the core takes START to twelve after it. One that
+    // passes ZD ahead of START is converted as a mapped page, one behind it completes ZONE_BUSY, and one
+    // held on the claim of the only line replays after the end and finds a conventional zone (INVALID).
+    // The crossing hides when the core takes START, so only the order of the three outcomes is fixed.
+    static task automatic append_over_start(input bit [11:0] zone, input int unsigned delays);
+      int unsigned append;
+      int unsigned read;
+      int unsigned passed;
+      int unsigned refused;
+      int unsigned held;
+      passed = 0;
+      refused = 0;
+      held = 0;
+      for (int delay = 0; delay < int'(delays); delay++) begin
+        stale_first_line(zone, 14'h2C00 + 14'(delay));
+        append = next_id;
+        fork
+          start_reloc(zone, 0, 14'd0, 1);
+          begin
+            wait (csr_raised && csr_raised_address == REG_RELOC_CTRL);
+            wait_cycles(delay);
+            send(OP_APPEND, NS_ALL, {2'b0, zone}, 18'd0);
+            fe_present_now();
+          end
+        join
+        finish_reloc();
+        wait_done();
+        read = next_id;
+        send_gpn(OP_READ, {zone, 18'd0});
+        wait_done();
+        if (requests[append].status == ST_OK) begin
+          passed++;
+          check(refused == 0 && held == 0,
+                $sformatf("append %0d cycles after the START write completed OK after a later outcome", delay));
+          check(requests[read].status == ST_OK,
+                $sformatf("append %0d cycles after the START write completed OK, but page 0 read with status %0d",
+                          delay, requests[read].status));
+        end else begin
+          if (requests[append].status == ST_INVALID) begin
+            held++;
+          end else begin
+            refused++;
+            check(held == 0, $sformatf("append %0d cycles after the START write completed ZONE_BUSY after INVALID",
+                                       delay));
+          end
+          check(requests[append].status == ST_ZONE_BUSY || requests[append].status == ST_INVALID,
+                $sformatf("append %0d cycles after the START write completed with status %0d", delay,
+                          requests[append].status));
+          check(requests[read].status == ST_UNMAPPED,
+                $sformatf("append %0d cycles after the START write was refused, but page 0 read with status %0d",
+                          delay, requests[read].status));
+        end
+        if (delay == int'(delays) - 1) begin
+          note($sformatf("appends around START: %0d passed ahead of it, %0d refused, %0d held on the claim", passed,
+                         refused, held));
+          check(passed != 0 && refused != 0 && held != 0,
+                $sformatf("%0d appends passed, %0d were refused and %0d held, so the sweep missed an outcome", passed,
+                          refused, held));
+        end
+      end
+    endtask
+
+    // LAST LINE AGAINST THE MAP-WRITE RESPONSE
+    // A one-line conversion to conventional whose map write is answered late. A write of page 0 and an
+    // append go in around the response, and each outcome is fixed by its distance from the B beat:
+    // held on the claim up to the beat (the conventional outcome), ZONE_BUSY one cycle after it, and the
+    // converted zone from two cycles on.
+    static task automatic last_line_over_response(input bit [11:0] zone, input int unsigned delays);
+      int unsigned request;
+      int unsigned read;
+      int unsigned writes_before;
+      int          distance;
+      bit [2:0]    opcode;
+      bit [3:0]    expected;
+      bit [31:0]   mapped;
+      int unsigned outcomes [3];
+      for (int index = 0; index < 3; index++)
+        outcomes[index] = 0;
+      for (int delay = 0; delay < 2 * int'(delays); delay++) begin
+        opcode = delay < int'(delays) ? OP_WRITE : OP_APPEND;
+        set_enable(0);
+        write_zone(zone, 1'b1, ZS_CLOSED, 14'h2E00 + 14'(delay), 19'd2);
+        set_enable(1);
+        mapped = {14'h2E00 + 14'(delay), 18'd0};
+        dram_hold_reloc_writes = 1;
+        writes_before = line_writes({zone, 16'd0});
+        start_reloc(zone, 0, 14'd0, 1);
+        wait (line_writes({zone, 16'd0}) != writes_before);
+        wait_cycles(20);
+        request = next_id;
+        fork
+          begin
+            dram_hold_reloc_writes = 0;
+          end
+          begin
+            wait_cycles(delay % int'(delays));
+            send(opcode, NS_ALL, {2'b0, zone}, 18'd0);
+            fe_present_now();
+          end
+        join
+        wait_done();
+        finish_reloc();
+        read = next_id;
+        send_gpn(OP_READ, {zone, 18'd0});
+        wait_done();
+
+        distance = int'(requests[request].accept_cycle) - int'(reloc_last_b);
+        if (distance == 1)
+          expected = ST_ZONE_BUSY;
+        else
+          expected = opcode == OP_WRITE ? ST_OK : ST_INVALID;
+        outcomes[distance < 1 ? 0 : distance == 1 ? 1 : 2]++;
+        check(requests[request].status == expected,
+              $sformatf("opcode %0d accepted %0d cycles after the last map-write response completed with status %0d, expected %0d",
+                        opcode, distance, requests[request].status, expected));
+        if (requests[request].status == ST_OK)
+          check(requests[read].status == ST_OK && requests[read].ppa == requests[request].ppa &&
+                requests[request].aux == mapped,
+                $sformatf("conventional write of page 0 gave PPA %h aux %h, and page 0 then read %h", requests[request].ppa,
+                          requests[request].aux, requests[read].ppa));
+        else
+          check(requests[read].status == ST_OK && requests[read].ppa == mapped,
+                $sformatf("page 0 read %h with status %0d after a refused change, expected %h", requests[read].ppa,
+                          requests[read].status, mapped));
+        if (delay == 2 * int'(delays) - 1)
+          check(outcomes[0] != 0 && outcomes[1] != 0 && outcomes[2] != 0,
+                $sformatf("distances from the response: %0d up to it, %0d one after, %0d later, so the sweep missed one",
+                          outcomes[0], outcomes[1], outcomes[2]));
+      end
+    endtask
+
+    // The stale first line becomes the PLRU victim of set 0, and the fill of another line of the set takes
+    // its R beat in each cycle around the claim. Eviction writes get their response late, so a map write
+    // that did not wait for them would be answered first and then overwritten by the stale line.
+    static task automatic victim_over_claim(input bit [11:0] zone, input bit [11:0] filler_zone,
+                                            input int unsigned first_delay, input int unsigned last_delay);
+      bit [27:0]   line;
+      bit [27:0]   fill_line;
+      int unsigned next_line;
+      int unsigned writes_before;
+      int unsigned read;
+      int unsigned evicted;
+      int unsigned waited;
+      line = {zone, 16'd0};
+      next_line = 0;
+      evicted = 0;
+      for (int delay = first_delay; delay <= int'(last_delay); delay++) begin
+        // Four new lines leave no way of the set invalid. The first line is then touched, and three more
+        // new lines take the other ways, which leaves the tree PLRU pointing at it.
+        for (int index = 0; index < 4; index++) begin
+          send_gpn(OP_READ, {filler_zone, 16'(256 * next_line), 2'd0});
+          next_line++;
+          wait_done();
+        end
+        stale_first_line(zone, 14'h2D00 + 14'(delay));
+        for (int index = 0; index < 3; index++) begin
+          send_gpn(OP_READ, {filler_zone, 16'(256 * next_line), 2'd0});
+          next_line++;
+          wait_done();
+        end
+
+        fill_line = {filler_zone, 16'(256 * next_line)};
+        next_line++;
+        dram_held_lines[fill_line] = 1;
+        send_gpn(OP_READ, {fill_line, 2'd0});
+        waited = 0;
+        while (line_reads(fill_line) == 0 && waited < 200) begin
+          clock_edge();
+          waited++;
+        end
+        check(line_reads(fill_line) != 0, $sformatf("no map-line read of line %h", fill_line));
+        dram_hold_eviction_writes = 1;
+        writes_before = line_writes(line);
+        fork
+          start_reloc(zone, 0, 14'd0, 1);
+          begin
+            wait (csr_raised && csr_raised_address == REG_RELOC_CTRL);
+            wait_cycles(delay);
+            dram_held_lines.delete(fill_line);
+          end
+        join
+        wait_cycles(40);
+        dram_hold_eviction_writes = 0;
+        finish_reloc();
+        wait_done();
+        if (line_writes(line) == writes_before + 2)
+          evicted++;
+        else
+          check(line_writes(line) == writes_before + 1,
+                $sformatf("%0d writes of the first line in a conversion", line_writes(line) - writes_before));
+
+        read = next_id;
+        send_gpn(OP_READ, {zone, 18'd0});
+        wait_done();
+        check(requests[read].status == ST_UNMAPPED,
+              $sformatf("page 0 read with status %0d after the conversion, R beat %0d cycles after the START write",
+                        requests[read].status, delay));
+        check_dram_lines({zone, 18'd0}, 1, "converted first line");
+      end
+      note($sformatf("the fill evicted the stale first line in %0d of %0d conversions", evicted,
+                     last_delay - first_delay + 1));
+      check(evicted != 0 && evicted != last_delay - first_delay + 1,
+            $sformatf("the fill evicted the stale line in %0d of %0d conversions, so the sweep missed one side",
+                      evicted, last_delay - first_delay + 1));
+    endtask
+
     // Map type on each side of the cursor of a conversion to conventional, seen on AR
     static task automatic cursor_sides();
       int          zone;
@@ -3163,6 +3453,77 @@ package ftl_bench;
         send(OP_FINISH, NS_ALL, {2'b0, table_zone(0, index)}, 18'd0);
       wait_done();
       check_open_zones("table emptied again");
+    endtask
+
+    // RETIRE WINDOW
+    // With 31 zones open, an append opens and fills zone 0x300, and an append that opens zone 0x301 follows
+    // it in each cycle from the next one on. The two zones lie in different descriptor banks, so no read of
+    // the second delays the first one's FULL word.
+    static task automatic retire_window(input int unsigned last_gap);
+      bit [11:0]   filled;
+      bit [11:0]   opened;
+      int unsigned fill;
+      int unsigned opener;
+      int unsigned distance;
+      int unsigned refused;
+      int unsigned taken;
+      filled = 12'h300;
+      opened = 12'h301;
+      refused = 0;
+      taken = 0;
+      for (int gap = 0; gap <= int'(last_gap); gap++) begin
+        set_enable(0);
+        write_zone(filled, 1'b1, ZS_CLOSED, 14'h3000, 19'(ZONE_PAGES - 1));
+        write_zone(opened, 1'b1, ZS_EMPTY, 14'h3100, 19'd0);
+        set_enable(1);
+        check_open_zones("before the zone fills");
+        fill = next_id;
+        send(OP_APPEND, NS_ALL, {2'b0, filled}, 18'd0);
+        opener = next_id;
+        send(OP_APPEND, NS_ALL, {2'b0, opened}, 18'd0, PH_NONE, gap);
+        wait_done();
+        distance = int'(requests[opener].accept_cycle - requests[fill].accept_cycle);
+        check(requests[fill].status == ST_OK,
+              $sformatf("the append that fills zone %h completed with status %0d", filled, requests[fill].status));
+        if (distance < RETIRE_CYCLES) begin
+          refused++;
+          check(requests[opener].status == ST_TOO_MANY_OPEN,
+                $sformatf("append opening a zone %0d cycles after the fill completed with status %0d, not TOO_MANY_OPEN",
+                          distance, requests[opener].status));
+        end else begin
+          taken++;
+          check(requests[opener].status == ST_OK,
+                $sformatf("append opening a zone %0d cycles after the fill completed with status %0d, not OK",
+                          distance, requests[opener].status));
+          send(OP_ZRESET, NS_ALL, {2'b0, opened}, 18'd0);
+          wait_done();
+        end
+        wait_cycles(10);
+        if (gap == int'(last_gap))
+          check(refused == RETIRE_CYCLES - 1 && taken != 0,
+                $sformatf("%0d appends refused and %0d taken in the sweep, expected %0d refused", refused, taken,
+                          RETIRE_CYCLES - 1));
+      end
+
+      // A zone reset or finish frees the entry for the very next request
+      set_enable(0);
+      write_zone(filled, 1'b1, ZS_CLOSED, 14'h3000, 19'd100);
+      write_zone(opened, 1'b1, ZS_EMPTY, 14'h3100, 19'd0);
+      set_enable(1);
+      for (int round = 0; round < 2; round++) begin
+        send(OP_APPEND, NS_ALL, {2'b0, filled}, 18'd0);
+        wait_done();
+        check_open_zones("table full again");
+        send(round == 0 ? OP_ZRESET : OP_FINISH, NS_ALL, {2'b0, filled}, 18'd0);
+        opener = next_id;
+        send(OP_APPEND, NS_ALL, {2'b0, opened}, 18'd0);
+        wait_done();
+        check(requests[opener].status == ST_OK,
+              $sformatf("append right behind a zone %s completed with status %0d, not OK",
+                        round == 0 ? "reset" : "finish", requests[opener].status));
+        send(OP_ZRESET, NS_ALL, {2'b0, opened}, 18'd0);
+        wait_done();
+      end
     endtask
 
     // Every namespace register written with its own value, read back, then restored

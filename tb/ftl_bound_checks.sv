@@ -10,9 +10,13 @@ module ftl_zone_map_checks
   input logic        release_entry,
   input logic        zw_valid,
   input logic [11:0] zw_zone,
+  input logic [31:0] valid,
   input logic [31:0] retiring,
   input logic [31:0] retire_armed,
-  input logic [2:0]  retire_count [32]
+  input logic [2:0]  retire_count [32],
+  input logic [31:0] select,
+  input logic        retire_written,
+  input logic [4:0]  retire_entry
 );
 
   // A zone reset, finish or conversion end stops ZR until its descriptor write has left the queue, so
@@ -62,16 +66,68 @@ module ftl_zone_map_checks
           else $error("open-zone entry %0d is retiring with a count of 0 before its FULL word is written", i);
   end
 
+  // The entry of a zone that filled up stays in the table until four cycles after its FULL word is
+  // written, unless the zone is reset, finished or converted first.
+  int unsigned hold_left [32];
+
+  initial
+    for (int i = 0; i < 32; i++)
+      hold_left[i] = 0;
+
+  always @(posedge clk) begin
+    for (int i = 0; i < 32; i++) begin
+      if (rst || (release_entry && select[i])) begin
+        hold_left[i] = 0;
+      end else if (hold_left[i] != 0) begin
+        assert (valid[i])
+          else $error("open-zone entry %0d left the table %0d cycles after its FULL word was written", i,
+                      5 - hold_left[i]);
+        hold_left[i]--;
+      end
+      if (!rst && retire_written && retire_entry == 5'(i) && retiring[i])
+        hold_left[i] = 4;
+    end
+  end
+
 endmodule
 
 bind ftl_zone_map ftl_zone_map_checks u_checks (.*);
 
 module ftl_map_cache_checks (
   input logic        clk,
+  input logic        rst,
+  input logic        init_active,
+  input logic        cr_read,
+  input logic        cc_valid,
+  input logic        wb_valid,
+  input logic [3:0]  tag_ce,
   input logic [3:0]  tag_we,
   input logic [7:0]  tag_addr,
-  input logic [31:0] tag_wdata
+  input logic [31:0] tag_wdata,
+  input logic [3:0]  data_ce,
+  input logic [3:0]  data_we
 );
+
+  // The init sweep owns the banks while it runs, and nothing reads them in a WB cycle. CC uses the bank
+  // outputs only when every bank was read in the cycle before, so a bank enabled in any other cycle
+  // changes nothing that a stage uses.
+  logic [3:0] tag_read_before;
+  logic [3:0] data_read_before;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!(init_active && wb_valid))
+        else $error("WB writes the banks while the init sweep runs");
+      assert (!(cr_read && wb_valid))
+        else $error("CR reads the banks in a WB cycle");
+      if (cc_valid)
+        assert (tag_read_before == 4'hF && data_read_before == 4'hF)
+          else $error("CC uses the banks after a cycle without a read of every bank (tag %b, data %b)",
+                      tag_read_before, data_read_before);
+    end
+    tag_read_before = tag_ce & ~tag_we;
+    data_read_before = data_ce & ~data_we;
+  end
 
   // A line is valid in at most one way of its set. The tag words are followed from the write port of the
   // tag banks, which the init sweep clears after every core reset.

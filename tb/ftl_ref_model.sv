@@ -36,6 +36,7 @@ package ftl_ref_model;
   localparam bit [31:0] UNMAPPED   = 32'hFFFF_FFFF;
   localparam int        ZONE_PAGES = 1 << 18;
   localparam int        OPEN_MAX   = 32;
+  localparam int        RETIRE_CYCLES = 8;   // a filled zone's entry still counts for requests this much later
 
   // KINDS OF EXPECTED VALUE
   // A constant, the mapping that an earlier request leaves, a fresh allocation, or any value.
@@ -76,10 +77,13 @@ package ftl_ref_model;
     bit [11:0]  zone;
     bit [18:0]  wp_after;
     bit         reloc_read;
+    bit         start_race;        // may pass ZD ahead of START, so its effect waits for its completion
     bit         done;
     bit         must_fail;         // a later request of its line completed as if it had failed
     bit         succeeded;
     bit [3:0]   status;            // of its first completion
+    bit [31:0]  ppa;
+    bit [31:0]  aux;
     bit [31:0]  final_map;
   } req_t;
 
@@ -110,6 +114,7 @@ package ftl_ref_model;
   bit [38:0] stored_desc  [4096];
   bit        desc_upset   [4096];  // the stored word has a parity error
   int        open_count;
+  longint unsigned retire_write [int];   // cycle in which a filled zone's FULL word is written
 
   // MAP DRAM
   // Lines that the block wrote, over factory contents.
@@ -139,12 +144,15 @@ package ftl_ref_model;
 
   // RELOCATION
   bit          reloc_active;
+  bit          reloc_starting;     // START is on its way through the register crossing
   bit [11:0]   reloc_zone;
   bit          reloc_to_seq;
   bit [13:0]   reloc_dest;
   int unsigned reloc_lines;
   bit [13:0]   reloc_base;
   bit [18:0]   reloc_wp;
+  int unsigned reloc_lines_written; // map-write responses of a conversion to conventional
+  longint unsigned reloc_last_b;    // cycle of the last line's response, 0 before it
   ev_t         copy_expected [bit [31:0]];
   bit          line_converted [bit [27:0]];
   int unsigned copies_seen;
@@ -400,6 +408,71 @@ package ftl_ref_model;
         zone_open[zone] = 0;
         open_count--;
       end
+      retire_write.delete(zone);
+    endfunction
+
+    // Entries of filled zones that a request accepted now still finds in the table. Each leaves it five
+    // cycles after its FULL word is written, and a request sees the table five cycles after acceptance.
+    static function automatic int retiring_entries();
+      int count;
+      count = 0;
+      foreach (retire_write[zone]) begin
+        if (cycle <= retire_write[zone])
+          count++;
+      end
+      return count;
+    endfunction
+
+    // A request reads its descriptor two cycles after acceptance, and that read keeps a FULL word of the
+    // same bank out of the bank for the cycle.
+    static function automatic void descriptor_read(input bit [11:0] zone);
+      foreach (retire_write[filled]) begin
+        if (filled % 2 == zone % 2 && cycle + 2 == retire_write[filled])
+          retire_write[filled]++;
+      end
+    endfunction
+
+    // A successful write or append of a sequential zone
+    static function automatic void advance_zone(input int zone, input longint unsigned accepted);
+      open_zone_if_needed(zone);
+      zone_wp[zone] = zone_wp[zone] + 1;
+      if (zone_wp[zone] == 19'(ZONE_PAGES)) begin
+        zone_state[zone] = ZS_FULL;
+        close_zone_table(zone);
+        retire_write[zone] = accepted + RETIRE_CYCLES - 1;
+        stored_desc[zone] = make_desc(1'b1, ZS_FULL, zone_base[zone], zone_wp[zone]);
+      end
+    endfunction
+
+    // A write or append that passed ZD just ahead of START of a conversion to conventional. The zone
+    // query came behind it, so the engine writes its page as mapped.
+    static function automatic void race_won(input req_t request);
+      advance_zone(request.zone, request.accept_cycle);
+      if (reloc_active && !reloc_to_seq && reloc_zone == request.zone) begin
+        reloc_wp = zone_wp[request.zone];
+        if ({14'b0, request.gpn[17:0]} < 4 * reloc_lines)
+          page_map[request.gpn] = value_ev({reloc_base, request.gpn[17:0]});
+      end
+    endfunction
+
+    // A write or trim of a conventional page
+    static function automatic void conventional_change(inout req_t request, input int unsigned id,
+                                                       input bit [2:0] opcode, input bit [29:0] gpn);
+      ev_t current;
+      current = map_of(gpn);
+      request.ok_valid = 1;
+      request.ok_status = ST_OK;
+      request.ok_ppa = opcode == OP_WRITE ? new_ev() : value_ev(UNMAPPED);
+      request.ok_aux = current;
+      request.maps_page = 1;
+      request.map_old = current;
+      request.map_new_alloc = opcode == OP_WRITE;
+      page_map[gpn] = after_ev(id);
+      link_line(request, id, gpn[29:2]);
+      if (opcode == OP_WRITE && (space_short || free_remaining() == 0))
+        request.err_mask |= status_bit(ST_NO_SPACE);
+      if (error_armed.exists(gpn[29:2]) || error_possible.exists(gpn[29:2]))
+        request.err_mask |= status_bit(ST_DRAM_ERROR);
     endfunction
 
     static function automatic int unsigned accept(input bit [127:0] data, input bit [7:0] phase);
@@ -412,6 +485,8 @@ package ftl_ref_model;
       bit [11:0]   zone;
       bit [17:0]   offset;
       bit          converting;
+      bit          raced;
+      bit          late;
       bit [15:0]   errs;
       ev_t         current;
 
@@ -453,8 +528,24 @@ package ftl_ref_model;
         return id;
       end
 
+      // Two cycles after the last line's map-write response the block stops new requests until the
+      // conversion has ended, so they see the converted zone.
+      if (reloc_active && !reloc_to_seq && reloc_last_b != 0 && cycle >= reloc_last_b + 2)
+        reloc_switch();
       converting = reloc_active && reloc_zone == zone;
       errs = 0;
+      descriptor_read(zone);
+
+      // A change to the last line of a conversion to conventional that is held on the line's claim
+      // replays after the end and is taken as a change to a conventional zone.
+      late = converting && !reloc_to_seq && zone_type[zone] && int'(gpn[17:2]) == int'(reloc_lines) - 1 &&
+             (reloc_last_b == 0 || cycle <= reloc_last_b);
+      if (late && !reloc_starting && (opcode == OP_WRITE || opcode == OP_TRIM)) begin
+        conventional_change(request, id, opcode, gpn);
+        request.err_mask |= status_bit(ST_ZONE_BUSY);
+        requests[id] = request;
+        return id;
+      end
 
       if (!zone_type[zone]) begin
         // Conventional zone
@@ -481,23 +572,10 @@ package ftl_ref_model;
               request.err_mask |= status_bit(ST_DRAM_ERROR);
           end
           OP_WRITE, OP_TRIM: begin
-            if (converting) begin
+            if (converting)
               request.err_mask = status_bit(ST_ZONE_BUSY);
-            end else begin
-              request.ok_valid = 1;
-              request.ok_status = ST_OK;
-              request.ok_ppa = opcode == OP_WRITE ? new_ev() : value_ev(UNMAPPED);
-              request.ok_aux = current;
-              request.maps_page = 1;
-              request.map_old = current;
-              request.map_new_alloc = opcode == OP_WRITE;
-              page_map[gpn] = after_ev(id);
-              link_line(request, id, gpn[29:2]);
-              if (opcode == OP_WRITE && (space_short || free_remaining() == 0))
-                request.err_mask |= status_bit(ST_NO_SPACE);
-              if (error_armed.exists(gpn[29:2]) || error_possible.exists(gpn[29:2]))
-                request.err_mask |= status_bit(ST_DRAM_ERROR);
-            end
+            else
+              conventional_change(request, id, opcode, gpn);
           end
           default: begin
             request.err_mask = status_bit(converting ? ST_ZONE_BUSY : ST_INVALID);
@@ -524,8 +602,12 @@ package ftl_ref_model;
             end
           end
           OP_WRITE, OP_APPEND: begin
-            // Statuses in the order in which the pipeline decides them
-            if (converting)
+            // Statuses in the order in which the pipeline decides them. While START crosses into the
+            // core the request may still pass ahead of it.
+            raced = converting && reloc_starting;
+            if (converting && !raced && late)
+              errs = status_bit(ST_ZONE_BUSY) | status_bit(ST_INVALID);
+            else if (converting && !raced)
               errs = status_bit(ST_ZONE_BUSY);
             else if (opcode == OP_APPEND && offset != 0)
               errs = status_bit(ST_INVALID);
@@ -534,9 +616,11 @@ package ftl_ref_model;
               errs = status_bit(ST_ZONE_STATE);
             else if (opcode == OP_WRITE && {1'b0, offset} != zone_wp[zone])
               errs = status_bit(ST_WRITE_POINTER);
-            else if (!zone_open[zone] && open_count >= OPEN_MAX)
+            else if (!zone_open[zone] && open_count + retiring_entries() >= OPEN_MAX)
               errs = status_bit(ST_TOO_MANY_OPEN);
-            if (errs != 0) begin
+            if (raced)
+              errs |= status_bit(ST_ZONE_BUSY);
+            if (errs != 0 && !(raced && errs == status_bit(ST_ZONE_BUSY))) begin
               request.err_mask = errs;
             end else begin
               request.ok_valid = 1;
@@ -546,14 +630,15 @@ package ftl_ref_model;
                 request.ok_aux = value_ev({lpage[31:18], zone_wp[zone][17:0]});
               else
                 request.ok_aux = value_ev(UNMAPPED);
-              open_zone_if_needed(zone);
-              zone_wp[zone] = zone_wp[zone] + 1;
               request.moves_wp = 1;
-              request.wp_after = zone_wp[zone];
-              if (zone_wp[zone] == 19'(ZONE_PAGES)) begin
-                zone_state[zone] = ZS_FULL;
-                close_zone_table(zone);
-                stored_desc[zone] = make_desc(1'b1, ZS_FULL, zone_base[zone], zone_wp[zone]);
+              request.wp_after = zone_wp[zone] + 1;
+              if (raced) begin
+                request.err_mask = errs;
+                if (late && opcode == OP_APPEND)
+                  request.err_mask |= status_bit(ST_INVALID);
+                request.start_race = 1;
+              end else begin
+                advance_zone(zone, cycle);
               end
               link_zone(request, id, zone);
               if (opcode == OP_WRITE)
@@ -564,7 +649,10 @@ package ftl_ref_model;
             request.err_mask = status_bit(converting ? ST_ZONE_BUSY : ST_INVALID);
           end
           default: begin
-            if (converting)
+            // A zone reset or finish waits behind a request of its zone held on the claim
+            if (converting && !reloc_to_seq && (reloc_last_b == 0 || cycle <= reloc_last_b + 1))
+              errs = status_bit(ST_ZONE_BUSY) | status_bit(ST_INVALID);
+            else if (converting)
               errs = status_bit(ST_ZONE_BUSY);
             else if (zone_state[zone] == ZS_READ_ONLY || zone_state[zone] == ZS_OFFLINE)
               errs = status_bit(ST_ZONE_STATE);
@@ -766,6 +854,8 @@ package ftl_ref_model;
       request.done = 1;
       request.succeeded = matched && status == ST_OK;
       request.status = status;
+      request.ppa = ppa;
+      request.aux = aux;
       if (request.must_fail && request.maps_page && request.succeeded)
         fail($sformatf("request %0d (%s) succeeded after a later request of its line completed without its effect",
                        id, describe(request.data)));
@@ -780,6 +870,8 @@ package ftl_ref_model;
         if (status == ST_NO_SPACE)
           space_short = 1;
       end
+      if (request.start_race && request.succeeded)
+        race_won(request);
       if (request.moves_wp && request.succeeded)
         zone_wp_done[request.zone] = request.wp_after;
       requests[id] = request;
@@ -871,6 +963,8 @@ package ftl_ref_model;
       reloc_lines = lines;
       reloc_base = zone_base[zone];
       reloc_wp = zone_wp[zone];
+      reloc_lines_written = 0;
+      reloc_last_b = 0;
       line_converted.delete();
       copy_expected.delete();
       copies_seen = 0;
@@ -909,13 +1003,28 @@ package ftl_ref_model;
       end
     endfunction
 
+    // Map-write response of a conversion to conventional, seen on B
+    static function automatic void reloc_write_answered();
+      if (!reloc_active || reloc_to_seq)
+        return;
+      reloc_lines_written++;
+      if (reloc_lines_written == reloc_lines)
+        reloc_last_b = cycle;
+    endfunction
+
     static function automatic void reloc_end();
+      if (copy_expected.size() != 0)
+        fail($sformatf("conversion of zone %0d ended with %0d copy commands missing", reloc_zone,
+                       copy_expected.size()));
+      if (reloc_active)
+        reloc_switch();
+    endfunction
+
+    // The zone takes its new map type
+    static function automatic void reloc_switch();
       bit [11:0] zone;
       zone = reloc_zone;
       reloc_active = 0;
-      if (copy_expected.size() != 0)
-        fail($sformatf("conversion of zone %0d ended with %0d copy commands missing", zone,
-                       copy_expected.size()));
       if (reloc_to_seq) begin
         zone_type[zone] = 1;
         zone_base[zone] = reloc_dest;
@@ -950,10 +1059,12 @@ package ftl_ref_model;
       alloc_count = 0;
       space_short = 0;
       reloc_active = 0;
+      reloc_starting = 0;
       copy_expected.delete();
       error_armed.delete();
       error_possible.delete();
       open_count = 0;
+      retire_write.delete();
       for (int zone = 0; zone < 4096; zone++) begin
         if (zone_written[zone]) begin
           zone_open[zone] = 0;
@@ -991,6 +1102,7 @@ package ftl_ref_model;
       next_id = 1;
       alloc_top = -1;
       open_count = 0;
+      retire_write.delete();
       reloc_active = 0;
       for (int zone = 0; zone < 4096; zone++) begin
         zone_written[zone] = 0;
@@ -1248,6 +1360,10 @@ package ftl_ref_model;
 
   function automatic void reloc_end();
     ref_model::reloc_end();
+  endfunction
+
+  function automatic void reloc_write_answered();
+    ref_model::reloc_write_answered();
   endfunction
 
   function automatic void core_reset();
