@@ -1123,7 +1123,9 @@ the interface note, not from the RTL. Its protocol models are:
      - full table with misses in the pipeline, a table full of requests on one
        line, replay order, error responses and requests that arrive after
        one, error responses on lines whose second read joined the first at
-       CC in entries up to 15, relocation during a full table, the same-line
+       CC in entries up to 15, a read joined at CC in each entry from 1 to 22
+       behind a failing primary with the lines released one pair at a time
+       from the top, relocation during a full table, the same-line
        order cases M1 to M3 with the gap between the requests swept, a
        request marked while it waits in ZR for an entry until its marking
        entry has completed
@@ -1143,7 +1145,9 @@ the interface note, not from the RTL. Its protocol models are:
        while reads of that zone still wait in the miss table after a
        conversion, write responses SLVERR and EXOKAY, an append that opens a
        zone swept over the release of a zone that fills, and one right
-       behind a zone reset and a zone finish
+       behind a zone reset and a zone finish, a zone filled in each
+       open-zone entry in turn with appends and writes to it through its
+       retire window
    * - ``+test=reset``
      - each reset alone in mid-traffic, at the minimum length, and together,
        from a random start state, in each cycle of a register transfer, an

@@ -1779,6 +1779,66 @@ package ftl_bench;
       end
     endtask
 
+    // Every miss-table entry from 1 to MISS_DEPTH - 2 holds a read joined at CC behind a primary of the
+    // entry below it, once with the pairs from entry 0 and once behind one held filler read in entry 0
+    // (last_entry_joined covers the last entry). Each primary's line read returns an error, which reaches
+    // the joined read only through the predecessor that its entry recorded. The lines are released one
+    // pair at a time from the top entry down, and each pair must complete before the next line is
+    // released, so a joined read whose entry recorded a predecessor above its own completes while its
+    // line is still held, and one that recorded any other waits past its pair. With pairs sent back to back into all 24 entries, the last joined read was held at
+    // ZR instead and read its line again, which the interface note allows for a request held at the
+    // pipeline's entry, so the sweep stops one entry short.
+    static task automatic joined_in_every_entry();
+      bit [27:0]   line;
+      bit [27:0]   filler;
+      int unsigned first_pair;
+      int unsigned pairs;
+      int unsigned primary;
+      int unsigned base;
+      for (int offset = 0; offset < 2; offset++) begin
+        base = 2300 + 16 * offset;
+        pairs = (miss_depth - 1 - offset) / 2;
+        filler = {12'd1, 16'(2290)};
+        if (offset == 1) begin
+          dram_held_lines[filler] = 1;
+          send(OP_READ, NS_CONV, 14'd1, 18'(4 * 2290));
+        end
+        first_pair = next_id;
+        for (int pair = 0; pair < int'(pairs); pair++) begin
+          line = {12'd1, 16'(base + pair)};
+          dram_held_lines[line] = 1;
+          arm_error(line);
+          send(OP_READ, NS_CONV, 14'd1, 18'(4 * (base + pair)));
+          send(OP_READ, NS_CONV, 14'd1, 18'(4 * (base + pair) + 1));
+        end
+        wait_reads_in_flight(offset + pairs, "primaries of the held lines behind the filler");
+        wait_cycles(40);
+        for (int pair = int'(pairs) - 1; pair >= 0; pair--) begin
+          line = {12'd1, 16'(base + pair)};
+          primary = first_pair + 2 * pair;
+          dram_held_lines.delete(line);
+          wait_request(primary, "read whose line read returns an error");
+          wait_request(primary + 1, "read joined behind it");
+          check(requests[primary + 1].accept_cycle == requests[primary].accept_cycle + 1,
+                $sformatf("the reads of line %h were not accepted in consecutive cycles", line));
+          check(dram_last_ar_line[offset + 2 * pair] == line,
+                $sformatf("the read of line %h took an ID other than %0d", line, offset + 2 * pair));
+          check(requests[primary].status == ST_DRAM_ERROR && requests[primary + 1].status == ST_DRAM_ERROR,
+                $sformatf("reads of line %h in entries %0d and %0d completed %0d and %0d on an error response",
+                          line, offset + 2 * pair, offset + 2 * pair + 1, requests[primary].status,
+                          requests[primary + 1].status));
+          check(dram_line_reads[line] == 1,
+                $sformatf("line %h read %0d times, its reads joined one line read", line, dram_line_reads[line]));
+          for (int below = 0; below < pair; below++)
+            check(!request_done(first_pair + 2 * below) && !request_done(first_pair + 2 * below + 1),
+                  $sformatf("a read of line %h, still held, completed with the pair in entries %0d and %0d",
+                            {12'd1, 16'(base + below)}, offset + 2 * pair, offset + 2 * pair + 1));
+        end
+        dram_held_lines.delete();
+        wait_done();
+      end
+    endtask
+
     // MISS TABLE TEST
     static task automatic test_miss_table();
       int unsigned count_before;
@@ -1927,6 +1987,10 @@ package ftl_bench;
       dram_held_lines.delete();
       wait_done();
       joined_reads_failed(first_pair, 8, 2000);
+      section_end();
+
+      section("a read joined at CC in every entry, behind a primary whose line read returns an error");
+      joined_in_every_entry();
       section_end();
 
       section("R4: conversion while the miss table is full");
@@ -3453,6 +3517,50 @@ package ftl_bench;
         send(OP_FINISH, NS_ALL, {2'b0, table_zone(0, index)}, 18'd0);
       wait_done();
       check_open_zones("table emptied again");
+      retire_in_every_entry();
+    endtask
+
+    // Each open-zone entry in turn holds a zone that fills up while the entries below it hold open zones.
+    // Appends and writes to the filled zone follow the filling append every other cycle, each behind a
+    // read of another zone so that none takes the same-zone bypass of ZL, and they look the zone up in the
+    // table through its FULL word and the four cycles after it. All complete with ZONE_STATE. An open zone then
+    // takes the entry back, and the next entry is tried.
+    static task automatic retire_in_every_entry();
+      bit [11:0]   filled;
+      bit [11:0]   opened;
+      int unsigned first;
+      set_enable(0);
+      for (int index = 0; index < OPEN_MAX; index++) begin
+        write_zone(12'h440 + 12'(index), 1'b1, ZS_CLOSED, 14'h3200 + 14'(index), 19'(ZONE_PAGES - 1));
+        write_zone(12'h460 + 12'(index), 1'b1, ZS_EMPTY, 14'h3280 + 14'(index), 19'd0);
+      end
+      set_enable(1);
+      for (int index = 0; index < OPEN_MAX; index++) begin
+        filled = 12'h440 + 12'(index);
+        opened = 12'h460 + 12'(index);
+        send(OP_APPEND, NS_ALL, {2'b0, filled}, 18'd0);
+        first = next_id;
+        for (int follower = 0; follower < 10; follower++) begin
+          send(OP_READ, NS_ALL, {2'b0, opened}, 18'd0);
+          if (follower % 2 == 0)
+            send(OP_APPEND, NS_ALL, {2'b0, filled}, 18'd0);
+          else
+            send(OP_WRITE, NS_ALL, {2'b0, filled}, 18'(follower));
+        end
+        wait_done();
+        for (int follower = 0; follower < 10; follower++)
+          check(requests[first + 2 * follower + 1].status == ST_ZONE_STATE,
+                $sformatf("request %0d behind the append that filled zone %h in entry %0d completed with status %0d",
+                          follower, filled, index, requests[first + 2 * follower + 1].status));
+        wait_cycles(10);
+        send(OP_APPEND, NS_ALL, {2'b0, opened}, 18'd0);
+        wait_done();
+      end
+      check_open_zones("every entry retired once more and taken by an open zone");
+      for (int index = 0; index < OPEN_MAX; index++)
+        send(OP_ZRESET, NS_ALL, 14'h460 + 14'(index), 18'd0);
+      wait_done();
+      check_open_zones("table emptied after the retirements");
     endtask
 
     // RETIRE WINDOW
