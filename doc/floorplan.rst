@@ -19,7 +19,7 @@ Outline
 The core is sized on the netlist after the scan swap, in which every flop is
 already its scan twin (SDFHx1 is 1.25 times as wide as DFFHQNx1). The
 floorplan script takes each flop's scan twin from the library, so its cell
-area equals the one measured on the swapped netlist. We then need a free area
+area equals the one measured on the swapped netlist. The core then needs a free area
 of that cell area over 0.56, plus the macros with their halos, in a core whose
 height is 1.5 times its width.
 
@@ -126,7 +126,7 @@ Each pin edge faces a channel of rows. A data bank has 139 inputs and 128
 outputs on its 84 um edge, a tag bank 42 inputs and 32 outputs on 42 um, a
 zone bank 52 inputs and 39 outputs on 166.6 um.
 
-- The macros ask 50 ps of hold on every input at every corner, so we allow up
+- The macros ask 50 ps of hold on every input at every corner, so the floorplan allows up
   to five buffers an input. For a data bank that is 695 BUFx2 (0.073 um²
   each), 51 um² or 82 um² at the placement density of 0.62, which takes
   1.0 um of the channel along its pin edge. The rest of a 4.32 um pin channel
@@ -230,7 +230,7 @@ activity, and a static drop of 1.05% on VDD and 0.87% on VSS, with every M9
 strap a source. The SRAM power in it comes from their typical-only views, so
 these figures are estimates. Before the tree, with ideal clocks, the same
 estimate reads two to three times the power and up to 10% of drop, because
-the cells' internal power is read at a clock slew of zero. We judge the grid
+the cells' internal power is read at a clock slew of zero. The grid is judged
 only behind a tree.
 
 Scan chains

@@ -310,8 +310,8 @@ counterexamples as before. The pipeline model gives these:
      - none (287,684 states)
      - 59 s
 
-Each switch runs in the direction where it fails. We also ran every older
-switch once in the direction to conventional, outside ``make model-cases``.
+Each switch runs in the direction where it fails. Every older switch was
+also run once in the direction to conventional, outside ``make model-cases``.
 ``FIX_R1``, ``FIX_R2``, ``FIX_R3``, ``FIX_S1``, ``FIX_S4`` and ``DRAIN_RULE``
 0 fail there as well. The others find nothing there. ``FIX_R4`` and
 ``FIX_S6`` need the relocation lookup, which only the conversion to

@@ -15,8 +15,8 @@ map update.
 The block is implemented flat as one level, ``euonymus_ftl``, in ASAP7 at
 800 MHz. Its planned size is about 33,000 cells with the miss table at 24
 entries (synthesis gives 33,073), with a ceiling of 66,000. At that size and
-with ten macros a flat layout routes quickly, so we gain nothing from a
-hardened partition.
+with ten macros a flat layout routes quickly, so a hardened partition would
+gain nothing.
 
 What is seen at the ports and registers is given in *Euonymus-FTL interface*,
 called the interface note below. This document gives the structure behind it
@@ -53,7 +53,7 @@ A chain never mixes the two clocks and never ends on the first stage of a
 synchronizer.
 
 Every clock gate is an ``ftl_clock_gate`` (an integrated clock gate whose test
-enable is ``scan_en``). We gate register groups that share one write enable:
+enable is ``scan_en``). Register groups that share one write enable are gated:
 miss-table entries, open-zone table entries, the namespace table, the
 relocation registers, the AXI data registers and the holding registers of the
 register crossing. That makes 72 gates at ``MISS_DEPTH`` 16, and neither clock
@@ -377,7 +377,7 @@ CR and CC. A zone operation waits in ZR while any of them matches, so it
 completes after every request of its zone that came before it. A zone
 operation and the relocation engine's end then drain. From their issue at ZR
 until their descriptor write has left the write queue, ZR issues nothing.
-Zone operations are rare, so we stall all traffic rather than only that
+Zone operations are rare, so all traffic stalls rather than only that
 zone's.
 
 Reservation
@@ -390,7 +390,7 @@ new request passes ZR, or is held there, only while *F* > *P* + 1. Otherwise
 it waits in the IN register. A relocation lookup without an entry issues
 while *F* > *P*. A replay keeps its own entry and needs no other.
 
-Derivation. We show that *F* − *P* ≥ 1 at every edge while no relocation
+Derivation. *F* − *P* ≥ 1 holds at every edge while no relocation
 lookup holds an entry:
 
 - a new request passes or is held only from *F* − *P* ≥ 2, and either way
@@ -837,7 +837,7 @@ Every macro has its pins on its left edge on M4 and obstructs M1 to M4 only,
 so M5 to M7 route over it.
 
 The macros have typical Liberty only (218 ps clock to output, 50 ps setup and
-hold). We apply a 10% derate to timing through them at every corner, and
+hold). Timing through them takes a 10% derate at every corner, and
 every figure that rests on their timing or power is an estimate.
 
 
@@ -944,7 +944,7 @@ Signals route on M1 to M7. M8 and M9 carry only power. The grid has M1 and M2
 rails, straps on M5, M6 and M7, and an M8 and M9 mesh with the block's power
 pins on M9. The macros' M4 power pins are joined by M5 straps over each macro.
 The block is flat, so the whole static-drop limit of 2% per rail is its own.
-We hold static drop to 1.9% at 800 MHz, because the grid is frozen for the
+Static drop is held to 1.9% at 800 MHz, because the grid is frozen for the
 832 MHz revision and logic power rises 4% there (1.9% x 1.04 = 1.98%).
 
 

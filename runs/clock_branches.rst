@@ -74,7 +74,7 @@ same placement at global route, figures in ps at SS unless marked:
      - +37.5
      - 2,347
 
-We took three stages. It leaves the SRAMs about 100 ps ahead of their
+The layout takes three stages. That leaves the SRAMs about 100 ps ahead of their
 registers at SS, which removes their hold padding, and keeps at least
 +120 ps on both sides of the banks, so the 832 MHz revision keeps more than
 70 ps there. The descriptor banks' address is now the tightest SRAM path
