@@ -1,15 +1,19 @@
 Release 1.0
 ===========
 
-The release was built in a clean checkout of commit ``a4dba4d`` with an empty
-build folder. ``make signoff SIGNOFF_FLAGS=--record`` synthesized the RTL,
-ran the layout to GDS, applied the 832 MHz round to a copy, and ran the two
-sign-off configurations side by side on 8 threads each, then the own checks
-of both layouts and the long testbench runs. It took 21 min 17 s, of which
-the build from RTL to both GDS files took about 2 min. The recorded figures
-were committed as ``runs/signoff.csv`` in ``39b0d57``, and ``signoff run
---release`` then ran on each configuration in the same build, side by side,
-in about 17 minutes.
+The release was built in a clean checkout of commit ``d22d2e9`` with an empty
+build folder, twice. ``make signoff SIGNOFF_FLAGS=--record`` synthesized the
+RTL, ran the layout to GDS, applied the 832 MHz round to a copy, and ran the
+two sign-off configurations side by side on 8 threads each, then the own
+checks of both layouts and the long testbench runs, in 22 min 52 s. It wrote
+``runs/signoff.csv`` again with every figure unchanged from the record of
+``39b0d57``, so nothing was committed from it. The build folder was then
+emptied, and ``make signoff SIGNOFF_FLAGS=--release`` built everything again
+and applied the release bars to both configurations, in 29 min 27 s.
+
+The first build of this release, on ``a4dba4d``, gave the same verdicts and
+figures; since then only the testbench and the documents have changed, and
+the layouts of both revisions repeated exactly.
 
 ::
 
@@ -19,16 +23,17 @@ in about 17 minutes.
 Release runs
 ------------
 
-::
+From the ``--release`` build::
 
+    PASS  goals        11 of 11 items passed, 0 s
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS euonymus_ftl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    PASS  frozen       6 of 6 items passed, 180 s
+    PASS  frozen       6 of 6 items passed, 268 s
     PASS  goals        10 of 10 items passed, 0 s
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS euonymus_ftl_832: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Both revisions pass the release bars, so release 1.0 is complete. The
+Both revisions pass the release bars, so release 1.0 is complete. An
 earlier release build on ``fe1e3e2`` had left the 832 MHz revision open on
 its frozen check, because round 1 then changed no instance
 (``runs/eco_832.rst``).
@@ -47,8 +52,8 @@ Own checks
     PASS the 832 MHz configuration follows the 800 MHz one
     SCAN SHIFT PASS: 747 edges through 16 chains          (832 MHz layout)
     SLVT 531 of 41484 cells (1.3%), LVT 40953, RVT 0; limit 35%
-    long run rollover: BENCH PASS in 2 s
-    long run full_zone: BENCH PASS in 5 s
+    long run rollover: BENCH PASS in 3 s
+    long run full_zone: BENCH PASS in 10 s
 
 Figures
 -------
@@ -84,16 +89,16 @@ Figures
      - 519.3
      - 519.3
    * - lines and branches covered (%)
-     - 99.5, 98.5
-     - 99.5, 98.5
+     - 99.5, 99.0
+     - 99.5, 99.0
    * - mutants caught, all and control
      - 30 of 30, 19 of 20
      - 30 of 30, 19 of 20
 
-The build repeated the layouts of the working build exactly. The 800 MHz
-figures equal those of the sign-off run recorded in
-``runs/clock_branches.rst``, and the 832 MHz DEF equals the working build's
-byte for byte.
-``make views`` then ran in the release checkout on the same build and wrote
-the views of both revisions in 4 min 10 s. The pin order traced from each
-revision's DEF equals ``doc/pin_order.txt``.
+Both builds of ``d22d2e9`` repeated the layouts of the build of ``a4dba4d``:
+the record check, which compares every figure with ``runs/signoff.csv``,
+passed 23 of 23 for each revision, and the ``--record`` build wrote that
+file again unchanged.
+``make views`` then ran in the release checkout on the ``--release`` build
+and wrote the views of both revisions in 3 min 38 s. The pin order traced
+from each revision's DEF equals ``doc/pin_order.txt``.

@@ -50,3 +50,5 @@ eco832_round1_margin100,33063,final,layout,+0.0995,0,+0.0089,0,0,7335.8,131.98 x
 eco832_round1_margin100,33063,final,sign-off,+0.113,0,+0.0084,0,0,7335.8,131.98 x 198.18,eco_832.rst
 release1_800,33063,final,sign-off,+0.120,0,+0.0084,0,0,7336.1,131.98 x 198.18,release.rst
 release1_832,33063,final,sign-off,+0.113,0,+0.0084,0,0,7335.8,131.98 x 198.18,release.rst
+release1_d22d2e9_800,33063,final,sign-off,+0.120,0,+0.0084,0,0,7336.1,131.98 x 198.18,release.rst
+release1_d22d2e9_832,33063,final,sign-off,+0.113,0,+0.0084,0,0,7335.8,131.98 x 198.18,release.rst
