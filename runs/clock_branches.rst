@@ -30,7 +30,7 @@ ports stand. Each chain still holds the flops of one clock.
 On the same placement, links that cross a branch fell from 7,686 to 1,082,
 and the wire between neighbouring scan flops, measured from cell to cell,
 grew from 24.5 to 48.8 mm. A limit of 48 flops gave 912 crossings and
-54.1 mm, so we kept 24.
+54.1 mm, so the limit stays at 24.
 
 SRAM clock arrival
 ------------------
@@ -43,7 +43,7 @@ into the banks, which they can spare, for hold into them.
 
 ``flow/cts.tcl`` now places each SRAM's clock buffer at its clock pin and
 feeds it ``sram_clock_lead`` stages nearer the root than the leaf buffer
-nearest the pin. We compared leads of two, three and four stages on the
+nearest the pin. Leads of two, three and four stages were compared on the
 same placement at global route, figures in ps at SS unless marked:
 
 .. list-table::

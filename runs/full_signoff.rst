@@ -16,8 +16,8 @@ revision on the frozen grid. The worst point was the ground pin of the east
 tag bank (``u_map_cache.u_tag3``, 13.3 mV), and the supply side read 1.74%.
 The ground bumps lie in three rows against four for the supply, so the drop
 grows with the lateral distance through the top mesh. The M8 and M9 straps
-stood 21.6 um apart, and signals never use those layers, so we halved their
-pitch to 10.8 um at the same 1.6 um width. The supply bumps' feed points moved
+stood 21.6 um apart, and signals never use those layers, so their
+pitch was halved to 10.8 um at the same 1.6 um width. The supply bumps' feed points moved
 5.4 um east with their straps, still under the same pads.
 
 The second run, with ``--record`` so that ``runs/signoff.csv`` holds its

@@ -39,7 +39,7 @@ follows at SS and FF together.
 
 Most of them are scan inputs fed straight from the next flop's output, where
 the two flops hang under different clock gates. The 10 ps of hold uncertainty
-already covers the flow's error, so we repair to 5 ps beyond it.
+already covers the flow's error, so the layout repairs to 5 ps beyond it.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +70,7 @@ Delay cells
 The platform bars every cell whose name holds ``xp``, its weakest drives, and
 with them the kit's delay cells HB1xp67 to HB4xp67. On a short path between
 neighbouring scan flops one delay cell does the work of two or three BUFx2.
-We let hold repair alone use them. On the same placed netlist the tree stage
+Hold repair alone may use them. On the same placed netlist the tree stage
 gave:
 
 .. list-table::

@@ -15,9 +15,9 @@ which is a ratio of 1.45, still set by the band. The band held 2.16 um of
 rows between the east tag column and the core edge. Those rows were too
 narrow for more than a few cells, and the back-end pins can reach the egress
 over the tag column on M5 and above, as the front-end pins already do over
-the zone banks. We removed that margin, so the east tag column keeps only its
-halo to the core edge, and the band became 131.86 um wide. We also had the
-floorplan take each flop's scan twin from the library in place of a fixed
+the zone banks. That margin was removed, so the east tag column keeps only its
+halo to the core edge, and the band became 131.86 um wide. The floorplan
+also takes each flop's scan twin from the library in place of a fixed
 growth factor, so that the cell area it sizes on equals the one measured after
 the scan swap.
 
