@@ -9,6 +9,12 @@ Sequential zones are translated from the zone base and write pointer. This
 note gives what is seen at the ports and registers. The block's internal
 structure is in the specification.
 
+Release 1.0 has two revisions on the same RTL, ``euonymus_ftl`` at 800 MHz
+and ``euonymus_ftl_832`` at 832 MHz. Release 1.1 adds
+``euonymus_ftl_832_f1`` at 832 MHz, which checks the IDs of AXI responses.
+Apart from the clock, the revisions differ at the ports and registers only
+where `Response IDs`_ and the ERROR register say so.
+
 Every port on ``fe_*``, ``be_*`` and ``axi_*`` is driven from a flip-flop or
 captured in one at the block edge. All of them belong to ``clk``. The
 register port belongs to ``reg_clk``.
@@ -28,7 +34,8 @@ Ports
      - in
      - 1
      -
-     - core clock, 800 MHz, the map DRAM's DFI clock
+     - core clock, 800 MHz or 832 MHz by revision, the map DRAM's DFI
+       clock
    * - ``reg_clk``
      - in
      - 1
@@ -446,28 +453,131 @@ line holds four PPAs, page 0 of the line in bits 31:0.
   ``arburst`` INCR. ``arid`` is the miss-table entry. The line is taken from
   ``axi_rdata[127:0]`` when ``araddr[4]`` is 0 and from ``[255:128]`` when it
   is 1. Reads with different IDs may return in any order. ``axi_rready`` is
-  high whenever the fill register is free.
+  low in the cycle after every accepted R beat and while the fill register
+  holds a line, and high otherwise outside a core reset.
 - Writes: one 16-byte transfer for a dirty eviction, a FLUSH write-back or a
   relocation line. ``awlen`` 0, ``awsize`` 4, ``awburst`` INCR, ``wlast`` 1,
   the line on both halves of ``wdata`` and ``wstrb`` selecting the half of
   ``awaddr[4]``. ``awid`` is 16 plus the writer (0 and 1 for the two
   eviction-buffer entries, 2 for the relocation engine). The W beat is never
-  sent ahead of its AW.
-- A non-zero ``rresp`` caches nothing and sets ERROR.AXI. The request whose
-  miss sent the read completes with DRAM_ERROR, as does every request of the
-  line that joined it in the miss table. A request of the line that was held
-  at the pipeline's entry reads the line again after the response and can
-  complete OK. A non-zero ``bresp`` sets ERROR.AXI.
+  sent ahead of its AW. ``axi_bready`` is high outside a core reset.
+- A non-zero ``rresp`` on a response (see `Response IDs`_) caches nothing
+  and sets ERROR.AXI. The request whose miss sent the read completes with
+  DRAM_ERROR, as does every request of the line that joined it in the miss
+  table. A request of the line that was held at the pipeline's entry reads
+  the line again after the response and can complete OK. A non-zero
+  ``bresp`` on a response sets ERROR.AXI.
 - A request to a line whose write-back is outstanding waits until the write
   response has returned, then reads the line again (the AXI interface does
   not order a read behind a write).
 
-Responses with an ID that was never issued
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Response IDs
+~~~~~~~~~~~~
 
-The block issues ARIDs 0 to ``MISS_DEPTH - 1`` and AWIDs 16 to 18. A
-response with another ID is a fault of the DRAM controller, and the block
-takes it as follows.
+A read ID is outstanding from the cycle after its AR handshake until its R
+beat is accepted. A write ID is outstanding from the cycle after its W
+handshake (the W beat follows its AW) until its B beat is accepted, because
+AXI4 allows no write response before the write data. An R or B beat is a
+response when its ID is outstanding at the edge that accepts it. A beat
+accepted at the same edge as its own AR or W handshake is therefore not a
+response. The block issues ARIDs 0 to
+``MISS_DEPTH - 1`` and AWIDs 16 to 18, and the read and write IDs are
+separate (ARID 16 and AWID 16 are two IDs).
+
+In ``euonymus_ftl_832_f1`` a beat that is not a response is dropped:
+
+- It is accepted like any other beat, so the DRAM controller's R and B
+  channels never stall on it. An R beat sets ``axi_rready`` low for the next
+  cycle, as every accepted R beat does.
+- Nothing is cached, no miss-table entry is freed, replayed or completed,
+  and no write is retired. STATUS and the counters do not change.
+- ERROR.STRAY is set. ERROR.AXI is not set, even for a non-zero ``rresp`` or
+  ``bresp``.
+
+The DRAM controller must return one R beat for each AR and one B beat for
+each AW, after its handshake. Any other beat is a fault of the controller,
+and the block takes it as follows. Each case holds for every value of
+``rresp`` and ``bresp``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - outcome in ``euonymus_ftl_832_f1``
+   * - R with an ID of ``MISS_DEPTH`` to 31 (24 to 31)
+     - dropped, STRAY
+   * - R with ID *n* below ``MISS_DEPTH`` while entry *n* has no read
+       outstanding (the entry is free, waits to replay or to send its read,
+       or its AR has not been accepted)
+     - dropped, STRAY
+   * - second R to ID *n*, with no new AR on *n* accepted since the
+       response
+     - dropped, STRAY
+   * - B with an ID other than 16, 17 and 18
+     - dropped, STRAY
+   * - second B to 16, 17 or 18, in the cycle after the response or later,
+       with no newer write of that writer sent since
+     - dropped, STRAY
+   * - B to 16, 17 or 18 before the W beat of that writer's write has
+       been accepted, whether its AW has been raised, accepted or not
+     - dropped, STRAY. The write is sent and is retired by its own B beat.
+   * - second B to 16, 17 or 18 while that writer holds a newer write whose
+       W beat has not been accepted
+     - dropped, STRAY, as above
+   * - R or B at the same edge as its own AR or W handshake
+     - dropped, STRAY. The ID is outstanding from the next cycle, and its
+       response is taken when it arrives.
+   * - R or B during a core reset
+     - not accepted, because ``axi_rready`` and ``axi_bready`` are low (see
+       `Reset`_). Both are registers, so a beat offered up to the third
+       rising edge of ``clk`` after ``rst_n`` falls is still accepted at
+       that edge. The core reset clears what it would have changed, so the
+       beat is lost without STRAY, as in release 1.0
+   * - R or B after a core reset, for a read or write that was outstanding
+       before it
+     - dropped, STRAY (set after the reset, which clears ERROR)
+   * - R or B during the init sweep
+     - dropped, STRAY, because nothing is sent on AR or AW during the
+       sweep
+   * - a beat that is not a response on one channel, in the same cycle as
+       a response on the other
+     - each channel is taken alone. The response is taken, the other beat
+       is dropped and STRAY is set.
+
+A beat on an outstanding ID cannot be told from its response. A second beat
+that arrives late, after its ID has been issued again, and a beat that
+arrives ahead of the real response, are both taken as the response of the
+read or write outstanding on that ID. The real response then arrives with no
+response outstanding and is dropped with STRAY, so the fault is flagged one
+beat late. If the ID has been issued again by then too, that beat is taken
+in turn, and STRAY is set by the first beat on the ID that finds nothing
+outstanding.
+
+- On a read, the beat is the fill of the entry's new line. With ``rresp``
+  OKAY the new line is cached clean from the half of the old beat's data
+  that the new line's address selects, and its translations are wrong until
+  the line leaves the cache or a core reset. With a non-zero ``rresp`` the
+  new read's requests complete with DRAM_ERROR and ERROR.AXI is set, as for
+  an error response to that read.
+- On a write, the newer write of that writer is retired early. An eviction
+  entry is freed, and a relocation map write counts as done, so the cursor
+  advances. Until the real B beat arrives, a read of the line can be sent
+  and overtake the write in the map DRAM, and the line is then cached from
+  the older copy until it leaves the cache. A non-zero ``bresp`` sets
+  ERROR.AXI.
+- In both cases a write or trim that makes such a line dirty stores its
+  wrong PPAs in the map DRAM on write-back, where they stay until those
+  pages are written again, across core resets too.
+
+Response IDs in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``euonymus_ftl`` and ``euonymus_ftl_832`` do not record which IDs are
+outstanding, and ERROR bit 3 reads 0 in them. They take every R or B beat as
+the response for whatever the block holds on its ID at the time. Release 1.0
+is shipped unchanged, so its outcome on these faults is given here.
+
+IDs that were never issued:
 
 - An R beat with an ID of ``MISS_DEPTH`` or more completes no request and
   frees no miss-table entry. With a non-zero ``rresp`` it sets ERROR.AXI and
@@ -482,13 +592,7 @@ takes it as follows.
 - A B beat with an ID other than 16 to 18 completes no write. A non-zero
   ``bresp`` sets ERROR.AXI.
 
-Second responses to an issued ID
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The block does not record which of its IDs are outstanding. A second R or B
-beat for an ID whose response has already been taken is also a fault of the
-DRAM controller, and it is taken as the response for whatever the block has
-on that ID at the time.
+Second beats to an issued ID:
 
 - An R beat with ID *n* below ``MISS_DEPTH`` is the fill of miss-table entry
   *n*, whatever the entry holds. With ``rresp`` OKAY the beat is cached clean
@@ -552,7 +656,8 @@ ignore writes. Fields not listed read 0.
    * - 0x0000
      - ID
      - RO
-     - 0x4654_4C01
+     - 0x4654_4C01 in every revision. Software tells the revisions apart
+       by the stepping of the chip.
    * - 0x0004
      - CTRL
      - RW
@@ -572,7 +677,9 @@ ignore writes. Fields not listed read 0.
      - W1C
      - bit 0 CFG (a write that needed ENABLE low, a refused FLUSH or START);
        bit 1 AXI (error response); bit 2 NO_SPACE (a write found no
-       superblock). An event in the same cycle as the clear of its bit
+       superblock); bit 3 STRAY (an R or B beat whose ID had no response
+       outstanding was dropped), in ``euonymus_ftl_832_f1`` only, reading 0
+       in release 1.0. An event in the same cycle as the clear of its bit
        wins.
    * - 0x0010
      - MAP_BASE_LO

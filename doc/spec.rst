@@ -18,6 +18,12 @@ entries (synthesis gives 33,073), with a ceiling of 66,000. At that size and
 with ten macros a flat layout routes quickly, so a hardened partition would
 gain nothing.
 
+Release 1.0 has two revisions on the same RTL, ``euonymus_ftl`` at 800 MHz
+and ``euonymus_ftl_832``, a timing ECO of it at 832 MHz (see `Repair target
+and Vt mix`_). Release 1.1 adds ``euonymus_ftl_832_f1`` at 832 MHz, whose
+RTL adds the check of AXI response IDs (see `Response ID check`_).
+Everything else in this document holds for all three.
+
 What is seen at the ports and registers is given in *Euonymus-FTL interface*,
 called the interface note below. This document gives the structure behind it
 and the sizes, margins and rules that the RTL, the layout and the testbench
@@ -476,6 +482,29 @@ moves the cell count more than any other parameter. A hold at ZR takes the
 highest free entry and an entry made at CC the lowest, so both can be taken
 in one cycle.
 
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - entry
+   * - ``S_FREE``
+     - free
+   * - ``S_HELD``
+     - held behind another entry, on an eviction entry or on the claim
+   * - ``S_FETCH``
+     - primary whose line read is not yet sent
+   * - ``S_READ``
+     - primary whose line read is sent
+   * - ``S_READY``
+     - filled or failed, ready to replay
+   * - ``S_FLIGHT``
+     - replay in the pipeline
+
+``S_READ`` begins at the edge that loads the entry's read into the miss
+table's AR register. It ends at the edge that ends the fill's CC cycle, or
+at the edge after an error response has been accepted into the fill
+register.
+
 A request that reaches CC marked, or that misses, takes an entry (a replay
 takes its own back) and returns its egress credit. A marked request joins the chain behind the entry that
 marked it, even on a hit. An unmarked miss is compared with the eviction
@@ -507,10 +536,11 @@ Fills, victims and eviction buffer
 ----------------------------------
 
 The R beat of a fill is held in the fill register, and ``axi_rready`` is low
-while that register is full. The fill issues from the side register with the
-highest priority, when an eviction entry is free beyond those that fills and
-flush steps already in ZD, CR and CC may take. In CR it reads the tag words
-and lines of the set. In CC it picks the victim:
+while that register is full and in the cycle after every accepted beat. The
+fill issues from the side register with the highest priority, when an
+eviction entry is free beyond those that fills and flush steps already in
+ZD, CR and CC may take. In CR it reads the tag words and lines of the set.
+In CC it picks the victim:
 
 - an invalid way first
 - else the PLRU way
@@ -529,6 +559,67 @@ The eviction buffer has two entries. Each sends its AW, raises its W beat
 once the AW has been taken, and waits for the write response, which frees
 it. The relocation engine's map writes use the same write channels.
 FLUSH uses the same entries.
+
+Response ID check
+~~~~~~~~~~~~~~~~~
+
+``euonymus_ftl_832_f1`` takes an R or B beat as a response only when its ID
+has a response outstanding. Release 1.0 takes every beat as the response for
+its ID. The outcome at the ports of both is given in the interface note
+(sections Response IDs and Response IDs in release 1.0).
+
+``ftl_axi`` makes the check at the edge that accepts the beat, on the ID as
+it arrives (``axi_rid``, ``axi_bid``), and compares it with registers only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - outstanding while
+   * - read *n* below ``MISS_DEPTH``
+     - entry *n* is in ``S_READ``, and *n* is neither in the miss table's AR
+       register (``ar_valid``, ``ar_entry``) nor in the AR channel register
+       (``axi_arvalid``, ``axi_arid``)
+   * - read ``MISS_DEPTH`` to 31
+     - never
+   * - write 16 + *e* (eviction entry *e*)
+     - the entry is valid and sent (``ev_valid``, ``ev_sent``), the writer
+       is not still offering its AW or W beat (``axi_awvalid`` or
+       ``axi_wvalid`` with ``axi_awid``), and the registered B beat of the
+       previous cycle (``b_valid``, ``b_id``) does not carry its ID
+   * - write 18 (relocation writer)
+     - ``reloc_sent``, with the same two conditions
+   * - other write IDs
+     - never
+
+The registered B beat must be excluded because it frees its writer one
+cycle after the accepting edge, and ``axi_bready`` stays high, so a second B
+beat can be accepted in that cycle. A read needs no such term, because
+``axi_rready`` is low from the accepting edge until the entry has left
+``S_READ``. The miss table gives its ``S_READ`` vector to ``ftl_axi`` as
+``entry_read``.
+
+``fill_full`` is set only by an accepted R beat whose ID is outstanding, and
+``b_valid`` only by an accepted B beat whose ID is outstanding. A beat that
+fails the check still loads the fill register's data, ID and response, or
+``b_id`` and ``b_resp``, which are read only while ``fill_full`` or
+``b_valid`` is set. ``fill_valid``, ``fill_error_valid``, the eviction
+release, ``reloc_write_done`` and ``error_event`` come from those two flags
+as in release 1.0. A dropped beat therefore reaches none of the miss table,
+the map cache, the relocation engine and ERROR.AXI. A beat that fails the
+check raises ``stray_event`` in its accepting cycle, and ``ftl_csr`` holds it
+in ERROR.STRAY. That flip-flop is set, cleared and reset like the other
+ERROR bits. It is the only new flip-flop, and the check stores no other
+state.
+
+The check sits on the port side of the response registers. Made in the next
+cycle on the registered read ID, it would put a 24:1 select in series with
+``fill_valid`` and ``fill_error_valid`` into the miss table, the map cache
+and the replay choice, and change many endpoints for the ECO. At the port it
+adds a 32:1 select of a vector built from registers and one gate into the D
+input of ``fill_full``, a compare of ``axi_bid`` into that of ``b_valid``,
+and the OR into ERROR.STRAY. The ``fill_valid`` and ``fill_error_valid``
+paths are left as they are.
 
 
 Zone path
@@ -995,6 +1086,9 @@ The inside figure is the period less the external delay and the setup
 uncertainty. The minimum external delay is 0 ps. Each port path is one
 flip-flop and its wire. The longest is ``axi_wready`` into the hold enables of
 the 290 W register bits, which needs a buffer tree of three or four levels.
+In ``euonymus_ftl_832_f1`` the paths from ``axi_rvalid``, ``axi_rid``,
+``axi_bvalid`` and ``axi_bid`` also pass the response ID check (see
+`Response ID check`_).
 ``scan_en`` is held constant in each mode (1 in ``shift``, 0 in ``func``) and
 has no budget.
 
