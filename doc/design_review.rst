@@ -290,3 +290,89 @@ record that covers it.
        in ZR, ZD and CR are marked and enter the miss table behind it, even
        on a hit.
      - ``+test=miss_table``
+
+AXI response ID check
+---------------------
+
+The check of AXI response IDs in ``euonymus_ftl_832_f1`` changes the
+microarchitecture, so its change plan was reviewed in the same way, from the
+requirements, the specification and the plan, against the release 1.0 RTL
+and the routed 832 MHz layout. Rows A come from that review, and row A7 from
+the message model. The runs of ``+test=...`` below are those of the
+``euonymus_ftl_832_f1`` bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - A1
+     - high
+     - The plan counted a write as outstanding from its AW handshake.
+       Eviction entry 0 sends AW 16, and the DRAM controller holds
+       ``axi_wready`` low for six cycles and answers B 16 in between. The
+       entry is freed, a read of its line is sent and returns the old line
+       from DRAM, and the line is cached with stale PPAs. On the claimed
+       line of a conversion, the map write races the eviction write.
+     - A write is outstanding from its W handshake. The check masks the
+       writer while ``axi_awvalid`` or ``axi_wvalid`` is high with its ID.
+     - ``+test=strays`` (section at the W handshake), and a mutant with
+       the AW rule fails it
+   * - A2
+     - high
+     - The select of the arriving ``axi_rid`` came out of synthesis ten
+       gates deep, with the port behind a 62 ps hold cell. In the routed
+       layout it left ``fill_full`` between +48 and -52 ps of setup at SS,
+       against the goal of +100 ps.
+     - The new logic takes a buffer of its own at each response port and is
+       mapped again for depth with the ports' late arrival. Repair may then
+       rebuild the new gates only.
+     - sign-off setup slack of ``euonymus_ftl_832_f1``
+       (``runs/function_eco.rst``)
+   * - A3
+     - medium
+     - ERROR.STRAY placed at the mean of its pins lands near the register
+       file, 175 um from the AXI pins, and the stray path then misses
+       setup by 80 to 230 ps.
+     - A new register is placed by the logic that drives it, and nets that
+       carry the ports' arrival pull the new gates four times as hard.
+     - sign-off setup slack (``runs/function_eco.rst``)
+   * - A4
+     - medium
+     - The patch replaces the D logic of ``fill_full`` and ``b_valid``,
+       and with it their hold chains. Without them ``axi_bvalid`` to
+       ``b_valid`` misses hold by 15 ps at FF. Repaired at D, the chains
+       sit in series with the select and cost up to 127 ps of setup.
+     - Each short branch from a response port that misses hold gets a
+       delay cell ahead of the first new gate on it, so the long branches
+       keep their setup slack.
+     - sign-off hold at FF (``runs/function_eco.rst``)
+   * - A5
+     - low
+     - ``axi_rready`` and ``axi_bready`` are registers, so a beat offered
+       up to the third ``clk`` edge after ``rst_n`` falls is accepted as the
+       core reset takes effect, and is lost without STRAY.
+     - Stated in the interface specification (Response IDs). Release 1.0
+       behaves the same.
+     - no run aims at that edge (listed in the README)
+   * - A6
+     - low
+     - The release 1.0 ECO count fails any added register, and the 832 MHz
+       frozen check holds the logic, so neither accepts the one new
+       flip-flop.
+     - The change count names the one register that the ECO may add, and
+       the revision's sign-off configuration holds ports, pins, outline,
+       clock tree and the power layers, not the logic.
+     - change count of ``make f1``, frozen check of
+       ``euonymus_ftl_832_f1``
+   * - A7
+     - high
+     - Message model under the release 1.0 rule: an R beat with ID 0
+       arrives before any request and is taken as the fill of entry 0,
+       which holds no primary miss.
+     - The response ID check.
+     - ``+test=faults``, ``+test=strays``
