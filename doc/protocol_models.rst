@@ -9,7 +9,9 @@ write-backs, claims and cursor advances interleave freely. The pipeline model
 (``model/ftl_pipeline.m``) steps the pipeline as built one clock at a time,
 with all of its tables, and checks the drain rule of the specification. It
 converts one line in either direction, chosen by the constant
-``TO_SEQUENTIAL``.
+``TO_SEQUENTIAL``. The message model also checks the response ID check of
+release 1.1, in which an AXI R or B beat whose ID has no response
+outstanding is dropped.
 
 ``make model`` builds the message model and the pipeline model for each
 direction with Rumur, compiles them with ``-O2 -mcx16`` and runs them. The
@@ -125,6 +127,7 @@ expect is an error. The messages are:
 - AW, W and B for dirty evictions and for the relocation map write
 - the claim of a line and the cursor advance, sent by the engine to the
   hazard tracker
+- R and B beats that the DRAM sends on any ID without owing them
 
 The pipeline between ZR and CC is a queue in which a request may wait any
 number of steps. The DRAM answers reads and takes writes in any order, as
@@ -142,6 +145,37 @@ pipeline and the fills of the line, which is the variant that the
 specification names beside its drain rule. It has no marks. A miss at CC
 joins an outstanding fill of its line instead.
 
+Stray responses
+~~~~~~~~~~~~~~~
+
+The model applies the rule of ``euonymus_ftl_832_f1`` as the interface
+specification gives it in "Response IDs". A read ID is outstanding while its
+fill is in flight, from the step in which DRAM serves the AR until the R beat
+is taken. A write ID is outstanding while DRAM holds the write of its
+eviction entry or of the relocation map write and the B has not been taken.
+A beat on any other ID is accepted and dropped, and it sets STRAY. With
+``STRAY_CHECK`` false every beat is taken as release 1.0 takes it.
+
+The read IDs are the three request entries, the entry of the relocation
+lookup and one ID that stands for every ID of ``MISS_DEPTH`` or more. The
+write IDs are the eviction entry, the map write and one ID that is never
+issued. Besides the beats that it owes, DRAM may send ``STRAY_BEATS`` (1)
+beats on any of these IDs at any time, with OKAY or with an error response.
+That covers an R beat on a free, held or fetching entry, on an ID beyond the
+table and after the real beat, and a B beat before the AW and after the real
+B.
+
+A beat on an ID with a response outstanding cannot be told from that
+response, whether it comes ahead of the real beat or is a late copy after
+the ID was issued again. The model lets DRAM send it, and the block takes
+it. The real beat is then still owed. AXI keeps the beats of one ID in
+order, so the owed beat arrives before the response of any later read or
+write on that ID, which takes it in turn. A line that is filled from a beat
+that was not its own is marked, and the data checks leave that line out for
+the rest of the run. Every other check still holds in full. A beat that is
+taken in this way carries OKAY, because an error response would fail the
+entry, which the model leaves out.
+
 Properties
 ----------
 
@@ -158,7 +192,8 @@ Properties
        append of its page. A clean cached line equals DRAM and has no
        write-back outstanding. After the traffic every line maps its last
        write, in the cache, the eviction entry or DRAM, or in the zone's
-       sequential map where the zone ends sequential.
+       sequential map where the zone ends sequential. A line filled from a
+       beat that was not its own is left out.
    * - order
      - Requests of one line complete in arrival order, error completions
        excepted.
@@ -166,6 +201,16 @@ Properties
      - In the message model every state short of the end has a move. In the
        pipeline model the traffic and the conversion can finish from every
        state.
+   * - stray beat
+     - Message model only. A beat whose ID has no response outstanding
+       changes no request, cache way, fill, eviction entry or relocation
+       state, and it sets STRAY. ERROR.AXI is never set, because every beat
+       that the model owes is OKAY.
+   * - STRAY
+     - Message model only. STRAY is set only after DRAM has sent a beat that
+       it did not owe, and it is set by the time every owed beat has
+       arrived. Where the stray finds nothing outstanding, that is the step
+       in which it is accepted.
    * - miss table
      - Pipeline model only. A line has at most one tail entry and at most
        one ready entry, every predecessor is a valid entry of the same line,
@@ -179,8 +224,8 @@ Results
 -------
 
 Every model passes with every fix in. The figures below are from one
-``make model`` run at four threads on this machine, while other jobs kept
-its load average between 1 and 2.
+``make model`` run at four threads on this machine, with ``STRAY_BEATS`` 1.
+Other jobs had its load average at 4.9 when the run started.
 
 .. list-table::
    :header-rows: 1
@@ -193,34 +238,45 @@ its load average between 1 and 2.
      - run time
    * - message
      - 4
-     - 179 bits
-     - 434,075
-     - 1,060,180
-     - 2 s
+     - 201 bits
+     - 2,710,473
+     - 14,401,226
+     - 30 s
    * - pipeline, to sequential
      - 3
      - 371 bits
      - 1,180,459
      - 2,083,418
-     - 185 s
+     - 206 s
    * - pipeline, to conventional
      - 1
      - 371 bits
      - 287,684
      - 514,088
-     - 94 s
+     - 104 s
 
-The whole target took 3 min 25 s, of which 18 s went to generating and
+The whole target took 4 min 21 s, of which 25 s went to generating and
 compiling the models. The two pipeline models run side by side, so the one
 to sequential sets the time. Most of each pipeline model's run is the check
 that the traffic can always finish, which Rumur runs on one thread after the
 search. The model to sequential has the same states as before the other
 direction was added.
 
-``make model-cases`` took 23 min 54 s. It runs every counterexample on one
-thread, so that each run prints the same shortest trace, and each switch of
-its pass list on four. All ten switches of the message model give their
-counterexamples as before. The pipeline model gives these:
+The stray beats make the message model six times larger. With
+``STRAY_BEATS`` 0 it has the 434,075 states and 1,060,180 rules fired of
+release 1.0. One run with ``STRAY_BEATS`` 2, outside ``make model``, reached
+8,814,608 states and 70,289,376 rules fired in 139 s on four threads and
+found no error. That would take the whole target past five minutes, so
+``make model`` checks one stray beat.
+
+``make model-cases`` runs every counterexample on one thread, so that each
+run prints the same shortest trace, and each switch of its pass list on
+four. Its last run of the whole target, before the stray beats were added,
+took 23 min 54 s. The message model's eleven cases were then run again with
+the stray beats and took 3 min 50 s. Each of the ten older switches fails
+the same property as before, each in 45 s or less. ``STRAY_CHECK`` false
+fails at once ("fill for an entry that is not a primary miss"). The pipeline
+model has not changed since the run of the whole target, and gives these:
 
 .. list-table::
    :header-rows: 1
@@ -422,11 +478,14 @@ order, that every read returns the mapping of the last earlier write of its
 page, that no line has two AXI reads outstanding or an AXI read while its
 write-back has no B, and that the traffic and the conversion finish.
 
+The stray row comes from the message model and the others from the pipeline
+model.
+
 .. list-table::
    :header-rows: 1
 
    * - case
-     - counterexample without the fix (pipeline model)
+     - counterexample without the fix
      - test at the ports
    * - R1
      - Write W of cached line L at +0, read R of L at +1. R's bank read comes
@@ -554,6 +613,19 @@ write-back has no B, and that the traffic and the conversion finish.
      - Two reads of the uncached first line three cycles apart and START
        one cycle after the second, R beat held back. Expect both reads
        before the cursor moves.
+   * - stray
+     - With the rule of release 1.0, an R beat with ID 0 arrives before any
+       request. It is taken as the fill of entry 0, which holds no primary
+       miss.
+     - On ``euonymus_ftl_832_f1``, R beats with OKAY and with SLVERR on a
+       free entry, on an entry that waits to replay, on an entry whose AR
+       waits for ``axi_arready``, on IDs ``MISS_DEPTH`` and 31 and after the
+       real beat, and B beats on 16, 17 and 18 before the write is sent
+       and after the real B, and on ID 19. Expect no change of translations, completions,
+       MISS_COUNT or STATUS, ERROR.STRAY set and ERROR.AXI clear. Then an R
+       beat ahead of the real one, and a copy of a beat after its ID was
+       issued again. Expect ERROR.STRAY set once the real beat has arrived,
+       and the translations of every other line unchanged.
 
 What the models leave out
 -------------------------
@@ -572,7 +644,9 @@ What the models leave out
 - Zone resets, zone finishes, the open-zone table, FLUSH, the init sweep
   and resets are left out. The write-pointer loop is one pointer that ZL
   reads and advances.
-- AXI error responses and failed entries are left out. ``axi_arready``,
+- AXI error responses to owed beats and failed entries are left out. An
+  error response appears only on a beat that has no response outstanding.
+  ``axi_arready``,
   ``axi_awready`` and ``axi_wready`` are high, so their delays count as
   part of the R and B delays.
 - The egress and its credits are left out. Six credits exceed the four
@@ -580,6 +654,18 @@ What the models leave out
   stops ZR.
 - The skid buffer and IN are folded into the host, which offers a request
   to the ZR register each cycle.
+- The message model checks one stray beat per run, and the pipeline model
+  has none. The timing of the check is therefore not modelled: a beat at
+  the edge of its own AR or W handshake, a B between its AW and W, a
+  second B in the cycle after the first, and ``axi_rready`` low in the cycle after every accepted beat.
+  Beats after a core reset and during the init sweep are left out with the
+  resets.
+- The message model's DRAM takes a write as soon as the AW and W are sent,
+  so a B taken early leaves no time in which a read can overtake the write.
+  The overtaking that the interface specification gives for a second B
+  after a newer write is not shown. A line stands for one page, so the wrong
+  PPAs of a stray fill never reach DRAM through a write-back of the other
+  pages of the line either.
 - Every descriptor read is granted, and the end's descriptor write takes
   its shortest time. The descriptor write that opens the zone at its first
   append is left out, and only the end writes a descriptor while ZR issues
@@ -628,6 +714,23 @@ Writing the pipeline model against the RTL needed these decisions:
 - The zone query takes the write pointer in ZL, after every write and
   append ahead of it has moved it, which is what the loop's bypass gives
   the query in the RTL.
+
+Adding the stray beats to the message model needed these decisions:
+
+- Outstanding is read from the model's own state. The fill of an entry is
+  outstanding once DRAM has served its AR. An eviction entry or the map
+  write is outstanding once DRAM has taken its write. The earlier state, in
+  which the AR or AW waits, stands for a request not yet handshaken.
+- Every beat, owed or not, passes through the same handling of R and of B,
+  and the check that a stray changed nothing compares the whole of the
+  block's state before and after it.
+- A beat that is taken in place of its response fills its line with the
+  data of the other line, as a beat of an earlier read would carry. That
+  line is marked for the rest of the run, even after a write replaces the
+  page, because in the design a write replaces one page of four.
+- The DRAM may send the stray beat from every state, so a state without a
+  move is only reached once the beat is spent. A deadlock trace of the
+  message model therefore contains the stray beat.
 
 Where the RTL goes beyond the model
 -----------------------------------

@@ -4,6 +4,7 @@ const
   LINES: 2;                     -- one set, line 0 in the zone under conversion
   WAYS: 1;
   EVICT_ENTRIES: 1;
+  STRAY_BEATS: 1;               -- R and B beats that the DRAM sends without owing them
 
   -- FIXES
   FIX_R2: true;                 -- miss at CC joins an outstanding fill of its line
@@ -15,6 +16,7 @@ const
   FIX_M1: true;                 -- hold at ZR waits for same-line requests in ZD to CC
   FIX_M2: true;                 -- a replayed request keeps its entry and age until CC
   FIX_M3: true;                 -- hit at CC waits behind an older entry on its line
+  STRAY_CHECK: true;            -- a beat whose ID has no response outstanding is dropped
 
 type
   RequestId: 0..REQUESTS-1;
@@ -22,6 +24,10 @@ type
   Line: 0..LINES-1;
   Way: 0..WAYS-1;
   EvictId: 0..EVICT_ENTRIES-1;
+  WriterId: 0..EVICT_ENTRIES;   -- EVICT_ENTRIES is the relocation map write
+  ReadId: 0..REQUESTS+1;        -- REQUESTS+1 stands for every ID at or above MISS_DEPTH
+  WriteId: 0..EVICT_ENTRIES+1;  -- EVICT_ENTRIES+1 stands for every write ID that is never issued
+  LateCount: 0..STRAY_BEATS;
   PipeSlot: 0..REQUESTS-1;
   Count: 0..REQUESTS;
 
@@ -29,6 +35,7 @@ type
   Data: 0..REQUESTS+1;
 
   Opcode: enum {READ, WRITE, APPEND};
+  Response: enum {OKAY, SLVERR};
   Progress: enum {NOT_ARRIVED, ARRIVED, IN_PIPE, PRIMARY, WAITER, HELD, DONE};
   Path: enum {CACHE_PATH, ZONE_PATH, REJECTED};
   ZoneType: enum {CONVENTIONAL, SEQUENTIAL};
@@ -70,6 +77,18 @@ type
     data: Data;
   end;
 
+  -- what a stray beat must leave as it is
+  Block: record
+    request: array [RequestId] of Request;
+    cache: array [Way] of CacheWay;
+    fill: array [MissId] of Fill;
+    evict: array [EvictId] of EvictEntry;
+    reloc_phase: RelocPhase;
+    reloc_aw: boolean;
+    reloc_b: boolean;
+    advance_message: boolean;
+  end;
+
 var
   request: array [RequestId] of Request;
   arrivals: Count;
@@ -99,6 +118,14 @@ var
   advance_message: boolean;
   claimed: boolean;
   cursor: 0..1;
+
+  -- AXI responses
+  strays_left: 0..STRAY_BEATS;
+  late_r: array [MissId] of LateCount;    -- real R beats still owed after a stray was taken in their place
+  late_b: array [WriterId] of LateCount;
+  error_stray: boolean;
+  error_axi: boolean;
+  tainted: array [Line] of boolean;       -- cached once from a beat that was not its own
 
 -- FUNCTIONS
 
@@ -166,6 +193,40 @@ end;
 function line_claimed(line: Line): boolean;
 begin
   return line = 0 & claimed;
+end;
+
+-- from the AR handshake until its beat is taken
+function read_outstanding(id: ReadId): boolean;
+begin
+  if id > REQUESTS then
+    return false;
+  endif;
+  return fill[id].state = FILL_R;
+end;
+
+-- from the write's handshake until its B is taken; AW and W go as one move here
+function write_outstanding(id: WriteId): boolean;
+begin
+  if id < EVICT_ENTRIES then
+    return evict[id].state = EVICT_B;
+  elsif id = EVICT_ENTRIES then
+    return reloc_b;
+  endif;
+  return false;
+end;
+
+function nothing_late(): boolean;
+begin
+  return (forall m: MissId do late_r[m] = 0 endforall)
+       & (forall e: WriterId do late_b[e] = 0 endforall);
+end;
+
+-- invalid way first, else any way
+function victim_allowed(w: Way): boolean;
+begin
+  return !cache[w].valid
+       | (!(exists v: Way do !cache[v].valid endexists)
+          & (!cache[w].dirty | exists e: EvictId do evict[e].state = EVICT_IDLE endexists));
 end;
 
 -- pending map updates
@@ -268,7 +329,7 @@ begin
        & (forall r: RequestId do request[r].progress = DONE endforall)
        & (forall m: MissId do fill[m].state = FILL_IDLE endforall)
        & (forall e: EvictId do evict[e].state = EVICT_IDLE endforall)
-       & !reloc_aw & !reloc_b & !claim_message & !advance_message
+       & !reloc_aw & !reloc_b & !claim_message & !advance_message & nothing_late()
        & (reloc_phase = RELOC_OFF | reloc_phase = RELOC_DONE);
 end;
 
@@ -328,7 +389,7 @@ begin
   undefine request[r].zone_map;
   undefine request[r].fill_done;
   undefine request[r].on_claim;
-  if request[r].op = READ then
+  if request[r].op = READ & !tainted[request[r].line] then
     if request[r].result != latest_before(request[r].line, r) then
       error "read returned a superseded mapping";
     endif;
@@ -470,6 +531,19 @@ ruleset t: ZoneType do
     advance_message := false;
     claimed := false;
     cursor := 0;
+
+    strays_left := STRAY_BEATS;
+    for m: MissId do
+      late_r[m] := 0;
+    endfor;
+    for e: WriterId do
+      late_b[e] := 0;
+    endfor;
+    error_stray := false;
+    error_axi := false;
+    for l: Line do
+      tainted[l] := false;
+    endfor;
   end;
 endruleset;
 
@@ -620,63 +694,243 @@ end;
 
 -- FILLS AND WRITE RESPONSES
 
--- invalid way first, else any way
+procedure cache_fill(line: Line; w: Way; data: Data);
+begin
+  if is_cached(line) then
+    error "fill of a line that is already cached";
+  endif;
+
+  if cache[w].valid & cache[w].dirty then
+    for e: EvictId do
+      if evict[e].state = EVICT_IDLE & !eviction_pending(cache[w].line) then
+        evict[e].state := EVICT_AW;
+        evict[e].line := cache[w].line;
+        evict[e].data := cache[w].data;
+      endif;
+    endfor;
+  endif;
+  cache[w].valid := true;
+  cache[w].line := line;
+  cache[w].dirty := false;
+  cache[w].data := data;
+end;
+
+procedure take_fill(m: MissId; w: Way; data: Data);
+begin
+  if m = REQUESTS then
+    if reloc_phase != RELOC_LOOKUP_FILL then
+      error "fill for an idle relocation lookup";
+    endif;
+  elsif request[m].progress != PRIMARY then
+    error "fill for an entry that is not a primary miss";
+  elsif request[m].fill_done then
+    error "second fill for one primary miss";
+  endif;
+  cache_fill(fill[m].line, w, data);
+
+  fill[m].state := FILL_IDLE;
+  undefine fill[m].line;
+  undefine fill[m].data;
+  if m = REQUESTS then
+    reloc_phase := RELOC_CONVERT;
+  else
+    request[m].fill_done := true;
+  endif;
+end;
+
+procedure free_eviction(e: EvictId);
+begin
+  if evict[e].state != EVICT_B then
+    error "B for an eviction entry whose write is not outstanding";
+  endif;
+  evict[e].state := EVICT_IDLE;
+  undefine evict[e].line;
+  undefine evict[e].data;
+end;
+
+procedure relocation_b();
+begin
+  if !reloc_b | reloc_phase != RELOC_MAP_B then
+    error "relocation write response while no map write is outstanding";
+  endif;
+  reloc_b := false;
+  advance_message := true;
+  reloc_phase := RELOC_ADVANCING;
+end;
+
+-- Without STRAY_CHECK every beat is taken as in release 1.0. An R beat with an
+-- ID beyond the table then fills line 0, and the model's real beats are all
+-- OKAY, so ERROR.AXI can only come from a stray.
+procedure r_beat(id: ReadId; code: Response; data: Data; w: Way);
+begin
+  if STRAY_CHECK & !read_outstanding(id) then
+    error_stray := true;
+    return;
+  endif;
+  if code != OKAY then
+    error_axi := true;
+  elsif id > REQUESTS then
+    cache_fill(0, w, data);
+  else
+    take_fill(id, w, data);
+  endif;
+end;
+
+procedure b_beat(id: WriteId; code: Response);
+begin
+  if STRAY_CHECK & !write_outstanding(id) then
+    error_stray := true;
+    return;
+  endif;
+  if code != OKAY then
+    error_axi := true;
+  endif;
+  if id < EVICT_ENTRIES then
+    free_eviction(id);
+  elsif id = EVICT_ENTRIES then
+    relocation_b();
+  endif;
+end;
+
+-- AXI returns the beats of one ID in order, so a late beat goes first.
 ruleset m: MissId; w: Way do
   rule "R fills line"
-    fill[m].state = FILL_R
-    & (!cache[w].valid
-       | (!(exists v: Way do !cache[v].valid endexists)
-          & (!cache[w].dirty | exists e: EvictId do evict[e].state = EVICT_IDLE endexists)))
+    fill[m].state = FILL_R & late_r[m] = 0 & victim_allowed(w)
   ==>
-  var line: Line;
   begin
-    line := fill[m].line;
-    if m = REQUESTS then
-      if reloc_phase != RELOC_LOOKUP_FILL then
-        error "fill for an idle relocation lookup";
-      endif;
-    elsif request[m].progress != PRIMARY then
-      error "fill for an entry that is not a primary miss";
-    elsif request[m].fill_done then
-      error "second fill for one primary miss";
-    endif;
-    if is_cached(line) then
-      error "fill of a line that is already cached";
-    endif;
-
-    if cache[w].valid & cache[w].dirty then
-      for e: EvictId do
-        if evict[e].state = EVICT_IDLE & !eviction_pending(cache[w].line) then
-          evict[e].state := EVICT_AW;
-          evict[e].line := cache[w].line;
-          evict[e].data := cache[w].data;
-        endif;
-      endfor;
-    endif;
-    cache[w].valid := true;
-    cache[w].line := line;
-    cache[w].dirty := false;
-    cache[w].data := fill[m].data;
-
-    fill[m].state := FILL_IDLE;
-    undefine fill[m].line;
-    undefine fill[m].data;
-    if m = REQUESTS then
-      reloc_phase := RELOC_CONVERT;
-    else
-      request[m].fill_done := true;
-    endif;
+    r_beat(m, OKAY, fill[m].data, w);
   end;
 endruleset;
 
 ruleset e: EvictId do
   rule "B frees eviction entry"
-    evict[e].state = EVICT_B
+    evict[e].state = EVICT_B & late_b[e] = 0
   ==>
   begin
-    evict[e].state := EVICT_IDLE;
-    undefine evict[e].line;
-    undefine evict[e].data;
+    b_beat(e, OKAY);
+  end;
+endruleset;
+
+-- DRAM FAULTS
+
+function block_state(): Block;
+var state: Block;
+begin
+  state.request := request;
+  state.cache := cache;
+  state.fill := fill;
+  state.evict := evict;
+  state.reloc_phase := reloc_phase;
+  state.reloc_aw := reloc_aw;
+  state.reloc_b := reloc_b;
+  state.advance_message := advance_message;
+  return state;
+end;
+
+-- data of the other line, as a beat of an earlier read would carry
+function stray_data(id: ReadId): Data;
+begin
+  if id <= REQUESTS then
+    if fill[id].state != FILL_IDLE then
+      return dram[LINES - 1 - fill[id].line];
+    endif;
+  endif;
+  return dram[LINES - 1];
+end;
+
+-- A beat on an ID with a read outstanding cannot be told from its response.
+-- It is taken, the line is marked, and the real beat is still owed.
+procedure send_r(id: ReadId; code: Response; w: Way; var taken: boolean);
+var before: Block;
+begin
+  before := block_state();
+  taken := read_outstanding(id);
+  if taken then
+    tainted[fill[id].line] := true;
+  endif;
+  r_beat(id, code, stray_data(id), w);
+  if !taken then
+    if block_state() != before then
+      error "a stray R beat changed a line, an entry or a writer";
+    endif;
+    if !error_stray then
+      error "a stray R beat left ERROR.STRAY clear";
+    endif;
+  endif;
+end;
+
+procedure send_b(id: WriteId; code: Response; var taken: boolean);
+var before: Block;
+begin
+  before := block_state();
+  taken := write_outstanding(id);
+  b_beat(id, code);
+  if !taken then
+    if block_state() != before then
+      error "a stray B beat changed a line, an entry or a writer";
+    endif;
+    if !error_stray then
+      error "a stray B beat left ERROR.STRAY clear";
+    endif;
+  endif;
+end;
+
+-- An error response would fail the entry, which the model leaves out, so a
+-- beat that is taken carries OKAY.
+ruleset id: ReadId; code: Response; w: Way do
+  rule "DRAM sends stray R"
+    strays_left > 0
+    & (!read_outstanding(id) | (code = OKAY & late_r[id] < STRAY_BEATS & victim_allowed(w)))
+  ==>
+  var taken: boolean;
+  begin
+    strays_left := strays_left - 1;
+    send_r(id, code, w, taken);
+    if taken then
+      late_r[id] := late_r[id] + 1;
+    endif;
+  end;
+endruleset;
+
+ruleset id: WriteId; code: Response do
+  rule "DRAM sends stray B"
+    strays_left > 0
+    & (!write_outstanding(id) | (code = OKAY & late_b[id] < STRAY_BEATS))
+  ==>
+  var taken: boolean;
+  begin
+    strays_left := strays_left - 1;
+    send_b(id, code, taken);
+    if taken then
+      late_b[id] := late_b[id] + 1;
+    endif;
+  end;
+endruleset;
+
+-- Taken by a read issued since, the late beat leaves that read's own beat owed.
+ruleset m: MissId; w: Way do
+  rule "DRAM sends late R"
+    late_r[m] > 0 & (!read_outstanding(m) | victim_allowed(w))
+  ==>
+  var taken: boolean;
+  begin
+    send_r(m, OKAY, w, taken);
+    if !taken then
+      late_r[m] := late_r[m] - 1;
+    endif;
+  end;
+endruleset;
+
+ruleset e: WriterId do
+  rule "DRAM sends late B"
+    late_b[e] > 0
+  ==>
+  var taken: boolean;
+  begin
+    send_b(e, OKAY, taken);
+    if !taken then
+      late_b[e] := late_b[e] - 1;
+    endif;
   end;
 endruleset;
 
@@ -758,15 +1012,10 @@ begin
 end;
 
 rule "engine takes B"
-  reloc_b
+  reloc_b & late_b[EVICT_ENTRIES] = 0
 ==>
 begin
-  reloc_b := false;
-  if reloc_phase != RELOC_MAP_B then
-    error "relocation write response while no map write is outstanding";
-  endif;
-  advance_message := true;
-  reloc_phase := RELOC_ADVANCING;
+  b_beat(EVICT_ENTRIES, OKAY);
 end;
 
 -- A lookup miss behaves as a miss at CC on the kept entry.
@@ -845,15 +1094,24 @@ invariant "one fill per line"
 
 invariant "a clean cached line equals DRAM"
   forall w: Way do
-    (cache[w].valid & !cache[w].dirty)
+    (cache[w].valid & !cache[w].dirty & !tainted[cache[w].line])
       -> (dram[cache[w].line] = cache[w].data & !eviction_pending(cache[w].line))
   endforall;
 
 invariant "the cache and DRAM hold the last completed write"
   forall l: Line do
-    (l != 0 | (initial_type = CONVENTIONAL & reloc_phase = RELOC_OFF))
+    (!tainted[l] & (l != 0 | (initial_type = CONVENTIONAL & reloc_phase = RELOC_OFF)))
       -> mapped_data(l) = latest_before(l, REQUESTS)
   endforall;
 
 invariant "after the traffic every line maps the last write"
-  quiescent() -> forall l: Line do mapped_data(l) = latest_before(l, REQUESTS) endforall;
+  quiescent() -> forall l: Line do !tainted[l] -> mapped_data(l) = latest_before(l, REQUESTS) endforall;
+
+invariant "ERROR.STRAY only after a beat that DRAM did not owe"
+  error_stray -> strays_left < STRAY_BEATS;
+
+invariant "ERROR.STRAY once every owed beat has arrived"
+  (strays_left < STRAY_BEATS & nothing_late()) -> error_stray;
+
+invariant "a stray never sets ERROR.AXI"
+  !error_axi;
