@@ -1,4 +1,4 @@
-.PHONY: eco-equivalence eco-equivalence-round1
+.PHONY: eco-equivalence eco-equivalence-round1 f1-equivalence
 
 # ECO EQUIVALENCE
 # Each round's netlist is proved against the routed 800 MHz netlist, register by register and with both
@@ -25,3 +25,24 @@ eco-equivalence-round1: eco-round1
 	@cat $(ECO_RESULTS)/reports/round1_equivalence.txt
 
 eco-equivalence: eco-equivalence-round1
+
+# FUNCTIONAL ECO EQUIVALENCE
+# The patched layout's netlist is proved against the synthesis of the patched RTL, register by register.
+# That synthesis has no scan, so scan_en is held low and both copies go without the scan outputs.
+F1_PROOF_JOB = "input_paths: ['in/golden.v', 'in/net.v']" "verilog_design1_top: '$(TOP)'" \
+	"verilog_design2_top: '$(TOP)'" "liberty_files: [$(subst $(space),$(comma) ,$(strip $(PROOF_LIBS)))]" \
+	"registers: paired" "clock: ['clk', 'reg_clk']" "control_rule: off" "constants: {scan_en: 0}" \
+	"clock_gates: as_cells" "threads: $(THREADS)" "budget_wall_s: 1200" "report_json: 'report.json'" "log_file: 'eqcheck.log'"
+F1_PROOF = $(F1_RESULTS)/eqcheck
+
+f1-equivalence: private RESULTS := $(F1_RESULTS)
+f1-equivalence: f1-final
+	$(call stage,reports/function_equivalence.txt,final.odb,tools/eco_equivalence.mk tools/eqcheck_netlist.tcl,\
+	  rm -rf $(F1_PROOF) && mkdir -p $(F1_PROOF)/in && \
+	  INPUT=1_synth.v NETLIST=$(abspath $(F1_PROOF))/in/golden.v $(call layout,eqcheck_golden,tools/eqcheck_netlist.tcl) && \
+	  INPUT=final.odb NETLIST=$(abspath $(F1_PROOF))/in/net.v $(call layout,eqcheck_netlist,tools/eqcheck_netlist.tcl) && \
+	  printf '%s\n' $(F1_PROOF_JOB) > $(F1_PROOF)/job.yaml && \
+	  ( cd $$(realpath $(F1_PROOF)) && $(EQUIVALENCE) --config job.yaml > /dev/null 2>&1 ) || \
+	    { tail -20 $(F1_PROOF)/eqcheck.log; exit 1; } && \
+	  grep -o "Verdict: [A-Z_]* (exit [0-9]*)" $(F1_PROOF)/eqcheck.log > $(RESULTS)/reports/function_equivalence.txt)
+	@cat $(F1_RESULTS)/reports/function_equivalence.txt

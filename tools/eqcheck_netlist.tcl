@@ -1,4 +1,4 @@
-set input 7_detail_place.odb
+set input [expr {[info exists ::env(INPUT)] ? $::env(INPUT) : {7_detail_place.odb}}]
 source flow/open.tcl
 set block [ord::get_db_block]
 

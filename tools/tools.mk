@@ -19,10 +19,13 @@ comma := ,
 .PHONY: synth equivalence
 
 # SYNTHESIS
+# $(call synthesize,RESULTS,RTL FILES) runs the synthesis script on the given sources into a results folder.
+synthesize = $(SYNTHESIS) tools/synth.tcl $(abspath $(1)) $(THREADS) $(2) > $(1)/logs/synth.log 2>&1 || \
+	{ tail -20 $(1)/logs/synth.log; exit 1; }
+
 synth:
 	$(call stage,1_synth.v,,tools/synth.tcl constraints/func.sdc constraints/common.sdc $(RTL_FILES),\
-	  $(SYNTHESIS) tools/synth.tcl $(abspath $(RESULTS)) $(THREADS) $(RTL_FILES) \
-	  > $(RESULTS)/logs/synth.log 2>&1 || { tail -20 $(RESULTS)/logs/synth.log; exit 1; })
+	  $(call synthesize,$(RESULTS),$(RTL_FILES)))
 	@grep -h "\[FLOW-040\]" $(RESULTS)/logs/synth.log | cut -c1-160
 
 # EQUIVALENCE
