@@ -18,6 +18,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include model/model.mk
 include eco/eco.mk
+include eco/f1.mk
 include tools/eco_equivalence.mk
 include flow/views.mk
 
@@ -35,23 +36,27 @@ checks: $(BUILD)/$(TOP)/placed.def
 
 ci: function place equivalence early checks
 
-# FULL SIGN-OFF AND OWN CHECKS OF BOTH REVISIONS
-# Both revisions are built to GDS first, and the two sign-off runs then share the machine. A release
+# FULL SIGN-OFF AND OWN CHECKS OF ALL THREE REVISIONS
+# Every revision is built to GDS first, and the three sign-off runs then share the machine. A release
 # run passes SIGNOFF_FLAGS="--release" and records the figures with --record.
 SIGNOFF_FLAGS ?=
+REVISIONS     := $(TOP) $(TOP)_832 $(TOP)_832_f1
 
-signoff: gds eco
+signoff: gds eco f1
 	@mkdir -p $(BUILD)/signoff
-	status=0; \
-	signoff run $(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/run_800.log 2>&1 & first=$$!; \
-	signoff run signoff/$(TOP)_832.toml -j 8 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/run_832.log 2>&1 & second=$$!; \
-	wait $$first || status=1; \
-	wait $$second || status=1; \
-	cat $(BUILD)/signoff/run_800.log $(BUILD)/signoff/run_832.log; \
-	$(MAKE) check-floorplan check-scan check-reset check-vt CHECK_LAYOUT=final || status=1; \
+	status=0; pids=""; \
+	for revision in $(REVISIONS); do \
+	  signoff run signoff/$$revision.toml -j 5 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/run_$$revision.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for revision in $(REVISIONS); do cat $(BUILD)/signoff/run_$$revision.log; done; \
+	$(MAKE) check-floorplan check-scan check-vt CHECK_LAYOUT=final || status=1; \
+	$(MAKE) check-reset || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) f1-checks || status=1; \
 	$(MAKE) long-runs || status=1; \
+	$(MAKE) f1-long-runs || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/$(TOP) $(BUILD)/$(TOP)_832 $(BUILD)/views $(BUILD)/signoff $(BUILD)/model
+	rm -rf $(BUILD)/$(TOP) $(BUILD)/$(TOP)_832 $(BUILD)/$(TOP)_832_f1 $(BUILD)/views $(BUILD)/signoff $(BUILD)/model

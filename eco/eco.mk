@@ -58,8 +58,12 @@ eco-checks: $(ECO_RESULTS)/final.def check-eco-config
 # must follow every later change of those.
 ECO_CONFIG := signoff/$(TOP).toml signoff/$(TOP)_832.toml design.json eco/design.json
 
+# The functional ECO's configuration follows the 832 MHz one in the same way, apart from its patched
+# sources and the bench runs that the patch adds.
 check-eco-config:
 	python3 scripts/check_eco_config.py $(ECO_CONFIG)
+	python3 scripts/check_eco_config.py signoff/$(TOP)_832.toml signoff/$(TOP)_832_f1.toml eco/design.json \
+	  eco/design_f1.json build/$(TOP)_832_f1/src/
 
 # A round that changes more than 3% of the instances, one that adds a register, and a configuration
 # that has lost its first crossing.

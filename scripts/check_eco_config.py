@@ -4,6 +4,9 @@ import tomllib
 
 base_toml, eco_toml, base_json, eco_json = sys.argv[1:5]
 
+# A functional ECO's sources are patched copies under this folder, and its bench adds runs.
+sources = sys.argv[5] if len(sys.argv) > 5 else ""
+
 
 # SIGN-OFF CONFIGURATIONS
 # The 832 MHz configuration differs from the 800 MHz one only in its design description, results
@@ -15,6 +18,9 @@ def configuration(path):
         config.pop(key, None)
     config["mode"] = [mode | {"sdc": None} if mode["name"] == "func" else mode for mode in config.get("mode", [])]
     config["goal"] = [goal for goal in config.get("goal", []) if goal.get("figure") != "ir_drop_pct"]
+    if sources:
+        for bench in config.get("extra_bench", []):
+            bench["files"] = [name.replace("$results/src/", "") for name in bench["files"]]
     return config
 
 
@@ -25,6 +31,11 @@ def design(path):
         description = json.load(file)
     description["clocks"][0] |= {"period_ns": None, "target_ns": None}
     description["flow"]["sdc"] = None
+    if sources:
+        description["files"] = [name.removeprefix(sources) for name in description["files"]]
+        description["bench"]["files"] = [name.removeprefix(sources) for name in description["bench"]["files"]]
+        description["model"] = description["model"].removeprefix(sources)
+        description["bench"]["plusargs"] = None
     return description
 
 
@@ -37,4 +48,4 @@ for (base, eco), read in (((base_toml, eco_toml), configuration), ((base_json, e
         failed = True
 if failed:
     sys.exit(1)
-print("PASS the 832 MHz configuration follows the 800 MHz one")
+print(f"PASS {eco_toml} follows {base_toml}")

@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend macros $inst
-    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
         set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
 }
@@ -34,7 +34,15 @@ foreach inst $macros {
 }
 set used [expr {$cell_area / $free}]
 puts [format "utilization of the free area: %.1f%% (%.0f of %.0f um2)" [expr {100 * $used}] $cell_area $free]
-if {$used < $utilization - 0.02 || $used > $utilization + 0.06} {
+
+# The window holds for a placed layout. A routed ECO layout, with its tree and hold cells, is held
+# instead to one point above the layout that it started from (START_USED, in percent).
+if {[info exists ::env(START_USED)]} {
+    if {100 * $used > $::env(START_USED) + 1.0} {
+        fail [format "utilization %.1f%% lies more than one point above the start's %.1f%%" [expr {100 * $used}] \
+                  $::env(START_USED)]
+    }
+} elseif {$used < $utilization - 0.02 || $used > $utilization + 0.06} {
     fail [format "utilization %.1f%% lies outside %.0f%% to %.0f%%" [expr {100 * $used}] \
               [expr {100 * ($utilization - 0.02)}] [expr {100 * ($utilization + 0.06)}]]
 }

@@ -1,4 +1,5 @@
-lassign $argv start_def round_def limit_pct
+lassign $argv start_def round_def limit_pct new_registers
+set new_registers [split $new_registers ,]
 
 # COMPONENTS
 # Each cell of a DEF as {master place}. Taps, fill, decap and the SRAMs are left out, as in the
@@ -80,12 +81,19 @@ set share [expr {100.0 * [dict size $changed] / $total}]
 puts [format "changed  %6d of %d instances (%.2f%%), limit %s%%" [dict size $changed] $total $share $limit_pct]
 
 # BOUNDS
-# A round adds no register, clock gate or latch, and a cell of the start never becomes one.
+# A round adds no register, clock gate or latch, and a cell of the start never becomes one. A
+# functional ECO may add the registers that it names, and each of them must be there.
 set failed 0
+foreach name $new_registers {
+    if {$name ni [dict get $changes added] || ![sequential [lindex [dict get $round $name] 0]]} {
+        puts "FAIL named new register $name not added"
+        set failed 1
+    }
+}
 foreach name [concat [dict get $changes added] [dict get $changes resized]] {
     set master [lindex [dict get $round $name] 0]
     set old_master [expr {[dict exists $start $name] ? [lindex [dict get $start $name] 0] : ""}]
-    if {[sequential $master] && ![sequential $old_master]} {
+    if {[sequential $master] && ![sequential $old_master] && $name ni $new_registers} {
         puts "FAIL new sequential cell $name ($master)"
         set failed 1
     }
