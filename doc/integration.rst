@@ -2,12 +2,16 @@ Euonymus-FTL integration notes
 ==============================
 
 Euonymus-FTL is handed to the chip as one hardened block, ``euonymus_ftl``,
-in ASAP7. It comes in two revisions with one footprint. The 800 MHz revision
-is the layout of the flow, and the 832 MHz revision is that layout after the
-timing ECO rounds. The ECO resizes cells, swaps their threshold voltage and
-adds buffers, and leaves the ports, pins, outline, power grid and clock tree
-as they are. A chip floorplan and hookup made for one revision therefore
-serve the other, and only the timing views and the cells inside differ.
+in ASAP7. It comes in three revisions with one footprint. The 800 MHz
+revision is the layout of the flow, and the 832 MHz revision is that layout
+after the timing ECO rounds, which resize cells, swap their threshold voltage
+and add buffers. Both are release 1.0. Release 1.1 adds a third revision,
+the 832 MHz layout after a functional ECO that checks the IDs of AXI
+responses (``euonymus_ftl_832_f1``), for the next stepping. All three leave
+the ports, pins, outline, power grid and clock tree as they are, so a chip
+floorplan and hookup made for one revision serve the others. The timing
+views, the cells inside and, in the third revision, ERROR bit 3 and the
+length of scan chain 9 differ.
 
 What is seen at the ports and registers is given in *Euonymus-FTL
 interface*. This note gives what the chip team needs to place, clock, reset,
@@ -25,17 +29,22 @@ Block and revisions
      - functional constraints
      - routed database
      - views
-   * - 800 MHz, current stepping
+   * - 800 MHz, current stepping (release 1.0)
      - 1.25 ns
      - ``constraints/func.sdc``
      - ``build/euonymus_ftl/11_final.odb``
      - ``build/views/800/``
-   * - 832 MHz, next stepping
+   * - 832 MHz, release 1.0
      - 1.2019 ns (1201.9 ps in the constraints)
      - ``constraints/func.sdc`` with ``core_period`` set to 1201.9 before it
        is read
      - ``build/euonymus_ftl_832/final.odb``
      - ``build/views/832/``
+   * - 832 MHz with the response ID check, next stepping (release 1.1)
+     - 1.2019 ns
+     - as the 832 MHz revision
+     - ``build/euonymus_ftl_832_f1/final.odb``
+     - ``build/views/832_f1/``
 
 - The die is 134.136 x 200.340 um. The views are drawn for placement in R0,
   with the front end to the west, the back end to the east, the map DRAM to
@@ -48,8 +57,9 @@ Block and revisions
   wire crosses the block.
 - The cell in the LEF and both Liberty files is ``euonymus_ftl``, with the
   ports of the interface note. The library names carry the revision and
-  corner (``euonymus_ftl_800_ss``, ``euonymus_ftl_832_ff``), so that a
-  chip flow tells the revisions apart.
+  corner (``euonymus_ftl_800_ss``, ``euonymus_ftl_832_ff``,
+  ``euonymus_ftl_832_f1_ss``), so that a chip flow tells the revisions
+  apart.
 - A chip simulation of the RTL or of the netlist must take the SRAM models
   in ``tb/models/``. The kit's models OR each write into the old word and
   never clear a bit.
@@ -110,7 +120,7 @@ chip may assert and release them at any time.
 Port budgets
 ------------
 
-The constraints of both revisions hold the block to these budgets. They stay
+The constraints of every revision hold the block to these budgets. They stay
 fixed in ps in every mode, and the minimum external delay is 0 ps. Every port
 on ``fe_*``, ``be_*`` and ``axi_*`` is driven from or captured in a
 flip-flop at the block edge.
@@ -210,8 +220,8 @@ of the north and south edges on M5.
 
 ``doc/pin_order.txt`` gives every port with its edge, layer and centre in
 the die. It is generated from the routed DEF (``make pin-order``) and is the
-same for both revisions. ``make views`` traces the order again from each
-revision's DEF and fails when either differs from it.
+same for every revision. ``make views`` traces the order again from each
+revision's DEF and fails when any differs from it.
 
 Supply
 ------
@@ -277,12 +287,35 @@ The block has full scan in 16 chains, stitched after global placement. Chain *n*
 - In functional mode ``scan_en`` is 0 and the scan ports carry no data. A
   chip without scan ties ``scan_en`` and ``scan_in`` low.
 
+Changes in the revision with the response ID check
+---------------------------------------------------
+
+``euonymus_ftl_832_f1`` is the 832 MHz layout with 284 cells added, 27
+removed and none of the others moved or resized. For the chip:
+
+- ERROR bit 3 (STRAY) is set when the DRAM controller sends an R or B beat
+  whose ID has no response outstanding. The beat is accepted and dropped.
+  Firmware clears the bit by writing 1, as the other ERROR bits. The ID
+  register reads the same in every revision.
+- The DRAM controller must answer each AR with one R beat and each write
+  with one B beat, after its W beat. A controller that answered a write
+  before its data, which AXI4 forbids and release 1.0 took, now sets STRAY.
+- Scan chain 9 holds 683 flip-flops (682 before) and gives out the
+  complement of what was shifted in. The other chains are unchanged.
+- The timing views are this revision's own. The paths from ``axi_rvalid``,
+  ``axi_rid``, ``axi_bvalid`` and ``axi_bid`` pass the new check, so their
+  setup arcs are longer than in the 832 MHz revision, within the same
+  650 ps budget.
+- The netlist of the views is the patched one, and chip simulations of the
+  RTL take the sources that ``make f1-sources`` writes, which are ``rtl/``
+  with ``eco/f1_rtl.patch`` applied.
+
 Views
 -----
 
-``make views`` writes the views of both revisions into ``build/views/800/``
-and ``build/views/832/`` from their routed databases. None of them is
-committed.
+``make views`` writes the views of the three revisions into
+``build/views/800/``, ``build/views/832/`` and ``build/views/832_f1/`` from
+their routed databases. None of them is committed.
 
 .. list-table::
    :header-rows: 1

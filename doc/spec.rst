@@ -1264,6 +1264,30 @@ the interface note, not from the RTL. Its protocol models are:
        count left too high by those beats lets in, and a core reset that
        clears the miss-table count
 
+The bench of ``euonymus_ftl_832_f1`` is ``tb/`` with ``eco/f1_bench.patch``.
+Its reference model knows which IDs have a response outstanding, its DRAM
+model sends stray beats only where the outcome is fixed, and every run ends
+by comparing ERROR.STRAY with the model. It changes these runs and adds one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+   * - ``+test=reset +resets=core +stray_percent=3``
+     - as above, with random stray beats, and transfers kept over core
+       resets and answered during and after them
+   * - ``+test=faults``
+     - the stray sections above with the release 1.1 outcome: beats with
+       IDs never issued, second R beats and second B beats to each writer,
+       OKAY and error, each dropped with STRAY
+   * - ``+test=strays +stray_percent=5``
+     - beats at and around each AR and W handshake, between a writer's AW
+       and W, in the cycle after a real B, on one channel in the same cycle
+       as a response on the other, beats after a core reset and during the
+       init sweep, ERROR.STRAY set, read and cleared with an event in the
+       clearing cycle, and random stray beats in traffic
+
 The map DRAM model checks that no AXI read is sent for a line whose write is
 outstanding. Assertions bound into the design (``tb/ftl_bound_checks.sv``)
 check that a line is valid in at most one way of its set, that ZL never

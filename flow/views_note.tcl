@@ -12,7 +12,9 @@ proc facts {file} {
 }
 
 set note [open $results/README.txt w]
-puts $note "Euonymus-FTL hand-off views, $::env(REVISION) MHz revision, core period $::env(CORE_PERIOD) ps"
+set revision [string map {_f1 " MHz with the response ID check"} $::env(REVISION)]
+if {![string match "* MHz *" $revision]} { append revision " MHz" }
+puts $note "Euonymus-FTL hand-off views, $revision revision, core period $::env(CORE_PERIOD) ps"
 puts $note "Written from $::env(DATABASE)"
 puts $note ""
 
