@@ -7,7 +7,7 @@ THREADS    ?= 4
 
 export TOP BUILD THREADS
 
-.PHONY: all ci function early checks signoff model clean
+.PHONY: all ci function function-f1 early checks signoff model clean
 
 all: place
 
@@ -26,6 +26,12 @@ include flow/views.mk
 function:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 
+# FUNCTION CHECKS ON THE PATCHED SOURCES
+# The revision with the response ID check: its patched RTL and bench, with coverage and mutants left to
+# make signoff.
+function-f1: f1-sources
+	signoff run signoff/$(TOP)_832_f1.toml --only lock,design,bench --out $(BUILD)/signoff/function_f1 -j $(THREADS)
+
 # CONSTRAINTS AND TAPS ON THE PLACED LAYOUT
 early: $(BUILD)/$(TOP)/placed.def
 	signoff run $(SIGNOFF) --early $(BUILD)/$(TOP)/placed.def --out $(BUILD)/signoff/early -j $(THREADS)
@@ -34,7 +40,7 @@ early: $(BUILD)/$(TOP)/placed.def
 checks: $(BUILD)/$(TOP)/placed.def
 	$(MAKE) check-floorplan check-scan check-reset check-vt
 
-ci: function place equivalence early checks
+ci: function function-f1 place equivalence early checks
 
 # FULL SIGN-OFF AND OWN CHECKS OF ALL THREE REVISIONS
 # Every revision is built to GDS first, and the three sign-off runs then share the machine. A release
