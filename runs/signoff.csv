@@ -41,3 +41,24 @@ euonymus_ftl_832,setup_slack_ns,0.113369
 euonymus_ftl_832,synth_cells,33063
 euonymus_ftl_832,timed_endpoints,45638
 euonymus_ftl_832,wire_length_um,519270
+euonymus_ftl_832_f1,bench_conv_write_pages_per_kcycle,500
+euonymus_ftl_832_f1,bench_cycles,29247
+euonymus_ftl_832_f1,bench_hit_latency_cycles,7
+euonymus_ftl_832_f1,bench_misses_in_flight_max,23
+euonymus_ftl_832_f1,bench_read_hit_pages_per_kcycle,1000
+euonymus_ftl_832_f1,bench_same_zone_append_pages_per_kcycle,1000
+euonymus_ftl_832_f1,bench_zone_latency_cycles,7
+euonymus_ftl_832_f1,bench_zone_pages_per_kcycle,1000
+euonymus_ftl_832_f1,cell_area_um2,7363.83
+euonymus_ftl_832_f1,core_area_um2,26155
+euonymus_ftl_832_f1,die_area_um2,26872.8
+euonymus_ftl_832_f1,excepted_endpoints,2620
+euonymus_ftl_832_f1,exceptions,8
+euonymus_ftl_832_f1,hold_slack_ns,0.008447
+euonymus_ftl_832_f1,max_delays_ns,1.25
+euonymus_ftl_832_f1,period_ns,1.2019
+euonymus_ftl_832_f1,power_mw,50.7133
+euonymus_ftl_832_f1,setup_slack_ns,0.11345
+euonymus_ftl_832_f1,synth_cells,33131
+euonymus_ftl_832_f1,timed_endpoints,45642
+euonymus_ftl_832_f1,wire_length_um,527323
