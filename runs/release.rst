@@ -1,3 +1,102 @@
+Release 1.1
+===========
+
+Release 1.1 adds the revision ``euonymus_ftl_832_f1`` (the 832 MHz layout
+with the AXI response ID check, ``runs/function_eco.rst``) to the two
+revisions of release 1.0, which it leaves as they are. A clean checkout of
+``ede6e86`` with an empty build folder ran ``make signoff
+SIGNOFF_FLAGS=--record``: the three revisions to GDS, the three sign-off
+configurations side by side on 5 threads each, the own checks of every
+layout and the long runs on both RTLs, in 32 min 19 s. It wrote the new
+revision's rows into ``runs/signoff.csv`` and left the rows of the 1.0
+revisions unchanged, and ``7233d60`` commits them. A second clean checkout,
+of ``7233d60``, ran ``make signoff SIGNOFF_FLAGS=--release`` in 41 min
+25 s::
+
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS euonymus_ftl: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  frozen       6 of 6 items passed, 303 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS euonymus_ftl_832: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  frozen       9 of 9 items passed, 283 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS euonymus_ftl_832_f1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lock check has nothing to compare in a checkout outside the project's
+own folder, so it stands not applicable there. ``signoff lock`` in the
+project's folder passed on the same commit.
+
+Own checks of the release build::
+
+    utilization of the free area: 59.7% (6740 of 11291 um2)                      (800 MHz, placed)
+    SCAN SHIFT PASS: 747 edges through 16 chains                                  (800 MHz)
+    SLVT 505 of 41484 cells (1.2%), LVT 40979, RVT 0; limit 32%
+    RESET X PASS: control outputs known from the third edge of reset to 457 core cycles
+    changed      34 of 41484 instances (0.08%), limit 3%                          (832 MHz)
+    PASS signoff/euonymus_ftl_832.toml follows signoff/euonymus_ftl.toml
+    PASS signoff/euonymus_ftl_832_f1.toml follows signoff/euonymus_ftl_832.toml
+    SCAN SHIFT PASS: 747 edges through 16 chains                                  (832 MHz)
+    SLVT 531 of 41484 cells (1.3%), LVT 40953, RVT 0; limit 35%
+    changed     311 of 41484 instances (0.75%), limit 3%                          (ID check)
+    utilization of the free area: 65.2% (7364 of 11291 um2)                      (ID check, routed)
+    SCAN SHIFT PASS: 747 edges through 16 chains                                  (ID check)
+    SLVT 658 of 41741 cells (1.6%), LVT 41083, RVT 0; limit 35%
+    RESET X PASS: control outputs known from the third edge of reset to 457 core cycles  (patched RTL)
+    long run rollover: BENCH PASS in 4 s
+    long run full_zone: BENCH PASS in 10 s
+    long run rollover: BENCH PASS in 2 s                                           (patched RTL and bench)
+    long run full_zone: BENCH PASS in 10 s                                         (patched RTL and bench)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 800 MHz
+     - 832 MHz
+     - 832 MHz, ID check
+   * - setup slack, SS (ns)
+     - +0.120
+     - +0.113
+     - +0.113
+   * - hold slack, FF and SS (ps)
+     - +8.4, +19.1
+     - +8.4, +19.1
+     - +8.4, +18.4
+   * - static drop (%)
+     - 1.18
+     - 1.21
+     - 1.21
+   * - power (mW)
+     - 49.54
+     - 50.71
+     - 50.71
+   * - port register skew (ps)
+     - 12.7
+     - 12.7
+     - 12.9
+   * - instances changed against the start
+     -
+     - 34 (0.08%)
+     - 311 (0.75%)
+   * - lines and branches covered (%)
+     - 99.5, 99.0
+     - 99.5, 99.0
+     - 99.5, 99.0
+   * - mutants caught, all and control (%)
+     - 100, 95
+     - 100, 95
+     - 100, 95
+
+``make views`` then ran in the release checkout on the ``--release`` build
+and wrote the views of the three revisions in 8 min 7 s, beside a CI run.
+The pin order traced from each revision's DEF equals ``doc/pin_order.txt``,
+and the views of ``euonymus_ftl_832_f1`` list chain 9 at 683 flip-flops,
+inverted. CI (``.ci/run`` in a clean clone of ``105e881``, with an empty
+``HOME``) passed in 8 min 36 s.
+
 Release 1.0
 ===========
 

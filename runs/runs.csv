@@ -52,3 +52,12 @@ release1_800,33063,final,sign-off,+0.120,0,+0.0084,0,0,7336.1,131.98 x 198.18,re
 release1_832,33063,final,sign-off,+0.113,0,+0.0084,0,0,7335.8,131.98 x 198.18,release.rst
 release1_d22d2e9_800,33063,final,sign-off,+0.120,0,+0.0084,0,0,7336.1,131.98 x 198.18,release.rst
 release1_d22d2e9_832,33063,final,sign-off,+0.113,0,+0.0084,0,0,7335.8,131.98 x 198.18,release.rst
+f1_first_patch,33065,eco function1,layout,-0.299,-0.759,+0.0089,,0,7352.2,131.98 x 198.18,function_eco.rst
+f1_port_buffers_repaired,33141,eco function2,layout,+0.067,0,+0.0089,,0,7356.7,131.98 x 198.18,function_eco.rst
+f1_remapped_repaired,33141,eco function2,layout,+0.104,0,+0.0088,,0,7363.8,131.98 x 198.18,function_eco.rst
+f1_remapped_signoff_timing,33141,eco final,sign-off,+0.114,0,-0.0077,,0,7363.8,131.98 x 198.18,function_eco.rst
+f1_hold_pad_at_d,33141,eco function2,layout,+0.050,0,+0.0089,,0,7363.6,131.98 x 198.18,function_eco.rst
+f1_short_branch_delay_cells,33141,eco final,sign-off,+0.113,0,+0.0084,,0,7363.8,131.98 x 198.18,function_eco.rst
+release1_1_7233d60_800,33063,final,sign-off,+0.120,0,+0.0084,0,0,7336.1,131.98 x 198.18,release.rst
+release1_1_7233d60_832,33063,final,sign-off,+0.113,0,+0.0084,0,0,7335.8,131.98 x 198.18,release.rst
+release1_1_7233d60_832_f1,33131,final,sign-off,+0.113,0,+0.0084,0,0,7363.8,131.98 x 198.18,release.rst
