@@ -310,6 +310,90 @@ removed and none of the others moved or resized. For the chip:
   RTL take the sources that ``make f1-sources`` writes, which are ``rtl/``
   with ``eco/f1_rtl.patch`` applied.
 
+Spare cells
+-----------
+
+The tape-out layout of the next stepping, ``euonymus_ftl_832_f1_spares``, is
+``euonymus_ftl_832_f1`` with clusters of spare cells in its filler sites, so
+that a later fix can be made in the metal layers alone. The spares take no
+part in the function, and no cell of the start moves.
+
+We expect the fixes of this block to be small changes of control logic: a
+control or status bit of the wrong sense, a term missing from an address
+decode or an enable, a select between two values, or a one-bit flag that
+must come a cycle later. Each cluster holds the cells for one such fix, or
+for part of a larger one with its neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in each cluster
+     - in the layout
+     - serves
+   * - ``INVx2``
+     - 2
+     - 140
+     - an inverted bit, and the inputs of the gates below
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - 70 each
+     - a term added to or taken from a decode
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - 70 each
+     - a term of three inputs, or an AND-OR in one stage
+   * - ``AO22x1``
+     - 1
+     - 70
+     - a two-input select, with an inverter on the select (the kit has no
+       multiplexer)
+   * - ``BUFx4``
+     - 1
+     - 70
+     - a long or heavily loaded wire after a fix
+   * - ``SDFHx1``
+     - 1
+     - 70
+     - a one-cycle delay or a held flag
+   * - ``TIELOx1``
+     - 1
+     - 70
+     - the tie of the cluster's inputs
+
+The spares are 630 cells and 70 ties, 700 instances or 1.68% of the
+41,741 of the start, and 81.7 um² (0.7 point of the free area). All are
+LVT of the drives that the flow itself uses.
+
+Cluster centres stand on a grid of 10.8 um across and 21.6 um up the rows.
+The pitch across is half the narrowest span between the macro channels, so
+that every channel between two macro columns gets a column of points. A
+point inside a macro, a halo or a pin band (4.32 um along each core edge)
+moves to the nearest free sites within half a pitch each way, or is
+dropped, and so is a point within 8.1 um of a cluster already placed. A full
+grid of this pitch leaves no site more than 16.2 um from a point. The macro
+columns and the pin bands stretch that to 21.95 um, at the north-east corner
+of the core, so every site of every row has a cluster within 22 um. A fix
+that takes a spare at that distance adds at most 44 um of wire to its path.
+
+- Every spare is named ``spare_cNN_TYPE`` (``spare_c07_nor2``), and its
+  cluster's tie is ``spare_cNN_tie`` on the net ``spare_cNN_lo``.
+  ``doc/spare_map.txt`` lists each cluster's centre in the die and its free
+  spares. A metal fix finds the nearest free spare of a type by name and
+  place, as ``eco/metal1.tcl`` does.
+- Every input is tied low to its cluster's tie cell, and every output is
+  left open. A spare is free while all its inputs sit on the tie net and its
+  output drives nothing. The database marks the spares untouchable, so no
+  timing repair takes one.
+- The flop's clock, scan enable, scan input and data are tied low as well.
+  It draws no clock power, adds no sink to the tree and stays out of the
+  chains. A fix that uses it joins its clock to the nearest leaf net of its
+  domain, which adds one sink there, and stitches it into a chain or lists
+  it as untested.
+- A metal fix must keep every cell and filler in place, and may change only
+  wires and vias on M1 to M7. It takes spares by rewiring their inputs off
+  the tie and their outputs onto the logic.
+
 Views
 -----
 

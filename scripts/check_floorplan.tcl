@@ -197,8 +197,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     puts "scan chain $chain: $clocks, $length flops"
 }
+# Spare flops stay off the chains until a fix takes one, and their scan input is then no longer tied.
 set flops 0
-foreach inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops } }
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]] && [[[$inst findITerm SI] getNet] getName] eq [[[$inst findITerm SE] getNet] getName]} continue
+    incr flops
+}
 if {$on_chains != $flops} { fail "$on_chains of $flops scan flops lie on the chains" }
 foreach inst [$block getInsts] {
     if {[regexp {^DFF} [[$inst getMaster] getName]]} { fail "[$inst getName] is no scan flop" }

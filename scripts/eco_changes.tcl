@@ -41,6 +41,12 @@ proc cells {def} {
 proc flavourless {master} { regsub {_ASAP7_75t_(L|SL|R)$} $master {} }
 proc sequential {master} { regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master }
 
+# A named new register may be a pattern, such as the spare flops of a cluster grid.
+proc named {name} {
+    foreach pattern $::new_registers { if {[string match $pattern $name]} { return 1 } }
+    return 0
+}
+
 set start [cells $start_def]
 set round [cells $round_def]
 
@@ -79,21 +85,28 @@ dict for {kind names} $changes {
 }
 set share [expr {100.0 * [dict size $changed] / $total}]
 puts [format "changed  %6d of %d instances (%.2f%%), limit %s%%" [dict size $changed] $total $share $limit_pct]
+set types [dict create]
+foreach name [dict get $changes added] { dict incr types [lindex [dict get $round $name] 0] }
+dict for {master count} [lsort -stride 2 $types] { puts [format "added    %6d  %s" $count $master] }
 
 # BOUNDS
 # A round adds no register, clock gate or latch, and a cell of the start never becomes one. A
 # functional ECO may add the registers that it names, and each of them must be there.
 set failed 0
-foreach name $new_registers {
-    if {$name ni [dict get $changes added] || ![sequential [lindex [dict get $round $name] 0]]} {
-        puts "FAIL named new register $name not added"
+foreach pattern $new_registers {
+    set found 0
+    foreach name [dict get $changes added] {
+        if {[string match $pattern $name] && [sequential [lindex [dict get $round $name] 0]]} { set found 1 }
+    }
+    if {!$found} {
+        puts "FAIL named new register $pattern not added"
         set failed 1
     }
 }
 foreach name [concat [dict get $changes added] [dict get $changes resized]] {
     set master [lindex [dict get $round $name] 0]
     set old_master [expr {[dict exists $start $name] ? [lindex [dict get $start $name] 0] : ""}]
-    if {[sequential $master] && ![sequential $old_master] && $name ni $new_registers} {
+    if {[sequential $master] && ![sequential $old_master] && ![named $name]} {
         puts "FAIL new sequential cell $name ($master)"
         set failed 1
     }
