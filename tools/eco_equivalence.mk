@@ -1,4 +1,4 @@
-.PHONY: eco-equivalence eco-equivalence-round1 f1-equivalence
+.PHONY: eco-equivalence eco-equivalence-round1 f1-equivalence spares-equivalence f2-equivalence
 
 # ECO EQUIVALENCE
 # Each round's netlist is proved against the routed 800 MHz netlist, register by register and with both
@@ -46,3 +46,37 @@ f1-equivalence: f1-final
 	    { tail -20 $(F1_PROOF)/eqcheck.log; exit 1; } && \
 	  grep -o "Verdict: [A-Z_]* (exit [0-9]*)" $(F1_PROOF)/eqcheck.log > $(RESULTS)/reports/function_equivalence.txt)
 	@cat $(F1_RESULTS)/reports/function_equivalence.txt
+
+# SPARE CELLS
+# The spare layout's netlist is proved against the synthesis of the patched RTL, as the revision with
+# the ID check is. Spares drive nothing, so they are no part of any compared cone.
+SPARES_PROOF = $(SPARES_RESULTS)/eqcheck
+
+spares-equivalence: private RESULTS := $(SPARES_RESULTS)
+spares-equivalence: spares-final
+	$(call stage,reports/spares_equivalence.txt,final.odb,tools/eco_equivalence.mk tools/eqcheck_netlist.tcl,\
+	  rm -rf $(SPARES_PROOF) && mkdir -p $(SPARES_PROOF)/in && \
+	  RESULTS=$(abspath $(F1_RESULTS)) INPUT=1_synth.v NETLIST=$(abspath $(SPARES_PROOF))/in/golden.v \
+	    $(LAYOUT) -exit -no_splash -threads $(THREADS) -log $(RESULTS)/logs/eqcheck_golden.log tools/eqcheck_netlist.tcl > /dev/null && \
+	  INPUT=final.odb NETLIST=$(abspath $(SPARES_PROOF))/in/net.v $(call layout,eqcheck_netlist,tools/eqcheck_netlist.tcl) && \
+	  printf '%s\n' $(F1_PROOF_JOB) > $(SPARES_PROOF)/job.yaml && \
+	  ( cd $$(realpath $(SPARES_PROOF)) && $(EQUIVALENCE) --config job.yaml > /dev/null 2>&1 ) || \
+	    { tail -20 $(SPARES_PROOF)/eqcheck.log; exit 1; } && \
+	  grep -o "Verdict: [A-Z_]* (exit [0-9]*)" $(SPARES_PROOF)/eqcheck.log > $(RESULTS)/reports/spares_equivalence.txt)
+	@cat $(SPARES_RESULTS)/reports/spares_equivalence.txt
+
+# METAL-ONLY ECO
+# The metal fix's netlist is proved against the synthesis of its own patched RTL.
+F2_PROOF = $(F2_RESULTS)/eqcheck
+
+f2-equivalence: private RESULTS := $(F2_RESULTS)
+f2-equivalence: f2-final
+	$(call stage,reports/metal_equivalence.txt,final.odb,tools/eco_equivalence.mk tools/eqcheck_netlist.tcl,\
+	  rm -rf $(F2_PROOF) && mkdir -p $(F2_PROOF)/in && \
+	  INPUT=1_synth.v NETLIST=$(abspath $(F2_PROOF))/in/golden.v $(call layout,eqcheck_golden,tools/eqcheck_netlist.tcl) && \
+	  INPUT=final.odb NETLIST=$(abspath $(F2_PROOF))/in/net.v $(call layout,eqcheck_netlist,tools/eqcheck_netlist.tcl) && \
+	  printf '%s\n' $(F1_PROOF_JOB) > $(F2_PROOF)/job.yaml && \
+	  ( cd $$(realpath $(F2_PROOF)) && $(EQUIVALENCE) --config job.yaml > /dev/null 2>&1 ) || \
+	    { tail -20 $(F2_PROOF)/eqcheck.log; exit 1; } && \
+	  grep -o "Verdict: [A-Z_]* (exit [0-9]*)" $(F2_PROOF)/eqcheck.log > $(RESULTS)/reports/metal_equivalence.txt)
+	@cat $(F2_RESULTS)/reports/metal_equivalence.txt
