@@ -7,7 +7,7 @@ THREADS    ?= 4
 
 export TOP BUILD THREADS
 
-.PHONY: all ci function function-f1 early checks signoff model clean
+.PHONY: all ci function function-f1 function-f2 early checks signoff model clean
 
 all: place
 
@@ -19,6 +19,8 @@ include scripts/checks.mk
 include model/model.mk
 include eco/eco.mk
 include eco/f1.mk
+include eco/spares.mk
+include eco/f2.mk
 include tools/eco_equivalence.mk
 include flow/views.mk
 
@@ -32,6 +34,10 @@ function:
 function-f1: f1-sources
 	signoff run signoff/$(TOP)_832_f1.toml --only lock,design,bench --out $(BUILD)/signoff/function_f1 -j $(THREADS)
 
+# The metal-ECO revision's patched RTL and bench, in the same way.
+function-f2: f2-sources
+	signoff run signoff/$(TOP)_832_f2.toml --only lock,design,bench --out $(BUILD)/signoff/function_f2 -j $(THREADS)
+
 # CONSTRAINTS AND TAPS ON THE PLACED LAYOUT
 early: $(BUILD)/$(TOP)/placed.def
 	signoff run $(SIGNOFF) --early $(BUILD)/$(TOP)/placed.def --out $(BUILD)/signoff/early -j $(THREADS)
@@ -40,29 +46,31 @@ early: $(BUILD)/$(TOP)/placed.def
 checks: $(BUILD)/$(TOP)/placed.def
 	$(MAKE) check-floorplan check-scan check-reset check-vt
 
-ci: function function-f1 place equivalence early checks
+ci: function function-f1 function-f2 place equivalence early checks
 
-# FULL SIGN-OFF AND OWN CHECKS OF ALL THREE REVISIONS
-# Every revision is built to GDS first, and the three sign-off runs then share the machine. A release
-# run passes SIGNOFF_FLAGS="--release" and records the figures with --record.
+# FULL SIGN-OFF AND OWN CHECKS OF ALL FIVE REVISIONS
+# Every revision is built to GDS first, and the sign-off runs then share the machine, three at a time.
+# A release run passes SIGNOFF_FLAGS="--release" and records the figures with --record.
 SIGNOFF_FLAGS ?=
-REVISIONS     := $(TOP) $(TOP)_832 $(TOP)_832_f1
+REVISIONS     := $(TOP) $(TOP)_832 $(TOP)_832_f1 $(TOP)_832_f1_spares $(TOP)_832_f2
 
-signoff: gds eco f1
+signoff: gds eco f1 spares f2
 	@mkdir -p $(BUILD)/signoff
-	status=0; pids=""; \
-	for revision in $(REVISIONS); do \
-	  signoff run signoff/$$revision.toml -j 5 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/run_$$revision.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	status=0; \
+	printf '%s\n' $(REVISIONS) | xargs -P 3 -I REVISION sh -c \
+	  'signoff run signoff/REVISION.toml -j 5 $(SIGNOFF_FLAGS) > $(BUILD)/signoff/run_REVISION.log 2>&1' || status=1; \
 	for revision in $(REVISIONS); do cat $(BUILD)/signoff/run_$$revision.log; done; \
 	$(MAKE) check-floorplan check-scan check-vt CHECK_LAYOUT=final || status=1; \
 	$(MAKE) check-reset || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) f1-checks || status=1; \
+	$(MAKE) spares-checks || status=1; \
+	$(MAKE) f2-checks || status=1; \
 	$(MAKE) long-runs || status=1; \
 	$(MAKE) f1-long-runs || status=1; \
+	$(MAKE) f2-long-runs || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/$(TOP) $(BUILD)/$(TOP)_832 $(BUILD)/$(TOP)_832_f1 $(BUILD)/views $(BUILD)/signoff $(BUILD)/model
+	rm -rf $(BUILD)/$(TOP) $(BUILD)/$(TOP)_832 $(BUILD)/$(TOP)_832_f1 $(BUILD)/$(TOP)_832_f1_spares $(BUILD)/$(TOP)_832_f2 \
+	  $(BUILD)/views $(BUILD)/signoff $(BUILD)/model

@@ -656,8 +656,8 @@ ignore writes. Fields not listed read 0.
    * - 0x0000
      - ID
      - RO
-     - 0x4654_4C01 in every revision. Software tells the revisions apart
-       by the stepping of the chip.
+     - bits 31:8 read 0x4654_4C ("FTL"); bits 7:0 REVISION give the
+       revision (`Revisions of the ID register`_)
    * - 0x0004
      - CTRL
      - RW
@@ -759,6 +759,30 @@ ignore writes. Fields not listed read 0.
 A write that needs ENABLE low and finds it high has no effect and sets
 ERROR.CFG. A descriptor read returns the stored word, so an open zone's
 write pointer there is the one from before it was opened until FLUSH.
+
+Revisions of the ID register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+REVISION tells a driver which register fields exist. A driver that reads
+0x02 knows that ERROR.STRAY exists. Release 1.0, which has no STRAY, and
+the two revisions before the metal fix, which have it, all read 0x01, so
+there the driver must take the chip's stepping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ID
+     - REVISION
+   * - ``euonymus_ftl``, ``euonymus_ftl_832`` (release 1.0)
+     - 0x4654_4C01
+     - 0x01
+   * - ``euonymus_ftl_832_f1``, ``euonymus_ftl_832_f1_spares``
+     - 0x4654_4C01
+     - 0x01
+   * - ``euonymus_ftl_832_f2`` (metal fix)
+     - 0x4654_4C02
+     - 0x02
 
 Conversion of a zone
 ~~~~~~~~~~~~~~~~~~~~

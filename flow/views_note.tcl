@@ -12,7 +12,8 @@ proc facts {file} {
 }
 
 set note [open $results/README.txt w]
-set revision [string map {_f1 " MHz with the response ID check"} $::env(REVISION)]
+set revision [string map {_f1_spares " MHz with the response ID check and spare cells" _f1 " MHz with the response ID check"
+                          _f2 " MHz with the revision field in the ID register"} $::env(REVISION)]
 if {![string match "* MHz *" $revision]} { append revision " MHz" }
 puts $note "Euonymus-FTL hand-off views, $revision revision, core period $::env(CORE_PERIOD) ps"
 puts $note "Written from $::env(DATABASE)"

@@ -1,11 +1,14 @@
 import json
+import re
 import sys
 import tomllib
 
 base_toml, eco_toml, base_json, eco_json = sys.argv[1:5]
 
-# A functional ECO's sources are patched copies under this folder, and its bench adds runs.
-sources = sys.argv[5] if len(sys.argv) > 5 else ""
+# A functional ECO's sources are patched copies under a folder of the build, and its bench adds runs.
+# Given as "sources", every such folder is taken off the file names before the comparison.
+sources = len(sys.argv) > 5 and sys.argv[5] == "sources"
+SOURCES = re.compile(r"^(build/[^/]+|\$\w+)/src/")
 
 
 # SIGN-OFF CONFIGURATIONS
@@ -20,7 +23,7 @@ def configuration(path):
     config["goal"] = [goal for goal in config.get("goal", []) if goal.get("figure") != "ir_drop_pct"]
     if sources:
         for bench in config.get("extra_bench", []):
-            bench["files"] = [name.replace("$results/src/", "") for name in bench["files"]]
+            bench["files"] = [SOURCES.sub("", name) for name in bench["files"]]
     return config
 
 
@@ -32,9 +35,9 @@ def design(path):
     description["clocks"][0] |= {"period_ns": None, "target_ns": None}
     description["flow"]["sdc"] = None
     if sources:
-        description["files"] = [name.removeprefix(sources) for name in description["files"]]
-        description["bench"]["files"] = [name.removeprefix(sources) for name in description["bench"]["files"]]
-        description["model"] = description["model"].removeprefix(sources)
+        description["files"] = [SOURCES.sub("", name) for name in description["files"]]
+        description["bench"]["files"] = [SOURCES.sub("", name) for name in description["bench"]["files"]]
+        description["model"] = SOURCES.sub("", description["model"])
         description["bench"]["plusargs"] = None
     return description
 
