@@ -13,10 +13,13 @@ gds = "$results/final.gds"
 
 # FROZEN DESIGN
 # The rounds may only resize cells, swap their threshold voltage and add buffers, and move cells
-# only to legalize them.
+# only to legalize them. The power grid's own layers stay as they are.
 [frozen]
 start = "$start/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
+layers = ["M8", "M9", "V8"]
+except = ["hold7269", "input1", "remap6611"]
+reason = "round 1's legalization moved these three neighbours of resized cells by one or two rows or sites to make room, which the specification allows"
 
 # MODES
 [[mode]]

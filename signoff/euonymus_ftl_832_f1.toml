@@ -13,14 +13,21 @@ def = "$results/final.def"
 gds = "$results/final.gds"
 
 # FROZEN DESIGN
-# The function changes, so logic is not held. Ports, pins and their order, the outline, the clock tree
-# and the power grid's own layers stay as in the 832 MHz layout.
+# The function changes, so logic is not held. Every start cell keeps its place, and the ports, pins
+# and their order, the outline, the clock tree and the power grid's own layers stay as in the 832 MHz
+# layout.
 [frozen]
 start = "$start/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "M9", "V8"]
-except = ["u_csr.error_stray$_SDFF_PP0_"]
-reason = "ERROR.STRAY is the one register that the patched RTL adds; its clock pin joins an existing leaf of clk and no tree cell changes"
+except = [
+    "u_csr.error_stray$_SDFF_PP0_",
+    "_48544_", "_48545_", "_49013_", "_52777_", "_52778_", "_52779_", "_52780_", "_52781_", "_52782_",
+    "_52783_", "_52784_", "_52785_", "_52786_", "_52787_", "_52788_", "_52789_", "_52790_", "_52791_",
+    "_52792_", "hold8267", "hold8268", "hold8535", "hold8936", "hold8946", "hold9143", "rebuffer1069",
+    "rebuffer2165"
+]
+reason = "ERROR.STRAY is the one register that the patched RTL adds, and its clock pin joins an existing leaf of clk with no tree cell changed; the other 27 are the gates and buffers of the old select that the patch left without load and removed, and no other start cell moved"
 
 # MODES
 [[mode]]
