@@ -386,6 +386,11 @@ the same parity) in cycle 7, that is one accepted in cycle 5, delays the
 FULL write and the release by one cycle, and each further such read in
 the following cycles by one more.
 
+A FLUSH that writes the pointers of the open-zone table while a filled
+zone's entry is still in it, after the FULL descriptor and up to the cycle
+in which the entry leaves, writes that zone's descriptor as FULL with its
+pointer at 2^18, never as OPEN.
+
 Conventional write allocation takes pages of the current superblock in order,
 from page 0 to 2^18 - 1, then takes the next superblock from the free queue
 that firmware fills through FREE_SB. A conventional write that finds the

@@ -1249,8 +1249,10 @@ the interface note, not from the RTL. Its protocol models are:
        after a core reset, FLUSH and START during the init sweep
    * - ``+test=flush``
      - appends, FLUSH, reset, restore, append, a reset without FLUSH that
-       keeps ``fe_req_ready`` low until ENABLE, and a ZONE_CMD write that
-       meets FLUSH writing the open-zone pointers
+       keeps ``fe_req_ready`` low until ENABLE, a ZONE_CMD write that
+       meets FLUSH writing the open-zone pointers, and FLUSH writing every
+       open-zone entry from entry 1 up in each cycle after its zone's FULL
+       descriptor, up to the cycle in which the entry leaves
    * - ``+test=faults``
      - R beats with IDs never issued, with error responses while every host
        entry waits and one OKAY beat that fills the line at MAP_BASE, B

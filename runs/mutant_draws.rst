@@ -35,15 +35,21 @@ draw. Both pass the bars (26 of 30 and 14 of 20).
    * - seed 2, bench of ``7cdfda5``
      - 27 of 30
      - 17 of 20
+   * - seed 2, bench of ``d22d2e9``
+     - 28 of 30
+     - 17 of 20
    * - seed 2, bench of this commit
      - 28 of 30
      - 17 of 20
    * - seed 3, bench of ``eacc775``
      - 28 of 30
      - 18 of 20
-   * - seed 3, bench of ``7cdfda5`` and of this commit
+   * - seed 3, bench of ``7cdfda5`` and of ``d22d2e9``
      - 29 of 30
      - 18 of 20
+   * - seed 3, bench of this commit
+     - 29 of 30
+     - 19 of 20
 
 What each step added to the bench:
 
@@ -53,7 +59,7 @@ What each step added to the bench:
   mutant 8, the last-line claim and open-zone window sweeps, and assertions
   on WB's bank writes, CC's use of the bank outputs and the retiring entry's
   four cycles.
-- This commit: every open-zone entry in turn holds a zone that fills, with
+- ``d22d2e9``: every open-zone entry in turn holds a zone that fills, with
   appends and writes to it through the retire window (all ZONE_STATE), and
   seed 2's mutant 27 (``u_miss_table.pred``, bit 1 of the
   write address of entry 12 inverted at CC, so the entry keeps a stale
@@ -64,6 +70,45 @@ What each step added to the bench:
   fails when a read of a line that is still held completes. The mutated
   bench fails there (``a read of line 0010911, still held, completed with
   the pair in entries 13 and 14``), and the section passes without a mutant.
+- This commit: FLUSH writing the pointer of every open-zone entry in the
+  cycles after its zone fills, which kills seed 3's control mutant 106.
+
+FLUSH writes the open-zone pointers after its line sweep, one entry in each
+cycle in which ZL holds no request. It starts only with ENABLE low and the
+block idle, so a fill meets the pointer sweep only when ENABLE is set again
+during the line sweep, which no run did. The flush run now does. Requests
+to an absent namespace (RANGE) then hold the sweep at entry 1, and the
+zones of entries 1 to 31, each one page short of full, fill one every eight
+cycles with ZL free at a fixed distance after each fill. Over five rounds
+the sweep writes every entry in each cycle from the one after its FULL word
+to the last one in which the entry stays, and every descriptor must then
+read FULL, as the specification gives for a retiring entry (FLUSH, ENABLE,
+init sweep and IDLE). The bench checks at the port that each request of the
+pattern was accepted in its planned cycle. Entry 0 is written in the first
+cycle of the sweep, before any waiting request reaches ZL, so no fill is
+timed to it.
+
+On the seed-3 draw the mutated bench fails the flush run in the four rounds
+whose write comes 2 to 5 cycles after the FULL word. In the first round the
+write comes in the cycle right after it and still finds the entry
+retiring::
+
+    ERROR [cycle 49397] zone of entry 6 filled 4 cycles before FLUSH wrote the entry: zone 1542 descriptor 5000036063, expected 7000036067 under mask 7fffffffff
+
+The draw now catches 29 of 30 and 19 of 20 (``signoff run
+signoff/euonymus_ftl.toml --only design,bench,mutants --seed 3 -j 4``).
+Its two survivors, all 31 and control 91, are those below, and no mutant
+that the bench of ``d22d2e9`` caught survives. The seed-2 draw keeps its
+28 of 30 and 17 of 20 and its five survivors. The default draw (``signoff
+run signoff/euonymus_ftl.toml --only design,bench,coverage,mutants -j 4``)
+still catches 30 of 30 and 19 of 20, with 99.5% of lines and 99.0% of
+branches. The section adds 50,930 cycles to the flush run (32,082 before,
+83,012 after), about 0.65 s of simulation.
+
+The expected FULL word rests on the specification's rule above, and the
+interface note now gives the outcome under Operations. It still does not say
+that ENABLE may be set while a flush runs, or what the requests accepted
+then see.
 
 Survivors
 ---------
@@ -123,9 +168,10 @@ netlist without them, so they cannot kill the mutant there.
        entry stays valid. A write or append then still finds the pointer at
        2^18 and completes ZONE_STATE (the zone run now checks this in every
        entry), and a read is translated the same. Only a FLUSH whose sweep
-       reaches that entry in those four cycles would write OPEN over the
-       FULL word, and no run times a FLUSH that closely; this one is a miss
-       of the bench
+       reaches that entry in those four cycles writes OPEN over the FULL
+       word. The flush run now sets ENABLE during FLUSH and fills a zone in
+       every entry just ahead of the pointer sweep, and the descriptor of
+       entry 6's zone then reads OPEN, which kills it (above)
 
 No design file was changed for any of these, and no mutant was excluded
 from a draw.

@@ -2106,6 +2106,12 @@ package ftl_bench;
       wait_idle();
       check_counters();
       section_end();
+
+      section("FLUSH writing each open-zone entry in the cycles after its zone fills");
+      fills_under_flush();
+      wait_idle();
+      check_counters();
+      section_end();
     endtask
 
     // FLUSH while the tag banks are swept, with every namespace invalid
@@ -2913,6 +2919,107 @@ package ftl_bench;
         set_enable(1);
       end
       check_open_zones("after the FLUSH rounds");
+    endtask
+
+    // FILLS UNDER FLUSH
+    // After its line sweep FLUSH writes one open-zone entry in each cycle in which ZL holds no request.
+    // ENABLE is set during the line sweep, so RANGE requests pass ZR in the cycles that the line steps leave
+    // and then in every cycle, which holds the pointer sweep at entry 1. Entry 0 is written in the sweep's
+    // first cycle, before any of them reaches ZL, so its zone stays open. The zones of entries 1 to 31 then
+    // fill one every eight cycles, with ZL free only at the given distance after each fill. A fill accepted
+    // in cycle 0 looks at the table in cycle 5, its FULL word is written in cycle 7 and its entry stays up
+    // to cycle 12, so distances 3 to 7 put the pointer write in every cycle after the FULL word.
+    static task automatic fills_under_flush();
+      be_ready_percent = 100;
+      for (int zone = 0; zone < 4096; zone++)
+        if (zone_open[zone])
+          send(OP_FINISH, NS_ALL, 14'(zone), 18'd0);
+      wait_done();
+      set_enable(0);
+      write_zone(12'h600, 1'b1, ZS_CLOSED, 14'h3600, 19'd1000);
+      set_enable(1);
+      send(OP_APPEND, NS_ALL, 14'h600, 18'd0);
+      wait_done();
+      for (int distance = 3; distance <= 7; distance++)
+        fill_round_under_flush(distance);
+      check_zone_desc(12'h600, stored_desc[12'h600], 39'h7F_FFFF_FFFF, "open zone of entry 0 after the FLUSH rounds");
+    endtask
+
+    static task automatic fill_round_under_flush(input int unsigned distance);
+      bit [31:0]   value;
+      int unsigned accepted;
+      int unsigned run;
+      int unsigned waits;
+      int unsigned first;
+      int unsigned gap;
+      int unsigned tries;
+      int unsigned slots [$];
+
+      set_enable(0);
+      for (int entry = 1; entry < OPEN_MAX; entry++)
+        write_zone(12'h600 + 12'(entry), 1'b1, ZS_CLOSED, 14'h3600 + 14'(entry), 19'(ZONE_PAGES - 2));
+      set_enable(1);
+      for (int entry = 1; entry < OPEN_MAX; entry++)
+        send(OP_APPEND, NS_ALL, 14'h600 + 14'(entry), 18'd0);
+      wait_done();
+      check_open_zones("every entry holds a zone one page short of full");
+      set_enable(0);
+      wait_idle();
+      reg_write(REG_CTRL, 32'h2);
+      set_enable(1);
+
+      // RANGE requests until 16 pass in consecutive cycles
+      accepted = fe_accepted;
+      run = 0;
+      waits = 0;
+      while (run < 16) begin
+        if (fe_pending() < 3)
+          send(OP_READ, NS_ABSENT, 14'd0, 18'd0);
+        clock_edge();
+        if (fe_accepted != accepted) begin
+          run++;
+        end else begin
+          run = 0;
+          waits++;
+        end
+        accepted = fe_accepted;
+      end
+      check(waits > 8, "the requests ahead of the fills never waited for the line sweep of FLUSH");
+
+      // One fill every eight cycles, RANGE requests around it
+      first = next_id;
+      gap = 0;
+      for (int slot = 0; slot < 8 * (OPEN_MAX - 1); slot++) begin
+        if (slot % 8 == int'(distance)) begin
+          gap++;
+          continue;
+        end
+        if (slot % 8 == 0)
+          send(OP_APPEND, NS_ALL, 14'h600 + 14'(1 + slot / 8), 18'd0, PH_NONE, gap);
+        else
+          send(OP_READ, NS_ABSENT, 14'd0, 18'd0, PH_NONE, gap);
+        slots.push_back(slot);
+        gap = 0;
+      end
+      wait_done();
+      foreach (slots[index])
+        check(requests[first + index].accept_cycle == requests[first - 1].accept_cycle + 1 + slots[index],
+              $sformatf("distance %0d: request %0d of the fills accepted %0d cycles after the one ahead, not %0d",
+                        distance, index, requests[first + index].accept_cycle - requests[first - 1].accept_cycle,
+                        1 + slots[index]));
+
+      tries = 0;
+      do begin
+        reg_read(REG_CTRL, value);
+        tries++;
+      end while (value[1] && tries < 400);
+      check(!value[1], "FLUSH did not finish");
+      flush_done();
+      for (int entry = 1; entry < OPEN_MAX; entry++)
+        check_zone_desc(12'h600 + 12'(entry), make_desc(1'b1, ZS_FULL, 14'h3600 + 14'(entry), 19'(ZONE_PAGES)),
+                        39'h7F_FFFF_FFFF,
+                        $sformatf("zone of entry %0d filled %0d cycles before FLUSH wrote the entry", entry, distance));
+      check_open_zones("after FLUSH over the filled zones");
     endtask
 
     // LONG RUNS, outside the bench of CI
