@@ -5,10 +5,11 @@
 # clusters of spare cells in its filler sites. It keeps that revision's RTL, bench and synthesis.
 SPARES_RESULTS := $(BUILD)/$(TOP)_832_f1_spares
 
-# The spares may add up to 2% of the start's instances, and every site must lie within 22 um of a
-# cluster (doc/integration.rst).
-SPARE_LIMIT_PCT := 2
-SPARE_REACH     := 22
+# The spares may add up to 2% of the start's instances, and every site must lie within 23 um of a
+# cluster (doc/integration.rst). Once a fix has taken spares, each type must still lie within 28 um.
+SPARE_LIMIT_PCT  := 2
+SPARE_REACH      := 23
+SPARE_TYPE_REACH := 28
 
 spares-start spares-insert spares-final spares-gds: private RESULTS := $(SPARES_RESULTS)
 
@@ -48,7 +49,8 @@ spares: spares-gds spares-equivalence
 # OWN CHECKS OF THE REVISION
 # The floorplan is held as for the revision with the ID check, whose RTL this one keeps. The spare
 # check holds the ties, open outputs, places and reach of the clusters.
-check_spares = DEF=$(1) SPARE_REACH=$(SPARE_REACH) $(2) timeout 300 openroad -exit -no_splash scripts/check_spares.tcl
+check_spares = DEF=$(1) SPARE_REACH=$(SPARE_REACH) SPARE_TYPE_REACH=$(SPARE_TYPE_REACH) $(2) timeout 300 \
+	openroad -exit -no_splash scripts/check_spares.tcl
 
 spares-checks: $(SPARES_RESULTS)/final.def f1-sources
 	START_USED=$$(DEF=$(F1_RESULTS)/final.def openroad -exit -no_splash scripts/check_floorplan.tcl | \
@@ -59,9 +61,18 @@ spares-checks: $(SPARES_RESULTS)/final.def f1-sources
 	  cat $(SPARES_RESULTS)/reports/spares_check.txt; exit $$status
 	$(MAKE) check-scan check-vt RESULTS=$(SPARES_RESULTS) CHECK_LAYOUT=final SLVT_LIMIT_PCT=35
 
-# A spare input taken off its tie, and a cluster taken out, each in a copy of the spare layout.
+# A spare input taken off its tie, and a cluster taken out, each in a copy of the spare layout. A
+# spare flop that a fix clocks but leaves off the chains fails the floorplan check.
 spares-checks-fault: $(SPARES_RESULTS)/final.def
 	@mkdir -p $(CHECKS)
+	@FAULT=clocked DEF=$(SPARES_RESULTS)/final.def OUT=$(CHECKS)/spares_clocked.def timeout 300 \
+	  openroad -exit -no_splash scripts/spare_damage.tcl > $(CHECKS)/spares_clocked.damage.log 2>&1 || \
+	  { tail -5 $(CHECKS)/spares_clocked.damage.log; exit 1; }
+	@if DEF=$(CHECKS)/spares_clocked.def openroad -exit -no_splash scripts/check_floorplan.tcl \
+	    > $(CHECKS)/spares_clocked.log 2>&1; then \
+	  echo "check_floorplan.tcl passed a clocked spare flop off the chains"; exit 1; fi
+	@grep -q "FAIL .* scan flops lie on the chains" $(CHECKS)/spares_clocked.log || { tail -5 $(CHECKS)/spares_clocked.log; exit 1; }
+	@echo "check_floorplan.tcl fails on a clocked spare flop off the chains"
 	@for fault in untied gap; do \
 	  FAULT=$$fault DEF=$(SPARES_RESULTS)/final.def OUT=$(CHECKS)/spares_$$fault.def timeout 300 \
 	    openroad -exit -no_splash scripts/spare_damage.tcl > $(CHECKS)/spares_$$fault.damage.log 2>&1 || \

@@ -35,10 +35,12 @@ set tie_master TIELOx1_ASAP7_75t_L
 
 # GRID
 # Cluster centres stand on a grid of 10.8 um across and 21.6 um up the rows, which puts every site
-# within 16.2 um of a grid point. The pitch across is half the narrowest span between the macro
-# channels, so that each channel gets a column of points. A point inside a macro, a halo or a pin
-# band moves to the nearest free sites within half a pitch each way, or is dropped, and so is one
-# that lands within three quarters of a pitch across of a cluster already placed.
+# within 16.2 um of a grid point. At this pitch across, every edge of a channel between macro
+# columns lies within 5.4 um of a column of points. A point inside a macro, a halo or a pin band
+# moves to the nearest free sites within half a pitch each way, or is dropped, and so is such a
+# moved point that lands within three quarters of a pitch across of a cluster already placed. A
+# point on the rows always keeps its cluster, because crowded logic around it, such as the register
+# file, is where fixes are most likely.
 set pitch_x [ord::microns_to_dbu 10.8]
 set pitch_y [ord::microns_to_dbu 21.6]
 set pin_band [ord::microns_to_dbu $pin_channel]
@@ -77,6 +79,16 @@ dict for {y list} $fillers {
     dict set runs $y $row
 }
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# A grid point on a row of cells, off the pin bands.
+set row_boxes [lmap row [$block getRows] { $row getBBox }]
+proc on_rows {x y} {
+    if {![inside_band $x $y $x $y]} { return 0 }
+    foreach box $::row_boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { return 1 }
+    }
+    return 0
+}
 
 proc inside_band {x0 y0 x1 y1} {
     lassign $::band_box bx0 by0 bx1 by1
@@ -153,9 +165,11 @@ for {set gy [expr {[$core yMin] + $pitch_y / 2}]} {$gy < [$core yMax]} {incr gy 
         set cx [expr {$cx + $cell_width / 2}]
         set cy [expr {$cy + $row_height / 2}]
         set taken 0
-        foreach centre $centres {
-            lassign $centre ox oy
-            if {abs($ox - $cx) + abs($oy - $cy) < 3 * $pitch_x / 4} { set taken 1 }
+        if {![on_rows $gx $gy]} {
+            foreach centre $centres {
+                lassign $centre ox oy
+                if {abs($ox - $cx) + abs($oy - $cy) < 3 * $pitch_x / 4} { set taken 1 }
+            }
         }
         if {$taken} continue
         lappend centres [list $cx $cy]

@@ -197,11 +197,19 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     puts "scan chain $chain: $clocks, $length flops"
 }
-# Spare flops stay off the chains until a fix takes one, and their scan input is then no longer tied.
+# Spare flops stay off the chains only while clock, data, scan enable and scan input all sit on their
+# cluster's tie. A flop that a fix has taken counts as any other.
+proc tied_spare {inst} {
+    if {![regexp {^spare_(c\d+)_} [$inst getName] -> cluster]} { return 0 }
+    foreach pin {CLK D SE SI} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || [$net getName] ne "spare_${cluster}_lo"} { return 0 }
+    }
+    return 1
+}
 set flops 0
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {[string match spare_* [$inst getName]] && [[[$inst findITerm SI] getNet] getName] eq [[[$inst findITerm SE] getNet] getName]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [tied_spare $inst]} continue
     incr flops
 }
 if {$on_chains != $flops} { fail "$on_chains of $flops scan flops lie on the chains" }

@@ -127,19 +127,25 @@ if {[info exists ::env(SPARE_MAP)]} {
 }
 
 # REACH
-# Every site of every row, sampled each 1.08 um along the row, must have a cluster centre within the
-# reach, measured as a route would run, along x plus along y.
-set step [ord::microns_to_dbu 1.08]
-set worst 0
-set worst_point {}
+# Every row is sampled each 0.54 um and at its last site, so a site between two samples lies at most
+# 0.27 um farther than the farther of them. The distance runs as a route would, along x plus y.
+set step [ord::microns_to_dbu 0.54]
+set samples {}
 foreach row [$block getRows] {
     set box [$row getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+    set last [expr {[$box xMax] - [ord::microns_to_dbu 0.027]}]
+    for {set x [expr {[$box xMin] + [ord::microns_to_dbu 0.027]}]} {$x < $last} {incr x $step} { lappend samples $x $y }
+    lappend samples $last $y
+}
+proc farthest {samples points} {
+    set worst 0
+    set worst_point {}
+    foreach {x y} $samples {
         set nearest ""
-        foreach centre $centres {
-            lassign $centre cx cy
-            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        foreach point $points {
+            lassign $point px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
             if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
         }
         if {$nearest > $worst} {
@@ -147,9 +153,40 @@ foreach row [$block getRows] {
             set worst_point [list $x $y]
         }
     }
+    list $worst {*}$worst_point
 }
-puts "farthest site from a cluster: [um $worst] um at ([um [lindex $worst_point 0]], [um [lindex $worst_point 1]]), reach [um $reach] um"
-if {$worst > $reach} { fail "a site lies [um $worst] um from the nearest cluster, over [um $reach] um" }
+lassign [farthest $samples $centres] worst wx wy
+puts "farthest site from a cluster: [um $worst] um at ([um $wx], [um $wy]), reach [um $reach] um"
+if {$worst + $step / 2 > $reach} { fail "a site may lie [um [expr {$worst + $step / 2}]] um from the nearest cluster, over [um $reach] um" }
+
+# Once a fix has taken spares, each type must still be found within its own reach of every site,
+# over every second row.
+if {[llength $used_names]} {
+    set type_reach [ord::microns_to_dbu $::env(SPARE_TYPE_REACH)]
+    set coarse {}
+    set index 0
+    foreach {x y} $samples {
+        if {$index % 2 == 0} { lappend coarse $x $y }
+        incr index
+    }
+    set free_places [dict create]
+    foreach {cluster members} $clusters {
+        foreach inst $members {
+            if {[string match *_tie [$inst getName]] || [$inst getName] in $used_found} continue
+            set box [$inst getBBox]
+            dict lappend free_places [[$inst getMaster] getName] \
+                [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    dict for {master places} [lsort -stride 2 $free_places] {
+        lassign [farthest $coarse $places] worst wx wy
+        puts [format "farthest site from a free %-22s %6s um at (%s, %s), reach %s um" $master [um $worst] [um $wx] \
+            [um $wy] [um $type_reach]]
+        if {$worst + $step > $type_reach} {
+            fail "a site may lie [um [expr {$worst + $step}]] um from a free $master, over [um $type_reach] um"
+        }
+    }
+}
 
 if {$failures} { exit 1 }
 puts "PASS spares"

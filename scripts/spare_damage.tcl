@@ -31,4 +31,27 @@ if {$::env(FAULT) eq "gap"} {
         if {[lindex [$inst getLocation] 1] > $middle} { odb::dbInst_destroy $inst }
     }
 }
+# CLOCKED
+# The first spare flop takes a clock leaf and a data net, as a fix would, but stays off the chains.
+if {$::env(FAULT) eq "clocked"} {
+    set spare [$block findInst spare_c00_flop]
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && [string match clknet_leaf_* [$net getName]]} {
+            set leaf $net
+            break
+        }
+    }
+    set data [[[$block findInst spare_c00_inv_0] findITerm A] getNet]
+    foreach iterm [$block getITerms] {
+        if {[$iterm isOutputSignal] && ![string match spare_* [[$iterm getInst] getName]] && [$iterm getNet] ne "NULL" &&
+            [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            set data [$iterm getNet]
+            break
+        }
+    }
+    foreach {pin net} [list CLK $leaf D $data] {
+        [$spare findITerm $pin] disconnect
+        [$spare findITerm $pin] connect $net
+    }
+}
 write_def $::env(OUT)
