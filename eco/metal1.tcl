@@ -71,8 +71,9 @@ proc driver_center {net} {
 }
 
 # CHOICE OF SPARES
-# Each term is built near the middle of its register and the drivers of L and N, in the way whose
-# spares lie nearest in sum.
+# Each term is built near the middle of its register and the drivers of L and N. Every gate after
+# the first is taken nearest the gate before it, and the way is chosen whose chain of wire, from that
+# middle through the gates to the register, is shortest.
 set taken {}
 set used {}
 set touched [dict create]
@@ -81,23 +82,28 @@ foreach term $terms {
     lassign $term register old op term_net
     set endpoint [dict get $instances $register]
     set l_net [dict get $nets $old]
-    set n_net [dict get $nets $term_net]
-    set points [list [center $endpoint] [driver_center $l_net] [driver_center $n_net]]
-    set x [expr {([lindex $points 0 0] + [lindex $points 1 0] + [lindex $points 2 0]) / 3}]
-    set y [expr {([lindex $points 0 1] + [lindex $points 1 1] + [lindex $points 2 1]) / 3}]
+    set n_net [expr {$term_net eq "" ? "" : [dict get $nets $term_net]}]
+    set points [list [center $endpoint] [driver_center $l_net]]
+    if {$n_net ne ""} { lappend points [driver_center $n_net] }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    lassign [center $endpoint] ex ey
     set best ""
     foreach build [dict get $builds $op] {
         set picks {}
         set cost 0
+        set from [list $x $y]
         foreach gate $build {
-            lassign [nearest_spare [lindex $gate 0] $x $y [concat $taken $picks]] inst distance
+            lassign [nearest_spare [lindex $gate 0] {*}$from [concat $taken $picks]] inst distance
             if {$inst eq ""} {
                 set cost ""
                 break
             }
             lappend picks $inst
             incr cost $distance
+            set from [center $inst]
         }
+        if {$cost ne ""} { incr cost [expr {abs([lindex $from 0] - $ex) + abs([lindex $from 1] - $ey)}] }
         if {$cost ne "" && ($best eq "" || $cost < $best_cost)} {
             set best [list $build $picks]
             set best_cost $cost

@@ -23,10 +23,15 @@ BUILDS = {
     "and": [[(NAND2, ["L", "N"]), (INV, [0])], [(INV, ["L"]), (INV, ["N"]), (NOR2, [0, 1])]],
     "ornot": [[(INV, ["L"]), (NAND2, [0, "N"])], [(INV, ["N"]), (NOR2, ["L", 0]), (INV, [1])]],
     "xor": [[(INV, ["L"]), (INV, ["N"]), (AO22, ["L", 1, 0, "N"])]],
+    "not": [[(INV, ["L"])]],
 }
 PINS = {INV: ["A"], NAND2: ["A", "B"], NOR2: ["A", "B"], AO22: ["A1", "A2", "B1", "B2"]}
 OPS = {"or": "(or {l} {n})", "andnot": "(and {l} (not {n}))", "and": "(and {l} {n})",
        "ornot": "(or {l} (not {n}))", "xor": "(xor {l} {n})"}
+
+
+def proved(lines, target, term):
+    return solve(lines + ["(assert (not (= %s %s)))" % (target, term), "(check-sat)"]).split()[:1] == ["unsat"]
 
 
 def solve(lines):
@@ -187,8 +192,9 @@ def main():
         sys.exit("no endpoint changed")
 
     # ONE TERM PER ENDPOINT
-    # Each new function must be op(L, N), where L is the endpoint's net in the layout and N another
-    # layout net in the cones of the changed endpoints. Candidates are sifted on witnesses and random
+    # Each new function must be the inverse of L, the endpoint's net in the layout, or op(L, N) with N
+    # another layout net in the cones of the changed endpoints. Any other change, a register added or
+    # a rewire inside a cone among them, is refused and left to a fix by hand. Candidates are sifted on witnesses and random
     # patterns, and the solver proves the one that is taken.
     region = set()
     for key in changed:
@@ -214,7 +220,14 @@ def main():
         left = values.pop(old)
         values = {net: values[net] for net in region if net in values}
         chosen = None
-        for op in OPS:
+        # An inverted bit needs no second net.
+        if target == mask ^ left:
+            lines, names, shared = [], {}, {}
+            l_term = smt_cone(layout, old, "a", lines, names, shared)
+            t_term = smt_cone(after, new, "b", lines, names, shared)
+            if proved(lines, t_term, "(not %s)" % l_term):
+                chosen = ("not", "")
+        for op in OPS if not chosen else []:
             for net, value in sorted(values.items(), key=lambda item: (len(layout.support(item[0])), item[0])):
                 combined = {"or": left | value, "andnot": left & ~value, "and": left & value,
                             "ornot": left | (mask ^ value), "xor": left ^ value}[op] & mask
@@ -224,8 +237,7 @@ def main():
                 l_term = smt_cone(layout, old, "a", lines, names, shared)
                 n_term = smt_cone(layout, net, "a", lines, names, shared)
                 t_term = smt_cone(after, new, "b", lines, names, shared)
-                lines += ["(assert (not (= %s %s)))" % (t_term, OPS[op].format(l=l_term, n=n_term)), "(check-sat)"]
-                if solve(lines).split()[:1] == ["unsat"]:
+                if proved(lines, t_term, OPS[op].format(l=l_term, n=n_term)):
                     chosen = (op, net)
                     break
             if chosen:
@@ -240,7 +252,7 @@ def main():
                                                                                     options.after))
         file.write("set terms {\n%s}\n" % "".join("    {{%s} {%s} %s {%s}}\n" % term for term in terms))
         file.write("set builds {\n")
-        for op in OPS:
+        for op in BUILDS:
             file.write("    %s {\n" % op)
             for build in BUILDS[op]:
                 file.write("        {%s}\n" % " ".join("{%s {%s}}" % (master, " ".join(map(str, inputs)))
