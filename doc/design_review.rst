@@ -376,3 +376,89 @@ the message model. The runs of ``+test=...`` below are those of the
        which holds no primary miss.
      - The response ID check.
      - ``+test=faults``, ``+test=strays``
+
+Spare cells and the metal fix
+-----------------------------
+
+The spare plan of ``euonymus_ftl_832_f1_spares`` and the ID register fix of
+``euonymus_ftl_832_f2`` were reviewed in the same way, from the
+requirements, the spare plan and the change, on the first spare layout (70
+clusters, a reach of 22 um). Three plausible metal fixes were worked through
+the spare map: the direction bit of the relocation engine inverted
+(``u_reloc.to_seq``), the STATUS address added to the decode that clears
+ERROR.CFG, and ``flush_start`` delayed by one cycle. By hand each fits in one
+cluster or less. Rows P come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - The scripted fix builds only ``op(L, N)`` at a register's data pin.
+       On the three fixes above it stops each time: the inverted bit and the
+       decode term are no single term of a layout net, and the delay adds a
+       register. Its builds never use AOI21, OAI21, BUFx4 or the flop.
+     - An inverted register input is now built from one inverter. A term of
+       more nets, a rewire inside a cone and a new register are refused by
+       name and left to a fix by hand from the spare map; the integration
+       notes say so.
+     - the inverted direction bit through ``make f2-patch`` and
+       ``eco/metal1.tcl`` on a scratch copy (``spare_c15_inv_0``, proved
+       equivalent); the other two refused (``runs/spare_eco.rst``)
+   * - P2
+     - medium
+     - A spare flop joined to the nearest leaf net of its domain lands on a
+       gated leaf for 63 of the 70 flops, and would capture only when that
+       gate opens.
+     - The integration notes now join it to a leaf with the same clock gate
+       as the register that it replaces or feeds, chosen by slack.
+     - none: no fix of release 1.2 takes a spare flop
+   * - P3
+     - medium
+     - A spare flop with its clock and data rewired but scan enable and scan
+       input still tied passes the floorplan check off every chain, because
+       the exemption only compared the scan enable's net with the scan
+       input's.
+     - A spare flop leaves the chain count only while clock, data, scan
+       enable and scan input all sit on its cluster's tie.
+     - ``make spares-checks-fault`` (clocked spare flop off the chains)
+   * - P4
+     - medium
+     - After the ID fix took three spares of one cluster and a NOR2 of the
+       next, the nearest free NOR2 to the read data register was 21.5 um
+       away, and 4,893 sites off the pin bands were over 22 um from a free
+       NOR2. The grid point by the register file had been dropped as too
+       near another cluster.
+     - A grid point on the rows always keeps its cluster (73 clusters now,
+       one at 89.8, 11.6 um by the register file), and the check holds each
+       type of free spare within 28 um of every site once a fix has taken
+       spares.
+     - ``make f2-checks`` (farthest free NOR2 26.9 um)
+   * - P5
+     - low
+     - The stated bound of 44 um of added wire failed on the ID fix itself:
+       one term ran through spares in two clusters, 47.6 um, because each
+       gate was chosen by its own distance to the middle of the term.
+     - Every gate after the first is taken nearest the gate before it, and
+       the build whose chain of wire is shortest wins; both terms now use one
+       cluster each. The bound is stated per gate.
+     - ``make f2`` (``spare_c07`` and ``spare_c08``)
+   * - P6
+     - low
+     - The reach was 22.13 um at the last site of the top row, which the
+       check's 1.08 um sampling missed, and it passed at 22 um.
+     - The check samples each 0.54 um and the last site of every row, and
+       adds half a step. The reach is stated as 23 um.
+     - ``make spares-checks``
+   * - P7
+     - low
+     - The grid's pitch across was said to be half the narrowest span
+       between the macro channels; the channels are 14.3 to 28.1 um apart.
+     - Restated: every channel edge lies within 5.4 um of a column of points.
+     - ``make spares-checks``

@@ -2,16 +2,20 @@ Euonymus-FTL integration notes
 ==============================
 
 Euonymus-FTL is handed to the chip as one hardened block, ``euonymus_ftl``,
-in ASAP7. It comes in three revisions with one footprint. The 800 MHz
+in ASAP7. It comes in five revisions with one footprint. The 800 MHz
 revision is the layout of the flow, and the 832 MHz revision is that layout
 after the timing ECO rounds, which resize cells, swap their threshold voltage
 and add buffers. Both are release 1.0. Release 1.1 adds a third revision,
 the 832 MHz layout after a functional ECO that checks the IDs of AXI
-responses (``euonymus_ftl_832_f1``), for the next stepping. All three leave
-the ports, pins, outline, power grid and clock tree as they are, so a chip
-floorplan and hookup made for one revision serve the others. The timing
-views, the cells inside and, in the third revision, ERROR bit 3 and the
-length of scan chain 9 differ.
+responses (``euonymus_ftl_832_f1``), for the next stepping. Release 1.2 adds
+that layout with spare cells in its filler sites
+(``euonymus_ftl_832_f1_spares``), which is the next stepping's tape-out
+layout, and a metal-only fix of it that gives the revision in the ID register
+(``euonymus_ftl_832_f2``). All five leave the ports, pins, outline, power
+grid and clock tree as they are, so a chip floorplan and hookup made for one
+revision serve the others. The timing views, the cells inside and, from the
+third revision on, ERROR bit 3 and the length of scan chain 9 differ, and
+the ID register of the fifth reads 0x4654_4C02.
 
 What is seen at the ports and registers is given in *Euonymus-FTL
 interface*. This note gives what the chip team needs to place, clock, reset,
@@ -45,6 +49,16 @@ Block and revisions
      - as the 832 MHz revision
      - ``build/euonymus_ftl_832_f1/final.odb``
      - ``build/views/832_f1/``
+   * - the same with spare cells, next stepping's tape-out (release 1.2)
+     - 1.2019 ns
+     - as the 832 MHz revision
+     - ``build/euonymus_ftl_832_f1_spares/final.odb``
+     - ``build/views/832_f1_spares/``
+   * - metal fix with the revision in the ID register (release 1.2)
+     - 1.2019 ns
+     - as the 832 MHz revision
+     - ``build/euonymus_ftl_832_f2/final.odb``
+     - ``build/views/832_f2/``
 
 - The die is 134.136 x 200.340 um. The views are drawn for placement in R0,
   with the front end to the west, the back end to the east, the map DRAM to
@@ -296,7 +310,7 @@ removed and none of the others moved or resized. For the chip:
 - ERROR bit 3 (STRAY) is set when the DRAM controller sends an R or B beat
   whose ID has no response outstanding. The beat is accepted and dropped.
   Firmware clears the bit by writing 1, as the other ERROR bits. The ID
-  register reads the same in every revision.
+  register reads 0x4654_4C01, as in release 1.0.
 - The DRAM controller must answer each AR with one R beat and each write
   with one B beat, after its W beat. A controller that answered a write
   before its data, which AXI4 forbids and release 1.0 took, now sets STRAY.
@@ -309,6 +323,25 @@ removed and none of the others moved or resized. For the chip:
 - The netlist of the views is the patched one, and chip simulations of the
   RTL take the sources that ``make f1-sources`` writes, which are ``rtl/``
   with ``eco/f1_rtl.patch`` applied.
+
+Changes in the metal-fix revision
+---------------------------------
+
+``euonymus_ftl_832_f2`` is the spare layout with four spares rewired and
+nine nets routed again. No cell or filler is added, removed or moved, so only
+the masks of M1 to M7 and their vias differ from the spare layout. For the
+chip:
+
+- The ID register reads 0x4654_4C02. Bits 7:0 (REVISION) are 0x02 in this
+  revision and 0x01 in the others (*Euonymus-FTL interface*, Revisions of
+  the ID register). Nothing else at the ports or registers changes.
+- The fix takes ``spare_c07_inv_0``, ``spare_c07_nor2``,
+  ``spare_c08_inv_0`` and ``spare_c08_nor2``, by the read data register of
+  the register port. The spares left are listed by ``make f2-checks``.
+- The timing views are this revision's own. The paths into read data bits 0
+  and 1 pass two more gates, with over 0.4 ns of setup slack left.
+- Chip simulations of the RTL take the sources that ``make f2-sources``
+  writes, ``rtl/`` with ``eco/f1_rtl.patch`` and ``eco/f2_rtl.patch``.
 
 Spare cells
 -----------
@@ -333,48 +366,50 @@ for part of a larger one with its neighbours.
      - serves
    * - ``INVx2``
      - 2
-     - 140
+     - 146
      - an inverted bit, and the inputs of the gates below
    * - ``NAND2x1``, ``NOR2x1``
      - 1 each
-     - 70 each
+     - 73 each
      - a term added to or taken from a decode
    * - ``AOI21x1``, ``OAI21x1``
      - 1 each
-     - 70 each
+     - 73 each
      - a term of three inputs, or an AND-OR in one stage
    * - ``AO22x1``
      - 1
-     - 70
+     - 73
      - a two-input select, with an inverter on the select (the kit has no
        multiplexer)
    * - ``BUFx4``
      - 1
-     - 70
+     - 73
      - a long or heavily loaded wire after a fix
    * - ``SDFHx1``
      - 1
-     - 70
+     - 73
      - a one-cycle delay or a held flag
    * - ``TIELOx1``
      - 1
-     - 70
+     - 73
      - the tie of the cluster's inputs
 
-The spares are 630 cells and 70 ties, 700 instances or 1.68% of the
-41,741 of the start, and 81.7 um² (0.7 point of the free area). All are
+The spares are 657 cells and 73 ties, 730 instances or 1.75% of the
+41,741 of the start, and 85.2 um² (0.75 point of the free area). All are
 LVT of the drives that the flow itself uses.
 
-Cluster centres stand on a grid of 10.8 um across and 21.6 um up the rows.
-The pitch across is half the narrowest span between the macro channels, so
-that every channel between two macro columns gets a column of points. A
-point inside a macro, a halo or a pin band (4.32 um along each core edge)
-moves to the nearest free sites within half a pitch each way, or is
-dropped, and so is a point within 8.1 um of a cluster already placed. A full
-grid of this pitch leaves no site more than 16.2 um from a point. The macro
-columns and the pin bands stretch that to 21.95 um, at the north-east corner
-of the core, so every site of every row has a cluster within 22 um. A fix
-that takes a spare at that distance adds at most 44 um of wire to its path.
+Cluster centres stand on a grid of 10.8 um across and 21.6 um up the rows,
+and every edge of a channel between two macro columns lies within 5.4 um of
+a column of points. A point inside a macro, a halo or a pin band (4.32 um
+along each core edge) moves to the nearest free sites within half a pitch
+each way, or is dropped, and so is such a moved point that lands within
+8.1 um of a cluster already placed. A point on the rows always keeps its
+cluster, so the crowded logic of the register file gets clusters of its
+own. A full grid of this pitch leaves no site more than 16.2 um from a
+point. The macro columns and the pin bands stretch that to 22.14 um, at
+the north-east corner of the core, and the check samples the rows each
+0.54 um, so we hold every site to 23 um from a cluster centre. A gate
+taken at that distance adds at most 46 um of wire, there and back.
 
 - Every spare is named ``spare_cNN_TYPE`` (``spare_c07_nor2``), and its
   cluster's tie is ``spare_cNN_tie`` on the net ``spare_cNN_lo``.
@@ -387,19 +422,34 @@ that takes a spare at that distance adds at most 44 um of wire to its path.
   timing repair takes one.
 - The flop's clock, scan enable, scan input and data are tied low as well.
   It draws no clock power, adds no sink to the tree and stays out of the
-  chains. A fix that uses it joins its clock to the nearest leaf net of its
-  domain, which adds one sink there, and stitches it into a chain or lists
-  it as untested.
+  chains. A fix that uses it joins its clock to a leaf net with the same
+  clock gate as the register that it replaces or feeds, chosen by the slack
+  of the paths that the leaf already launches (the nearest leaf is often a
+  gated one), and stitches it into a chain. The floorplan check counts it
+  as a scan flop from the moment its clock or data leaves the tie. The flop
+  has no reset, so its first value comes from the first clock edge with data.
 - A metal fix must keep every cell and filler in place, and may change only
   wires and vias on M1 to M7. It takes spares by rewiring their inputs off
   the tie and their outputs onto the logic.
+- The scripted fix (``eco/metal1.tcl`` with ``scripts/metal_patch.py``)
+  builds a changed register input that is the inverse of its old net, or a
+  two-input term of its old net and one other net of the layout (AND, OR,
+  XOR and their inverted forms), from inverters, NAND2, NOR2 and AO22. Every
+  gate after the first is taken nearest the gate before it. A new register,
+  a rewire inside a cone, or a term of more nets is refused, and must be
+  made by hand from ``doc/spare_map.txt`` and proved the same way.
+- Once a fix has taken spares, every site must still have a free spare of
+  each type within 28 um. After the fix of ``euonymus_ftl_832_f2`` the
+  farthest is a NOR2 at 26.9 um from the south pin band under the register
+  file.
 
 Views
 -----
 
-``make views`` writes the views of the three revisions into
-``build/views/800/``, ``build/views/832/`` and ``build/views/832_f1/`` from
-their routed databases. None of them is committed.
+``make views`` writes the views of the five revisions into
+``build/views/800/``, ``build/views/832/``, ``build/views/832_f1/``,
+``build/views/832_f1_spares/`` and ``build/views/832_f2/`` from their routed
+databases. None of them is committed.
 
 .. list-table::
    :header-rows: 1
