@@ -62,3 +62,45 @@ euonymus_ftl_832_f1,setup_slack_ns,0.11345
 euonymus_ftl_832_f1,synth_cells,33131
 euonymus_ftl_832_f1,timed_endpoints,45642
 euonymus_ftl_832_f1,wire_length_um,527323
+euonymus_ftl_832_f1_spares,bench_conv_write_pages_per_kcycle,500
+euonymus_ftl_832_f1_spares,bench_cycles,29247
+euonymus_ftl_832_f1_spares,bench_hit_latency_cycles,7
+euonymus_ftl_832_f1_spares,bench_misses_in_flight_max,23
+euonymus_ftl_832_f1_spares,bench_read_hit_pages_per_kcycle,1000
+euonymus_ftl_832_f1_spares,bench_same_zone_append_pages_per_kcycle,1000
+euonymus_ftl_832_f1_spares,bench_zone_latency_cycles,7
+euonymus_ftl_832_f1_spares,bench_zone_pages_per_kcycle,1000
+euonymus_ftl_832_f1_spares,cell_area_um2,7448.98
+euonymus_ftl_832_f1_spares,core_area_um2,26155
+euonymus_ftl_832_f1_spares,die_area_um2,26872.8
+euonymus_ftl_832_f1_spares,excepted_endpoints,2620
+euonymus_ftl_832_f1_spares,exceptions,8
+euonymus_ftl_832_f1_spares,hold_slack_ns,0.008447
+euonymus_ftl_832_f1_spares,max_delays_ns,1.25
+euonymus_ftl_832_f1_spares,period_ns,1.2019
+euonymus_ftl_832_f1_spares,power_mw,50.7145
+euonymus_ftl_832_f1_spares,setup_slack_ns,0.114703
+euonymus_ftl_832_f1_spares,synth_cells,33131
+euonymus_ftl_832_f1_spares,timed_endpoints,45642
+euonymus_ftl_832_f1_spares,wire_length_um,527777
+euonymus_ftl_832_f2,bench_conv_write_pages_per_kcycle,500
+euonymus_ftl_832_f2,bench_cycles,29247
+euonymus_ftl_832_f2,bench_hit_latency_cycles,7
+euonymus_ftl_832_f2,bench_misses_in_flight_max,23
+euonymus_ftl_832_f2,bench_read_hit_pages_per_kcycle,1000
+euonymus_ftl_832_f2,bench_same_zone_append_pages_per_kcycle,1000
+euonymus_ftl_832_f2,bench_zone_latency_cycles,7
+euonymus_ftl_832_f2,bench_zone_pages_per_kcycle,1000
+euonymus_ftl_832_f2,cell_area_um2,7448.98
+euonymus_ftl_832_f2,core_area_um2,26155
+euonymus_ftl_832_f2,die_area_um2,26872.8
+euonymus_ftl_832_f2,excepted_endpoints,2620
+euonymus_ftl_832_f2,exceptions,8
+euonymus_ftl_832_f2,hold_slack_ns,0.008447
+euonymus_ftl_832_f2,max_delays_ns,1.25
+euonymus_ftl_832_f2,period_ns,1.2019
+euonymus_ftl_832_f2,power_mw,50.715
+euonymus_ftl_832_f2,setup_slack_ns,0.113453
+euonymus_ftl_832_f2,synth_cells,33143
+euonymus_ftl_832_f2,timed_endpoints,45642
+euonymus_ftl_832_f2,wire_length_um,527802
