@@ -528,7 +528,7 @@ Measured figures
 ----------------
 
 The sign-off figures come from ``make signoff SIGNOFF_FLAGS=--release`` on a
-clean checkout of commit ``7233d60`` (``runs/release.rst``), the model
+clean checkout of commit ``RELEASE_COMMIT`` (``runs/release.rst``), the model
 figures from ``make views`` on the same layouts. The model figures are at
 zero input slew.
 
@@ -539,37 +539,55 @@ zero input slew.
      - 800 MHz
      - 832 MHz
      - 832 MHz, ID check
+     - ID check and spares
+     - metal fix
    * - setup slack at SS, functional mode
      - +0.120 ns
      - +0.113 ns
+     - +0.113 ns
+     - +0.115 ns
      - +0.113 ns
    * - hold slack at FF and at SS
      - +8.4 ps and +19.1 ps
      - +8.4 ps and +19.1 ps
      - +8.4 ps and +18.4 ps
+     - +8.4 ps and +18.4 ps
+     - +8.4 ps and +18.4 ps
    * - static drop, worse rail, and the power it was analysed with
      - 1.18% at 49.5 mW
+     - 1.21% at 50.7 mW
+     - 1.21% at 50.7 mW
      - 1.21% at 50.7 mW
      - 1.21% at 50.7 mW
    * - ``clk`` clock tree path in the models, SS
      - 186.2 ps (an SRAM clock pin, estimate) to 308.6 ps
      - the same
      - 186.4 ps (an SRAM clock pin, estimate) to 309.3 ps
+     - the same
+     - the same
    * - ``clk`` clock tree path in the models, FF
      - 119.1 ps (an SRAM clock pin, estimate) to 193.6 ps
      - the same
      - 119.2 ps (an SRAM clock pin, estimate) to 193.9 ps
+     - the same
+     - the same
    * - ``reg_clk`` clock tree path in the models, SS and FF
      - 73.5 to 93.7 ps, and 46.6 to 55.8 ps
+     - the same
+     - the same
      - the same
      - the same
    * - flip-flops in chains 0 to 14, and in chain 15
      - 682 (683 in chains 7 and 14), and 89
      - the same
      - 682 (683 in chains 7, 9 and 14), and 89
+     - the same
+     - the same
 
 The 832 MHz round resized 11 cells and swapped the threshold of 23 off the
 clock tree. The 832 MHz revisions therefore share the 800 MHz clock tree,
 and the two 1.0 revisions the hold slack and the chains; their model clock
 paths differ by less than 0.1 ps. The functional ECO adds one sink to a leaf
-of ``clk``, and the latest model clock path moves by 0.7 ps at SS.
+of ``clk``, and the latest model clock path moves by 0.7 ps at SS. The
+spare flops' clocks are tied, so the spare layout and the metal fix keep
+that tree and its sinks.
