@@ -528,7 +528,7 @@ Measured figures
 ----------------
 
 The sign-off figures come from ``make signoff SIGNOFF_FLAGS=--release`` on a
-clean checkout of commit ``RELEASE_COMMIT`` (``runs/release.rst``), the model
+clean checkout of commit ``420877c`` (``runs/release.rst``), the model
 figures from ``make views`` on the same layouts. The model figures are at
 zero input slew.
 

@@ -1,3 +1,119 @@
+Release 1.2
+===========
+
+Release 1.2 adds two revisions for the next stepping: the layout with the
+response ID check with spare cells in its filler sites
+(``euonymus_ftl_832_f1_spares``), and a metal-only fix of it that gives the
+revision in the ID register (``euonymus_ftl_832_f2``), both recorded in
+``runs/spare_eco.rst``. The frozen checks of ``euonymus_ftl_832`` and
+``euonymus_ftl_832_f1`` now also hold placement, and those of the 832 MHz
+revision M8, M9 and V8, on the same databases. The bench gains a FLUSH
+section (``runs/mutant_draws.rst``).
+
+A ``--record`` run of the five configurations on the layouts built in the
+project's folder at ``dc5b47e``, three at a time on 5 threads each, took 48
+min. It wrote the rows of the two new revisions into ``runs/signoff.csv``
+and left the rows of the other three unchanged, and ``4895547`` commits
+them. That run was not made from a clean checkout. A clean checkout of
+``420877c`` with an empty build folder then ran ``make signoff
+SIGNOFF_FLAGS=--release`` in 62 min 29 s: the five revisions to GDS, the
+five sign-off configurations three at a time, the own checks of every
+layout and the long runs on the three RTLs::
+
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS euonymus_ftl: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  frozen       11 of 11 items passed, 219 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS euonymus_ftl_832: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  frozen       10 of 10 items passed, 214 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS euonymus_ftl_832_f1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  frozen       11 of 11 items passed, 157 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS euonymus_ftl_832_f1_spares: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  frozen       9 of 9 items passed, 154 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS euonymus_ftl_832_f2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Every goals check passed (11 of 11 at 800 MHz, 10 of 10 on the others).
+The lock check is not applicable outside the project's folder, and
+``signoff lock`` there passed on the same commit.
+
+Own checks of the release build, for the two new revisions (those of the
+three earlier ones equal their release 1.1 lines)::
+
+    changed     730 of 41741 instances (1.75%), limit 2%                        (spares)
+    utilization of the free area: 66.0% (7449 of 11291 um2)
+    spares: 730 cells in 73 clusters, 1.72% of 42471 instances
+    farthest site from a cluster: 22.14 um at (133.03, 199.12), reach 23.00 um
+    SCAN SHIFT PASS: 747 edges through 16 chains
+    SLVT 658 of 42471 cells (1.5%), LVT 41813, RVT 0; limit 35%
+    changed       0 of 42471 instances (0.00%), limit 0%                        (metal fix)
+    used: 4 spare_c07_inv_0 spare_c07_nor2 spare_c08_inv_0 spare_c08_nor2
+    SCAN SHIFT PASS: 747 edges through 16 chains
+    RESET X PASS: control outputs known from the third edge of reset to 457 core cycles  (metal fix RTL)
+    long run rollover: BENCH PASS in 2 s                                          (metal fix RTL and bench)
+    long run full_zone: BENCH PASS in 9 s
+    Verdict: EQUIVALENT (exit 0)                                                  (each of the four ECO proofs)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 800 MHz
+     - 832 MHz
+     - ID check
+     - ID check and spares
+     - metal fix
+   * - setup slack, SS (ns)
+     - +0.120
+     - +0.113
+     - +0.113
+     - +0.115
+     - +0.113
+   * - hold slack, FF and SS (ps)
+     - +8.4, +19.1
+     - +8.4, +19.1
+     - +8.4, +18.4
+     - +8.4, +18.4
+     - +8.4, +18.4
+   * - static drop (%) and power (mW)
+     - 1.18, 49.54
+     - 1.21, 50.71
+     - 1.21, 50.71
+     - 1.21, 50.71
+     - 1.21, 50.72
+   * - port register skew (ps)
+     - 12.7
+     - 12.7
+     - 12.9
+     - 12.9
+     - 12.9
+   * - cells added, nets routed again (frozen check)
+     -
+     - 0, 48
+     - 284, 653
+     - 730, 159
+     - 0, 9
+   * - lines and branches covered (%)
+     - 99.5, 99.0
+     - 99.5, 99.0
+     - 99.5, 99.0
+     - 99.5, 99.0
+     - 99.5, 99.0
+   * - mutants caught, all and control (%)
+     - 100, 95
+     - 100, 95
+     - 100, 95
+     - 100, 95
+     - 100, 95
+
+``make views`` wrote the views of the two new revisions in the project's
+folder from the same layouts, and the pin order traced from each equals
+``doc/pin_order.txt``. Their clock tree paths equal those of the revision
+with the ID check.
+
 Release 1.1
 ===========
 

@@ -65,3 +65,8 @@ spares_square_grid_16um,33131,eco spares,layout,+0.102,0,+0.0089,,0,7470.9,131.9
 spares_70_clusters,33131,eco spares,sign-off,+0.113,0,+0.0084,,0,7445.5,131.98 x 198.18,spare_eco.rst
 spares_rows_kept_73_clusters,33131,eco spares,sign-off,+0.115,0,+0.0084,,0,7449.0,131.98 x 198.18,spare_eco.rst
 f2_metal_fix_chain_choice,33143,eco metal1,sign-off,+0.113,0,+0.0084,,0,7449.0,131.98 x 198.18,spare_eco.rst
+release1_2_420877c_800,33063,final,sign-off,+0.120,0,+0.0084,0,0,7336.1,131.98 x 198.18,release.rst
+release1_2_420877c_832,33063,final,sign-off,+0.113,0,+0.0084,0,0,7335.8,131.98 x 198.18,release.rst
+release1_2_420877c_832_f1,33131,final,sign-off,+0.113,0,+0.0084,0,0,7363.8,131.98 x 198.18,release.rst
+release1_2_420877c_832_f1_spares,33131,final,sign-off,+0.115,0,+0.0084,0,0,7449.0,131.98 x 198.18,release.rst
+release1_2_420877c_832_f2,33143,final,sign-off,+0.113,0,+0.0084,0,0,7449.0,131.98 x 198.18,release.rst
