@@ -46,3 +46,11 @@ check-reset-fault: check-reset
 	  echo "check-reset passed tests/cases/reset_x_lost_reset.patch"; exit 1; fi
 	@grep -q "RESET X FAIL" $(CHECKS)/reset_x_fault.log
 	@echo "check-reset fails on tests/cases/reset_x_lost_reset.patch"
+	@rm -rf $(CHECKS)/gate_enable
+	@mkdir -p $(CHECKS)/gate_enable
+	@cp -r rtl $(CHECKS)/gate_enable/
+	@patch -s -p1 -d $(CHECKS)/gate_enable < tests/cases/reset_x_gate_enable.patch
+	@if $(call reset_x,$(addprefix $(CHECKS)/gate_enable/,$(RTL_FILES)),$(CHECKS)/reset_x_gate.log); then \
+	  echo "check-reset passed tests/cases/reset_x_gate_enable.patch"; exit 1; fi
+	@grep -q "u_line_gate.gate_watch enable x" $(CHECKS)/reset_x_gate.log
+	@echo "check-reset fails on tests/cases/reset_x_gate_enable.patch"

@@ -1,4 +1,4 @@
-.PHONY: eco-equivalence eco-equivalence-round1 f1-equivalence spares-equivalence f2-equivalence
+.PHONY: eco-equivalence eco-equivalence-round1 f1-equivalence spares-equivalence f2-equivalence lp-equivalence
 
 # ECO EQUIVALENCE
 # Each round's netlist is proved against the routed 800 MHz netlist, register by register and with both
@@ -80,3 +80,23 @@ f2-equivalence: f2-final
 	    { tail -20 $(F2_PROOF)/eqcheck.log; exit 1; } && \
 	  grep -o "Verdict: [A-Z_]* (exit [0-9]*)" $(F2_PROOF)/eqcheck.log > $(RESULTS)/reports/metal_equivalence.txt)
 	@cat $(F2_RESULTS)/reports/metal_equivalence.txt
+
+# LOW-POWER STEPPING
+# The stepping's final netlist, spares included, is proved against its own RTL, as the placed netlist
+# of the 800 MHz revision is in CI, with the hints of its own synthesis.
+LP_PROOF = $(LP_RESULTS)/eqcheck
+
+lp-equivalence: private RESULTS := $(LP_RESULTS)
+lp-equivalence: lp-spares
+	$(call stage,reports/lp_equivalence.txt,final.odb,tools/eco_equivalence.mk tools/eqcheck.yaml tools/eqcheck_netlist.tcl,\
+	  rm -rf $(LP_PROOF) && mkdir -p $(LP_PROOF)/in && \
+	  $(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(PROOF_LIBS)) --remove-port scan_out \
+	    -o $(LP_PROOF)/in/ref.v --findings $(LP_PROOF)/in/ref.findings $(LP_RTL) > $(RESULTS)/logs/reference.log 2>&1 && \
+	  INPUT=final.odb NETLIST=$(abspath $(LP_PROOF))/in/net.v $(call layout,eqcheck_netlist,tools/eqcheck_netlist.tcl) && \
+	  cp -r $(LP_FLOW)/synth_hints $(LP_PROOF)/in/hints && \
+	  sed -e "s|TOP|$(TOP)|; s|THREADS|$(THREADS)|; s|LIBERTY|$(subst $(space),$(comma) ,$(strip $(PROOF_LIBS)))|" \
+	    tools/eqcheck.yaml > $(LP_PROOF)/job.yaml && \
+	  ( cd $$(realpath $(LP_PROOF)) && $(EQUIVALENCE) --config job.yaml > /dev/null 2>&1 ) || \
+	    { tail -20 $(LP_PROOF)/eqcheck.log; exit 1; } && \
+	  grep -o "Verdict: [A-Z_]* (exit [0-9]*)" $(LP_PROOF)/eqcheck.log > $(RESULTS)/reports/lp_equivalence.txt)
+	@cat $(LP_RESULTS)/reports/lp_equivalence.txt
