@@ -7,7 +7,7 @@ THREADS    ?= 4
 
 export TOP BUILD THREADS
 
-.PHONY: all ci function function-f1 function-f2 early checks signoff model clean
+.PHONY: all ci function function-f1 function-f2 function-lp early checks signoff model clean
 
 all: place
 
@@ -21,6 +21,7 @@ include eco/eco.mk
 include eco/f1.mk
 include eco/spares.mk
 include eco/f2.mk
+include flow/lp.mk
 include tools/eco_equivalence.mk
 include flow/views.mk
 
@@ -38,6 +39,10 @@ function-f1: f1-sources
 function-f2: f2-sources
 	signoff run signoff/$(TOP)_832_f2.toml --only lock,design,bench --out $(BUILD)/signoff/function_f2 -j $(THREADS)
 
+# The low-power stepping's RTL, with the power patch on top of the metal fix's, and the same bench.
+function-lp: lp-sources
+	signoff run signoff/$(TOP)_832_lp.toml --only lock,design,bench --out $(BUILD)/signoff/function_lp -j $(THREADS)
+
 # CONSTRAINTS AND TAPS ON THE PLACED LAYOUT
 early: $(BUILD)/$(TOP)/placed.def
 	signoff run $(SIGNOFF) --early $(BUILD)/$(TOP)/placed.def --out $(BUILD)/signoff/early -j $(THREADS)
@@ -46,15 +51,15 @@ early: $(BUILD)/$(TOP)/placed.def
 checks: $(BUILD)/$(TOP)/placed.def
 	$(MAKE) check-floorplan check-scan check-reset check-vt
 
-ci: function function-f1 function-f2 place equivalence early checks
+ci: function function-f1 function-f2 function-lp place equivalence early checks
 
-# FULL SIGN-OFF AND OWN CHECKS OF ALL FIVE REVISIONS
+# FULL SIGN-OFF AND OWN CHECKS OF ALL SIX REVISIONS
 # Every revision is built to GDS first, and the sign-off runs then share the machine, three at a time.
 # A release run passes SIGNOFF_FLAGS="--release" and records the figures with --record.
 SIGNOFF_FLAGS ?=
-REVISIONS     := $(TOP) $(TOP)_832 $(TOP)_832_f1 $(TOP)_832_f1_spares $(TOP)_832_f2
+REVISIONS     := $(TOP) $(TOP)_832 $(TOP)_832_f1 $(TOP)_832_f1_spares $(TOP)_832_f2 $(TOP)_832_lp
 
-signoff: gds eco f1 spares f2
+signoff: gds eco f1 spares f2 lp lp-equivalence
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	printf '%s\n' $(REVISIONS) | xargs -P 3 -I REVISION sh -c \
@@ -66,11 +71,13 @@ signoff: gds eco f1 spares f2
 	$(MAKE) f1-checks || status=1; \
 	$(MAKE) spares-checks || status=1; \
 	$(MAKE) f2-checks || status=1; \
+	$(MAKE) lp-checks || status=1; \
 	$(MAKE) long-runs || status=1; \
 	$(MAKE) f1-long-runs || status=1; \
 	$(MAKE) f2-long-runs || status=1; \
+	$(MAKE) lp-long-runs || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/$(TOP) $(BUILD)/$(TOP)_832 $(BUILD)/$(TOP)_832_f1 $(BUILD)/$(TOP)_832_f1_spares $(BUILD)/$(TOP)_832_f2 \
+	rm -rf $(BUILD)/$(TOP) $(BUILD)/$(TOP)_832 $(BUILD)/$(TOP)_832_f1 $(BUILD)/$(TOP)_832_f1_spares $(BUILD)/$(TOP)_832_f2 $(BUILD)/$(TOP)_832_lp \
 	  $(BUILD)/views $(BUILD)/signoff $(BUILD)/model

@@ -59,7 +59,8 @@ eco-checks: $(ECO_RESULTS)/final.def check-eco-config
 ECO_CONFIG := signoff/$(TOP).toml signoff/$(TOP)_832.toml design.json eco/design.json
 
 # The functional ECO's configuration follows the 832 MHz one in the same way, apart from its patched
-# sources and the bench runs that the patch adds, and the spare layout and the metal fix follow it.
+# sources and the bench runs that the patch adds, and the spare layout, the metal fix and the
+# low-power stepping follow it.
 check-eco-config:
 	python3 scripts/check_eco_config.py $(ECO_CONFIG)
 	python3 scripts/check_eco_config.py signoff/$(TOP)_832.toml signoff/$(TOP)_832_f1.toml eco/design.json \
@@ -68,6 +69,8 @@ check-eco-config:
 	  eco/design_f1.json sources
 	python3 scripts/check_eco_config.py signoff/$(TOP)_832_f1.toml signoff/$(TOP)_832_f2.toml eco/design_f1.json \
 	  eco/design_f2.json sources
+	python3 scripts/check_eco_config.py signoff/$(TOP)_832_f2.toml signoff/$(TOP)_832_lp.toml eco/design_f2.json \
+	  eco/design_lp.json sources
 
 # A round that changes more than 3% of the instances, one that adds a register, and a configuration
 # that has lost its first crossing.

@@ -1,15 +1,15 @@
 VIEWS := $(BUILD)/views
-VIEWS_REVISIONS := 800 832 832_f1 832_f1_spares 832_f2
+VIEWS_REVISIONS := 800 832 832_f1 832_f1_spares 832_f2 832_lp
 VIEW_TARGETS := $(addprefix views-,$(VIEWS_REVISIONS))
 PIN_ORDER_TARGETS := $(addprefix pin-order-,$(VIEWS_REVISIONS))
 
 .PHONY: views check-pin-order check-pin-order-fault $(VIEW_TARGETS) $(PIN_ORDER_TARGETS)
 
-# HAND-OFF VIEWS OF THE FIVE REVISIONS
+# HAND-OFF VIEWS OF THE SIX REVISIONS
 # The views are written from each revision's routed database as it stands, and nothing is built
 # before them. The 800 MHz revision is the flow's own layout, the 832 MHz revision the last ECO
-# round's, the revision with the response ID check the functional ECO's, and the next two the spare
-# layout's and the metal fix's. The 832 MHz functional
+# round's, the revision with the response ID check the functional ECO's, the next two the spare
+# layout's and the metal fix's, and the low-power stepping its spare stage's. The 832 MHz functional
 # constraints set core_period before they read constraints/func.sdc.
 VIEWS_INPUT_800    := $(BUILD)/$(TOP)
 VIEWS_DATABASE_800 := 11_final.odb
@@ -30,6 +30,10 @@ VIEWS_PERIOD_832_f1_spares   := 1201.9
 VIEWS_INPUT_832_f2    := $(BUILD)/$(TOP)_832_f2
 VIEWS_DATABASE_832_f2 := final.odb
 VIEWS_PERIOD_832_f2   := 1201.9
+
+VIEWS_INPUT_832_lp    := $(BUILD)/$(TOP)_832_lp
+VIEWS_DATABASE_832_lp := final.odb
+VIEWS_PERIOD_832_lp   := 1201.9
 
 views-% pin-order-%: RESULTS = $(VIEWS)/$*
 views-% pin-order-%: DATABASE = $(abspath $(VIEWS_INPUT_$*)/$(VIEWS_DATABASE_$*))

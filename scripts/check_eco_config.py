@@ -13,14 +13,15 @@ SOURCES = re.compile(r"^(build/[^/]+|\$\w+)/src/")
 
 # SIGN-OFF CONFIGURATIONS
 # The 832 MHz configuration differs from the 800 MHz one only in its design description, results
-# folders, frozen start, functional constraints and the drop goal that the plan sets for 800 MHz.
+# folders, frozen start, functional constraints and the drop goal that the plan sets for 800 MHz. The
+# low-power stepping adds its power goal.
 def configuration(path):
     with open(path, "rb") as file:
         config = tomllib.load(file)
     for key in ("design", "vars", "files", "frozen"):
         config.pop(key, None)
     config["mode"] = [mode | {"sdc": None} if mode["name"] == "func" else mode for mode in config.get("mode", [])]
-    config["goal"] = [goal for goal in config.get("goal", []) if goal.get("figure") != "ir_drop_pct"]
+    config["goal"] = [goal for goal in config.get("goal", []) if goal.get("figure") not in ("ir_drop_pct", "power_mw")]
     if sources:
         for bench in config.get("extra_bench", []):
             bench["files"] = [SOURCES.sub("", name) for name in bench["files"]]

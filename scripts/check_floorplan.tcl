@@ -217,6 +217,44 @@ foreach inst [$block getInsts] {
     if {[regexp {^DFF} [[$inst getMaster] getName]]} { fail "[$inst getName] is no scan flop" }
 }
 
+# RELEASED FLOORPLAN
+# A stepping keeps the released outline, macros and pins. Their list is written from the released
+# layout (FLOORPLAN_OUT), and every entry of it must stand unchanged in this one (FLOORPLAN_REFERENCE).
+set floorplan {}
+foreach {kind box} [list die [$block getDieArea] core $core] {
+    lappend floorplan [list $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst $macros {
+    lappend floorplan [list macro [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            lappend floorplan [list pin [$bterm getName] [[$box getTechLayer] getName] \
+                                   [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+set floorplan [lsort -unique $floorplan]
+if {[info exists ::env(FLOORPLAN_OUT)]} {
+    set file [open $::env(FLOORPLAN_OUT) w]
+    puts $file [join $floorplan \n]
+    close $file
+}
+if {[info exists ::env(FLOORPLAN_REFERENCE)]} {
+    set file [open $::env(FLOORPLAN_REFERENCE)]
+    set reference [lsort -unique [split [string trim [read $file]] \n]]
+    close $file
+    if {![llength $reference]} { fail "the released floorplan list $::env(FLOORPLAN_REFERENCE) is empty" }
+    foreach entry $reference {
+        if {$entry ni $floorplan} { fail "released [lrange $entry 0 1] differs: $entry" }
+    }
+    foreach entry $floorplan {
+        if {$entry ni $reference} { fail "[lrange $entry 0 1] is not in the released floorplan: $entry" }
+    }
+    puts "released floorplan compared: [llength $reference] entries"
+}
+
 if {$failures} {
     puts "$failures floorplan or scan targets missed"
     exit 1

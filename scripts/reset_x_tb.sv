@@ -57,6 +57,10 @@ module reset_x_tb;
 
   euonymus_ftl dut (.*);
 
+  // CLOCK GATES
+  // Every ftl_clock_gate counts itself in and reports an unknown enable here.
+  int gates = 0;
+
   // CLOCKS
   initial begin
     clk = 1'b0;
@@ -155,11 +159,39 @@ module reset_x_tb;
       errors++;
     end
     if (errors) begin
-      $error("RESET X FAIL: %0d unknown control outputs", errors);
+      $error("RESET X FAIL: %0d unknown control outputs or clock gate enables", errors);
     end else begin
-      $display("RESET X PASS: control outputs known from the third edge of reset to %0d core cycles", core_edges);
+      $display("RESET X PASS: control outputs known from the third edge of reset and the enables of %0d clock gates from the fourth, to %0d core cycles",
+               gates, core_edges);
     end
     $finish;
   end
 
 endmodule
+
+// Enable watch of one clock gate for the four-state reset check.
+module reset_x_gate_watch (
+  input logic clk_in,
+  input logic enable,
+  input logic test_en
+);
+
+  int edges = 0;
+
+  initial reset_x_tb.gates++;
+
+  // The latch takes enable and test_en while the clock is low, so both must be known at every rising
+  // edge after the one at which the registers behind the reset synchronizer are reset, the third.
+  always @(posedge clk_in) begin
+    edges++;
+    if (edges >= 4 && $isunknown({enable, test_en})) begin
+      if (reset_x_tb.errors < 20) begin
+        $display("%t: %m enable %b test_en %b", $realtime, enable, test_en);
+      end
+      reset_x_tb.errors++;
+    end
+  end
+
+endmodule
+
+bind ftl_clock_gate reset_x_gate_watch gate_watch (.clk_in (clk_in), .enable (enable), .test_en (test_en));
