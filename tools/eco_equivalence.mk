@@ -1,4 +1,5 @@
-.PHONY: eco-equivalence eco-equivalence-round1 f1-equivalence spares-equivalence f2-equivalence lp-equivalence
+.PHONY: eco-equivalence eco-equivalence-round1 f1-equivalence spares-equivalence f2-equivalence lp-equivalence \
+	lp-function-proof
 
 # ECO EQUIVALENCE
 # Each round's netlist is proved against the routed 800 MHz netlist, register by register and with both
@@ -100,3 +101,32 @@ lp-equivalence: lp-spares
 	    { tail -20 $(LP_PROOF)/eqcheck.log; exit 1; } && \
 	  grep -o "Verdict: [A-Z_]* (exit [0-9]*)" $(LP_PROOF)/eqcheck.log > $(RESULTS)/reports/lp_equivalence.txt)
 	@cat $(LP_RESULTS)/reports/lp_equivalence.txt
+
+# FUNCTION OF THE POWER PATCH
+# The stepping's RTL with every SRAM wrapper taken back to the metal fix's, which is each macro's gate
+# taken as its enable ce, is synthesized and proved against the metal fix's synthesis, register by
+# register with the clock gates as enables. A register's cell type in its name follows its reset and
+# enable, which the register gates change, so both netlists drop it. This proof gives no answer so
+# far (runs/power_stepping.rst) and stays out of make signoff, and an answer other than exit 0 fails.
+LP_FUNCTION_PROOF = $(LP_RESULTS)/function_proof
+LP_FUNCTION_JOB = "input_paths: ['in/golden.v', 'in/candidate.v']" "verilog_design1_top: '$(TOP)'" \
+	"verilog_design2_top: '$(TOP)'" "liberty_files: [$(subst $(space),$(comma) ,$(strip $(PROOF_LIBS)))]" \
+	"registers: paired" "constants: {scan_en: 0}" "clock: ['clk', 'reg_clk']" "clock_gates: as_enables" \
+	"threads: $(THREADS)" "budget_wall_s: 1200" "report_json: 'report.json'" "log_file: 'eqcheck.log'"
+
+lp-function-proof: lp-sources f2-synth
+	rm -rf $(LP_FUNCTION_PROOF) && mkdir -p $(LP_FUNCTION_PROOF)/src $(LP_FUNCTION_PROOF)/logs $(LP_FUNCTION_PROOF)/in
+	cp $(LP_RTL) $(LP_FUNCTION_PROOF)/src/ && cp $(F2_SOURCES)/rtl/ftl_sram_*.sv $(LP_FUNCTION_PROOF)/src/
+	$(call synthesize,$(LP_FUNCTION_PROOF),$(addprefix $(LP_FUNCTION_PROOF)/src/,$(notdir $(RTL_FILES))))
+	RESULTS=$(abspath $(F2_RESULTS)) INPUT=1_synth.v NETLIST=$(abspath $(LP_FUNCTION_PROOF))/in/golden_named.v \
+	  $(LAYOUT) -exit -no_splash -threads $(THREADS) -log $(LP_FUNCTION_PROOF)/logs/golden.log tools/eqcheck_netlist.tcl > /dev/null
+	RESULTS=$(abspath $(LP_FUNCTION_PROOF)) INPUT=1_synth.v NETLIST=$(abspath $(LP_FUNCTION_PROOF))/in/candidate_named.v \
+	  $(LAYOUT) -exit -no_splash -threads $(THREADS) -log $(LP_FUNCTION_PROOF)/logs/candidate.log tools/eqcheck_netlist.tcl > /dev/null
+	for netlist in golden candidate; do \
+	  sed -E 's/\$$_[A-Z0-9]+_[A-Z0-9]*_? / /g' $(LP_FUNCTION_PROOF)/in/$${netlist}_named.v > $(LP_FUNCTION_PROOF)/in/$$netlist.v && \
+	  rm $(LP_FUNCTION_PROOF)/in/$${netlist}_named.v || exit 1; \
+	done
+	printf '%s\n' $(LP_FUNCTION_JOB) > $(LP_FUNCTION_PROOF)/job.yaml
+	( cd $$(realpath $(LP_FUNCTION_PROOF)) && $(EQUIVALENCE) --config job.yaml > /dev/null 2>&1 ) || \
+	  { grep "diagnosis: registers without partner\|Verdict" $(LP_FUNCTION_PROOF)/eqcheck.log | cut -c1-240; exit 1; }
+	@grep -o "Verdict: [A-Z_]* (exit [0-9]*)" $(LP_FUNCTION_PROOF)/eqcheck.log
