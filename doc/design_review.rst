@@ -462,3 +462,84 @@ cluster or less. Rows P come from that review.
        between the macro channels; the channels are 14.3 to 28.1 um apart.
      - Restated: every channel edge lies within 5.4 um of a column of points.
      - ``make spares-checks``
+
+Low-power stepping
+------------------
+
+The power plan of ``euonymus_ftl_832_lp`` (*Power of the low-power stepping*)
+was reviewed before its RTL was patched, from the requirements, the plan and
+the metal fix's RTL, with the trial clock tree database of the stepping and
+the released layout as measured by the timer on placement parasitics. The
+cases worked were a write and a read in the cycle that a macro's gate opens,
+accesses back to back and after a long idle, a line fill, the tag sweep
+after each reset, the first cycle after each reset, shift and capture, the
+four-state start, glitches of ``ce``, the SRAM hold and read-data paths, and
+the register gating rule, and in these the plan's logic held. Rows L1 to L5
+come from that review. Row L6 was found while the flush was written into the
+interface note from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - high
+     - The gate at the macro's clock pin drives the macro's 25 fF itself:
+       140 ps and a 291 ps edge at SS by Liberty, 150 ps in the trial. At FF
+       the macros then lag the registers that drive their addresses by up to
+       30 ps (``u_zone0`` from 12 ps ahead to 30 ps behind), the tree stage
+       added 1,525 hold buffers against 1,277, and the worst read-data slack
+       from a tag bank fell from 249 to 148 ps.
+     - The gate and a BUFx12f stand at the clock pin, and the buffer drives
+       the pin, so the gate drives one buffer input (22 ps at SS).
+     - ``make lp``: no macro input is driven by a hold cell (8 of 824 in the
+       metal fix)
+   * - L2
+     - medium
+     - The enable setup budget counted the uncertainty twice and took the
+       gate's setup as under 50 ps. The table gives 52 to 66 ps, and with a
+       150 ps gate the enable of zone bank 1 would have kept 78 ps.
+     - Recomputed in the plan for the gate beside its buffer; sign-off
+       times every gate's enable.
+     - sign-off of ``euonymus_ftl_832_lp`` (gating checks in ``slack``)
+   * - L3
+     - medium
+     - The SRAM clock lead was counted in tree stages, but the trial's trunk
+       held BUFx4f cells, so one stage ranged from 23 to 99 ps.
+     - Each gate climbs the tree until the timer puts its macro 90 ps ahead
+       of the leaf that serves its registers.
+     - ``make lp`` (``flow/lp/cts.tcl`` prints each macro's lead)
+   * - L4
+     - low
+     - The plan left 3 mW between the estimate and the 40 mW goal; at
+       832 MHz a view costs 2.37 mW and the gates remove 12.9 to 14.4 mW,
+       which leaves 2.3 mW.
+     - Restated in the plan.
+     - power of ``euonymus_ftl_832_lp`` in sign-off
+   * - L5
+     - low
+     - The specification said that every clock gate's test enable is
+       ``scan_en`` and that the macro inputs meet hold without buffers. The
+       SRAM gates tie the test enable low, and L1 broke the second
+       statement.
+     - Both statements amended for the stepping.
+     - ``doc/spec.rst``
+   * - L6
+     - medium
+     - ENABLE set while a flush runs. A line written after its flush step
+       and then evicted while the step's write-back is still outstanding has
+       two writes to one address outstanding, on AWIDs 16 and 17, and the
+       map DRAM may keep the older. A later miss returns the PPAs from
+       before the write. Seen in a directed simulation with a flush write
+       latency of 400 cycles.
+     - None in these revisions, whose function is frozen: the interface
+       note requires ENABLE to stay 0 from the FLUSH write until
+       FLUSH_BUSY clears, as the planned reset already does. Refusing
+       ENABLE during a flush, or checking the eviction buffer's keys on an
+       eviction, would close it in the RTL.
+     - no run of the repository; listed in the README

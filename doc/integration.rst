@@ -59,6 +59,12 @@ Block and revisions
      - as the 832 MHz revision
      - ``build/euonymus_ftl_832_f2/final.odb``
      - ``build/views/832_f2/``
+   * - low-power stepping, the metal fix's function laid out anew with
+       clock gates and spares (release 1.3)
+     - 1.2019 ns
+     - as the 832 MHz revision
+     - ``build/euonymus_ftl_832_lp/final.odb``
+     - ``build/views/832_lp/``
 
 - The die is 134.136 x 200.340 um. The views are drawn for placement in R0,
   with the front end to the west, the back end to the east, the map DRAM to
@@ -343,6 +349,37 @@ chip:
 - Chip simulations of the RTL take the sources that ``make f2-sources``
   writes, ``rtl/`` with ``eco/f1_rtl.patch`` and ``eco/f2_rtl.patch``.
 
+Changes in the low-power stepping
+---------------------------------
+
+``euonymus_ftl_832_lp`` is a new layout of all layers with the function of
+the metal fix, so a chip that takes it changes every mask. At the block's
+boundary nothing changes. The die, the macros' places and orientations, the
+pins, their order and layers, and the M8 and M9 grid are those of the
+released layout, and the floorplan check compares every one of them. For
+the chip:
+
+- The block takes 36.9 mW in the workload at 832 MHz instead of 50.7 mW
+  (*Power of the low-power stepping*). Of the saving 13 mW rest on the SRAM
+  views, which charge an idle edge as much as an access, so it is an
+  estimate and the real saving is smaller. The grid's static drop falls with
+  it.
+- Each SRAM's clock passes its own clock gate, enabled by the macro's access.
+  The gate's test enable is tied low, so in shift mode too an SRAM is clocked
+  only in cycles in which the shifting registers happen to drive its ``ce``,
+  as a free clock would have clocked it. A chip test that expected every
+  shift edge at the SRAMs must not rely on it. The register gates still open
+  on ``scan_en``, and the 16 chains are unchanged in number and clocks.
+- The clock tree is new. Its latency, skew at the port registers and the
+  model clock paths are in the measured figures below, and the port budgets
+  hold as before.
+- ID reads 0x4654_4C02, as in the metal fix. The spares are placed by the
+  same stage, on the same grid, and ``make lp-checks`` lists them.
+- Chip simulations of the RTL take the sources that ``make lp-sources``
+  writes, ``rtl/`` with the patches of the metal fix and
+  ``eco/lp_rtl.patch``. They need ``tb/models/ICGx1_ASAP7_75t_L.v`` as
+  before.
+
 Spare cells
 -----------
 
@@ -527,9 +564,9 @@ The SRAMs have a typical timing view only, which every corner reads with a
 Measured figures
 ----------------
 
-The sign-off figures come from ``make signoff SIGNOFF_FLAGS=--release`` on a
-clean checkout of commit ``420877c`` (``runs/release.rst``), the model
-figures from ``make views`` on the same layouts. The model figures are at
+The sign-off figures come from the release run of release 1.3, ``make
+signoff SIGNOFF_FLAGS=--release`` on a clean checkout (``runs/release.rst``),
+the model figures from ``make views`` on the same layouts. The model figures are at
 zero input slew.
 
 .. list-table::
@@ -541,48 +578,56 @@ zero input slew.
      - 832 MHz, ID check
      - ID check and spares
      - metal fix
+     - low-power stepping
    * - setup slack at SS, functional mode
      - +0.120 ns
      - +0.113 ns
      - +0.113 ns
      - +0.115 ns
      - +0.113 ns
+     - +0.111 ns
    * - hold slack at FF and at SS
      - +8.4 ps and +19.1 ps
      - +8.4 ps and +19.1 ps
      - +8.4 ps and +18.4 ps
      - +8.4 ps and +18.4 ps
      - +8.4 ps and +18.4 ps
+     - +8.3 ps and +20.9 ps
    * - static drop, worse rail, and the power it was analysed with
      - 1.18% at 49.5 mW
      - 1.21% at 50.7 mW
      - 1.21% at 50.7 mW
      - 1.21% at 50.7 mW
      - 1.21% at 50.7 mW
+     - 0.78% at 36.9 mW
    * - ``clk`` clock tree path in the models, SS
      - 186.2 ps (an SRAM clock pin, estimate) to 308.6 ps
      - the same
      - 186.4 ps (an SRAM clock pin, estimate) to 309.3 ps
      - the same
      - the same
+     - 200.7 ps (an SRAM clock pin, estimate) to 370.1 ps
    * - ``clk`` clock tree path in the models, FF
      - 119.1 ps (an SRAM clock pin, estimate) to 193.6 ps
      - the same
      - 119.2 ps (an SRAM clock pin, estimate) to 193.9 ps
      - the same
      - the same
+     - 120.9 ps (an SRAM clock pin, estimate) to 228.8 ps
    * - ``reg_clk`` clock tree path in the models, SS and FF
      - 73.5 to 93.7 ps, and 46.6 to 55.8 ps
      - the same
      - the same
      - the same
      - the same
+     - 78.0 to 96.2 ps, and 48.2 to 57.1 ps
    * - flip-flops in chains 0 to 14, and in chain 15
      - 682 (683 in chains 7 and 14), and 89
      - the same
      - 682 (683 in chains 7, 9 and 14), and 89
      - the same
      - the same
+     - 682 (683 in chains 4, 9 and 14), and 89
 
 The 832 MHz round resized 11 cells and swapped the threshold of 23 off the
 clock tree. The 832 MHz revisions therefore share the 800 MHz clock tree,
@@ -590,4 +635,6 @@ and the two 1.0 revisions the hold slack and the chains; their model clock
 paths differ by less than 0.1 ps. The functional ECO adds one sink to a leaf
 of ``clk``, and the latest model clock path moves by 0.7 ps at SS. The
 spare flops' clocks are tied, so the spare layout and the metal fix keep
-that tree and its sinks.
+that tree and its sinks. The low-power stepping has a tree of its own
+(*Power of the low-power stepping*), whose register clocks arrive about 60 ps
+later at SS than the released tree's, and the port budgets follow it.

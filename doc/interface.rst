@@ -788,6 +788,126 @@ there the driver must take the chip's stepping.
    * - ``euonymus_ftl_832_f2`` (metal fix)
      - 0x4654_4C02
      - 0x02
+   * - ``euonymus_ftl_832_lp`` (low-power stepping)
+     - 0x4654_4C02
+     - 0x02
+
+Flush
+~~~~~
+
+A flush runs in three parts:
+
+- The line sweep takes one step for each set and way of the cache, from set
+  0 way 0 to set 255 way 3. A step that finds its way valid and dirty sends
+  the line to an eviction-buffer entry for write-back and marks the way
+  clean. Steps enter the pipeline ahead of new requests and behind fills,
+  replays and conversion operations, at one step every two cycles. With
+  nothing dirty the sweep takes about 2,050 core cycles. Dirty lines make it
+  longer, because every step needs a free eviction entry and a write-back
+  holds one until its response.
+- The pointer sweep then writes the descriptor of every valid open-zone
+  entry, entry 0 first, with the entry's base and its pointer in that cycle,
+  as OPEN or, for a zone that has filled, as FULL (see `Operations`_). It
+  takes one entry in each cycle in which no request passes the zone path's
+  write-pointer stage, so with no such request it needs 33 cycles.
+- The flush then waits until no AR is waiting, the fill register is empty
+  and no write-back or map write is outstanding.
+
+CTRL.FLUSH and STATUS.FLUSH_BUSY read the same bit, which is 1 from the
+write that starts the flush to the end of the last part. STATUS.IDLE is 0
+during the flush, except that it can read 1 for one cycle between the two
+sweeps when nothing else is in flight. Firmware therefore waits for
+FLUSH_BUSY to clear, not for IDLE.
+
+Each CTRL write is taken as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - written
+     - outcome
+   * - bit 0 ENABLE
+     - always written, while a flush runs too and when the FLUSH bit of the
+       same write is refused. It never sets ERROR.CFG. A flush that runs
+       goes on whatever ENABLE becomes.
+   * - bit 1 FLUSH as 1, with ENABLE 0 both in the register and in the
+       written word, IDLE 1 and no flush running
+     - the flush starts
+   * - bit 1 FLUSH as 1 in any other case
+     - refused, and ERROR.CFG is set. A flush that runs goes on unchanged.
+
+Note that FLUSH written as 0x2 while ENABLE is 1 is refused and also clears
+ENABLE.
+
+ENABLE may be set while a flush runs. Requests are then accepted and
+translated as at any other time, and each completes as it would without the
+flush, apart from the case of two outstanding writes below. While the line
+sweep runs, a new request is issued only in a cycle that the steps leave.
+With nothing dirty a stream of read hits gets one request in every five
+cycles, between pairs of steps, so the latency and throughput figures of
+`Ordering`_ do not hold then. A request on the zone path holds the pointer
+sweep for one cycle. This covers every
+zone-mapped request, every request that completes with RANGE, INVALID,
+DESC_PARITY or ZONE_BUSY, and the copy commands of a conversion. A stream of
+them at one per cycle keeps FLUSH_BUSY at 1 for as long as it lasts.
+
+What the flush leaves in the map DRAM and in the descriptor bank depends on
+where a request meets it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - request accepted while the flush runs
+     - outcome
+   * - read, hit or miss
+     - translated as usual, from a clean or a dirty line
+   * - write or trim of a line before the step of its set and way
+     - the step writes the line back with the change
+   * - write or trim of a line after its step, also of a line filled into a
+       way after that way's step
+     - the line is dirty again and stays dirty after the flush, so the map
+       DRAM holds it without the change until it is written back again
+   * - miss whose fill evicts a dirty way
+     - the victim is written back as outside a flush
+   * - write or append to a zone whose entry the pointer sweep has passed,
+       including a zone that it opens into such an entry
+     - the descriptor keeps the flushed pointer, or for a zone that the
+       request opens the pointer from before the open, until the next FLUSH
+       or until the zone leaves the table
+   * - write or append to an open zone whose entry the pointer sweep has not
+       reached
+     - the pointer sweep writes the pointer that includes it
+   * - zone reset or finish, or a write or append that fills the zone
+     - the descriptor ends as the request leaves it (EMPTY, or FULL with
+       its pointer at 2^18), whether or not the pointer sweep has passed the
+       entry
+
+Where a request and the flush meet on one line or one open zone, the order
+between them is free. The register crossing hides the start of the flush,
+and the ports show the position of the line sweep only through its
+write-backs on AW. Only the copy in the map DRAM or in the descriptor bank
+depends on that order.
+
+When FLUSH_BUSY clears, every line that was dirty at the start has reached
+the map DRAM with at least the changes made before the start. Every zone
+that was open at the start has a descriptor with its pointer from the start
+or a newer one. The map DRAM and the descriptors match the cache and the
+open-zone table only when ENABLE stays 0 from the FLUSH write until
+FLUSH_BUSY clears, and the planned reset in `Reset`_ needs exactly that.
+
+Note that a line written after its step and then evicted while the step's
+write-back is still outstanding has two writes outstanding at once, on
+AWIDs 16 and 17. The AXI interface does not order writes with different
+IDs, so the map DRAM can end with the step's older copy. A later miss on the
+line reads that copy, and the pages written after the step translate to
+their earlier PPAs until they are written again. A plain eviction cannot do
+this, because the line leaves the cache and a miss on it waits for the write
+response.
+
+The testbench checks a refused FLUSH only with IDLE 0, and it sets ENABLE
+during a flush only with RANGE reads and appends. The other refusals, the
+rows for the cache path and the case of two outstanding writes are taken
+from the RTL and are not covered by the testbench.
 
 Conversion of a zone
 ~~~~~~~~~~~~~~~~~~~~

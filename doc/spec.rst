@@ -64,6 +64,10 @@ miss-table entries, open-zone table entries, the namespace table, the
 relocation registers, the AXI data registers and the holding registers of the
 register crossing. That makes 72 gates at ``MISS_DEPTH`` 16, and neither clock
 has a gate at its root. Synthesis may infer more gates of the same cell.
+In the low-power stepping every SRAM wrapper also clocks its macro through
+one, enabled by ``ce`` and with its test enable tied low, and the register
+file's configuration registers and the tag sweep counter are gated too
+(*Power of the low-power stepping*).
 
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~
@@ -991,7 +995,10 @@ stay on a vertical edge.
   pin edges facing east.
 - The macros ask 50 ps of hold at each of their 824 inputs. Their clocks
   are taken from the tree ahead of the registers around them, so the inputs
-  meet it without hold buffers. Each pin channel was sized for two to five
+  meet it with few hold buffers (8 in the metal fix). In the low-power
+  stepping the clock passes the macro's gate and a buffer at its pin, and is
+  taken from the branch that the timer puts 90 ps ahead of the registers'
+  leaf, and no input needs a hold buffer. Each pin channel was sized for two to five
   buffers a pin, and now keeps that room for escapes.
 - Edges without pins abut the core edge or another macro at the halo.
 

@@ -70,3 +70,14 @@ release1_2_420877c_832,33063,final,sign-off,+0.113,0,+0.0084,0,0,7335.8,131.98 x
 release1_2_420877c_832_f1,33131,final,sign-off,+0.113,0,+0.0084,0,0,7363.8,131.98 x 198.18,release.rst
 release1_2_420877c_832_f1_spares,33131,final,sign-off,+0.115,0,+0.0084,0,0,7449.0,131.98 x 198.18,release.rst
 release1_2_420877c_832_f2,33143,final,sign-off,+0.113,0,+0.0084,0,0,7449.0,131.98 x 198.18,release.rst
+lp_gate_at_pin_tree_plan,33369,final,layout,+0.119,0,+0.0073,,0,7162.4,131.98 x 198.18,power_stepping.rst
+lp_gate_and_buffer_x12f_trunk,33162,final,layout,+0.069,0,+0.0076,,0,7215.8,131.98 x 198.18,power_stepping.rst
+lp_x12f_trunk_slew45,33162,final,layout,+0.095,0,+0.0085,,0,7297.1,131.98 x 198.18,power_stepping.rst
+lp_x12f_trunk_slew38,33162,final,layout,+0.083,0,+0.0073,,0,7342.1,131.98 x 198.18,power_stepping.rst
+lp_x12f_trunk_slew45_lead3,33162,final,layout,+0.059,0,+0.0078,,0,7299.2,131.98 x 198.18,power_stepping.rst
+lp_timer_lead_slew45,33242,final,layout,+0.082,0,+0.0058,,0,7297.8,131.98 x 198.18,power_stepping.rst
+lp_timer_lead_slew60,33242,final,sign-off,+0.103,0,+0.0081,,0,7354.3,131.98 x 198.18,power_stepping.rst
+lp_timer_lead_slew60_leaf16,33242,final,layout,+0.063,0,+0.0043,,0,7298.3,131.98 x 198.18,power_stepping.rst
+lp_step_a_sram_gates_released_tree,33369,final,layout,+0.134,0,+0.0070,,0,7260.8,131.98 x 198.18,power_stepping.rst
+lp_step_b_sram_gates_tree_plan,33369,final,layout,+0.114,0,+0.0085,,0,7175.2,131.98 x 198.18,power_stepping.rst
+lp_spare_room,33242,final,sign-off,+0.111,0,+0.0083,,0,7292.5,131.98 x 198.18,power_stepping.rst

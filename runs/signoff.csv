@@ -104,3 +104,24 @@ euonymus_ftl_832_f2,setup_slack_ns,0.113453
 euonymus_ftl_832_f2,synth_cells,33143
 euonymus_ftl_832_f2,timed_endpoints,45642
 euonymus_ftl_832_f2,wire_length_um,527802
+euonymus_ftl_832_lp,bench_conv_write_pages_per_kcycle,500
+euonymus_ftl_832_lp,bench_cycles,29247
+euonymus_ftl_832_lp,bench_hit_latency_cycles,7
+euonymus_ftl_832_lp,bench_misses_in_flight_max,23
+euonymus_ftl_832_lp,bench_read_hit_pages_per_kcycle,1000
+euonymus_ftl_832_lp,bench_same_zone_append_pages_per_kcycle,1000
+euonymus_ftl_832_lp,bench_zone_latency_cycles,7
+euonymus_ftl_832_lp,bench_zone_pages_per_kcycle,1000
+euonymus_ftl_832_lp,cell_area_um2,7292.52
+euonymus_ftl_832_lp,core_area_um2,26155
+euonymus_ftl_832_lp,die_area_um2,26872.8
+euonymus_ftl_832_lp,excepted_endpoints,2648
+euonymus_ftl_832_lp,exceptions,8
+euonymus_ftl_832_lp,hold_slack_ns,0.008265
+euonymus_ftl_832_lp,max_delays_ns,1.25
+euonymus_ftl_832_lp,period_ns,1.2019
+euonymus_ftl_832_lp,power_mw,36.8718
+euonymus_ftl_832_lp,setup_slack_ns,0.111427
+euonymus_ftl_832_lp,synth_cells,33232
+euonymus_ftl_832_lp,timed_endpoints,45614
+euonymus_ftl_832_lp,wire_length_um,513091
