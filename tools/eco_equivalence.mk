@@ -1,5 +1,5 @@
 .PHONY: eco-equivalence eco-equivalence-round1 f1-equivalence spares-equivalence f2-equivalence lp-equivalence \
-	lp-function-proof
+	lp-function-proof lp-function-proof-fault
 
 # ECO EQUIVALENCE
 # Each round's netlist is proved against the routed 800 MHz netlist, register by register and with both
@@ -103,30 +103,50 @@ lp-equivalence: lp-spares
 	@cat $(LP_RESULTS)/reports/lp_equivalence.txt
 
 # FUNCTION OF THE POWER PATCH
-# The stepping's RTL with every SRAM wrapper taken back to the metal fix's, which is each macro's gate
-# taken as its enable ce, is synthesized and proved against the metal fix's synthesis, register by
-# register with the clock gates as enables. A register's cell type in its name follows its reset and
-# enable, which the register gates change, so both netlists drop it. This proof gives no answer so
-# far (runs/power_stepping.rst) and stays out of make signoff, and an answer other than exit 0 fails.
-LP_FUNCTION_PROOF = $(LP_RESULTS)/function_proof
+# The metal fix's RTL (golden) and the stepping's RTL with every SRAM wrapper taken back to the metal
+# fix's, which is each macro's gate taken as its enable ce (candidate), are synthesized without inferred
+# clock gates and proved equal register by register, with each explicit clock gate of the candidate
+# taken as the enable of its flip-flops and scan_en held at 0. A register's cell type in its name
+# follows its reset and enable, which the register gates change, so both netlists drop it. The gates'
+# write decode reads the crossing's held address, write flag and data, which are read only while the
+# handshake says that they are stable (Euonymus-FTL specification, Reset synchronizers): the proof takes
+# those registers as quasi-static. scripts/gate_proof.sh proves the macro gates themselves. An answer other
+# than exit 0 fails; LP_PROOF_PATCH applies a patch to the candidate's sources, for the bad input.
+LP_FUNCTION_PROOF = $(LP_RESULTS)/function_proof$(if $(LP_PROOF_PATCH),_fault)
+LP_PROOF_PATCH ?=
+LP_QUASI_STATIC = 'u_csr_cdc.addr_hold', 'u_csr_cdc.write_hold', 'u_csr_cdc.wdata_hold'
 LP_FUNCTION_JOB = "input_paths: ['in/golden.v', 'in/candidate.v']" "verilog_design1_top: '$(TOP)'" \
 	"verilog_design2_top: '$(TOP)'" "liberty_files: [$(subst $(space),$(comma) ,$(strip $(PROOF_LIBS)))]" \
 	"registers: paired" "constants: {scan_en: 0}" "clock: ['clk', 'reg_clk']" "clock_gates: as_enables" \
+	"quasi_static: [$(LP_QUASI_STATIC)]" \
 	"threads: $(THREADS)" "budget_wall_s: 1200" "report_json: 'report.json'" "log_file: 'eqcheck.log'"
 
-lp-function-proof: lp-sources f2-synth
-	rm -rf $(LP_FUNCTION_PROOF) && mkdir -p $(LP_FUNCTION_PROOF)/src $(LP_FUNCTION_PROOF)/logs $(LP_FUNCTION_PROOF)/in
-	cp $(LP_RTL) $(LP_FUNCTION_PROOF)/src/ && cp $(F2_SOURCES)/rtl/ftl_sram_*.sv $(LP_FUNCTION_PROOF)/src/
-	$(call synthesize,$(LP_FUNCTION_PROOF),$(addprefix $(LP_FUNCTION_PROOF)/src/,$(notdir $(RTL_FILES))))
-	RESULTS=$(abspath $(F2_RESULTS)) INPUT=1_synth.v NETLIST=$(abspath $(LP_FUNCTION_PROOF))/in/golden_named.v \
-	  $(LAYOUT) -exit -no_splash -threads $(THREADS) -log $(LP_FUNCTION_PROOF)/logs/golden.log tools/eqcheck_netlist.tcl > /dev/null
-	RESULTS=$(abspath $(LP_FUNCTION_PROOF)) INPUT=1_synth.v NETLIST=$(abspath $(LP_FUNCTION_PROOF))/in/candidate_named.v \
-	  $(LAYOUT) -exit -no_splash -threads $(THREADS) -log $(LP_FUNCTION_PROOF)/logs/candidate.log tools/eqcheck_netlist.tcl > /dev/null
+lp-function-proof: lp-sources f2-sources
+	rm -rf $(LP_FUNCTION_PROOF) && mkdir -p $(LP_FUNCTION_PROOF)/in
+	mkdir -p $(LP_FUNCTION_PROOF)/golden/logs $(LP_FUNCTION_PROOF)/candidate/logs $(LP_FUNCTION_PROOF)/candidate/rtl
+	cp $(LP_RTL) $(LP_FUNCTION_PROOF)/candidate/rtl/ && cp $(F2_SOURCES)/rtl/ftl_sram_*.sv $(LP_FUNCTION_PROOF)/candidate/rtl/
+	$(if $(LP_PROOF_PATCH),patch -s -p1 -d $(LP_FUNCTION_PROOF)/candidate < $(LP_PROOF_PATCH))
+	TOP=$(TOP) $(SYNTHESIS) tools/synth_proof.tcl $(abspath $(LP_FUNCTION_PROOF))/golden $(THREADS) \
+	  $(addprefix $(F2_SOURCES)/,$(RTL_FILES)) > $(LP_FUNCTION_PROOF)/golden/logs/synth.log 2>&1 || \
+	  { tail -20 $(LP_FUNCTION_PROOF)/golden/logs/synth.log; exit 1; }
+	TOP=$(TOP) $(SYNTHESIS) tools/synth_proof.tcl $(abspath $(LP_FUNCTION_PROOF))/candidate $(THREADS) \
+	  $(addprefix $(LP_FUNCTION_PROOF)/candidate/,$(RTL_FILES)) > $(LP_FUNCTION_PROOF)/candidate/logs/synth.log 2>&1 || \
+	  { tail -20 $(LP_FUNCTION_PROOF)/candidate/logs/synth.log; exit 1; }
 	for netlist in golden candidate; do \
-	  sed -E 's/\$$_[A-Z0-9]+_[A-Z0-9]*_? / /g' $(LP_FUNCTION_PROOF)/in/$${netlist}_named.v > $(LP_FUNCTION_PROOF)/in/$$netlist.v && \
-	  rm $(LP_FUNCTION_PROOF)/in/$${netlist}_named.v || exit 1; \
+	  sed -E 's/\$$_[A-Z0-9]+_[A-Z0-9]*_? / /g' $(LP_FUNCTION_PROOF)/$$netlist/1_synth.v > $(LP_FUNCTION_PROOF)/in/$$netlist.v || exit 1; \
 	done
 	printf '%s\n' $(LP_FUNCTION_JOB) > $(LP_FUNCTION_PROOF)/job.yaml
 	( cd $$(realpath $(LP_FUNCTION_PROOF)) && $(EQUIVALENCE) --config job.yaml > /dev/null 2>&1 ) || \
-	  { grep "diagnosis: registers without partner\|Verdict" $(LP_FUNCTION_PROOF)/eqcheck.log | cut -c1-240; exit 1; }
+	  { grep "diagnosis: \|Verdict" $(LP_FUNCTION_PROOF)/eqcheck.log | cut -c1-240; exit 1; }
 	@grep -o "Verdict: [A-Z_]* (exit [0-9]*)" $(LP_FUNCTION_PROOF)/eqcheck.log
+
+# A gate that opens on the wrong register write fails the proof.
+lp-function-proof-fault:
+	@mkdir -p $(CHECKS)
+	@if $(MAKE) -s lp-function-proof LP_PROOF_PATCH=tests/cases/function_proof_gate_enable.patch \
+	    > $(CHECKS)/function_proof_fault.log 2>&1; then \
+	  echo "the function proof passed tests/cases/function_proof_gate_enable.patch"; exit 1; fi
+	@grep -q "Verdict: NOT-EQUIVALENT" $(LP_RESULTS)/function_proof_fault/eqcheck.log || \
+	  { tail -5 $(CHECKS)/function_proof_fault.log; exit 1; }
+	@echo "the function proof fails on tests/cases/function_proof_gate_enable.patch:" \
+	  "$$(grep -o 'Verdict: [A-Z-]* (exit [0-9]*)' $(LP_RESULTS)/function_proof_fault/eqcheck.log)"

@@ -23,6 +23,10 @@ comma := ,
 synthesize = $(SYNTHESIS) tools/synth.tcl $(abspath $(1)) $(THREADS) $(2) > $(1)/logs/synth.log 2>&1 || \
 	{ tail -20 $(1)/logs/synth.log; exit 1; }
 
+# $(call synth_summary,RESULTS) prints the synthesis log's lines on size and timing, and on registers
+# that it removed.
+synth_summary = grep -h "\[FLOW-040\]\|\[SEQ-011\]" $(1)/logs/synth.log | cut -c1-160
+
 synth:
 	$(call stage,1_synth.v,,tools/synth.tcl constraints/func.sdc constraints/common.sdc $(RTL_FILES),\
 	  $(call synthesize,$(RESULTS),$(RTL_FILES)))
