@@ -51,7 +51,7 @@ early: $(BUILD)/$(TOP)/placed.def
 checks: $(BUILD)/$(TOP)/placed.def
 	$(MAKE) check-floorplan check-scan check-reset check-vt
 
-ci: function function-f1 function-f2 function-lp place equivalence early checks
+ci: function function-f1 function-f2 function-lp lp-function-proof place equivalence early checks
 
 # FULL SIGN-OFF AND OWN CHECKS OF ALL SIX REVISIONS
 # Every revision is built to GDS first, and the sign-off runs then share the machine, three at a time.

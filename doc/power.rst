@@ -92,6 +92,10 @@ enable is the wrapper's ``ce`` and whose test enable is tied low.
   after those registers are reset. The four-state reset check fails on any
   gate enable that is unknown from the fourth edge of the reset on.
 
+Each wrapper with its gate gives the same read data as the free-clock
+wrapper for any clock waveform and any inputs, by a proof on the bench's
+macro models (``make lp-gate-proof``, ``runs/power_stepping.rst``).
+
 The gate alone would drive the macro's 25 fF clock pin with 140 ps of delay
 and a 291 ps edge at SS. The clock tree stage therefore puts the gate and a
 BUFx12f beside the macro's clock pin, and the buffer drives the pin. The

@@ -1,6 +1,6 @@
 .PHONY: lp lp-sources lp-synth lp-floorplan lp-macros lp-pins lp-pdn lp-scan_swap lp-global_place lp-scan_stitch \
 	lp-detail_place lp-place-checks lp-place lp-cts lp-global_route lp-detail_route lp-final lp-route lp-spares-start lp-spares \
-	lp-gds lp-released-floorplan lp-checks lp-checks-fault lp-long-runs
+	lp-gds lp-released-floorplan lp-checks lp-checks-fault lp-long-runs lp-gate-proof lp-gate-proof-fault
 
 # LOW-POWER STEPPING
 # The revision euonymus_ftl_832_lp is a full-layer stepping with the function of euonymus_ftl_832_f2
@@ -35,7 +35,7 @@ lp-synth: lp-sources
 	  constraints/func_832.sdc constraints/func.sdc constraints/common.sdc,\
 	  $(SYNTHESIS) tools/synth_lp.tcl $(abspath $(RESULTS)) $(THREADS) $(LP_RTL) > $(RESULTS)/logs/synth.log 2>&1 || \
 	    { tail -20 $(RESULTS)/logs/synth.log; exit 1; })
-	@grep -h "\[FLOW-040\]\|\[SEQ-011\]" $(RESULTS)/logs/synth.log | cut -c1-160
+	@$(call synth_summary,$(RESULTS))
 
 # PLACEMENT
 # The released stages, from the floorplan to the detailed placement, with the stepping's settings.
@@ -137,6 +137,7 @@ lp-checks: $(LP_RESULTS)/final.def lp-sources lp-released-floorplan
 	  cat $(LP_RESULTS)/reports/spares_check.txt; exit $$status
 	$(MAKE) check-scan check-vt RESULTS=$(LP_RESULTS) CHECK_LAYOUT=final SLVT_LIMIT_PCT=35
 	$(MAKE) check-reset RTL_FILES="$(LP_RTL)"
+	$(MAKE) lp-function-proof lp-gate-proof
 
 # A pin moved by one track in a copy of the released list fails the comparison.
 lp-checks-fault: lp-released-floorplan $(LP_RESULTS)/final.def
@@ -147,6 +148,23 @@ lp-checks-fault: lp-released-floorplan $(LP_RESULTS)/final.def
 	  echo "check_floorplan.tcl passed a released pin that moved"; exit 1; fi
 	@grep -q "FAIL released pin clk differs" $(CHECKS)/floorplan_moved_pin.log || { tail -5 $(CHECKS)/floorplan_moved_pin.log; exit 1; }
 	@echo "check_floorplan.tcl fails on a released pin that moved"
+
+# MACRO GATES
+# Each SRAM wrapper with its clock gate against the metal fix's wrapper, with the bench's macro models.
+lp-gate-proof: lp-sources f2-sources
+	scripts/gate_proof.sh $(F2_SOURCES) $(LP_SOURCES) $(LP_RESULTS)/gate_proof $(THREADS)
+
+# A gate that opens on writes alone fails the proof of its wrapper.
+lp-gate-proof-fault: lp-sources f2-sources
+	@rm -rf $(CHECKS)/gate_write_only && mkdir -p $(CHECKS)/gate_write_only
+	@cp -r $(LP_SOURCES)/rtl $(CHECKS)/gate_write_only/
+	@patch -s -p1 -d $(CHECKS)/gate_write_only < tests/cases/gate_proof_write_only.patch
+	@if scripts/gate_proof.sh $(F2_SOURCES) $(CHECKS)/gate_write_only $(CHECKS)/gate_write_only/proof $(THREADS) \
+	    ftl_sram_256x32 > $(CHECKS)/gate_write_only.log 2>&1; then \
+	  echo "gate_proof.sh passed tests/cases/gate_proof_write_only.patch"; exit 1; fi
+	@grep -q "FAIL ftl_sram_256x32: .* data bits not proved" $(CHECKS)/gate_write_only.log || \
+	  { tail -5 $(CHECKS)/gate_write_only.log; exit 1; }
+	@echo "gate_proof.sh fails on tests/cases/gate_proof_write_only.patch: $$(tail -1 $(CHECKS)/gate_write_only.log)"
 
 # The two long runs of the bench, on the stepping's RTL and the patched bench.
 lp-long-runs: lp-sources

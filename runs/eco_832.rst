@@ -47,7 +47,7 @@ reads::
 
 Eleven cells were legalized with every other cell locked, and the router
 rerouted the 23 nets on their pins. The equivalence proof of the round's
-netlist against the 800 MHz one gives ``Verdict: EQUIVALENT (exit 0)``.
+netlist against the 800 MHz one ends equivalent, with exit code 0.
 
 .. list-table::
    :header-rows: 1

@@ -185,26 +185,50 @@ within 22.38 um of every site, scan shift through all 16 chains, SLVT at
 runs on the stepping's RTL. The final netlist, spares included, is
 equivalent to the stepping's RTL (``make lp-equivalence``).
 
-Not run
--------
+Function of the power patch
+---------------------------
 
-- The proof that the power patch changes no function did not finish. The
-  equivalence tool compared the metal fix's synthesized netlist with that of
-  the stepping's RTL in which every SRAM wrapper is the metal fix's own,
-  that is, with each macro's gate taken as its enable ``ce``. Register by
-  register (``make lp-function-proof``, 25 s) it paired every register but
-  the clock gates, since the eight explicit gates of the patch have no
-  partner among the two inferred ones that they replace, and it gave no
-  answer::
+Three sets of runs show that the power patch changes no function. The
+locked bench passes on the metal fix's RTL and on the stepping's
+(``make function-f2`` and ``make function-lp``, both in CI). The
+stepping's final netlist is equivalent to its own RTL
+(``make lp-equivalence``). Two proofs then compare the stepping's RTL with
+the metal fix's:
 
-      diagnosis: registers without partner (clock gates): golden clockgate$_284, golden clockgate$_285, candidate u_csr.u_free_sb_gate.u_icg, candidate u_csr.u_map_base_gate.u_icg and 6 more
-      Verdict: INCONCLUSIVE (exit 2): unmatched-registers ...
+- ``make lp-function-proof`` (24 s on 4 threads) takes the stepping's RTL
+  with the metal fix's SRAM wrappers, which is each macro's gate taken as
+  its enable ``ce``, and the metal fix's RTL, synthesizes both without
+  inferred clock gates, and proves them equal register by register, with
+  ``scan_en`` at 0 and each of the patch's eight explicit gates standing
+  for the enable of its registers. The gates decode their writes from the
+  crossing's held address, write flag and data (49 flops), which the
+  proof takes as still while the core clock reads them, because the
+  handshake reads them only then. It ended equivalent (exit code 0).
+- ``make lp-gate-proof`` proves each of the three SRAM wrappers with its
+  gate equal to the metal fix's wrapper, with the bench's models of the
+  macro and of the gate cell, every flop and latch on one global step so
+  that the clock takes any waveform, and both sides starting from zero.
+  Each read-data bit is a cone of its own (39, 128 and 32 bits), proved by
+  signal correspondence. All 199 bits were proved, in 13 min 52 s on 4
+  threads while a release build shared the machine.
 
-  With free registers, in the settled and the reset modes, it found no
-  relation within its budget of 900 and 1,500 s. The function rests instead
-  on the bench, which passes on the metal fix's RTL and on the stepping's,
-  and on sign-off's proofs of the stepping's netlist against its own RTL.
-- A proof of each SRAM wrapper with its gate against the metal fix's wrapper,
-  with the macro model as logic, found no pairing of the model's memory
-  words, and also failed on the metal fix's wrapper against itself, so it
-  says nothing about the gate.
+Each proof fails on a bad input. With the relocation destination gate
+opened on the line-count write (``make lp-function-proof-fault``), the
+first ends not equivalent (exit code 1) at the 14 bits of ``reloc_dest``.
+With a macro gate that opens on writes alone (``make
+lp-gate-proof-fault``), none of the 32 bits of ``ftl_sram_256x32`` is
+proved.
+
+The proofs leave some things to other runs. The first holds ``scan_en`` at
+0, so shift mode rests on the scan shift check of the final netlist. The
+second takes the macro models with their soft-error hook off, as every bench
+run without its plusargs does, and says nothing about timing. Whether the
+gate's enable meets its setup against the early SRAM clock is timed by
+sign-off.
+
+An earlier form of the first proof, on netlists with inferred clock gates,
+gave no answer, because the patch's explicit gates had no partner among
+the two inferred ones that they replace. The equivalence tool also paired
+none of the macro model's memory words in a proof of one wrapper, even
+against itself, so the second proof runs on Yosys and ABC
+(``tools/README.rst``).

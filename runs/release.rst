@@ -55,7 +55,8 @@ three earlier ones equal their release 1.1 lines)::
     RESET X PASS: control outputs known from the third edge of reset to 457 core cycles  (metal fix RTL)
     long run rollover: BENCH PASS in 2 s                                          (metal fix RTL and bench)
     long run full_zone: BENCH PASS in 9 s
-    Verdict: EQUIVALENT (exit 0)                                                  (each of the four ECO proofs)
+
+Each of the four ECO proofs ended equivalent, with exit code 0.
 
 .. list-table::
    :header-rows: 1

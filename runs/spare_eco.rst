@@ -171,8 +171,8 @@ The inverted direction bit of the relocation engine is now found and built::
 
 On a scratch copy of the spare layout ``eco/metal1.tcl`` routed it (3 nets)
 with +0.96 ns of setup and +41.7 ps of hold at FF on that path in the layout
-timer, and the proof against the patch's synthesis ended ``Verdict:
-EQUIVALENT (exit 0)``. The other two are refused, as the integration notes
+timer, and the proof against the patch's synthesis ended equivalent, with
+exit code 0. The other two are refused, as the integration notes
 say::
 
     endpoint ('flop', 'u_csr.error_cfg$_SDFF_PP0_') is no single term of a layout net; a larger fix is needed
