@@ -535,11 +535,15 @@ interface note from the RTL.
        and then evicted while the step's write-back is still outstanding has
        two writes to one address outstanding, on AWIDs 16 and 17, and the
        map DRAM may keep the older. A later miss returns the PPAs from
-       before the write. Seen in a directed simulation with a flush write
-       latency of 400 cycles.
+       before the write. The directed bench ``tb/ftl_flush_enable_tb.sv``
+       shows it with a flush write-back of 400 cycles (AWID 16) and the
+       eviction's write of 4 (AWID 17): line 0x280 was written with PPA
+       0x04040004 and a miss read 0x04040000.
      - None in these revisions, whose function is frozen: the interface
        note requires ENABLE to stay 0 from the FLUSH write until
        FLUSH_BUSY clears, as the planned reset already does. Refusing
        ENABLE during a flush, or checking the eviction buffer's keys on an
        eviction, would close it in the RTL.
-     - no run of the repository; listed in the README
+     - ``make flush-enable-runs``, which fails on every revision as a
+       listed miss; its control run, with ENABLE set after FLUSH_BUSY
+       clears, passes

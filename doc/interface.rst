@@ -905,9 +905,11 @@ this, because the line leaves the cache and a miss on it waits for the write
 response.
 
 The testbench checks a refused FLUSH only with IDLE 0, and it sets ENABLE
-during a flush only with RANGE reads and appends. The other refusals, the
-rows for the cache path and the case of two outstanding writes are taken
-from the RTL and are not covered by the testbench.
+during a flush only with RANGE reads and appends. The other refusals and the
+rows for the cache path are taken from the RTL and are not covered by the
+testbench. The case of two outstanding writes is shown by a directed bench
+of its own (``tb/ftl_flush_enable_tb.sv``), whose miss reads the PPA from
+before the write.
 
 Conversion of a zone
 ~~~~~~~~~~~~~~~~~~~~
