@@ -1,4 +1,4 @@
-.PHONY: long-runs long-runs-fault
+.PHONY: long-runs long-runs-fault flush-enable-runs
 
 # LONG RUNS
 # The superblock rollover (2^19 conventional writes) and the conversion of a whole zone both ways take one
@@ -46,3 +46,31 @@ long-fault-%:
 	  echo "long run $* passed tests/cases/$(LONG_CASE).patch"; exit 1; fi
 	@grep -q "BENCH FAIL" $(LONG_LOGS)/$*_fault.log
 	@echo "long run $* fails on tests/cases/$(LONG_CASE).patch"
+
+# FLUSH WITH ENABLE SET
+# tb/ftl_flush_enable_tb.sv sets ENABLE while a flush runs and reads back a line that was written after its
+# flush step and evicted while that step's write-back was outstanding. Every revision returns the PPA from
+# before the write (design review, L6), so the run fails and stays as a listed miss, outside CI and make
+# signoff. The control run sets ENABLE only after FLUSH_BUSY clears, as the interface note asks, and must pass.
+FLUSH_ENABLE_LOGS  := $(BUILD)/flush_enable
+FLUSH_ENABLE_BENCH := tb/ftl_ref_model.sv tb/ftl_bench_pkg.sv tb/ftl_axi_dram.sv tb/ftl_be_sink.sv \
+	tb/ftl_csr_master.sv tb/ftl_fe_driver.sv
+
+# $(call flush_enable_run,RTL,BENCH,ARGS,LOG) prints the run's last line and exits as the run does.
+flush_enable_run = timeout 120 $(SIMULATOR) sim --threads 1 --top ftl_flush_enable_tb $(1) $(2) \
+	tb/ftl_flush_enable_tb.sv $(3) > $(4) 2>&1; status=$$?; tail -n 1 $(4); \
+	test $$status -eq 0 && tail -n 1 $(4) | grep -qx "FLUSH ENABLE PASS"
+
+flush-enable-runs: lp-sources
+	@mkdir -p $(FLUSH_ENABLE_LOGS)
+	@status=0; \
+	for revision in release lp; do \
+	  if [ $$revision = lp ]; then rtl="$(LP_RTL)"; bench="$(addprefix $(LP_SOURCES)/,$(FLUSH_ENABLE_BENCH) $(wildcard tb/models/*.v))"; \
+	  else rtl="$(RTL_FILES)"; bench="$(FLUSH_ENABLE_BENCH) $(wildcard tb/models/*.v)"; fi; \
+	  echo "$$revision RTL, ENABLE after FLUSH_BUSY clears:"; \
+	  $(call flush_enable_run,$$rtl,$$bench,+enable_after_flush,$(FLUSH_ENABLE_LOGS)/$${revision}_control.log) || \
+	    { echo "FAIL the control run, see $(FLUSH_ENABLE_LOGS)/$${revision}_control.log"; status=1; }; \
+	  echo "$$revision RTL, ENABLE set while the flush runs:"; \
+	  $(call flush_enable_run,$$rtl,$$bench,,$(FLUSH_ENABLE_LOGS)/$${revision}.log) || \
+	    { echo "listed miss: design review L6, see $(FLUSH_ENABLE_LOGS)/$${revision}.log"; status=1; }; \
+	done; exit $$status
