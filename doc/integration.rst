@@ -565,7 +565,8 @@ Measured figures
 ----------------
 
 The sign-off figures come from the release run of release 1.3, ``make
-signoff SIGNOFF_FLAGS=--release`` on a clean checkout (``runs/release.rst``),
+signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``1548b7a``
+(``runs/release.rst``),
 the model figures from ``make views`` on the same layouts. The model figures are at
 zero input slew.
 

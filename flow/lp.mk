@@ -1,6 +1,6 @@
 .PHONY: lp lp-sources lp-synth lp-floorplan lp-macros lp-pins lp-pdn lp-scan_swap lp-global_place lp-scan_stitch \
 	lp-detail_place lp-place-checks lp-place lp-cts lp-global_route lp-detail_route lp-final lp-route lp-spares-start lp-spares \
-	lp-gds lp-released-floorplan lp-checks lp-checks-fault lp-long-runs lp-gate-proof lp-gate-proof-fault
+	lp-gds lp-released-floorplan lp-checks lp-checks-fault lp-long-runs lp-gate-proof lp-gate-proof-fault lp-picture
 
 # LOW-POWER STEPPING
 # The revision euonymus_ftl_832_lp is a full-layer stepping with the function of euonymus_ftl_832_f2
@@ -148,6 +148,10 @@ lp-checks-fault: lp-released-floorplan $(LP_RESULTS)/final.def
 	  echo "check_floorplan.tcl passed a released pin that moved"; exit 1; fi
 	@grep -q "FAIL released pin clk differs" $(CHECKS)/floorplan_moved_pin.log || { tail -5 $(CHECKS)/floorplan_moved_pin.log; exit 1; }
 	@echo "check_floorplan.tcl fails on a released pin that moved"
+
+# LAYOUT PICTURE
+lp-picture: $(LP_RESULTS)/final.def
+	QT_QPA_PLATFORM=offscreen DEF=$(LP_RESULTS)/final.def PNG=doc/layout_lp.png openroad -exit -no_splash flow/picture.tcl
 
 # MACRO GATES
 # Each SRAM wrapper with its clock gate against the metal fix's wrapper, with the bench's macro models.

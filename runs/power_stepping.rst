@@ -176,6 +176,12 @@ project's folder took 25 min on 6 threads and wrote its 21 figures into
     figures: ... power_mw=36.872 period_ns=1.2019 setup_slack_ns=0.11143 hold_slack_ns=0.008265 ...
     SIGNOFF PASS euonymus_ftl_832_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+.. image:: ../doc/layout_lp.png
+
+The stepping's routed layout, with M2 to M4 shown and the fill hidden, is
+drawn by ``make lp-picture`` from the release build of ``1548b7a``. The
+macros and pins stand where the released layout has them.
+
 Hold reads +8.3 ps at FF and +20.9 ps at SS, the drop 0.78%, the skew at the
 port registers 20 ps and the clock slew at the typical corner 40 ps. The own
 checks passed on the same layout: the placed floorplan at 59.8%, the

@@ -1,3 +1,79 @@
+Release 1.3
+===========
+
+Release 1.3 adds the low-power stepping ``euonymus_ftl_832_lp``, a full
+layout of the metal fix's function with the power patch
+(``runs/power_stepping.rst``). Its ``--record`` run on the layout built in
+the project's folder wrote its row of ``runs/signoff.csv``, and the rows of
+the five earlier revisions stayed as they were. A clean checkout of
+``1548b7a`` with an empty build folder then ran ``make signoff
+SIGNOFF_FLAGS=--release`` in 76 min 13 s: the six revisions to GDS, the six
+sign-off configurations three at a time, the own checks of every layout,
+both proofs of the power patch and the long runs on the four RTLs::
+
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS euonymus_ftl: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  frozen       11 of 11 items passed, 210 s
+    SIGNOFF PASS euonymus_ftl_832: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  frozen       10 of 10 items passed, 184 s
+    SIGNOFF PASS euonymus_ftl_832_f1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  frozen       11 of 11 items passed, 172 s
+    SIGNOFF PASS euonymus_ftl_832_f1_spares: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  frozen       9 of 9 items passed, 166 s
+    SIGNOFF PASS euonymus_ftl_832_f2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  frozen       7 of 7 items passed, 157 s
+    PASS  goals        11 of 11 items passed, 0 s
+    SIGNOFF PASS euonymus_ftl_832_lp: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The record check passed 23 of 23 on each revision. The lock check is not
+applicable outside the project's folder, and ``signoff lock`` there passed.
+
+Own checks of the stepping in the release build (those of the five earlier
+revisions equal their release 1.2 lines)::
+
+    utilization of the free area: 59.8% (6751 of 11291 um2)                     (placed)
+    utilization of the free area: 64.6% (7293 of 11291 um2)                     (final)
+    released floorplan compared: 1102 entries
+    spares: 670 cells in 67 clusters, 1.53% of 43814 instances
+    farthest site from a cluster: 22.38 um at (133.03, 199.12), reach 23.00 um
+    SCAN SHIFT PASS: 747 edges through 16 chains
+    SLVT 1905 of 43814 cells (4.3%), LVT 41909, RVT 0; limit 35%
+    RESET X PASS: control outputs known from the third edge of reset and the enables of 98 clock gates from the fourth, to 457 core cycles
+    PASS ftl_sram_2048x39: all 39 data bits proved equal to the free-clock wrapper's
+    PASS ftl_sram_256x128: all 128 data bits proved equal to the free-clock wrapper's
+    PASS ftl_sram_256x32: all 32 data bits proved equal to the free-clock wrapper's
+    long run rollover: BENCH PASS in 3 s                                          (stepping's RTL and bench)
+    long run full_zone: BENCH PASS in 9 s
+
+The function proof of the power patch and the proof of the stepping's final
+netlist against its RTL ended equivalent, with exit code 0, as did the four
+ECO proofs. The directed run of ENABLE set during a flush
+(``make flush-enable-runs``) is not part of the release run, since it fails
+on the open finding L6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - metal fix
+     - low-power stepping
+   * - setup slack at SS (ns)
+     - +0.113
+     - +0.111
+   * - hold slack at FF (ps)
+     - +8.4
+     - +8.3
+   * - power, workload at TT (mW)
+     - 50.72
+     - 36.87
+   * - static drop (%)
+     - 1.21
+     - 0.78
+   * - cell area (um2)
+     - 7,449.0
+     - 7,292.5
+
 Release 1.2
 ===========
 

@@ -81,3 +81,9 @@ lp_timer_lead_slew60_leaf16,33242,final,layout,+0.063,0,+0.0043,,0,7298.3,131.98
 lp_step_a_sram_gates_released_tree,33369,final,layout,+0.134,0,+0.0070,,0,7260.8,131.98 x 198.18,power_stepping.rst
 lp_step_b_sram_gates_tree_plan,33369,final,layout,+0.114,0,+0.0085,,0,7175.2,131.98 x 198.18,power_stepping.rst
 lp_spare_room,33242,final,sign-off,+0.111,0,+0.0083,,0,7292.5,131.98 x 198.18,power_stepping.rst
+release1_3_1548b7a_800,33063,final,sign-off,+0.120,0,+0.0084,0,0,7336.1,131.98 x 198.18,release.rst
+release1_3_1548b7a_832,33063,final,sign-off,+0.113,0,+0.0084,0,0,7335.8,131.98 x 198.18,release.rst
+release1_3_1548b7a_832_f1,33131,final,sign-off,+0.113,0,+0.0084,0,0,7363.8,131.98 x 198.18,release.rst
+release1_3_1548b7a_832_f1_spares,33131,final,sign-off,+0.115,0,+0.0084,0,0,7449.0,131.98 x 198.18,release.rst
+release1_3_1548b7a_832_f2,33143,final,sign-off,+0.113,0,+0.0084,0,0,7449.0,131.98 x 198.18,release.rst
+release1_3_1548b7a_832_lp,33232,final,sign-off,+0.111,0,+0.0083,0,0,7292.5,131.98 x 198.18,release.rst
