@@ -134,8 +134,8 @@ The stepping's tree follows this plan (``flow/lp/settings.tcl``):
   reads as 41 ps against its limit of 60.
 - The placer puts the clock gates beside their registers, and each SRAM's
   gate stands at its clock pin.
-- The skew bound stays 30 ps. Sign-off reads 24 ps at the port registers,
-  against 62.5 ps.
+- The skew bound stays 30 ps. In the release run sign-off reads 20 ps at
+  the port registers, against 62.5 ps.
 
 The tree has 1,446 buffers and the ten SRAM clock buffers. Of the tree's
 buffers 238 are clocked on every edge of their clock (57 BUFx12f, 50 BUFx6f,
