@@ -146,7 +146,7 @@ def main():
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--hold", action="append", default=[], help="input port held at 0")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--scope", required=True, help="name prefix of the patched module's cells")
+    parser.add_argument("--scope", action="append", required=True, help="name prefix of a patched module's cells")
     parser.add_argument("--seed", type=int, default=1)
     options = parser.parse_args()
     random.seed(options.seed)
@@ -176,7 +176,7 @@ def main():
         if before.value(old) != after.value(net):
             changed.append(key)
             continue
-        if not key[1].startswith(options.scope):
+        if not key[1].startswith(tuple(options.scope)):
             continue
         solved += 1
         verdict = differ(before, old, after, net)
@@ -184,7 +184,7 @@ def main():
             changed.append(key)
         elif verdict != "unsat":
             sys.exit("the solver did not decide endpoint %s" % (key,))
-    print("endpoints decided by the solver in %s: %d" % (options.scope, solved))
+    print("endpoints decided by the solver in %s: %d" % (" ".join(options.scope), solved))
     print("changed endpoints: %d" % len(changed))
     for key in changed:
         print("    " + " ".join(map(str, key)))

@@ -1,0 +1,92 @@
+{
+  "top": "euonymus_ftl",
+  "files": [
+    "build/euonymus_ftl_832_lp_f3/src/rtl/ftl_pkg.sv",
+    "build/euonymus_ftl_832_lp_f3/src/rtl/ftl_sync.sv",
+    "build/euonymus_ftl_832_lp_f3/src/rtl/ftl_reset_sync.sv",
+    "build/euonymus_ftl_832_lp_f3/src/rtl/ftl_clock_gate.sv",
+    "build/euonymus_ftl_832_lp_f3/src/rtl/ftl_sram_256x128.sv",
+    "build/euonymus_ftl_832_lp_f3/src/rtl/ftl_sram_256x32.sv",
+    "build/euonymus_ftl_832_lp_f3/src/rtl/ftl_sram_2048x39.sv",
+    "build/euonymus_ftl_832_lp_f3/src/rtl/ftl_csr.sv",
+    "build/euonymus_ftl_832_lp_f3/src/rtl/ftl_csr_cdc.sv",
+    "build/euonymus_ftl_832_lp_f3/src/rtl/ftl_ingress.sv",
+    "build/euonymus_ftl_832_lp_f3/src/rtl/ftl_zone_desc.sv",
+    "build/euonymus_ftl_832_lp_f3/src/rtl/ftl_dispatch.sv",
+    "build/euonymus_ftl_832_lp_f3/src/rtl/ftl_hazard.sv",
+    "build/euonymus_ftl_832_lp_f3/src/rtl/ftl_miss_table.sv",
+    "build/euonymus_ftl_832_lp_f3/src/rtl/ftl_map_cache.sv",
+    "build/euonymus_ftl_832_lp_f3/src/rtl/ftl_zone_map.sv",
+    "build/euonymus_ftl_832_lp_f3/src/rtl/ftl_alloc.sv",
+    "build/euonymus_ftl_832_lp_f3/src/rtl/ftl_reloc.sv",
+    "build/euonymus_ftl_832_lp_f3/src/rtl/ftl_axi.sv",
+    "build/euonymus_ftl_832_lp_f3/src/rtl/ftl_egress.sv",
+    "build/euonymus_ftl_832_lp_f3/src/rtl/euonymus_ftl.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.2019,
+      "target_ns": 1.2019
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ftl_flush_enable_tb",
+    "files": [
+      "build/euonymus_ftl_832_lp_f3/src/tb/ftl_ref_model.sv",
+      "build/euonymus_ftl_832_lp_f3/src/tb/ftl_bench_pkg.sv",
+      "build/euonymus_ftl_832_lp_f3/src/tb/ftl_axi_dram.sv",
+      "build/euonymus_ftl_832_lp_f3/src/tb/ftl_be_sink.sv",
+      "build/euonymus_ftl_832_lp_f3/src/tb/ftl_csr_master.sv",
+      "build/euonymus_ftl_832_lp_f3/src/tb/ftl_fe_driver.sv",
+      "build/euonymus_ftl_832_lp_f3/src/tb/ftl_flush_enable_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+seed=1",
+      "+seed=1 +enable_after_flush"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/euonymus_ftl_832_lp_f3/src/tb/ftl_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram7_2048x39"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func_832.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
