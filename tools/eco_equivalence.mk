@@ -1,4 +1,4 @@
-.PHONY: eco-equivalence eco-equivalence-round1 f1-equivalence spares-equivalence f2-equivalence lp-equivalence \
+.PHONY: eco-equivalence eco-equivalence-round1 f1-equivalence spares-equivalence f2-equivalence lp-equivalence f3-equivalence \
 	lp-function-proof lp-function-proof-fault
 
 # ECO EQUIVALENCE
@@ -101,6 +101,26 @@ lp-equivalence: lp-spares
 	    { tail -20 $(LP_PROOF)/eqcheck.log; exit 1; } && \
 	  grep -o "Verdict: [A-Z_]* (exit [0-9]*)" $(LP_PROOF)/eqcheck.log > $(RESULTS)/reports/lp_equivalence.txt)
 	@cat $(LP_RESULTS)/reports/lp_equivalence.txt
+
+# FLUSH FIX
+# The flush fix's netlist, spares included, is proved against its own patched RTL in the same way, with
+# the hints of the patched RTL's synthesis.
+F3_PROOF = $(F3_RESULTS)/eqcheck
+
+f3-equivalence: private RESULTS := $(F3_RESULTS)
+f3-equivalence: f3-final
+	$(call stage,reports/f3_equivalence.txt,final.odb,tools/eco_equivalence.mk tools/eqcheck.yaml tools/eqcheck_netlist.tcl,\
+	  rm -rf $(F3_PROOF) && mkdir -p $(F3_PROOF)/in && \
+	  $(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(PROOF_LIBS)) --remove-port scan_out \
+	    -o $(F3_PROOF)/in/ref.v --findings $(F3_PROOF)/in/ref.findings $(F3_RTL) > $(RESULTS)/logs/reference.log 2>&1 && \
+	  INPUT=final.odb NETLIST=$(abspath $(F3_PROOF))/in/net.v $(call layout,eqcheck_netlist,tools/eqcheck_netlist.tcl) && \
+	  cp -r $(F3_RESULTS)/synth_hints $(F3_PROOF)/in/hints && \
+	  sed -e "s|TOP|$(TOP)|; s|THREADS|$(THREADS)|; s|LIBERTY|$(subst $(space),$(comma) ,$(strip $(PROOF_LIBS)))|" \
+	    tools/eqcheck.yaml > $(F3_PROOF)/job.yaml && \
+	  ( cd $$(realpath $(F3_PROOF)) && $(EQUIVALENCE) --config job.yaml > /dev/null 2>&1 ) || \
+	    { tail -20 $(F3_PROOF)/eqcheck.log; exit 1; } && \
+	  grep -o "Verdict: [A-Z_]* (exit [0-9]*)" $(F3_PROOF)/eqcheck.log > $(RESULTS)/reports/f3_equivalence.txt)
+	@cat $(F3_RESULTS)/reports/f3_equivalence.txt
 
 # FUNCTION OF THE POWER PATCH
 # The metal fix's RTL (golden) and the stepping's RTL with every SRAM wrapper taken back to the metal
