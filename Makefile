@@ -24,6 +24,7 @@ include eco/f2.mk
 include flow/lp.mk
 include eco/f3.mk
 include tools/eco_equivalence.mk
+include tools/flush_proof.mk
 include flow/views.mk
 
 # FUNCTION CHECKS ON THE SOURCES

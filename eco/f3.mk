@@ -76,7 +76,8 @@ f3: f3-gds f3-equivalence
 
 # OWN CHECKS OF THE REVISION
 # The floorplan may not change from the stepping's, the spares that the patch took must be the only
-# ones untied, the four-state reset runs on the patched RTL, and scan shift and SLVT as before.
+# ones untied, the four-state reset runs on the patched RTL, and scan shift and SLVT as before. The
+# flush proof shows that the patch changes nothing but what a flush step writes.
 f3-checks: $(F3_RESULTS)/final.def f3-sources lp-released-floorplan
 	START_USED=$$(DEF=$(LP_RESULTS)/final.def openroad -exit -no_splash scripts/check_floorplan.tcl | \
 	  sed -n 's/^utilization of the free area: \([0-9.]*\)%.*/\1/p') && test -n "$$START_USED" && \
@@ -89,6 +90,7 @@ f3-checks: $(F3_RESULTS)/final.def f3-sources lp-released-floorplan
 	  cat $(F3_RESULTS)/reports/spares_check.txt; exit $$status
 	$(MAKE) check-scan check-vt RESULTS=$(F3_RESULTS) CHECK_LAYOUT=final SLVT_LIMIT_PCT=35
 	$(MAKE) check-reset RTL_FILES="$(F3_RTL)"
+	$(MAKE) flush-proof
 
 # The two long runs of the bench, on the patched RTL and bench.
 f3-long-runs: f3-sources
