@@ -125,3 +125,24 @@ euonymus_ftl_832_lp,setup_slack_ns,0.111427
 euonymus_ftl_832_lp,synth_cells,33232
 euonymus_ftl_832_lp,timed_endpoints,45614
 euonymus_ftl_832_lp,wire_length_um,513091
+euonymus_ftl_832_lp_f3,bench_conv_write_pages_per_kcycle,500
+euonymus_ftl_832_lp_f3,bench_cycles,29247
+euonymus_ftl_832_lp_f3,bench_hit_latency_cycles,7
+euonymus_ftl_832_lp_f3,bench_misses_in_flight_max,23
+euonymus_ftl_832_lp_f3,bench_read_hit_pages_per_kcycle,1000
+euonymus_ftl_832_lp_f3,bench_same_zone_append_pages_per_kcycle,1000
+euonymus_ftl_832_lp_f3,bench_zone_latency_cycles,7
+euonymus_ftl_832_lp_f3,bench_zone_pages_per_kcycle,1000
+euonymus_ftl_832_lp_f3,cell_area_um2,7292.52
+euonymus_ftl_832_lp_f3,core_area_um2,26155
+euonymus_ftl_832_lp_f3,die_area_um2,26872.8
+euonymus_ftl_832_lp_f3,excepted_endpoints,2648
+euonymus_ftl_832_lp_f3,exceptions,8
+euonymus_ftl_832_lp_f3,hold_slack_ns,0.008265
+euonymus_ftl_832_lp_f3,max_delays_ns,1.25
+euonymus_ftl_832_lp_f3,period_ns,1.2019
+euonymus_ftl_832_lp_f3,power_mw,36.8756
+euonymus_ftl_832_lp_f3,setup_slack_ns,0.112329
+euonymus_ftl_832_lp_f3,synth_cells,33155
+euonymus_ftl_832_lp_f3,timed_endpoints,45614
+euonymus_ftl_832_lp_f3,wire_length_um,513122
