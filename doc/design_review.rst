@@ -539,11 +539,87 @@ interface note from the RTL.
        shows it with a flush write-back of 400 cycles (AWID 16) and the
        eviction's write of 4 (AWID 17): line 0x280 was written with PPA
        0x04040004 and a miss read 0x04040000.
-     - None in these revisions, whose function is frozen: the interface
-       note requires ENABLE to stay 0 from the FLUSH write until
-       FLUSH_BUSY clears, as the planned reset already does. Refusing
-       ENABLE during a flush, or checking the eviction buffer's keys on an
-       eviction, would close it in the RTL.
-     - ``make flush-enable-runs``, which fails on every revision as a
-       listed miss; its control run, with ENABLE set after FLUSH_BUSY
-       clears, passes
+     - The released revisions up to ``euonymus_ftl_832_lp`` keep it, since
+       their function is frozen: the interface note requires ENABLE to stay
+       0 from the FLUSH write until FLUSH_BUSY clears, as the planned reset
+       already does. ``euonymus_ftl_832_lp_f3`` fixes it at its cause: the
+       flush step leaves a written-back line invalid, so a later miss on it
+       waits for the write response (rows W1 to W4 below).
+     - ``make flush-enable-runs``, which fails with the listed miss on every
+       revision before the fix and passes on ``euonymus_ftl_832_lp_f3``; its
+       control run, with ENABLE set after FLUSH_BUSY clears, passes on all.
+       The flush bench's own sign-off configuration runs it on the fix's
+       RTL, synthesis and final netlist.
+
+Flush fix
+---------
+
+The fix of row L6 in ``euonymus_ftl_832_lp_f3`` (``eco/f3_rtl.patch``) was
+reviewed before its layout was changed, from the requirements, the
+specification's flush, ordering, cache and eviction sections, the interface
+note and the patched RTL. The cases worked were a read, a write, a trim and
+a miss on the line from two cycles ahead of its step in CC to three cycles
+behind it, the step meeting a fill or an eviction of its set with both
+eviction entries busy, a conversion of the line's zone in either direction,
+a flush with nothing dirty, a refused FLUSH, a core reset and a register
+reset in the middle of a flush, the first cycle after each, and a flush with
+ENABLE at 0 throughout. In these the fix held: a written-back line leaves the
+cache in the cycle its line enters the eviction buffer, a request one cycle
+behind sees the way invalid through the WB forwarding and is held on the
+eviction entry, and ``zd_block`` keeps any request out of CC two cycles
+behind. No pair of a map DRAM read and write, or of two writes, to one line
+is left unordered (``runs/flush_fix.rst``). A conversion's lookup or
+invalidation landing one to three cycles behind a step on its own line never
+occurred in the runs, and rests on the reasoning alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - W1
+     - low
+     - The interface note's opening said that the revisions differ at the
+       ports and registers only where Response IDs and the ERROR register
+       say so. The ID register differs from the metal fix on, and after a
+       flush in ``euonymus_ftl_832_lp_f3`` a read of a line that was dirty
+       sends an AR and counts a miss where the stepping hits.
+     - The opening lists every revision and points to the ID register and
+       Flush sections.
+     - ``doc/interface.rst``
+   * - W2
+     - low
+     - Row L6 pointed to rows that did not exist, under a letter that rows
+       F1 to F11 already use.
+     - This review's rows are W1 to W4.
+     - ``doc/design_review.rst``
+   * - W3
+     - medium
+     - The directed bench sends its write hundreds of cycles after the step.
+       It never puts a request one cycle behind the step, forwards a write
+       into the step, or fills the way that a step has just written back,
+       so a fix that failed in those cycles would pass it.
+     - ``tb/ftl_flush_stress_tb.sv`` sends random traffic to the set that
+       the sweep is on, with conversions and resets in the middle of some
+       flushes, and checks every completion and the map DRAM. In the
+       review's runs, on the stepping 17 of 19 seeds failed with two writes of one line
+       outstanding or a stale PPA; on the fix every seed passed (45 with
+       traffic alone, 40 with a conversion to sequential, 15 to
+       conventional, 13 with a reset), with 60 requests one cycle behind a
+       step and 547 writes forwarded into one.
+     - ``make flush-enable-runs`` (seven stress runs on the fix, one
+       listed miss on the stepping)
+   * - W4
+     - low
+     - With ENABLE at 0 throughout, the fix still changes the cache after a
+       flush: 1,024 dirty lines flushed and then read once each gave
+       MISS_COUNT +1,024 and 6,168 cycles on the fix, against +0 and 1,031
+       cycles on the stepping. HIT_COUNT rose by 1,024 on both, because a
+       miss's replay counts as a hit.
+     - None needed: the map DRAM and descriptors end as before, and the
+       planned reset loses nothing. The interface note states the misses.
+     - ``make flush-enable-runs`` (stress run with ``+hits_after``)

@@ -65,6 +65,12 @@ Block and revisions
      - as the 832 MHz revision
      - ``build/euonymus_ftl_832_lp/final.odb``
      - ``build/views/832_lp/``
+   * - flush fix of the low-power stepping, a metal-only change of it
+       (release 1.4)
+     - 1.2019 ns
+     - as the 832 MHz revision
+     - ``build/euonymus_ftl_832_lp_f3/final.odb``
+     - ``build/views/832_lp_f3/``
 
 - The die is 134.136 x 200.340 um. The views are drawn for placement in R0,
   with the front end to the west, the back end to the east, the map DRAM to
@@ -379,6 +385,52 @@ the chip:
   writes, ``rtl/`` with the patches of the metal fix and
   ``eco/lp_rtl.patch``. They need ``tb/models/ICGx1_ASAP7_75t_L.v`` as
   before.
+
+Changes in the flush fix
+------------------------
+
+``euonymus_ftl_832_lp_f3`` is the low-power stepping with the flush fix of
+``eco/f3_rtl.patch`` made from its spare cells and metal alone. It is the
+layout that tapes out next. Every base layer, the clock tree, the pins and
+their order, the outline and the M8 and M9 grid are those of the stepping,
+and sign-off's frozen check holds them. For the chip:
+
+- Nothing changes at the pins or in the scan chains. The two patched terms
+  lie inside the block between registers, and the views are written again
+  from the new database.
+- ID reads 0x4654_4C03. Firmware reads REVISION to know whether it must keep
+  ENABLE at 0 from the FLUSH write until FLUSH_BUSY clears.
+- A flush step leaves each written-back line invalid, so with ENABLE set
+  during a flush no line can have two writes outstanding, and a miss never
+  reads a map line older than the last write to it. After any flush, the
+  first access to each line that was dirty is a miss. The planned reset
+  (ENABLE 0, FLUSH, reset) is unchanged.
+- Chip simulations of the RTL take the sources that ``make f3-sources``
+  writes, the stepping's with ``eco/f3_rtl.patch`` on top.
+
+The erratum of the flush (design review, L6) stays in every earlier
+revision, and so does its firmware rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - REVISION
+     - stale map line with ENABLE set during a flush
+     - firmware rule
+   * - ``euonymus_ftl``, ``euonymus_ftl_832``, ``euonymus_ftl_832_f1``,
+       ``euonymus_ftl_832_f1_spares``
+     - 0x01
+     - yes
+     - ENABLE at 0 from the FLUSH write until FLUSH_BUSY clears
+   * - ``euonymus_ftl_832_f2``, ``euonymus_ftl_832_lp``
+     - 0x02
+     - yes
+     - as above
+   * - ``euonymus_ftl_832_lp_f3``
+     - 0x03
+     - no
+     - none
 
 Spare cells
 -----------

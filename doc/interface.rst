@@ -11,9 +11,13 @@ structure is in the specification.
 
 Release 1.0 has two revisions on the same RTL, ``euonymus_ftl`` at 800 MHz
 and ``euonymus_ftl_832`` at 832 MHz. Release 1.1 adds
-``euonymus_ftl_832_f1`` at 832 MHz, which checks the IDs of AXI responses.
-Apart from the clock, the revisions differ at the ports and registers only
-where `Response IDs`_ and the ERROR register say so.
+``euonymus_ftl_832_f1`` at 832 MHz, which checks the IDs of AXI responses,
+and release 1.2 the same with spare cells and the metal fix
+``euonymus_ftl_832_f2``. Release 1.3 adds the low-power stepping
+``euonymus_ftl_832_lp``, and release 1.4 its flush fix
+``euonymus_ftl_832_lp_f3``. Apart from the clock, the revisions differ at
+the ports and registers only where `Response IDs`_, the ERROR register,
+`Revisions of the ID register`_ and `Flush`_ say so.
 
 Every port on ``fe_*``, ``be_*`` and ``axi_*`` is driven from a flip-flop or
 captured in one at the block edge. All of them belong to ``clk``. The
@@ -768,10 +772,13 @@ write pointer there is the one from before it was opened until FLUSH.
 Revisions of the ID register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-REVISION tells a driver which register fields exist. A driver that reads
-0x02 knows that ERROR.STRAY exists. Release 1.0, which has no STRAY, and
-the two revisions before the metal fix, which have it, all read 0x01, so
-there the driver must take the chip's stepping.
+REVISION tells a driver which register fields exist and how the flush
+behaves. A driver that reads 0x02 or more knows that ERROR.STRAY exists.
+Release 1.0, which has no STRAY, and the two revisions before the metal fix,
+which have it, all read 0x01, so there the driver must take the chip's
+stepping. A driver that reads 0x03 knows that ENABLE may be set while a
+flush runs without the stale map line of `Flush`_, and below 0x03 it must
+keep ENABLE at 0 from the FLUSH write until FLUSH_BUSY clears.
 
 .. list-table::
    :header-rows: 1
@@ -791,6 +798,9 @@ there the driver must take the chip's stepping.
    * - ``euonymus_ftl_832_lp`` (low-power stepping)
      - 0x4654_4C02
      - 0x02
+   * - ``euonymus_ftl_832_lp_f3`` (flush fix of the low-power stepping)
+     - 0x4654_4C03
+     - 0x03
 
 Flush
 ~~~~~
@@ -799,8 +809,10 @@ A flush runs in three parts:
 
 - The line sweep takes one step for each set and way of the cache, from set
   0 way 0 to set 255 way 3. A step that finds its way valid and dirty sends
-  the line to an eviction-buffer entry for write-back and marks the way
-  clean. Steps enter the pipeline ahead of new requests and behind fills,
+  the line to an eviction-buffer entry for write-back. Up to
+  ``euonymus_ftl_832_lp`` the step marks the way clean and the line stays in
+  the cache. In ``euonymus_ftl_832_lp_f3`` the step marks the way invalid,
+  so the line leaves the cache as after a fill's eviction. Steps enter the pipeline ahead of new requests and behind fills,
   replays and conversion operations, at one step every two cycles. With
   nothing dirty the sweep takes about 2,050 core cycles. Dirty lines make it
   longer, because every step needs a free eviction entry and a write-back
@@ -841,7 +853,8 @@ ENABLE.
 
 ENABLE may be set while a flush runs. Requests are then accepted and
 translated as at any other time, and each completes as it would without the
-flush, apart from the case of two outstanding writes below. While the line
+flush, apart from the case of two outstanding writes below in the revisions
+up to ``euonymus_ftl_832_lp``. While the line
 sweep runs, a new request is issued only in a cycle that the steps leave.
 With nothing dirty a stream of read hits gets one request in every five
 cycles, between pairs of steps, so the latency and throughput figures of
@@ -861,6 +874,10 @@ where a request meets it:
      - outcome
    * - read, hit or miss
      - translated as usual, from a clean or a dirty line
+   * - read, write or trim of a line that its step wrote back, in
+       ``euonymus_ftl_832_lp_f3``
+     - a miss, which waits for the step's write response and then reads the
+       line from the map DRAM, as after a plain eviction
    * - write or trim of a line before the step of its set and way
      - the step writes the line back with the change
    * - write or trim of a line after its step, also of a line filled into a
@@ -895,21 +912,26 @@ or a newer one. The map DRAM and the descriptors match the cache and the
 open-zone table only when ENABLE stays 0 from the FLUSH write until
 FLUSH_BUSY clears, and the planned reset in `Reset`_ needs exactly that.
 
-Note that a line written after its step and then evicted while the step's
-write-back is still outstanding has two writes outstanding at once, on
-AWIDs 16 and 17. The AXI interface does not order writes with different
-IDs, so the map DRAM can end with the step's older copy. A later miss on the
-line reads that copy, and the pages written after the step translate to
-their earlier PPAs until they are written again. A plain eviction cannot do
-this, because the line leaves the cache and a miss on it waits for the write
-response.
+Up to ``euonymus_ftl_832_lp``, a line written after its step and then
+evicted while the step's write-back is still outstanding has two writes
+outstanding at once, on AWIDs 16 and 17. The AXI interface does not order
+writes with different IDs, so the map DRAM can end with the step's older
+copy. A later miss on the line reads that copy, and the pages written after
+the step translate to their earlier PPAs until they are written again. These
+revisions therefore need ENABLE at 0 from the FLUSH write until FLUSH_BUSY
+clears. In ``euonymus_ftl_832_lp_f3`` the written-back line leaves the
+cache, so a request to it misses and waits for the write response, as after
+a plain eviction, and the line can have only one write outstanding. The
+first access after the flush to each line that was dirty at its step is then
+a miss, with ENABLE at 0 during the flush too.
 
 The testbench checks a refused FLUSH only with IDLE 0, and it sets ENABLE
 during a flush only with RANGE reads and appends. The other refusals and the
 rows for the cache path are taken from the RTL and are not covered by the
 testbench. The case of two outstanding writes is shown by a directed bench
-of its own (``tb/ftl_flush_enable_tb.sv``), whose miss reads the PPA from
-before the write.
+of its own (``tb/ftl_flush_enable_tb.sv``). Up to ``euonymus_ftl_832_lp``
+its miss reads the PPA from before the write, and in
+``euonymus_ftl_832_lp_f3`` the PPA written.
 
 Conversion of a zone
 ~~~~~~~~~~~~~~~~~~~~
