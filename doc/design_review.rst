@@ -545,8 +545,9 @@ interface note from the RTL.
        already does. ``euonymus_ftl_832_lp_f3`` fixes it at its cause: the
        flush step leaves a written-back line invalid, so a later miss on it
        waits for the write response (rows W1 to W4 below).
-     - ``make flush-enable-runs``, which fails with the listed miss on every
-       revision before the fix and passes on ``euonymus_ftl_832_lp_f3``; its
+     - ``make model-cases`` (``FIX_L6``), and ``make flush-enable-runs``,
+       which fails with the listed miss on every revision before the fix
+       and passes on ``euonymus_ftl_832_lp_f3``; its
        control run, with ENABLE set after FLUSH_BUSY clears, passes on all.
        The flush bench's own sign-off configuration runs it on the fix's
        RTL, synthesis and final netlist.

@@ -11,7 +11,8 @@ with all of its tables, and checks the drain rule of the specification. It
 converts one line in either direction, chosen by the constant
 ``TO_SEQUENTIAL``. The message model also checks the response ID check of
 release 1.1, in which an AXI R or B beat whose ID has no response
-outstanding is dropped.
+outstanding is dropped, and the line sweep of a flush during which ENABLE is
+set.
 
 ``make model`` builds the message model and the pipeline model for each
 direction with Rumur, compiles them with ``-O2 -mcx16`` and runs them. The
@@ -117,7 +118,7 @@ Message model
 -------------
 
 The message model holds the cache, the miss table, the eviction buffer, the
-map DRAM and the relocation engine as separate agents. Every message has a
+map DRAM, the relocation engine and the flush as separate agents. Every message has a
 receiver that checks its own state, and a message that the state does not
 expect is an error. The messages are:
 
@@ -127,23 +128,52 @@ expect is an error. The messages are:
 - AW, W and B for dirty evictions and for the relocation map write
 - the claim of a line and the cursor advance, sent by the engine to the
   hazard tracker
+- the steps of a flush, each of which may push a dirty line into an eviction
+  entry
 - R and B beats that the DRAM sends on any ID without owing them
 
 The pipeline between ZR and CC is a queue in which a request may wait any
 number of steps. The DRAM answers reads and takes writes in any order, as
 AXI allows for different IDs.
 
-The size is three host requests, two lines in one set, one way and one
-eviction entry. Each request owns at most one miss-table entry and one more
-is kept for the relocation lookup. Line 0 is the first line of the zone under
-conversion. A start state is chosen for each direction, so the zone is either
-conventional and converted to sequential, or sequential (write pointer 0)
-and converted to conventional. A line stands for its first page.
+The size is three host requests, two lines in one set, one way and the
+design's two eviction entries (AWIDs 16 and 17). Each request owns at most
+one miss-table entry and one more is kept for the relocation lookup. Line 0
+is the first line of the zone under conversion. A start state is chosen for
+each direction, so the zone is either conventional and converted to
+sequential, or sequential (write pointer 0) and converted to conventional. A
+line stands for its first page.
 
 The message model compares replays with the claim at ZR and drains only the
 pipeline and the fills of the line, which is the variant that the
 specification names beside its drain rule. It has no marks. A miss at CC
 joins an outstanding fill of its line instead.
+
+Flush
+~~~~~
+
+The line sweep takes one step for each way of the set. A step that finds its
+way valid and dirty pushes the line into a free eviction entry, and it waits
+while neither entry is free. Each step is one move, so the steps interleave
+with every other move of the model. With ``FIX_L6`` the step also writes the
+way invalid, as ``euonymus_ftl_832_lp_f3`` does. Without it the way stays
+valid and clean, as in the releases before that revision. The entries' lines
+are not compared when a line is pushed, so a line can have two write-backs
+outstanding, and DRAM takes them and returns their B beats in either order.
+
+ENABLE may be set while a flush runs, so requests keep arriving and passing
+the pipeline during the sweep. A flush may start in any state in which no
+write-back is outstanding, because FLUSH needs IDLE. The model keeps no
+other part of IDLE at the start, and a request already in flight then
+stands for one accepted once ENABLE is set. At most ``FLUSHES`` (1) flushes
+run. A flush that could always start again would leave no state without a
+move, and the deadlock check would then find nothing. The end of the flush,
+when every write response has returned, is not a state of its own, because
+no property needs it.
+
+Without a flush the second eviction entry is never taken. With one way, a
+fill can evict a dirty line only after the write-back of the line that it
+brings in has returned, because a miss waits for a write-back of its line.
 
 Stray responses
 ~~~~~~~~~~~~~~~
@@ -158,8 +188,8 @@ A beat on any other ID is accepted and dropped, and it sets STRAY. With
 
 The read IDs are the three request entries, the entry of the relocation
 lookup and one ID that stands for every ID of ``MISS_DEPTH`` or more. The
-write IDs are the eviction entry, the map write and one ID that is never
-issued. Besides the beats that it owes, DRAM may send ``STRAY_BEATS`` (1)
+write IDs are the two eviction entries, the map write and one ID that is
+never issued. Besides the beats that it owes, DRAM may send ``STRAY_BEATS`` (1)
 beats on any of these IDs at any time, with OKAY or with an error response.
 That covers an R beat on a free, held or fetching entry, on an ID beyond the
 table and after the real beat, and a B beat before the AW and after the real
@@ -193,7 +223,13 @@ Properties
        write-back outstanding. After the traffic every line maps its last
        write, in the cache, the eviction entry or DRAM, or in the zone's
        sequential map where the zone ends sequential. A line filled from a
-       beat that was not its own is left out.
+       beat that was not its own is left out. The message model also checks
+       at every step that each line outside the conversion maps its last
+       completed write. There a line's copy in DRAM is the newest write-back
+       of the line that DRAM has not yet taken, else DRAM itself, and a
+       clean cached line need only equal that copy. A write-back that DRAM
+       takes after a newer one of the same line therefore leaves the older
+       copy.
    * - order
      - Requests of one line complete in arrival order, error completions
        excepted.
@@ -223,9 +259,10 @@ Properties
 Results
 -------
 
-Every model passes with every fix in. The figures below are from one
-``make model`` run at four threads on this machine, with ``STRAY_BEATS`` 1.
-Other jobs had its load average at 4.9 when the run started.
+Every model passes with every fix in. The figures below are from the
+``make model`` run that added the flush, from a clean build at four threads
+on this machine, with ``STRAY_BEATS`` 1 and ``FLUSHES`` 1. Other jobs had its
+load average at 4.7 when the run started.
 
 .. list-table::
    :header-rows: 1
@@ -238,45 +275,94 @@ Other jobs had its load average at 4.9 when the run started.
      - run time
    * - message
      - 4
-     - 201 bits
-     - 2,710,473
-     - 14,401,226
-     - 30 s
+     - 219 bits
+     - 8,842,479
+     - 54,811,462
+     - 118 s
    * - pipeline, to sequential
      - 3
      - 371 bits
      - 1,180,459
      - 2,083,418
-     - 206 s
+     - 208 s
    * - pipeline, to conventional
      - 1
      - 371 bits
      - 287,684
      - 514,088
-     - 104 s
+     - 108 s
 
-The whole target took 4 min 21 s, of which 25 s went to generating and
+The whole target took 5 min 50 s, of which 24 s went to generating and
 compiling the models. The two pipeline models run side by side, so the one
 to sequential sets the time. Most of each pipeline model's run is the check
 that the traffic can always finish, which Rumur runs on one thread after the
 search. The model to sequential has the same states as before the other
 direction was added.
 
-The stray beats make the message model six times larger. With
-``STRAY_BEATS`` 0 it has the 434,075 states and 1,060,180 rules fired of
-release 1.0. One run with ``STRAY_BEATS`` 2, outside ``make model``, reached
-8,814,608 states and 70,289,376 rules fired in 139 s on four threads and
-found no error. That would take the whole target past five minutes, so
+Each model stays under five minutes, but the target as a whole now takes
+longer, because the message model runs ahead of the pipeline models and the
+flush made it four times slower. Before the flush it took 30 s and the whole
+target 4 min 21 s.
+
+The flush makes the message model 3.3 times larger. With ``FLUSHES`` 0 it
+has 2,710,473 states, exactly as before the flush and the second eviction
+entry were added, and 15,269,376 rules fired in 34 s. The stray beats made
+the message model six times larger before the flush. With ``STRAY_BEATS`` 0
+it then had the 434,075 states and 1,060,180 rules fired of release 1.0, and
+one run with ``STRAY_BEATS`` 2, outside ``make model``, reached 8,814,608
+states and 70,289,376 rules fired in 139 s on four threads and found no
+error. That would have taken the whole target past five minutes, so
 ``make model`` checks one stray beat.
 
 ``make model-cases`` runs every counterexample on one thread, so that each
 run prints the same shortest trace, and each switch of its pass list on
-four. Its last run of the whole target, before the stray beats were added,
-took 23 min 54 s. The message model's eleven cases were then run again with
-the stray beats and took 3 min 50 s. Each of the ten older switches fails
-the same property as before, each in 45 s or less. ``STRAY_CHECK`` false
-fails at once ("fill for an entry that is not a primary miss"). The pipeline
-model has not changed since the run of the whole target, and gives these:
+four. Its run that added the flush took 39 min 58 s, with other jobs keeping
+the load average between 5 and 12. The message model gives these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - switch off
+     - first property that fails
+     - run time
+   * - ``FIX_R2``
+     - one fill per line
+     - 0 s
+   * - ``FIX_R5``
+     - a read returned a superseded mapping
+     - 69 s
+   * - ``FIX_S1``
+     - a clean cached line equals DRAM
+     - 41 s
+   * - ``DRAIN_RULE`` 0
+     - deadlock
+     - 17 s
+   * - ``DRAIN_RULE`` 1
+     - deadlock
+     - 64 s
+   * - ``FIX_S3``
+     - after the traffic every line maps the last write
+     - 86 s
+   * - ``FIX_S5``
+     - a read returned a superseded mapping
+     - 146 s
+   * - ``FIX_M1``
+     - same-line completions in arrival order
+     - 66 s
+   * - ``FIX_M2``
+     - same-line completions in arrival order
+     - 5 s
+   * - ``FIX_M3``
+     - same-line completions in arrival order
+     - 6 s
+   * - ``STRAY_CHECK``
+     - a fill for an entry that is not a primary miss
+     - 0 s
+   * - ``FIX_L6``
+     - the cache and DRAM hold the last completed write (2,449,495 states)
+     - 144 s
+
+The pipeline model gives these:
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +374,7 @@ model has not changed since the run of the whole target, and gives these:
    * - ``FIX_R1``
      - to sequential
      - a read returned a superseded mapping
-     - 1 s
+     - 2 s
    * - ``FIX_R2``
      - to sequential
      - one line read per line
@@ -296,27 +382,27 @@ model has not changed since the run of the whole target, and gives these:
    * - ``FIX_R3``
      - to sequential
      - after the traffic every line maps the last write
-     - 18 s
+     - 22 s
    * - ``FIX_R4``
      - to sequential
      - a miss at CC found no free entry
-     - 4 s
+     - 5 s
    * - ``FIX_R5``
      - to sequential
      - one line read per line
-     - 1 s
+     - 2 s
    * - ``FIX_S1``
      - to sequential
      - a clean cached line equals DRAM
-     - 27 s
+     - 32 s
    * - ``DRAIN_RULE`` 0
      - to sequential
      - the traffic can always finish
-     - 270 s
+     - 320 s
    * - ``DRAIN_RULE`` 3
      - to sequential
      - the traffic can always finish
-     - 289 s
+     - 318 s
    * - ``FIX_S4``
      - to sequential
      - a read returned a superseded mapping
@@ -324,11 +410,11 @@ model has not changed since the run of the whole target, and gives these:
    * - ``FIX_S5``
      - to sequential
      - a read returned a superseded mapping
-     - 76 s
+     - 91 s
    * - ``FIX_S6``
      - to sequential
      - a hold and a miss take one entry
-     - 3 s
+     - 4 s
    * - ``FIX_M1``
      - to sequential
      - a line has at most one tail entry
@@ -336,35 +422,35 @@ model has not changed since the run of the whole target, and gives these:
    * - ``FIX_M2``
      - to sequential
      - one line read per line
-     - 21 s
+     - 25 s
    * - ``FIX_S3``
      - to conventional
      - after the traffic every line maps the last write
-     - 19 s
+     - 22 s
    * - ``FIX_R7``
      - to conventional
      - a read returned a superseded mapping
-     - 16 s
+     - 18 s
    * - ``FIX_F9``
      - to conventional
      - after the traffic every line maps the last write
-     - 21 s
+     - 24 s
    * - ``FIX_M3``
      - to sequential
      - none (1,180,459 states)
-     - 170 s
+     - 194 s
    * - ``FIX_M3``
      - to conventional
      - none (287,684 states)
-     - 59 s
+     - 75 s
    * - ``DRAIN_RULE`` 2
      - to sequential
      - none (1,298,699 states)
-     - 186 s
+     - 216 s
    * - ``DRAIN_RULE`` 2
      - to conventional
      - none (287,684 states)
-     - 59 s
+     - 66 s
 
 Each switch runs in the direction where it fails. Every older switch was
 also run once in the direction to conventional, outside ``make model-cases``.
@@ -383,7 +469,8 @@ Fixes in the pipeline as built
 Each fix has a switch at the top of the model (``FIX_R1`` and so on, and
 ``DRAIN_RULE``). The R switches are findings of the design review, the S
 switches cases of its second pass, F9 a case found while the specification
-was written, and the M switches were found by the models. Some fixes reached
+was written, L6 a case found while the flush was written into the interface
+note, and the M switches were found by the models. Some fixes reached
 the pipeline as built by another mechanism than the one first planned, and
 the switch then turns off the mechanism as built.
 
@@ -453,6 +540,10 @@ the switch then turns off the mechanism as built.
      - the entry of a marked request that hits. The switch passes, because
        the fill of a marked request's line issues at ZR behind it, so a
        marked request always misses.
+   * - ``FIX_L6``
+     - in ``euonymus_ftl_832_lp_f3`` only
+     - the invalid tag word of a flush step that writes its line back, so
+       the way stays valid and clean as in the releases before
 
 Counterexamples
 ---------------
@@ -478,8 +569,8 @@ order, that every read returns the mapping of the last earlier write of its
 page, that no line has two AXI reads outstanding or an AXI read while its
 write-back has no B, and that the traffic and the conversion finish.
 
-The stray row comes from the message model and the others from the pipeline
-model.
+The stray and L6 rows come from the message model, which has no clock, so
+they give its moves in order. The others come from the pipeline model.
 
 .. list-table::
    :header-rows: 1
@@ -626,6 +717,22 @@ model.
        beat ahead of the real one, and a copy of a beat after its ID was
        issued again. Expect ERROR.STRAY set once the real beat has arrived,
        and the translations of every other line unchanged.
+   * - L6
+     - Read A of line X misses and its R beat is held back. Write B of line
+       L misses, fills and replays, so L is cached dirty with B's mapping.
+       Write C of L passes ZR. The flush starts, and its step pushes L into
+       eviction entry 0 (AWID 16) and leaves the way valid and clean. C hits
+       and makes L dirty again. A's R beat arrives and its fill evicts L
+       into entry 1 (AWID 17). DRAM takes the write of entry 1 and then that
+       of entry 0, so it keeps B's mapping of L instead of C's. In the
+       design C passes ZR after the step, where the eviction buffer is not
+       compared.
+     - Line L dirty, FLUSH with ENABLE set at once, and a write latency of
+       400 cycles for the step's write-back of L. Write L after its step,
+       then evict it by misses to the other lines of its set with a write
+       latency of 4 cycles, so that the B of AWID 17 returns first. Read L
+       after FLUSH_BUSY clears. Expect one AR for L and the PPA of the
+       write after the step.
 
 What the models leave out
 -------------------------
@@ -635,15 +742,17 @@ What the models leave out
   not modelled apart from writes.
 - PLRU is not modelled. The victim is any valid way when none is invalid.
 - One set only. The set compare of the WB forwarding always matches.
-- One eviction entry, where the design has two. The map write of the
-  conversion to conventional shares the write channels with it.
+- The pipeline model has one eviction entry, where the design has two, and
+  the map write of the conversion to conventional shares the write channels
+  with it. The message model has both entries.
 - The pipeline model converts one line in each direction. Converting to
   conventional it has one start state and no requests to line 1. Its zone has
   one page, so only the first write or append succeeds and the write pointer
   never crosses a line.
-- Zone resets, zone finishes, the open-zone table, FLUSH, the init sweep
-  and resets are left out. The write-pointer loop is one pointer that ZL
-  reads and advances.
+- Zone resets, zone finishes, the open-zone table, the init sweep and
+  resets are left out. The pipeline model has no FLUSH, and the message
+  model has only its line sweep. The write-pointer loop is one pointer that
+  ZL reads and advances.
 - AXI error responses to owed beats and failed entries are left out. An
   error response appears only on a beat that has no response outstanding.
   ``axi_arready``,
@@ -670,6 +779,36 @@ What the models leave out
   its shortest time. The descriptor write that opens the zone at its first
   append is left out, and only the end writes a descriptor while ZR issues
   nothing.
+
+Of the flush, the message model leaves out:
+
+- the pointer sweep, with its descriptor writes and the cycles that
+  zone-path requests take from it
+- the place of the steps in the pipeline. A step is one move on its way,
+  not an operation that passes ZR, CR, CC and WB in order with the
+  requests, behind fills, replays and conversion operations, at one step
+  every two cycles. A request that passed ZR before a step can therefore
+  meet the way after it. In the design that happens to a request that
+  passes ZR after the step, which the model would hold at ZR on the
+  eviction entry.
+- the WB forwarding into and out of a step, and the hold in ZD while CC may
+  write, so a step that meets a write or a fill of its way in the cycles
+  around CC is not modelled
+- CTRL and STATUS: a refused FLUSH, FLUSH_BUSY, IDLE beyond the wait for
+  write-backs at the start, and ENABLE at 0 during a flush
+- a second flush in one run, and the sets and ways beyond the model's one
+  way, so each flush has one step
+
+The pipeline model has no flush. The directed flush bench
+(``tb/ftl_flush_enable_tb.sv``) covers the case of the L6 counterexample.
+The random flush bench (``tb/ftl_flush_stress_tb.sv``) puts requests one
+cycle behind a step, forwards writes into steps and fills ways that a step
+has just written back, with conversions and resets in some runs. The
+testbench checks the refusals of FLUSH with IDLE 0 only. Neither model has
+the open-zone table, so the pointer sweep is left to the testbench, whose
+FLUSH run sends appends that fill their zones and ZONE_CMD writes while the
+sweep runs. An append or write that moves a pointer without filling its zone
+during the pointer sweep is taken from the RTL alone.
 
 Decisions
 ---------
@@ -731,6 +870,22 @@ Adding the stray beats to the message model needed these decisions:
 - The DRAM may send the stray beat from every state, so a state without a
   move is only reached once the beat is spent. A deadlock trace of the
   message model therefore contains the stray beat.
+
+Adding the flush to the message model needed these decisions:
+
+- Without ``FIX_L6`` a step leaves its line clean with the write-back still
+  outstanding. The releases before ``euonymus_ftl_832_lp_f3`` do exactly
+  that, and it loses nothing by itself, so a clean line is compared with its
+  copy on the way to DRAM. In the pipeline model's form the check would stop
+  at the step instead of at the lost write.
+- An eviction used to be pushed only when no entry held its line. With one
+  entry that never mattered, and with two it would drop the second
+  write-back, so the push takes the lowest free entry without comparing
+  lines, as the design does.
+- A line pushed while an entry still holds it marks that entry stale. The
+  mark serves the data property only, and no move reads it.
+- A state without a move is reached only once the flush has run, so a
+  deadlock trace of the message model also contains a flush.
 
 Where the RTL goes beyond the model
 -----------------------------------

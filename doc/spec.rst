@@ -862,9 +862,13 @@ write a random dirty line over a real map line.
 
 FLUSH runs one bank operation for each set and way through ZR, CR, CC and WB.
 A valid dirty way moves to the eviction buffer and its tag word is written
-clean. Then each open-zone entry's write pointer and state are written to its
-descriptor, a retiring entry as FULL and the others as OPEN with the current
-pointer. FLUSH_BUSY clears when every write response has returned and the
+clean. In ``euonymus_ftl_832_lp_f3`` the tag word is written invalid
+instead, so that a line with a write-back outstanding is never in the cache,
+as after a fill's eviction. A miss on it then waits for the write response
+through the eviction buffer's keys, and no second write of the line can be
+sent before that response (design review, L6). Then each open-zone entry's
+write pointer and state are written to its descriptor, a retiring entry as
+FULL and the others as OPEN with the current pointer. FLUSH_BUSY clears when every write response has returned and the
 descriptor write queue is empty.
 
 
@@ -1163,32 +1167,41 @@ The hazard and replay rules are model-checked in Murphi before
 ``ftl_hazard`` and ``ftl_miss_table`` are written. ``make model`` runs the
 models outside CI. There are two:
 
-- A message model of requests, fills, evictions, write responses and the
-  relocation claim. A message that a state does not expect is an error, and
+- A message model of requests, fills, evictions, write responses, the
+  relocation claim and the line sweep of a flush. A message that a state does not expect is an error, and
   the DRAM answers reads and writes of different IDs in any order.
 - A pipeline model, cycle by cycle, with ZR and its side register, ZD, CR
   and ZW, CC and ZL, and WB, the miss table with its chains and marks, the
   fill register, the eviction buffer, the claim and the cursor, and only the
   stalls and bypasses stated here.
 
-Both run at the smallest size at which requests collide: three requests, a
-miss table of three entries (one kept for relocation) and one eviction entry.
-The pipeline model has one set of two ways with three lines and converts a
-one-line zone in the direction that its constant ``TO_SEQUENTIAL`` gives, and
-``make model`` runs it in both. The message model has one way with two lines
-and converts a one-line zone in each direction. They check ownership (a line
-is valid in at most one way and has one newest copy), data (every read
-returns the latest write's PPA), order (requests to one line complete in
-arrival order) and deadlock. The fixes of R1 to R5, R7, S1 to S6, F9 and M1
-to M3 in the review table each have a switch in the models, and turning one
-off must give a counterexample. The pipeline model passes without the rule
-for a marked hit (M3), which `Protocol decisions`_ shows is never needed.
+Both run at the smallest size at which requests collide: three requests and
+a miss table of three entries (one kept for relocation). The pipeline model
+has one set of two ways with three lines and one eviction entry. It converts
+a one-line zone in the direction that its constant ``TO_SEQUENTIAL`` gives,
+and ``make model`` runs it in both. The message model has one way with two
+lines and both eviction entries. It converts a one-line zone in each
+direction and runs one flush, with requests arriving during the sweep. They
+check ownership (a line is valid in at most one way and has one newest
+copy), data (every read returns the latest write's PPA), order (requests to
+one line complete in arrival order) and deadlock. The fixes of R1 to R5, R7,
+S1 to S6, F9, M1 to M3 and L6 in the review table each have a switch in the
+models, and turning one off must give a counterexample. The pipeline model
+passes without the rule for a marked hit (M3), which `Protocol decisions`_
+shows is never needed.
 Every counterexample becomes a testbench test. The models leave out the
 open-zone table, the allocator, the register port and the back end's ready,
-which the testbench covers. The pipeline model follows the pipeline as built,
-with WB the cycle after CC, forwarding from WB, the hold in ZD while CC may
-write, the marks, the drain rule, the zone query and the wait for an eviction
-before the map write.
+which the testbench covers. Of the flush, the message model has only the
+line sweep, in which each step is one move that can fall anywhere in the
+traffic, and the pipeline model has none. The steps' order and spacing in
+the pipeline and the forwarding into them are left to the flush benches.
+The pointer sweep is left out of both models. The testbench meets it with
+appends that fill their zones and with ZONE_CMD writes, and an append or
+write that moves a pointer without filling its zone during the sweep is
+taken from the RTL alone. The pipeline model follows
+the pipeline as built, with WB the cycle after CC, forwarding from WB, the
+hold in ZD while CC may write, the marks, the drain rule, the zone query and
+the wait for an eviction before the map write.
 
 Testbench
 ~~~~~~~~~

@@ -3,8 +3,9 @@ const
   REQUESTS: 3;
   LINES: 2;                     -- one set, line 0 in the zone under conversion
   WAYS: 1;
-  EVICT_ENTRIES: 1;
+  EVICT_ENTRIES: 2;
   STRAY_BEATS: 1;               -- R and B beats that the DRAM sends without owing them
+  FLUSHES: 1;
 
   -- FIXES
   FIX_R2: true;                 -- miss at CC joins an outstanding fill of its line
@@ -17,6 +18,7 @@ const
   FIX_M2: true;                 -- a replayed request keeps its entry and age until CC
   FIX_M3: true;                 -- hit at CC waits behind an older entry on its line
   STRAY_CHECK: true;            -- a beat whose ID has no response outstanding is dropped
+  FIX_L6: true;                 -- flush step leaves a written-back line invalid
 
 type
   RequestId: 0..REQUESTS-1;
@@ -75,6 +77,7 @@ type
     state: EvictState;
     line: Line;
     data: Data;
+    stale: boolean;             -- a newer write-back of the line was pushed since
   end;
 
   -- what a stray beat must leave as it is
@@ -102,6 +105,10 @@ var
   fill: array [MissId] of Fill;
   evict: array [EvictId] of EvictEntry;
   dram: array [Line] of Data;
+
+  flushes_left: 0..FLUSHES;
+  flushing: boolean;
+  flush_way: Way;               -- next step of the line sweep
 
   initial_type: ZoneType;
   zone_type: ZoneType;
@@ -221,12 +228,17 @@ begin
        & (forall e: WriterId do late_b[e] = 0 endforall);
 end;
 
+function eviction_entry_free(): boolean;
+begin
+  return exists e: EvictId do evict[e].state = EVICT_IDLE endexists;
+end;
+
 -- invalid way first, else any way
 function victim_allowed(w: Way): boolean;
 begin
   return !cache[w].valid
        | (!(exists v: Way do !cache[v].valid endexists)
-          & (!cache[w].dirty | exists e: EvictId do evict[e].state = EVICT_IDLE endexists));
+          & (!cache[w].dirty | eviction_entry_free()));
 end;
 
 -- pending map updates
@@ -300,6 +312,18 @@ begin
   return latest;
 end;
 
+-- An older write-back of the line that DRAM takes after a newer one leaves the
+-- older copy, so it does not count as the line's copy on its way to DRAM.
+function dram_copy(line: Line): Data;
+begin
+  for e: EvictId do
+    if evict[e].state = EVICT_AW & evict[e].line = line & !evict[e].stale then
+      return evict[e].data;
+    endif;
+  endfor;
+  return dram[line];
+end;
+
 -- current mapping of a line
 function mapped_data(line: Line): Data;
 begin
@@ -315,12 +339,7 @@ begin
   if is_cached(line) then
     return cached_data(line);
   endif;
-  for e: EvictId do
-    if evict[e].state = EVICT_AW & evict[e].line = line then
-      return evict[e].data;
-    endif;
-  endfor;
-  return dram[line];
+  return dram_copy(line);
 end;
 
 function quiescent(): boolean;
@@ -330,7 +349,40 @@ begin
        & (forall m: MissId do fill[m].state = FILL_IDLE endforall)
        & (forall e: EvictId do evict[e].state = EVICT_IDLE endforall)
        & !reloc_aw & !reloc_b & !claim_message & !advance_message & nothing_late()
+       & !flushing
        & (reloc_phase = RELOC_OFF | reloc_phase = RELOC_DONE);
+end;
+
+procedure invalidate(w: Way);
+begin
+  cache[w].valid := false;
+  undefine cache[w].line;
+  undefine cache[w].dirty;
+  undefine cache[w].data;
+end;
+
+-- The eviction buffer's keys are not compared, so a line can have two write-backs.
+procedure push_eviction(line: Line; data: Data);
+var pushed: boolean;
+begin
+  pushed := false;
+  for e: EvictId do
+    if evict[e].state != EVICT_IDLE & evict[e].line = line then
+      evict[e].stale := true;
+    endif;
+  endfor;
+  for e: EvictId do
+    if !pushed & evict[e].state = EVICT_IDLE then
+      evict[e].state := EVICT_AW;
+      evict[e].line := line;
+      evict[e].data := data;
+      evict[e].stale := false;
+      pushed := true;
+    endif;
+  endfor;
+  if !pushed then
+    error "write-back with no free eviction entry";
+  endif;
 end;
 
 procedure free_entry(r: RequestId);
@@ -511,6 +563,7 @@ ruleset t: ZoneType do
       evict[e].state := EVICT_IDLE;
       undefine evict[e].line;
       undefine evict[e].data;
+      undefine evict[e].stale;
     endfor;
 
     initial_type := t;
@@ -522,6 +575,9 @@ ruleset t: ZoneType do
     for l: Line do
       dram[l] := initial_data(l);
     endfor;
+    flushes_left := FLUSHES;
+    flushing := false;
+    undefine flush_way;
 
     reloc_phase := RELOC_OFF;
     undefine reloc_map_data;
@@ -701,13 +757,7 @@ begin
   endif;
 
   if cache[w].valid & cache[w].dirty then
-    for e: EvictId do
-      if evict[e].state = EVICT_IDLE & !eviction_pending(cache[w].line) then
-        evict[e].state := EVICT_AW;
-        evict[e].line := cache[w].line;
-        evict[e].data := cache[w].data;
-      endif;
-    endfor;
+    push_eviction(cache[w].line, cache[w].data);
   endif;
   cache[w].valid := true;
   cache[w].line := line;
@@ -746,6 +796,7 @@ begin
   evict[e].state := EVICT_IDLE;
   undefine evict[e].line;
   undefine evict[e].data;
+  undefine evict[e].stale;
 end;
 
 procedure relocation_b();
@@ -996,10 +1047,7 @@ rule "engine converts to conventional"
 begin
   for w: Way do
     if cache[w].valid & cache[w].line = 0 then
-      cache[w].valid := false;
-      undefine cache[w].line;
-      undefine cache[w].dirty;
-      undefine cache[w].data;
+      invalidate(w);
     endif;
   endfor;
   if write_pointer > 0 then
@@ -1029,10 +1077,7 @@ begin
     dest_data := cached_data(0);
     for w: Way do
       if cache[w].valid & cache[w].line = 0 then
-        cache[w].valid := false;
-        undefine cache[w].line;
-        undefine cache[w].dirty;
-        undefine cache[w].data;
+        invalidate(w);
       endif;
     endfor;
     advance_message := true;
@@ -1074,6 +1119,43 @@ begin
   reloc_phase := RELOC_DONE;
 end;
 
+-- FLUSH
+
+-- A flush starts only with no write-back outstanding, because FLUSH needs IDLE.
+-- ENABLE may be set during a flush, so requests go on arriving while it runs.
+-- The flushes are counted, so that a state in which only a flush could move is
+-- still found as a deadlock.
+rule "flush starts"
+  flushes_left > 0 & !flushing & forall e: EvictId do evict[e].state = EVICT_IDLE endforall
+==>
+begin
+  flushes_left := flushes_left - 1;
+  flushing := true;
+  flush_way := 0;
+end;
+
+rule "flush step"
+  flushing
+  & !(cache[flush_way].valid & cache[flush_way].dirty & !eviction_entry_free())
+==>
+begin
+  if cache[flush_way].valid & cache[flush_way].dirty then
+    push_eviction(cache[flush_way].line, cache[flush_way].data);
+    if FIX_L6 then
+      invalidate(flush_way);
+    else
+      cache[flush_way].dirty := false;
+    endif;
+  endif;
+
+  if flush_way = WAYS - 1 then
+    flushing := false;
+    undefine flush_way;
+  else
+    flush_way := flush_way + 1;
+  endif;
+end;
+
 -- END OF TRAFFIC
 
 rule "quiescent"
@@ -1095,7 +1177,7 @@ invariant "one fill per line"
 invariant "a clean cached line equals DRAM"
   forall w: Way do
     (cache[w].valid & !cache[w].dirty & !tainted[cache[w].line])
-      -> (dram[cache[w].line] = cache[w].data & !eviction_pending(cache[w].line))
+      -> dram_copy(cache[w].line) = cache[w].data
   endforall;
 
 invariant "the cache and DRAM hold the last completed write"
