@@ -616,8 +616,8 @@ The SRAMs have a typical timing view only, which every corner reads with a
 Measured figures
 ----------------
 
-The sign-off figures come from the release run of release 1.3, ``make
-signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``1548b7a``
+The sign-off figures come from the release run of release 1.4, ``make
+signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``fda5c72``
 (``runs/release.rst``),
 the model figures from ``make views`` on the same layouts. The model figures are at
 zero input slew.
@@ -632,6 +632,7 @@ zero input slew.
      - ID check and spares
      - metal fix
      - low-power stepping
+     - flush fix
    * - setup slack at SS, functional mode
      - +0.120 ns
      - +0.113 ns
@@ -639,12 +640,14 @@ zero input slew.
      - +0.115 ns
      - +0.113 ns
      - +0.111 ns
+     - +0.112 ns
    * - hold slack at FF and at SS
      - +8.4 ps and +19.1 ps
      - +8.4 ps and +19.1 ps
      - +8.4 ps and +18.4 ps
      - +8.4 ps and +18.4 ps
      - +8.4 ps and +18.4 ps
+     - +8.3 ps and +20.9 ps
      - +8.3 ps and +20.9 ps
    * - static drop, worse rail, and the power it was analysed with
      - 1.18% at 49.5 mW
@@ -653,6 +656,7 @@ zero input slew.
      - 1.21% at 50.7 mW
      - 1.21% at 50.7 mW
      - 0.78% at 36.9 mW
+     - 0.78% at 36.9 mW
    * - ``clk`` clock tree path in the models, SS
      - 186.2 ps (an SRAM clock pin, estimate) to 308.6 ps
      - the same
@@ -660,6 +664,7 @@ zero input slew.
      - the same
      - the same
      - 200.7 ps (an SRAM clock pin, estimate) to 370.1 ps
+     - the same as the stepping
    * - ``clk`` clock tree path in the models, FF
      - 119.1 ps (an SRAM clock pin, estimate) to 193.6 ps
      - the same
@@ -667,6 +672,7 @@ zero input slew.
      - the same
      - the same
      - 120.9 ps (an SRAM clock pin, estimate) to 228.8 ps
+     - the same as the stepping
    * - ``reg_clk`` clock tree path in the models, SS and FF
      - 73.5 to 93.7 ps, and 46.6 to 55.8 ps
      - the same
@@ -674,6 +680,7 @@ zero input slew.
      - the same
      - the same
      - 78.0 to 96.2 ps, and 48.2 to 57.1 ps
+     - the same as the stepping
    * - flip-flops in chains 0 to 14, and in chain 15
      - 682 (683 in chains 7 and 14), and 89
      - the same
@@ -681,6 +688,7 @@ zero input slew.
      - the same
      - the same
      - 682 (683 in chains 4, 9 and 14), and 89
+     - the same as the stepping
 
 The 832 MHz round resized 11 cells and swapped the threshold of 23 off the
 clock tree. The 832 MHz revisions therefore share the 800 MHz clock tree,
@@ -690,4 +698,5 @@ of ``clk``, and the latest model clock path moves by 0.7 ps at SS. The
 spare flops' clocks are tied, so the spare layout and the metal fix keep
 that tree and its sinks. The low-power stepping has a tree of its own
 (*Power of the low-power stepping*), whose register clocks arrive about 60 ps
-later at SS than the released tree's, and the port budgets follow it.
+later at SS than the released tree's, and the port budgets follow it. The
+flush fix keeps the stepping's tree, sinks and chains.
