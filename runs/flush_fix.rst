@@ -199,21 +199,26 @@ spares and routed the ten nets whose pins changed::
     spare_used spare_c33_inv_0 INVx2_ASAP7_75t_L u_map_cache.wb_tag_word[20]$_DFFE_PP_
     rerouted_nets 10
 
-The fix needs four spares in two clusters. Cluster ``spare_c16`` lies about
-3 um from ``u_csr.acc_rdata[0]``, and ``spare_c33`` about 12 um from
+The fix needs four spares in two clusters. Cluster ``spare_c16`` lies
+about 3 um from ``u_csr.acc_rdata[0]``, and ``spare_c33`` about 12 um from
 ``u_map_cache.wb_tag_word[20]``, both well inside the 23 um reach, so no
 full-layer revision was needed. The nets routed again are the two clusters'
-ties, the four layout nets of the terms and the four new nets. The change
-count finds no instance added, removed, resized or moved among 43,814. On
-the terms the layout timer, with both corners loaded, gives +0.50 ns of
-setup and +64.6 ps of hold into ``acc_rdata[0]``, and +0.59 ns and +50.6 ps
-into ``wb_tag_word[20]``. The stage took 8 s on 8 threads.
+ties (``spare_c16_lo``, ``spare_c33_lo``), the four layout nets of the
+terms (``_31166_``, ``_15274_``, ``_28333_``, ``_12124_``) and the four new
+nets (``eco_metal_net_0`` to ``3``). After the fix ``make f3-checks`` finds
+65 NAND2 and 132 INVx2 free and 67 of every other type, with every site
+within 22.38 um of a cluster and of a free spare of each type within
+22.87 um. The change count finds no instance added, removed, resized or
+moved among 43,814. On the terms the layout timer, with both corners
+loaded, gives +0.50 ns of setup and +64.6 ps of hold into ``acc_rdata[0]``,
+and +0.59 ns and +50.6 ps into ``wb_tag_word[20]``. The stage took 8 to
+11 s on 8 threads.
 
 Verification
 ------------
 
-On the fix's RTL and netlists, in the sign-off run of its configuration on
-commit ``6ae4a97`` (figures of the release run are in ``runs/release.rst``):
+On the fix's RTL and netlists, in the sign-off run of its configuration
+with ``--record`` (figures of the release run are in ``runs/release.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +303,24 @@ flush-enable-runs``, the stepping's lines). A mutant of the other tag bits
 of the step's word, or of its dirty bit, changes nothing, because an
 invalid way's tag and dirty bit are never read. In the netlist, the spare
 NAND2 of ``wb_tag_word[20]`` replaced by a wire is the same mutant.
+
+What failed
+-----------
+
+- The flush bench's configuration first failed its bench check: the
+  directed bench ran the core clock at its default 1.25 ns and ignored
+  ``+period_ns``, so the runs did not apply the revision's 1.2019 ns. The
+  bench patch of the fix now reads ``+period_ns`` in its copy.
+- The first message model let a flush start again after it ended, and
+  switching off ``DRAIN_RULE=0`` then gave no counterexample, since a flush
+  that can always restart hides a deadlock. The model now runs one flush.
+- With only the flush start tied, the flush proof ended not equivalent on
+  ``u_map_cache.wb_tag_word[20]``, from a state that no reset reaches, and
+  two proofs from reset gave no answer (``tools/README.rst``).
+- A rebuild of the fix's sources after the bench patch changed ran its
+  synthesis and metal stages again during a sign-off run. The DEF and
+  netlist came out with the same content (checked by hash), so that run
+  stands.
 
 Not run or left open
 --------------------
