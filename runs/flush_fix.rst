@@ -330,8 +330,8 @@ Not run or left open
 - A conversion's lookup or invalidation one to three cycles behind a step on
   its own line never occurred in the review's runs or ours.
 - The mutant survivors of the fix's configuration are the stepping's: the
-  open-zone release bypass (control 99), and an AXI read error on a miss
-  entry of 16 or more taken as the entry 16 below it (all 24). The bench
-  never returns an error response to a read whose ID is 16 or more, and no
-  test was added for it.
+  open-zone release bypass (control 99), and bit 4 of the erring entry
+  stuck at 0 in the compare that readies a miss-table entry on a read error
+  (all 24). The miss-table test returns errors on entries up to 21 and does
+  not catch it; we have not found why, and no test was added for it.
 - The pointer sweep of the flush is not in either model.
