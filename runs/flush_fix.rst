@@ -332,6 +332,9 @@ Not run or left open
 - The mutant survivors of the fix's configuration are the stepping's: the
   open-zone release bypass (control 99), and bit 4 of the erring entry
   stuck at 0 in the compare that readies a miss-table entry on a read error
-  (all 24). The miss-table test returns errors on entries up to 21 and does
-  not catch it; we have not found why, and no test was added for it.
+  (all 24). The miss-table test returns errors on entries 16 to 21, and the
+  same change made in every entry's compare fails its run in the simulator.
+  Sign-off mutates one entry's compare, which we expect, without having
+  traced it, to be that of entry 22 or 23, on which no run returns an
+  error. No test was added.
 - The pointer sweep of the flush is not in either model.
