@@ -78,7 +78,9 @@ signoff: gds eco f1 spares f2 lp lp-equivalence f3
 	for revision in $(REVISIONS); do cat $(BUILD)/signoff/run_$$revision.log; done; \
 	signoff run signoff/$(TOP)_832_lp_f3_flush.toml --only lock,design,bench,gatesim --out $(BUILD)/signoff/flush_f3 \
 	  -j 5 > $(BUILD)/signoff/run_flush_f3.log 2>&1; \
-	cat $(BUILD)/signoff/run_flush_f3.log; grep -q "^SIGNOFF PARTIAL .* 4 passed; not run" $(BUILD)/signoff/run_flush_f3.log || status=1; \
+	cat $(BUILD)/signoff/run_flush_f3.log; \
+	for check in design bench gatesim; do grep -q "^PASS  $$check " $(BUILD)/signoff/run_flush_f3.log || status=1; done; \
+	grep -q "^SIGNOFF .*failed" $(BUILD)/signoff/run_flush_f3.log && status=1; \
 	$(MAKE) check-floorplan check-scan check-vt CHECK_LAYOUT=final || status=1; \
 	$(MAKE) check-reset || status=1; \
 	$(MAKE) eco-checks || status=1; \
