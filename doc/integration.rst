@@ -617,7 +617,7 @@ Measured figures
 ----------------
 
 The sign-off figures come from the release run of release 1.4, ``make
-signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``fda5c72``
+signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``c6d23b8``
 (``runs/release.rst``),
 the model figures from ``make views`` on the same layouts. The model figures are at
 zero input slew.

@@ -1,3 +1,113 @@
+Release 1.4
+===========
+
+Release 1.4 adds ``euonymus_ftl_832_lp_f3``, the low-power stepping with the
+flush fix of design review L6 made from its spares and metal alone
+(``runs/flush_fix.rst``). Its ``--record`` run on the layout built in the
+project's folder wrote its row of ``runs/signoff.csv``, and the rows of the
+six earlier revisions stayed as they were.
+
+The first release run, on a clean checkout of ``fda5c72`` with an empty
+build folder, took 120 min 32 s. All seven configurations ended SIGNOFF
+PASS with the record check at 23 of 23, and every own check, proof, long
+run and flush-bench run passed, but ``make signoff`` exited 1. The flush
+bench's own configuration passed design, bench and gate simulation, and
+``make signoff`` required the line ``4 passed``; outside the project's folder
+its lock check is not applicable, so three pass. Commit ``dd6afce`` judges
+that configuration by its design, bench and gate-simulation lines, and
+changes nothing else. A second run, on ``dd6afce``, was cut off with the
+machine after six configurations had passed, and counts for nothing. A
+clean checkout of ``c6d23b8`` (``dd6afce`` with the equivalence lines kept
+in ``tools/``) then ran ``make signoff SIGNOFF_FLAGS=--release`` in
+124 min 10 s, on 15 cores with the sign-off runs three at a time, with exit
+code 0::
+
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS euonymus_ftl: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  frozen       11 of 11 items passed, 206 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS euonymus_ftl_832: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  frozen       10 of 10 items passed, 202 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS euonymus_ftl_832_f1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  frozen       11 of 11 items passed, 181 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS euonymus_ftl_832_f1_spares: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  frozen       9 of 9 items passed, 181 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS euonymus_ftl_832_f2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  frozen       7 of 7 items passed, 194 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS euonymus_ftl_832_lp: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  frozen       9 of 9 items passed, 165 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS euonymus_ftl_832_lp_f3: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  design       14 of 14 items passed, 21 s
+    PASS  bench        6 of 6 items passed, 35 s
+    PASS  gatesim      4 of 4 items passed, 165 s
+    SIGNOFF PARTIAL euonymus_ftl_832_lp_f3_flush (not signed off): 3 passed; not applicable: lock; not run: coverage, mutants, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+The flush bench's configuration runs only its design, bench and gate
+simulation checks, so it ends PARTIAL and signs nothing off by itself; the
+fix's sign-off is the configuration above it. The lock check is not
+applicable outside the project's folder, and ``signoff lock`` there passed.
+
+Own checks of the flush fix in the release build (those of the six earlier
+revisions equal their release 1.3 lines)::
+
+    utilization of the free area: 64.6% (7293 of 11291 um2)                     (final)
+    released floorplan compared: 1102 entries
+    spares: 670 cells in 67 clusters, 1.53% of 43814 instances
+    used: 4 spare_c16_inv_1 spare_c16_nand2 spare_c33_inv_0 spare_c33_nand2
+    farthest site from a cluster: 22.38 um at (133.03, 199.12), reach 23.00 um
+    farthest site from a free NOR2x1_ASAP7_75t_L      22.87 um at (132.87, 199.12), reach 28.00 um
+    SCAN SHIFT PASS: 747 edges through 16 chains
+    SLVT 1905 of 43814 cells (4.3%), LVT 41909, RVT 0; limit 35%
+    RESET X PASS: control outputs known from the third edge of reset and the enables of 98 clock gates from the fourth, to 457 core cycles
+    long run rollover: BENCH PASS in 3 s                                          (fix's RTL and bench)
+    long run full_zone: BENCH PASS in 10 s
+
+The proof of the fix's final netlist against its RTL and the flush proof
+ended equivalent, with exit code 0, as did the five earlier ECO and
+stepping proofs and the power patch's function proof. ``make
+flush-enable-runs`` is now part of the release run: the listed miss L6 on
+the RTL of release 1.0, ``euonymus_ftl_832_f1``, the metal fix and the
+stepping, a pass on the fix, the control run passing on all five, the
+stress run's listed miss on the stepping and its seven runs passing on the
+fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - low-power stepping
+     - flush fix
+   * - setup slack at SS (ns)
+     - +0.111
+     - +0.112
+   * - hold slack at FF and SS (ps)
+     - +8.3, +20.9
+     - +8.3, +20.9
+   * - power, workload at TT (mW)
+     - 36.87
+     - 36.88
+   * - static drop (%)
+     - 0.78
+     - 0.78
+   * - cell area (um2)
+     - 7,292.5
+     - 7,292.5
+   * - nets routed again, instances changed
+     - (full layout)
+     - 10, none
+
 Release 1.3
 ===========
 

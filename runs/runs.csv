@@ -88,3 +88,10 @@ release1_3_1548b7a_832_f1_spares,33131,final,sign-off,+0.115,0,+0.0084,0,0,7449.
 release1_3_1548b7a_832_f2,33143,final,sign-off,+0.113,0,+0.0084,0,0,7449.0,131.98 x 198.18,release.rst
 release1_3_1548b7a_832_lp,33232,final,sign-off,+0.111,0,+0.0083,0,0,7292.5,131.98 x 198.18,release.rst
 lp_f3_metal_fix,33155,final,sign-off,+0.112,0,+0.0083,,0,7292.5,131.98 x 198.18,flush_fix.rst
+release1_4_c6d23b8_800,33063,final,sign-off,+0.120,0,+0.0084,0,0,7336.1,131.98 x 198.18,release.rst
+release1_4_c6d23b8_832,33063,final,sign-off,+0.113,0,+0.0084,0,0,7335.8,131.98 x 198.18,release.rst
+release1_4_c6d23b8_832_f1,33131,final,sign-off,+0.113,0,+0.0084,0,0,7363.8,131.98 x 198.18,release.rst
+release1_4_c6d23b8_832_f1_spares,33131,final,sign-off,+0.115,0,+0.0084,0,0,7449.0,131.98 x 198.18,release.rst
+release1_4_c6d23b8_832_f2,33143,final,sign-off,+0.113,0,+0.0084,0,0,7449.0,131.98 x 198.18,release.rst
+release1_4_c6d23b8_832_lp,33232,final,sign-off,+0.111,0,+0.0083,0,0,7292.5,131.98 x 198.18,release.rst
+release1_4_c6d23b8_832_lp_f3,33155,final,sign-off,+0.112,0,+0.0083,0,0,7292.5,131.98 x 198.18,release.rst
