@@ -1363,3 +1363,32 @@ The workload run prints these figures.
      - the latency limit of the interface note
 
 The throughput bounds allow for the ramp at each end of a 1,000-cycle window.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+One mutant of sign-off's default control draw of 20 survives, in release 1.0
+and in every patched RTL alike. It changes the open-zone release bypass in
+``ftl_zone_map``. A bound assertion (``tb/ftl_bound_checks.sv``) shows that a
+zone operation never sits in ZW while a release of its zone is in ZL,
+because ZR stops while a zone reset, finish or conversion end drains. The
+mutated bypass is therefore never read.
+
+In the low-power stepping and its flush fix one more mutant of the whole
+draw survives beside it. It changes the read-error compare that sets a
+miss-table entry's state ready, with bit 4 of the entry stuck at 0, so an
+error on entry 16 or more readies the entry 16 below it. The miss-table test
+returns errors on entries 16 to 21, and the same change made in every
+entry's compare fails its run in the simulator. Sign-off mutates one entry's
+compare, and we expect, without having traced it, that it is entry 22 or 23,
+on which no run returns an error. No test was added (``runs/flush_fix.rst``).
+
+Two more draws, with seeds 2 and 3, were run as a review of the bench and
+bind nothing. They catch 28 of 30 and 17 of 20, and 29 of 30 and 19 of 20.
+Each of their seven survivors changes a state that a bound assertion shows
+is not reached, or a STATUS.IDLE edge that the register crossing hides. The
+bound assertions run in the second bench, which sign-off's mutant check does
+not simulate, so they kill no mutant there. The FLUSH run that kills seed
+3's control mutant 106 times its pointer writes against every open-zone
+entry except entry 0, which the sweep writes before any request can reach
+it. The same fault in entry 0 would survive (``runs/mutant_draws.rst``).

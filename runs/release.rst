@@ -1,11 +1,40 @@
+Releases
+========
+
+Each release adds revisions of ``euonymus_ftl`` and leaves the earlier ones
+as they were. ``rtl/``, ``tb/``, the flow and the ECO scripts of ``eco/`` for
+an earlier revision are unchanged, and ``make`` rebuilds its database
+exactly. A release is judged by its release run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of the release commit.
+
+.. csv-table::
+   :header-rows: 1
+
+   "release", "commit", "revisions added", "release run"
+   "1.0", "``d22d2e9`` (RTL of ``71f1703``, ``MISS_DEPTH`` 24)", "``euonymus_ftl``, ``euonymus_ftl_832``", "29 min 27 s"
+   "1.1", "``7233d60``", "``euonymus_ftl_832_f1``", "41 min 25 s"
+   "1.2", "``420877c``", "``euonymus_ftl_832_f1_spares``, ``euonymus_ftl_832_f2``", "62 min 29 s"
+   "1.3", "``1548b7a``", "``euonymus_ftl_832_lp``", "76 min 13 s"
+   "1.4", "``c6d23b8``", "``euonymus_ftl_832_lp_f3``", "124 min 10 s"
+
 Release 1.4
-===========
+-----------
 
 Release 1.4 adds ``euonymus_ftl_832_lp_f3``, the low-power stepping with the
 flush fix of design review L6 made from its spares and metal alone
-(``runs/flush_fix.rst``). Its ``--record`` run on the layout built in the
-project's folder wrote its row of ``runs/signoff.csv``, and the rows of the
-six earlier revisions stayed as they were.
+(``runs/flush_fix.rst``). The fix is ``eco/f3_rtl.patch``, built on the
+stepping's routed database from four of its spare cells, so that a flush
+step leaves a written-back line invalid and the map DRAM can no longer keep
+a stale line. The record of the fix gives every pair of map DRAM
+reads and writes on one line and what orders it, the message model with the
+flush, which finds L6 with the fix off and passes with it on, the fix, its
+review (design review, W1 to W4) and the metal-only ECO. The frozen check of
+that ECO holds the stepping's base layers, clock tree, ports, pins, pin
+order, outline, M8, M9 and V8.
+
+Its ``--record`` run on the layout built in the project's folder wrote its
+row of ``runs/signoff.csv``, and the rows of the six earlier revisions
+stayed as they were.
 
 The first release run, on a clean checkout of ``fda5c72`` with an empty
 build folder, took 120 min 32 s. All seven configurations ended SIGNOFF
@@ -108,14 +137,190 @@ fix.
      - (full layout)
      - 10, none
 
+CI (``make ci``) took 9 min 8 s on 4 threads on a clean checkout of
+``c6d23b8``, beside a release run.
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run gives these figures for the seven revisions. The README
+holds the same table with shorter cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 800 MHz
+     - 832 MHz
+     - 832 MHz, ID check
+     - ID check and spares
+     - metal fix
+     - low-power stepping
+     - flush fix of the stepping
+   * - core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty
+     - 1.25 ns and 1.2019 ns, goal of +0.10 ns slack
+     - +0.120 ns slack (the layout repairs against 1.20 ns)
+     - +0.113 ns slack
+     - +0.113 ns slack
+     - +0.115 ns slack
+     - +0.113 ns slack
+     - +0.111 ns slack
+     - +0.112 ns slack
+   * - hold at SS and FF, 10 ps uncertainty
+     - 0 ps, goal of +5 ps
+     - +8.4 ps at FF, +19.1 ps at SS
+     - +8.4 ps at FF, +19.1 ps at SS
+     - +8.4 ps at FF, +18.4 ps at SS
+     - +8.4 ps at FF, +18.4 ps at SS
+     - +8.4 ps at FF, +18.4 ps at SS
+     - +8.3 ps at FF, +20.9 ps at SS
+     - +8.3 ps at FF, +20.9 ps at SS
+   * - register clock 200 MHz, shift mode 100 MHz
+     - 5 ns, 10 ns
+     - met in both modes at every corner
+     - met in both modes at every corner
+     - met in both modes at every corner
+     - met in both modes at every corner
+     - met in both modes at every corner
+     - met in both modes at every corner
+     - met in both modes at every corner
+   * - port budgets (fe 500 ps, be 560 ps, axi 650 ps, csr 2 ns)
+     - the specification's, in ps
+     - met; port register skew 13 ps
+     - met; port register skew 13 ps
+     - met; port register skew 13 ps
+     - met; port register skew 13 ps
+     - met; port register skew 13 ps
+     - met; port register skew 20 ps
+     - met; port register skew 20 ps
+   * - static drop per rail
+     - 2% (plan 1.9% at 800 MHz)
+     - 1.18% at 49.5 mW, of which the SRAM estimates are part
+     - 1.21% at 50.7 mW
+     - 1.21% at 50.7 mW
+     - 1.21% at 50.7 mW
+     - 1.21% at 50.7 mW
+     - 0.78% at 36.9 mW
+     - 0.78% at 36.9 mW
+   * - power on the workload, typical corner, with the specification's SRAM
+       figures
+     - 40.0 mW goal for the low-power stepping and its flush fix
+     - 49.5 mW
+     - 50.7 mW
+     - 50.7 mW
+     - 50.7 mW
+     - 50.7 mW
+     - 36.9 mW, an estimate: the SRAM views charge an idle edge as much as
+       an access
+     - 36.9 mW, an estimate as for the stepping
+   * - SLVT share
+     - 35%
+     - 1.2% (505 of 41,484 cells)
+     - 1.3% (531 of 41,484 cells)
+     - 1.6% (658 of 41,741 cells)
+     - 1.5% (658 of 42,471 cells)
+     - 1.5% (658 of 42,471 cells)
+     - 4.3% (1,905 of 43,814 cells)
+     - 4.3% (1,905 of 43,814 cells)
+   * - instances changed by the ECO
+     - 3% for a timing or functional round
+     - 
+     - 34 of 41,484 (0.08%): 11 resized, 23 threshold swaps, none added
+     - 311 of 41,484 (0.75%): 284 added, 27 removed, none resized,
+       swapped or moved
+     - 730 spares and ties added (1.75% of 41,741), none removed, resized
+       or moved
+     - none added, removed, resized or moved; 4 spares rewired, 9 nets
+       routed again
+     - a new layout of all layers; 670 spares and ties (1.53% of 43,814)
+     - none added, removed, resized or moved; 4 spares rewired, 10 nets
+       routed again
+   * - outline about 3:2 at 56% of the free area
+     - fixed at RTL freeze, die at most 26,873 um²
+     - die 134.136 x 200.340 um, core 131.98 x 198.18 um (1.50), 55.8% at
+       sizing, 59.7% placed
+     - the same
+     - the same, 65.2% of the free area routed, as the 832 MHz layout
+     - the same, 66.0% with the spares
+     - the same
+     - the same die, core, macros and pins, 59.8% placed, 64.6% routed
+     - the stepping's
+   * - signal layers M1 to M7, power on M8 and M9
+     - the specification's
+     - met; no router violation, DRC and LVS clean
+     - met; no router violation, DRC and LVS clean
+     - met; no router violation, DRC and LVS clean, M8 and M9 unchanged
+     - met; DRC and LVS clean, placement and M8 and M9 unchanged
+     - met; DRC and LVS clean, base layers and M8 and M9 unchanged
+     - met; no router violation, DRC and LVS clean, M8 and M9 as released
+     - met; DRC and LVS clean, base layers and M8 and M9 unchanged
+   * - read hits, zone pages, same-zone appends per 1,000 cycles
+     - at least 990
+     - 1,000, 1,000, 1,000
+     - the same RTL
+     - 1,000, 1,000, 1,000 on the patched RTL
+     - the same RTL
+     - 1,000, 1,000, 1,000 on the patched RTL
+     - 1,000, 1,000, 1,000 on the patched RTL
+     - 1,000, 1,000, 1,000 on the patched RTL
+   * - conventional write hits per 1,000 cycles
+     - at least 495
+     - 500
+     - the same RTL
+     - 500
+     - the same RTL
+     - 500
+     - 500
+     - 500
+   * - hit and zone latency
+     - at most 7 cycles
+     - 7 and 7
+     - the same RTL
+     - 7 and 7
+     - the same RTL
+     - 7 and 7
+     - 7 and 7
+     - 7 and 7
+   * - misses in flight
+     - at least 8
+     - 23
+     - the same RTL
+     - 23
+     - the same RTL
+     - 23
+     - 23
+     - 23
+   * - cells
+     - about 33,000 planned, at most 66,000
+     - 33,063 after synthesis (41,484 placed with taps, tree and 2,352 hold cells)
+     - the same
+     - 33,131 after synthesis of the patched RTL, 41,741 placed
+     - 41,741 and 730 spares and ties placed
+     - 33,143 after synthesis of the patched RTL, 42,471 placed
+     - 33,232 after synthesis of the patched RTL, 43,814 placed with the
+       spares
+     - 33,155 after synthesis of the patched RTL, 43,814 placed with the
+       spares
+
 Release 1.3
-===========
+-----------
 
 Release 1.3 adds the low-power stepping ``euonymus_ftl_832_lp``, a full
 layout of the metal fix's function with the power patch
-(``runs/power_stepping.rst``). Its ``--record`` run on the layout built in
-the project's folder wrote its row of ``runs/signoff.csv``, and the rows of
-the five earlier revisions stayed as they were. A clean checkout of
+(``runs/power_stepping.rst``). It applies ``eco/lp_rtl.patch`` after the
+metal fix's patches and is built from synthesis to GDS at 832 MHz by the
+released stages with its own settings, pin, clock tree and final stages
+(``flow/lp/``) and the released spare stage (*Power of the low-power
+stepping*, ``doc/power.rst``). The SRAM gates take the workload's power from
+50.7 to 37.7 mW, the tree plan to 36.9 mW, and the register gates leave it
+there. Its floorplan check compares the outline, macros and pins with the
+metal fix's layout, and its frozen check holds ports, pins, pin order,
+outline, M8, M9 and V8.
+
+Its ``--record`` run on the layout built in the project's folder wrote its
+row of ``runs/signoff.csv``, and the rows of the five earlier revisions
+stayed as they were. A clean checkout of
 ``1548b7a`` with an empty build folder then ran ``make signoff
 SIGNOFF_FLAGS=--release`` in 76 min 13 s: the six revisions to GDS, the six
 sign-off configurations three at a time, the own checks of every layout,
@@ -185,15 +390,19 @@ on the open finding L6.
      - 7,292.5
 
 Release 1.2
-===========
+-----------
 
 Release 1.2 adds two revisions for the next stepping: the layout with the
 response ID check with spare cells in its filler sites
 (``euonymus_ftl_832_f1_spares``), and a metal-only fix of it that gives the
 revision in the ID register (``euonymus_ftl_832_f2``), both recorded in
-``runs/spare_eco.rst``. The frozen checks of ``euonymus_ftl_832`` and
-``euonymus_ftl_832_f1`` now also hold placement, and those of the 832 MHz
-revision M8, M9 and V8, on the same databases. The bench gains a FLUSH
+``runs/spare_eco.rst``. The spare layout has 73 clusters of nine spares and
+a tie (``doc/integration.rst``, Spare cells), with every site within 23 um of
+one, and the metal fix takes four of them. The metal fix's bench fails on
+the RTL before it and passes on the patched one. The frozen checks of ``euonymus_ftl_832``
+and ``euonymus_ftl_832_f1`` now also hold placement, and those of the
+832 MHz revision M8, M9 and V8, on the same databases, each with the cells
+that legalization moved or the patch removed named. The bench gains a FLUSH
 section (``runs/mutant_draws.rst``).
 
 A ``--record`` run of the five configurations on the layouts built in the
@@ -302,11 +511,14 @@ folder from the same layouts, and the pin order traced from each equals
 with the ID check.
 
 Release 1.1
-===========
+-----------
 
 Release 1.1 adds the revision ``euonymus_ftl_832_f1`` (the 832 MHz layout
 with the AXI response ID check, ``runs/function_eco.rst``) to the two
-revisions of release 1.0, which it leaves as they are. A clean checkout of
+revisions of release 1.0, which it leaves as they are. The functional ECO's
+bench fails on the frozen RTL and passes on the patched one, its netlist is proved
+equivalent to the patched RTL's synthesis, and its changes, added, removed,
+resized, swapped and moved, stay within 3%. A clean checkout of
 ``ede6e86`` with an empty build folder ran ``make signoff
 SIGNOFF_FLAGS=--record``: the three revisions to GDS, the three sign-off
 configurations side by side on 5 threads each, the own checks of every
@@ -401,7 +613,16 @@ inverted. CI (``.ci/run`` in a clean clone of ``105e881``, with an empty
 ``HOME``) passed in 8 min 36 s.
 
 Release 1.0
-===========
+-----------
+
+Release 1.0 is the first two revisions, on commit ``d22d2e9`` with the RTL
+of ``71f1703`` and ``MISS_DEPTH`` 24. RTL freeze is declared at ``71f1703``,
+and the outline is fixed there: die 134.136 x 200.340 um (26,873 um²), core
+131.98 x 198.18 um, derived in ``doc/floorplan.rst``. The 832 MHz revision
+keeps the 800 MHz RTL, scripts and layout, and changes only what the
+``eco/`` scripts change on a copy. On the unchanged layout the 832 MHz
+sign-off passed with +0.072 ns of setup, short of the +0.10 ns goal, and
+round 1 repairs it (``runs/eco_832.rst``).
 
 The release was built in a clean checkout of commit ``d22d2e9`` with an empty
 build folder, twice. ``make signoff SIGNOFF_FLAGS=--record`` synthesized the
@@ -423,7 +644,7 @@ the layouts of both revisions repeated exactly.
     SIGNOFF PASS euonymus_ftl_832: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 From the ``--release`` build::
 
@@ -441,7 +662,7 @@ its frozen check, because round 1 then changed no instance
 (``runs/eco_832.rst``).
 
 Own checks
-----------
+~~~~~~~~~~
 
 ::
 
@@ -458,7 +679,7 @@ Own checks
     long run full_zone: BENCH PASS in 10 s
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
