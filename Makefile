@@ -23,6 +23,7 @@ include eco/spares.mk
 include eco/f2.mk
 include flow/lp.mk
 include eco/f3.mk
+include flow/g938.mk
 include tools/eco_equivalence.mk
 include tools/flush_proof.mk
 include flow/views.mk

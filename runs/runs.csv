@@ -95,3 +95,7 @@ release1_4_c6d23b8_832_f1_spares,33131,final,sign-off,+0.115,0,+0.0084,0,0,7449.
 release1_4_c6d23b8_832_f2,33143,final,sign-off,+0.113,0,+0.0084,0,0,7449.0,131.98 x 198.18,release.rst
 release1_4_c6d23b8_832_lp,33232,final,sign-off,+0.111,0,+0.0083,0,0,7292.5,131.98 x 198.18,release.rst
 release1_4_c6d23b8_832_lp_f3,33155,final,sign-off,+0.112,0,+0.0083,0,0,7292.5,131.98 x 198.18,release.rst
+g938_trial,33192,placement,layout,+0.046,0,,,,,131.98 x 198.18,speed_grade_trial.rst
+g938_trial,33192,clock tree,layout,+0.005,0,+0.0057,,,7092.8,131.98 x 198.18,speed_grade_trial.rst
+g938_trial,33192,global route,layout,+0.007,0,+0.0100,0 (47 edges in reserve),,7232.0,131.98 x 198.18,speed_grade_trial.rst
+g938_trial,33192,final,layout,+0.003,0,+0.0083,0,0,7232.0,131.98 x 198.18,speed_grade_trial.rst

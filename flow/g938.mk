@@ -1,0 +1,101 @@
+.PHONY: g938-trial g938-trial-sources g938-trial-synth g938-trial-place \
+	g938-trial-paths g938-trial-cts g938-trial-route
+
+# SPEED GRADE AT 937.5 MHZ
+# The grade euonymus_ftl_938 runs the core clock at 1066.6 ps, the DFI clock of its map DRAM.
+G938_RESULTS := $(BUILD)/$(TOP)_938
+
+# TRIAL
+# The flush fix's RTL, synthesized at the grade's clock and placed on the stepping's floorplan with
+# the stepping's settings, before any change for the grade.
+G938_TRIAL          := $(G938_RESULTS)/trial
+G938_TRIAL_SOURCES  := $(G938_TRIAL)/src
+G938_TRIAL_RTL      := $(addprefix $(G938_TRIAL_SOURCES)/,$(RTL_FILES))
+G938_TRIAL_SETTINGS := flow/g938/trial.tcl flow/lp/settings.tcl flow/g938/flow.sdc constraints/func_938.sdc
+
+# $(call g938_sources,PATCHES,FOLDER)
+g938_sources = $(call stage,src/rtl/euonymus_ftl.sv,,$(1) $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.v)),\
+	rm -rf $(2) && mkdir -p $(2) && cp -r rtl tb $(2)/ && \
+	for patch in $(1); do patch -s -p1 -d $(2) < $$patch || exit 1; done)
+
+# $(call g938_synth,PATCHES,RTL)
+g938_synth = $(call stage,1_synth.v,,$(1) $(RTL_FILES) tools/synth_938.tcl constraints/func_938.sdc \
+	constraints/func.sdc constraints/common.sdc,\
+	$(SYNTHESIS) tools/synth_938.tcl $(abspath $(RESULTS)) $(THREADS) $(2) > $(RESULTS)/logs/synth.log 2>&1 || \
+	  { tail -20 $(RESULTS)/logs/synth.log; exit 1; })
+
+# $(call g938_placement,PREFIX,HOOK,SETTINGS) gives the released stages from the floorplan to the
+# placement checks, with the stepping's pin stage.
+define g938_placement
+$(1)-floorplan: $(1)-synth
+	$$(call stage,2_1_floorplan.odb,1_synth.v,flow/floorplan.tcl $(3) $$(LAYOUT_SETTINGS),STAGE=flow/floorplan.tcl $$(call layout,floorplan,$(2)))
+$(1)-macros: $(1)-floorplan
+	$$(call stage,2_2_macros.odb,2_1_floorplan.odb,flow/macros.tcl $(3) $$(LAYOUT_SETTINGS),STAGE=flow/macros.tcl $$(call layout,macros,$(2)))
+$(1)-pins: $(1)-macros place
+	$$(call stage,2_3_pins.odb,2_2_macros.odb,flow/lp/pins.tcl $$(RESULTS_800)/pin_order.tcl $(3) $$(LAYOUT_SETTINGS),\
+	  RELEASED_PINS=$$(RESULTS_800)/pin_order.tcl STAGE=flow/lp/pins.tcl $$(call layout,pins,$(2)))
+$(1)-pdn: $(1)-pins
+	$$(call stage,3_pdn.odb,2_3_pins.odb,flow/pdn.tcl $(3) $$(LAYOUT_SETTINGS),STAGE=flow/pdn.tcl $$(call layout,pdn,$(2)))
+$(1)-scan_swap: $(1)-pdn
+	$$(call stage,4_scan_swap.odb,3_pdn.odb,flow/scan_swap.tcl $(3) $$(LAYOUT_SETTINGS),STAGE=flow/scan_swap.tcl $$(call layout,scan_swap,$(2)))
+$(1)-global_place: $(1)-scan_swap
+	$$(call stage,5_global_place.odb,4_scan_swap.odb,flow/global_place.tcl $(3) $$(LAYOUT_SETTINGS),\
+	  STAGE=flow/global_place.tcl $$(call layout,global_place,$(2)))
+$(1)-scan_stitch: $(1)-global_place
+	$$(call stage,6_scan_stitch.odb,5_global_place.odb,flow/scan_stitch.tcl $(3) $$(LAYOUT_SETTINGS),\
+	  STAGE=flow/scan_stitch.tcl $$(call layout,scan_stitch,$(2)))
+$(1)-detail_place: $(1)-scan_stitch
+	$$(call stage,7_detail_place.odb,6_scan_stitch.odb,flow/detail_place.tcl $(3) $$(LAYOUT_SETTINGS),\
+	  STAGE=flow/detail_place.tcl $$(call layout,detail_place,$(2)))
+$(1)-place: $(1)-detail_place
+	$$(call stage,reports/checks_func_938.txt,7_detail_place.odb,flow/checks.tcl $(3) $$(LAYOUT_SETTINGS),\
+	  MODE=func_938 STAGE=flow/checks.tcl $$(call layout,checks_func,$(2)))
+	$$(call stage,reports/checks_shift.txt,7_detail_place.odb,flow/checks.tcl constraints/shift.sdc $(3) $$(LAYOUT_SETTINGS),\
+	  MODE=shift STAGE=flow/checks.tcl $$(call layout,checks_shift,$(2)))
+	@cat $$(RESULTS)/reports/place_wns.txt $$(RESULTS)/reports/place_tns.txt
+$(1)-floorplan $(1)-macros $(1)-pins $(1)-pdn $(1)-scan_swap $(1)-global_place $(1)-scan_stitch $(1)-detail_place \
+$(1)-place: private RESULTS := $(4)
+endef
+
+# TRIAL STAGES
+g938-trial-sources: private RESULTS := $(G938_TRIAL)
+g938-trial-synth: private RESULTS := $(G938_TRIAL)
+g938-trial-sources:
+	$(call g938_sources,$(F3_PATCHES),$(G938_TRIAL_SOURCES))
+g938-trial-synth: g938-trial-sources
+	$(call g938_synth,$(F3_PATCHES),$(G938_TRIAL_RTL))
+	@$(call synth_summary,$(RESULTS))
+$(eval $(call g938_placement,g938-trial,flow/g938/trial.tcl,$(G938_TRIAL_SETTINGS),$(G938_TRIAL)))
+
+# The stepping's clock tree stage, so that the classes are also seen with the real clock.
+g938-trial-cts: private RESULTS := $(G938_TRIAL)
+g938-trial-cts: g938-trial-place
+	$(call stage,8_cts.odb,7_detail_place.odb,flow/lp/cts.tcl $(G938_TRIAL_SETTINGS) $(ROUTE_SETTINGS),\
+	  STAGE=flow/lp/cts.tcl $(call layout,cts,flow/g938/trial.tcl,$(ROUTE_THREADS)))
+
+# The released routing stages and the stepping's final stage, so that the trial also gives the slack
+# that the stepping's settings reach on extracted wires.
+g938-trial-route: private RESULTS := $(G938_TRIAL)
+g938-trial-route: g938-trial-cts
+	$(call stage,9_global_route.odb,8_cts.odb,flow/global_route.tcl $(G938_TRIAL_SETTINGS) $(ROUTE_SETTINGS),\
+	  STAGE=flow/global_route.tcl $(call layout,global_route,flow/g938/trial.tcl,$(ROUTE_THREADS)))
+	$(call stage,10_detail_route.odb,9_global_route.odb,flow/detail_route.tcl $(G938_TRIAL_SETTINGS) $(ROUTE_SETTINGS),\
+	  STAGE=flow/detail_route.tcl $(call layout,detail_route,flow/g938/trial.tcl,$(ROUTE_THREADS)))
+	$(call stage,11_final.odb,10_detail_route.odb,flow/lp/final.tcl $(G938_TRIAL_SETTINGS) $(ROUTE_SETTINGS),\
+	  STAGE=flow/lp/final.tcl $(call layout,final,flow/g938/trial.tcl,$(ROUTE_THREADS)))
+	@for stage in cts global_route detail_route final; do tr '\n' ' ' < $(RESULTS)/reports/$${stage}_figures.txt; echo; done
+
+# The placed paths at SS, before and after the clock tree, sorted into the classes of
+# runs/speed_grade_trial.rst.
+g938-trial-paths: private RESULTS := $(G938_TRIAL)
+g938-trial-paths: g938-trial-route
+	$(call stage,reports/path_classes_7_detail_place.txt,7_detail_place.odb,scripts/path_classes.tcl $(G938_TRIAL_SETTINGS) \
+	  $(LAYOUT_SETTINGS),INPUT=7_detail_place.odb STAGE=scripts/path_classes.tcl $(call layout,path_classes_place,flow/g938/trial.tcl))
+	$(call stage,reports/path_classes_8_cts.txt,8_cts.odb,scripts/path_classes.tcl $(G938_TRIAL_SETTINGS) $(LAYOUT_SETTINGS),\
+	  INPUT=8_cts.odb STAGE=scripts/path_classes.tcl $(call layout,path_classes_cts,flow/g938/trial.tcl))
+	$(call stage,reports/path_classes_11_final.txt,11_final.odb,scripts/path_classes.tcl $(G938_TRIAL_SETTINGS) \
+	  $(LAYOUT_SETTINGS),INPUT=11_final.odb STAGE=scripts/path_classes.tcl $(call layout,path_classes_final,flow/g938/trial.tcl))
+	@cat $(RESULTS)/reports/path_classes_7_detail_place.txt $(RESULTS)/reports/path_classes_8_cts.txt \
+	  $(RESULTS)/reports/path_classes_11_final.txt
+
+g938-trial: g938-trial-paths g938-trial-route
