@@ -624,3 +624,90 @@ occurred in the runs, and rests on the reasoning alone.
      - None needed: the map DRAM and descriptors end as before, and the
        planned reset loses nothing. The interface note states the misses.
      - ``make flush-enable-runs`` (stress run with ``+hits_after``)
+
+Speed grade
+-----------
+
+The change plan of the 937.5 MHz grade ``euonymus_ftl_938`` was reviewed
+before its RTL was written, from the requirements, the plan and the flush
+fix's RTL. The trial at 1066.6 ps (``runs/speed_grade_trial.rst``) called for
+one change of the microarchitecture: the response ID check moves behind the
+response registers, so that ``axi_rid`` and ``axi_bid`` reach registers
+alone. The plan put the check for the fill and the release on the registered
+ID, compared with a copy of the outstanding set of the beat's own cycle, and
+set ERROR.STRAY in the cycle after the beat. The cases worked were back to
+back R beats, a stray R beat before a good one, an R beat in the cycle of
+its own AR handshake, RRESP errors with and without an outstanding ID, B
+beats for IDs 16, 17 and 18 back to back and beside stray ones, the flush
+write-backs, the idle output, the miss table's S_READ exit, a reset in
+mid-beat and scan. The review also ran the planned AXI manager beside the
+flush fix's in lock step, with random traffic and resets. Rows G come from
+that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - medium
+     - In the plan every beat set ``fill_full``. A stray R beat then held
+       ``idle`` low for one cycle, so STATUS.IDLE read 0, a FLUSH written
+       in that cycle was refused with ERROR.CFG, and a stray beat at the end
+       of a flush's drain cleared FLUSH_BUSY one cycle late.
+     - A beat sets ``fill_loaded``. ``fill_full``, which the rest of the
+       block reads (idle, ``axi_rready``, the fill outputs), is
+       ``fill_loaded`` with the outstanding bit that was kept beside the
+       beat, so it never rises for a stray beat.
+     - lock-step run of the AXI manager against the flush fix's, below;
+       ``+test=strays``, ``+test=faults``
+   * - G2
+     - medium
+     - With ERROR.STRAY one cycle after the beat, a B error and a stray R
+       beat one cycle later no longer set ERROR.AXI and ERROR.STRAY at one
+       edge. The clearing sweep of ``+test=strays`` then reads AXI 0 and
+       STRAY 1 in the step where the clear lands between them. Sign-off's
+       coverage run of that test failed so on the first patch (``ERROR
+       [cycle 14576] ERROR.AXI 0 and ERROR.STRAY 1, set at one edge and
+       cleared by one write (delay 8)``).
+     - ERROR.STRAY keeps the decode of the arriving ID and is set at the
+       edge that takes the beat, as in the flush fix. Only the fill and the
+       release read the registered ID. One register endpoint
+       (``u_csr.error_stray``) keeps logic behind ``axi_rid`` and
+       ``axi_bid``.
+     - ``+test=strays``; the lock-step run; the grade's sign-off slack
+   * - G3
+     - medium
+     - ``fill_valid`` and ``fill_error_valid`` now end in a select of the
+       kept outstanding set by ``read_id``. Behind them stand the hazard
+       tracker's takes and every miss-table state, the layout that the
+       Response ID check section turned down at 832 MHz.
+     - None in the RTL. The select starts at registers, and the trial kept
+       +127 ps in the miss table and +135 ps in the hazard tracker. The
+       grade's sign-off reads these endpoints.
+     - ``runs/speed_grade.rst``
+   * - G4
+     - low
+     - The plan left open the clock of the new registers, the reset of the
+       B beat flag and the B select outside IDs 16 to 18. A select written
+       as ``write_outstanding_q[b_id - 16]`` reads X in a four-state
+       simulation for any other ID.
+     - ``read_outstanding_q`` is loaded with the read data on the read
+       gate's clock, ``write_outstanding_q`` with ``b_id`` on the B
+       handshake, ``b_beat`` is reset as ``b_valid`` was, and the B select
+       compares each of the three IDs.
+     - ``make check-reset`` on the grade's RTL; ``+test=faults``
+       (``dup_bid=16``)
+
+The review also listed what the documents must state: the grade's ID value
+(0x4654_4C04, REVISION 0x04) in the revision table, with the flush driver
+rule reading "0x03 or more", and the Response ID check section rewritten
+for the registered check and its new flip-flops, which lengthen the scan
+chains. The lock-step run (``make g938-axi-lockstep``) drives the grade's
+AXI manager and the flush fix's with the same random beats, stray R and B
+beats among them, and 50 resets a run, and compares every output in every
+cycle, ``idle`` and ``stray_event`` included.
