@@ -7,7 +7,7 @@ THREADS    ?= 4
 
 export TOP BUILD THREADS
 
-.PHONY: all ci function function-f1 function-f2 function-lp function-f3 early checks signoff model clean
+.PHONY: all ci function function-f1 function-f2 function-lp function-f3 function-g938 early checks signoff model clean
 
 all: place
 
@@ -52,6 +52,10 @@ function-f3: f3-sources
 	signoff run signoff/$(TOP)_832_lp_f3.toml --only lock,design,bench --out $(BUILD)/signoff/function_f3 -j $(THREADS)
 	signoff run signoff/$(TOP)_832_lp_f3_flush.toml --only lock,design,bench --out $(BUILD)/signoff/function_f3_flush \
 	  -j $(THREADS)
+
+# The speed grade's RTL, with the flush fix's patches and its own on top, under the same bench.
+function-g938: g938-sources
+	signoff run signoff/$(TOP)_938.toml --only lock,design,bench --out $(BUILD)/signoff/function_g938 -j $(THREADS)
 
 # CONSTRAINTS AND TAPS ON THE PLACED LAYOUT
 early: $(BUILD)/$(TOP)/placed.def

@@ -1,9 +1,23 @@
-.PHONY: g938-trial g938-trial-sources g938-trial-synth g938-trial-place \
+.PHONY: g938-sources g938-synth g938-trial g938-trial-sources g938-trial-synth g938-trial-place \
 	g938-trial-paths g938-trial-cts g938-trial-route
 
 # SPEED GRADE AT 937.5 MHZ
-# The grade euonymus_ftl_938 runs the core clock at 1066.6 ps, the DFI clock of its map DRAM.
+# The revision euonymus_ftl_938 runs the core clock at 1066.6 ps, the DFI clock of its map DRAM, with
+# the function of the flush fix and the grade's own patches of eco/.
 G938_RESULTS := $(BUILD)/$(TOP)_938
+G938_FLOW    := $(G938_RESULTS)/flow
+G938_SOURCES := $(G938_RESULTS)/src
+G938_RTL     := $(addprefix $(G938_SOURCES)/,$(RTL_FILES))
+G938_PATCHES := $(F3_PATCHES) eco/g938_rtl.patch eco/g938_bench.patch
+
+# SOURCES AND SYNTHESIS
+g938-sources: private RESULTS := $(G938_RESULTS)
+g938-synth: private RESULTS := $(G938_FLOW)
+g938-sources:
+	$(call g938_sources,$(G938_PATCHES),$(G938_SOURCES))
+g938-synth: g938-sources
+	$(call g938_synth,$(G938_PATCHES),$(G938_RTL))
+	@$(call synth_summary,$(RESULTS))
 
 # TRIAL
 # The flush fix's RTL, synthesized at the grade's clock and placed on the stepping's floorplan with

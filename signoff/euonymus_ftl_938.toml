@@ -1,0 +1,272 @@
+include = "signoff/euonymus_ftl.limits.toml"
+design = "eco/design_938.json"
+
+# The 937.5 MHz speed grade is a full layout of the flush fix's function with the grade's patches of
+# eco/, at 1.0666 ns, with spare cells. It is a drop-in for the flush fix.
+[vars]
+start = "build/euonymus_ftl_832_lp_f3"
+results = "build/euonymus_ftl_938"
+
+[files]
+synth = "$results/flow/1_synth.v"
+def = "$results/final.def"
+gds = "$results/final.gds"
+
+# FROZEN DESIGN
+# The grade is laid out anew, with its own clock tree and cells, but chip integration sees the flush
+# fix's block: ports, pins and their order, the outline and the top layers of the grid.
+[frozen]
+start = "$start/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V8"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func_938.sdc"]
+
+# CLOCKS OF THE GRADE
+# The core clock runs at the DFI clock of the grade's map DRAM. The register clock and the shift clock
+# are the specification's.
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0666
+uncertainty_ns = [0.01, 0.03]
+
+[[timing.clock]]
+name = "reg_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.01, 0.03]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.01, 0.03]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.v"]
+
+# PORT BUDGETS
+# The interface budgets stay fixed in ps in every mode and at the grade's clock.
+[[timing.port]]
+name = "fe_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "be_*"
+modes = ["func"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "fe_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "be_*"
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# SCAN PORTS
+# The tester drives and samples the chains with 4 ns of the 10 ns shift period on each side.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# The chains carry no data in functional mode. The constraints still give their ports a short
+# budget, so that no path is left unconstrained.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+# DRIVERS AND LOADS
+# Every input is driven by the neighbouring block's BUFx2 and every output sees its flip-flop and a
+# short route, as the interface note states.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# TIMING MARGINS
+# The grade keeps about 5% of its period of setup at SS and 5 ps of hold beyond the uncertainty, because
+# the top's wires and clock take from the block's slack at integration.
+[[goal]]
+figure = "period_ns"
+max = 1.0666
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.05
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+# POWER
+# The stepping's 36.9 mW scaled by the clock, 12.7% up, and room for the faster cells that the shorter
+# period takes. The figure rests on the SRAM views, which charge an idle edge as much as an access, so
+# it is an estimate.
+[[goal]]
+figure = "power_mw"
+max = 45.0
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous and each enters both domains through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_cdc.request", "u_csr_cdc.acknowledge"]
+reason = "request and acknowledge levels of the four-phase register crossing, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_cdc.write_hold", "u_csr_cdc.addr_hold", "u_csr_cdc.wdata_hold", "u_csr_cdc.rdata_hold"]
+reason = "holding registers, loaded before the request or acknowledge level rises and read only after its synchronized copy has"
+
+# CONSTANT OUTPUTS AND UNREAD INPUTS
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wlast"]
+reason = "every map-line transfer is one 16-byte INCR beat, so length, size, burst and last are fixed"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "fe_req_data[3]", "fe_req_data[96]", "fe_req_data[97]", "fe_req_data[98]", "fe_req_data[99]",
+    "fe_req_data[100]", "fe_req_data[101]", "fe_req_data[102]", "fe_req_data[103]",
+    "fe_req_data[104]", "fe_req_data[105]", "fe_req_data[106]", "fe_req_data[107]",
+    "fe_req_data[108]", "fe_req_data[109]", "fe_req_data[110]", "fe_req_data[111]",
+    "fe_req_data[112]", "fe_req_data[113]", "fe_req_data[114]", "fe_req_data[115]",
+    "fe_req_data[116]", "fe_req_data[117]", "fe_req_data[118]", "fe_req_data[119]",
+    "fe_req_data[120]", "fe_req_data[121]", "fe_req_data[122]", "fe_req_data[123]",
+    "fe_req_data[124]", "fe_req_data[125]", "fe_req_data[126]", "fe_req_data[127]"
+]
+reason = "bit 3 and bits 127:96 of the request are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "every map-line read is a single beat, so the last flag carries nothing"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
+
+# BOUND ASSERTIONS
+# The design's own bench may not reach inside the design, so the assertions of tb/ftl_bound_checks.sv run
+# in a second bench: a line is valid in at most one way, the same-zone bypass of ZL never follows a
+# release, no FREE_SB push meets a full queue, a retiring open-zone entry counts down only once armed and
+# stays in the table four cycles after its FULL write, WB never writes the banks during the init sweep or
+# in a CR cycle, CC uses the banks only after reading them, and no level that the core half of the
+# register crossing holds through its reset reaches csr_ack.
+[[extra_bench]]
+top = "euonymus_ftl_tb"
+files = [
+    "$results/src/tb/ftl_ref_model.sv", "$results/src/tb/ftl_bench_pkg.sv", "$results/src/tb/ftl_axi_dram.sv",
+    "$results/src/tb/ftl_be_sink.sv", "$results/src/tb/ftl_csr_master.sv", "$results/src/tb/ftl_fe_driver.sv",
+    "$results/src/tb/euonymus_ftl_tb.sv", "$results/src/tb/ftl_bound_checks.sv"
+]
+plusargs = ["+test=cache +seed=2", "+test=zone +seed=5", "+test=reset +resets=core +seed=6", "+test=reset +resets=reg +seed=7"]
+
+# FLUSH WITH ENABLE SET
+# The directed bench of the flush write-back order (design review, L6) reads back a line that was
+# written after its flush step and evicted while that step's write-back was outstanding. The control run
+# sets ENABLE only after FLUSH_BUSY clears.
+[[extra_bench]]
+top = "ftl_flush_enable_tb"
+files = [
+    "$results/src/tb/ftl_ref_model.sv", "$results/src/tb/ftl_bench_pkg.sv", "$results/src/tb/ftl_axi_dram.sv",
+    "$results/src/tb/ftl_be_sink.sv", "$results/src/tb/ftl_csr_master.sv", "$results/src/tb/ftl_fe_driver.sv",
+    "$results/src/tb/ftl_flush_enable_tb.sv"
+]
+plusargs = ["+seed=1", "+seed=1 +enable_after_flush"]
+
+# POWER AND DROP
+# The grid is the 800 MHz layout's, and the drop is held to the specification's 2%. Bumps sit above
+# the block at 50 um per rail, the two rails' rows staggered, and each 16 um bump pad lands on one M9
+# strap of its net. Each bump feeds its strap at three points along the pad.
+[power]
+workload = "test=workload,seed=1"
+mode = "func"
+sources.VDD = [
+    ["M9", 22.68, 12.0], ["M9", 22.68, 20.0], ["M9", 22.68, 28.0],
+    ["M9", 22.68, 62.0], ["M9", 22.68, 70.0], ["M9", 22.68, 78.0],
+    ["M9", 22.68, 112.0], ["M9", 22.68, 120.0], ["M9", 22.68, 128.0],
+    ["M9", 22.68, 162.0], ["M9", 22.68, 170.0], ["M9", 22.68, 178.0],
+    ["M9", 65.88, 12.0], ["M9", 65.88, 20.0], ["M9", 65.88, 28.0],
+    ["M9", 65.88, 62.0], ["M9", 65.88, 70.0], ["M9", 65.88, 78.0],
+    ["M9", 65.88, 112.0], ["M9", 65.88, 120.0], ["M9", 65.88, 128.0],
+    ["M9", 65.88, 162.0], ["M9", 65.88, 170.0], ["M9", 65.88, 178.0],
+    ["M9", 109.08, 12.0], ["M9", 109.08, 20.0], ["M9", 109.08, 28.0],
+    ["M9", 109.08, 62.0], ["M9", 109.08, 70.0], ["M9", 109.08, 78.0],
+    ["M9", 109.08, 112.0], ["M9", 109.08, 120.0], ["M9", 109.08, 128.0],
+    ["M9", 109.08, 162.0], ["M9", 109.08, 170.0], ["M9", 109.08, 178.0],
+]
+sources.VSS = [
+    ["M9", 28.08, 37.0], ["M9", 28.08, 45.0], ["M9", 28.08, 53.0],
+    ["M9", 28.08, 87.0], ["M9", 28.08, 95.0], ["M9", 28.08, 103.0],
+    ["M9", 28.08, 137.0], ["M9", 28.08, 145.0], ["M9", 28.08, 153.0],
+    ["M9", 71.28, 37.0], ["M9", 71.28, 45.0], ["M9", 71.28, 53.0],
+    ["M9", 71.28, 87.0], ["M9", 71.28, 95.0], ["M9", 71.28, 103.0],
+    ["M9", 71.28, 137.0], ["M9", 71.28, 145.0], ["M9", 71.28, 153.0],
+    ["M9", 114.48, 37.0], ["M9", 114.48, 45.0], ["M9", 114.48, 53.0],
+    ["M9", 114.48, 87.0], ["M9", 114.48, 95.0], ["M9", 114.48, 103.0],
+    ["M9", 114.48, 137.0], ["M9", 114.48, 145.0], ["M9", 114.48, 153.0],
+]
