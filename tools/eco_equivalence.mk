@@ -1,4 +1,4 @@
-.PHONY: eco-equivalence eco-equivalence-round1 f1-equivalence spares-equivalence f2-equivalence lp-equivalence f3-equivalence \
+.PHONY: eco-equivalence eco-equivalence-round1 f1-equivalence spares-equivalence f2-equivalence lp-equivalence f3-equivalence g938-equivalence \
 	lp-function-proof lp-function-proof-fault
 
 # ECO EQUIVALENCE
@@ -121,6 +121,26 @@ f3-equivalence: f3-final
 	    { tail -20 $(F3_PROOF)/eqcheck.log; exit 1; } && \
 	  grep -o "Verdict: [A-Z_]* (exit [0-9]*)" $(F3_PROOF)/eqcheck.log > $(RESULTS)/reports/f3_equivalence.txt)
 	@cat $(F3_RESULTS)/reports/f3_equivalence.txt
+
+# SPEED GRADE
+# The grade's final netlist, spares included, is proved against its own patched RTL in the same way,
+# with the hints of its own synthesis.
+G938_PROOF = $(G938_RESULTS)/eqcheck
+
+g938-equivalence: private RESULTS := $(G938_RESULTS)
+g938-equivalence: g938-eco
+	$(call stage,reports/g938_equivalence.txt,final.odb,tools/eco_equivalence.mk tools/eqcheck.yaml tools/eqcheck_netlist.tcl,\
+	  rm -rf $(G938_PROOF) && mkdir -p $(G938_PROOF)/in && \
+	  $(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(PROOF_LIBS)) --remove-port scan_out \
+	    -o $(G938_PROOF)/in/ref.v --findings $(G938_PROOF)/in/ref.findings $(G938_RTL) > $(RESULTS)/logs/reference.log 2>&1 && \
+	  INPUT=final.odb NETLIST=$(abspath $(G938_PROOF))/in/net.v $(call layout,eqcheck_netlist,tools/eqcheck_netlist.tcl) && \
+	  cp -r $(G938_FLOW)/synth_hints $(G938_PROOF)/in/hints && \
+	  sed -e "s|TOP|$(TOP)|; s|THREADS|$(THREADS)|; s|LIBERTY|$(subst $(space),$(comma) ,$(strip $(PROOF_LIBS)))|" \
+	    tools/eqcheck.yaml > $(G938_PROOF)/job.yaml && \
+	  ( cd $$(realpath $(G938_PROOF)) && $(EQUIVALENCE) --config job.yaml > /dev/null 2>&1 ) || \
+	    { tail -20 $(G938_PROOF)/eqcheck.log; exit 1; } && \
+	  grep -o "Verdict: [A-Z_]* (exit [0-9]*)" $(G938_PROOF)/eqcheck.log > $(RESULTS)/reports/g938_equivalence.txt)
+	@cat $(G938_RESULTS)/reports/g938_equivalence.txt
 
 # FUNCTION OF THE POWER PATCH
 # The metal fix's RTL (golden) and the stepping's RTL with every SRAM wrapper taken back to the metal

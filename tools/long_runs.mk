@@ -1,4 +1,4 @@
-.PHONY: long-runs long-runs-fault flush-enable-runs
+.PHONY: long-runs long-runs-fault flush-enable-runs g938-axi-lockstep g938-axi-lockstep-fault
 
 # LONG RUNS
 # The superblock rollover (2^19 conventional writes) and the conversion of a whole zone both ways take one
@@ -119,3 +119,38 @@ flush-enable-runs: f1-sources f2-sources lp-sources f3-sources
 	    done; \
 	  fi; \
 	done; exit $$status
+
+# AXI MANAGER OF THE SPEED GRADE IN LOCK STEP
+# scripts/axi_lockstep_tb.sv runs the grade's AXI manager beside the flush fix's on the same random
+# beats, stray ones and resets among them, and compares every output in every cycle. The grade flags
+# a stray beat one cycle later, and its register file reads ERROR.STRAY as before.
+LOCKSTEP_LOGS  := $(BUILD)/lockstep
+LOCKSTEP_SEEDS := 1 2 3 4
+
+# $(call lockstep_run,AXI MANAGER,ARGS,LOG) prints the run's last line and exits as the run does.
+lockstep_run = timeout 300 $(SIMULATOR) sim --threads 1 --top axi_lockstep_tb $(G938_SOURCES)/rtl/ftl_pkg.sv \
+	$(G938_SOURCES)/rtl/ftl_clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.v $(LOCKSTEP_LOGS)/released_axi.sv $(1) \
+	scripts/axi_lockstep_tb.sv $(2) > $(3) 2>&1; status=$$?; tail -n 1 $(3); \
+	test $$status -eq 0 && tail -n 1 $(3) | grep -qx "LOCKSTEP PASS"
+
+$(LOCKSTEP_LOGS)/released_axi.sv: f3-sources
+	@mkdir -p $(LOCKSTEP_LOGS)
+	sed 's/^module ftl_axi$$/module ftl_axi_released/' $(F3_SOURCES)/rtl/ftl_axi.sv > $@
+
+g938-axi-lockstep: g938-sources $(LOCKSTEP_LOGS)/released_axi.sv
+	@status=0; \
+	for seed in $(LOCKSTEP_SEEDS); do \
+	  echo "grade's AXI manager against the flush fix's, seed $$seed:"; \
+	  $(call lockstep_run,$(G938_SOURCES)/rtl/ftl_axi.sv,+seed=$$seed,$(LOCKSTEP_LOGS)/seed_$$seed.log) || \
+	    { echo "FAIL see $(LOCKSTEP_LOGS)/seed_$$seed.log"; status=1; }; \
+	done; exit $$status
+
+# An AXI manager whose idle output falls for a stray beat fails the comparison.
+g938-axi-lockstep-fault: g938-sources $(LOCKSTEP_LOGS)/released_axi.sv
+	@rm -rf $(LOCKSTEP_LOGS)/idle_on_stray && mkdir -p $(LOCKSTEP_LOGS)/idle_on_stray
+	@cp -r $(G938_SOURCES)/rtl $(LOCKSTEP_LOGS)/idle_on_stray/
+	@patch -s -p1 -d $(LOCKSTEP_LOGS)/idle_on_stray < tests/cases/lockstep_idle_on_stray.patch
+	@if $(call lockstep_run,$(LOCKSTEP_LOGS)/idle_on_stray/rtl/ftl_axi.sv,+seed=1,$(LOCKSTEP_LOGS)/idle_on_stray.log); then \
+	  echo "axi_lockstep_tb.sv passed tests/cases/lockstep_idle_on_stray.patch"; exit 1; fi
+	@grep -q "outputs differ" $(LOCKSTEP_LOGS)/idle_on_stray.log || { tail -5 $(LOCKSTEP_LOGS)/idle_on_stray.log; exit 1; }
+	@echo "axi_lockstep_tb.sv fails on tests/cases/lockstep_idle_on_stray.patch"
