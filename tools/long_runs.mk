@@ -51,21 +51,24 @@ long-fault-%:
 # tb/ftl_flush_enable_tb.sv sets ENABLE while a flush runs and reads back a line that was written after its
 # flush step and evicted while that step's write-back was outstanding. Every revision before the flush fix
 # returns the PPA from before the write (design review, L6). That is their listed miss: the run must end
-# with that failure there, and pass on the flush fix. The control run sets ENABLE only after FLUSH_BUSY
-# clears, as the interface note asks of the earlier revisions, and must pass on every revision.
+# with that failure there, and pass on the flush fix and the speed grade. The control run sets ENABLE only
+# after FLUSH_BUSY clears, as the interface note asks of the earlier revisions, and must pass on every
+# revision.
 FLUSH_ENABLE_LOGS  := $(BUILD)/flush_enable
 FLUSH_ENABLE_BENCH := tb/ftl_ref_model.sv tb/ftl_bench_pkg.sv tb/ftl_axi_dram.sv tb/ftl_be_sink.sv \
 	tb/ftl_csr_master.sv tb/ftl_fe_driver.sv
 FLUSH_ENABLE_MISS  := FLUSH ENABLE FAIL: .*, its value from before the write
-FLUSH_ENABLE_REVISIONS := release f1 f2 lp f3
+FLUSH_ENABLE_REVISIONS := release f1 f2 lp f3 g938
 FLUSH_ENABLE_SOURCES_f1 = $(F1_SOURCES)/
 FLUSH_ENABLE_SOURCES_f2 = $(F2_SOURCES)/
 FLUSH_ENABLE_SOURCES_lp = $(LP_SOURCES)/
 FLUSH_ENABLE_SOURCES_f3 = $(F3_SOURCES)/
+FLUSH_ENABLE_SOURCES_g938 = $(G938_SOURCES)/
 
 # tb/ftl_flush_stress_tb.sv sends random traffic to the set that the sweep is on, with conversions and
 # resets in the middle of the flush in some runs, and checks every completion and the map DRAM. Its runs
-# must pass on the flush fix, and its first run must find a second write of a line on the stepping.
+# must pass on the flush fix and the speed grade, and its first run must find a second write of a line on
+# the stepping.
 FLUSH_STRESS_BENCH := $(FLUSH_ENABLE_BENCH) tb/ftl_bound_checks.sv
 FLUSH_STRESS_RUNS  := 1 2,+hits_after 3,+reloc=1 4,+reloc=2 5,+reset_mid=1 6,+reset_mid=2 7,+reset_mid=3
 FLUSH_STRESS_MISS  := ERROR .* second write of line .* while the first has no response.*
@@ -80,13 +83,14 @@ flush_enable_run = timeout 120 $(SIMULATOR) sim --threads 1 --top ftl_flush_enab
 	tb/ftl_flush_enable_tb.sv $(3) > $(4) 2>&1; status=$$?; tail -n 1 $(4); \
 	test $$status -eq 0 && tail -n 1 $(4) | grep -qx "FLUSH ENABLE PASS"
 
-flush-enable-runs: f1-sources f2-sources lp-sources f3-sources
+flush-enable-runs: f1-sources f2-sources lp-sources f3-sources g938-sources
 	@mkdir -p $(FLUSH_ENABLE_LOGS)
 	@status=0; \
 	for revision in $(FLUSH_ENABLE_REVISIONS); do \
 	  case $$revision in \
 	    release) sources="" ;; f1) sources="$(FLUSH_ENABLE_SOURCES_f1)" ;; f2) sources="$(FLUSH_ENABLE_SOURCES_f2)" ;; \
-	    lp) sources="$(FLUSH_ENABLE_SOURCES_lp)" ;; f3) sources="$(FLUSH_ENABLE_SOURCES_f3)" ;; esac; \
+	    lp) sources="$(FLUSH_ENABLE_SOURCES_lp)" ;; f3) sources="$(FLUSH_ENABLE_SOURCES_f3)" ;; \
+	    g938) sources="$(FLUSH_ENABLE_SOURCES_g938)" ;; esac; \
 	  rtl=$$(for file in $(RTL_FILES); do printf '%s ' "$$sources$$file"; done); \
 	  bench=$$(for file in $(FLUSH_ENABLE_BENCH) $(wildcard tb/models/*.v); do printf '%s ' "$$sources$$file"; done); \
 	  echo "$$revision RTL, ENABLE after FLUSH_BUSY clears:"; \
@@ -94,8 +98,8 @@ flush-enable-runs: f1-sources f2-sources lp-sources f3-sources
 	    { echo "FAIL the control run, see $(FLUSH_ENABLE_LOGS)/$${revision}_control.log"; status=1; }; \
 	  echo "$$revision RTL, ENABLE set while the flush runs:"; \
 	  if $(call flush_enable_run,$$rtl,$$bench,,$(FLUSH_ENABLE_LOGS)/$${revision}.log); then \
-	    if [ $$revision != f3 ]; then echo "FAIL the run passed, but this revision has the listed miss L6"; status=1; fi; \
-	  elif [ $$revision = f3 ]; then \
+	    case $$revision in f3|g938) ;; *) echo "FAIL the run passed, but this revision has the listed miss L6"; status=1 ;; esac; \
+	  elif [ $$revision = f3 ] || [ $$revision = g938 ]; then \
 	    echo "FAIL the flush fix, see $(FLUSH_ENABLE_LOGS)/$${revision}.log"; status=1; \
 	  elif tail -n 1 $(FLUSH_ENABLE_LOGS)/$${revision}.log | grep -qx "$(FLUSH_ENABLE_MISS)"; then \
 	    echo "listed miss: design review L6, as expected of this revision"; \
@@ -110,11 +114,11 @@ flush-enable-runs: f1-sources f2-sources lp-sources f3-sources
 	      echo "listed miss: design review L6, $$(grep -m1 "$(FLUSH_STRESS_MISS)" $(FLUSH_ENABLE_LOGS)/lp_stress_1.log)"; \
 	    else echo "FAIL the run ended otherwise than with the listed miss"; status=1; fi; \
 	  fi; \
-	  if [ $$revision = f3 ]; then \
+	  if [ $$revision = f3 ] || [ $$revision = g938 ]; then \
 	    for run in $(FLUSH_STRESS_RUNS); do \
-	      args="+seed=$$(echo $$run | tr ',' ' ')"; log=$(FLUSH_ENABLE_LOGS)/f3_stress_$$(echo $$run | cut -d, -f1).log; \
+	      args="+seed=$$(echo $$run | tr ',' ' ')"; log=$(FLUSH_ENABLE_LOGS)/$${revision}_stress_$$(echo $$run | cut -d, -f1).log; \
 	      echo "$$revision RTL, stress run $$args:"; \
-	      $(call flush_stress_run,$$rtl,$$bench $(addprefix $(F3_SOURCES)/,tb/ftl_bound_checks.sv),$$args,$$log) || \
+	      $(call flush_stress_run,$$rtl,$$bench $${sources}tb/ftl_bound_checks.sv,$$args,$$log) || \
 	        { echo "FAIL see $$log"; status=1; }; \
 	    done; \
 	  fi; \
