@@ -67,15 +67,16 @@ checks: $(BUILD)/$(TOP)/placed.def
 
 ci: function function-f1 function-f2 function-lp function-f3 flush-enable-runs lp-function-proof place equivalence early checks
 
-# FULL SIGN-OFF AND OWN CHECKS OF ALL SEVEN REVISIONS
+# FULL SIGN-OFF AND OWN CHECKS OF ALL EIGHT REVISIONS
 # Every revision is built to GDS first, and the sign-off runs then share the machine, three at a time.
 # The flush fix's directed bench has a configuration of its own, on which only the function checks run,
 # its RTL, synthesis and final netlist. A release run passes SIGNOFF_FLAGS="--release" and records the
 # figures with --record.
 SIGNOFF_FLAGS ?=
-REVISIONS     := $(TOP) $(TOP)_832 $(TOP)_832_f1 $(TOP)_832_f1_spares $(TOP)_832_f2 $(TOP)_832_lp $(TOP)_832_lp_f3
+REVISIONS     := $(TOP) $(TOP)_832 $(TOP)_832_f1 $(TOP)_832_f1_spares $(TOP)_832_f2 $(TOP)_832_lp $(TOP)_832_lp_f3 \
+	$(TOP)_938
 
-signoff: gds eco f1 spares f2 lp lp-equivalence f3
+signoff: gds eco f1 spares f2 lp lp-equivalence f3 g938
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	printf '%s\n' $(REVISIONS) | xargs -P 3 -I REVISION sh -c \
@@ -94,14 +95,16 @@ signoff: gds eco f1 spares f2 lp lp-equivalence f3
 	$(MAKE) f2-checks || status=1; \
 	$(MAKE) lp-checks || status=1; \
 	$(MAKE) f3-checks || status=1; \
+	$(MAKE) g938-checks || status=1; \
 	$(MAKE) long-runs || status=1; \
 	$(MAKE) f1-long-runs || status=1; \
 	$(MAKE) f2-long-runs || status=1; \
 	$(MAKE) lp-long-runs || status=1; \
 	$(MAKE) f3-long-runs || status=1; \
+	$(MAKE) g938-long-runs || status=1; \
 	$(MAKE) flush-enable-runs || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)/$(TOP) $(BUILD)/$(TOP)_832 $(BUILD)/$(TOP)_832_f1 $(BUILD)/$(TOP)_832_f1_spares $(BUILD)/$(TOP)_832_f2 $(BUILD)/$(TOP)_832_lp $(BUILD)/$(TOP)_832_lp_f3 \
-	  $(BUILD)/views $(BUILD)/signoff $(BUILD)/model
+	  $(BUILD)/$(TOP)_938 $(BUILD)/views $(BUILD)/signoff $(BUILD)/model

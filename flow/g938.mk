@@ -1,14 +1,17 @@
-.PHONY: g938-sources g938-synth g938-trial g938-trial-sources g938-trial-synth g938-trial-place \
-	g938-trial-paths g938-trial-cts g938-trial-route
+.PHONY: g938 g938-sources g938-synth g938-place g938-cts g938-global_route g938-detail_route g938-final g938-route \
+	g938-spares-start g938-spares g938-eco g938-gds g938-checks g938-long-runs g938-picture g938-paths g938-trial \
+	g938-trial-sources g938-trial-synth g938-trial-place g938-trial-paths g938-trial-cts g938-trial-route
 
 # SPEED GRADE AT 937.5 MHZ
-# The revision euonymus_ftl_938 runs the core clock at 1066.6 ps, the DFI clock of its map DRAM, with
-# the function of the flush fix and the grade's own patches of eco/.
+# The revision euonymus_ftl_938 is a full-layer stepping with the function of the flush fix and the
+# grade's own patches of eco/, built from synthesis to GDS at 1066.6 ps by the released stages with
+# the grade's settings (flow/g938/). It keeps the released ports, pins, pin order and outline.
 G938_RESULTS := $(BUILD)/$(TOP)_938
 G938_FLOW    := $(G938_RESULTS)/flow
 G938_SOURCES := $(G938_RESULTS)/src
 G938_RTL     := $(addprefix $(G938_SOURCES)/,$(RTL_FILES))
 G938_PATCHES := $(F3_PATCHES) eco/g938_rtl.patch eco/g938_bench.patch
+G938_SETTINGS := flow/g938/stage.tcl flow/g938/settings.tcl flow/g938/flow.sdc constraints/func_938.sdc
 
 # SOURCES AND SYNTHESIS
 g938-sources: private RESULTS := $(G938_RESULTS)
@@ -18,6 +21,75 @@ g938-sources:
 g938-synth: g938-sources
 	$(call g938_synth,$(G938_PATCHES),$(G938_RTL))
 	@$(call synth_summary,$(RESULTS))
+
+# CLOCK TREE AND ROUTING
+# The stepping's clock tree stage and the released routing stages, with hold repaired only where it
+# misses, and the stepping's final stage.
+g938-cts g938-global_route g938-detail_route g938-final: private RESULTS := $(G938_FLOW)
+g938_stage = STAGE=$(2) $(call layout,$(1),flow/g938/stage.tcl,$(ROUTE_THREADS))
+
+g938-cts: g938-place
+	$(call stage,8_cts.odb,7_detail_place.odb,flow/g938/cts.tcl $(G938_SETTINGS) $(ROUTE_SETTINGS),$(call g938_stage,cts,flow/g938/cts.tcl))
+	@cat $(RESULTS)/reports/cts_figures.txt
+g938-global_route: g938-cts
+	$(call stage,9_global_route.odb,8_cts.odb,flow/g938/global_route.tcl $(G938_SETTINGS) $(ROUTE_SETTINGS),\
+	  $(call g938_stage,global_route,flow/g938/global_route.tcl))
+	@cat $(RESULTS)/reports/global_route_figures.txt
+g938-detail_route: g938-global_route
+	$(call stage,10_detail_route.odb,9_global_route.odb,flow/detail_route.tcl $(G938_SETTINGS) $(ROUTE_SETTINGS),\
+	  $(call g938_stage,detail_route,flow/detail_route.tcl))
+	@cat $(RESULTS)/reports/detail_route_figures.txt
+g938-final: g938-detail_route
+	$(call stage,11_final.odb,10_detail_route.odb,flow/lp/final.tcl $(G938_SETTINGS) $(ROUTE_SETTINGS),\
+	  $(call g938_stage,final,flow/lp/final.tcl))
+	@cat $(RESULTS)/reports/final_figures.txt
+
+g938-route: g938-final
+
+# The grade's paths at SS on extracted wires, sorted into the trial's classes.
+g938-paths: private RESULTS := $(G938_FLOW)
+g938-paths: g938-final
+	$(call stage,reports/path_classes_11_final.txt,11_final.odb,scripts/path_classes.tcl $(G938_SETTINGS) $(LAYOUT_SETTINGS),\
+	  INPUT=11_final.odb STAGE=scripts/path_classes.tcl $(call layout,path_classes_final,flow/g938/stage.tcl))
+	@cat $(RESULTS)/reports/path_classes_11_final.txt
+
+# SPARES AND THE LAST REPAIR
+# The spare stage of the released spare layout, unchanged, then the last repair on the routed
+# database, which keeps the spares, the clock tree and the logic.
+g938-spares-start g938-spares g938-eco g938-gds: private RESULTS := $(G938_RESULTS)
+
+g938-spares-start: g938-final
+	$(call stage,0_start.odb,,$(G938_FLOW)/keys/11_final.odb,\
+	  cp $(G938_FLOW)/11_final.odb $(RESULTS)/0_start.odb && cp $(G938_FLOW)/final.spef $(RESULTS)/0_start.spef)
+g938-spares: g938-spares-start
+	$(call stage,1_spares.odb,0_start.odb,eco/spares.tcl $(G938_SETTINGS) $(ROUTE_SETTINGS),\
+	  $(call g938_stage,spares,eco/spares.tcl))
+	@cat $(RESULTS)/reports/spares_figures.txt
+	$(call stage,reports/spares_changes.txt,1_spares.odb,scripts/eco_changes.tcl,\
+	  tclsh scripts/eco_changes.tcl $(G938_FLOW)/final.def $(RESULTS)/spares.def $(SPARE_LIMIT_PCT) 'spare_*_flop' \
+	    > $(RESULTS)/reports/spares_changes.txt || { cat $(RESULTS)/reports/spares_changes.txt; exit 1; })
+	@cat $(RESULTS)/reports/spares_changes.txt
+g938-eco: g938-spares
+	$(call stage,2_eco.odb,1_spares.odb,flow/g938/eco.tcl $(G938_SETTINGS) $(ROUTE_SETTINGS),\
+	  $(call g938_stage,eco,flow/g938/eco.tcl))
+	@cat $(RESULTS)/reports/eco_figures.txt
+	$(call stage,reports/eco_changes.txt,2_eco.odb,scripts/eco_changes.tcl,\
+	  tclsh scripts/eco_changes.tcl $(RESULTS)/spares.def $(RESULTS)/eco.def 100 \
+	    > $(RESULTS)/reports/eco_changes.txt || { cat $(RESULTS)/reports/eco_changes.txt; exit 1; })
+	@cat $(RESULTS)/reports/eco_changes.txt
+	$(call stage,final.odb,2_eco.odb,flow/g938.mk,\
+	  cp $(RESULTS)/2_eco.odb $(RESULTS)/final.odb && cp $(RESULTS)/eco.def $(RESULTS)/final.def && \
+	  cp $(RESULTS)/eco.v $(RESULTS)/final.v && cp $(RESULTS)/eco.spef $(RESULTS)/final.spef)
+
+$(G938_RESULTS)/final.def: g938-eco ;
+
+g938-gds: g938-eco
+	$(call stage,final.gds,final.odb,flow/gds.py,\
+	  klayout -zz -r flow/gds.py -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd "lefs=$(GDS_LEFS)" \
+	    -rd def_file=$(RESULTS)/final.def -rd "cell_gds=$(CELL_GDS)" -rd macro_prefix=fakeram \
+	    -rd gds_file=$(RESULTS)/final.gds > $(RESULTS)/logs/gds.log 2>&1 || { tail -20 $(RESULTS)/logs/gds.log; exit 1; })
+
+g938: g938-gds g938-equivalence
 
 # TRIAL
 # The flush fix's RTL, synthesized at the grade's clock and placed on the stepping's floorplan with
@@ -71,6 +143,9 @@ $(1)-floorplan $(1)-macros $(1)-pins $(1)-pdn $(1)-scan_swap $(1)-global_place $
 $(1)-place: private RESULTS := $(4)
 endef
 
+# GRADE PLACEMENT
+$(eval $(call g938_placement,g938,flow/g938/stage.tcl,$(G938_SETTINGS),$(G938_FLOW)))
+
 # TRIAL STAGES
 g938-trial-sources: private RESULTS := $(G938_TRIAL)
 g938-trial-synth: private RESULTS := $(G938_TRIAL)
@@ -113,3 +188,30 @@ g938-trial-paths: g938-trial-route
 	  $(RESULTS)/reports/path_classes_11_final.txt
 
 g938-trial: g938-trial-paths g938-trial-route
+
+# OWN CHECKS OF THE GRADE
+# The placed layout keeps the floorplan and scan targets, and the final one the released outline,
+# macros and pins. The spare check holds the clusters as in the stepping, the four-state reset runs on
+# the grade's RTL, scan shift and SLVT as before, and the grade's AXI manager runs in lock step with
+# the flush fix's.
+g938-checks: $(G938_RESULTS)/final.def g938-sources lp-released-floorplan
+	DEF=$(G938_FLOW)/placed.def openroad -exit -no_splash scripts/check_floorplan.tcl
+	START_USED=$$(DEF=$(G938_FLOW)/final.def openroad -exit -no_splash scripts/check_floorplan.tcl | \
+	  sed -n 's/^utilization of the free area: \([0-9.]*\)%.*/\1/p') && test -n "$$START_USED" && \
+	  START_USED=$$START_USED FLOORPLAN_REFERENCE=$(LP_FLOORPLAN) DEF=$(G938_RESULTS)/final.def \
+	    openroad -exit -no_splash scripts/check_floorplan.tcl
+	@$(call check_spares,$(G938_RESULTS)/final.def) > $(G938_RESULTS)/logs/spares_check.log 2>&1; status=$$?; \
+	  grep -v "^\[INFO" $(G938_RESULTS)/logs/spares_check.log > $(G938_RESULTS)/reports/spares_check.txt; \
+	  cat $(G938_RESULTS)/reports/spares_check.txt; exit $$status
+	$(MAKE) check-scan check-vt RESULTS=$(G938_RESULTS) CHECK_LAYOUT=final SLVT_LIMIT_PCT=35
+	$(MAKE) check-reset RTL_FILES="$(G938_RTL)"
+	$(MAKE) g938-axi-lockstep
+
+# The two long runs of the bench, on the grade's RTL and bench.
+g938-long-runs: g938-sources
+	$(MAKE) long-runs RTL_FILES="$(G938_RTL)" LONG_BENCH="$(addprefix $(G938_SOURCES)/,$(LONG_BENCH))" \
+	  LONG_LOGS=$(BUILD)/long_runs_g938
+
+# LAYOUT PICTURE
+g938-picture: $(G938_RESULTS)/final.def
+	QT_QPA_PLATFORM=offscreen DEF=$(G938_RESULTS)/final.def PNG=doc/layout_938.png openroad -exit -no_splash flow/picture.tcl

@@ -1,17 +1,17 @@
 VIEWS := $(BUILD)/views
-VIEWS_REVISIONS := 800 832 832_f1 832_f1_spares 832_f2 832_lp 832_lp_f3
+VIEWS_REVISIONS := 800 832 832_f1 832_f1_spares 832_f2 832_lp 832_lp_f3 938
 VIEW_TARGETS := $(addprefix views-,$(VIEWS_REVISIONS))
 PIN_ORDER_TARGETS := $(addprefix pin-order-,$(VIEWS_REVISIONS))
 
 .PHONY: views check-pin-order check-pin-order-fault $(VIEW_TARGETS) $(PIN_ORDER_TARGETS)
 
-# HAND-OFF VIEWS OF THE SEVEN REVISIONS
+# HAND-OFF VIEWS OF THE EIGHT REVISIONS
 # The views are written from each revision's routed database as it stands, and nothing is built
 # before them. The 800 MHz revision is the flow's own layout, the 832 MHz revision the last ECO
 # round's, the revision with the response ID check the functional ECO's, the next two the spare
-# layout's and the metal fix's, the low-power stepping its spare stage's, and the stepping's flush fix
-# its metal ECO's. The 832 MHz functional constraints set core_period before they read
-# constraints/func.sdc.
+# layout's and the metal fix's, the low-power stepping its spare stage's, the stepping's flush fix its
+# metal ECO's, and the speed grade its last repair's. The 832 MHz and 937.5 MHz functional constraints
+# set core_period before they read constraints/func.sdc.
 VIEWS_INPUT_800    := $(BUILD)/$(TOP)
 VIEWS_DATABASE_800 := 11_final.odb
 VIEWS_PERIOD_800   := 1250
@@ -39,6 +39,10 @@ VIEWS_PERIOD_832_lp   := 1201.9
 VIEWS_INPUT_832_lp_f3    := $(BUILD)/$(TOP)_832_lp_f3
 VIEWS_DATABASE_832_lp_f3 := final.odb
 VIEWS_PERIOD_832_lp_f3   := 1201.9
+
+VIEWS_INPUT_938    := $(BUILD)/$(TOP)_938
+VIEWS_DATABASE_938 := final.odb
+VIEWS_PERIOD_938   := 1066.6
 
 views-% pin-order-%: RESULTS = $(VIEWS)/$*
 views-% pin-order-%: DATABASE = $(abspath $(VIEWS_INPUT_$*)/$(VIEWS_DATABASE_$*))

@@ -14,7 +14,7 @@ proc facts {file} {
 set note [open $results/README.txt w]
 set revision [string map {_f1_spares " MHz with the response ID check and spare cells" _f1 " MHz with the response ID check"
                           _f2 " MHz with the revision field in the ID register" _lp_f3 " MHz low-power stepping with the flush fix"
-                          _lp " MHz low-power stepping"} $::env(REVISION)]
+                          _lp " MHz low-power stepping" 938 "937.5 MHz speed grade"} $::env(REVISION)]
 if {![string match "* MHz *" $revision]} { append revision " MHz" }
 puts $note "Euonymus-FTL hand-off views, $revision revision, core period $::env(CORE_PERIOD) ps"
 puts $note "Written from $::env(DATABASE)"

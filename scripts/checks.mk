@@ -43,4 +43,5 @@ $(CHECKS)/cells_%.v: $(foreach group,$(CELL_GROUPS),$(CELL_MODELS)/asap7sc7p5t_$
 # BAD INPUTS
 # Each own check must fail on its bad input.
 check-faults: check-vt-fault check-scan-faults check-reset-fault check-eco-fault check-pin-order-fault f1-checks-fault \
-  spares-checks-fault lp-checks-fault lp-gate-proof-fault lp-function-proof-fault flush-proof-fault
+  spares-checks-fault lp-checks-fault lp-gate-proof-fault lp-function-proof-fault flush-proof-fault \
+  g938-axi-lockstep-fault
