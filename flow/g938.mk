@@ -1,5 +1,5 @@
 .PHONY: g938 g938-sources g938-synth g938-place g938-cts g938-global_route g938-detail_route g938-final g938-route \
-	g938-spares-start g938-spares g938-eco g938-gds g938-checks g938-long-runs g938-picture g938-paths g938-trial \
+	g938-spares-start g938-spares g938-eco g938-gds g938-checks g938-long-runs g938-picture g938-paths g938-clock-figures g938-trial \
 	g938-trial-sources g938-trial-synth g938-trial-place g938-trial-paths g938-trial-cts g938-trial-route
 
 # SPEED GRADE AT 937.5 MHZ
@@ -205,7 +205,17 @@ g938-checks: $(G938_RESULTS)/final.def g938-sources lp-released-floorplan
 	  cat $(G938_RESULTS)/reports/spares_check.txt; exit $$status
 	$(MAKE) check-scan check-vt RESULTS=$(G938_RESULTS) CHECK_LAYOUT=final SLVT_LIMIT_PCT=35
 	$(MAKE) check-reset RTL_FILES="$(G938_RTL)"
-	$(MAKE) g938-axi-lockstep
+	$(MAKE) g938-axi-lockstep g938-clock-figures
+
+# Insertion delay, skew of the register clocks, and the port registers' distance from the mean
+# arrival, at SS and FF on the final database, each corner in a session of its own.
+g938-clock-figures: $(G938_RESULTS)/final.def
+	@for corner in SS FF; do \
+	  CORNER=$$corner DEF=$(G938_RESULTS)/final.def SPEF=$(G938_RESULTS)/final.spef CORE_PERIOD=1066.6 \
+	    openroad -exit -no_splash scripts/clock_figures.tcl > $(G938_RESULTS)/logs/clock_figures_$$corner.log 2>&1 || \
+	    { tail -5 $(G938_RESULTS)/logs/clock_figures_$$corner.log; exit 1; }; \
+	  grep -A3 "^corner " $(G938_RESULTS)/logs/clock_figures_$$corner.log; \
+	done | tee $(G938_RESULTS)/reports/clock_figures.txt; test $$(grep -c "^port registers" $(G938_RESULTS)/reports/clock_figures.txt) -eq 2
 
 # The two long runs of the bench, on the grade's RTL and bench.
 g938-long-runs: g938-sources
