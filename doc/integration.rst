@@ -2,7 +2,7 @@ Euonymus-FTL integration notes
 ==============================
 
 Euonymus-FTL is handed to the chip as one hardened block, ``euonymus_ftl``,
-in ASAP7. It comes in five revisions with one footprint. The 800 MHz
+in ASAP7. It comes in eight revisions with one footprint. The 800 MHz
 revision is the layout of the flow, and the 832 MHz revision is that layout
 after the timing ECO rounds, which resize cells, swap their threshold voltage
 and add buffers. Both are release 1.0. Release 1.1 adds a third revision,
@@ -15,7 +15,10 @@ layout, and a metal-only fix of it that gives the revision in the ID register
 grid and clock tree as they are, so a chip floorplan and hookup made for one
 revision serve the others. The timing views, the cells inside and, from the
 third revision on, ERROR bit 3 and the length of scan chain 9 differ, and
-the ID register of the fifth reads 0x4654_4C02.
+the ID register of the fifth reads 0x4654_4C02. Release 1.3 adds the
+low-power stepping, release 1.4 its flush fix and release 1.5 the 937.5 MHz
+speed grade. Each is laid out with its own clock tree or changed in metal,
+on the same die, pins and grid (see the sections on each below).
 
 What is seen at the ports and registers is given in *Euonymus-FTL
 interface*. This note gives what the chip team needs to place, clock, reset,
@@ -71,6 +74,13 @@ Block and revisions
      - as the 832 MHz revision
      - ``build/euonymus_ftl_832_lp_f3/final.odb``
      - ``build/views/832_lp_f3/``
+   * - 937.5 MHz speed grade, the flush fix's function laid out anew
+       (release 1.5)
+     - 1.0666 ns (1066.6 ps in the constraints)
+     - ``constraints/func_938.sdc``, which sets ``core_period`` to 1066.6
+       and reads ``constraints/func.sdc``
+     - ``build/euonymus_ftl_938/final.odb``
+     - ``build/views/938/``
 
 - The die is 134.136 x 200.340 um. The views are drawn for placement in R0,
   with the front end to the west, the back end to the east, the map DRAM to
@@ -101,10 +111,11 @@ Clocks
      - shift period
      - source at the chip
    * - ``clk``
-     - 1.25 ns or 1.2019 ns
+     - 1.25 ns or 1.2019 ns, and 1.0666 ns for the speed grade
      - 10 ns
      - the map DRAM's DFI clock, which also clocks the DRAM controller's
-       AXI port, so that fills cross no clock domain
+       AXI port, so that fills cross no clock domain. The speed grade
+       pairs with LPDDR5X at 7,500 MT/s, whose DFI clock is 937.5 MHz.
    * - ``reg_clk``
      - 5 ns
      - 10 ns
@@ -159,24 +170,29 @@ flip-flop at the block edge.
      - external delay
      - left inside at 800 MHz
      - left inside at 832 MHz
+     - left inside at 937.5 MHz
    * - ``fe_*``
      - west
      - 500 ps of ``clk``
      - 720 ps
      - 672 ps
+     - 537 ps
    * - ``be_*``
      - east
      - 560 ps of ``clk``
      - 660 ps
      - 612 ps
+     - 477 ps
    * - ``axi_*``
      - north
      - 650 ps of ``clk``
      - 570 ps
      - 522 ps
+     - 387 ps
    * - ``csr_*``
      - south
      - 2 ns of ``reg_clk``
+     - 2,970 ps
      - 2,970 ps
      - 2,970 ps
    * - ``scan_in``, ``scan_out``, functional mode
@@ -184,9 +200,11 @@ flip-flop at the block edge.
      - 300 ps of the chain's clock
      - the chains carry no data
      - the chains carry no data
+     - the chains carry no data
    * - ``scan_in``, ``scan_out``, shift mode
      - south
      - 4 ns of the 10 ns shift clock
+     - 5,970 ps
      - 5,970 ps
      - 5,970 ps
 
@@ -432,6 +450,37 @@ revision, and so does its firmware rule:
      - no
      - none
 
+Changes in the speed grade
+--------------------------
+
+``euonymus_ftl_938`` is a full-layer stepping with the flush fix's function
+at 937.5 MHz, for the high-IOPS model whose map DRAM is LPDDR5X at
+7,500 MT/s. Its ``clk`` is that DRAM's DFI clock (1.0666 ns), which also
+clocks the DRAM controller's AXI port, so that fills still cross no clock
+domain. ``reg_clk`` and the shift clock are unchanged. For the chip:
+
+- The die, outline, ports, pins, pin order and the M8 and M9 grid are the
+  flush fix's, and sign-off's frozen check holds them against its routed
+  database. A chip floorplan and hookup made for the flush fix serve the
+  grade.
+- Every port keeps its budget in ps, so less of each period is left inside
+  the block (see `Port budgets`_). The timing models of the grade are
+  written at 1066.6 ps and must be used with the grade's clock.
+- Nothing changes in cycles at the ports. Requests, completions, AXI
+  handshakes, fills, write responses, refusals, the flush and the resets
+  take the same cycles as in the flush fix, and the bench's latencies (7
+  and 7 cycles) and throughput figures are the same. Inside, the AXI
+  manager compares a response's ID one cycle after the beat, and the
+  register file forms ERROR.STRAY so that it reads as before.
+- ID reads 0x4654_4C04. 0x04 has the fields and behaviour of 0x03, so
+  ENABLE may be set during a flush.
+- The grade has its own clock tree and cells, so the clock tree paths of the
+  models, the scan chains' lengths and the hold figures differ from the
+  flush fix's (see `Measured figures`_). The chains still end on no
+  synchronizer and keep their order by clock branch.
+- Chip simulations of the RTL take the sources that ``make g938-sources``
+  writes, the flush fix's with ``eco/g938_rtl.patch`` on top.
+
 Spare cells
 -----------
 
@@ -535,10 +584,11 @@ taken at that distance adds at most 46 um of wire, there and back.
 Views
 -----
 
-``make views`` writes the views of the five revisions into
+``make views`` writes the views of the eight revisions into
 ``build/views/800/``, ``build/views/832/``, ``build/views/832_f1/``,
-``build/views/832_f1_spares/`` and ``build/views/832_f2/`` from their routed
-databases. None of them is committed.
+``build/views/832_f1_spares/``, ``build/views/832_f2/``,
+``build/views/832_lp/``, ``build/views/832_lp_f3/`` and ``build/views/938/``
+from their routed databases. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -595,6 +645,38 @@ databases. None of them is committed.
   only in rounding.
 - The SDC files name one register of the block, whose clock arrival is
   nearest the mean at SS, as the reference of the port budgets.
+
+Proofs of the netlists
+----------------------
+
+Sign-off's ``rtl`` check proves each revision's routed netlist against its
+RTL register by register. Up to the flush fix it ends with this note::
+
+    note: not a full proof: 5 of 32383 compare points rest on 20000 random cycles
+    (u_zone_map.open_zones[0], u_zone_map.open_zones[1], u_zone_map.open_zones[2] and 2 more)
+
+(32,370 points at 800 and 832 MHz). The five points are bits 0 to 4 of
+``open_zones``, STATUS.OPEN_ZONES, the count of the 32 open-zone valid bits.
+No register is merged, copied or encoded anew: synthesis keeps the six
+flip-flops by name and builds their count as a tree of full adders, the
+check reads the RTL's sum as one adder of 32 terms and builds a tree of its
+own, and its SAT sweep cannot match the lower, parity-like bits of two
+different trees. Bit 5, which is the AND of all 32 bits, is proved.
+
+The project's own equivalence proof covers the count for the revisions
+whose netlist it proves against the RTL: ``make equivalence`` (in CI, the
+placed 800 MHz netlist), ``make lp-equivalence``, ``make f3-equivalence``
+and ``make g938-equivalence`` (the final netlists). Each proves the netlist
+equal to its RTL from any state, with registers free, through synthesis's
+own adder stages, and covers ``open_zones`` through what it drives, the
+STATUS read on ``csr_rdata``. The proofs of the 832 MHz round, the ID
+check, the spare layout and the metal fix compare netlists with netlists,
+so for those four the five bits rest on sign-off's random cycles, the
+bench on the RTL and the gate-level runs.
+
+The speed grade writes the count as a tree of pairwise sums of full adders
+(specification, Open-zone table), with the same value in every cycle. Its
+``rtl`` check proves every compare point, with no note.
 
 Estimates
 ---------

@@ -15,7 +15,10 @@ and ``euonymus_ftl_832`` at 832 MHz. Release 1.1 adds
 and release 1.2 the same with spare cells and the metal fix
 ``euonymus_ftl_832_f2``. Release 1.3 adds the low-power stepping
 ``euonymus_ftl_832_lp``, and release 1.4 its flush fix
-``euonymus_ftl_832_lp_f3``. Apart from the clock, the revisions differ at
+``euonymus_ftl_832_lp_f3``. Release 1.5 adds the speed grade
+``euonymus_ftl_938`` at 937.5 MHz, which has the flush fix's function: at
+every port and register it behaves as the flush fix in every cycle, and
+only its ID register differs. Apart from the clock, the revisions differ at
 the ports and registers only where `Response IDs`_, the ERROR register,
 `Revisions of the ID register`_ and `Flush`_ say so.
 
@@ -480,6 +483,15 @@ line holds four PPAs, page 0 of the line in bits 31:0.
   response has returned, then reads the line again (the AXI interface does
   not order a read behind a write).
 
+In ``euonymus_ftl_938`` every beat is taken and sent in the same cycle as in
+``euonymus_ftl_832_lp_f3``. ``axi_rready`` and ``axi_bready`` follow the
+same cycles, a fill reaches the cache and a write response frees its writer
+in the same cycle after the accepting edge, and a miss completes in the
+same number of cycles from its R beat. The grade compares a response's ID
+with the outstanding reads and writes one cycle after the beat, on a copy
+of them taken at the accepting edge, so the outcome of `Response IDs`_ is
+unchanged.
+
 Response IDs
 ~~~~~~~~~~~~
 
@@ -776,9 +788,10 @@ REVISION tells a driver which register fields exist and how the flush
 behaves. A driver that reads 0x02 or more knows that ERROR.STRAY exists.
 Release 1.0, which has no STRAY, and the two revisions before the metal fix,
 which have it, all read 0x01, so there the driver must take the chip's
-stepping. A driver that reads 0x03 knows that ENABLE may be set while a
-flush runs without the stale map line of `Flush`_, and below 0x03 it must
-keep ENABLE at 0 from the FLUSH write until FLUSH_BUSY clears.
+stepping. A driver that reads 0x03 or more knows that ENABLE may be set
+while a flush runs without the stale map line of `Flush`_, and below 0x03 it
+must keep ENABLE at 0 from the FLUSH write until FLUSH_BUSY clears. 0x04 has
+the fields and the behaviour of 0x03.
 
 .. list-table::
    :header-rows: 1
@@ -801,6 +814,9 @@ keep ENABLE at 0 from the FLUSH write until FLUSH_BUSY clears.
    * - ``euonymus_ftl_832_lp_f3`` (flush fix of the low-power stepping)
      - 0x4654_4C03
      - 0x03
+   * - ``euonymus_ftl_938`` (937.5 MHz speed grade)
+     - 0x4654_4C04
+     - 0x04
 
 Flush
 ~~~~~
@@ -933,6 +949,11 @@ of its own (``tb/ftl_flush_enable_tb.sv``). Up to ``euonymus_ftl_832_lp``
 its miss reads the PPA from before the write, and in
 ``euonymus_ftl_832_lp_f3`` the PPA written.
 
+``euonymus_ftl_938`` flushes as ``euonymus_ftl_832_lp_f3`` does, step for
+step and cycle for cycle: the sweep's steps, the refusals of FLUSH, START
+and ENABLE writes, FLUSH_BUSY and the first misses after a flush come in
+the same cycles.
+
 Conversion of a zone
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1028,8 +1049,8 @@ Reset
 ``rst_n`` and ``reg_rst_n`` may change at any time. Each is sampled into its
 own domain and into the other one through a two-flop synchronizer, so a
 reset takes effect within three cycles of the clock concerned. The
-minimum assertion is 8 ``reg_clk`` cycles (40 ns, 32 ``clk`` cycles). Both
-clocks run during reset.
+minimum assertion is 8 ``reg_clk`` cycles (40 ns, 32 ``clk`` cycles at
+800 MHz and 38 at 937.5 MHz). Both clocks run during reset.
 
 .. list-table::
    :header-rows: 1

@@ -206,6 +206,14 @@ the rest of the run. Every other check still holds in full. A beat that is
 taken in this way carries OKAY, because an error response would fail the
 entry, which the model leaves out.
 
+The speed grade ``euonymus_ftl_938`` compares a beat's ID one cycle after
+the beat, with the outstanding set of the accepting cycle, and takes the
+fill or frees the writer in the same cycle as the flush fix. It moves no
+read or write of the hazard table, the tags, the eviction entries or the
+write pointers, and it drops the same beats, so both models stand for it as
+they are and were not changed for it. ``scripts/axi_lockstep_tb.sv`` shows
+the AXI manager's outputs equal to the flush fix's in every cycle, its stray flag one cycle later.
+
 Properties
 ----------
 

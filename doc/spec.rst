@@ -317,6 +317,34 @@ in the cycle before it leaves. A read that a descriptor write or a ZONE_CMD
 read takes from it costs one more cycle. Every request therefore reaches ZL
 at most three cycles after the descriptor read that it uses.
 
+Stages of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``euonymus_ftl_938`` keeps every stage and edge of the table above, so a hit
+and a zone-mapped translation are still sampled at edge 7 and the
+write-pointer loop stays in ZL. Its one change of timing lies on the map
+DRAM's response side. For an R or B beat accepted at edge *a*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge or cycle
+     - ``euonymus_ftl_832_lp_f3``
+     - ``euonymus_ftl_938``
+   * - edge *a*
+     - beat loaded, ID compared as it arrives, ``fill_full`` or ``b_valid``
+       set for a response, ERROR.STRAY set for a stray beat
+     - beat loaded with a copy of the outstanding reads or writes of its
+       cycle, ``fill_loaded`` or ``b_beat`` set
+   * - cycle *a* to *a* + 1
+     - ``fill_valid`` or ``fill_error_valid`` offered to the miss table,
+       eviction entry or relocation writer released
+     - ID compared with the copy, then as the flush fix; ``stray_event``
+       raised for a stray beat and ERROR.STRAY formed from it
+   * - edge *a* + 1
+     - the fill can be taken (``fill_take``), a stray R beat leaves nothing
+     - the same, and ``fill_loaded`` cleared for a stray beat
+
 Issue at ZR
 ~~~~~~~~~~~
 
@@ -625,6 +653,39 @@ input of ``fill_full``, a compare of ``axi_bid`` into that of ``b_valid``,
 and the OR into ERROR.STRAY. The ``fill_valid`` and ``fill_error_valid``
 paths are left as they are.
 
+In the speed grade ``euonymus_ftl_938`` this select put ``axi_rid`` 3 ps
+inside a 386 ps budget (``runs/speed_grade_trial.rst``), so the check moves
+behind the response registers there:
+
+- Every accepted R beat sets ``fill_loaded`` and loads, on the read gate's
+  clock, ``read_outstanding_q`` with the outstanding read vector of that
+  cycle beside ``read_id``. ``fill_full`` is ``fill_loaded`` and
+  ``read_outstanding_q[read_id]``, so it rises in the cycle after the
+  accepting edge for a response, as before, and never for a stray beat.
+  ``fill_stray``, its complement, clears ``fill_loaded`` at the next edge.
+  ``idle`` and ``axi_rready`` read ``fill_full``, so neither sees a stray
+  beat.
+- Every accepted B beat sets ``b_beat`` and loads ``b_id``, ``b_resp`` and
+  ``write_outstanding_q``, the outstanding write vector of that cycle.
+  ``b_valid`` is ``b_beat`` and the bit of ``write_outstanding_q`` that
+  ``b_id`` selects (0 for IDs other than 16 to 18), so the release and
+  ``reloc_write_done`` come in the cycle after the accepting edge, as
+  before.
+- ``stray_event`` is ``fill_stray`` or ``b_beat`` without a response, one
+  cycle after the accepting edge. ``ftl_csr`` keeps ERROR.STRAY of the
+  cycle before (``error_stray_last``) and whether that cycle cleared it
+  (``stray_clear_last``), and forms the bit as ``stray_event`` or
+  ``error_stray_last`` and not ``stray_clear_last``. That is the value that
+  a register set at the accepting edge would hold, in every cycle, reset
+  included.
+
+The select into ``fill_valid`` and ``fill_error_valid`` that the 832 MHz
+revision avoided now starts at registers. Its worst path, from ``read_id``
+into the hazard tracker's side register, keeps +105 ps at SS in the grade's
+layout (design review G3, ``runs/speed_grade.rst``). The new flip-flops are ``read_outstanding_q`` (bits 24
+to 31 stay 0), ``write_outstanding_q``, ``b_beat`` and the two of
+``ftl_csr``, and they join the scan chains.
+
 
 Zone path
 ---------
@@ -660,6 +721,12 @@ after that write. A request that read the old descriptor is in ZL by then
 another zone in those cycles also still counts it, which the interface note
 gives in cycles from acceptance. Zone reset and finish drain (see
 `Keys and holds`_), write the descriptor and free the entry.
+
+STATUS.OPEN_ZONES is the count of valid entries, registered each cycle. The
+speed grade writes that count as a tree of pairwise sums of full adders,
+with the same value in every cycle. Synthesis rebuilt the plain sum of the
+earlier revisions as an adder tree of its own, and sign-off's equivalence
+check left five of its six bits to 20,000 random cycles.
 
 Write-pointer loop
 ~~~~~~~~~~~~~~~~~~
@@ -1067,29 +1134,35 @@ They stay fixed in ps when the clock rises.
      - external delay
      - left inside at 800 MHz
      - left inside at 832 MHz
+     - left inside at 937.5 MHz
    * - ``fe_*``
      - west
      - 500 ps
      - 720 ps
      - 672 ps
+     - 537 ps
    * - ``be_*``
      - east
      - 560 ps
      - 660 ps
      - 612 ps
+     - 477 ps
    * - ``axi_*``
      - north
      - 650 ps
      - 570 ps
      - 522 ps
+     - 387 ps
    * - ``csr_*``
      - south
      - 2 ns of ``reg_clk``
      - 2,970 ps
      - 2,970 ps
+     - 2,970 ps
    * - ``scan_in``, ``scan_out`` (shift)
      - south
      - 4 ns of the shift clock
+     - 5,970 ps
      - 5,970 ps
      - 5,970 ps
 
@@ -1099,7 +1172,10 @@ flip-flop and its wire. The longest is ``axi_wready`` into the hold enables of
 the 290 W register bits, which needs a buffer tree of three or four levels.
 In ``euonymus_ftl_832_f1`` the paths from ``axi_rvalid``, ``axi_rid``,
 ``axi_bvalid`` and ``axi_bid`` also pass the response ID check (see
-`Response ID check`_).
+`Response ID check`_). In ``euonymus_ftl_938`` the ID ports reach registers
+alone again, and hold repair pads no port path that meets its hold margin,
+so every ``axi_*`` input keeps its 387 ps for its buffer, wire and the
+clock's variation.
 ``scan_en`` is held constant in each mode (1 in ``shift``, 0 in ``func``) and
 has no budget.
 

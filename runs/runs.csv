@@ -99,3 +99,14 @@ g938_trial,33192,placement,layout,+0.046,0,,,,,131.98 x 198.18,speed_grade_trial
 g938_trial,33192,clock tree,layout,+0.005,0,+0.0057,,,7092.8,131.98 x 198.18,speed_grade_trial.rst
 g938_trial,33192,global route,layout,+0.007,0,+0.0100,0 (47 edges in reserve),,7232.0,131.98 x 198.18,speed_grade_trial.rst
 g938_trial,33192,final,layout,+0.003,0,+0.0083,0,0,7232.0,131.98 x 198.18,speed_grade_trial.rst
+g938_first,,global route,layout,+0.062,0,+0.0100,0 (206 edges in reserve),,,131.98 x 198.18,speed_grade.rst
+g938_first,,final,layout,+0.067,0,+0.0033,0,0,,131.98 x 198.18,speed_grade.rst
+g938_first,,last repair,layout,+0.068,0,+0.0081,0,0,7212.3,131.98 x 198.18,speed_grade.rst
+g938_first,,last repair,sign-off,+0.065,0,+0.0060,0,0,7212.3,131.98 x 198.18,speed_grade.rst
+g938_stray_at_port,33122,final,layout,+0.006,0,+0.0016,0,0,7150.3,131.98 x 198.18,speed_grade.rst
+g938_stray_at_port,33122,last repair,layout,+0.012,0,+0.0082,0,0,7228.9,131.98 x 198.18,speed_grade.rst
+g938,33513,clock tree,layout,+0.074,0,+0.0051,,,7020.1,131.98 x 198.18,speed_grade.rst
+g938,33513,global route,layout,+0.067,0,+0.0100,0 (332 edges in reserve),,7108.5,131.98 x 198.18,speed_grade.rst
+g938,33513,final,layout,+0.089,0,-0.0047,0,0,7108.5,131.98 x 198.18,speed_grade.rst
+g938,33513,last repair,layout,+0.089,0,+0.0082,0,0,7186.4,131.98 x 198.18,speed_grade.rst
+g938,33513,last repair,sign-off,+0.080,0,+0.0068,0,0,7186.4,131.98 x 198.18,speed_grade.rst

@@ -146,3 +146,24 @@ euonymus_ftl_832_lp_f3,setup_slack_ns,0.112329
 euonymus_ftl_832_lp_f3,synth_cells,33155
 euonymus_ftl_832_lp_f3,timed_endpoints,45614
 euonymus_ftl_832_lp_f3,wire_length_um,513122
+euonymus_ftl_938,bench_conv_write_pages_per_kcycle,500
+euonymus_ftl_938,bench_cycles,29636
+euonymus_ftl_938,bench_hit_latency_cycles,7
+euonymus_ftl_938,bench_misses_in_flight_max,23
+euonymus_ftl_938,bench_read_hit_pages_per_kcycle,1000
+euonymus_ftl_938,bench_same_zone_append_pages_per_kcycle,1000
+euonymus_ftl_938,bench_zone_latency_cycles,7
+euonymus_ftl_938,bench_zone_pages_per_kcycle,1000
+euonymus_ftl_938,cell_area_um2,7186.39
+euonymus_ftl_938,core_area_um2,26155
+euonymus_ftl_938,die_area_um2,26872.8
+euonymus_ftl_938,excepted_endpoints,2648
+euonymus_ftl_938,exceptions,8
+euonymus_ftl_938,hold_slack_ns,0.006766
+euonymus_ftl_938,max_delays_ns,1.25
+euonymus_ftl_938,period_ns,1.0666
+euonymus_ftl_938,power_mw,38.7973
+euonymus_ftl_938,setup_slack_ns,0.079681
+euonymus_ftl_938,synth_cells,33513
+euonymus_ftl_938,timed_endpoints,45744
+euonymus_ftl_938,wire_length_um,498154
