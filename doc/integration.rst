@@ -698,10 +698,11 @@ The SRAMs have a typical timing view only, which every corner reads with a
 Measured figures
 ----------------
 
-The sign-off figures come from the release run of release 1.4, ``make
-signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``c6d23b8``
-(``runs/release.rst``),
-the model figures from ``make views`` on the same layouts. The model figures are at
+The sign-off figures of the first seven revisions come from the release
+run of release 1.4, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of ``c6d23b8`` (``runs/release.rst``), and the grade's from its
+sign-off (``runs/speed_grade.rst``). The model figures come from ``make
+views`` on the same layouts. The model figures are at
 zero input slew.
 
 .. list-table::
@@ -715,6 +716,7 @@ zero input slew.
      - metal fix
      - low-power stepping
      - flush fix
+     - 937.5 MHz grade
    * - setup slack at SS, functional mode
      - +0.120 ns
      - +0.113 ns
@@ -723,6 +725,7 @@ zero input slew.
      - +0.113 ns
      - +0.111 ns
      - +0.112 ns
+     - +0.080 ns at 1.0666 ns
    * - hold slack at FF and at SS
      - +8.4 ps and +19.1 ps
      - +8.4 ps and +19.1 ps
@@ -731,6 +734,7 @@ zero input slew.
      - +8.4 ps and +18.4 ps
      - +8.3 ps and +20.9 ps
      - +8.3 ps and +20.9 ps
+     - +6.8 ps and +22.1 ps
    * - static drop, worse rail, and the power it was analysed with
      - 1.18% at 49.5 mW
      - 1.21% at 50.7 mW
@@ -739,6 +743,7 @@ zero input slew.
      - 1.21% at 50.7 mW
      - 0.78% at 36.9 mW
      - 0.78% at 36.9 mW
+     - 0.82% at 38.8 mW
    * - ``clk`` clock tree path in the models, SS
      - 186.2 ps (an SRAM clock pin, estimate) to 308.6 ps
      - the same
@@ -747,6 +752,7 @@ zero input slew.
      - the same
      - 200.7 ps (an SRAM clock pin, estimate) to 370.1 ps
      - the same as the stepping
+     - 196.3 ps (an SRAM clock pin, estimate) to 378.5 ps
    * - ``clk`` clock tree path in the models, FF
      - 119.1 ps (an SRAM clock pin, estimate) to 193.6 ps
      - the same
@@ -755,6 +761,7 @@ zero input slew.
      - the same
      - 120.9 ps (an SRAM clock pin, estimate) to 228.8 ps
      - the same as the stepping
+     - 113.5 ps (an SRAM clock pin, estimate) to 217.1 ps
    * - ``reg_clk`` clock tree path in the models, SS and FF
      - 73.5 to 93.7 ps, and 46.6 to 55.8 ps
      - the same
@@ -763,6 +770,7 @@ zero input slew.
      - the same
      - 78.0 to 96.2 ps, and 48.2 to 57.1 ps
      - the same as the stepping
+     - 91.3 to 105.4 ps, and 55.6 to 62.3 ps
    * - flip-flops in chains 0 to 14, and in chain 15
      - 682 (683 in chains 7 and 14), and 89
      - the same
@@ -771,6 +779,7 @@ zero input slew.
      - the same
      - 682 (683 in chains 4, 9 and 14), and 89
      - the same as the stepping
+     - 684 or 685 (685 in chains 1, 3, 4, 6, 8, 9, 11, 13 and 14), and 89
 
 The 832 MHz round resized 11 cells and swapped the threshold of 23 off the
 clock tree. The 832 MHz revisions therefore share the 800 MHz clock tree,
@@ -781,4 +790,7 @@ spare flops' clocks are tied, so the spare layout and the metal fix keep
 that tree and its sinks. The low-power stepping has a tree of its own
 (*Power of the low-power stepping*), whose register clocks arrive about 60 ps
 later at SS than the released tree's, and the port budgets follow it. The
-flush fix keeps the stepping's tree, sinks and chains.
+flush fix keeps the stepping's tree, sinks and chains. The grade has a tree
+of its own on the stepping's plan, and its new registers lengthen the
+chains by two or three flip-flops each. Its model figures come from ``make
+views-938`` on the layout of commit ``4df0462``.
