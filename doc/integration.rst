@@ -698,11 +698,11 @@ The SRAMs have a typical timing view only, which every corner reads with a
 Measured figures
 ----------------
 
-The sign-off figures of the first seven revisions come from the release
-run of release 1.4, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-checkout of ``c6d23b8`` (``runs/release.rst``), and the grade's from its
-sign-off (``runs/speed_grade.rst``). The model figures come from ``make
-views`` on the same layouts. The model figures are at
+The sign-off figures come from the release run of release 1.5, ``make
+signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``4df0462``
+(``runs/release.rst``), which gave the first seven revisions the figures of
+release 1.4. The model figures come from ``make views`` on the same
+layouts. The model figures are at
 zero input slew.
 
 .. list-table::

@@ -16,6 +16,104 @@ SIGNOFF_FLAGS=--release`` from a clean checkout of the release commit.
    "1.2", "``420877c``", "``euonymus_ftl_832_f1_spares``, ``euonymus_ftl_832_f2``", "62 min 29 s"
    "1.3", "``1548b7a``", "``euonymus_ftl_832_lp``", "76 min 13 s"
    "1.4", "``c6d23b8``", "``euonymus_ftl_832_lp_f3``", "124 min 10 s"
+   "1.5", "``4df0462``", "``euonymus_ftl_938``", "124 min 38 s"
+
+Release 1.5
+-----------
+
+Release 1.5 adds ``euonymus_ftl_938``, a speed grade at 937.5 MHz with the
+flush fix's function, laid out anew from synthesis at 1.0666 ns on the
+stepping's floorplan, pins and grid. The trial of the flush fix's RTL at
+that clock (``runs/speed_grade_trial.rst``) missed the +50 ps goal only at
+input ports. One RTL change (``eco/g938_rtl.patch``, design review G1 to
+G4) takes the response ID check behind the response registers, hold repair
+no longer pads port paths that meet their margin, and a last repair on the
+routed database mends hold. The same patch writes the open-zone count as a
+tree of full adders, so that sign-off's ``rtl`` check proves all its bits
+(``runs/speed_grade.rst``). Its ``--record`` run on the layout built in the
+project's folder wrote its rows of ``runs/signoff.csv``, and the rows of the
+seven earlier revisions stayed as they were.
+
+A clean checkout of ``4df0462`` with an empty build folder ran ``make
+signoff SIGNOFF_FLAGS=--release`` in 124 min 38 s, on 15 cores with the
+sign-off runs three at a time, with exit code 0. Every revision ended
+SIGNOFF PASS with the record check at 23 of 23, and its figures equal
+release 1.4's for the seven earlier revisions::
+
+    SIGNOFF PASS euonymus_ftl: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS euonymus_ftl_832: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS euonymus_ftl_832_f1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS euonymus_ftl_832_f1_spares: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS euonymus_ftl_832_f2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS euonymus_ftl_832_lp: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS euonymus_ftl_832_lp_f3: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  frozen       7 of 7 items passed, 162 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS euonymus_ftl_938: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  design       14 of 14 items passed, 21 s
+    PASS  bench        6 of 6 items passed, 36 s
+    PASS  gatesim      4 of 4 items passed, 150 s
+
+The flush bench's configuration again ends PARTIAL by design, and
+``signoff lock`` in the project's folder passed.
+
+Own checks of the grade in the release build::
+
+    utilization of the free area: 60.0% (6779 of 11291 um2)                     (placed)
+    utilization of the free area: 63.6% (7186 of 11291 um2)                     (final)
+    released floorplan compared: 1102 entries
+    spares: 660 cells in 66 clusters, 1.57% of 42159 instances
+    farthest site from a cluster: 22.38 um at (133.03, 199.12), reach 23.00 um
+    SCAN SHIFT PASS: 749 edges through 16 chains
+    SLVT 4874 of 42159 cells (11.6%), LVT 37285, RVT 0; limit 35%
+    RESET X PASS: control outputs known from the third edge of reset and the enables of 98 clock gates from the fourth, to 457 core cycles
+    LOCKSTEP PASS                                                               (four seeds)
+    registers 10269, insertion 377.7 to 424.4 ps, mean 400.8 ps, skew 46.7 ps   (SS)
+    port registers 1018, 382.5 to 416.5 ps, farthest 18.3 ps from the mean of all registers
+    registers 10269, insertion 209.0 to 239.7 ps, mean 224.8 ps, skew 30.7 ps   (FF)
+    port registers 1018, 217.2 to 234.9 ps, farthest 10.0 ps from the mean of all registers
+    long run rollover: BENCH PASS in 3 s                                          (grade's RTL and bench)
+    long run full_zone: BENCH PASS in 10 s
+
+The proof of the grade's final netlist against its RTL ended equivalent,
+with exit code 0, as did every earlier proof. ``make flush-enable-runs``
+passed on six RTLs: the listed miss L6 on the four before the flush fix, a
+pass on the flush fix and the grade, the control runs passing on all six,
+and the seven stress runs passing on the fix and on the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flush fix
+     - 937.5 MHz grade
+   * - clock period (ns)
+     - 1.2019
+     - 1.0666
+   * - setup slack at SS (ns), goal
+     - +0.112, +0.10
+     - +0.080, +0.05
+   * - hold slack at FF and SS (ps)
+     - +8.3, +20.9
+     - +6.8, +22.1
+   * - power, workload at TT (mW), goal
+     - 36.88, 40.0
+     - 38.80, 45.0
+   * - static drop (%)
+     - 0.78
+     - 0.82
+   * - SLVT share
+     - 4.3%
+     - 11.6%
+   * - cell area (um2)
+     - 7,292.5
+     - 7,186.4
+
+CI (``make ci``) took 9 min 37 s on 4 threads on a clean checkout of
+``4df0462`` with an empty HOME, beside the release run. ``make views-938``
+wrote the grade's views from the layout in the project's folder, built from
+the same commits.
 
 Release 1.4
 -----------

@@ -110,3 +110,11 @@ g938,33513,global route,layout,+0.067,0,+0.0100,0 (332 edges in reserve),,7108.5
 g938,33513,final,layout,+0.089,0,-0.0047,0,0,7108.5,131.98 x 198.18,speed_grade.rst
 g938,33513,last repair,layout,+0.089,0,+0.0082,0,0,7186.4,131.98 x 198.18,speed_grade.rst
 g938,33513,last repair,sign-off,+0.080,0,+0.0068,0,0,7186.4,131.98 x 198.18,speed_grade.rst
+release1_5_4df0462_800,33063,final,sign-off,+0.120,0,+0.0084,0,0,7336.1,131.98 x 198.18,release.rst
+release1_5_4df0462_832,33063,final,sign-off,+0.113,0,+0.0084,0,0,7335.8,131.98 x 198.18,release.rst
+release1_5_4df0462_832_f1,33131,final,sign-off,+0.113,0,+0.0084,0,0,7363.8,131.98 x 198.18,release.rst
+release1_5_4df0462_832_f1_spares,33131,final,sign-off,+0.115,0,+0.0084,0,0,7449.0,131.98 x 198.18,release.rst
+release1_5_4df0462_832_f2,33143,final,sign-off,+0.113,0,+0.0084,0,0,7449.0,131.98 x 198.18,release.rst
+release1_5_4df0462_832_lp,33232,final,sign-off,+0.111,0,+0.0083,0,0,7292.5,131.98 x 198.18,release.rst
+release1_5_4df0462_832_lp_f3,33155,final,sign-off,+0.112,0,+0.0083,0,0,7292.5,131.98 x 198.18,release.rst
+release1_5_4df0462_938,33513,final,sign-off,+0.080,0,+0.0068,0,0,7186.4,131.98 x 198.18,release.rst
