@@ -65,7 +65,7 @@ early: $(BUILD)/$(TOP)/placed.def
 checks: $(BUILD)/$(TOP)/placed.def
 	$(MAKE) check-floorplan check-scan check-reset check-vt
 
-ci: function function-f1 function-f2 function-lp function-f3 flush-enable-runs lp-function-proof place equivalence early checks
+ci: function function-f1 function-f2 function-lp function-f3 function-g938 flush-enable-runs lp-function-proof place equivalence early checks
 
 # FULL SIGN-OFF AND OWN CHECKS OF ALL EIGHT REVISIONS
 # Every revision is built to GDS first, and the sign-off runs then share the machine, three at a time.
