@@ -279,6 +279,9 @@ module euonymus_ftl
   logic [27:0]       ev_push_key;
   logic [127:0]      ev_push_line;
   logic              axi_idle;
+  logic              arvalid_q;
+  logic              awvalid_q;
+  logic              wvalid_q;
 
   logic              alloc_ready;
   logic [31:0]       alloc_ppa;
@@ -698,7 +701,7 @@ module euonymus_ftl
     .reloc_write_key   (reloc_write_key),
     .reloc_write_line  (reloc_write_line),
     .reloc_write_done  (reloc_write_done),
-    .axi_arvalid       (axi_arvalid),
+    .axi_arvalid       (arvalid_q),
     .axi_arready       (axi_arready),
     .axi_arid          (axi_arid),
     .axi_araddr        (axi_araddr),
@@ -711,14 +714,14 @@ module euonymus_ftl
     .axi_rdata         (axi_rdata),
     .axi_rresp         (axi_rresp),
     .axi_rlast         (axi_rlast),
-    .axi_awvalid       (axi_awvalid),
+    .axi_awvalid       (awvalid_q),
     .axi_awready       (axi_awready),
     .axi_awid          (axi_awid),
     .axi_awaddr        (axi_awaddr),
     .axi_awlen         (axi_awlen),
     .axi_awsize        (axi_awsize),
     .axi_awburst       (axi_awburst),
-    .axi_wvalid        (axi_wvalid),
+    .axi_wvalid        (wvalid_q),
     .axi_wready        (axi_wready),
     .axi_wdata         (axi_wdata),
     .axi_wstrb         (axi_wstrb),
@@ -731,6 +734,14 @@ module euonymus_ftl
     .error_event       (error_event),
     .idle              (axi_idle)
   );
+
+  // AXI VALIDS AT RESET
+  // AXI4 wants the three valids low from the assertion of the reset, and the synchronized core reset
+  // clears their registers only up to three clk edges later, so the raw reset masks them at the ports.
+  // The registers are zero by the time rst_n rises, so the mask never cuts a valid short.
+  assign axi_arvalid = arvalid_q & rst_n;
+  assign axi_awvalid = awvalid_q & rst_n;
+  assign axi_wvalid  = wvalid_q & rst_n;
 
   // OUT
   ftl_egress u_egress (

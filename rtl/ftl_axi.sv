@@ -185,8 +185,8 @@ module ftl_axi
   end
 
   // WRITE CHANNELS
-  // The W beat is raised only once its AW has been taken, so a subordinate
-  // can never take the data ahead of the address.
+  // AW and W are raised together and each drops on its own handshake,
+  // because a subordinate may wait for both valids before either ready.
   logic         writer_busy;
   logic         pick_ev0;
   logic         pick_ev1;
@@ -230,12 +230,11 @@ module ftl_axi
       axi_wvalid  <= 1'b0;
     end else if (start_ev0 || start_ev1 || start_reloc) begin
       axi_awvalid <= 1'b1;
+      axi_wvalid  <= 1'b1;
     end else begin
       if (axi_awready)
         axi_awvalid <= 1'b0;
-      if (axi_awvalid && axi_awready)
-        axi_wvalid <= 1'b1;
-      else if (axi_wready)
+      if (axi_wready)
         axi_wvalid <= 1'b0;
     end
   end

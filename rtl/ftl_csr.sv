@@ -70,6 +70,7 @@ module ftl_csr (
   localparam logic [9:0]  PAGE_NS_CFG       = 10'h004;   // 0x0100 to 0x013C
   localparam logic [31:0] ID_VALUE          = 32'h4654_4C01;
   localparam logic [4:0]  FREE_QUEUE_DEPTH  = 5'd16;
+  localparam logic [13:0] RESERVED_SB       = 14'h3FFF;  // its last page would be the unmapped PPA
 
   logic        write_access;
   logic        write_ctrl;
@@ -87,6 +88,9 @@ module ftl_csr (
   logic        write_zone_cmd;
   logic        write_ns_page;
   logic        free_sb_accept;
+  logic        free_sb_reserved;
+  logic        desc_reserved;
+  logic        dest_reserved;
   logic [15:0] write_ns;
   logic        flush_allowed;
   logic        lines_ok;
@@ -119,7 +123,7 @@ module ftl_csr (
   assign write_zone_desc_hi = write_access & (acc_addr == ADDR_ZONE_DESC_HI);
   assign write_zone_cmd     = write_access & (acc_addr == ADDR_ZONE_CMD);
   assign write_ns_page      = write_access & (acc_addr[15:6] == PAGE_NS_CFG) & (acc_addr[1:0] == 2'b00);
-  assign free_sb_accept     = write_free_sb & (free_count < FREE_QUEUE_DEPTH);
+  assign free_sb_accept     = write_free_sb & ~free_sb_reserved & (free_count < FREE_QUEUE_DEPTH);
 
   always_comb begin
     for (int n = 0; n < 16; n++)
@@ -130,13 +134,22 @@ module ftl_csr (
   // flush could dirty lines that it has already written back.
   assign flush_allowed = ~enable & ~acc_wdata[0] & idle & ~flush_busy;
 
+  // RESERVED SUPERBLOCK
+  // Page 2^18 - 1 of superblock 0x3FFF is the all-ones PPA, which reads as unmapped, so the superblock
+  // is refused wherever it can enter: a FREE_SB push, the base of a sequential descriptor written by
+  // ZONE_CMD, and RELOC_DEST at the START of a conversion to sequential.
+  assign free_sb_reserved = acc_wdata[13:0] == RESERVED_SB;
+  assign desc_reserved    = zone_desc_lo[0] & (zone_desc_lo[17:4] == RESERVED_SB);
+  assign dest_reserved    = reloc_dir & (reloc_dest == RESERVED_SB);
+
   // A conversion covers 1 to 65,536 map lines
   assign lines_ok = (reloc_lines != 17'd0) & (~reloc_lines[16] | (reloc_lines[15:0] == 16'd0));
 
   assign cfg_event = (write_ns_page & enable)
-                   | (write_zone_cmd & acc_wdata[1] & enable)
+                   | (write_zone_cmd & acc_wdata[1] & (enable | desc_reserved))
                    | (write_ctrl & acc_wdata[1] & ~flush_allowed)
-                   | (write_reloc_ctrl & acc_wdata[0] & ~lines_ok);
+                   | (write_reloc_ctrl & acc_wdata[0] & (~lines_ok | dest_reserved))
+                   | (write_free_sb & free_sb_reserved);
 
   // CONTROL REGISTERS
 
@@ -158,8 +171,8 @@ module ftl_csr (
     end else begin
       flush_start    <= write_ctrl & acc_wdata[1] & flush_allowed;
       free_sb_push   <= free_sb_accept;
-      reloc_start    <= write_reloc_ctrl & acc_wdata[0] & enable & ~reloc_busy & lines_ok;
-      zone_cmd_write <= write_zone_cmd & acc_wdata[1] & ~enable;
+      reloc_start    <= write_reloc_ctrl & acc_wdata[0] & enable & ~reloc_busy & lines_ok & ~dest_reserved;
+      zone_cmd_write <= write_zone_cmd & acc_wdata[1] & ~enable & ~desc_reserved;
       zone_cmd_read  <= write_zone_cmd & acc_wdata[0] & ~acc_wdata[1];
 
       if (write_ctrl) begin

@@ -421,8 +421,9 @@ module ftl_zone_map
   end
 
   // A write that fills its zone is the only kind of write or append that
-  // writes a descriptor while its entry stays.
-  assign desc_write_retire = (zl_op.kind == OPK_REQUEST) & ((zl_op.opcode == OP_WRITE) || is_append) & next_pointer[18];
+  // writes a descriptor while its entry stays. ZL keeps its last operation
+  // when empty, so a flush word written then must not carry the flag.
+  assign desc_write_retire = zl_valid & (zl_op.kind == OPK_REQUEST) & ((zl_op.opcode == OP_WRITE) || is_append) & next_pointer[18];
   assign desc_write_entry  = target_index;
 
   always_comb begin
