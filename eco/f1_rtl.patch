@@ -1,4 +1,3 @@
-diff -Nru rtl/euonymus_ftl.sv
 --- a/rtl/euonymus_ftl.sv
 +++ b/rtl/euonymus_ftl.sv
 @@ -181,6 +181,8 @@
@@ -10,7 +9,7 @@ diff -Nru rtl/euonymus_ftl.sv
    logic [4:0]        entry_free;
    logic              miss_table_empty;
    logic              hold_valid;
-@@ -340,6 +342,7 @@
+@@ -343,6 +345,7 @@
      .miss_event       (miss_event),
      .err_axi          (error_event),
      .err_nospace      (nospace_event),
@@ -18,7 +17,7 @@ diff -Nru rtl/euonymus_ftl.sv
      .zone_desc_rvalid (zone_desc_rvalid),
      .zone_desc_rdata  (zone_desc_rdata)
    );
-@@ -457,6 +460,7 @@
+@@ -460,6 +463,7 @@
      .entry_valid      (entry_valid),
      .entry_key        (entry_key),
      .entry_tail       (entry_tail),
@@ -26,7 +25,7 @@ diff -Nru rtl/euonymus_ftl.sv
      .free_count       (entry_free),
      .empty            (miss_table_empty)
    );
-@@ -675,6 +679,7 @@
+@@ -678,6 +682,7 @@
      .rst               (rst),
      .scan_en           (scan_en),
      .map_base          (map_base),
@@ -34,7 +33,7 @@ diff -Nru rtl/euonymus_ftl.sv
      .pick_valid        (pick_valid),
      .pick_entry        (pick_entry),
      .pick_key          (pick_key),
-@@ -729,6 +734,7 @@
+@@ -732,6 +737,7 @@
      .axi_bresp         (axi_bresp),
      .miss_event        (miss_event),
      .error_event       (error_event),
@@ -42,7 +41,6 @@ diff -Nru rtl/euonymus_ftl.sv
      .idle              (axi_idle)
    );
  
-diff -Nru rtl/ftl_axi.sv
 --- a/rtl/ftl_axi.sv
 +++ b/rtl/ftl_axi.sv
 @@ -6,6 +6,7 @@
@@ -92,16 +90,16 @@ diff -Nru rtl/ftl_axi.sv
        if (fill_take)
          fill_issued <= 1'b1;
        axi_rready <= ~capture & (~fill_full | fill_free);
-@@ -254,10 +260,44 @@
+@@ -253,10 +259,44 @@
      axi_wstrb  <= write_addr[4] ? 32'hFFFF_0000 : 32'h0000_FFFF;
    end
  
 -  // WRITE RESPONSE
 +  // RESPONSE ID CHECK
 +  // A beat is a response only when its ID has one outstanding: a read from its AR handshake until its
-+  // fill leaves the miss table's S_READ state, a write from its W handshake until its B beat has been
-+  // taken. The arriving ID is compared with registers alone, so the fill and release paths behind the
-+  // response registers keep their timing.
++  // fill leaves the miss table's S_READ state, a write from the later of its AW and W handshakes until
++  // its B beat has been taken. The arriving ID is compared with registers alone, so the fill and
++  // release paths behind the response registers keep their timing.
    logic       b_valid;
    logic [4:0] b_id;
    logic [1:0] b_resp;
@@ -138,7 +136,7 @@ diff -Nru rtl/ftl_axi.sv
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -265,7 +305,7 @@
+@@ -264,7 +304,7 @@
        b_valid    <= 1'b0;
      end else begin
        axi_bready <= 1'b1;
@@ -147,7 +145,6 @@ diff -Nru rtl/ftl_axi.sv
      end
    end
  
-diff -Nru rtl/ftl_csr.sv
 --- a/rtl/ftl_csr.sv
 +++ b/rtl/ftl_csr.sv
 @@ -44,6 +44,7 @@
@@ -158,7 +155,7 @@ diff -Nru rtl/ftl_csr.sv
    input  logic               zone_desc_rvalid,
    input  logic [38:0]        zone_desc_rdata
  );
-@@ -94,6 +95,7 @@
+@@ -98,6 +99,7 @@
    logic        error_cfg;
    logic        error_axi;
    logic        error_nospace;
@@ -166,7 +163,7 @@ diff -Nru rtl/ftl_csr.sv
    logic [31:0] hit_count;
    logic [31:0] miss_count;
    logic [31:0] zone_desc_lo;
-@@ -268,12 +270,14 @@
+@@ -281,12 +283,14 @@
        error_cfg     <= 1'b0;
        error_axi     <= 1'b0;
        error_nospace <= 1'b0;
@@ -181,7 +178,7 @@ diff -Nru rtl/ftl_csr.sv
  
        if (hit_event) begin
          hit_count <= hit_count + 32'd1;
-@@ -293,7 +297,7 @@
+@@ -306,7 +310,7 @@
        ADDR_ID:           read_word = ID_VALUE;
        ADDR_CTRL:         read_word = {30'd0, flush_busy, enable};
        ADDR_STATUS:       read_word = {11'd0, free_count, 2'd0, open_zones, 4'd0, reloc_busy, flush_busy, idle, init_done};
@@ -190,7 +187,6 @@ diff -Nru rtl/ftl_csr.sv
        ADDR_MAP_BASE_LO:  read_word = {map_base[31:4], 4'd0};
        ADDR_MAP_BASE_HI:  read_word = {24'd0, map_base[39:32]};
        ADDR_ALLOC_POS:    read_word = alloc_pos;
-diff -Nru rtl/ftl_miss_table.sv
 --- a/rtl/ftl_miss_table.sv
 +++ b/rtl/ftl_miss_table.sv
 @@ -59,6 +59,7 @@

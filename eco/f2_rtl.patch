@@ -7,5 +7,5 @@
 -  localparam logic [31:0] ID_VALUE          = 32'h4654_4C01;
 +  localparam logic [31:0] ID_VALUE          = 32'h4654_4C02;
    localparam logic [4:0]  FREE_QUEUE_DEPTH  = 5'd16;
+   localparam logic [13:0] RESERVED_SB       = 14'h3FFF;  // its last page would be the unmapped PPA
  
-   logic        write_access;

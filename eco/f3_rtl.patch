@@ -7,8 +7,8 @@
 -  localparam logic [31:0] ID_VALUE          = 32'h4654_4C02;
 +  localparam logic [31:0] ID_VALUE          = 32'h4654_4C03;
    localparam logic [4:0]  FREE_QUEUE_DEPTH  = 5'd16;
+   localparam logic [13:0] RESERVED_SB       = 14'h3FFF;  // its last page would be the unmapped PPA
  
-   logic        write_access;
 --- a/rtl/ftl_map_cache.sv
 +++ b/rtl/ftl_map_cache.sv
 @@ -418,13 +418,15 @@

@@ -62,20 +62,20 @@
    assign fill_valid       = fill_full & ~fill_issued & (read_resp == 2'b00);
    assign fill_entry       = read_id;
    assign fill_error_valid = fill_full & ~fill_issued & (read_resp != 2'b00);
-@@ -263,13 +269,16 @@
+@@ -262,13 +268,16 @@
    // RESPONSE ID CHECK
    // A beat is a response only when its ID has one outstanding: a read from its AR handshake until its
-   // fill leaves the miss table's S_READ state, a write from its W handshake until its B beat has been
--  // taken. The arriving ID is compared with registers alone, so the fill and release paths behind the
--  // response registers keep their timing.
+   // fill leaves the miss table's S_READ state, a write from the later of its AW and W handshakes until
+-  // its B beat has been taken. The arriving ID is compared with registers alone, so the fill and
+-  // release paths behind the response registers keep their timing.
 -  logic       b_valid;
 -  logic [4:0] b_id;
 -  logic [1:0] b_resp;
 -  logic [31:0] read_outstanding;
-+  // taken. The registered ID is compared in the next cycle with the outstanding set of its own cycle,
-+  // so that no logic stands between the ID ports and registers. A fill or a release is still taken in
-+  // the same cycle as before. A stray beat is flagged one cycle after it, and the register file forms
-+  // ERROR.STRAY so that the bit still reads as set from the edge that took the beat.
++  // its B beat has been taken. The registered ID is compared in the next cycle with the outstanding
++  // set of its own cycle, so that no logic stands between the ID ports and registers. A fill or a
++  // release is still taken in the same cycle as before. A stray beat is flagged one cycle after it, and
++  // the register file forms ERROR.STRAY so that the bit still reads as set from the edge that took it.
 +  logic        b_beat;
 +  logic        b_valid;
 +  logic [4:0]  b_id;
@@ -85,7 +85,7 @@
    logic        write_response;
  
    always_comb begin
-@@ -292,27 +301,27 @@
+@@ -291,27 +300,27 @@
      end
    end
  
@@ -140,9 +140,9 @@
 -  localparam logic [31:0] ID_VALUE          = 32'h4654_4C03;
 +  localparam logic [31:0] ID_VALUE          = 32'h4654_4C04;
    localparam logic [4:0]  FREE_QUEUE_DEPTH  = 5'd16;
+   localparam logic [13:0] RESERVED_SB       = 14'h3FFF;  // its last page would be the unmapped PPA
  
-   logic        write_access;
-@@ -96,6 +96,8 @@
+@@ -100,6 +100,8 @@
    logic        error_axi;
    logic        error_nospace;
    logic        error_stray;
@@ -151,7 +151,7 @@
    logic [31:0] hit_count;
    logic [31:0] miss_count;
    logic [31:0] zone_desc_lo;
-@@ -351,20 +353,26 @@
+@@ -364,20 +366,26 @@
  
    // ERROR AND COUNTERS
  
@@ -183,7 +183,7 @@
          hit_count <= hit_count + 32'd1;
 --- a/rtl/ftl_zone_map.sv
 +++ b/rtl/ftl_zone_map.sv
-@@ -440,12 +440,27 @@
+@@ -441,12 +441,27 @@
    end
  
    // STATUS

@@ -1,6 +1,6 @@
 --- a/rtl/euonymus_ftl.sv
 +++ b/rtl/euonymus_ftl.sv
-@@ -528,6 +528,7 @@
+@@ -531,6 +531,7 @@
    ftl_map_cache u_map_cache (
      .clk              (clk),
      .rst              (rst),
@@ -10,7 +10,7 @@
      .s3_path          (s3_path),
 --- a/rtl/ftl_csr.sv
 +++ b/rtl/ftl_csr.sv
-@@ -144,19 +144,12 @@
+@@ -157,19 +157,12 @@
  
    always_ff @(posedge clk) begin
      if (rst) begin
@@ -36,7 +36,7 @@
      end else begin
        flush_start    <= write_ctrl & acc_wdata[1] & flush_allowed;
        free_sb_push   <= free_sb_accept;
-@@ -167,7 +160,33 @@
+@@ -180,7 +173,33 @@
        if (write_ctrl) begin
          enable <= acc_wdata[0];
        end
@@ -70,7 +70,7 @@
        if (write_map_base_lo) begin
          map_base[31:4] <= acc_wdata[31:4];
        end
-@@ -175,46 +194,114 @@
+@@ -188,46 +207,114 @@
        if (write_map_base_hi) begin
          map_base[39:32] <= acc_wdata[7:0];
        end
