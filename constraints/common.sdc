@@ -60,7 +60,7 @@ set_output_delay {*}$register -min 0 $outputs
 
 # RESETS
 # Both resets are asynchronous and enter through two-flop synchronizers in each domain. Their wire to
-# the first stages is bounded to 1.25 ns in both revisions, and hold has no meaning for an asynchronous
+# the first stages is bounded to 1.25 ns in every revision, and hold has no meaning for an asynchronous
 # edge.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$register 0 [get_ports reg_rst_n]
@@ -70,7 +70,7 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # REGISTER CROSSING
 # The request and acknowledge levels cross into two-flop synchronizers, and the holding registers are
 # read only after the synchronized level shows them settled, two periods of the reading clock later.
-# Each crossing is bounded to 1.25 ns in both revisions, well inside the two reading periods that it
+# Each crossing is bounded to 1.25 ns in every revision, well inside the two reading periods that it
 # waits, and hold has no meaning between the two clocks.
 set to_core [get_cells {u_csr_cdc.request* u_csr_cdc.write_hold* u_csr_cdc.addr_hold* u_csr_cdc.wdata_hold*}]
 set_max_delay -ignore_clock_latency 1250 -from $to_core -to [get_clocks clk]

@@ -1,5 +1,5 @@
 # CLOCKS
-# The 832 MHz revision sets core_period before it reads this file.
+# The 832 MHz revisions and the 937.5 MHz grade set core_period before they read this file.
 if {![info exists core_period]} {
     set core_period 1250
 }

@@ -154,6 +154,16 @@ chip may assert and release them at any time.
   swept (256 ``clk`` cycles) and firmware sets ENABLE, as the interface
   note describes.
 
+Map DRAM
+--------
+
+The DRAM controller must deliver a B beat while an R beat waits for
+``axi_rready``. A fill leaves the fill register only once an eviction-buffer
+entry is free, and ``axi_rready`` stays low while that register holds a
+line. With both entries waiting for their write responses, only a B beat
+frees one. A controller that keeps B behind a refused R beat therefore hangs
+the block.
+
 Port budgets
 ------------
 

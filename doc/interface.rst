@@ -77,7 +77,8 @@ Ports
      - out
      - 1
      - ``clk``
-     - translated request valid
+     - translated request valid, held high with ``be_data`` unchanged until
+       ``be_ready`` is high at a rising edge
    * - ``be_ready``
      - in
      - 1
@@ -239,7 +240,8 @@ Translated request format
 
 A PPA of all ones means unmapped. Where the status is not OK or UNMAPPED the
 ppa and aux fields are all ones, except in a copy command, whose ppa still
-names the destination page.
+names the destination page. A zone reset or finish that completes OK
+returns ppa and aux all ones.
 
 Status codes
 ------------
@@ -364,7 +366,10 @@ Sequential zones (type 1), page offset ``off`` and write pointer ``wp``:
    * - zone finish
      - state FULL and ``wp`` 2^18; not allowed on READ_ONLY or OFFLINE
 
-A write or append to an EMPTY or CLOSED zone opens it (state OPEN). Up to 32
+A write or append to an EMPTY or CLOSED zone opens it (state OPEN). A
+descriptor that reads OPEN while its zone has no open-zone entry, as after a
+core reset, is taken as CLOSED at its pointer, so a write or append opens an
+entry there. Up to 32
 zones can be open, and their write pointers are kept in the open-zone table
 in flip-flops, not in the descriptor bank. A write or append that would open
 a 33rd zone completes with TOO_MANY_OPEN. A zone leaves the open-zone table
@@ -381,7 +386,8 @@ for a while. Counted in core cycles from the rising edge that accepts the
 write or append that fills it:
 
 - its FULL descriptor is written in cycle 7, and the entry stays in the
-  table up to cycle 12
+  table up to cycle 12, unless a zone reset, finish or conversion of the
+  zone frees it first
 - a write or append that opens another zone looks at the table 5 cycles
   after its own acceptance, so one accepted in cycles 1 to 7 still finds
   the filled zone's entry taken (TOO_MANY_OPEN when the other 31 are open
@@ -445,10 +451,21 @@ Completions on ``be_*`` may leave out of order across map lines (four pages,
        changes nothing, and its completion is not ordered against the other
        requests of its line
 
-A read hit or a zone-mapped request with ``be_ready`` high completes in at most
-7 cycles, counted from the rising edge that accepts it to the rising edge at
-which ``be_valid`` is first seen high with its result. A read miss completes
-after its map line arrives from DRAM.
+A read hit or a zone-mapped request that waits nowhere completes in 7 cycles
+with ``be_ready`` high, counted from the rising edge that accepts it to the
+rising edge at which ``be_valid`` is first seen high with its result. Each
+cycle that it waits adds one. A request waits:
+
+- behind a fill, replay, conversion or flush operation that enters the
+  pipeline ahead of it or waits at its entry
+- behind a conventional write or trim, which may write the cache banks
+- behind a descriptor write or ZONE_CMD read of its descriptor bank
+- behind a draining zone reset, zone finish or conversion end
+- while no miss-table entry or egress credit is free for it
+
+A read hit accepted two cycles after a conventional write therefore
+completes in 8 cycles. A read miss completes after its map line arrives from
+DRAM.
 
 Throughput with ``be_ready`` held high: one read hit or zone-mapped request
 per cycle, and one conventional write hit every two cycles. Up to
@@ -682,8 +699,10 @@ ignore writes. Fields not listed read 0.
    * - 0x0004
      - CTRL
      - RW
-     - bit 0 ENABLE: requests are accepted only while it is 1; bit 1 FLUSH:
-       write 1 to start a flush (reads 1 while it runs). A FLUSH written
+     - bit 0 ENABLE: requests are accepted only while it is 1. Clearing it
+       stops acceptance only, and a running conversion goes on, as a flush
+       does. Bit 1 FLUSH: write 1 to start a flush (reads 1 while it
+       runs). A FLUSH written
        together with ENABLE 1, or while a flush runs, is refused and sets
        ERROR.CFG; the ENABLE bit of the same write still takes effect.
    * - 0x0008
@@ -717,8 +736,11 @@ ignore writes. Fields not listed read 0.
    * - 0x0024
      - ALLOC_POS
      - RO
-     - bits 17:0 next page, bits 31:18 current superblock (all ones until
-       the first superblock is taken)
+     - bits 17:0 next page, bits 31:18 current superblock. Until the
+       first superblock is taken bits 31:18 read all ones and bits 17:0
+       read 0. After the last page of a superblock bits 17:0 read 0 until
+       the next write takes a new one, and bits 31:18 keep the old
+       superblock.
    * - 0x0030
      - RELOC_ZONE
      - RW
@@ -736,8 +758,9 @@ ignore writes. Fields not listed read 0.
    * - 0x003C
      - RELOC_CTRL
      - RW
-     - bit 0 START: write 1 to start (reads 1 while busy); ignored while
-       busy or while ENABLE is 0
+     - bit 0 START: write 1 to start (reads 1 while busy). A START written
+       while busy or while ENABLE is 0 is ignored without ERROR.CFG. One
+       with RELOC_LINES 0 or above 65,536 still sets ERROR.CFG.
    * - 0x0040
      - RELOC_CURSOR
      - RO
@@ -745,7 +768,8 @@ ignore writes. Fields not listed read 0.
    * - 0x0050
      - HIT_COUNT
      - RO
-     - host requests that hit at CC, a replayed request counted again;
+     - each hit at CC of a host request or of its replay counts once, so
+       a request that misses and then hits on its replay counts once;
        wraps at 2^32
    * - 0x0054
      - MISS_COUNT
@@ -767,12 +791,14 @@ ignore writes. Fields not listed read 0.
    * - 0x0208
      - ZONE_DESC_HI
      - RW
-     - bits 4:0: descriptor bits 36:32 (parity is computed)
+     - bits 4:0: descriptor bits 36:32 (parity is computed); bits 6:5
+       (RO) read the stored parity of the last ZONE_CMD read, 0 after a
+       core reset, and a register write to HI leaves them
    * - 0x020C
      - ZONE_CMD
      - WO
-     - bit 0 read the descriptor of ZONE_INDEX into ZONE_DESC_LO and HI
-       (bits 6:5 of HI give the stored parity); bit 1 write it from them.
+     - bit 0 read the descriptor of ZONE_INDEX into ZONE_DESC_LO and HI;
+       bit 1 write it from them.
        A write needs ENABLE low. With both bits set only the write is
        done. The read takes the next slot of its bank ahead of requests, so
        LO and HI hold the result by the next register access.
@@ -965,14 +991,16 @@ the page map and advances the cursor. RELOC_LINES must be at least the write poi
 divided by four, rounded up, and the page map of the lines at or above it
 must already read unmapped. Both hold for a zone that reached sequential
 through a conversion (its remaining pages were trimmed before it) and for a
-zone configured sequential over an unmapped page map. At the end the descriptor reads conventional and the
-zone leaves the open-zone table. Converting a conventional zone to sequential
+zone configured sequential over an unmapped page map. At the end the
+descriptor reads 0 (conventional, every other field 0) and the zone leaves
+the open-zone table. Converting a conventional zone to sequential
 sends one copy command for each page of the first RELOC_LINES lines, with
-``aux`` the old PPA (all ones where the page was unmapped, which the back end
-fills) and ``ppa`` ``{RELOC_DEST, off}``. Where the old line could not be read from
-DRAM, its four copy commands carry status DRAM_ERROR and aux all ones. At the end the descriptor reads
-sequential, base RELOC_DEST, ``wp`` ``4 * RELOC_LINES``, state FULL when that
-is 2^18 and CLOSED otherwise. Pages of the lines at or above RELOC_LINES
+status OK, ``aux`` the old PPA and ``ppa`` ``{RELOC_DEST, off}``. The copy
+command of an unmapped page has status OK and ``aux`` all ones, and the back
+end fills that page. Where the old line could not be read from DRAM, its
+four copy commands carry status DRAM_ERROR and aux all ones. At the end the
+descriptor reads sequential, base RELOC_DEST, ``wp`` ``4 * RELOC_LINES``,
+state FULL when that is 2^18 and CLOSED otherwise. Pages of the lines at or above RELOC_LINES
 must be trimmed before the start, so that the zone leaves no mapping behind
 in the page map or the cache.
 
@@ -1043,6 +1071,26 @@ also complete ZONE_BUSY when a line fill or another waiting request enters
 the pipeline in the cycle in which the claim is released (3 cycles after the
 B beat).
 
+For a conversion to sequential the ports show it against the last line's
+first copy command. With the pipeline otherwise idle and ``be_ready`` high,
+and counted from the rising edge at which ``be_*`` takes that copy command
+to the rising edge that accepts a write, append or trim of the zone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - accepted
+     - outcome
+   * - in cycle 1 or before, on the last line while it is claimed
+     - held, then completes against the new state
+   * - in cycle 2
+     - ZONE_BUSY
+   * - in cycle 3 or later, on any line
+     - completes against the new state, held at the pipeline's entry until
+       the conversion has ended
+
+The testbench does not cover this window.
+
 Reset
 -----
 
@@ -1060,8 +1108,9 @@ minimum assertion is 8 ``reg_clk`` cycles (40 ns, 32 ``clk`` cycles at
    * - ``rst_n`` alone
      - every core register, the miss table, the open-zone table, the
        allocator and the namespace table are cleared, and dirty map lines are
-       lost. ENABLE is 0. The tag banks are swept to zero in 256 cycles
-       after release; STATUS.INIT_DONE then rises. Zone descriptors keep their
+       lost. Every RW register and both counters read 0, so ENABLE is 0.
+       The tag banks are swept to zero in 256 cycles after release;
+       STATUS.INIT_DONE then rises. Zone descriptors keep their
        contents. ``fe_req_ready``, ``axi_rready`` and ``axi_bready`` are low
        from the third ``clk`` edge after the assertion, and ``csr_ack`` from
        the third ``reg_clk`` edge, until the block can accept again.
@@ -1082,7 +1131,8 @@ minimum assertion is 8 ``reg_clk`` cycles (40 ns, 32 ``clk`` cycles at
 planned reset firmware clears ENABLE, waits for IDLE and sets FLUSH, which
 writes back every dirty map line and every open zone's write pointer. After
 any core reset firmware restores the namespace table, MAP_BASE, the free
-queue and the descriptors of zones that were open, and then sets ENABLE.
+queue and the descriptors of zones that were open, each as OPEN or CLOSED
+with the pointer that the flush wrote, and then sets ENABLE.
 
 Loads and drivers assumed
 -------------------------

@@ -98,8 +98,9 @@ domain by its own ``ftl_reset_sync`` (two flip-flops, active-high output):
 The register half is therefore reset while either reset is asserted, and so
 is the core half. The crossing's holding registers (address, write data and
 read data) have no reset, because they are only read while the handshake says
-they are stable. Control flip-flops, valid bits and counters are reset.
-Datapath registers are not.
+they are stable. Control flip-flops, valid bits, counters and every register
+of the register map are reset. Datapath registers of the pipeline
+and its tables (stage records, entry payloads, queue words) are not.
 
 A gated register group that holds a reset flip-flop must see the reset. The
 enable of its ``ftl_clock_gate`` is therefore forced high while its domain's
@@ -716,7 +717,8 @@ the write. The table's write pointer wins over the descriptor's.
 
 When a zone's write pointer reaches the end of the zone, its descriptor is
 written FULL and the entry stays valid, marked retiring, until four cycles
-after that write. A request that read the old descriptor is in ZL by then
+after that write, unless a zone reset, finish or conversion of the zone
+frees it first. A request that read the old descriptor is in ZL by then
 (see `Stages`_) and still finds the entry. A write or append that opens
 another zone in those cycles also still counts it, which the interface note
 gives in cycles from acceptance. Zone reset and finish drain (see
@@ -1198,14 +1200,18 @@ Exceptions
 Every exception has its reason in the constraints:
 
 - ``rst_n`` and ``reg_rst_n`` are asynchronous and end only on the first
-  stages of their synchronizers, so paths from them are false.
-- Paths from a holding register of the crossing into the other domain are
-  bounded at one period of the capturing clock, with data path delay only,
-  because the handshake holds the register stable for at least two of those
-  periods. The same bound applies to the request and acknowledge levels into
-  the first stages of their ``ftl_sync``.
-- In ``func`` the scan ports carry no data, so paths to ``scan_out`` and from
-  ``scan_in`` are false there.
+  stages of their synchronizers. Paths from them to those stages are bounded
+  at 1.25 ns with data path delay only, and their hold is not timed.
+- Paths from a holding register of the crossing into the other domain, and
+  from the request and acknowledge levels into the first stages of their
+  ``ftl_sync``, are bounded at a fixed 1.25 ns with data path delay only in
+  every revision, and their hold is not timed. The handshake holds each of
+  them stable for at least two periods of the reading clock, and for at
+  least three core cycles into the core, so the bound lies inside that time
+  at every core period.
+- In ``func`` the scan ports carry no data. They have budgets of 300 ps on
+  the clock of their own chain (``reg_clk`` for chain 15, ``clk`` for the
+  others), so that no path is left untimed.
 
 Repair target and Vt mix
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1392,7 +1398,8 @@ check that a line is valid in at most one way of its set, that ZL never
 takes its same-zone bypass right after a zone release, that no FREE_SB push
 reaches a full free queue, that a retiring open-zone entry shows a count of 0
 only once its FULL word is written and stays in the table until four cycles
-after that write, that WB never writes the banks while the init sweep runs or
+after that write unless a zone reset, finish or conversion of the zone frees
+it first, that WB never writes the banks while the init sweep runs or
 in a cycle in which CR reads them, that CC uses the bank outputs only after a
 read of every bank, and that no level held by the core half of the register
 crossing through its reset could reach ``csr_ack``. They run
