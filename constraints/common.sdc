@@ -67,6 +67,11 @@ set_input_delay {*}$register 0 [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
+# rst_n also masks the three AXI valids at the ports, which matters only on its asynchronous assertion,
+# because their registers are zero again when it rises. That path gets one core period from the input's
+# reference on top of the port's 650 ps budget, in place of the synchronizers' bound.
+set_max_delay -ignore_clock_latency 1900 -from [get_ports rst_n] -to [get_ports {axi_arvalid axi_awvalid axi_wvalid}]
+
 # REGISTER CROSSING
 # The request and acknowledge levels cross into two-flop synchronizers, and the holding registers are
 # read only after the synchronized level shows them settled, two periods of the reading clock later.
