@@ -146,10 +146,15 @@ chip may assert and release them at any time.
 - Either reset may be asserted alone. ``rst_n`` also resets the DRAM
   controller's AXI side, so the chip drives both from one reset. The front
   end and the back end hold their valids low while ``rst_n`` is asserted.
+- ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` fall with ``rst_n``
+  through a gate at the ports, without a register, as AXI4 asks of a
+  manager.
 - The constraints bound the wire from each reset port to the first stages
-  of its synchronizers to 1.25 ns and time no hold on it. The chip has no
-  timing to meet on these ports beyond a clean edge.
-- While ``scan_en`` is 1 a reset has no effect.
+  of its synchronizers to 1.25 ns, and the path from ``rst_n`` to the three
+  AXI valids to 1.9 ns with the ports' budgets counted in, and time no hold
+  on them. The chip has no timing to meet on these ports beyond a clean
+  edge.
+- While ``scan_en`` is 1 a reset has no effect apart from that gate.
 - After a core reset ``fe_req_ready`` stays low until the tag banks are
   swept (256 ``clk`` cycles) and firmware sets ENABLE, as the interface
   note describes.
@@ -157,7 +162,9 @@ chip may assert and release them at any time.
 Map DRAM
 --------
 
-The DRAM controller must deliver a B beat while an R beat waits for
+The block raises AW and W of a write in the same cycle, so the DRAM
+controller may hold AWREADY and WREADY until it sees both valids, as AXI4
+allows. It must deliver a B beat while an R beat waits for
 ``axi_rready``. A fill leaves the fill register only once an eviction-buffer
 entry is free, and ``axi_rready`` stays low while that register holds a
 line. With both entries waiting for their write responses, only a B beat
@@ -352,7 +359,7 @@ removed and none of the others moved or resized. For the chip:
   Firmware clears the bit by writing 1, as the other ERROR bits. The ID
   register reads 0x4654_4C01, as in release 1.0.
 - The DRAM controller must answer each AR with one R beat and each write
-  with one B beat, after its W beat. A controller that answered a write
+  with one B beat, after its AW and W beats. A controller that answered a write
   before its data, which AXI4 forbids and release 1.0 took, now sets STRAY.
 - Scan chain 9 holds 683 flip-flops (682 before) and gives out the
   complement of what was shifted in. The other chains are unchanged.

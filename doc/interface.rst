@@ -52,7 +52,9 @@ Ports
      - in
      - 1
      - async
-     - core reset, active low; also the reset of the AXI interface
+     - core reset, active low; also the reset of the AXI interface, and
+       it masks ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid``
+       without a register (`Reset`_)
    * - ``reg_rst_n``
      - in
      - 1
@@ -238,7 +240,10 @@ Translated request format
      - handle
      - request handle; 0 for a copy command
 
-A PPA of all ones means unmapped. Where the status is not OK or UNMAPPED the
+A PPA of all ones means unmapped. Superblock 0x3FFF is reserved, because
+its last page is that PPA. It is refused wherever it can enter (FREE_SB,
+ZONE_CMD and RELOC_CTRL in `Registers`_), so no write, append or copy
+command is given the all-ones PPA. Where the status is not OK or UNMAPPED the
 ppa and aux fields are all ones, except in a copy command, whose ppa still
 names the destination page. A zone reset or finish that completes OK
 returns ppa and aux all ones.
@@ -309,7 +314,7 @@ bank, odd zones in the other.
      - 0 EMPTY, 1 OPEN, 2 CLOSED, 3 FULL, 4 READ_ONLY, 5 OFFLINE
    * - 17:4
      - base
-     - base superblock of a sequential zone
+     - base superblock of a sequential zone, never 0x3FFF
    * - 36:18
      - wp
      - write pointer, 0 to 2^18
@@ -488,8 +493,9 @@ line holds four PPAs, page 0 of the line in bits 31:0.
   relocation line. ``awlen`` 0, ``awsize`` 4, ``awburst`` INCR, ``wlast`` 1,
   the line on both halves of ``wdata`` and ``wstrb`` selecting the half of
   ``awaddr[4]``. ``awid`` is 16 plus the writer (0 and 1 for the two
-  eviction-buffer entries, 2 for the relocation engine). The W beat is never
-  sent ahead of its AW. ``axi_bready`` is high outside a core reset.
+  eviction-buffer entries, 2 for the relocation engine). AW and W of a
+  write are raised in the same cycle, and each stays high until its own
+  handshake. The next write is raised only after both. ``axi_bready`` is high outside a core reset.
 - A non-zero ``rresp`` on a response (see `Response IDs`_) caches nothing
   and sets ERROR.AXI. The request whose miss sent the read completes with
   DRAM_ERROR, as does every request of the line that joined it in the miss
@@ -513,12 +519,12 @@ Response IDs
 ~~~~~~~~~~~~
 
 A read ID is outstanding from the cycle after its AR handshake until its R
-beat is accepted. A write ID is outstanding from the cycle after its W
-handshake (the W beat follows its AW) until its B beat is accepted, because
-AXI4 allows no write response before the write data. An R or B beat is a
-response when its ID is outstanding at the edge that accepts it. A beat
-accepted at the same edge as its own AR or W handshake is therefore not a
-response. The block issues ARIDs 0 to
+beat is accepted. A write ID is outstanding from the cycle after the later
+of its AW and W handshakes until its B beat is accepted, because AXI4
+allows no write response before both. An R or B beat is a response when
+its ID is outstanding at the edge that accepts it. A beat accepted at the
+same edge as its own AR handshake, or as the later of its own AW and W
+handshakes, is therefore not a response. The block issues ARIDs 0 to
 ``MISS_DEPTH - 1`` and AWIDs 16 to 18, and the read and write IDs are
 separate (ARID 16 and AWID 16 are two IDs).
 
@@ -556,13 +562,14 @@ and the block takes it as follows. Each case holds for every value of
    * - second B to 16, 17 or 18, in the cycle after the response or later,
        with no newer write of that writer sent since
      - dropped, STRAY
-   * - B to 16, 17 or 18 before the W beat of that writer's write has
-       been accepted, whether its AW has been raised, accepted or not
+   * - B to 16, 17 or 18 before both the AW and the W beat of that
+       writer's write have been accepted
      - dropped, STRAY. The write is sent and is retired by its own B beat.
    * - second B to 16, 17 or 18 while that writer holds a newer write whose
-       W beat has not been accepted
+       AW or W beat has not been accepted
      - dropped, STRAY, as above
-   * - R or B at the same edge as its own AR or W handshake
+   * - R or B at the same edge as its own AR handshake, or as the later
+       of its own AW and W handshakes
      - dropped, STRAY. The ID is outstanding from the next cycle, and its
        response is taken when it arrives.
    * - R or B during a core reset
@@ -715,7 +722,8 @@ ignore writes. Fields not listed read 0.
    * - 0x000C
      - ERROR
      - W1C
-     - bit 0 CFG (a write that needed ENABLE low, a refused FLUSH or START);
+     - bit 0 CFG (a write that needed ENABLE low, a refused FLUSH or START,
+       superblock 0x3FFF at FREE_SB, ZONE_CMD or START);
        bit 1 AXI (error response); bit 2 NO_SPACE (a write found no
        superblock); bit 3 STRAY (an R or B beat whose ID had no response
        outstanding was dropped), in ``euonymus_ftl_832_f1`` only, reading 0
@@ -732,12 +740,14 @@ ignore writes. Fields not listed read 0.
    * - 0x0020
      - FREE_SB
      - WO
-     - bits 13:0: push one free superblock; ignored when the queue holds 16
+     - bits 13:0: push one free superblock; ignored when the queue holds
+       16. 0x3FFF is never pushed and sets ERROR.CFG.
    * - 0x0024
      - ALLOC_POS
      - RO
      - bits 17:0 next page, bits 31:18 current superblock. Until the
-       first superblock is taken bits 31:18 read all ones and bits 17:0
+       first superblock is taken bits 31:18 read all ones (the reserved
+       superblock) and bits 17:0
        read 0. After the last page of a superblock bits 17:0 read 0 until
        the next write takes a new one, and bits 31:18 keep the old
        superblock.
@@ -749,7 +759,8 @@ ignore writes. Fields not listed read 0.
    * - 0x0034
      - RELOC_DEST
      - RW
-     - bits 13:0 destination superblock (to sequential only)
+     - bits 13:0 destination superblock (to sequential only), never
+       0x3FFF
    * - 0x0038
      - RELOC_LINES
      - RW
@@ -760,7 +771,9 @@ ignore writes. Fields not listed read 0.
      - RW
      - bit 0 START: write 1 to start (reads 1 while busy). A START written
        while busy or while ENABLE is 0 is ignored without ERROR.CFG. One
-       with RELOC_LINES 0 or above 65,536 still sets ERROR.CFG.
+       with RELOC_LINES 0 or above 65,536, or of a conversion to
+       sequential with RELOC_DEST 0x3FFF, is refused and sets ERROR.CFG
+       in any case.
    * - 0x0040
      - RELOC_CURSOR
      - RO
@@ -799,8 +812,9 @@ ignore writes. Fields not listed read 0.
      - WO
      - bit 0 read the descriptor of ZONE_INDEX into ZONE_DESC_LO and HI;
        bit 1 write it from them.
-       A write needs ENABLE low. With both bits set only the write is
-       done. The read takes the next slot of its bank ahead of requests, so
+       A write needs ENABLE low. A write of a sequential descriptor with
+       base 0x3FFF is refused and sets ERROR.CFG. With both bits set only
+       the write is done. The read takes the next slot of its bank ahead of requests, so
        LO and HI hold the result by the next register access.
 
 A write that needs ENABLE low and finds it high has no effect and sets
@@ -1114,8 +1128,9 @@ minimum assertion is 8 ``reg_clk`` cycles (40 ns, 32 ``clk`` cycles at
        contents. ``fe_req_ready``, ``axi_rready`` and ``axi_bready`` are low
        from the third ``clk`` edge after the assertion, and ``csr_ack`` from
        the third ``reg_clk`` edge, until the block can accept again.
-       ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid`` and ``be_valid``
-       are low from the third ``clk`` edge. A register request raised during the reset is
+       ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` are low while
+       ``rst_n`` is low, from its falling edge, because ``rst_n`` masks
+       them at the ports. ``be_valid`` is low from the third ``clk`` edge. A register request raised during the reset is
        performed once after it.
    * - ``reg_rst_n`` alone
      - the register crossing is cleared in both domains, and ``csr_ack``

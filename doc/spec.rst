@@ -102,6 +102,13 @@ they are stable. Control flip-flops, valid bits, counters and every register
 of the register map are reset. Datapath registers of the pipeline
 and its tables (stage records, entry payloads, queue words) are not.
 
+AXI4 wants ARVALID, AWVALID and WVALID low from the assertion of the reset
+(AMBA AXI4, A3.1.2), and the synchronized core reset clears their registers
+only up to three ``clk`` edges later. ``euonymus_ftl`` therefore masks the
+three ports with the raw ``rst_n``, the only path from a raw reset to an
+output. The registers are zero long before ``rst_n`` rises, so the release
+never shows at the ports.
+
 A gated register group that holds a reset flip-flop must see the reset. The
 enable of its ``ftl_clock_gate`` is therefore forced high while its domain's
 reset is asserted. Without this a valid bit in the namespace table or a
@@ -588,9 +595,11 @@ only the victim's write enable high. The primary becomes ready after the
 fill's CC. The fill register is free again after that CC, so fills enter
 about one every six cycles.
 
-The eviction buffer has two entries. Each sends its AW, raises its W beat
-once the AW has been taken, and waits for the write response, which frees
-it. The relocation engine's map writes use the same write channels.
+The eviction buffer has two entries. Each raises its AW and its W beat in
+the same cycle, keeps each valid until its own handshake, and waits for the
+write response, which frees it. A subordinate may wait for both valids
+before either ready (AMBA AXI4, A3.3.1), so the W beat never waits for the
+AW handshake. The relocation engine's map writes use the same write channels.
 FLUSH uses the same entries.
 
 Response ID check
@@ -774,6 +783,13 @@ interface note describes. A write that misses takes no PPA until it hits on
 its replay, so PPAs are handed out in CC order. ALLOC_POS reads all ones in
 its superblock field until the first superblock is taken.
 
+Superblock 0x3FFF is reserved, because its page 2^18 - 1 is the all-ones PPA
+that the page map and the cache read as unmapped. ``ftl_csr`` refuses it
+with ERROR.CFG as a FREE_SB push, as the base of a sequential descriptor
+written by ZONE_CMD and as RELOC_DEST at the START of a conversion to
+sequential, the three ways in which a superblock enters the block. Neither
+the allocator nor ZL then ever forms the all-ones PPA.
+
 
 Relocation engine
 -----------------
@@ -937,8 +953,10 @@ as after a fill's eviction. A miss on it then waits for the write response
 through the eviction buffer's keys, and no second write of the line can be
 sent before that response (design review, L6). Then each open-zone entry's
 write pointer and state are written to its descriptor, a retiring entry as
-FULL and the others as OPEN with the current pointer. FLUSH_BUSY clears when every write response has returned and the
-descriptor write queue is empty.
+FULL and the others as OPEN with the current pointer. These words are
+written only in cycles in which ZL is empty, and they carry no retire flag,
+so they never restart a retiring entry's count. FLUSH_BUSY clears when every
+write response has returned and the descriptor write queue is empty.
 
 
 Egress
@@ -1199,9 +1217,10 @@ Exceptions
 
 Every exception has its reason in the constraints:
 
-- ``rst_n`` and ``reg_rst_n`` are asynchronous and end only on the first
-  stages of their synchronizers. Paths from them to those stages are bounded
-  at 1.25 ns with data path delay only, and their hold is not timed.
+- ``rst_n`` and ``reg_rst_n`` are asynchronous and end on the first stages
+  of their synchronizers, and ``rst_n`` also on the AXI valid mask. Paths
+  from them to those stages are bounded at 1.25 ns with data path delay
+  only, and their hold is not timed.
 - Paths from a holding register of the crossing into the other domain, and
   from the request and acknowledge levels into the first stages of their
   ``ftl_sync``, are bounded at a fixed 1.25 ns with data path delay only in
@@ -1209,6 +1228,11 @@ Every exception has its reason in the constraints:
   them stable for at least two periods of the reading clock, and for at
   least three core cycles into the core, so the bound lies inside that time
   at every core period.
+- ``rst_n`` reaches ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid``
+  through the mask at the ports. That path is bounded at 1.9 ns with data
+  path delay only, one core period from the input's reference beside the
+  ports' 650 ps, and its hold is not timed. Only the assertion matters,
+  because the valid registers are zero again when ``rst_n`` rises.
 - In ``func`` the scan ports carry no data. They have budgets of 300 ps on
   the clock of their own chain (``reg_clk`` for chain 15, ``clk`` for the
   others), so that no path is left untimed.
