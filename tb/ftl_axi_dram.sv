@@ -103,11 +103,12 @@ module ftl_axi_dram (
   bit              write_upper  [32];
   bit [127:0]      write_data   [32];
   longint unsigned write_due    [32];
-  bit [4:0]        write_order  [$];
+  bit [4:0]        write_order  [$];       // AWs taken that still wait for their W beat
+  longint unsigned aw_edge      [$];
+  bit [288:0]      w_ahead      [$];       // W beats taken ahead of their AW
+  longint unsigned w_edge       [$];
 
   // COUNTS
-  int unsigned aw_count;
-  int unsigned w_count;
   int unsigned reset_cycles;
   int unsigned writes_done;
 
@@ -118,10 +119,12 @@ module ftl_axi_dram (
   bit [49:0]   aw_held;
   bit          w_waiting;
   bit [288:0]  w_held;
+  longint unsigned edges;
 
   initial begin
     writes_done = 0;
     reset_cycles = 0;
+    edges = 0;
     clear_state();
     arready_q = 0;
     rvalid_q = 0;
@@ -165,10 +168,11 @@ module ftl_axi_dram (
       write_due[id] = 0;
     end
     write_order.delete();
+    aw_edge.delete();
+    w_ahead.delete();
+    w_edge.delete();
     dram_reads_in_flight = 0;
     dram_writes_open = 0;
-    aw_count = 0;
-    w_count = 0;
     ar_waiting = 0;
     ar_held = 0;
     aw_waiting = 0;
@@ -227,12 +231,35 @@ module ftl_axi_dram (
     end
   endfunction
 
+  // A W beat meets its AW, whichever of the two was taken first
+  function automatic void pair_write(input bit [4:0] id, input bit [288:0] beat, input longint unsigned aw_at,
+                                     input longint unsigned w_at);
+    bit [255:0] data;
+    bit [31:0]  strobes;
+    data = beat[288:33];
+    strobes = beat[32:1];
+    check(beat[0], "W beat without WLAST");
+    check(data[127:0] == data[255:128], "W beat does not carry the line on both halves");
+    check(strobes == (write_upper[id] ? 32'hFFFF_0000 : 32'h0000_FFFF),
+          $sformatf("WSTRB %h for a line at address bit 4 = %0d", strobes, write_upper[id]));
+    write_data[id] = write_upper[id] ? data[255:128] : data[127:0];
+    if (id == 18)
+      check_reloc_line(write_line[id], write_data[id]);
+    write_data_in[id] = 1;
+    write_due[id] = cycle + urange(dram_write_latency_min, dram_write_latency_max);
+    if (aw_at == w_at)
+      dram_writes_joined++;
+    else if (w_at < aw_at)
+      dram_writes_data_first++;
+  endfunction
+
   always @(posedge clk) begin : channel
     bit [27:0] line;
     int        choices [$];
     int        pick;
     bit [127:0] data;
 
+    edges++;
     if (!rst_n) begin
       reset_cycles++;
       if (reset_cycles > 3) begin
@@ -369,10 +396,14 @@ module ftl_axi_dram (
         write_data_in[axi_awid] = 0;
         write_line[axi_awid] = line;
         write_upper[axi_awid] = axi_awaddr[4];
-        write_order.push_back(axi_awid);
+        if (w_ahead.size() != 0) begin
+          pair_write(axi_awid, w_ahead.pop_front(), edges, w_edge.pop_front());
+        end else begin
+          write_order.push_back(axi_awid);
+          aw_edge.push_back(edges);
+        end
         dram_writes_of_id[axi_awid]++;
         dram_line_writes[line]++;
-        aw_count++;
         if (axi_awid == 18)
           dram_reloc_writes++;
         else
@@ -381,32 +412,25 @@ module ftl_axi_dram (
       aw_waiting = axi_awvalid && !axi_awready;
       aw_held = {axi_awid, axi_awaddr, axi_awlen[0], axi_awsize, axi_awburst[0]};
 
-      // WRITE DATA, never ahead of its address
+      // WRITE DATA
+      // A W beat may come before, with or after its AW, and the beats pair with the AWs in their order.
       if (w_waiting)
         check(axi_wvalid && {axi_wdata, axi_wstrb, axi_wlast} == w_held,
               "W dropped or changed before it was accepted");
       if (axi_wvalid && axi_wready) begin
-        w_count++;
-        if (w_count > aw_count || write_order.size() == 0) begin
-          fail("W beat accepted ahead of its AW");
-        end else begin
+        if (write_order.size() != 0) begin
           pick = write_order.pop_front();
-          check(axi_wlast, "W beat without WLAST");
-          check(axi_wdata[127:0] == axi_wdata[255:128], "W beat does not carry the line on both halves");
-          check(axi_wstrb == (write_upper[pick] ? 32'hFFFF_0000 : 32'h0000_FFFF),
-                $sformatf("WSTRB %h for a line at address bit 4 = %0d", axi_wstrb, write_upper[pick]));
-          write_data[pick] = write_upper[pick] ? axi_wdata[255:128] : axi_wdata[127:0];
-          if (pick == 18)
-            check_reloc_line(write_line[pick], write_data[pick]);
-          write_data_in[pick] = 1;
-          write_due[pick] = cycle + urange(dram_write_latency_min, dram_write_latency_max);
+          pair_write(5'(pick), {axi_wdata, axi_wstrb, axi_wlast}, aw_edge.pop_front(), edges);
+        end else begin
+          w_ahead.push_back({axi_wdata, axi_wstrb, axi_wlast});
+          w_edge.push_back(edges);
         end
       end
       w_waiting = axi_wvalid && !axi_wready;
       w_held = {axi_wdata, axi_wstrb, axi_wlast};
 
       // WRITE RESPONSE
-      // The line reaches memory with its response.
+      // The line reaches memory with its response, which waits for both the AW and the W of the write.
       if (axi_bvalid && axi_bready) begin
         if (b_stray) begin
           dram_strays_sent++;

@@ -85,6 +85,8 @@ package ftl_bench;
   int unsigned     dram_writes_open;
   int unsigned     dram_eviction_writes;
   int unsigned     dram_reloc_writes;
+  int unsigned     dram_writes_joined;       // AW and W taken at one edge
+  int unsigned     dram_writes_data_first;   // W taken ahead of its AW
   int unsigned     dram_line_reads [bit [27:0]];
   int unsigned     dram_line_writes [bit [27:0]];
   bit [4:0]        dram_stray_r_id   [$];    // beats that answer no transfer in flight
@@ -164,6 +166,8 @@ package ftl_bench;
     dram_writes_open = 0;
     dram_eviction_writes = 0;
     dram_reloc_writes = 0;
+    dram_writes_joined = 0;
+    dram_writes_data_first = 0;
     dram_line_reads.delete();
     dram_line_writes.delete();
     dram_stray_r_id.delete();
@@ -3776,6 +3780,9 @@ package ftl_bench;
       endcase
       if (outstanding != 0)
         fail($sformatf("%0d requests never completed", outstanding));
+      if (dram_eviction_writes + dram_reloc_writes != 0)
+        note($sformatf("%0d map writes had their W beat taken ahead of the AW, %0d at the same edge",
+                       dram_writes_data_first, dram_writes_joined));
       $display("SUMMARY %0d checks, %0d errors, %0d requests, %0d completions, %0d map-line reads",
                checks, errors, fe_accepted, be_completions, dram_reads_sent);
       $display("FIGURE cycles %0d", cycle);
