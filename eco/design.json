@@ -72,7 +72,8 @@
       "+test=reset +resets=reg +seed=7",
       "+test=reset +resets=both +seed=8",
       "+test=flush +seed=9",
-      "+test=faults +seed=10 +stray_rid=24 +desc_upset_word=1500 +desc_upset_bit=23 +desc_upset_write=2 +dup_rid=5 +dup_bid=16"
+      "+test=faults +seed=10 +stray_rid=24 +desc_upset_word=1500 +desc_upset_bit=23 +desc_upset_write=2 +dup_rid=5 +dup_bid=16",
+      "+test=handshakes +seed=12 +dram_write_both=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -16,8 +16,19 @@ module euonymus_ftl_tb;
   logic rst_n;
   logic reg_rst_n;
 
-  assign rst_n = tb_rst_n;
-  assign reg_rst_n = tb_reg_rst_n;
+  // The resets are driven by nonblocking assignments. The simulator of sign-off's bench otherwise
+  // updates logic that a reset feeds without a flop, such as the AXI valids, only at the next clock edge
+  // after a task of the bench changes the reset.
+  initial begin
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+  end
+
+  always @(tb_rst_n)
+    rst_n <= tb_rst_n;
+
+  always @(tb_reg_rst_n)
+    reg_rst_n <= tb_reg_rst_n;
 
   // DUT PORTS
   logic         fe_req_valid;

@@ -73,6 +73,11 @@ module ftl_axi_dram (
     rvalid_q = rvalid_next;
     awready_q = awready_next;
     wready_q = wready_next;
+    // A controller that takes a write only whole raises both readies in a cycle with both valids high
+    if (dram_write_both) begin
+      awready_q = awready_next && axi_awvalid && axi_wvalid;
+      wready_q = awready_q;
+    end
     bvalid_q = bvalid_next;
     axi_rid = rid_next;
     axi_rdata = rdata_next;
@@ -179,6 +184,9 @@ module ftl_axi_dram (
     aw_held = 0;
     w_waiting = 0;
     w_held = 0;
+    dram_ar_waiting = 0;
+    dram_aw_waiting = 0;
+    dram_w_waiting = 0;
   endfunction
 
   function automatic bit [27:0] line_of(input bit [39:0] address);
@@ -253,6 +261,19 @@ module ftl_axi_dram (
       dram_writes_data_first++;
   endfunction
 
+  // AXI4 asks a manager to hold ARVALID, AWVALID and WVALID low while it is in reset, from the
+  // assertion on
+  function automatic void check_valids_in_reset(input string when);
+    check(axi_arvalid === 1'b0 && axi_awvalid === 1'b0 && axi_wvalid === 1'b0,
+          $sformatf("axi_arvalid %b, axi_awvalid %b, axi_wvalid %b %s", axi_arvalid, axi_awvalid, axi_wvalid, when));
+  endfunction
+
+  always @(negedge rst_n) begin
+    #0.01;
+    if (!rst_n)
+      check_valids_in_reset("just after rst_n fell");
+  end
+
   always @(posedge clk) begin : channel
     bit [27:0] line;
     int        choices [$];
@@ -262,11 +283,9 @@ module ftl_axi_dram (
     edges++;
     if (!rst_n) begin
       reset_cycles++;
-      if (reset_cycles > 3) begin
-        check(!axi_arvalid && !axi_awvalid && !axi_wvalid,
-              "AXI valid raised while the core is in reset");
+      check_valids_in_reset($sformatf("at clk edge %0d after rst_n fell", reset_cycles));
+      if (reset_cycles > 3)
         check(!axi_rready && !axi_bready, "AXI ready raised while the core is in reset");
-      end
       clear_state();
       arready_next = 0;
       rvalid_next = 0;
@@ -308,6 +327,7 @@ module ftl_axi_dram (
               $sformatf("%0d map-line reads outstanding, more than the miss table allows", dram_reads_in_flight));
       end
       ar_waiting = axi_arvalid && !axi_arready;
+      dram_ar_waiting = ar_waiting;
       ar_held = {axi_arid, axi_araddr, axi_arlen[0], axi_arsize, axi_arburst[0]};
 
       // READ DATA
@@ -410,6 +430,7 @@ module ftl_axi_dram (
           dram_eviction_writes++;
       end
       aw_waiting = axi_awvalid && !axi_awready;
+      dram_aw_waiting = aw_waiting;
       aw_held = {axi_awid, axi_awaddr, axi_awlen[0], axi_awsize, axi_awburst[0]};
 
       // WRITE DATA
@@ -427,6 +448,7 @@ module ftl_axi_dram (
         end
       end
       w_waiting = axi_wvalid && !axi_wready;
+      dram_w_waiting = w_waiting;
       w_held = {axi_wdata, axi_wstrb, axi_wlast};
 
       // WRITE RESPONSE

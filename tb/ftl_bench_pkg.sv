@@ -67,6 +67,7 @@ package ftl_bench;
   int unsigned     dram_ar_ready_percent;
   int unsigned     dram_aw_ready_percent;
   int unsigned     dram_w_ready_percent;
+  bit              dram_write_both;          // AWREADY and WREADY only in a cycle with both valids high
   int unsigned     dram_read_latency_min;
   int unsigned     dram_read_latency_max;
   int unsigned     dram_write_latency_min;
@@ -87,6 +88,9 @@ package ftl_bench;
   int unsigned     dram_reloc_writes;
   int unsigned     dram_writes_joined;       // AW and W taken at one edge
   int unsigned     dram_writes_data_first;   // W taken ahead of its AW
+  bit              dram_ar_waiting;          // offered and not taken at the last edge
+  bit              dram_aw_waiting;
+  bit              dram_w_waiting;
   int unsigned     dram_line_reads [bit [27:0]];
   int unsigned     dram_line_writes [bit [27:0]];
   bit [4:0]        dram_stray_r_id   [$];    // beats that answer no transfer in flight
@@ -148,6 +152,8 @@ package ftl_bench;
     dram_ar_ready_percent = 70;
     dram_aw_ready_percent = 70;
     dram_w_ready_percent = 70;
+    dram_write_both = 0;
+    void'($value$plusargs("dram_write_both=%d", dram_write_both));
     dram_read_latency_min = 3;
     dram_read_latency_max = 30;
     dram_write_latency_min = 3;
@@ -168,6 +174,9 @@ package ftl_bench;
     dram_reloc_writes = 0;
     dram_writes_joined = 0;
     dram_writes_data_first = 0;
+    dram_ar_waiting = 0;
+    dram_aw_waiting = 0;
+    dram_w_waiting = 0;
     dram_line_reads.delete();
     dram_line_writes.delete();
     dram_stray_r_id.delete();
@@ -3745,6 +3754,106 @@ package ftl_bench;
       end
     endtask
 
+    // AXI HANDSHAKES TEST
+    // Run with +dram_write_both=1, so that the map DRAM raises AWREADY and WREADY only in a cycle in which
+    // AWVALID and WVALID are both high. The map DRAM model checks the three valids at every edge of a
+    // core reset.
+    static task automatic test_handshakes();
+      power_up(8, 1);
+      be_ready_percent = 100;
+      check(dram_write_both, "this run needs +dram_write_both=1");
+
+      section("core resets with an AR, and with an AW and its W, waiting on the channels");
+      resets_over_waiting_transfers();
+      section_end();
+
+      section("dirty evictions, a conversion and FLUSH with AWREADY and WREADY raised only together");
+      writes_taken_whole();
+      section_end();
+
+      wait_idle();
+      check_counters();
+    endtask
+
+    // Each round holds a transfer on its channel with the ready low and resets the core at a random
+    // point. A miss's AR waits in even rounds, a dirty eviction's AW and W in odd ones.
+    static task automatic resets_over_waiting_transfers();
+      bit [3:0][127:0] old_lines;
+      int unsigned     waited;
+      int unsigned     reads_before;
+
+      for (int round = 0; round < 4; round++) begin
+        if (round % 2 == 0) begin
+          dram_ar_ready_percent = 0;
+          send_conv(OP_READ, 700 + round, 0);
+        end else begin
+          dirty_set(170 + round, old_lines);
+          dram_aw_ready_percent = 0;
+          dram_w_ready_percent = 0;
+          send_conv(OP_READ, 170 + round + 1024, 0);
+        end
+        waited = 0;
+        while (!(round % 2 == 0 ? dram_ar_waiting : dram_aw_waiting && dram_w_waiting) && waited < 400) begin
+          clock_edge();
+          waited++;
+        end
+        check(round % 2 == 0 ? dram_ar_waiting : dram_aw_waiting && dram_w_waiting,
+              $sformatf("test set-up: no %s waiting on the channel", round % 2 == 0 ? "AR" : "AW and W"));
+        wait_cycles(urange(0, 20));
+        pulse_reset(1, 0, reset_minimum());
+        dram_ar_ready_percent = 70;
+        dram_aw_ready_percent = 70;
+        dram_w_ready_percent = 70;
+        configure(1, 0);
+        restore_zones();
+        set_enable(1);
+
+        // The lines behind the cut transfers are read again from DRAM
+        reads_before = dram_reads_sent;
+        send_conv(OP_READ, round % 2 == 0 ? 700 + round : 170 + round, 0);
+        wait_done();
+        check(dram_reads_sent == reads_before + 1, "test set-up: the read after the reset hit a line");
+      end
+    endtask
+
+    // Three sets of four dirty lines each lose a way to the fill of a fifth line, then a conversion to
+    // conventional writes its map line and FLUSH writes back the dirty lines left.
+    static task automatic writes_taken_whole();
+      bit [3:0][127:0] old_lines;
+      int unsigned     writes_before;
+      int unsigned     joined_before;
+      int unsigned     writes;
+
+      writes_before = dram_eviction_writes + dram_reloc_writes;
+      joined_before = dram_writes_joined;
+      for (int set = 180; set < 183; set++)
+        dirty_set(set, old_lines);
+      for (int set = 180; set < 183; set++)
+        send_conv(OP_READ, set + 1024, 0);
+      wait_done();
+      wait_writes("evictions");
+      check(dram_eviction_writes - writes_before == 3,
+            $sformatf("%0d eviction writes for three fills that each evict a dirty way",
+                      dram_eviction_writes - writes_before));
+
+      start_line_conversion(4);
+      finish_reloc();
+      wait_writes("map write of the conversion");
+      set_enable(0);
+      wait_idle();
+      run_flush();
+      set_enable(1);
+      for (int set = 180; set < 183; set++)
+        for (int way = 0; way < 5; way++)
+          compare_dram(28'(set + 256 * way), 1, $sformatf("set %0d after FLUSH", set));
+      compare_dram({12'(ZONE_SEQ_FIRST + 4), 16'd0}, 1, "line of the conversion");
+
+      writes = dram_eviction_writes + dram_reloc_writes - writes_before;
+      note($sformatf("%0d writes, %0d with AW and W taken at one edge", writes, dram_writes_joined - joined_before));
+      check(writes > 10 && dram_writes_joined - joined_before == writes,
+            "test set-up: not every write had its AW and W taken at one edge");
+    endtask
+
     // Every namespace register written with its own value, read back, then restored
     static task automatic namespace_registers();
       bit [31:0] value;
@@ -3774,6 +3883,7 @@ package ftl_bench;
         "flush":      test_flush();
         "reset":      test_resets(reset_kind != "reg", reset_kind != "core");
         "faults":     test_faults();
+        "handshakes": test_handshakes();
         "rollover":   test_rollover();
         "full_zone":  test_full_zone();
         default:      fail($sformatf("unknown test %s", test_name));

@@ -20,8 +20,17 @@ module ftl_flush_stress_tb;
   logic rst_n;
   logic reg_rst_n;
 
-  assign rst_n = tb_rst_n;
-  assign reg_rst_n = tb_reg_rst_n;
+  // Nonblocking, as in the main bench, so that every simulator updates the logic behind the resets at once
+  initial begin
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+  end
+
+  always @(tb_rst_n)
+    rst_n <= tb_rst_n;
+
+  always @(tb_reg_rst_n)
+    reg_rst_n <= tb_reg_rst_n;
 
   // DUT PORTS
   logic         fe_req_valid;
