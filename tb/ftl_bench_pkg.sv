@@ -325,7 +325,10 @@ package ftl_bench;
       end
       reg_write(REG_ZONE_CMD, 32'h2);
       set_zone(zone, type_bit, state, base, wp);
-      planned_wp[zone] = wp;
+      if (config_refused)
+        expect_refused($sformatf("a descriptor write of zone %0d with base %h", zone, base));
+      else
+        planned_wp[zone] = wp;
     endtask
 
     static task automatic read_zone(input int zone, output bit [38:0] desc);
@@ -345,6 +348,14 @@ package ftl_bench;
     static task automatic push_superblock(input bit [13:0] superblock);
       reg_write(REG_FREE_SB, {18'b0, superblock});
       push_free(superblock);
+      if (config_refused)
+        expect_refused($sformatf("a FREE_SB push of superblock %h", superblock));
+    endtask
+
+    // A refused write sets ERROR.CFG, which is then cleared
+    static task automatic expect_refused(input string what);
+      reg_expect(REG_ERROR, 32'h1, 32'h1, $sformatf("ERROR.CFG after %s", what));
+      reg_write(REG_ERROR, 32'h1);
     endtask
 
     static function automatic bit [13:0] fresh_superblock();
@@ -665,6 +676,11 @@ package ftl_bench;
       reg_write(REG_RELOC_DEST, {18'b0, dest});
       reg_write(REG_RELOC_LINES, lines);
       reloc_begin(12'(zone), to_seq, dest, lines);
+      if (config_refused) begin
+        reg_write(REG_RELOC_CTRL, 32'h1);
+        expect_refused($sformatf("START of a conversion of zone %0d to destination %h", zone, dest));
+        return;
+      end
       dram_reloc_running = 1;
       reloc_starting = 1;
       reg_write(REG_RELOC_CTRL, 32'h1);
@@ -1137,6 +1153,7 @@ package ftl_bench;
       reg_write(REG_RELOC_CTRL, 32'h1);
       reg_expect(REG_RELOC_CTRL, 32'h0, 32'h1, "RELOC_CTRL.START written with ENABLE 0");
       reg_expect(REG_STATUS, 32'h0, 32'h8, "STATUS.RELOC_BUSY after START with ENABLE 0");
+      expect_refused("START to sequential with RELOC_DEST 0x3FFF, written with ENABLE 0");
       set_enable(1);
 
       reg_read(REG_NS_CFG + 4 * NS_CONV, saved);
@@ -1156,6 +1173,10 @@ package ftl_bench;
 
       section("open-zone table holding each zone and its complement");
       open_zone_sets();
+      section_end();
+
+      section("superblock 0x3FFF refused as FREE_SB, sequential base and RELOC_DEST");
+      reserved_superblock();
       section_end();
 
       section("status NO_SPACE");
@@ -1430,6 +1451,65 @@ package ftl_bench;
 
       wait_idle();
       check_counters();
+    endtask
+
+    // RESERVED SUPERBLOCK
+    // Page 2^18 - 1 of superblock 0x3FFF is the all-ones PPA, which reads as unmapped. The block refuses
+    // the superblock wherever it would enter, and the model predicts each refusal, so push_superblock,
+    // write_zone and start_reloc expect ERROR.CFG for it. The free queue is empty here, so the section
+    // on NO_SPACE that follows also shows that nothing was pushed.
+    static task automatic reserved_superblock();
+      bit [31:0]   value;
+      int unsigned first;
+
+      push_superblock(14'h3FFF);
+      reg_expect(REG_STATUS, 32'h0, 32'h1F_0000, "STATUS free-queue entries after a FREE_SB push of 0x3FFF");
+      reg_expect(REG_ALLOC_POS, 32'hFFFC_0000, 32'hFFFC_0000, "ALLOC_POS after a FREE_SB push of 0x3FFF");
+
+      // Descriptors, with the base refused only in a sequential one
+      set_enable(0);
+      write_zone(12'h7A0, 1'b1, ZS_EMPTY, 14'h27A0, 19'd0);
+      write_zone(12'h7A1, 1'b0, ZS_EMPTY, 14'd0, 19'd0);
+      write_zone(12'h7A2, 1'b1, ZS_EMPTY, 14'h27A2, 19'd0);
+      write_zone(12'h7A2, 1'b1, ZS_CLOSED, 14'h3FFF, 19'(ZONE_PAGES - 1));
+      check_zone_desc(12'h7A2, make_desc(1'b1, ZS_EMPTY, 14'h27A2, 19'd0), 39'h7F_FFFF_FFFF,
+                      "descriptor after a refused write with base 0x3FFF");
+      write_zone(12'h7A3, 1'b0, ZS_EMPTY, 14'h3FFF, 19'd0);
+      reg_expect(REG_ERROR, 32'h0, 32'h1, "ERROR.CFG after a conventional descriptor with base bits 0x3FFF");
+      check_zone_desc(12'h7A3, make_desc(1'b0, ZS_EMPTY, 14'h3FFF, 19'd0), 39'h7F_FFFF_FFFF,
+                      "conventional descriptor with base bits 0x3FFF");
+      set_enable(1);
+      first = next_id;
+      send(OP_WRITE, NS_ALL, 14'h7A2, 18'(ZONE_PAGES - 1));
+      send(OP_APPEND, NS_ALL, 14'h7A2, 18'd0);
+      send(OP_READ, NS_ALL, 14'h7A3, 18'd5);
+      for (int page = 0; page < 3; page++)
+        send(OP_APPEND, NS_ALL, 14'h7A0, 18'd0);
+      wait_done();
+      check(requests[first].status == ST_WRITE_POINTER,
+            $sformatf("write of the page that a refused descriptor put wp at completed with status %0d",
+                      requests[first].status));
+
+      // START to sequential with RELOC_DEST 0x3FFF starts nothing, to conventional it is taken
+      start_reloc(12'h7A1, 1'b1, 14'h3FFF, 1);
+      reg_expect(REG_RELOC_CTRL, 32'h0, 32'h1, "RELOC_CTRL.START after a refused START");
+      reg_expect(REG_STATUS, 32'h0, 32'h8, "STATUS.RELOC_BUSY after a refused START");
+      reg_expect(REG_RELOC_CURSOR, 32'h0, 32'h1_FFFF, "RELOC_CURSOR after a refused START");
+      check_zone_desc(12'h7A1, stored_desc[12'h7A1], 39'h7F_FFFF_FFFF, "descriptor after a refused START");
+      start_reloc(12'h7A1, 1'b1, 14'h3FFE, 1);
+      finish_reloc();
+      start_reloc(12'h7A0, 1'b0, 14'h3FFF, 1);
+      finish_reloc();
+      for (int page = 0; page < 4; page++) begin
+        send(OP_READ, NS_ALL, 14'h7A0, 18'(page));
+        send(OP_READ, NS_ALL, 14'h7A1, 18'(page));
+      end
+      wait_done();
+      check_zone_desc(12'h7A1, make_desc(1'b1, ZS_CLOSED, 14'h3FFE, 19'd4), 39'h7F_FFFF_FFFF,
+                      "zone converted to sequential with RELOC_DEST 0x3FFE");
+      check_zone_desc(12'h7A0, make_desc(1'b0, ZS_EMPTY, 14'd0, 19'd0), 39'h1, "zone converted to conventional");
+      reg_read(REG_ERROR, value);
+      check(value[0] == 0, "ERROR.CFG after the conversions that were taken");
     endtask
 
     // RELOCATION TEST

@@ -34,6 +34,7 @@ package ftl_ref_model;
   localparam bit [2:0] ZS_OFFLINE   = 3'd5;
 
   localparam bit [31:0] UNMAPPED   = 32'hFFFF_FFFF;
+  localparam bit [13:0] RESERVED_SUPERBLOCK = 14'h3FFF;   // its last page would be the unmapped PPA
   localparam int        ZONE_PAGES = 1 << 18;
   localparam int        OPEN_MAX   = 32;
   localparam int        RETIRE_CYCLES = 8;   // a filled zone's entry still counts for requests this much later
@@ -98,6 +99,7 @@ package ftl_ref_model;
   // DEVICE CONFIGURATION SEEN BY THE MODEL
   bit [39:0] map_base;
   int        miss_depth = 16;
+  bit        config_refused;    // the last FREE_SB push, descriptor write or START was refused with ERROR.CFG
 
   bit        ns_valid [16];
   bit [11:0] ns_first [16];
@@ -357,6 +359,9 @@ package ftl_ref_model;
 
     static function automatic void set_zone(input int zone, input bit type_bit, input bit [2:0] state,
                                             input bit [13:0] base, input bit [18:0] wp);
+      config_refused = type_bit && base == RESERVED_SUPERBLOCK;
+      if (config_refused)
+        return;
       if (zone_open[zone])
         open_count--;
       zone_written[zone] = 1;
@@ -371,6 +376,9 @@ package ftl_ref_model;
     endfunction
 
     static function automatic void push_free(input bit [13:0] superblock);
+      config_refused = superblock == RESERVED_SUPERBLOCK;
+      if (config_refused)
+        return;
       if (!free_index.exists(superblock))
         free_index[superblock] = free_pushed.size();
       free_pushed.push_back(superblock);
@@ -956,6 +964,9 @@ package ftl_ref_model;
     static function automatic void reloc_begin(input bit [11:0] zone, input bit to_seq, input bit [13:0] dest,
                                                input int unsigned lines);
       bit [29:0] gpn;
+      config_refused = to_seq && dest == RESERVED_SUPERBLOCK;
+      if (config_refused)
+        return;
       reloc_active = 1;
       reloc_zone = zone;
       reloc_to_seq = to_seq;
@@ -1104,6 +1115,7 @@ package ftl_ref_model;
       open_count = 0;
       retire_write.delete();
       reloc_active = 0;
+      config_refused = 0;
       for (int zone = 0; zone < 4096; zone++) begin
         zone_written[zone] = 0;
         zone_type[zone] = 0;
