@@ -155,7 +155,10 @@ files = [
     "tb/ftl_ref_model.sv", "tb/ftl_bench_pkg.sv", "tb/ftl_axi_dram.sv", "tb/ftl_be_sink.sv",
     "tb/ftl_csr_master.sv", "tb/ftl_fe_driver.sv", "tb/euonymus_ftl_tb.sv", "tb/ftl_bound_checks.sv"
 ]
-plusargs = ["+test=cache +seed=2", "+test=zone +seed=5", "+test=reset +resets=core +seed=6", "+test=reset +resets=reg +seed=7"]
+plusargs = [
+    "+test=cache +seed=2", "+test=zone +seed=5", "+test=reset +resets=core +seed=6", "+test=reset +resets=reg +seed=7",
+    "+test=retire +seed=13"
+]
 
 # POWER AND DROP
 # The plan keeps static drop at or below 1.9% at 800 MHz, because the 832 MHz revision adds 4% of

@@ -168,7 +168,10 @@ files = [
     "$results/src/tb/ftl_be_sink.sv", "$results/src/tb/ftl_csr_master.sv", "$results/src/tb/ftl_fe_driver.sv",
     "$results/src/tb/euonymus_ftl_tb.sv", "$results/src/tb/ftl_bound_checks.sv"
 ]
-plusargs = ["+test=cache +seed=2", "+test=zone +seed=5", "+test=reset +resets=core +seed=6", "+test=reset +resets=reg +seed=7"]
+plusargs = [
+    "+test=cache +seed=2", "+test=zone +seed=5", "+test=reset +resets=core +seed=6", "+test=reset +resets=reg +seed=7",
+    "+test=retire +seed=13"
+]
 
 # POWER AND DROP
 # The grid is the 800 MHz layout's, and the drop is held to the specification's 2%. Bumps sit above

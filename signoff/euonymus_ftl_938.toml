@@ -223,7 +223,10 @@ files = [
     "$results/src/tb/ftl_be_sink.sv", "$results/src/tb/ftl_csr_master.sv", "$results/src/tb/ftl_fe_driver.sv",
     "$results/src/tb/euonymus_ftl_tb.sv", "$results/src/tb/ftl_bound_checks.sv"
 ]
-plusargs = ["+test=cache +seed=2", "+test=zone +seed=5", "+test=reset +resets=core +seed=6", "+test=reset +resets=reg +seed=7"]
+plusargs = [
+    "+test=cache +seed=2", "+test=zone +seed=5", "+test=reset +resets=core +seed=6", "+test=reset +resets=reg +seed=7",
+    "+test=retire +seed=13"
+]
 
 # FLUSH WITH ENABLE SET
 # The directed bench of the flush write-back order (design review, L6) reads back a line that was

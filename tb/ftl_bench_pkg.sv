@@ -3934,6 +3934,63 @@ package ftl_bench;
             "test set-up: not every write had its AW and W taken at one edge");
     endtask
 
+    // RETIRE WINDOW TEST
+    // For the bench with tb/ftl_bound_checks.sv, whose assertions follow each filled zone's entry from its
+    // FULL word until it leaves the table.
+    static task automatic test_retire();
+      power_up(8, 1);
+      be_ready_percent = 100;
+
+      section("zone reset or finish accepted one and two cycles behind the write or append that fills its zone");
+      release_behind_fill();
+      section_end();
+
+      wait_idle();
+      check_counters();
+    endtask
+
+    // The zone is one page short of full, CLOSED or OPEN, and the pipeline is otherwise idle
+    static task automatic release_behind_fill();
+      bit [11:0]   zone;
+      bit          opened;
+      bit          by_append;
+      bit          finish;
+      int unsigned distance;
+      int unsigned fill;
+      int unsigned released;
+
+      zone = 12'h320;
+      for (int variant = 0; variant < 16; variant++) begin
+        opened = variant[0];
+        by_append = variant[1];
+        finish = variant[2];
+        distance = 1 + variant[3];
+        set_enable(0);
+        write_zone(zone, 1'b1, ZS_CLOSED, 14'h3200, 19'(ZONE_PAGES - (opened ? 2 : 1)));
+        set_enable(1);
+        if (opened) begin
+          send(OP_APPEND, NS_ALL, {2'b0, zone}, 18'd0);
+          wait_done();
+        end
+        fill = next_id;
+        if (by_append)
+          send(OP_APPEND, NS_ALL, {2'b0, zone}, 18'd0);
+        else
+          send(OP_WRITE, NS_ALL, {2'b0, zone}, 18'(ZONE_PAGES - 1));
+        released = next_id;
+        send(finish ? OP_FINISH : OP_ZRESET, NS_ALL, {2'b0, zone}, 18'd0, PH_NONE, distance - 1);
+        wait_done();
+        check(requests[released].accept_cycle == requests[fill].accept_cycle + distance,
+              $sformatf("test set-up: the release was accepted %0d cycles after the fill, not %0d",
+                        requests[released].accept_cycle - requests[fill].accept_cycle, distance));
+        check(requests[fill].status == ST_OK && requests[released].status == ST_OK,
+              $sformatf("fill and %s %0d cycles behind it completed with statuses %0d and %0d",
+                        finish ? "finish" : "reset", distance, requests[fill].status, requests[released].status));
+        check_open_zones("after a release behind a fill");
+        check_zone_desc(zone, stored_desc[zone], 39'h7F_FFFF_FFFF, "zone released behind its fill");
+      end
+    endtask
+
     // Every namespace register written with its own value, read back, then restored
     static task automatic namespace_registers();
       bit [31:0] value;
@@ -3964,6 +4021,7 @@ package ftl_bench;
         "reset":      test_resets(reset_kind != "reg", reset_kind != "core");
         "faults":     test_faults();
         "handshakes": test_handshakes();
+        "retire":     test_retire();
         "rollover":   test_rollover();
         "full_zone":  test_full_zone();
         default:      fail($sformatf("unknown test %s", test_name));

@@ -67,7 +67,9 @@ module ftl_zone_map_checks
   end
 
   // The entry of a zone that filled up stays in the table until four cycles after its FULL word is
-  // written, unless the zone is reset, finished or converted first.
+  // written, unless the zone is reset, finished or converted first. The window opens before the release
+  // is looked at, so that a release in the cycle of the FULL word closes it. It counts from 5 and so
+  // checks the cycle of the write too.
   int unsigned hold_left [32];
 
   initial
@@ -76,6 +78,11 @@ module ftl_zone_map_checks
 
   always @(posedge clk) begin
     for (int i = 0; i < 32; i++) begin
+      if (!rst && retire_written && retire_entry == 5'(i) && retiring[i]) begin
+        hold_left[i] = 5;
+        if (release_entry && select[i])
+          $display("NOTE  zone map: open-zone entry %0d released in the cycle of its FULL word", i);
+      end
       if (rst || (release_entry && select[i])) begin
         hold_left[i] = 0;
       end else if (hold_left[i] != 0) begin
@@ -84,8 +91,6 @@ module ftl_zone_map_checks
                       5 - hold_left[i]);
         hold_left[i]--;
       end
-      if (!rst && retire_written && retire_entry == 5'(i) && retiring[i])
-        hold_left[i] = 4;
     end
   end
 
