@@ -3945,8 +3945,88 @@ package ftl_bench;
       release_behind_fill();
       section_end();
 
+      section("FLUSH writing open-zone pointers two and three cycles after appends that fill their zones");
+      pointer_words_after_fills();
+      section_end();
+
       wait_idle();
       check_counters();
+    endtask
+
+    // ZL keeps the operation of the last request when it empties, and FLUSH writes an open-zone pointer
+    // in a cycle in which ZL is empty. Entry 0 holds an open zone, the odd entries up to 15 are free and
+    // the even ones from 2 hold zones one page short of full. RANGE requests hold the pointer sweep at
+    // entry 1, then the appends that fill the zones of entries 2 to 10 follow one every eight cycles,
+    // each with three cycles free behind it. The sweep passes a free entry in one of them, so the pointer
+    // words that follow the fills come two or three cycles after them, while the filled entries wait
+    // for the end of their retire windows. ENABLE is set during the flush. The revisions before the flush
+    // fix ask for ENABLE 0 then because of dirty map lines (design review, L6), and only RANGE reads and
+    // appends are sent here, so the run holds for them too.
+    static task automatic pointer_words_after_fills();
+      bit [11:0]   zone;
+      int unsigned accepted;
+      int unsigned run;
+      int unsigned gap;
+      int unsigned tries;
+      bit [31:0]   value;
+
+      set_enable(0);
+      write_zone(12'h340, 1'b1, ZS_EMPTY, 14'h3400, 19'd0);
+      for (int entry = 1; entry < 16; entry++)
+        write_zone(12'h340 + 12'(entry), 1'b1, ZS_CLOSED, 14'h3400 + 14'(entry),
+                   entry % 2 == 0 ? 19'(ZONE_PAGES - 2) : 19'd100);
+      set_enable(1);
+      for (int entry = 0; entry < 16; entry++)
+        send(OP_APPEND, NS_ALL, 14'h340 + 14'(entry), 18'd0);
+      wait_done();
+      for (int entry = 1; entry < 16; entry += 2)
+        send(OP_ZRESET, NS_ALL, 14'h340 + 14'(entry), 18'd0);
+      wait_done();
+      check_open_zones("open zones in entry 0 and the even entries up to 14");
+
+      set_enable(0);
+      wait_idle();
+      reg_write(REG_CTRL, 32'h2);
+      set_enable(1);
+      accepted = fe_accepted;
+      run = 0;
+      while (run < 16) begin
+        if (fe_pending() < 3)
+          send(OP_READ, NS_ABSENT, 14'd0, 18'd0);
+        clock_edge();
+        run = fe_accepted != accepted ? run + 1 : 0;
+        accepted = fe_accepted;
+      end
+      gap = 0;
+      for (int slot = 0; slot < 40; slot++) begin
+        if (slot % 8 >= 1 && slot % 8 <= 3) begin
+          gap++;
+          continue;
+        end
+        if (slot % 8 == 0)
+          send(OP_APPEND, NS_ALL, 14'h342 + 14'(2 * (slot / 8)), 18'd0, PH_NONE, gap);
+        else
+          send(OP_READ, NS_ABSENT, 14'd0, 18'd0, PH_NONE, gap);
+        gap = 0;
+      end
+      wait_done();
+
+      tries = 0;
+      do begin
+        reg_read(REG_CTRL, value);
+        tries++;
+      end while (value[1] && tries < 400);
+      check(!value[1], "FLUSH did not finish");
+      flush_done();
+      for (int entry = 0; entry < 16; entry++) begin
+        zone = 12'h340 + 12'(entry);
+        check_zone_desc(zone, stored_desc[zone], 39'h7F_FFFF_FFFF,
+                        $sformatf("zone of entry %0d after FLUSH over the fills", entry));
+      end
+      for (int entry = 0; entry < 16; entry += 2)
+        send(OP_FINISH, NS_ALL, 14'h340 + 14'(entry), 18'd0);
+      wait_done();
+      check_open_zones("after the zones were finished");
     endtask
 
     // The zone is one page short of full, CLOSED or OPEN, and the pipeline is otherwise idle

@@ -16,7 +16,11 @@ module ftl_zone_map_checks
   input logic [2:0]  retire_count [32],
   input logic [31:0] select,
   input logic        retire_written,
-  input logic [4:0]  retire_entry
+  input logic [4:0]  retire_entry,
+  input logic        flush_write,
+  input logic        is_append,
+  input logic [18:0] next_pointer,
+  input logic [4:0]  desc_write_entry
 );
 
   // A zone reset, finish or conversion end stops ZR until its descriptor write has left the queue, so
@@ -75,6 +79,16 @@ module ftl_zone_map_checks
   initial
     for (int i = 0; i < 32; i++)
       hold_left[i] = 0;
+
+  // ZL keeps the operation of its last request when it empties, and a FLUSH pointer word is written only
+  // then. A word behind a write or append that filled its zone is noted, so that a run shows whether it
+  // met the case.
+  always @(posedge clk) begin
+    if (!rst && flush_write && zl_op.kind == OPK_REQUEST && (zl_op.opcode == OP_WRITE || is_append) &&
+        next_pointer[18])
+      $display("NOTE  zone map: a FLUSH pointer word followed the write or append that filled open-zone entry %0d",
+               desc_write_entry);
+  end
 
   always @(posedge clk) begin
     for (int i = 0; i < 32; i++) begin
