@@ -11,7 +11,7 @@
    localparam bit [3:0] NS_CONV   = 4'd0;      // zones 0 and 1, with a preloaded page map
 --- a/tb/ftl_flush_enable_tb.sv
 +++ b/tb/ftl_flush_enable_tb.sv
-@@ -187,6 +187,7 @@
+@@ -196,6 +196,7 @@
      init_model();
      init_bench();
      miss_depth = 24;
@@ -19,7 +19,7 @@
      clk = 0;
      reg_clk = 0;
      scan_en = 0;
-@@ -389,7 +390,8 @@
+@@ -398,7 +399,8 @@
      check(line_reads == reads_before + 1, "the read of the line was not a miss");
  
      // VERDICT
@@ -29,7 +29,7 @@
      for (int index = 0; index < write_id.size(); index++)
        $display("WRITE line %h AWID %0d AW cycle %0d B cycle %0d", LINE, write_id[index], write_aw_cycle[index],
                 write_b_cycle[index]);
-@@ -410,6 +412,7 @@
+@@ -419,6 +421,7 @@
        $display("FLUSH ENABLE FAIL: %s", detail);
      end else begin
        $display("FLUSH ENABLE PASS");
