@@ -167,7 +167,8 @@ reason = "scan flops are swapped in and stitched after placement; the RTL ties s
 # release, no FREE_SB push meets a full queue, a retiring open-zone entry counts down only once armed and
 # stays in the table four cycles after its FULL write, WB never writes the banks during the init sweep or
 # in a CR cycle, CC uses the banks only after reading them, and no level that the core half of the
-# register crossing holds through its reset reaches csr_ack.
+# register crossing holds through its reset reaches csr_ack, and the AXI valid registers are zero
+# whenever rst_n rises.
 [[extra_bench]]
 top = "euonymus_ftl_tb"
 files = [
@@ -177,7 +178,7 @@ files = [
 ]
 plusargs = [
     "+test=cache +seed=2", "+test=zone +seed=5", "+test=reset +resets=core +seed=6", "+test=reset +resets=reg +seed=7",
-    "+test=retire +seed=13"
+    "+test=retire +seed=13", "+test=handshakes +seed=12 +dram_write_both=1"
 ]
 
 # POWER AND DROP

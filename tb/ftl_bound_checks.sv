@@ -238,3 +238,27 @@ module ftl_csr_cdc_checks (
 endmodule
 
 bind ftl_csr_cdc ftl_csr_cdc_checks u_checks (.*);
+
+module euonymus_ftl_checks (
+  input logic rst_n,
+  input logic arvalid_q,
+  input logic awvalid_q,
+  input logic wvalid_q
+);
+
+  // The constraints bound the path from rst_n to the masked AXI valids for the assertion alone, because
+  // the valid registers are zero again when rst_n rises. Check that at every release.
+  logic last_rst_n;
+
+  initial last_rst_n = 1'bx;
+
+  always @(rst_n) begin
+    if (last_rst_n === 1'b0 && rst_n === 1'b1)
+      assert (arvalid_q === 1'b0 && awvalid_q === 1'b0 && wvalid_q === 1'b0)
+        else $error("AXI valid registers %b%b%b (AR, AW, W) when rst_n rose", arvalid_q, awvalid_q, wvalid_q);
+    last_rst_n = rst_n;
+  end
+
+endmodule
+
+bind euonymus_ftl euonymus_ftl_checks u_checks (.*);
