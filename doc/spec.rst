@@ -1321,7 +1321,9 @@ the interface note, not from the RTL. Its protocol models are:
   reference model, in arrival order per line
 - a map DRAM that reorders reads across IDs, may answer a read before an
   earlier write to the same address, delays write responses, can inject error
-  responses, and flags a W beat sent before its AW
+  responses, takes a W beat before, with or after its AW and pairs them in
+  order, can hold AWREADY and WREADY until both valids are high, and flags
+  ARVALID, AWVALID or WVALID high while ``rst_n`` is low
 - a register host that runs the four-phase handshake and checks it
 
 .. list-table::
@@ -1367,7 +1369,10 @@ the interface note, not from the RTL. Its protocol models are:
        zone swept over the release of a zone that fills, and one right
        behind a zone reset and a zone finish, a zone filled in each
        open-zone entry in turn with appends and writes to it through its
-       retire window
+       retire window, superblock 0x3FFF refused as a FREE_SB push, as a
+       sequential descriptor's base and as RELOC_DEST of a conversion to
+       sequential, and taken as a conventional descriptor's base bits and
+       as RELOC_DEST of a conversion to conventional
    * - ``+test=reset``
      - each reset alone in mid-traffic, at the minimum length, and together,
        from a random start state, in each cycle of a register transfer, an
@@ -1391,6 +1396,15 @@ the interface note, not from the RTL. Its protocol models are:
        second read joined the first at CC in the last entry, which only the
        count left too high by those beats lets in, and a core reset that
        clears the miss-table count
+   * - ``+test=handshakes +dram_write_both=1``
+     - a map DRAM that raises AWREADY and WREADY only with both valids
+       high, under dirty evictions, a FLUSH and conversions, and core resets
+       with an AR and an AW waiting with their readies low
+   * - ``+test=retire``
+     - in the bound-assertion bench, FLUSH pointer words written right after
+       appends that fill their zones, with ENABLE set during the flush, and
+       zones filled by a write or an append and then reset or finished one
+       or two cycles later
 
 The bench of ``euonymus_ftl_832_f1`` is ``tb/`` with ``eco/f1_bench.patch``.
 Its reference model knows which IDs have a response outstanding, its DRAM
@@ -1410,11 +1424,12 @@ by comparing ERROR.STRAY with the model. It changes these runs and adds one:
        IDs never issued, second R beats and second B beats to each writer,
        OKAY and error, each dropped with STRAY
    * - ``+test=strays +stray_percent=5``
-     - beats at and around each AR and W handshake, between a writer's AW
-       and W, in the cycle after a real B, on one channel in the same cycle
-       as a response on the other, beats after a core reset and during the
-       init sweep, ERROR.STRAY set, read and cleared with an event in the
-       clearing cycle, and random stray beats in traffic
+     - beats at and around each AR handshake and each write's later AW or
+       W handshake, between a writer's AW and W handshakes, in the cycle
+       after a real B, on one channel in the same cycle as a response on
+       the other, beats after a core reset and during the init sweep,
+       ERROR.STRAY set, read and cleared with an event in the clearing
+       cycle, and random stray beats in traffic
 
 The map DRAM model checks that no AXI read is sent for a line whose write is
 outstanding. Assertions bound into the design (``tb/ftl_bound_checks.sv``)
@@ -1426,7 +1441,8 @@ after that write unless a zone reset, finish or conversion of the zone frees
 it first, that WB never writes the banks while the init sweep runs or
 in a cycle in which CR reads them, that CC uses the bank outputs only after a
 read of every bank, and that no level held by the core half of the register
-crossing through its reset could reach ``csr_ack``. They run
+crossing through its reset could reach ``csr_ack``, and that the AXI valid
+registers are zero whenever ``rst_n`` rises. They run
 in a second bench of sign-off and in the long runs, because sign-off's own
 bench may not reach inside the design.
 
