@@ -241,21 +241,27 @@ bind ftl_csr_cdc ftl_csr_cdc_checks u_checks (.*);
 
 module euonymus_ftl_checks (
   input logic rst_n,
-  input logic arvalid_q,
-  input logic awvalid_q,
-  input logic wvalid_q
+  input logic axi_arvalid,
+  input logic axi_awvalid,
+  input logic axi_wvalid
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // The constraints bound the path from rst_n to the masked AXI valids for the assertion alone, because
-  // the valid registers are zero again when rst_n rises. Check that at every release.
+  // the valid registers are zero again when rst_n rises. Just after each release the ports show the
+  // registers, so they are checked there, which also holds where the design is flattened.
   logic last_rst_n;
 
   initial last_rst_n = 1'bx;
 
   always @(rst_n) begin
-    if (last_rst_n === 1'b0 && rst_n === 1'b1)
-      assert (arvalid_q === 1'b0 && awvalid_q === 1'b0 && wvalid_q === 1'b0)
-        else $error("AXI valid registers %b%b%b (AR, AW, W) when rst_n rose", arvalid_q, awvalid_q, wvalid_q);
+    if (last_rst_n === 1'b0 && rst_n === 1'b1) begin
+      #0.01;
+      assert (axi_arvalid === 1'b0 && axi_awvalid === 1'b0 && axi_wvalid === 1'b0)
+        else $error("AXI valids %b%b%b (AR, AW, W) just after rst_n rose", axi_arvalid, axi_awvalid, axi_wvalid);
+    end
     last_rst_n = rst_n;
   end
 
