@@ -20,7 +20,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* DHL* DLL* DFFASR
 set utilization 0.56                     ;# of the core area that macros and halos leave free
 set aspect 1.5                           ;# core height over width
 set core_margin 1.08                     ;# four rows between core and die edge
-set outline {}                           ;# {core_width core_height} once the outline is frozen
+set outline {131.97 198.17}              ;# core width and height, frozen at RTL freeze: 734 rows of 2444 sites
 set least_strips 10.8                    ;# north and south of the macro band together
 
 # MACROS
