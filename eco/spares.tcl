@@ -37,10 +37,11 @@ set tie_master TIELOx1_ASAP7_75t_L
 # Cluster centres stand on a grid of 10.8 um across and 21.6 um up the rows, which puts every site
 # within 16.2 um of a grid point. At this pitch across, every edge of a channel between macro
 # columns lies within 5.4 um of a column of points. A point inside a macro, a halo or a pin band
-# moves to the nearest free sites within half a pitch each way, or is dropped, and so is such a
-# moved point that lands within three quarters of a pitch across of a cluster already placed. A
-# point on the rows always keeps its cluster, because crowded logic around it, such as the register
-# file, is where fixes are most likely.
+# moves to the nearest free sites, and is dropped if it lands within three quarters of a pitch across
+# of a cluster already placed. A point on the rows always keeps its cluster, because crowded logic
+# around it, such as the register file, is where fixes are most likely. Free sites are sought within
+# half a pitch each way, then within a whole pitch, so that a crowded window leaves no hole of two
+# pitches in the grid.
 set pitch_x [ord::microns_to_dbu 10.8]
 set pitch_y [ord::microns_to_dbu 21.6]
 set pin_band [ord::microns_to_dbu $pin_channel]
@@ -160,6 +161,9 @@ set cell_width [[$db findMaster [lindex $cluster_cells 0]] getWidth]
 for {set gy [expr {[$core yMin] + $pitch_y / 2}]} {$gy < [$core yMax]} {incr gy $pitch_y} {
     for {set gx [expr {[$core xMin] + $pitch_x / 2}]} {$gx < [$core xMax]} {incr gx $pitch_x} {
         set place [nearest_place $gx $gy $cell_width [expr {$pitch_x / 2}] [expr {$pitch_y / 2}]]
+        if {$place eq ""} {
+            set place [nearest_place $gx $gy $cell_width $pitch_x $pitch_y]
+        }
         if {$place eq ""} continue
         lassign $place cx cy
         set cx [expr {$cx + $cell_width / 2}]
