@@ -18,8 +18,8 @@ gds = "$results/final.gds"
 start = "$start/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
 layers = ["M8", "M9", "V8"]
-except = ["hold7269", "input1", "remap6611"]
-reason = "round 1's legalization moved these three neighbours of resized cells by one or two rows or sites to make room, which the specification allows"
+except = ["input1"]
+reason = "round 1 resized the input buffer input1, and legalization moved it by a site or two to make room, which the specification allows"
 
 # MODES
 [[mode]]
