@@ -57,9 +57,12 @@ foreach inst $held { $inst setDoNotTouch 0 }
 report_stage function2_rebuilt
 
 # REPAIR AT 832 MHZ
-# As in round 1: sizing, threshold swaps and buffers only, setup to 100 ps and hold where it misses.
+# As in round 1: sizing, threshold swaps and buffers only, and hold where it misses. Setup is repaired
+# to 90 ps here, since the remap above already aims at 100 ps and this timer reads about 20 ps below
+# sign-off. On the mended layout a repair to 100 ps spent 471 buffers and 295 resizes to lift one
+# endpoint from 92 to 97 ps, which took the round over its 3%.
 set_opt_config -keep_logic 1
-repair_timing -setup -setup_margin 100 -sequence {size vt_swap buffer} -skip_pin_swap -skip_gate_cloning \
+repair_timing -setup -setup_margin 90 -sequence {size vt_swap buffer} -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -skip_last_gasp
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -hold_missed_only -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
@@ -135,8 +138,13 @@ foreach inst [$block getInsts] {
 puts "cells to legalize: [llength $moving]"
 
 # LEGALIZATION
+# With every start cell locked, a crowded row can leave a cell off the sites. Legalization then runs
+# once more with the start cells free, which moves only the few that stand in the way.
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+if {[catch {check_placement}]} {
+    detailed_placement
+}
 global_connect
 check_placement -verbose
 

@@ -22,12 +22,16 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "M9", "V8"]
 except = [
     "u_csr.error_stray$_SDFF_PP0_",
-    "_48544_", "_48545_", "_49013_", "_52777_", "_52778_", "_52779_", "_52780_", "_52781_", "_52782_",
-    "_52783_", "_52784_", "_52785_", "_52786_", "_52787_", "_52788_", "_52789_", "_52790_", "_52791_",
-    "_52792_", "hold8267", "hold8268", "hold8535", "hold8936", "hold8946", "hold9143", "rebuffer1069",
-    "rebuffer2165"
+    "_45255_", "_45266_", "_45758_", "_45759_", "_45774_", "_45775_", "_45791_", "_45807_", "_45827_",
+    "_45828_", "_45835_", "_45841_", "_45843_", "_45844_", "_45845_", "_45846_", "_45862_", "_45878_",
+    "_45893_", "_45894_", "_45910_", "_45927_", "_45943_", "_45944_", "_45951_", "_45957_", "_45959_",
+    "_45961_", "_45962_", "_45973_", "_45976_", "_45977_", "_45978_", "_45994_", "_46010_", "_46011_",
+    "_46018_", "_46024_", "_46026_", "_46028_", "_46029_", "_46048_", "_48967_", "_48968_", "_49441_",
+    "_53798_", "_53799_", "_53800_", "_53801_", "_53802_", "_53803_", "_53804_", "_53805_", "_53806_",
+    "_53807_", "_53808_", "_53809_", "_53810_", "_53811_", "_53812_", "_53813_", "hold8041", "hold8042",
+    "rebuffer3558", "remap6483", "remap6840"
 ]
-reason = "ERROR.STRAY is the one register that the patched RTL adds, and its clock pin joins an existing leaf of clk with no tree cell changed; the other 27 are the gates and buffers of the old select that the patch left without load and removed, and no other start cell moved"
+reason = "ERROR.STRAY is the one register that the patched RTL adds, and its clock pin joins an existing leaf of clk with no tree cell changed; the other 66 are the gates and buffers of the old select that the patch left without load and removed, and no other start cell moved"
 
 # MODES
 [[mode]]
