@@ -154,7 +154,8 @@ proc clock_root {net} {
     }
     return ""
 }
-# The scan inputs and scan outputs reached from a net through buffers and inverters.
+# The scan inputs and scan outputs reached from a net through buffers and inverters. Repair also
+# takes the clock inverters (CKINVDC) as plain inverters on data nets.
 proc chain_loads {net} {
     set found {}
     foreach bterm [$net getBTerms] { if {[string match scan_out* [$bterm getName]]} { lappend found $bterm } }
@@ -163,7 +164,7 @@ proc chain_loads {net} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SI"} {
             lappend found $iterm
-        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
             lappend found {*}[chain_loads [[$inst findITerm Y] getNet]]
         }
     }
