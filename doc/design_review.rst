@@ -435,8 +435,8 @@ cluster or less. Rows P come from that review.
        away, and 4,893 sites off the pin bands were over 22 um from a free
        NOR2. The grid point by the register file had been dropped as too
        near another cluster.
-     - A grid point on the rows always keeps its cluster (73 clusters now,
-       one at 89.8, 11.6 um by the register file), and the check holds each
+     - A grid point on the rows always keeps its cluster, so the register
+       file has a cluster beside it, and the check holds each
        type of free spare within 28 um of every site once a fix has taken
        spares.
      - ``make f2-checks`` (farthest free NOR2 26.9 um)

@@ -521,50 +521,51 @@ for part of a larger one with its neighbours.
      - serves
    * - ``INVx2``
      - 2
-     - 146
+     - 168
      - an inverted bit, and the inputs of the gates below
    * - ``NAND2x1``, ``NOR2x1``
      - 1 each
-     - 73 each
+     - 84 each
      - a term added to or taken from a decode
    * - ``AOI21x1``, ``OAI21x1``
      - 1 each
-     - 73 each
+     - 84 each
      - a term of three inputs, or an AND-OR in one stage
    * - ``AO22x1``
      - 1
-     - 73
+     - 84
      - a two-input select, with an inverter on the select (the kit has no
        multiplexer)
    * - ``BUFx4``
      - 1
-     - 73
+     - 84
      - a long or heavily loaded wire after a fix
    * - ``SDFHx1``
      - 1
-     - 73
+     - 84
      - a one-cycle delay or a held flag
    * - ``TIELOx1``
      - 1
-     - 73
+     - 84
      - the tie of the cluster's inputs
 
-The spares are 657 cells and 73 ties, 730 instances or 1.75% of the
-41,741 of the start, and 85.2 um² (0.75 point of the free area). All are
+The spares are 756 cells and 84 ties, 840 instances or 1.99% of the
+42,119 of the start, and 98.0 um² (0.87 point of the free area). All are
 LVT of the drives that the flow itself uses.
 
 Cluster centres stand on a grid of 10.8 um across and 21.6 um up the rows,
 and every edge of a channel between two macro columns lies within 5.4 um of
 a column of points. A point inside a macro, a halo or a pin band (4.32 um
-along each core edge) moves to the nearest free sites within half a pitch
-each way, or is dropped, and so is such a moved point that lands within
-8.1 um of a cluster already placed. A point on the rows always keeps its
-cluster, so the crowded logic of the register file gets clusters of its
-own. A full grid of this pitch leaves no site more than 16.2 um from a
-point. The macro columns and the pin bands stretch that to 22.14 um, at
-the north-east corner of the core, and the check samples the rows each
-0.54 um, so we hold every site to 23 um from a cluster centre. A gate
-taken at that distance adds at most 46 um of wire, there and back.
+along each core edge) moves to the nearest free sites, and is dropped if it
+lands within 8.1 um of a cluster already placed. A point on the rows always
+keeps its cluster, so the crowded logic of the register file gets clusters
+of its own. Free sites are sought within half a pitch each way, then within
+a whole pitch, so that a crowded window leaves no hole in the grid. A full
+grid of this pitch leaves no site more than 16.2 um from a point. The macro
+columns, the pin bands and crowded windows stretch that to 22.70 um in the
+spare layout, under the north pins, and the check samples the rows each
+0.54 um, so we hold every site to 23 um from a cluster centre. A gate taken
+at that distance adds at most 46 um of wire, there and back.
 
 - Every spare is named ``spare_cNN_TYPE`` (``spare_c07_nor2``), and its
   cluster's tie is ``spare_cNN_tie`` on the net ``spare_cNN_lo``.

@@ -20,10 +20,13 @@ and release 1.2 the same with spare cells and the metal fix
 every port and register it behaves as the flush fix in every cycle, and
 only its ID register differs. Apart from the clock, the revisions differ at
 the ports and registers only where `Response IDs`_, the ERROR register,
-`Revisions of the ID register`_ and `Flush`_ say so.
+`Revisions of the ID register`_ and `Flush`_ say so. Every revision raises
+AW and W together, holds the AXI valids low during ``rst_n`` and reserves
+superblock 0x3FFF, as this note gives.
 
 Every port on ``fe_*``, ``be_*`` and ``axi_*`` is driven from a flip-flop or
-captured in one at the block edge. All of them belong to ``clk``. The
+captured in one at the block edge, and ``axi_arvalid``, ``axi_awvalid`` and
+``axi_wvalid`` pass a gate with ``rst_n`` after their flip-flops. All of them belong to ``clk``. The
 register port belongs to ``reg_clk``.
 
 Ports
@@ -619,8 +622,8 @@ Response IDs in release 1.0
 
 ``euonymus_ftl`` and ``euonymus_ftl_832`` do not record which IDs are
 outstanding, and ERROR bit 3 reads 0 in them. They take every R or B beat as
-the response for whatever the block holds on its ID at the time. Release 1.0
-is shipped unchanged, so its outcome on these faults is given here.
+the response for whatever the block holds on its ID at the time. Both keep
+this behaviour, so their outcome on these faults is given here.
 
 IDs that were never issued:
 

@@ -1,11 +1,13 @@
 Releases
 ========
 
-Each release adds revisions of ``euonymus_ftl`` and leaves the earlier ones
-as they were. ``rtl/``, ``tb/``, the flow and the ECO scripts of ``eco/`` for
-an earlier revision are unchanged, and ``make`` rebuilds its database
-exactly. A release is judged by its release run, ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout of the release commit.
+Releases 1.0 to 1.5 each added revisions of ``euonymus_ftl`` and left the
+earlier ones as they were. After release 1.5 the AXI handshake, reset and
+reserved-superblock mends changed the RTL of every revision, and all eight
+were laid out again (``runs/handshake_mends.rst``), so the layouts of the
+releases below are rebuilt only from their own commits. A release is judged
+by its release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of the release commit.
 
 .. csv-table::
    :header-rows: 1
