@@ -29,7 +29,7 @@ f3-synth: f3-sources
 
 # START
 # The stepping's final database and parasitics, spares included.
-f3-start: lp-spares
+f3-start: lp-eco
 	$(call stage,0_start.odb,,$(LP_RESULTS)/keys/final.odb,\
 	  cp $(LP_RESULTS)/final.odb $(RESULTS)/0_start.odb && cp $(LP_RESULTS)/final.spef $(RESULTS)/0_start.spef)
 

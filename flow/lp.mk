@@ -1,6 +1,6 @@
 .PHONY: lp lp-sources lp-synth lp-floorplan lp-macros lp-pins lp-pdn lp-scan_swap lp-global_place lp-scan_stitch \
 	lp-detail_place lp-place-checks lp-place lp-cts lp-global_route lp-detail_route lp-final lp-route lp-spares-start lp-spares \
-	lp-gds lp-released-floorplan lp-checks lp-checks-fault lp-long-runs lp-gate-proof lp-gate-proof-fault lp-picture
+	lp-eco lp-gds lp-released-floorplan lp-checks lp-checks-fault lp-long-runs lp-gate-proof lp-gate-proof-fault lp-picture
 
 # LOW-POWER STEPPING
 # The revision euonymus_ftl_832_lp is a full-layer stepping with the function of euonymus_ftl_832_f2
@@ -18,7 +18,7 @@ LP_SETTINGS := flow/lp/stage.tcl flow/lp/settings.tcl flow/lp/flow.sdc constrain
 lp-sources: private RESULTS := $(LP_RESULTS)
 lp-synth lp-floorplan lp-macros lp-pins lp-pdn lp-scan_swap lp-global_place lp-scan_stitch lp-detail_place \
 lp-place-checks lp-cts lp-global_route lp-detail_route lp-final: private RESULTS := $(LP_FLOW)
-lp-spares-start lp-spares lp-gds: private RESULTS := $(LP_RESULTS)
+lp-spares-start lp-spares lp-eco lp-gds: private RESULTS := $(LP_RESULTS)
 
 # $(call lp_stage,LOG,SCRIPT[,THREADS]) runs a layout stage with the stepping's settings.
 lp_stage = STAGE=$(2) $(call layout,$(1),flow/lp/stage.tcl,$(3))
@@ -101,13 +101,24 @@ lp-spares: lp-spares-start
 	  tclsh scripts/eco_changes.tcl $(LP_FLOW)/final.def $(RESULTS)/spares.def $(SPARE_LIMIT_PCT) 'spare_*_flop' \
 	    > $(RESULTS)/reports/spares_changes.txt || { cat $(RESULTS)/reports/spares_changes.txt; exit 1; })
 	@cat $(RESULTS)/reports/spares_changes.txt
-	$(call stage,final.odb,1_spares.odb,flow/lp.mk,\
-	  cp $(RESULTS)/1_spares.odb $(RESULTS)/final.odb && cp $(RESULTS)/spares.def $(RESULTS)/final.def && \
-	  cp $(RESULTS)/spares.v $(RESULTS)/final.v && cp $(RESULTS)/spares.spef $(RESULTS)/final.spef)
 
-$(LP_RESULTS)/final.def: lp-spares ;
+# LAST REPAIR
+# Hold where it misses, on the routed database with its spares, as a scripted round of its own.
+lp-eco: lp-spares
+	$(call stage,2_eco.odb,1_spares.odb,flow/lp/eco.tcl constraints/func_832.sdc $(ROUTE_SETTINGS),\
+	  $(call layout,eco,flow/lp/eco.tcl,$(ROUTE_THREADS)))
+	@cat $(RESULTS)/reports/eco_figures.txt
+	$(call stage,reports/eco_changes.txt,2_eco.odb,scripts/eco_changes.tcl,\
+	  tclsh scripts/eco_changes.tcl $(RESULTS)/spares.def $(RESULTS)/eco.def 3 \
+	    > $(RESULTS)/reports/eco_changes.txt || { cat $(RESULTS)/reports/eco_changes.txt; exit 1; })
+	@cat $(RESULTS)/reports/eco_changes.txt
+	$(call stage,final.odb,2_eco.odb,flow/lp.mk,\
+	  cp $(RESULTS)/2_eco.odb $(RESULTS)/final.odb && cp $(RESULTS)/eco.def $(RESULTS)/final.def && \
+	  cp $(RESULTS)/eco.v $(RESULTS)/final.v && cp $(RESULTS)/eco.spef $(RESULTS)/final.spef)
 
-lp-gds: lp-spares
+$(LP_RESULTS)/final.def: lp-eco ;
+
+lp-gds: lp-eco
 	$(call stage,final.gds,final.odb,flow/gds.py,\
 	  klayout -zz -r flow/gds.py -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd "lefs=$(GDS_LEFS)" \
 	    -rd def_file=$(RESULTS)/final.def -rd "cell_gds=$(CELL_GDS)" -rd macro_prefix=fakeram \
