@@ -88,7 +88,7 @@ f2-equivalence: f2-final
 LP_PROOF = $(LP_RESULTS)/eqcheck
 
 lp-equivalence: private RESULTS := $(LP_RESULTS)
-lp-equivalence: lp-spares
+lp-equivalence: lp-eco
 	$(call stage,reports/lp_equivalence.txt,final.odb,tools/eco_equivalence.mk tools/eqcheck.yaml tools/eqcheck_netlist.tcl,\
 	  rm -rf $(LP_PROOF) && mkdir -p $(LP_PROOF)/in && \
 	  $(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(PROOF_LIBS)) --remove-port scan_out \
