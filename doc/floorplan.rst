@@ -336,16 +336,17 @@ plan of the stepping was derived again for the shorter period:
 
 - Port registers. Sign-off allows 5% of the period or 30 ps between a port
   register's clock and the mean, 53 ps at 1066.6 ps. The skew bound of
-  30 ps stays, and the grade's tree measures 18 ps at SS and 10 ps at FF
-  at the port registers (``make g938-clock-figures``).
+  30 ps stays, and the grade's tree measures 26 ps at SS and 23 ps at FF
+  at the port registers (``make g938-clock-figures`` on the layout of
+  ``runs/handshake_mends.rst``).
 - Slew. The aim of 60 ps at SS is 5.6% of the period and reads about
   40 ps at the typical corner, against sign-off's 60 ps, so the leaves keep
   up to 24 sinks within 30 um and the BUFx4f to BUFx12f cells.
 - SRAM clock advance. A lead moves slack one for one from the paths into
   an SRAM to those out of it. With 90 ps, the trial's worst paths into and
   out of the SRAMs kept +166 and +160 ps, so the lead stays at 90 ps. In
-  the grade the SRAM clocks arrive 115 ps ahead of the register mean at SS.
-- Insertion. The registers' clocks arrive 378 to 424 ps after the clock
+  the grade the SRAM clocks arrive 114 ps ahead of the register mean at SS.
+- Insertion. The registers' clocks arrive 347 to 403 ps after the clock
   port at SS. The 5% OCV on that path costs each input port about 35 ps of
   its 387 ps, which the trial's input paths could spare once hold repair
   stopped padding them.

@@ -14,7 +14,7 @@ layout, and a metal-only fix of it that gives the revision in the ID register
 (``euonymus_ftl_832_f2``). All five leave the ports, pins, outline, power
 grid and clock tree as they are, so a chip floorplan and hookup made for one
 revision serve the others. The timing views, the cells inside and, from the
-third revision on, ERROR bit 3 and the length of scan chain 9 differ, and
+third revision on, ERROR bit 3 and the length of scan chain 5 differ, and
 the ID register of the fifth reads 0x4654_4C02. Release 1.3 adds the
 low-power stepping, release 1.4 its flush fix and release 1.5 the 937.5 MHz
 speed grade. Each is laid out with its own clock tree or changed in metal,
@@ -361,7 +361,7 @@ removed and none of the others moved or resized. For the chip:
 - The DRAM controller must answer each AR with one R beat and each write
   with one B beat, after its AW and W beats. A controller that answered a write
   before its data, which AXI4 forbids and release 1.0 took, now sets STRAY.
-- Scan chain 9 holds 683 flip-flops (682 before) and gives out the
+- Scan chain 5 holds 683 flip-flops (682 before) and gives out the
   complement of what was shifted in. The other chains are unchanged.
 - The timing views are this revision's own. The paths from ``axi_rvalid``,
   ``axi_rid``, ``axi_bvalid`` and ``axi_bid`` pass the new check, so their
@@ -716,12 +716,12 @@ The SRAMs have a typical timing view only, which every corner reads with a
 Measured figures
 ----------------
 
-The sign-off figures come from the release run of release 1.5, ``make
-signoff SIGNOFF_FLAGS=--release`` on a clean checkout of ``4df0462``
-(``runs/release.rst``), which gave the first seven revisions the figures of
-release 1.4. The model figures come from ``make views`` on the same
-layouts. The model figures are at
-zero input slew.
+The sign-off figures and the chain lengths come from ``signoff run
+--record`` and the project's own checks on the mended layouts
+(``runs/handshake_mends.rst``). The model figures come from ``make views``
+on the layouts of release 1.5 (``4df0462``) and have not been measured
+again on the mended ones, whose clock trees were built anew. The model
+figures are at zero input slew.
 
 .. list-table::
    :header-rows: 1
@@ -736,32 +736,32 @@ zero input slew.
      - flush fix
      - 937.5 MHz grade
    * - setup slack at SS, functional mode
-     - +0.120 ns
-     - +0.113 ns
-     - +0.113 ns
+     - +0.148 ns
+     - +0.104 ns
      - +0.115 ns
-     - +0.113 ns
-     - +0.111 ns
-     - +0.112 ns
-     - +0.080 ns at 1.0666 ns
+     - +0.116 ns
+     - +0.115 ns
+     - +0.105 ns
+     - +0.105 ns
+     - +0.086 ns at 1.0666 ns
    * - hold slack at FF and at SS
-     - +8.4 ps and +19.1 ps
-     - +8.4 ps and +19.1 ps
-     - +8.4 ps and +18.4 ps
-     - +8.4 ps and +18.4 ps
-     - +8.4 ps and +18.4 ps
-     - +8.3 ps and +20.9 ps
-     - +8.3 ps and +20.9 ps
-     - +6.8 ps and +22.1 ps
+     - +7.9 ps and +27.2 ps
+     - +7.9 ps and +27.2 ps
+     - +7.9 ps and +27.2 ps
+     - +7.9 ps and +27.2 ps
+     - +7.9 ps and +27.2 ps
+     - +9.2 ps and +20.0 ps
+     - +9.2 ps and +20.0 ps
+     - +6.7 ps and +17.7 ps
    * - static drop, worse rail, and the power it was analysed with
-     - 1.18% at 49.5 mW
-     - 1.21% at 50.7 mW
-     - 1.21% at 50.7 mW
-     - 1.21% at 50.7 mW
-     - 1.21% at 50.7 mW
-     - 0.78% at 36.9 mW
-     - 0.78% at 36.9 mW
-     - 0.82% at 38.8 mW
+     - 1.19% at 49.6 mW
+     - 1.22% at 50.8 mW
+     - 1.22% at 50.8 mW
+     - 1.22% at 50.8 mW
+     - 1.22% at 50.8 mW
+     - 0.77% at 36.9 mW
+     - 0.77% at 36.9 mW
+     - 0.83% at 39.1 mW
    * - ``clk`` clock tree path in the models, SS
      - 186.2 ps (an SRAM clock pin, estimate) to 308.6 ps
      - the same
@@ -792,23 +792,21 @@ zero input slew.
    * - flip-flops in chains 0 to 14, and in chain 15
      - 682 (683 in chains 7 and 14), and 89
      - the same
-     - 682 (683 in chains 7, 9 and 14), and 89
+     - 682 (683 in chains 5, 7 and 14), and 89
      - the same
      - the same
      - 682 (683 in chains 4, 9 and 14), and 89
      - the same as the stepping
      - 684 or 685 (685 in chains 1, 3, 4, 6, 8, 9, 11, 13 and 14), and 89
 
-The 832 MHz round resized 11 cells and swapped the threshold of 23 off the
+The 832 MHz round resizes 4 cells and swaps the threshold of 9 off the
 clock tree. The 832 MHz revisions therefore share the 800 MHz clock tree,
-and the two 1.0 revisions the hold slack and the chains; their model clock
-paths differ by less than 0.1 ps. The functional ECO adds one sink to a leaf
-of ``clk``, and the latest model clock path moves by 0.7 ps at SS. The
+and the two 1.0 revisions the hold slack and the chains. The functional ECO
+adds one sink to a leaf of ``clk``. The
 spare flops' clocks are tied, so the spare layout and the metal fix keep
 that tree and its sinks. The low-power stepping has a tree of its own
 (*Power of the low-power stepping*), whose register clocks arrive about 60 ps
 later at SS than the released tree's, and the port budgets follow it. The
 flush fix keeps the stepping's tree, sinks and chains. The grade has a tree
 of its own on the stepping's plan, and its new registers lengthen the
-chains by two or three flip-flops each. Its model figures come from ``make
-views-938`` on the layout of commit ``4df0462``.
+chains by two or three flip-flops each.

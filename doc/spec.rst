@@ -1490,21 +1490,29 @@ The throughput bounds allow for the ramp at each end of a 1,000-cycle window.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-One mutant of sign-off's default control draw of 20 survives, in release 1.0
-and in every patched RTL alike. It changes the open-zone release bypass in
+One mutant of sign-off's default control draw of 20 survives in every
+revision alike. It changes the open-zone release bypass in
 ``ftl_zone_map``. A bound assertion (``tb/ftl_bound_checks.sv``) shows that a
 zone operation never sits in ZW while a release of its zone is in ZL,
 because ZR stops while a zone reset, finish or conversion end drains. The
 mutated bypass is therefore never read.
 
-In the low-power stepping and its flush fix one more mutant of the whole
-draw survives beside it. It changes the read-error compare that sets a
+In the ID check, the spare layout, the metal fix, the low-power stepping
+and its flush fix one more mutant of the whole draw survives beside it. It changes the read-error compare that sets a
 miss-table entry's state ready, with bit 4 of the entry stuck at 0, so an
 error on entry 16 or more readies the entry 16 below it. The miss-table test
 returns errors on entries 16 to 21, and the same change made in every
 entry's compare fails its run in the simulator. Sign-off mutates one entry's
 compare, and we expect, without having traced it, that it is entry 22 or 23,
 on which no run returns an error. No test was added (``runs/flush_fix.rst``).
+
+In the 800 MHz revision's control draw a second mutant survives. It holds
+``claim_release`` at 0 where it clears a miss-table entry's ``on_claim``
+flag, so an entry that went into the table while its line was claimed by a
+conversion would wait for ever. We expect, without having traced it, that no run
+puts a miss-table entry on a claimed line, and that the runs that hold
+requests on a claim hold them at the pipeline's entry. No test was added
+(``runs/handshake_mends.rst``).
 
 Two more draws, with seeds 2 and 3, were run as a review of the bench and
 bind nothing. They catch 28 of 30 and 17 of 20, and 29 of 30 and 19 of 20.

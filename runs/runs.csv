@@ -118,3 +118,11 @@ release1_5_4df0462_832_f2,33143,final,sign-off,+0.113,0,+0.0084,0,0,7449.0,131.9
 release1_5_4df0462_832_lp,33232,final,sign-off,+0.111,0,+0.0083,0,0,7292.5,131.98 x 198.18,release.rst
 release1_5_4df0462_832_lp_f3,33155,final,sign-off,+0.112,0,+0.0083,0,0,7292.5,131.98 x 198.18,release.rst
 release1_5_4df0462_938,33513,final,sign-off,+0.080,0,+0.0068,0,0,7186.4,131.98 x 198.18,release.rst
+mends_800,33610,final,sign-off,+0.148,0,+0.0079,0,0,7234.9,131.98 x 198.18,handshake_mends.rst
+mends_832,33610,final,sign-off,+0.104,0,+0.0079,0,0,7235.0,131.98 x 198.18,handshake_mends.rst
+mends_832_f1,33431,final,sign-off,+0.115,0,+0.0079,0,0,7266.5,131.98 x 198.18,handshake_mends.rst
+mends_832_f1_spares,33431,final,sign-off,+0.116,0,+0.0079,0,0,7364.4,131.98 x 198.18,handshake_mends.rst
+mends_832_f2,33357,final,sign-off,+0.115,0,+0.0079,0,0,7364.4,131.98 x 198.18,handshake_mends.rst
+mends_832_lp,33207,final,sign-off,+0.105,0,+0.0092,0,0,7270.6,131.98 x 198.18,handshake_mends.rst
+mends_832_lp_f3,33160,final,sign-off,+0.105,0,+0.0092,0,0,7270.6,131.98 x 198.18,handshake_mends.rst
+mends_938,33305,final,sign-off,+0.086,0,+0.0067,0,0,7341.1,131.98 x 198.18,handshake_mends.rst
