@@ -1,6 +1,11 @@
 include = "signoff/euonymus_ftl.limits.toml"
 design = "eco/design_f1.json"
 
+# The timing audit walks every port, before and after the exceptions, one query each. At 50,000
+# cells and 1,000 ports that took from 30 to over 60 minutes of one core, so every tool's time-out is
+# set to eight times its base, so that a run which shares the machine is not cut short.
+patience = 8
+
 # The tape-out layout of the next stepping is the revision with the AXI response ID check, with spare
 # cells added in its filler sites. Its RTL and bench are those of that revision.
 [vars]

@@ -1,6 +1,11 @@
 include = "signoff/euonymus_ftl.limits.toml"
 design = "eco/design_f2.json"
 
+# The timing audit walks every port, before and after the exceptions, one query each. At 50,000
+# cells and 1,000 ports that took from 30 to over 60 minutes of one core, so every tool's time-out is
+# set to eight times its base, so that a run which shares the machine is not cut short.
+patience = 8
+
 # The revision with the revision field in its ID register is the spare layout after a metal-only ECO
 # of eco/, and its RTL and bench are those of the revision with the response ID check with the
 # patches of eco/ on top.

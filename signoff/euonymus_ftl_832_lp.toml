@@ -1,6 +1,11 @@
 include = "signoff/euonymus_ftl.limits.toml"
 design = "eco/design_lp.json"
 
+# The timing audit walks every port, before and after the exceptions, one query each. At 50,000
+# cells and 1,000 ports that took from 30 to over 60 minutes of one core, so every tool's time-out is
+# set to eight times its base, so that a run which shares the machine is not cut short.
+patience = 8
+
 # The low-power stepping is a full layout of the function of the metal-fix revision with the power
 # patch of eco/, at 832 MHz, with spare cells. It is a drop-in for the released layout.
 [vars]

@@ -1,6 +1,11 @@
 include = "signoff/euonymus_ftl.limits.toml"
 design = "eco/design_f3_flush.json"
 
+# The timing audit walks every port, before and after the exceptions, one query each. At 50,000
+# cells and 1,000 ports that took from 30 to over 60 minutes of one core, so every tool's time-out is
+# set to eight times its base, so that a run which shares the machine is not cut short.
+patience = 8
+
 # The flush fix's RTL, synthesis and final netlist under the directed bench of the flush write-back order
 # (design review, L6), which sets ENABLE while a flush runs and reads back a line that was written after
 # its flush step and evicted while that step's write-back was outstanding. The control run sets ENABLE

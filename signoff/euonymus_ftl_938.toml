@@ -1,6 +1,11 @@
 include = "signoff/euonymus_ftl.limits.toml"
 design = "eco/design_938.json"
 
+# The timing audit walks every port, before and after the exceptions, one query each. At 50,000
+# cells and 1,000 ports that took from 30 to over 60 minutes of one core, so every tool's time-out is
+# set to eight times its base, so that a run which shares the machine is not cut short.
+patience = 8
+
 # The 937.5 MHz speed grade is a full layout of the flush fix's function with the grade's patches of
 # eco/, at 1.0666 ns, with spare cells. It is a drop-in for the flush fix.
 [vars]
