@@ -255,34 +255,43 @@ of the north and south edges on M5.
      - span (um)
    * - north, west to east
      - M5
-     - ``axi_aw*``, ``axi_ar*``, ``axi_b*``, ``axi_r*``, ``axi_w*``
-     - x 64.33 to 130.09
+     - ``axi_ar*``, ``axi_aw*``, ``axi_b*``, ``axi_r*``, ``axi_w*``
+     - x 59.24 to 126.54
    * - west, south to north
      - M4
      - ``fe_req_valid``, ``fe_req_ready``, ``fe_req_data[0]`` to ``[127]``
-     - y 158.32 to 170.70
+     - y 158.80 to 171.18
    * - east, south to north
      - M4
      - ``be_valid``, ``be_ready``, ``be_data[0]`` to ``[127]``
-     - y 148.52 to 160.91
+     - y 155.24 to 167.63
    * - south, west to east
      - M5
      - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - x 63.28 to 66.35
+     - x 49.93 to 53.00
    * - south
      - M5
      - ``csr_req``, ``csr_ack``, ``csr_write``, ``csr_addr``,
        ``csr_wdata``, ``csr_rdata``
-     - x 92.94 to 100.81
+     - x 60.59 to 68.46
    * - south
      - M5
      - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
-     - x 122.51 to 122.80
+     - x 68.56 to 68.84
 
 ``doc/pin_order.txt`` gives every port with its edge, layer and centre in
 the die. It is generated from the routed DEF (``make pin-order``) and is the
 same for every revision. ``make views`` traces the order again from each
 revision's DEF and fails when any differs from it.
+
+The layouts with the AXI handshake, reset and reserved-superblock mends
+placed the pins anew, so this pin map is not that of release 1.5. Every
+interface keeps its edge, layer, pitch and bit order, but the spans above
+moved (the south pins by up to 54 um) and ``axi_ar*`` now comes ahead of
+``axi_aw*`` on the north edge. A chip floorplan made for release 1.5 must
+take the new ``doc/pin_order.txt``. The flow still places pins by interface
+group from the netlist, so a later full layout can move them again unless it
+replays this list.
 
 Supply
 ------
