@@ -728,9 +728,7 @@ Measured figures
 The sign-off figures and the chain lengths come from ``signoff run
 --record`` and the project's own checks on the mended layouts
 (``runs/handshake_mends.rst``). The model figures come from ``make views``
-on the layouts of release 1.5 (``4df0462``) and have not been measured
-again on the mended ones, whose clock trees were built anew. The model
-figures are at zero input slew.
+on the same layouts, and are at zero input slew.
 
 .. list-table::
    :header-rows: 1
@@ -772,32 +770,32 @@ figures are at zero input slew.
      - 0.77% at 36.9 mW
      - 0.83% at 39.1 mW
    * - ``clk`` clock tree path in the models, SS
-     - 186.2 ps (an SRAM clock pin, estimate) to 308.6 ps
+     - 179.5 ps (an SRAM clock pin, estimate) to 299.7 ps
      - the same
-     - 186.4 ps (an SRAM clock pin, estimate) to 309.3 ps
+     - 179.6 ps (an SRAM clock pin, estimate) to 300.0 ps
      - the same
      - the same
-     - 200.7 ps (an SRAM clock pin, estimate) to 370.1 ps
+     - 199.5 ps (an SRAM clock pin, estimate) to 371.0 ps
      - the same as the stepping
-     - 196.3 ps (an SRAM clock pin, estimate) to 378.5 ps
+     - 205.0 ps (an SRAM clock pin, estimate) to 361.4 ps
    * - ``clk`` clock tree path in the models, FF
-     - 119.1 ps (an SRAM clock pin, estimate) to 193.6 ps
+     - 113.4 ps (an SRAM clock pin, estimate) to 182.0 ps
      - the same
-     - 119.2 ps (an SRAM clock pin, estimate) to 193.9 ps
+     - 113.4 ps (an SRAM clock pin, estimate) to 182.0 ps
      - the same
      - the same
-     - 120.9 ps (an SRAM clock pin, estimate) to 228.8 ps
+     - 120.0 ps (an SRAM clock pin, estimate) to 215.4 ps
      - the same as the stepping
-     - 113.5 ps (an SRAM clock pin, estimate) to 217.1 ps
+     - 118.5 ps (an SRAM clock pin, estimate) to 219.1 ps
    * - ``reg_clk`` clock tree path in the models, SS and FF
-     - 73.5 to 93.7 ps, and 46.6 to 55.8 ps
+     - 83.2 to 93.9 ps, and 49.6 to 55.5 ps
      - the same
      - the same
      - the same
      - the same
-     - 78.0 to 96.2 ps, and 48.2 to 57.1 ps
+     - 106.6 to 124.2 ps, and 63.3 to 73.1 ps
      - the same as the stepping
-     - 91.3 to 105.4 ps, and 55.6 to 62.3 ps
+     - 103.7 to 115.1 ps, and 61.3 to 67.2 ps
    * - flip-flops in chains 0 to 14, and in chain 15
      - 682 (683 in chains 7 and 14), and 89
      - the same
@@ -814,7 +812,7 @@ and the two 1.0 revisions the hold slack and the chains. The functional ECO
 adds one sink to a leaf of ``clk``. The
 spare flops' clocks are tied, so the spare layout and the metal fix keep
 that tree and its sinks. The low-power stepping has a tree of its own
-(*Power of the low-power stepping*), whose register clocks arrive about 60 ps
+(*Power of the low-power stepping*), whose register clocks arrive about 70 ps
 later at SS than the released tree's, and the port budgets follow it. The
 flush fix keeps the stepping's tree, sinks and chains. The grade has a tree
 of its own on the stepping's plan, and its new registers lengthen the
