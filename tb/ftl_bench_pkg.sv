@@ -1842,6 +1842,10 @@ package ftl_bench;
       check_counters();
       section_end();
 
+      section("reads held on the claimed line of a conversion to conventional in every entry but 0");
+      claimed_line_in_every_entry();
+      section_end();
+
     endtask
 
     // Pairs of reads of one uncached line each, accepted in consecutive cycles from first_id on. The second
@@ -3639,6 +3643,57 @@ package ftl_bench;
       dram_hold_reloc_writes = 0;
       finish_reloc();
       wait_done();
+      dram_write_latency_min = 3;
+      dram_write_latency_max = 30;
+    endtask
+
+    // Reads of the line under conversion fill the miss table while its map write is held. A hold takes the
+    // highest free entry but never the last free one, so the reads land in entries 23 down to 1, and the
+    // claim flag of each must clear at the release.
+    static task automatic claimed_line_in_every_entry();
+      int          zone;
+      int unsigned lines;
+      int unsigned first;
+      int unsigned cursor;
+      bit [31:0]   value;
+      bit [31:0]   again;
+
+      zone = ZONE_SEQ_FIRST + 6;
+      lines = 16;
+      for (int index = 0; index < 60; index++)
+        send_append(6);
+      wait_done();
+      dram_write_latency_min = 40;
+      dram_write_latency_max = 60;
+      start_reloc(zone, 0, 14'd0, lines);
+      do
+        reg_read(REG_RELOC_CURSOR, value);
+      while (value[16:0] < 3 && reloc_active);
+      dram_hold_reloc_writes = 1;
+      do begin
+        wait_cycles(80);
+        reg_read(REG_RELOC_CURSOR, value);
+        wait_cycles(80);
+        reg_read(REG_RELOC_CURSOR, again);
+      end while (value != again);
+      cursor = value[16:0];
+      check(cursor >= 3 && cursor < 15, $sformatf("cursor stopped at %0d, outside the appended lines", cursor));
+
+      first = next_id;
+      for (int index = 0; index < miss_depth - 1; index++)
+        send(OP_READ, NS_SEQ, 14'd6, 18'(4 * cursor + urange(0, 3)));
+      wait_cycles(200);
+      for (int index = 0; index < miss_depth - 1; index++)
+        check(!request_done(first + index),
+              $sformatf("read %0d of claimed line %0d completed while the line's map write was held", index, cursor));
+      reg_expect(REG_RELOC_CURSOR, cursor, 32'h1_FFFF, "RELOC_CURSOR while the claimed line's map write is held");
+
+      dram_hold_reloc_writes = 0;
+      finish_reloc();
+      wait_done();
+      for (int index = 0; index < miss_depth - 1; index++)
+        check(request_done(first + index),
+              $sformatf("read %0d of claimed line %0d did not complete after the release", index, cursor));
       dram_write_latency_min = 3;
       dram_write_latency_max = 30;
     endtask
