@@ -1359,7 +1359,9 @@ the interface note, not from the RTL. Its protocol models are:
        dirty by a descriptor write and converted with no other traffic,
        with an append swept over START and with a fill of its set swept
        over the claim, a write and an append to the last line swept over
-       its map-write response, a conversion under full-rate read hits
+       its map-write response, a conversion under full-rate read hits, and
+       23 reads held on a claimed line, one in each miss-table entry from
+       23 down to 1, while its map write waits for its response
    * - ``+test=zone``
      - every opcode and status, the open-zone limit, same-zone appends, a
        write to a zone whose last page was just written while fills hold the
@@ -1498,21 +1500,32 @@ because ZR stops while a zone reset, finish or conversion end drains. The
 mutated bypass is therefore never read.
 
 In the ID check, the spare layout, the metal fix, the low-power stepping
-and its flush fix one more mutant of the whole draw survives beside it. It changes the read-error compare that sets a
-miss-table entry's state ready, with bit 4 of the entry stuck at 0, so an
-error on entry 16 or more readies the entry 16 below it. The miss-table test
-returns errors on entries 16 to 21, and the same change made in every
-entry's compare fails its run in the simulator. Sign-off mutates one entry's
-compare, and we expect, without having traced it, that it is entry 22 or 23,
-on which no run returns an error. No test was added (``runs/flush_fix.rst``).
+and its flush fix one more mutant of the whole draw survives beside it. It
+holds bit 4 of ``fill_error_entry`` at 0 in the read-error compare of entry
+15 alone, so an error response with ID 31 would set entry 15 ready with an
+error. In these revisions a beat loads the fill register only when its ID
+has a read outstanding, and ``read_sent`` carries entries 0 to 23, so a fill
+error never names an entry above 23 and the mutant is equivalent. A
+k-induction proof of that property on ``ftl_axi`` passes, and it fails once
+``read_sent[31:24]`` is left free. The proof was run outside the repository.
+No bench run can reach the mutant, and none was added. In the 800 MHz
+revision, which has no ID check, the faults run's error beats with IDs 24 to
+31 reach the fill register, and ID 31 sets entry 15 ready, so the faults run
+catches it there (``runs/mutant_tests.rst``).
 
-In the 800 MHz revision's control draw a second mutant survives. It holds
-``claim_release`` at 0 where it clears a miss-table entry's ``on_claim``
-flag, so an entry that went into the table while its line was claimed by a
-conversion would wait for ever. We expect, without having traced it, that no run
-puts a miss-table entry on a claimed line, and that the runs that hold
-requests on a claim hold them at the pipeline's entry. No test was added
-(``runs/handshake_mends.rst``).
+In the 800 MHz revision's control draw a second mutant survived. It holds
+``claim_release`` at 0 where it clears the ``on_claim`` flag of miss-table
+entry 18, so a request held there on a claimed line waits for ever. A hold
+at ZR needs two free entries, so entry 0 never takes one. In that revision
+no section of the reloc run held a request on a claim below entry 19, while
+in every later revision the timing of its second section lets one reach
+entry 18. The reloc run
+now ends by holding 23 reads on the claimed line of a conversion to
+conventional, with the line's map write held, so that they take entries 23
+down to 1. It checks that none completes before the write response and that
+all complete after it. With the mutant switched on, the new section fails in
+the 800 MHz revision, and it fails on its own in the later revisions where
+it was run alone (``runs/mutant_tests.rst``).
 
 Two more draws, with seeds 2 and 3, were run as a review of the bench and
 bind nothing. They catch 28 of 30 and 17 of 20, and 29 of 30 and 19 of 20.
