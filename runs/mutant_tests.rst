@@ -195,6 +195,12 @@ the same sources):
      - equivalent (sign-off's own proof)
      - ``BENCH PASS`` in faults, miss_table and reloc
 
+The section's other checks were seen to fail once in a scratch copy of the
+bench that leaves the map-write responses free, on the 800 MHz RTL: the
+conversion ends, and the run prints ``cursor stopped at 16, outside the
+appended lines`` and ``read 0 of claimed line 16 completed while the line's
+map write was held`` with 22 more errors.
+
 Read 5 of the section is the sixth hold, the one in entry 18. Its chain
 behind it (reads 6 to 22) waits with it.
 
