@@ -157,9 +157,13 @@ euonymus_ftl_938,bench_zone_pages_per_kcycle,1000
 euonymus_ftl_938,cell_area_um2,7341.15
 euonymus_ftl_938,core_area_um2,26155
 euonymus_ftl_938,die_area_um2,26872.8
+euonymus_ftl_938,excepted_endpoints,2666
+euonymus_ftl_938,exceptions,9
 euonymus_ftl_938,hold_slack_ns,0.006732
+euonymus_ftl_938,max_delays_ns,3.15
 euonymus_ftl_938,period_ns,1.0666
 euonymus_ftl_938,power_mw,39.14
 euonymus_ftl_938,setup_slack_ns,0.086147
 euonymus_ftl_938,synth_cells,33305
+euonymus_ftl_938,timed_endpoints,45744
 euonymus_ftl_938,wire_length_um,547304
