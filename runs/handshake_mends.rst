@@ -194,7 +194,7 @@ project's folder, four at a time with four cores each:
      - 0.83% at 39.1 mW
      - 33,305 (43,154)
      - 100.0%, 95%
-     - SIGNOFF FAIL
+     - FAIL on four audit checks, which then passed alone
 
 
 The grade's run ended FAIL on four checks alone (clocks, sdc, constrained,
@@ -202,11 +202,21 @@ exceptions): their OpenROAD session at SS had not finished after the
 60-minute time-out, while four runs, the simulator and a layout shared the
 15 cores. The session walks the ports one by one, before and after it
 takes out each exception, and it had reached the second pass when it was
-stopped. The four checks were started again alone on the same layout with
-``--record`` and had not finished when this record was written (the port
-pass was at ``be_data[84]`` after 30 minutes), so the grade is not signed
-off on the mended layout and its port register skew is not measured. Every
-other check of the grade passed, its mutants at 100% and 95%.
+stopped. Started again alone, at the stock patience of 3, the port pass
+reached 220 of 1,004 ports in 12 minutes, a pace that would not have ended
+within the hour, and we stopped it. Every configuration now sets
+``patience = 8`` (commit ``96ec637``). With it, the four checks alone on
+the same layout passed with ``--record`` in 47 minutes, 40 of them in the
+audit session::
+
+    PASS  exceptions   3 of 3 items passed, 2816 s
+    PASS  constrained  19 of 19 items passed, 2816 s
+    PASS  clocks       16 of 16 items passed, 2816 s
+    PASS  sdc          21 of 21 items passed, 2817 s
+    figures: timed_endpoints=45744 exceptions=9 excepted_endpoints=2666 max_delays_ns=3.15
+
+Its port register skew is 23.6 ps at SS against 53.3 ps, and every other
+check of the grade passed in the full run, its mutants at 100% and 95%.
 
 The project's own checks passed on every layout: floorplan and scan
 targets, scan shift through 16 chains, SLVT share, the four-state reset,
@@ -220,17 +230,25 @@ breaks after ``u_hazard.fresh[69]``).
 
 The new draw of mutants leaves one survivor in the 800 MHz revision's
 control draw that the earlier RTL did not: ``claim_release`` held at 0
-where it clears a miss-table entry's ``on_claim``. No test was added. The
-ID check, the spare layout, the metal fix, the stepping and the flush fix
-keep the read-error compare survivor of the miss table, and every revision
-keeps the open-zone release bypass.
+where it clears a miss-table entry's ``on_claim``. The reloc run has since
+gained a section that fails on it (``runs/mutant_tests.rst``). The ID
+check, the spare layout, the metal fix, the stepping and the flush fix keep
+the read-error compare survivor of the miss table, which is equivalent
+there, and every revision keeps the open-zone release bypass.
+
+Release
+-------
+
+The release run of ``af47c13`` built the same eight DEFs, byte for byte,
+and gave SIGNOFF PASS on each with the release bars (``runs/release.rst``,
+release 1.6). ``make views`` then wrote the views of every revision. The
+traced pin order was the same in all eight but not release 1.5's, because
+the new 800 MHz layout placed its pins anew, so ``doc/pin_order.txt`` and
+the integration notes now give the new map.
 
 What was not run
 ----------------
 
-- No release run from a clean checkout was made of these layouts.
-- ``make views`` was not run, so the hand-off views and their model
-  figures in the integration notes are still those of release 1.5.
 - ``make check-faults`` and ``make model`` were not run. The whole-RTL
   proof of the grade against the flush fix was not tried again.
 - The two review draws of mutants (seeds 2 and 3) were not run again.

@@ -204,11 +204,18 @@ map write was held`` with 22 more errors.
 Read 5 of the section is the sixth hold, the one in entry 18. Its chain
 behind it (reads 6 to 22) waits with it.
 
+Sign-off's verdicts
+-------------------
+
+The release run of release 1.6 (``runs/release.rst``) ran sign-off's mutant
+check with this bench on every revision. Mutant 96 is caught in all eight,
+in the 800 MHz revision by ``test=reloc,seed=4``, which lifts its control
+draw from 18 to 19 of 20. Mutant 24 survives in the five revisions of the
+ID check's ``ftl_axi``, as expected of an equivalent mutant.
+
 What was not run
 ----------------
 
-- Sign-off's mutant check was not run on this bench, so its verdicts for
-  mutants 24 and 96 are still those of the last sign-off runs.
 - The new section alone was run only in the 832 MHz revision, the ID check
   and the flush fix. In the other revisions after 800 MHz the reloc run
   fails in its second section before it reaches the new one.

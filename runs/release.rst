@@ -2,10 +2,10 @@ Releases
 ========
 
 Releases 1.0 to 1.5 each added revisions of ``euonymus_ftl`` and left the
-earlier ones as they were. After release 1.5 the AXI handshake, reset and
-reserved-superblock mends changed the RTL of every revision, and all eight
+earlier ones as they were. Release 1.6 carries the AXI handshake, reset and
+reserved-superblock mends into the RTL of every revision, and all eight
 were laid out again (``runs/handshake_mends.rst``), so the layouts of the
-releases below are rebuilt only from their own commits. A release is judged
+earlier releases are rebuilt only from their own commits. A release is judged
 by its release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
 checkout of the release commit.
 
@@ -19,6 +19,132 @@ checkout of the release commit.
    "1.3", "``1548b7a``", "``euonymus_ftl_832_lp``", "76 min 13 s"
    "1.4", "``c6d23b8``", "``euonymus_ftl_832_lp_f3``", "124 min 10 s"
    "1.5", "``4df0462``", "``euonymus_ftl_938``", "124 min 38 s"
+   "1.6", "``af47c13``", "none, every revision mended and laid out again", "229 min 57 s"
+
+Release 1.6
+-----------
+
+Release 1.6 holds the same eight revisions as release 1.5, each with the
+mends of ``runs/handshake_mends.rst``: AW and W raised together, the AXI
+valids masked by ``rst_n``, superblock 0x3FFF reserved, and the retire flag
+qualified. Every revision was laid out again through the released chain.
+Since release 1.5 the sign-off configurations set ``patience = 8``, because
+the grade's timing audit ran past the stock 60-minute time-out, and the
+reloc run ends with a section that holds a read of a claimed line in every
+miss-table entry from 23 down to 1 (``runs/mutant_tests.rst``).
+
+A clean checkout of ``af47c13`` with an empty build folder ran ``make
+signoff SIGNOFF_FLAGS=--release`` in 229 min 57 s, on 15 cores with the
+sign-off runs three at a time, with exit code 0. The eight routed DEFs
+are byte for byte those that ``make`` built in the project's folder, on
+which the ``--record`` runs wrote ``runs/signoff.csv``, and every
+revision's record check passed at 23 of 23::
+
+    SIGNOFF PASS euonymus_ftl: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS euonymus_ftl_832: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS euonymus_ftl_832_f1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS euonymus_ftl_832_f1_spares: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS euonymus_ftl_832_f2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS euonymus_ftl_832_lp: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS euonymus_ftl_832_lp_f3: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS euonymus_ftl_938: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  design       14 of 14 items passed, 36 s
+    PASS  bench        6 of 6 items passed, 57 s
+    PASS  gatesim      4 of 4 items passed, 224 s
+
+The last three lines are the flush bench's configuration, which ends
+PARTIAL by design. The grade's timing audit took 3,868 s in this run, beyond the stock
+time-out. Sign-off's mutant check now catches the 800 MHz revision's
+``claim_release`` mutant (control draw 19 of 20, 95%) with the reloc run's
+new section. The read-error mutant of the ID check's revisions, which is
+equivalent there, and the open-zone release bypass stay as survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - setup at SS
+     - hold at FF and SS
+     - drop at power
+     - port register skew at SS
+     - mutants, all and control
+   * - 800 MHz
+     - +0.148 ns
+     - +7.9, +27.2 ps
+     - 1.19% at 49.6 mW
+     - 14.0 ps
+     - 100.0%, 95%
+   * - 832 MHz
+     - +0.104 ns
+     - +7.9, +27.2 ps
+     - 1.22% at 50.8 mW
+     - 14.0 ps
+     - 100.0%, 95%
+   * - ID check
+     - +0.115 ns
+     - +7.9, +27.2 ps
+     - 1.22% at 50.8 mW
+     - 14.1 ps
+     - 96.7%, 95%
+   * - spares
+     - +0.116 ns
+     - +7.9, +27.2 ps
+     - 1.22% at 50.8 mW
+     - 14.1 ps
+     - 96.7%, 95%
+   * - metal fix
+     - +0.115 ns
+     - +7.9, +27.2 ps
+     - 1.22% at 50.8 mW
+     - 14.1 ps
+     - 96.7%, 95%
+   * - low power
+     - +0.105 ns
+     - +9.2, +20.0 ps
+     - 0.77% at 36.9 mW
+     - 25.3 ps
+     - 96.7%, 95%
+   * - flush fix
+     - +0.105 ns
+     - +9.2, +20.0 ps
+     - 0.77% at 36.9 mW
+     - 25.3 ps
+     - 96.7%, 95%
+   * - 937.5 MHz
+     - +0.086 ns
+     - +6.7, +17.7 ps
+     - 0.83% at 39.1 mW
+     - 23.6 ps
+     - 100.0%, 95%
+
+Own checks in the release build, first layout and grade::
+
+    utilization of the free area: 59.6% (6733 of 11291 um2)                     (800 MHz, placed)
+    SCAN SHIFT PASS: 747 edges through 16 chains
+    SLVT 211 of 41842 cells (0.5%), LVT 41631, RVT 0; limit 32%
+    RESET X PASS: control outputs known from the third edge of reset and the enables of 80 clock gates from the fourth, to 457 core cycles
+    utilization of the free area: 65.0% (7341 of 11291 um2)                     (grade, final)
+    released floorplan compared: 1102 entries
+    spares: 760 cells in 76 clusters, 1.76% of 43154 instances
+    farthest site from a cluster: 22.23 um at (133.03, 199.12), reach 23.00 um
+    SCAN SHIFT PASS: 749 edges through 16 chains
+    SLVT 6769 of 43154 cells (15.7%), LVT 36385, RVT 0; limit 35%
+    RESET X PASS: control outputs known from the third edge of reset and the enables of 98 clock gates from the fourth, to 457 core cycles
+    LOCKSTEP PASS                                                               (four seeds)
+    long run rollover: BENCH PASS in 7 s                                          (grade's RTL and bench)
+    long run full_zone: BENCH PASS in 16 s
+    FLUSH ENABLE PASS                                                           (grade, ENABLE set while the flush runs)
+
+``make flush-enable-runs`` gave the listed miss L6 on the four RTLs before
+the flush fix and the stepping's stress miss, as expected, and passed on the
+flush fix and the grade, with their seven stress runs.
+
+CI (``make ci``) took 18 min 8 s on 4 threads on a clean checkout of
+``af47c13`` with an empty HOME, beside the release run, with exit code 0.
+``make views`` wrote the views of all eight revisions from the layouts in
+the project's folder, which are the same DEFs, and every traced pin order
+equalled ``doc/pin_order.txt``. That list is new in this release, because
+the 800 MHz layout placed its pins anew (``doc/integration.rst``, Pins).
 
 Release 1.5
 -----------
