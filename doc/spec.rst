@@ -1525,7 +1525,8 @@ conventional, with the line's map write held, so that they take entries 23
 down to 1. It checks that none completes before the write response and that
 all complete after it. With the mutant switched on, the new section fails in
 the 800 MHz revision, and it fails on its own in the later revisions where
-it was run alone (``runs/mutant_tests.rst``).
+it was run alone. Sign-off's mutant check of release 1.6 catches it in every
+revision (``runs/mutant_tests.rst``).
 
 Two more draws, with seeds 2 and 3, were run as a review of the bench and
 bind nothing. They catch 28 of 30 and 17 of 20, and 29 of 30 and 19 of 20.
