@@ -196,7 +196,9 @@ record that covers it.
        a six-cycle loop, 833 pages per 1,000 cycles.
      - ZR issues against six credits, returned at the back-end handshake
        or at a miss, which five FIFO entries and the port register hold.
-     - ``+test=workload`` (back-end stall phase)
+     - ``+test=workload`` (back-end stall phase), and the last sections of
+       ``+test=miss_table`` and ``+test=reloc``, in which replays and copy
+       commands wait for a credit with ``be_ready`` low
    * - F4
      - medium
      - A conversion to sequential runs under full-rate read hits. Its copy

@@ -1350,7 +1350,8 @@ the interface note, not from the RTL. Its protocol models are:
        from the top, relocation during a full table, the same-line
        order cases M1 to M3 with the gap between the requests swept, a
        request marked while it waits in ZR for an entry until its marking
-       entry has completed
+       entry has completed, and the replays of 16 filled misses while
+       ``be_ready`` is low and read hits hold every egress credit
    * - ``+test=reloc``
      - both directions under traffic, appends at the cursor line, lines
        cached and dirty, requests held on the claim, START with
@@ -1359,9 +1360,11 @@ the interface note, not from the RTL. Its protocol models are:
        dirty by a descriptor write and converted with no other traffic,
        with an append swept over START and with a fill of its set swept
        over the claim, a write and an append to the last line swept over
-       its map-write response, a conversion under full-rate read hits, and
+       its map-write response, a conversion under full-rate read hits,
        23 reads held on a claimed line, one in each miss-table entry from
-       23 down to 1, while its map write waits for its response
+       23 down to 1, while its map write waits for its response, and a
+       conversion to sequential started while ``be_ready`` is low and read
+       hits hold every egress credit
    * - ``+test=zone``
      - every opcode and status, the open-zone limit, same-zone appends, a
        write to a zone whose last page was just written while fills hold the
@@ -1527,6 +1530,19 @@ all complete after it. With the mutant switched on, the new section fails in
 the 800 MHz revision, and it fails on its own in the later revisions where
 it was run alone. Sign-off's mutant check of release 1.6 catches it in every
 revision (``runs/mutant_tests.rst``).
+
+A fault that no drawn mutant made also passed every run: ZR issuing an
+operation from the side register that makes a result (a replay or a copy
+command) without an egress credit. In the 800 MHz revision's runs such an
+operation waited for a credit in only four cycles, and the runs passed with
+the credit check removed. The miss-table and reloc runs now end with
+sections that hold ``be_ready`` low while twelve read hits take the six
+credits and fill the FIFO and the ``be_*`` register, so that 16 replays, or
+the 16 copy commands of a conversion to sequential, wait for a credit (in
+292 and 347 cycles at 800 MHz). With the credit check removed, results
+complete out of line order or never, the conversion ends while none of its
+copy commands could leave, and both runs fail in every revision
+(``runs/mutant_tests.rst``).
 
 Two more draws, with seeds 2 and 3, were run as a review of the bench and
 bind nothing. They catch 28 of 30 and 17 of 20, and 29 of 30 and 19 of 20.

@@ -1846,6 +1846,10 @@ package ftl_bench;
       claimed_line_in_every_entry();
       section_end();
 
+      section("copy commands of a conversion to sequential while be_ready is low and every credit is taken");
+      copies_behind_stalled_back_end();
+      section_end();
+
     endtask
 
     // Pairs of reads of one uncached line each, accepted in consecutive cycles from first_id on. The second
@@ -2104,6 +2108,10 @@ package ftl_bench;
         send(OP_READ, NS_RELOC, 14'd1, 18'(page));
       wait_idle();
       check_counters();
+      section_end();
+
+      section("replays of filled misses while be_ready is low and every credit is taken");
+      replays_behind_stalled_back_end();
       section_end();
     endtask
 
@@ -3696,6 +3704,76 @@ package ftl_bench;
               $sformatf("read %0d of claimed line %0d did not complete after the release", index, cursor));
       dram_write_latency_min = 3;
       dram_write_latency_max = 30;
+    endtask
+
+    // BACK-END STALL WITH EVERY CREDIT TAKEN
+    // Lines 0 to 7 are warmed first. With be_ready low, twelve read hits of them are sent: six take the six
+    // egress credits and fill the be_* register and the five FIFO entries, and the other six wait at ZR. An
+    // operation from the side register that makes a result must then wait too, because its result has no
+    // place. Both tasks hold be_ready low for 300 cycles with such operations waiting, then raise it and check
+    // that every result arrives once, as the reference model expects.
+    static task automatic stall_with_credits_taken(output int unsigned first_hit);
+      be_ready_percent = 0;
+      first_hit = next_id;
+      for (int index = 0; index < 12; index++)
+        send_conv(OP_READ, index % 8, index / 8);
+      wait_cycles(40);
+    endtask
+
+    static task automatic check_stall_results(input int unsigned first, input int unsigned count,
+                                              input string what);
+      for (int index = 0; index < int'(count); index++)
+        check(request_done(first + index), $sformatf("%s %0d did not complete after be_ready rose", what, index));
+    endtask
+
+    // Eight held misses, each with a second read of its line that joins it at CC. Their line reads return
+    // during the stall, so sixteen replays wait at ZR for a credit.
+    static task automatic replays_behind_stalled_back_end();
+      int unsigned first_miss;
+      int unsigned first_hit;
+      warm_lines(0, 8);
+      dram_hold_reads = 1;
+      first_miss = next_id;
+      for (int index = 0; index < 8; index++) begin
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * (2340 + index)));
+        send(OP_READ, NS_CONV, 14'd1, 18'(4 * (2340 + index) + 1));
+      end
+      wait_reads_in_flight(8, "misses before the stall");
+      stall_with_credits_taken(first_hit);
+      dram_hold_reads = 0;
+      wait_cycles(300);
+      be_ready_percent = 100;
+      wait_done();
+      check_stall_results(first_miss, 16, "read miss");
+      check_stall_results(first_hit, 12, "read hit");
+      wait_idle();
+      check_counters();
+    endtask
+
+    // A conversion to sequential of four written lines of zone 18 starts during the stall, so its sixteen
+    // copy commands wait at ZR for a credit and the conversion cannot end until be_ready rises.
+    static task automatic copies_behind_stalled_back_end();
+      int unsigned first_hit;
+      bit [31:0]   status;
+      be_ready_percent = 100;
+      for (int page = 0; page < 16; page++)
+        send(OP_WRITE, NS_SPARE, 14'd4, 18'(page));
+      warm_lines(0, 8);
+      stall_with_credits_taken(first_hit);
+      start_reloc(18, 1, 14'h1C00, 4);
+      wait_cycles(300);
+      reg_read(REG_STATUS, status);
+      check(status[3], "the conversion ended while none of its copy commands could leave");
+      be_ready_percent = 100;
+      finish_reloc();
+      wait_done();
+      check(copies_seen == 16, $sformatf("%0d copy commands for 4 lines", copies_seen));
+      check_stall_results(first_hit, 12, "read hit");
+      check_zone_desc(18, make_desc(1'b1, ZS_CLOSED, 14'h1C00, 19'd16), 39'h7F_FFFF_FFFF, "zone converted to sequential");
+      for (int page = 0; page < 20; page++)
+        send(OP_READ, NS_SPARE, 14'd4, 18'(page));
+      wait_idle();
+      check_counters();
     endtask
 
     // OPEN-ZONE TABLE
