@@ -1542,7 +1542,7 @@ the 16 copy commands of a conversion to sequential, wait for a credit (in
 292 and 347 cycles at 800 MHz). With the credit check removed, results
 complete out of line order or never, the conversion ends while none of its
 copy commands could leave, and both runs fail in every revision
-(``runs/mutant_tests.rst``).
+(``runs/credit_test.rst``).
 
 Two more draws, with seeds 2 and 3, were run as a review of the bench and
 bind nothing. They catch 28 of 30 and 17 of 20, and 29 of 30 and 19 of 20.
