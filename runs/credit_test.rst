@@ -155,5 +155,5 @@ What was not run
 - The bound-assertion bench and the long runs were not run with the fault.
   Neither contains the two runs.
 - Sign-off's own mutant check draws its mutants itself and did not draw
-  this line. Its verdicts on the new bench are those of the release run in
-  ``runs/release.rst``.
+  this line. On the new bench, in release 1.7's run (``runs/release.rst``),
+  its scores of every revision equal release 1.6's.

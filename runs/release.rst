@@ -20,6 +20,56 @@ checkout of the release commit.
    "1.4", "``c6d23b8``", "``euonymus_ftl_832_lp_f3``", "124 min 10 s"
    "1.5", "``4df0462``", "``euonymus_ftl_938``", "124 min 38 s"
    "1.6", "``af47c13``", "none, every revision mended and laid out again", "229 min 57 s"
+   "1.7", "``e073587``", "none, two bench sections for the egress credit", "172 min 28 s"
+
+Release 1.7
+-----------
+
+Release 1.7 holds release 1.6's eight revisions with the same RTL, patches,
+constraints and flow. Only the bench changed: the miss-table and reloc runs
+end with a section in which replays of filled misses, or the copy commands
+of a conversion, wait at ZR for an egress credit while ``be_ready`` is low
+(``runs/credit_test.rst``). The ID check's bench patch changed only in its
+line numbers.
+
+A clean checkout of ``e073587`` with an empty build folder ran ``make
+signoff SIGNOFF_FLAGS=--release`` in 172 min 28 s, on 15 cores with the
+sign-off runs three at a time, with exit code 0. Every revision ended
+SIGNOFF PASS with the record check at 23 of 23 against the rows that the
+``--record`` runs on release 1.6's layouts wrote to ``runs/signoff.csv``::
+
+    SIGNOFF PASS euonymus_ftl: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS euonymus_ftl_832: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS euonymus_ftl_832_f1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS euonymus_ftl_832_f1_spares: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS euonymus_ftl_832_f2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS euonymus_ftl_832_lp: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS euonymus_ftl_832_lp_f3: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS euonymus_ftl_938: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  design       14 of 14 items passed, 28 s
+    PASS  bench        6 of 6 items passed, 49 s
+    PASS  gatesim      4 of 4 items passed, 219 s
+
+The last three lines are the flush bench's configuration, which ends
+PARTIAL by design. Each revision's setup and hold slack, drop, power, port
+register skew, mutant scores (all and control draws), cell counts and
+workload cycles, as read from its sign-off report, equal release 1.6's in
+the table below that release, so that table stands for both. The grade's
+timing audit ended 2,630 s into its sign-off run, within the stock
+time-out this time; ``patience = 8`` stays. The own checks passed on every
+layout of the release build, and the lines that release 1.6 lists for the
+first layout and the grade came out the same, run times aside. ``make
+flush-enable-runs`` again gave the listed miss L6 on the four RTLs before
+the flush fix and the stepping's stress miss, and passed on the flush fix
+and the grade. The routed DEFs were not compared byte for byte with release
+1.6's, whose build was not kept.
+
+``make views`` in the release build then wrote the views of all eight
+revisions in 6 min 33 s with exit code 0, and every traced pin order
+equalled ``doc/pin_order.txt``. CI (``make ci``) took 12 min 59 s on a
+clean checkout of ``480c5fc``, the commit before ``e073587``, which adds
+only a run record and the specification's pointer to it, with an empty HOME
+and exit code 0.
 
 Release 1.6
 -----------

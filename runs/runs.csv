@@ -134,3 +134,11 @@ release1_6_af47c13_832_f2,33357,final,sign-off,+0.115,0,+0.0079,0,0,7364.4,131.9
 release1_6_af47c13_832_lp,33207,final,sign-off,+0.105,0,+0.0092,0,0,7270.6,131.98 x 198.18,release.rst
 release1_6_af47c13_832_lp_f3,33160,final,sign-off,+0.105,0,+0.0092,0,0,7270.6,131.98 x 198.18,release.rst
 release1_6_af47c13_938,33305,final,sign-off,+0.086,0,+0.0067,0,0,7341.1,131.98 x 198.18,release.rst
+release1_7_e073587_800,33610,final,sign-off,+0.148,0,+0.0079,0,0,7234.9,131.98 x 198.18,release.rst
+release1_7_e073587_832,33610,final,sign-off,+0.104,0,+0.0079,0,0,7235.0,131.98 x 198.18,release.rst
+release1_7_e073587_832_f1,33431,final,sign-off,+0.115,0,+0.0079,0,0,7266.5,131.98 x 198.18,release.rst
+release1_7_e073587_832_f1_spares,33431,final,sign-off,+0.116,0,+0.0079,0,0,7364.4,131.98 x 198.18,release.rst
+release1_7_e073587_832_f2,33357,final,sign-off,+0.115,0,+0.0079,0,0,7364.4,131.98 x 198.18,release.rst
+release1_7_e073587_832_lp,33207,final,sign-off,+0.105,0,+0.0092,0,0,7270.6,131.98 x 198.18,release.rst
+release1_7_e073587_832_lp_f3,33160,final,sign-off,+0.105,0,+0.0092,0,0,7270.6,131.98 x 198.18,release.rst
+release1_7_e073587_938,33305,final,sign-off,+0.086,0,+0.0067,0,0,7341.1,131.98 x 198.18,release.rst
